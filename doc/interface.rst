@@ -1,0 +1,564 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers and observable behaviour of the scheduler
+.. ===========================================================================
+
+=====================================
+MCS DRAM command scheduler: interface
+=====================================
+
+1 Overview
+==========
+
+The block ``mcs_top`` schedules DRAM commands for four DDR2 x16 channels at
+550 MT/s. It accepts one 56-bit request descriptor per cycle, checks the
+software partition's budget and the channel's queue credits, and steers the
+request to one of four channel partitions ``u_chan0`` to ``u_chan3``
+(module ``mcs_chan``, channel 0 westmost). Each partition issues ACT, PRE,
+RD, WR, REF and mode-register commands on its own DFI 3.1 port at a 1:2
+frequency ratio and reports every column command on a 16-bit issue notice.
+A slot table divides time into windows, each owned by one software
+partition. Configuration arrives over a 16-bit register ring in its own
+clock domain.
+
+All figures in this document are in cycles of ``clk`` (controller cycles,
+7.2727 ns) unless they are given in DRAM clocks (3.6364 ns, two per
+controller cycle).
+
+2 Clocks, resets and modes
+==========================
+
+The clocks and resets are listed in the following table.
+
+=============  =========  ===============================================
+Port           Value      Use
+=============  =========  ===============================================
+``clk``        137.5 MHz  core and DFI clock
+``ring_clk``   50 MHz     ring clock, asynchronous to ``clk``
+``rst_n``      low        core reset, asynchronous assert, synchronized
+                          release at the top
+``ring_rst_n`` low        ring reset, asynchronous assert, synchronized
+                          release in the ring node
+=============  =========  ===============================================
+
+Each reset must be held low for at least 200 ns. This covers four cycles
+of the slowest clock in every mode (40 ns in scan shift), which clears the
+synchronizers and the ring-to-core handshake. The resets may be applied
+alone or together, in any order.
+
+Cycle numbering. Cycle 0 is the first ``clk`` cycle in which ``req_ready``
+is high after the core reset. ``req_ready`` is low while the core is in
+reset and in the first cycle after the synchronized release.
+
+Modes. In the functional mode ``scan_en`` and ``test_mode`` are 0. In scan
+shift both are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses the
+reset synchronizers, so the resets are then driven from their pins.
+
+2.1 Core reset alone
+--------------------
+
+While ``rst_n`` is low and in the cycle after its synchronized release:
+
+* ``req_ready`` is 0, and ``req_nack_valid`` and ``ntc_valid`` are 0;
+* every DFI port is in its power-up state: ``cke`` 0, ``cs_n`` 1, ``ras_n``,
+  ``cas_n`` and ``we_n`` 1, ``odt`` 0, ``address`` and ``bank`` 0,
+  ``init_start`` 0, on both phases;
+* queues, pending windows, budgets, credits, the refusal state, the slot
+  sequencer and all core registers return to their reset values (section 6).
+  Every channel is disabled, so software must initialize the DRAM again
+  before traffic (DRAM contents are lost);
+* the ring keeps running. A frame addressed to this node is answered at
+  once with an error response (section 5.3). Frames for other nodes pass
+  as usual.
+
+2.2 Ring reset alone
+--------------------
+
+While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring input flits
+are ignored. A ring access whose core half is in progress completes in the
+core domain, and its response is discarded. The core domain continues
+without interruption, and the handshake between the domains returns to
+idle, so no access is repeated or left hanging. The first frame after the
+release is served normally.
+
+3 Top-level ports
+=================
+
+The top-level ports are listed in the following table. Outputs are driven
+from registers, except ``ntc_*``, which come from the partitions' notice
+registers through the top's wiring.
+
+=========================  ===  =====  ==========================================
+Port                       Dir  Width  Description
+=========================  ===  =====  ==========================================
+``clk``                    in   1      core clock
+``rst_n``                  in   1      core reset
+``scan_en``                in   1      scan shift enable
+``test_mode``              in   1      test mode, bypasses reset synchronizers
+``scan_in``                in   19     scan chain inputs
+``scan_out``               out  19     scan chain outputs
+``req_valid``              in   1      request descriptor valid
+``req_desc``               in   56     request descriptor (section 4.1)
+``req_ready``              out  1      request accepted when valid and ready
+``req_nack_valid``         out  1      refusal of a request accepted 2 cycles ago
+``req_nack_tag``           out  12     tag of the refused request
+``req_nack_cause``         out  2      0 budget, 1 queue full, 2 address, 3 order
+``ntc_valid``              out  4      issue notice valid, bit c for channel c
+``ntc_data``               out  64     notice of channel c in bits 16c+15:16c
+``ring_clk``               in   1      ring clock
+``ring_rst_n``             in   1      ring reset
+``ring_in_valid``          in   1      ring input flit valid
+``ring_in_first``          in   1      ring input flit is a frame header
+``ring_in_data``           in   16     ring input flit
+``ring_out_valid``         out  1      ring output flit valid
+``ring_out_first``         out  1      ring output flit is a frame header
+``ring_out_data``          out  16     ring output flit
+``dfi<c>_address_p<p>``    out  15     DFI address, channel c, phase p
+``dfi<c>_bank_p<p>``       out  3      DFI bank address
+``dfi<c>_ras_n_p<p>``      out  1      DFI row address strobe
+``dfi<c>_cas_n_p<p>``      out  1      DFI column address strobe
+``dfi<c>_we_n_p<p>``       out  1      DFI write enable
+``dfi<c>_cs_n_p<p>``       out  1      DFI chip select
+``dfi<c>_cke_p<p>``        out  1      DFI clock enable
+``dfi<c>_odt_p<p>``        out  1      DFI on-die termination
+``dfi<c>_init_start``      out  1      DFI initialization start
+``dfi<c>_init_complete``   in   1      PHY initialization complete
+=========================  ===  =====  ==========================================
+
+Channel c runs from 0 to 3 and phase p is 0 or 1. Phase 0 carries the
+command for DRAM clock 2n of controller cycle n, phase 1 the command for
+DRAM clock 2n+1.
+
+Scan chains. ``scan_in[4c+k]`` and ``scan_out[4c+k]`` are chain k of
+partition c (k = 0 to 3). Bits 16 and 17 are the top's two core chains,
+and bit 18 the top's ring chain. In the RTL every ``scan_out`` bit is 0;
+the chains are stitched after placement.
+
+4 Request link
+==============
+
+4.1 Descriptor
+--------------
+
+The descriptor fields are given in the following table.
+
+==============  =====  ================================================
+Bits            Field  Description
+==============  =====  ================================================
+``[55:53]``     part   software partition, 0 to 7
+``[52]``        write  1 for a write, 0 for a read
+``[51:40]``     tag    requester's tag, returned on notices and nacks
+``[39:0]``      addr   byte address
+==============  =====  ================================================
+
+The byte address is decoded as shown in the following table.
+
+=============  ========  ===============================================
+Address bits   Field     Description
+=============  ========  ===============================================
+``[39:31]``    window    must equal the DRAM_WINDOW register
+``[30:16]``    row       DRAM row, 15 bits
+``[15:13]``    bank      DRAM bank, 3 bits
+``[12:11]``    channel   channel partition, 0 to 3
+``[10:1]``     column    DRAM column (16-bit word), 10 bits
+``[0]``        zero      must be 0
+=============  ========  ===============================================
+
+A request moves a 32-byte burst pair, the aligned 32-byte block that
+contains the column. Column bits 3 to 0 select the critical word. The
+pair is issued as two BL8 column commands to the same row: burst 0 at the
+given column and burst 1 at the column with bit 3 inverted. Two requests
+are to the same address when they have the same partition, channel, bank,
+row and column bits 9 to 4.
+
+4.2 Acceptance, checks and refusals
+-----------------------------------
+
+A descriptor is accepted in every cycle in which ``req_valid`` and
+``req_ready`` are both 1 (the link never stalls outside reset). Cycle a is
+the cycle of acceptance. The checks are made in cycle a+1, and their
+result is visible in cycle a+2: either the request is forwarded to its
+channel, or ``req_nack_valid`` is 1 with the request's tag and cause.
+The checks are applied in the following order, and the first that fails
+gives the cause.
+
+=====  ===========  =====================================================
+Order  Cause        Refused when
+=====  ===========  =====================================================
+1      address (2)  address bit 0 is 1, or bits 39 to 31 differ from
+                    DRAM_WINDOW
+2      order (3)    the partition is in the refusal state and the tag
+                    differs from the stored tag
+3      budget (0)   the partition's remaining budget is 0
+4      queue (1)    the credit counter of the partition and channel is 0
+=====  ===========  =====================================================
+
+Refusal state. A refusal for budget or queue full, of a partition that is
+not in the refusal state, puts that partition into the refusal state and
+stores the refused tag. While in that state, every request of that
+partition is refused with cause order unless its tag equals the stored
+tag. A request with the stored tag is checked for budget and credit: if it
+is accepted, the refusal state ends; if it is refused again, the state and
+the stored tag remain. An address refusal neither starts nor ends the
+refusal state. The requester therefore resends from the first refused
+request, in acceptance order, however deep its pipeline is. Partitions do
+not affect each other.
+
+Budgets. Each partition has a budget of requests per pass of the slot
+table (BUDGET register). An accepted request decrements the remaining
+budget. The remaining budget is reloaded from BUDGET at the start of every
+pass. Before the table runs the remaining budget is the reset value of
+BUDGET.
+
+Credits. The top keeps one credit counter for each partition and channel
+(32 counters, 0 to 32, reset value 32). A forwarded request takes one; a
+credit returns when the partition frees a queue entry of that partition,
+which happens when the request's second burst issues or when the request
+is dropped for an uncorrectable ECC error.
+
+Requests for a channel that is disabled are forwarded and wait in its
+queue until the channel is enabled.
+
+4.3 Latency
+-----------
+
+An owner's row-hit request without contention reaches the DFI port within
+10 cycles of its acceptance cycle a. The first column command appears at
+the DFI port in cycle a+8 at the earliest. The pipeline is: intake
+register (a+1), check and steer register (a+2), partition input register
+(a+3), ECC encode and queue write (a+4), queue read addressed (a+5), read
+data captured (a+6), decode and insertion into the bank window (a+7), DFI
+output register (a+8).
+
+5 Register ring
+===============
+
+5.1 Frames
+----------
+
+A frame is three flits on consecutive or separate ``ring_clk`` cycles,
+each marked by ``ring_in_valid``. The header has ``ring_in_first`` set.
+The flits are given in the following table.
+
+=====  ==========  =====================================================
+Flit   Bits        Contents
+=====  ==========  =====================================================
+0      ``[15:14]`` operation: 0 read, 1 write, 2 response, 3 error
+                   response
+0      ``[13:10]`` node; this block is node 1
+0      ``[9:6]``   target: 0 top registers, 1 to 4 channel 0 to 3;
+                   other values give an error response
+0      ``[5:0]``   register number
+1      ``[15:0]``  data bits 31 to 16
+2      ``[15:0]``  data bits 15 to 0
+=====  ==========  =====================================================
+
+One transaction is in flight on the ring at a time.
+
+5.2 Forwarding and access
+-------------------------
+
+A frame whose operation is a response, or whose node is not 1, passes to
+the ring output unchanged, one ``ring_clk`` cycle after each flit
+arrives. A read or write frame for node 1 is consumed. The register access
+is made in the core domain, and the node then sends a response frame of
+three consecutive flits: operation 2, the same node, target and register,
+and the register's value after the access (the read data, or for a write
+the value read back after it). An access to an unknown target, or while
+the core is in reset, gives operation 3 with data 0. Writes to read-only
+registers and reserved bits are ignored.
+
+5.3 Behaviour around resets
+---------------------------
+
+While the core domain is in reset, a frame for node 1 is answered at once
+with an error response, without entering the core domain. A core reset
+during an access in progress ends that access with an error response.
+
+6 Registers
+===========
+
+6.1 Top registers (target 0)
+----------------------------
+
+The top registers are listed in the following table. Fields not listed
+are reserved, read 0 and ignore writes.
+
+======  ===========  ========  =======  ========================================
+Number  Name         Bits      Reset    Description
+======  ===========  ========  =======  ========================================
+0x00    ID           [31:0]    0x4D435331  read only, "MCS1"
+0x01    DRAM_WINDOW  [8:0]     0        address bits 39 to 31 of the DRAM space
+0x02    TABLE_CTRL   [0]       0        RUN: 1 runs the slot sequencer
+                     [1]       0        ARM: write 1 arms a table swap; reads 1
+                                        while a swap is armed
+                     [2]       0        ACTIVE: read only, table that runs
+0x03    TABLE_ADDR   [7:0]     0        shadow table entry for TABLE_DATA
+0x04    TABLE_DATA   [31:0]    --       write: stores the value in the shadow
+                                        table at TABLE_ADDR, then increments
+                                        TABLE_ADDR; read: the shadow entry at
+                                        TABLE_ADDR
+0x05    CRIT         [23:0]    0        criticality of partition q in bits
+                                        3q+2:3q (0 lowest)
+0x06    WINDOW       [7:0]     0        read only: entry index of the current
+                                        window
+                     [10:8]    0        read only: its owner
+                     [12:11]   1        read only: its kind
+0x08+q  BUDGET       [15:0]    0xFFFF   requests per pass of partition q
+0x10+q  BUDGET_LEFT  [15:0]    0xFFFF   read only: remaining budget of q
+======  ===========  ========  =======  ========================================
+
+6.2 Partition registers (targets 1 to 4)
+----------------------------------------
+
+The partition registers are listed in the following table. All timing
+fields are in DRAM clocks.
+
+======  ==========  =======  =======  ==========================================
+Number  Name        Bits     Reset    Description
+======  ==========  =======  =======  ==========================================
+0x00    CTRL        [0]      0        ENABLE: the channel issues requests and
+                                      counts refresh debt
+                    [1]      0        CKE: drives ``dfi_cke`` on both phases
+                    [2]      0        ODT: drives ``dfi_odt`` on both phases
+                    [3]      0        INIT_START: drives ``dfi_init_start``
+0x01    TIMING0     [7:0]    5        tRCD
+                    [15:8]   5        tRP
+                    [23:16]  13       tRAS
+                    [31:24]  18       tRC
+0x02    TIMING1     [7:0]    3        tRRD
+                    [15:8]   14       tFAW
+                    [23:16]  5        tWR
+                    [31:24]  3        tWTR
+0x03    TIMING2     [7:0]    3        tRTP
+                    [15:8]   5        CL
+                    [23:16]  4        WL
+0x04    TIMING3     [7:0]    54       tRFC
+                    [23:8]   2145     tREFI
+0x05    MANUAL      [0]      --       write: we_n of the manual command
+                    [1]      --       cas_n
+                    [2]      --       ras_n
+                    [5:3]    --       bank
+                    [20:6]   --       address
+0x06    STATUS      [0]      --       read only: ``dfi_init_complete``
+                    [1]      0        read only: a manual command is pending
+                    [2]      0        forced refresh occurred; write 1 clears
+                    [3]      0        uncorrectable ECC error occurred; write
+                                      1 clears
+                    [4]      0        manual command refused (not PRE, REF,
+                                      MRS or NOP); write 1 clears
+                    [11:8]   0        read only: refresh debt
+0x07    ECC_COUNT   [15:0]   0        read only: corrected single-bit errors,
+                                      saturating
+0x08    ECC_INJECT  [0]      0        arm a single-bit error on the next
+                                      queue write
+                    [1]      0        arm a double-bit error on the next
+                                      queue write
+                    [7:2]    0        bit i of the 64-bit queue word to flip;
+                                      a double error flips bits i and i+1
+                                      (mod 64)
+0x09    CMD_COUNT   [31:0]   0        read only: column commands issued
+======  ==========  =======  =======  ==========================================
+
+Timing registers take effect for commands decided two or more cycles after
+the write. They must be written only while the channel is disabled.
+
+7 Slot table
+============
+
+7.1 Entries
+-----------
+
+A table entry (32 bits) is given in the following table.
+
+==========  ======  ======================================================
+Bits        Field   Description
+==========  ======  ======================================================
+``[2:0]``   owner   owning partition of a partition window
+``[4:3]``   kind    0 partition window, 1 maintenance window, 2 idle
+                    window (3 is taken as idle)
+``[16:5]``  length  window length in cycles; values below 16 count as 16
+``[17]``    last    1 on the last entry of the table
+==========  ======  ======================================================
+
+A pass runs from entry 0 through the entry with the last flag (or entry
+255). In a partition window of owner p, partition q may backfill when its
+criticality is lower than p's (CRIT). In an idle window every partition may
+backfill and none owns. In a maintenance window no request is issued, and
+refresh and manual commands are.
+
+7.2 Sequencing
+--------------
+
+RUN starts the sequencer on an epoch: the first cycle n after RUN is set
+with n a multiple of 4,096 (cycle numbering of section 2). Windows then
+follow without gaps, each for its length. At the DFI port, window k of a
+pass occupies cycles [S_k, S_k + L_k), where S_0 = n_epoch + 4 and
+S_(k+1) = S_k + L_k. A command belongs to the window that contains its DFI
+cycle. While the sequencer is stopped (RUN 0, before the first epoch, and
+from the cycle after RUN is cleared) the channels see a maintenance window
+with no end.
+
+Table swap. Software writes the shadow table and sets ARM. The arm is
+sampled when the successor of the last entry is fetched, which happens at
+the start of the last entry's window. If it is set then, the shadow
+becomes active at the end of the last entry and the next pass starts at
+its entry 0; ARM then clears. An arm that arrives later takes effect one
+pass later. If RUN is set while ARM is set, the swap happens at the first
+epoch. The next-window fields seen by the partitions are therefore always
+those of the window that follows.
+
+Budgets reload at the start of each pass, including the first.
+
+8 Channel behaviour
+===================
+
+8.1 Commands and DRAM timing
+----------------------------
+
+The channel uses an open-page policy. It issues at most one command per
+controller cycle, on phase 0 or 1; the other phase carries a NOP
+(``cs_n`` 0, ``ras_n``, ``cas_n``, ``we_n`` 1) while CKE is high. A command
+that becomes legal on an odd DRAM clock is issued on phase 1. Column
+commands use A10 = 0 (no auto precharge) and the column on A9 to A0. A
+PRE with A10 = 1 precharges all banks.
+
+The channel keeps every rule in the following table, with t in DRAM
+clocks, BL8 bursts (4 DRAM clocks of data) and AL = 0.
+
+===============================  ==========================================
+From, to                         Minimum distance
+===============================  ==========================================
+ACT to RD or WR, same bank       tRCD
+ACT to PRE, same bank            tRAS
+ACT to ACT, same bank            tRC
+ACT to ACT, other bank           tRRD
+any five ACT                     the fifth at least tFAW after the first
+PRE to ACT or REF                tRP (all banks after a PRE all)
+RD to PRE, same bank             2 + max(tRTP, 2)
+WR to PRE, same bank             WL + 4 + tWR
+RD to RD, WR to WR               4
+RD to WR                         CL + 4 + 2 - WL
+WR to RD                         WL + 4 + tWTR
+REF to any command               tRFC
+MRS to any command               2
+===============================  ==========================================
+
+A REF or MRS is issued only with every bank precharged.
+
+8.2 Windows and fit
+-------------------
+
+A request's first command is issued only in a window where its partition
+owns or may backfill. Every request completes inside the window of its
+first command: the last data beat of its second burst ends no later than
+DRAM clock 2(S + L), counting a column command at DRAM clock t as ending
+at t + CL + 4 (read) or t + WL + 4 (write). Owner requests are held to the
+same rule. Priority: the remaining commands of started requests, then the
+owner's column commands, the owner's row commands, backfill column
+commands and backfill row commands.
+
+The last free entry of a bank window can be taken only by the current or
+the next owner. When the current owner's oldest queued request finds its
+bank window full of entries of other partitions, the loader evicts the
+youngest unstarted entry of another partition on which no entry depends,
+and returns it to the head of its partition's queue, so it is loaded
+again later in order.
+
+8.3 Same-address order
+----------------------
+
+Requests of one partition to the same address are issued in acceptance
+order: the first burst of a request issues only after the last burst of
+every older request of its partition to the same address. Order between
+partitions, and between different addresses, is free.
+
+8.4 Refresh and manual commands
+-------------------------------
+
+Once ENABLE is set the channel adds one refresh to its debt every tREFI
+DRAM clocks. In a maintenance window it precharges all banks if any is
+open and issues REF while the debt is above 0, provided that the PRE, tRP
+and tRFC end inside the window. If the debt reaches 8, a refresh is forced
+in whatever window runs, and STATUS bit 2 is set. The debt does not count
+while ENABLE is 0.
+
+A write of MANUAL queues one command. It issues in a maintenance window,
+after all open banks' timing has expired, provided tRFC ends inside the
+window, and sets STATUS bit 1 until then. PRE (one bank or all), REF, MRS
+and EMRS, and NOP are accepted; any other code is refused and sets STATUS
+bit 4. MRS and EMRS carry the bank and address fields unchanged.
+
+8.5 ECC
+-------
+
+Each queue word holds the 44-bit entry in bits 43 to 0 and a SEC-DED code
+in bits 50 to 44; bits 63 to 51 are 0. A single-bit error in bits 50 to 0
+is corrected and counted in ECC_COUNT. A double-bit error drops the entry:
+its credit returns, STATUS bit 3 is set, and a notice with the dropped flag
+is sent in a cycle without a column command. A flip of bits 63 to 51 is
+not detected.
+
+9 Issue notice
+==============
+
+Each column command on DFI is reported in the same cycle on the channel's
+notice, as given in the following table.
+
+==========  ========  =====================================================
+Bits        Field     Description
+==========  ========  =====================================================
+``[11:0]``  tag       the request's tag
+``[12]``    write     1 for WR, 0 for RD
+``[13]``    burst     0 for the first burst of the pair, 1 for the second
+``[14]``    phase     DFI phase of the column command
+``[15]``    dropped   1: entry dropped for an uncorrectable ECC error; the
+                      tag is the stored one and cannot be trusted
+==========  ========  =====================================================
+
+The data path derives ``dfi_wrdata_en`` and ``dfi_rddata_en`` from the
+notice, the phase and the PHY's latencies. A dropped notice is a fatal
+error for the data path.
+
+10 Partition ports
+==================
+
+Each partition has the ports in the following table (see section 11 of the
+specification for the budgets).
+
+=======================  ===  =====  =========================================
+Port                     Dir  Width  Description
+=======================  ===  =====  =========================================
+``clk``                  in   1      core clock
+``rst_n``                in   1      synchronized core reset from the top
+``scan_en``              in   1      scan shift enable
+``scan_in``              in   4      scan chain inputs
+``scan_out``             out  4      scan chain outputs
+``rq_valid``             in   1      steered request valid
+``rq_entry``             in   44     {part[2:0], write, tag[11:0], bank[2:0],
+                                     row[14:0], column[9:0]}, MSB first
+``cr_valid``             out  1      one queue entry freed
+``cr_part``              out  3      its partition
+``slot_owner``           in   3      owner of the current window
+``slot_kind``            in   2      kind of the current window
+``slot_mask``            in   8      backfill mask of the current window
+``slot_left``            in   12     cycles left in the current window,
+                                     including this one
+``slot_next_owner``      in   3      owner of the next window
+``slot_next_kind``       in   2      kind of the next window
+``slot_next_mask``       in   8      backfill mask of the next window
+``cfg_req``              in   1      register access request, held until ack
+``cfg_write``            in   1      1 for a write
+``cfg_addr``             in   6      register number
+``cfg_wdata``            in   32     write data
+``cfg_ack``              out  1      one-cycle acknowledge
+``cfg_rdata``            out  32     register value, valid with ``cfg_ack``
+``ntc_valid``            out  1      issue notice valid
+``ntc_data``             out  16     issue notice
+``dfi_*``                         as at the top, without the channel digit
+=======================  ===  =====  =========================================
+
+All partition inputs except ``rst_n`` and ``scan_*`` are captured in
+input registers, and all outputs come from registers. The slot broadcast
+is registered at the top and again at the partition input, so all four
+partitions see a window change in the same cycle.
