@@ -223,7 +223,8 @@ queue until the channel is enabled.
 -----------
 
 An owner's row-hit request without contention reaches the DFI port within
-10 cycles of its acceptance cycle a. The first column command appears at
+10 cycles of its acceptance cycle a, provided that its window still has
+at least the hit threshold plus 8 cycles left at acceptance. The first column command appears at
 the DFI port in cycle a+8 at the earliest. The pipeline is: intake
 register (a+1), check and steer register (a+2), partition input register
 (a+3), ECC encode and queue write (a+4), queue read addressed (a+5), read
@@ -333,7 +334,7 @@ Number  Name        Bits     Reset    Description
 0x03    TIMING2     [7:0]    3        tRTP
                     [15:8]   5        CL
                     [23:16]  4        WL
-0x04    TIMING3     [7:0]    54       tRFC
+0x04    TIMING3     [7:0]    91       tRFC
                     [23:8]   2145     tREFI
 0x05    MANUAL      [0]      --       write: we_n of the manual command
                     [1]      --       cas_n
@@ -434,7 +435,8 @@ ACT to PRE, same bank            tRAS
 ACT to ACT, same bank            tRC
 ACT to ACT, other bank           tRRD
 any five ACT                     the fifth at least tFAW after the first
-PRE to ACT or REF                tRP (all banks after a PRE all)
+PRE to ACT, REF or MRS           tRP (tRP + 1 for every bank after a
+                                 PRE all)
 RD to PRE, same bank             2 + max(tRTP, 2)
 WR to PRE, same bank             WL + 4 + tWR
 RD to RD, WR to WR               4
@@ -483,7 +485,8 @@ and tRFC end inside the window. If the debt reaches 8, a refresh is forced
 in whatever window runs, and STATUS bit 2 is set. The debt does not count
 while ENABLE is 0.
 
-A write of MANUAL queues one command. It issues in a maintenance window,
+A write of MANUAL queues one command. A write while a command is
+pending is ignored and sets STATUS bit 4. It issues in a maintenance window,
 after all open banks' timing has expired, provided tRFC ends inside the
 window, and sets STATUS bit 1 until then. PRE (one bank or all), REF, MRS
 and EMRS, and NOP are accepted; any other code is refused and sets STATUS
@@ -497,7 +500,8 @@ in bits 50 to 44; bits 63 to 51 are 0. A single-bit error in bits 50 to 0
 is corrected and counted in ECC_COUNT. A double-bit error drops the entry:
 its credit returns, STATUS bit 3 is set, and a notice with the dropped flag
 is sent in a cycle without a column command. A flip of bits 63 to 51 is
-not detected.
+not detected, so an injected double error at bit 50 or 63 counts as a
+single error or none.
 
 9 Issue notice
 ==============
