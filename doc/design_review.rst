@@ -1,0 +1,233 @@
+.. ===========================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ===========================================================================
+
+=============================================
+MCS DRAM command scheduler: design review
+=============================================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They tried to break it by
+working concrete cases through it step by step, recomputed its budgets, and
+reported only faults that they could show with a failing case. The plan was
+then corrected. Rows R1 to R13 are the findings of that review. Rows S1 to S5
+are cases found later in the corrected plan and fixed in the interface
+specification or the specification. Rows F1 to F5 were found while the
+specification and integration notes were written, by working the same kind of
+cases against the interface specification and the DDR2 rules.
+
+The last column names the testbench run (``+test=NAME``), model or check that
+covers each case. The table does not record whether those runs pass. Their
+results are kept in runs/.
+
+.. list-table:: Findings, fixes and coverage
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A partition writes an address and then reads it, both row hits. The
+       read becomes legal first after an earlier read, is issued as the
+       oldest eligible entry and returns stale data. A refused write resent
+       after its younger read does the same.
+     - high
+     - A same-address entry is inserted blocked behind the older one until
+       its last burst issues. Later requests of a refused partition are
+       refused for order (refined in S2 and S3).
+     - order run, ``selector_pipeline`` model
+   * - R2
+     - With 13 cycles left the owner starts row hits in four banks at cycles
+       0, 2, 4 and 6, each against the 7-cycle threshold. The second bursts
+       run to cycle 14, and the last data ends in the next owner's time.
+     - high
+     - Remaining commands of started requests come first, and a request
+       starts only if it fits after the columns still owed, at two cycles
+       each.
+     - fit run
+   * - R3
+     - The loader prefetches four of the next owner's requests into bank 0
+       (D = 4). The owner's row hit to bank 0 cannot be inserted, and its
+       FIFO stalls for the rest of the window.
+     - high
+     - The last free entry of a bank window goes only to the current or the
+       next owner (completed in S1).
+     - owner run, ``selector_pipeline`` model
+   * - R4
+     - No command touches bank 3 across a window change, so the old owner's
+       entry keeps its owner flag and issues in the new window. An entry
+       decoded while a PRE to its bank is chosen is inserted as a row hit and
+       reads a closed bank.
+     - high
+     - Owner and backfill flags are reloaded from the next-window fields in
+       the cycle before the window starts. An inserted entry takes the bank
+       state after the command of its cycle.
+     - windows run, ``selector_pipeline`` model
+   * - R5
+     - An ACT at DRAM clock 2c makes a WR legal at 2c + 5, on phase 1.
+       Without the phase the data path drives write data one clock early. A
+       notice one cycle late leaves less than WL, and a drop found in the
+       cycle of a column command needs a second notice.
+     - high
+     - The notice carries the phase and leaves with its command. A drop
+       notice waits for a cycle without a column command.
+     - notice run
+   * - R6
+     - The last entry (owner 1, 200 cycles) fetches old entry 0 (owner 0) at
+       its start. An arm at cycle 150 makes new entry 0 (owner 3) follow, but
+       owner 0 was broadcast as next owner.
+     - high
+     - The arm is sampled when the last entry's successor is fetched, and a
+       later arm takes effect one pass later.
+     - windows run
+   * - R7
+     - A core reset after ACT and WR clears the bank state while the DRAM row
+       stays open, so the first ACT after reset goes to an active bank, and
+       a debt of 8 is forgotten. A ring frame held through the reset is then
+       repeated or lost.
+     - high
+     - A core reset sets the DFI power-up state and disables the channel,
+       and software initializes the DRAM again. The ring node answers with an
+       error during a core reset, and the handshake returns to idle on either
+       reset.
+     - resets run
+   * - R8
+     - 330,000 um2 of cells and two 96,267 um2 SRAMs over 860 x 1,200 um give
+       50.6% at synthesis and 55 to 57% once routed. Growing the height to
+       recover 52% brings the eastern partition within 31 um of the keep-out.
+     - high
+     - The outline is sized from 1.2 times the synthesized area and widened
+       to 950 x 1,200 um, which leaves a 285 um corridor.
+     - CI floorplan check, growth recorded at the first partition run
+   * - R9
+     - 1,100 MB/s is the bus peak, while refresh costs about 4.4% on a 4 Gb
+       part and every owner change idles the bus.
+     - medium
+     - ``row_hit_mbps`` is measured inside owner windows on a steady stream,
+       and the sustained rate over whole passes is printed beside it.
+     - workload run
+   * - R10
+     - The table SRAMs' supplies are upright Metal4 stripes, and the top grid
+       was planned on TopMetal1 and TopMetal2 only.
+     - medium
+     - Metal5 straps cross the table SRAMs' supply pins.
+     - sign-off grid and ir checks of ``mcs_top``
+   * - R11
+     - A double-bit error drops an entry, and the notice carries a stored tag
+       that may name another request.
+     - medium
+     - The dropped notice is a fatal error for the data path.
+     - ecc run
+   * - R12
+     - Refresh debt reaches 8 about 62 us after reset, while DDR2
+       initialization keeps CKE low for 200 us, so a refresh is forced into
+       an uninitialized DRAM.
+     - medium
+     - Debt is counted only while the channel is enabled.
+     - init run
+   * - R13
+     - The selector loop at D = 4 is estimated at 5.8 ns of logic against
+       about 6 ns available at the slow corner, and D = 6 would likely miss.
+     - medium
+     - The loop is synthesized and placed first, and D is set only within the
+       depths at which it closes.
+     - sign-off timing of ``mcs_chan`` at the slow corner, trial recorded in
+       runs/
+   * - S1
+     - With D = 4, bank 0 holds three leftover conflicts of the previous
+       owner and one prefetch of the next owner. The last-free-entry rule
+       holds, yet the current owner cannot insert its row hit for the whole
+       window.
+     - high
+     - Credits are held until issue, and the loader evicts another
+       partition's youngest unstarted entry back to the head of its queue
+       (interface specification, section 8.2).
+     - owner run
+   * - S2
+     - A pipelined requester has four requests in flight and the first is
+       refused. Refusing for order only until the nack leaves lets the
+       fourth overtake the resent first, while refusing every resend for
+       order blocks the stream for good.
+     - high
+     - Each partition keeps a refusal state with the first refused tag, and
+       only that tag is checked again. Address refusals neither start nor
+       end it (interface specification, section 4.2).
+     - order run
+   * - S3
+     - W1, R2 and W3 to one address wait in one bank window, both younger
+       ones marked behind W1. W1's last burst clears both marks, and W3 issues
+       before R2 where a write fits and a read does not.
+     - high
+     - Each mark points at the youngest older entry to the same address
+       (interface specification, section 8.3).
+     - order run, ``selector_pipeline`` model
+   * - S4
+     - A write to a closed bank starts with its ACT at DRAM clock 0 with 12
+       cycles left, and a read hit starts at clock 2. The read's second burst
+       at clock 6 pushes the write's first column from clock 5 to 13, and the
+       write's data ends at clock 25, past the window end at 24.
+     - high
+     - One worst-case turnaround is charged for every started request and
+       in every threshold, with the total kept in a register outside the
+       selection path (specification, section 6).
+     - fit run
+   * - S5
+     - A refresh started with 10 cycles left in a maintenance window runs
+       for tRFC (54 DRAM clocks) and keeps the next owner from issuing for
+       its first 17 cycles.
+     - high
+     - Refresh and manual commands have fit thresholds. A refresh that does
+       not fit waits for the next maintenance window, and only a debt of 8
+       forces one.
+     - refresh run
+   * - F1
+     - After a PRE of all banks the channel allows REF tRP later, at clock 5
+       with the reset values. An 8-bank DDR2 part, which the 3-bit bank
+       address implies, needs tRP + 1 there, so the REF comes one clock early.
+     - high
+     - Software writes the part's tRP + 1 into TIMING0 (integration notes,
+       section 4), at a cost of one DRAM clock per conflict. A separate
+       distance for PRE all is an open question on the interface.
+     - refresh run with the part's own timing, ``ddr2_bank`` model
+   * - F2
+     - Software writes PRE all and then EMRS2 to MANUAL in consecutive ring
+       accesses outside a maintenance window. The interface does not say
+       whether the second write replaces, follows or is dropped, so the
+       initialization may skip a command.
+     - medium
+     - Software writes MANUAL only while STATUS bit 1 reads 0 (integration
+       notes, section 4). The register's behaviour is an open question on
+       the interface.
+     - init run
+   * - F3
+     - A table whose only maintenance window is 16 cycles never fits a
+       refresh (30 cycles at the reset values). The debt reaches 8 after
+       8,580 cycles, and from then on a refresh is forced about every 1,073
+       cycles into whatever owner's window runs.
+     - medium
+     - None in the design, because the forced refresh is the intended last
+       resort and STATUS bit 2 reports it. The table rules are given in the
+       integration notes, section 6.
+     - refresh run
+   * - F4
+     - An owner's row hit accepted 15 cycles before its window ends would
+       reach the DFI in cycle a+8 with 7 cycles left, below the hit threshold
+       of 11, so it waits for the owner's next window and misses 10 cycles.
+     - low
+     - None in the design, because the fit rule takes precedence. The
+       latency figure is defined for requests that fit (specification,
+       section 14.2), and the wording of the interface is an open question.
+     - latency run
+   * - F5
+     - The address map is a 4 Gb x16 part with a tRFC of 327.5 ns (91 DRAM
+       clocks). The reset value of tRFC is 54, so a channel run on reset
+       values issues the next command 37 clocks early after every REF.
+     - low
+     - The initialization writes every timing register for the fitted part
+       before the first REF (integration notes, section 4). The reset value
+       is an open question on the interface.
+     - init run with the part's own timing

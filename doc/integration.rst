@@ -1,0 +1,307 @@
+.. ===========================================================================
+.. integration.rst
+.. Chip integration notes for the DRAM command scheduler
+.. ===========================================================================
+
+=============================================
+MCS DRAM command scheduler: integration notes
+=============================================
+
+1 Block at the chip level
+=========================
+
+``mcs_top`` is a hardened block of about 3,960 x 1,980 um with four channel
+partitions in a row along its south edge. Each partition sits over the DDR2
+PHY of its channel, and the PHYs abut the block's south edge. The north edge
+carries the request link from the interconnect, the four issue notices to the
+data path, the register ring, the clocks, resets and scan. A fuse bank that
+trims the PHYs fills the north-east corner of the block, where the block has
+no cells and no routing below TopMetal1. The final sizes come from the
+released layout.
+
+Ports, registers and behaviour are defined in the interface specification.
+These notes cover what the chip needs beyond it.
+
+2 DFI pin order
+===============
+
+All four partitions are the same master, so the DFI pins of every channel are
+in the same order. They lie on the south edge of the block, from west to east,
+in the order of the following table, each name prefixed with ``dfi<c>_`` for
+channel c. The PHY's pins facing the block are in the same order.
+
+==========  =====================================
+Positions   Pins
+==========  =====================================
+0, 1        ``cke_p0``, ``cke_p1``
+2, 3        ``cs_n_p0``, ``cs_n_p1``
+4, 5        ``odt_p0``, ``odt_p1``
+6, 7        ``ras_n_p0``, ``ras_n_p1``
+8, 9        ``cas_n_p0``, ``cas_n_p1``
+10, 11      ``we_n_p0``, ``we_n_p1``
+12 to 14    ``bank_p0[0]`` to ``bank_p0[2]``
+15 to 17    ``bank_p1[0]`` to ``bank_p1[2]``
+18 to 32    ``address_p0[0]`` to ``address_p0[14]``
+33 to 47    ``address_p1[0]`` to ``address_p1[14]``
+48          ``init_start``
+49          ``init_complete``
+==========  =====================================
+
+The 50 pins of a channel lie in one side channel of the partition, beside the
+queue SRAMs. Channel 0 is the westmost.
+
+3 Issue notice and data path
+============================
+
+Each column command is reported on its channel's notice in the same cycle as
+the command appears on the DFI port. The notice comes from the partition's
+notice register and passes the top without a register. Its phase bit gives
+the DFI phase of the command, so a command in controller cycle n on phase p is
+at DRAM clock t = 2n + p.
+
+A data path that registers the notice once has it at the end of cycle n. The
+earliest ``dfi_wrdata_en`` that it can then drive is phase 0 of cycle n+1, DRAM
+clock 2n + 2. The enable is due tphy_wrlat DRAM clocks after the command, so
+2n + p + tphy_wrlat must be at least 2n + 2. The following table gives the
+result for each phase.
+
+=====  =============  ===============  ===================
+Phase  Command clock  Earliest enable  Smallest tphy_wrlat
+=====  =============  ===============  ===================
+0      2n             2n + 2           2
+1      2n + 1         2n + 2           1
+=====  =============  ===============  ===================
+
+The notice therefore allows any tphy_wrlat of 2 DRAM clocks or more. The PHY
+sets tphy_wrlat from the write latency as tphy_wrlat = WL - k, where k is the
+number of DRAM clocks by which it needs the enable ahead of the DRAM's write
+latency. The smallest write latency that the notice allows is therefore
+
+    WL = 2 + k
+
+so WL is at least 2 for a PHY with k = 0 and at least 3 for a PHY with k = 1
+(CL of 4 or more at AL = 0). The reset values of the timing registers (CL 5, WL
+4) serve any PHY with k of 2 or less. The read side follows the same arithmetic
+with trddata_en and CL. The enable for the data of DRAM clock t + tphy_wrlat is
+driven in cycle floor((t + tphy_wrlat) / 2) on phase (t + tphy_wrlat) mod 2 and
+held for the 4 DRAM clocks of a BL8 burst. Each request gives two notices, one
+for each burst.
+
+A notice with the dropped flag set reports an entry lost to an uncorrectable
+ECC error. It is sent in a cycle without a column command, belongs to no DFI
+command and starts no data transfer. Its tag is the stored one and cannot be
+trusted, so the data path must treat it as a fatal error of the whole block and
+not as the loss of one request.
+
+4 DRAM initialization
+=====================
+
+After a core reset every channel is disabled, its DFI port holds CKE low with
+the DRAM deselected, and DRAM contents are lost. Software initializes each
+channel over the ring with the steps in the following table. Manual commands
+are issued only in maintenance windows, and while the slot sequencer is stopped
+the channels see a maintenance window with no end, so initialization normally
+runs before the sequencer is started.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Write TIMING0 to TIMING3 for the fitted DRAM part (notes below).
+2     Set CTRL.INIT_START and wait until STATUS bit 0 (``init_complete``)
+      reads 1.
+3     Keep CKE low for 200 us with the clocks running, then set CTRL.CKE and
+      wait 400 ns.
+4     PRE all.
+5     EMRS2.
+6     EMRS3.
+7     EMRS1 with the DLL enabled.
+8     MRS with DLL reset.
+9     PRE all.
+10    REF.
+11    REF.
+12    MRS without DLL reset, with the operating values.
+13    EMRS1 with OCD calibration default, at least 200 DRAM clocks (728 ns)
+      after step 8.
+14    EMRS1 with OCD calibration exit.
+15    Set CTRL.ODT as the board needs and set CTRL.ENABLE.
+====  ==========================================================================
+
+Steps 4 to 14 are writes of MANUAL. Software writes MANUAL only while STATUS
+bit 1 reads 0, so only one manual command is pending at a time. The channel
+keeps tRP before a REF, tRFC after it and the mode-register distance after an
+MRS. Between a PRE all and the mode-register command after it, the status read
+and the next write over the ring take longer than tRP. The manual command
+codes are given in the following table (MANUAL bits 2 to 0 are ``ras_n``,
+``cas_n`` and ``we_n``).
+
+=========  ==========  ====  ===============================  ============
+Command    Bits [2:0]  Bank  Address                          Register
+=========  ==========  ====  ===============================  ============
+PRE all    010         0     A10 = 1                          0x0001_0002
+REF        001         0     0                                0x0000_0001
+MRS        000         0     mode register                    0x0000_0000
+                                                              + (A << 6)
+EMRS1      000         1     extended mode register 1         0x0000_0008
+                                                              + (A << 6)
+EMRS2      000         2     extended mode register 2         0x0000_0010
+                                                              + (A << 6)
+EMRS3      000         3     extended mode register 3         0x0000_0018
+                                                              + (A << 6)
+=========  ==========  ====  ===============================  ============
+
+The mode registers must set BL8, AL 0, CL and WL as written in TIMING2 and a
+write recovery equal to tWR in TIMING1, because the channel times its commands
+from these registers.
+
+Two values in step 1 need care. The 15-bit row, 3-bit bank and 10-bit column
+address of an x16 channel is a 4 Gb part, whose tRFC is 327.5 ns, so TIMING3
+tRFC is 91 DRAM clocks and not its reset value of 54. The channel allows tRP
+after a PRE of all banks, while an 8-bank DDR2 part needs tRP + 1 there, so
+TIMING0 tRP is written as the part's tRP + 1 (6 at 550 MT/s). This costs one
+DRAM clock on each bank conflict. tREFI is written for the DRAM's case
+temperature.
+
+5 Slot table
+============
+
+The slot table is held twice, as an active table that runs and a shadow table
+that software writes. Software writes the shadow by setting TABLE_ADDR to the
+first entry and writing TABLE_DATA once for each entry, since the address
+increments after each write. The last entry has its last flag set. The rules
+in the following table apply to the entries.
+
+===================  =========================================================
+Window               Rule
+===================  =========================================================
+any                  length at least 16 cycles (shorter values count as 16)
+partition window     at least the owner's largest fit threshold, so that its
+                     requests can start (16 cycles at the reset values of the
+                     timing registers, from the specification, section 6.2)
+maintenance window   long enough for the refreshes due (section 6)
+idle window          any partition may backfill
+===================  =========================================================
+
+To start the table, software writes the shadow, sets ARM and then sets RUN. The
+sequencer starts on the next multiple of 4,096 cycles and swaps the tables at
+that first epoch. To change a running table, software writes the shadow and
+sets ARM. The swap takes place at the end of the pass if ARM is set when the
+last entry's window starts, and one pass later otherwise. ARM reads 1 until the
+swap, and TABLE_CTRL.ACTIVE then changes. The shadow must not be written while
+ARM reads 1, because it becomes the active table at the swap.
+
+Budgets count requests per pass of the table, so BUDGET is set for the table
+that runs. CRIT decides which partitions may backfill in a window. Clearing RUN
+stops the sequencer, and the channels then see a maintenance window with no
+end.
+
+6 Maintenance windows and refresh
+=================================
+
+Once a channel is enabled it owes one refresh every tREFI (2,145 DRAM clocks,
+or 1,072.5 cycles at the reset value). Refreshes are issued only in
+maintenance windows and only where the PRE of all banks, tRP and tRFC end
+inside the window. A maintenance window that follows a partition window first
+waits for the write recovery of the last write, so the length needed for k
+refreshes is
+
+    M(k) = ceil(tWR / 2) + ceil((tRP + k x tRFC + 1) / 2) cycles
+
+The following table gives M(k) for the reset values and for a 4 Gb part
+written as in section 4.
+
+=====================  ====  ====  =====  =======  =======
+Timing                 tWR   tRP   tRFC   M(1)     M(2)
+=====================  ====  ====  =====  =======  =======
+reset values           5     5     54     33       60
+4 Gb part              5     6     91     52       98
+=====================  ====  ====  =====  =======  =======
+
+A table never reaches a refresh debt of 8 if no stretch between maintenance
+windows is longer than 6 tREFI (6,435 cycles at the reset value) and each
+maintenance window has room for every refresh that fell due since the last
+one. A table that breaks these rules still works, but each time the debt
+reaches 8 the channel forces a refresh in whatever window runs, takes that
+time from the owner and sets STATUS bit 2. Software should treat that bit as a
+fault of the table.
+
+7 Ring, clocks and resets
+=========================
+
+The block is node 1 of the register ring, and no other node may use that
+number. Frames for other nodes pass through with one ``ring_clk`` cycle of
+delay. ``ring_in_*`` comes from the node upstream and ``ring_out_*`` goes to the
+node downstream, and both are on the west end of the north edge. One
+transaction may be in flight on the ring at a time.
+
+The clocks and resets at the boundary are listed in the following table.
+
+==============  ===========  =================================================
+Port            Value        Source and rule
+==============  ===========  =================================================
+``clk``         137.5 MHz    same source and phase as the PHYs' DFI clock,
+                             which the PHYs double for the DRAM
+``ring_clk``    50 MHz       any source, asynchronous to ``clk``
+``rst_n``       low, 200 ns  asynchronous, synchronized inside the block
+``ring_rst_n``  low, 200 ns  asynchronous, synchronized inside the block
+``scan_en``     0            1 only in scan shift
+``test_mode``   0            1 only in scan
+==============  ===========  =================================================
+
+Each reset may be applied alone or together with the other, for at least
+200 ns. After a core reset the DRAM is initialized again (section 4) and the
+PHY is restarted with INIT_START. In scan shift both clocks run at 25 MHz,
+``test_mode`` bypasses the reset synchronizers, and the 19 chains are on
+``scan_in`` and ``scan_out`` as the interface specification, section 3, gives.
+
+8 Port budgets at the block edge
+================================
+
+The chip must meet the external delays in the following table, taken from the
+specification's limits. The last column is the time left inside the block
+after the setup uncertainty of 220 ps, within which the block's own paths
+must fit.
+
+==============================  ==============  =======  =======  ====================
+Ports                           Clock           Input    Output   Left inside
+==============================  ==============  =======  =======  ====================
+``req_*``                       ``clk``         3.6 ns   3.6 ns   7.2727 - 3.6 - 0.22
+                                                                  = 3.45 ns
+``ntc_*``                       ``clk``                  3.3 ns   7.2727 - 3.3 - 0.22
+                                                                  = 3.75 ns
+``dfi*``                        ``clk``         2.6 ns   2.6 ns   7.2727 - 2.6 - 0.22
+                                                                  = 4.45 ns
+``ring_in_*``, ``ring_out_*``   ``ring_clk``    10 ns    10 ns    20 - 10 - 0.22
+                                                                  = 9.78 ns
+``scan_*``, ``test_mode``       ``clk``         3.6 ns   3.6 ns   3.45 ns
+every port in ``shift``         both at 40 ns   10 ns    10 ns    40 - 10 - 0.22
+                                                                  = 29.78 ns
+==============================  ==============  =======  =======  ====================
+
+Inputs are taken as driven by an ``sg13g2_buf_4``. Outputs are loaded with
+20 fF, and the DFI outputs, which abut the PHYs, with 10 fF. The notice is
+launched inside a partition and crosses the top without a register, so its
+3.75 ns covers the partition's clock-to-output and the route through the top.
+
+9 Hand-off views
+================
+
+The views in the following table are built by make from a checkout of the
+block's repository. They are not kept in the repository.
+
+===========  ======================================  =========================
+View         ``mcs_chan``                            ``mcs_top``
+===========  ======================================  =========================
+GDS          layout of the partition                 merged layout of the block
+LEF          abstract with pins and blockages        abstract of the block
+Liberty      timing view, slow and fast corners      timing view, slow and fast
+                                                     corners
+netlist      final netlist with scan                 final netlist with scan
+SPEF         extracted parasitics                    extracted parasitics
+SDC          ``func`` and ``shift`` constraints      ``func`` and ``shift``
+                                                     constraints
+===========  ======================================  =========================
+
+The release is the ECO database, in which the partition carries the late rule
+on backfilled activates and the top is rebuilt around it. Figures that rest on
+an abstract or on a typical-only SRAM model are marked as estimates in the
+run records.

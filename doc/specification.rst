@@ -1,0 +1,677 @@
+.. ===========================================================================
+.. specification.rst
+.. Block specification of the DRAM command scheduler
+.. ===========================================================================
+
+=========================================
+MCS DRAM command scheduler: specification
+=========================================
+
+1 Design
+========
+
+The block ``mcs_top`` schedules DRAM commands for four DDR2 x16 channels at
+550 MT/s on behalf of the eight software partitions of an automotive domain
+controller. It is built in IHP SG13G2 and runs at 137.5 MHz. Requests arrive
+at the top, one 56-bit descriptor per cycle. The top checks the software
+partition's budget and queue credits and steers each request to one of four
+identical channel partitions. A channel partition queues the request, moves
+it into a pending window of its bank and issues the DRAM commands on its own
+DFI 3.1 port at a 1:2 frequency ratio. A slot table at the top divides time
+into windows, each owned by one software partition, so the worst-case
+service of a partition does not depend on the others. Requests of lower
+criticality fill the gaps in a window only where they are sure to finish
+inside it.
+
+The ports, registers, ring frames and slot table entries, and every rule
+that can be seen at the ports, are given in the interface specification and
+are not repeated here.
+
+2 Levels, clocks and modes
+==========================
+
+The design has two levels. Their names are used unchanged in the RTL, the
+constraints and the sign-off configurations, as listed in the following
+table.
+
+============  ==========================================  ============  =======
+Level         Instances                                   Cells         SRAMs
+============  ==========================================  ============  =======
+``mcs_top``   the block                                   12,000        2
+``mcs_chan``  ``u_chan0`` to ``u_chan3``, channel 0 west  17,000 each   2 each
+============  ==========================================  ============  =======
+
+``mcs_chan`` is hardened once, and the same master is placed four times.
+
+The cell counts are the first estimates at a pending-window depth of 4. They
+are recomputed from the first synthesis (section 12).
+
+The core clock ``clk`` (7.2727 ns) is also the DFI clock, so the PHYs run
+their DRAM clock at twice its rate. The ring clock ``ring_clk`` (20 ns) is
+asynchronous to ``clk`` and drives only the ring node. The design has two
+modes, given in the following table.
+
+=========  ===========  =============  ==================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ==================================
+``func``   0            0              ``clk`` 7.2727 ns, ``ring_clk`` 20 ns
+``shift``  1            1              both 40 ns (25 MHz)
+=========  ===========  =============  ==================================
+
+Each mode has its own constraint file for each level. Setup and hold are
+checked in both modes.
+
+3 Resets
+========
+
+3.1 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through one two-stage
+synchronizer at the top. The synchronized reset is distributed to the top's
+core registers and to the four partitions as a timed net, so all four
+partitions leave reset in the same cycle and the slot broadcast finds them in
+the same state. While the core is in reset the request link refuses every
+transfer (``req_ready`` is 0), the DFI ports hold the DRAM power-up state, the
+notices are idle and every channel is disabled. The ring node stays in
+operation and answers frames for its own node with an error response. The
+interface specification, section 2.1, gives the state of every port.
+
+A core reset ends any DRAM access, so the DRAM contents are lost and software
+initializes the DRAM again before traffic (integration notes, section 4). Refresh
+debt is not counted until the channel is enabled again.
+
+3.2 Ring reset
+--------------
+
+``ring_rst_n`` is asserted asynchronously and released through the ring
+node's own synchronizer. It resets the ring node alone. While it is low the
+node ignores input flits and sends none. The core domain runs on, and an
+access that has already entered it completes there, with its response
+discarded (interface specification, section 2.2).
+
+3.3 Ring-to-core handshake
+--------------------------
+
+A register access crosses between the domains on a four-phase handshake. The
+ring side raises a request level and holds the access fields stable. The core
+side sees the request through a two-stage synchronizer, makes the access and
+raises an acknowledge level, which returns through a second synchronizer. The
+request falls, then the acknowledge falls. A reset of either side drives its
+own level low. The other side sees that level fall and returns to idle, so an
+access is neither repeated nor left waiting. After a ring reset the ring side
+starts a new request only once it sees the acknowledge low, which covers the
+case of a core access still completing.
+
+The ring side also keeps a flag that the core is in reset. It is set
+asynchronously by the core reset and released through a two-stage
+synchronizer on ``ring_clk``. The node samples the flag when the header flit of
+a frame for node 1 arrives. A frame whose header arrives while the flag is set
+is answered with an error response after its last flit, even if the core
+leaves reset before that flit.
+
+3.4 Minimum reset length
+------------------------
+
+Each reset must be held low for at least 200 ns. Every register is reset
+asynchronously, so the pipelines, queues, counters and DFI output registers
+need no clock edge to clear. The length is set by the crossings. The side that
+stays out of reset learns of the other side's reset through a two-stage
+synchronizer and acts on it at the next edge. That takes up to four edges of
+its clock after the assertion (one to the first sampling edge, two through the
+synchronizer and one to drop its handshake level). The slowest clock in any
+mode has a 40 ns period (``shift``), so four edges take at most 160 ns. In
+``func`` mode the slowest clock is ``ring_clk``, and 200 ns is 10 of its
+cycles and 27 cycles of ``clk``. The 200 ns minimum therefore covers both
+synchronizers, the handshake and the flag of section 3.3 in every mode, with
+one edge to spare at 40 ns.
+
+3.5 Test mode
+-------------
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so each reset is
+driven directly from its pin during scan.
+
+4 Units and latency pipeline
+============================
+
+The units of each level are listed in the following table.
+
+==========  ===========================  ===================================
+Level       Unit                         Contents
+==========  ===========================  ===================================
+top         request intake and check     intake register, address check,
+                                         refusal state, budget and credit
+                                         counters, steer register, nack
+top         slot sequencer               two table SRAMs, window counter,
+                                         broadcast registers, swap control
+top         ring node                    ring-domain frame buffer, pass-on
+                                         path, handshake to the core
+top         register block               top registers, decode to the four
+                                         ``cfg_`` ports
+partition   queue write                  input registers, ECC encode, eight
+                                         tail pointers
+partition   request queue                two 2P SRAMs, eight 32-entry FIFOs
+partition   queue read                   head pointers, read capture, ECC
+                                         decode, loader, eviction
+partition   pending windows              8 banks of depth D, per-entry flags
+partition   bank state and counters      open row per bank, per-bank and
+                                         per-channel timing counters, ready
+                                         flags, ACT history for tFAW
+partition   slot-fit check               thresholds, owed-column register
+partition   selector                     priority, oldest-first per bank,
+                                         rotating pointer across banks
+partition   refresh and manual unit      refresh debt, manual command
+                                         register
+partition   DFI output and notice        DFI output registers, notice
+                                         register, drop notice
+partition   partition registers          ``cfg_`` slave, status, counters
+==========  ===========================  ===================================
+
+The pipeline from the block edge to the DFI port is given cycle by cycle in
+the interface specification, section 4.3. The first column command of an
+owner's row hit leaves in cycle a+8, two cycles inside the limit of 10. Three
+limits set the stages. The route from the top to the eastern partition is up
+to about 2 mm, so every crossing between the levels is registered at both ends
+and gets a full cycle. The queue SRAM needs 5.25 ns from its clock to valid
+read data at the slow corner, so nothing but a capture flip-flop follows its
+output in that cycle, and the capture flip-flops are placed beside the output
+pins (0.064 pF maximum load). The selector loop of section 6 takes a whole
+cycle of its own, so the loader inserts the decoded entry one cycle earlier
+and takes the bank state after any command chosen in that cycle.
+
+The queue is written on port A and read on port B. A FIFO is never read at
+the word written in the same cycle, because a request is read no earlier than
+the cycle after its write.
+
+5 Memories
+==========
+
+The block contains the 10 SRAMs listed in the following table. All are clocked
+by ``clk``, their BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are
+tied to 1.
+
+================  ===================================  =================  =====
+Level             Macro                                Size (um)          Count
+================  ===================================  =================  =====
+``mcs_chan``      RM_IHPSG13_2P_256x32_c2_bm_bist      702.83 x 136.97    2
+``mcs_top``       RM_IHPSG13_1P_256x32_c2_bm_bist      416.64 x 118.78    2
+================  ===================================  =================  =====
+
+The two queue SRAMs of a partition are accessed together as 256 words of 64
+bits, eight 32-entry FIFOs, one for each software partition. A queue word
+holds the 44-bit entry and a 7-bit SEC-DED code (interface specification,
+section 8.5). The code is generated in the queue-write stage and checked in
+the loader, outside the selector loop.
+
+The credit of an entry is held until its second burst issues or the entry is
+dropped, and is not returned when the entry leaves the FIFO for a bank window.
+A FIFO therefore always has a free word before its head for an entry that the
+loader evicts (section 6.5). The evicted entry is written back there through
+port A, in a cycle in which no steered request is written.
+
+The two table SRAMs hold the active and the shadow slot table. The sequencer
+reads only the active one and the register block writes and reads only the
+shadow, so the single port of each is never shared.
+
+The SRAM inputs need up to 1.05 ns of hold at the slow corner. Hold buffers in
+front of them are expected, and they are part of the area growth of section
+8.1.
+
+6 Selector loop and fit rule
+============================
+
+6.1 Loop
+--------
+
+The selector, the slot-fit check and the update of the bank state and timing
+counters form a single-cycle loop over all 8 x D entries, because each
+decision depends on the command issued in the cycle before. The loop is kept
+short in three ways. Every per-entry condition (row hit, bank closed, bank
+conflict, blocked, owner, backfill allowed) is held in a flip-flop. Each
+timing counter produces a registered ready flag one cycle ahead, so the
+selection reads flags and never compares counters. The sum that the fit check
+needs is kept in a register (section 6.3). The loop must close at the slow
+corner with scan flip-flops, clock gates, 5% OCV and 220 ps of uncertainty.
+
+The selector chooses one command per cycle in the priority order of the
+interface specification, section 8.2. Inside a bank the oldest eligible entry
+wins, and a rotating pointer chooses among the banks. Counters run in DRAM
+clocks, and a command that becomes legal on an odd DRAM clock goes on phase
+p1, so no timing is rounded up to a whole cycle. The owner and backfill flags
+of every entry are reloaded from the registered next-window fields in the
+cycle before a window starts, in all four partitions alike. An entry inserted
+in the cycle of a command to its bank takes the bank state after that command.
+
+6.2 Fit thresholds
+------------------
+
+The first command of a request (the column command of a row hit, the ACT of a
+closed bank, the PRE of a conflict) is issued only if the whole request ends
+inside the window. The check is
+
+    left - owed >= T
+
+where ``left`` is the number of cycles left in the window including the
+current one, ``owed`` is the owed charge of section 6.3 and ``T`` is the
+request's threshold. Each threshold is computed when the timing registers are
+written, as
+
+    T = ceil((D + 1) / 2) + U
+
+with D the DRAM clocks from the first command to the end of the last data
+beat, 1 for a first command that falls on phase p1, and U the worst-case
+read-to-write or write-to-read turnaround in cycles
+
+    U = ceil(max(CL + 2 - WL, WL + tWTR) / 2)
+
+A request can meet one read-to-write or write-to-read turnaround before its
+columns, so one U is charged in its own threshold and kept in the owed charge
+while it is started. With the reset values of the
+timing registers U is 4 cycles. The six request thresholds are given in the
+following table, with their values at the reset values of the timing
+registers. Here tRP' is max(tRP, tRC - tRAS), the time from a PRE to the ACT
+that follows it on the same bank.
+
+===============  ==========================  ===========  ==========
+Request          D (DRAM clocks)             D at reset   T (cycles)
+===============  ==========================  ===========  ==========
+read, hit        CL + 8                      13           11
+write, hit       WL + 8                      12           11
+read, closed     tRCD + CL + 8               18           14
+write, closed    tRCD + WL + 8               17           13
+read, conflict   tRP' + tRCD + CL + 8        23           16
+write, conflict  tRP' + tRCD + WL + 8        22           16
+===============  ==========================  ===========  ==========
+
+Owner requests are held to the same rule as backfill, so no request spills
+into the next owner's time. Among the remaining commands of started requests,
+column commands go before row commands, and the request that started first
+wins a tie. A request that passed the check is then delayed by earlier
+requests only through their owed columns, which the check subtracted. A
+request that starts later passes the same check with this request's charge
+included, which leaves room for the few DRAM clocks by which its ACT can delay
+this request's ACT through tRRD or tFAW.
+
+6.3 Owed charge
+---------------
+
+Every started request adds 2 cycles for each column command it still owes and
+one turnaround U. The owed charge is the sum over all started requests. It is
+kept in a register that is updated from the command issued in each cycle (4 +
+U added when a request starts, 2 removed for each column command, U removed
+with the request's last column). The comparison therefore reads a register
+and a threshold register, and no adder over the pending entries lies in the
+loop.
+
+6.4 Refresh and manual commands
+-------------------------------
+
+Refresh and manual commands are issued only in maintenance windows and have
+their own thresholds, given in the following table.
+
+==================  ============================  ==========
+Command             T (cycles)                    At reset
+==================  ============================  ==========
+refresh             ceil((tRP + tRFC + 1) / 2)    30
+manual command      ceil((tRFC + 1) / 2)          28
+==================  ============================  ==========
+
+A refresh that does not fit waits for the next maintenance window. Once the
+debt reaches 8 the refresh is forced in whatever window runs and STATUS bit 2
+is set (interface specification, section 8.4). This is the only case in which
+the channel takes time from an owner, and the table is programmed so that it
+does not occur (integration notes, section 6).
+
+Before a PRE of all banks the channel waits until the tRAS, tRTP and write
+recovery of every open bank have expired. The refresh threshold is checked
+when that PRE is issued.
+
+6.5 Bank windows and order
+--------------------------
+
+A bank window has D entries. The last free entry can be taken only by the
+current or the next owner, so entries that cannot issue in the current window
+do not fill a bank against its owner. Where the current owner's oldest queued
+request finds its bank window full of other partitions' entries, the loader
+evicts the youngest unstarted entry of another partition on which no entry
+depends and writes it back before the head of its FIFO, where it is loaded
+again in order.
+
+An entry is inserted with a blocked mark that points at the youngest older
+entry of its partition to the same address in the same bank window. The mark
+clears when that entry's last burst issues. Each entry waits for exactly one
+predecessor, so three requests to one address (W1, R2, W3) issue in
+acceptance order even when one issue would have cleared two marks. The
+address comparison runs in the loader stage, outside the selector loop.
+
+7 Windows and slot table
+========================
+
+The slot sequencer steps through the active table one entry per window. At
+the start of each window it fetches the entry that follows, so the
+next-window fields are known for the whole window. The minimum window length
+of 16 cycles leaves the fetch enough time. The window counter, owner, kind,
+backfill mask and cycles left of the current and next window are registered
+at the top and captured again in an input register of every partition, so all
+four partitions act on a window change in the same cycle. The sequencer starts
+on an epoch and runs windows without gaps (interface specification, section
+7.2).
+
+The backfill mask of a window has bit q set when partition q may backfill. The
+top computes it from the CRIT register, so the partitions need no criticality
+table. In an idle window every bit is set and in a maintenance window none.
+
+Software writes the shadow table over the ring and arms a swap. The arm is
+sampled when the successor of the last entry is fetched, so the broadcast
+next-window fields always match the window that follows, and a later arm
+takes effect one pass later. Budgets reload at the start of every pass.
+
+8 Floorplan
+===========
+
+8.1 Partition outline
+---------------------
+
+The partition outline is sized for 52% utilization, counted as standard-cell
+and macro area over the core area of the routed partition. The clock tree,
+timing repair and the hold buffers in front of the SRAM inputs add about 20%
+to the synthesized cell area, so the outline is sized from 1.2 times the
+synthesized area. The first estimate is derived in the following table.
+
+==============================  ============================  ===============
+Quantity                        Arithmetic                    Value
+==============================  ============================  ===============
+synthesized cell area           first estimate                330,000 um2
+routed cell area                1.2 x 330,000                 396,000 um2
+queue SRAMs                     2 x 702.83 x 136.97           192,533 um2
+core area at 52%                (396,000 + 192,533) / 0.52    1,131,795 um2
+chosen core                     950 x 1,200                   1,140,000 um2
+utilization of the chosen core  588,533 / 1,140,000           51.6%
+side channel beside the SRAMs   (950 - 702.83) / 2            124 um
+==============================  ============================  ===============
+
+The partition is made wider rather than taller, because a partition taller
+than three quarters of the die height would reach into the fuse keep-out
+(section 8.2).
+
+8.2 Die, keep-out and corridor
+------------------------------
+
+The four partitions stand in a row on the south edge, each over its PHY, with
+plain channels of 40 um between them. The die is about 2:1, and the top logic
+and its two SRAMs use the strip along the north edge. The fuse keep-out fills
+the north-east corner, a fifth of the die width by a quarter of its height,
+with placement and routing blockages on every layer below TopMetal1. The main
+sizes and margins are derived in the following table (x from the west edge, y
+from the south edge).
+
+==================================  ================================  ================
+Quantity                            Arithmetic                        Value
+==================================  ================================  ================
+die width                           20 + 4 x 950 + 3 x 40 + 20        3,960 um
+die height                          3,960 / 2                         1,980 um
+keep-out                            3,960 / 5 by 1,980 / 4            792 x 495 um
+keep-out lower edge                 1,980 - 495                       y = 1,485 um
+keep-out west edge                  3,960 - 792                       x = 3,168 um
+north strip height                  1,980 - 1,200                     780 um
+``u_chan3`` west edge               20 + 3 x (950 + 40)               x = 2,990 um
+``u_chan3`` east edge               2,990 + 950                       x = 3,940 um
+corridor under the keep-out         1,485 - 1,200                     285 um
+``u_chan3`` north edge west of it   3,168 - 2,990                     178 um
+corridor tracks, Metal3 and Metal5  2 x 285 / 0.42                    1,357
+top-facing pins of a partition      interface specification, sec. 10  188
+==================================  ================================  ================
+
+The 20 um at the west and east ends holds the die's edge margin. The eastern
+partition's 188 top-facing nets need about 14% of the corridor's Metal3 and
+Metal5 tracks, which leaves room for the buffers that these long routes
+need. These figures are recomputed from the first synthesis and the first
+placement, and the floorplan check in CI holds the eastern partition's north
+edge clear of the keep-out.
+
+8.3 Inside the partition
+------------------------
+
+The two queue SRAMs sit at the south of the partition, stacked, with their pin
+edges facing north (orientation MX). The main logic fills the north part, from
+the top-facing pins down to the upper SRAM's pins. The upper SRAM's read data
+is captured beside its pins and the lower SRAM's in a band between the two
+macros. The side channels beside the SRAMs carry the lower SRAM's signals and
+the DFI nets to the south edge. The DFI pins are on the south edge in the PHY's
+pin order (integration notes, section 2), and the top-facing pins are on the
+north edge. One master serves all four places, so the pins are placed so that
+the eastern partition's pins are reached through the corridor.
+
+8.4 Top strip
+-------------
+
+The slot sequencer sits near the middle of the strip, so its routes to the
+four partitions are of similar length. The request intake sits near the
+``req_`` pins. The ``ntc_`` pins are in channel order from west to east, above
+their partitions where the keep-out allows (channel 3 just west of the
+keep-out). The ring pins are at the west end of the north edge.
+
+9 Clocking, scan and clock gates
+================================
+
+``clk`` enters on the north edge near the middle of the strip. The top clock
+tree drives the top registers, the two table SRAMs and the four partition
+clock pins, and it is balanced against the partition's internal insertion
+delay as given in the partition's timing views. ``ring_clk`` drives only the
+ring node. Clock-tree slew is measured on the final layout at every corner and
+mode by a script of the project (section 14.4).
+
+Every flip-flop is a scan flip-flop. The design has the 19 chains listed in
+the following table.
+
+============  ======  ==========================================
+Level         Chains  Clock
+============  ======  ==========================================
+``mcs_chan``  4 each  ``clk``
+``mcs_top``   2       ``clk``
+``mcs_top``   1       ``ring_clk`` (ring node)
+============  ======  ==========================================
+
+Chains are stitched by placement after the first global placement, never mix
+clocks and never end on the first stage of a synchronizer. The chains of a
+level are balanced in length.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable
+on ``scan_en``. They gate the pending-window entries, the FIFO head registers
+and the register banks.
+
+10 Power grid
+=============
+
+The partition grid uses Metal5 and TopMetal1. The SRAM supply pins are
+upright Metal4 stripes, so Metal5 straps cross them, and the partition's
+supply pins are on TopMetal1. The top grid uses TopMetal1 and TopMetal2 and
+joins the partitions' TopMetal1 pins through vias. TopMetal2 carries power
+only. The two table SRAMs at the top get Metal5 straps across their Metal4
+supply pins, in the same way as in the partition. Wide TopMetal2 lines keep
+5 um of spacing where one is wider than 5 um and they run side by side for more
+than 50 um, in straps and rings alike.
+
+A cell in a partition sees the drop of the top grid at the partition's pins
+plus the drop of the partition's own grid, because the drops add. The static
+IR-drop limit of 3% per rail is therefore shared between the levels as given
+in the following table (at the 1.2 V nominal supply).
+
+============  ======  ==========
+Level         Share   Drop
+============  ======  ==========
+``mcs_chan``  2%      24 mV
+``mcs_top``   1%      12 mV
+sum           3%      36 mV
+============  ======  ==========
+
+The larger share goes to the partition, which holds most of the cells and the
+queue SRAMs on the thinner layers.
+
+11 Timing budgets
+=================
+
+Setup is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
+at the slow and the fast corner. The uncertainty is 220 ps for setup and 50 ps
+for hold on every clock in every mode. The budgets at the block edge are given
+in the integration notes, section 8. In ``shift`` mode every port has 10 ns of
+its 40 ns period.
+
+Every signal between the top and a partition except the notice is registered
+at both ends, so each crossing has one full cycle for its route. The notice is
+registered in the partition and reaches the block edge through the top's
+wiring, so its partition output budget is the block's 3.3 ns output delay plus
+the top route. The slot broadcast is registered at the top and captured in
+every partition, so all four act on a window change in the same cycle. The
+partition's own port budgets are derived from these rules and the placed
+routes in the document "Port budgets". They are held to in flat timing with
+extracted parasitics across both levels and all four instances.
+
+The crossings between ``clk`` and ``ring_clk`` pass only through the handshake
+of section 3.3. Their data paths are bounded by a maximum delay shorter than
+the receiving period, because the fields are sampled only after the
+synchronized request or acknowledge, two cycles later. Every other timing
+exception carries its reason in the constraint file, and one inside a single
+clock domain also needs a proof or a testbench assertion.
+
+12 Sizing
+=========
+
+The pending-window depth D sets the size of the partition. It is planned at 4
+and may be set from 2 to 6. The selector loop is synthesized and placed first,
+because its depth grows with 8 x D entries. The first estimate at D = 4 is about
+5.8 ns of logic against about 6 ns available at the slow corner. Cells are
+counted at the first synthesis, and D is then chosen to come nearest to the
+planned count, within the depths at which the loop closes. If the count still
+differs with D set, the estimate is corrected, and nothing is added or removed
+to reach a size.
+
+13 Late ECO
+===========
+
+After sign-off one rule is added. A backfilled ACT must leave the next
+window's owner an activate within tFAW. When the next window is a partition
+window, a backfill ACT at DRAM clock t is issued only if, counting it, fewer
+than four ACTs fall in the last tFAW DRAM clocks before the next window's
+first DRAM clock. For a current window that starts in cycle S and lasts L
+cycles that clock is 2(S + L). The next owner can then issue an ACT as soon as
+its window starts. Owner ACTs are not limited by the rule.
+
+The change is confined to the partition's slot-fit check, which already holds
+the ACT history for tFAW and receives the window end and the next owner on its
+``slot_`` ports, so no pin changes. The ECO is applied as a script to the
+frozen, routed partition database, with the outline and pins kept and one
+master in all four places. The frozen RTL and scripts stay as they are, and
+the RTL change is a patch that make applies to a copy. The ECO must meet the
+following conditions.
+
+* Fewer than 5% of the partition's cells are changed.
+* The ECO netlist is equivalent to the patched RTL.
+* Flat timing across both levels passes again.
+* Both levels sign off again with the same limits, under their own sign-off
+  configurations with a ``[frozen]`` table.
+
+The ECO database is the release.
+
+14 Verification and sign-off
+============================
+
+14.1 Testbench
+--------------
+
+The reference model and this specification come before the RTL. The
+self-checking testbench drives ``mcs_top`` and is written from the
+specifications by someone other than the RTL's author. On every DFI command it
+checks DRAM timing and bank legality against the DRAM part's own timing,
+window ownership and slot fit. It checks same-address order, budgets, credits,
+refusals, notices and ECC against the reference model. Its runs are selected
+with ``+test=NAME`` and listed in the following table.
+
+============  ===========================================================
+Run           Cases
+============  ===========================================================
+workload      full row-hit load on all channels, window changes and
+              refresh, activity for power
+latency       owner row hits into idle channels
+resets        each reset alone and together at 200 ns, in mid-traffic,
+              from a random start, in each cycle of a ring transfer, with
+              an access in the first cycle after release
+order         same-address pairs and triples behind each turnaround,
+              refusals and resends
+fit           window lengths swept across the thresholds, owed columns,
+              turnarounds, backfill at the window end
+owner         bank windows filled by prefetches and leftovers, eviction
+windows       table swap armed in each cycle of the last window, flags at
+              window changes, idle and maintenance windows
+notice        notice against each column command, PHY data timing model
+ecc           single and double errors injected
+init          DRAM initialization over the ring, manual commands
+random        random traffic and tables under every checker
+refresh       refresh fit, debt, forced refresh
+============  ===========================================================
+
+14.2 Figures
+------------
+
+The testbench prints the figures in the following table. Their values are
+taken from the runs and recorded in runs/.
+
+=====================  =========  ========  ===============================
+Figure                 Limit      Run       Measured as
+=====================  =========  ========  ===============================
+``row_hit_mbps``       >= 1,100   workload  lowest channel's rate in MB/s
+``owner_hit_latency``  <= 10      latency   largest latency in cycles
+=====================  =========  ========  ===============================
+
+``row_hit_mbps`` is measured inside owner windows on a steady row-hit stream.
+In each window the intervals from the first to the last column command of the
+stream are summed, and the rate is 16 bytes times the number of intervals over
+their summed time. A column command every two cycles gives 1,100 MB/s. The
+workload run also prints the sustained rate over whole passes of the table,
+with window changes and refresh, beside the rate that the table and refresh
+allow.
+
+``owner_hit_latency`` counts cycles from the acceptance cycle a to the DFI
+cycle of the request's first column command, for an owner's row hit with no
+other request pending in its channel and at least the hit threshold plus 8
+cycles left in the owner's window at acceptance.
+
+The sign-off command reads the two figures as ``bench_row_hit_mbps`` and
+``bench_owner_hit_latency`` and holds them to the limits above.
+
+14.3 Models
+-----------
+
+The DDR2 bank protocol and the selector pipeline are model-checked before the
+selector's RTL is written, in two small Murphi models at the smallest sizes at
+which requests collide. ``ddr2_bank`` treats the commands as messages to the
+banks, and a command that a bank state does not expect is an error.
+``selector_pipeline`` follows the pipeline cycle by cycle with all its tables
+and only the stalls and bypasses given here. Both check ownership, data, order
+and deadlock. ``make model`` runs them outside CI. Each counterexample becomes
+a testbench case, and what each model leaves out is stated with it.
+
+14.4 Sign-off
+-------------
+
+Sign-off is the installed command ``signoff``, configured for ``mcs_chan``
+(tested where it stands, by the top's testbench) and for ``mcs_top``, with
+separate configurations for the ECO. ``make signoff`` rebuilds every level from
+a clean checkout to GDS, ECO included, and runs the command and the project's
+own scripts. These scripts cover the following.
+
+* Scan shift simulation through all 19 chains.
+* A four-state simulation in which no control output is unknown after reset.
+* Flat timing across both levels and all four instances.
+* Utilization, keep-out, pin sides, macro orientation, chains and routing
+  layers, also run in CI on the placed design.
+* Clock-tree slew at every pin of the tree, at every corner and mode.
+* The TopMetal2 spacing rule of section 10.
+
+The design is signed off when one such run gives SIGNOFF PASS at every level
+and these scripts pass. Until then each miss is listed in signoff/pending with
+its figure. CI runs the sign-off command on the lock, the design and the
+testbench, with mutants and, from RTL freeze on, coverage. It also runs the
+flow through global placement of ``mcs_chan`` with an equivalence check of its
+last netlist, the early check on every level and the floorplan check.
