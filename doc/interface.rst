@@ -78,8 +78,10 @@ While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring input flits
 are ignored. A ring access whose core half is in progress completes in the
 core domain, and its response is discarded. The core domain continues
 without interruption, and the handshake between the domains returns to
-idle, so no access is repeated or left hanging. The first frame after the
-release is served normally.
+idle, so no access is repeated or left hanging. Because the release is
+synchronized, flits in the first two ``ring_clk`` cycles after
+``ring_rst_n`` rises are ignored. A frame that starts on the third cycle or
+later is served normally.
 
 3 Top-level ports
 =================

@@ -99,9 +99,14 @@ side sees the request through a two-stage synchronizer, makes the access and
 raises an acknowledge level, which returns through a second synchronizer. The
 request falls, then the acknowledge falls. A reset of either side drives its
 own level low. The other side sees that level fall and returns to idle, so an
-access is neither repeated nor left waiting. After a ring reset the ring side
-starts a new request only once it sees the acknowledge low, which covers the
-case of a core access still completing.
+access is neither repeated nor left waiting. The core side also returns a busy level
+through a third synchronizer while it holds an access. After a ring reset
+the ring side starts a new request only once it sees both the acknowledge
+and the busy level low. Waiting for the acknowledge alone is not enough,
+because a late acknowledge of an access cut off by the ring reset would be
+taken as the answer to the next frame. The ring side also checks the core
+reset flag one cycle after it takes the read data, so a core reset that
+races the acknowledge gives an error response rather than data 0.
 
 The ring side also keeps a flag that the core is in reset. It is set
 asynchronously by the core reset and released through a two-stage
