@@ -1,0 +1,95 @@
+# ===========================================================================
+# settings.tcl
+# Layout settings of the top level by stage
+# ===========================================================================
+
+set design              mcs_top
+set threads             4
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+set site                CoreSite
+set chan_master         mcs_chan
+set table_master        RM_IHPSG13_1P_256x32_c2_bm_bist
+
+set tie_ports           {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+
+# Cells that placement and repair must not add
+set dont_use_cells      {sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+                         sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+                         sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Four partitions in a row along the south edge, channel 0 westmost. The die
+# width follows from the partition outline and the height from the aspect.
+set aspect              2.0
+set side_margin         20.16
+set channel_width       30.24
+set core_margin         {17.28 18.90}
+set dfi_band_rows       4
+set north_strip_min     400.0
+set track_pitch         {0.48 0.42}
+
+# Fuse keep-out in the north-east corner, as shares of the die
+set keepout_share       {0.20 0.25}
+
+# Row halo around macros, and the free band under the SRAM pins
+set macro_halo          {5.04 3.78}
+set table_pin_halo      10.0
+
+# Table SRAMs side by side at the middle of the north edge, pins south
+set table_gap           30.24
+set table_orientation   R0
+
+# Pins
+set pin_layer           Metal4
+set pin_layer_across    Metal3
+set pin_size            {0.20 0.72}
+set pin_group_width     240.0
+set pin_clearance       20.0
+set ring_pin_span       300.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# TopMetal2 lines stay at most 5 um wide
+set ring_width          4.0
+set ring_spacing        2.0
+set ring_offset         2.0
+set rail_width          0.44
+set mesh_width          2.0
+set mesh_pitch          75.6
+set strap_width         4.0
+set strap_pitch         75.6
+set top_strap_width     4.0
+set top_strap_pitch     60.0
+set top_strap_spacing   5.0
+set table_strap_width   2.0
+set table_strap_pitch   20.0
+set table_strap_offset  5.0
+set table_grid_halo     2.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_enable         scan_en
+set scan_inputs         scan_in
+set scan_outputs        scan_out
+set scan_first_chain    16
+set scan_chains         {clk 2 ring_clk 1}
+set scan_band           40.0
+set scan_twins          {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+                         sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                         sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+                         sg13g2_dfrbp_2  sg13g2_sdfrbp_2}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set signal_layers       {Metal2 TopMetal1}
+set place_density       0.60
+set capture_depth       22.68
+set slack_target        -0.36
