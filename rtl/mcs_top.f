@@ -1,3 +1,4 @@
+rtl/mcs_clock_gate.sv
 rtl/mcs_sync.sv
 rtl/mcs_reset_sync.sv
 rtl/mcs_sram_1p_256x32.sv
