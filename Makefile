@@ -1,0 +1,255 @@
+# ===========================================================================
+# Makefile
+# Build of the scheduler by level and stage
+# ===========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL       ?= mcs_chan
+THREADS     := 4
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+PLATFORM     := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+QUEUE_RAM    := RM_IHPSG13_2P_256x32_c2_bm_bist
+TABLE_RAM    := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+TECH_LEF     := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF     := $(PLATFORM)/lef/sg13g2_stdcell.lef
+KIT_RC       := $(PLATFORM)/setRC.tcl
+
+# Liberty by corner: cells, then each memory
+CORNERS      := slow typ fast
+CELL_LIB_slow := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+RAM_CORNER_slow := slow_1p08V_125C
+RAM_CORNER_typ  := typ_1p20V_25C
+RAM_CORNER_fast := fast_1p32V_m55C
+ram_lib = $(SRAM_DIR)/lib/$(1)_$(RAM_CORNER_$(2)).lib
+ram_lef = $(SRAM_DIR)/lef/$(1).lef
+
+# A stamp file is rewritten only when the content of its inputs changes, so
+# a stage is redone for a changed input and never for a newer date.
+# $(call hash_inputs,FILES)
+hash_inputs = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
+              { if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi; }
+
+# The tools' versions count as an input of every stage
+TOOL_STAMP := build/tool_versions.txt
+$(TOOL_STAMP): FORCE
+	@mkdir -p $(@D)
+	@{ $(TOOL_VERSIONS); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call run_logged,LOG,COMMAND): the log stays, its key lines are shown
+run_logged = mkdir -p $(dir $(1)) && \
+             { $(2) > $(1) 2>&1 || { tail -40 $(1); echo "failed, see $(1)"; exit 1; }; } && \
+             { grep -E '^(outline|scan|timing|check):' $(1) || true; }
+
+# ---------------------------------------------------------------------------
+# Channel partition
+# ---------------------------------------------------------------------------
+CHAN          := mcs_chan
+CHAN_BUILD    := build/$(CHAN)
+CHAN_FLOW     := flow/$(CHAN)
+CHAN_RTL_LIST ?= rtl/$(CHAN).f
+CHAN_SDC      := constraints/$(CHAN).func.sdc
+CHAN_LOGS     := $(CHAN_BUILD)/logs
+CHAN_REPORTS  := $(CHAN_BUILD)/reports
+CHAN_STAMPS   := $(CHAN_BUILD)/stamps
+
+CHAN_RTL      := $(if $(wildcard $(CHAN_RTL_LIST)),$(filter %.sv %.v %.svh %.vh,$(shell cat $(CHAN_RTL_LIST))))
+CHAN_LEFS     := $(TECH_LEF) $(CELL_LEF) $(call ram_lef,$(QUEUE_RAM))
+CHAN_LIBS_slow := $(CELL_LIB_slow) $(call ram_lib,$(QUEUE_RAM),slow)
+CHAN_LIBS_typ  := $(CELL_LIB_typ)  $(call ram_lib,$(QUEUE_RAM),typ)
+CHAN_LIBS_fast := $(CELL_LIB_fast) $(call ram_lib,$(QUEUE_RAM),fast)
+CHAN_NETLIST  := $(CHAN_BUILD)/1_synth/$(CHAN).v
+CHAN_COMMON   := flow/common/open.tcl $(CHAN_FLOW)/settings.tcl $(CHAN_SDC) tools/tools.mk $(TOOL_STAMP)
+
+# Placed views for the top level and sign-off
+CHAN_PLACED_DEF := $(CHAN_BUILD)/3_2_stitch.def
+CHAN_DETAIL_DEF := $(CHAN_BUILD)/3_3_detail.def
+CHAN_LEF        := $(CHAN_BUILD)/abstract/$(CHAN).lef
+CHAN_VIEW_LIBS  := $(foreach corner,$(CORNERS),$(CHAN_BUILD)/abstract/$(CHAN)_$(corner).lib)
+
+CHAN_ENV = KIT_LEFS="$(CHAN_LEFS)" KIT_LIBS="$(CHAN_LIBS_slow)" KIT_RC=$(KIT_RC) \
+           FUNC_SDC=$(CHAN_SDC) THREADS=$(THREADS)
+
+# Synthesis
+$(CHAN_STAMPS)/1_synth: $(CHAN_RTL_LIST) $(TOOL_STAMP) FORCE
+	@$(call hash_inputs,$(CHAN_RTL_LIST) $(CHAN_RTL) $(CHAN_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOOL_STAMP) \
+	    $(CHAN_LIBS_slow) $(call ram_lib,$(TABLE_RAM),slow))
+
+$(CHAN_NETLIST): $(CHAN_STAMPS)/1_synth
+	@echo "synthesis of $(CHAN)"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call run_logged,$(CHAN_LOGS)/1_synth.log,$(call synthesize,$(CHAN),$(CHAN_RTL_LIST),$(CHAN_SDC),$(@D),\
+	    $(CHAN_LIBS_slow) $(call ram_lib,$(TABLE_RAM),slow),$(CHAN_LEFS),rst_n))
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt
+
+# Layout stages: name, script, input, output, further inputs
+define chan_stage
+$(CHAN_STAMPS)/$(1): $(3) $(TOOL_STAMP) FORCE
+	@$$(call hash_inputs,$(3) $(2) $(CHAN_COMMON) $(5))
+
+$(4): $(CHAN_STAMPS)/$(1)
+	@echo "$(1) of $(CHAN)"
+	@$$(call run_logged,$(CHAN_LOGS)/$(1).log,$(CHAN_ENV) STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) \
+	    STAGE_RECORD=$(CHAN_REPORTS)/$(1).txt $$(call layout,$(2)))
+	@test -s $(4) || { echo "$(1) ended without writing $(4)"; exit 1; }
+endef
+
+$(eval $(call chan_stage,2_1_floorplan,$(CHAN_FLOW)/floorplan.tcl,$(CHAN_NETLIST),$(CHAN_BUILD)/2_1_floorplan.odb))
+$(eval $(call chan_stage,2_2_scan,$(CHAN_FLOW)/scan_swap.tcl,$(CHAN_BUILD)/2_1_floorplan.odb,$(CHAN_BUILD)/2_2_scan.odb,flow/common/scan.tcl))
+$(eval $(call chan_stage,2_3_grid,$(CHAN_FLOW)/grid.tcl,$(CHAN_BUILD)/2_2_scan.odb,$(CHAN_BUILD)/2_3_grid.odb))
+$(eval $(call chan_stage,3_1_global,$(CHAN_FLOW)/global_place.tcl,$(CHAN_BUILD)/2_3_grid.odb,$(CHAN_BUILD)/3_1_global.odb))
+$(eval $(call chan_stage,3_2_stitch,$(CHAN_FLOW)/scan_stitch.tcl,$(CHAN_BUILD)/3_1_global.odb,$(CHAN_BUILD)/3_2_stitch.odb,flow/common/scan.tcl))
+$(eval $(call chan_stage,3_3_detail,$(CHAN_FLOW)/detail_place.tcl,$(CHAN_BUILD)/3_2_stitch.odb,$(CHAN_BUILD)/3_3_detail.odb))
+
+# The stage that writes a database writes its DEF beside it
+$(CHAN_PLACED_DEF): $(CHAN_BUILD)/3_2_stitch.odb
+	@test -f $@ || { echo "$@ is missing: remove $< to rebuild both"; exit 1; }
+$(CHAN_DETAIL_DEF): $(CHAN_BUILD)/3_3_detail.odb
+	@test -f $@ || { echo "$@ is missing: remove $< to rebuild both"; exit 1; }
+
+# Abstract: LEF and one timing view a corner, each in a session of its own,
+# from constraints without the port drivers that name the slow library
+$(CHAN_STAMPS)/4_abstract: $(CHAN_BUILD)/3_3_detail.odb $(TOOL_STAMP) FORCE
+	@$(call hash_inputs,$< $(CHAN_FLOW)/abstract.tcl $(CHAN_COMMON))
+
+$(CHAN_LEF) $(CHAN_VIEW_LIBS) &: $(CHAN_STAMPS)/4_abstract
+	@echo "abstract of $(CHAN)"
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $(CHAN_SDC) > $(@D)/$(CHAN).views.sdc
+	@$(foreach corner,$(CORNERS),\
+	    $(call run_logged,$(CHAN_LOGS)/4_abstract_$(corner).log,$(CHAN_ENV) KIT_LIBS="$(CHAN_LIBS_$(corner))" \
+	        VIEW_CORNER=$(corner) VIEW_SDC=$(@D)/$(CHAN).views.sdc STAGE_INPUT=$(CHAN_BUILD)/3_3_detail.odb \
+	        STAGE_OUTPUT=$(@D) $(call layout,$(CHAN_FLOW)/abstract.tcl)) &&) true
+
+# Checks of the placed partition, run every time
+.PHONY: checks-$(CHAN)
+checks-$(CHAN): $(CHAN_BUILD)/3_2_stitch.odb
+	@echo "constraint and supply checks of $(CHAN)"
+	@$(call run_logged,$(CHAN_LOGS)/checks.log,$(CHAN_ENV) STAGE_INPUT=$< STAGE_RECORD=$(CHAN_REPORTS)/checks.txt \
+	    $(call layout,$(CHAN_FLOW)/checks.tcl))
+
+CHAN_SDC_LOGS := $(foreach stage,1_synth 2_1_floorplan 2_2_scan 2_3_grid 3_1_global 3_2_stitch,$(CHAN_LOGS)/$(stage).log)
+
+.PHONY: sdc-logs-$(CHAN)
+sdc-logs-$(CHAN): $(CHAN_BUILD)/3_2_stitch.odb
+	@echo "constraints that match nothing, in the logs of $(CHAN)"
+	@ls $(CHAN_SDC_LOGS) > /dev/null
+	@if grep -HE '$(SDC_UNMATCHED)' $(CHAN_SDC_LOGS); then \
+	    echo "constraints of $(CHAN) name objects that do not exist"; exit 1; fi
+
+.PHONY: equiv-$(CHAN)
+equiv-$(CHAN): $(CHAN_BUILD)/3_2_stitch.odb
+	@echo "equivalence of the placed $(CHAN) netlist with its RTL"
+	@$(call run_logged,$(CHAN_LOGS)/equiv.log,$(call prove_equal,$(CHAN_BUILD)/equiv,$(CHAN_RTL_LIST),\
+	    $(CHAN_BUILD)/3_2_stitch.v,$(CHAN_BUILD)/1_synth/stages,$(CELL_LIB_slow),$(call ram_lib,$(QUEUE_RAM),slow)))
+	@grep -E 'Verdict' $(CHAN_LOGS)/equiv.log
+
+CHECK_DEF ?= $(CHAN_DETAIL_DEF)
+check_floorplan = $(CHAN_ENV) CHECK_SETTINGS=$(CHAN_FLOW)/settings.tcl CHECK_DEF=$(1) \
+                  $(call layout,scripts/check_floorplan.tcl)
+
+.PHONY: check-floorplan-$(CHAN) ci-floorplan-$(CHAN) check-floorplan-test
+check-floorplan-$(CHAN): $(CHECK_DEF)
+	@$(call run_logged,$(CHAN_LOGS)/check_floorplan.log,$(call check_floorplan,$<))
+
+ci-floorplan-$(CHAN): $(CHAN_PLACED_DEF)
+	@$(call run_logged,$(CHAN_LOGS)/check_floorplan_placed.log,$(call check_floorplan,$<))
+
+# The floorplan check must fail on a DFI pin moved to the north edge
+check-floorplan-test: $(CHAN_PLACED_DEF)
+	@echo "floorplan check on a pin moved to the wrong edge"
+	@mkdir -p $(CHAN_BUILD)/tests
+	@$(call run_logged,$(CHAN_LOGS)/pin_on_wrong_edge.log,$(CHAN_ENV) CASE_INPUT=$< \
+	    CASE_OUTPUT=$(CHAN_BUILD)/tests/pin_on_wrong_edge.def $(call layout,tests/cases/pin_on_wrong_edge.tcl))
+	@if $(call check_floorplan,$(CHAN_BUILD)/tests/pin_on_wrong_edge.def) > $(CHAN_LOGS)/check_floorplan_bad.log 2>&1; then \
+	    echo "the floorplan check passed a DFI pin on the north edge"; exit 1; fi
+	@grep -q 'FAIL  pin_sides .*dfi_cke_p0' $(CHAN_LOGS)/check_floorplan_bad.log || \
+	    { echo "the floorplan check failed for another reason"; tail -20 $(CHAN_LOGS)/check_floorplan_bad.log; exit 1; }
+	@echo "check: the floorplan check fails on the moved pin, as it must"
+
+# Picture of the placed partition
+.PHONY: picture-$(CHAN)
+picture-$(CHAN): $(CHAN_DETAIL_DEF)
+	@$(call run_logged,$(CHAN_LOGS)/picture.log,KIT_LEFS="$(CHAN_LEFS)" PICTURE_DEF=$< \
+	    PICTURE=$(CHAN_BUILD)/3_3_detail.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash $(CHAN_FLOW)/picture.tcl)
+	@echo "picture: $(CHAN_BUILD)/3_3_detail.png"
+
+# Level targets
+.PHONY: synth-$(CHAN) floorplan-$(CHAN) place-$(CHAN) abstract-$(CHAN) early-$(CHAN) ci-flow-$(CHAN) \
+        timing-$(CHAN) clean-$(CHAN)
+synth-$(CHAN): $(CHAN_NETLIST)
+floorplan-$(CHAN): $(CHAN_BUILD)/2_3_grid.odb
+place-$(CHAN): $(CHAN_BUILD)/3_3_detail.odb timing-$(CHAN)
+abstract-$(CHAN): $(CHAN_LEF) $(CHAN_VIEW_LIBS)
+
+timing-$(CHAN): $(CHAN_BUILD)/3_2_stitch.odb
+	@cat $(CHAN_REPORTS)/3_2_stitch.txt $(wildcard $(CHAN_REPORTS)/3_3_detail.txt)
+
+early-$(CHAN): $(CHAN_PLACED_DEF)
+	signoff run signoff/$(CHAN).toml --early $(CHAN_PLACED_DEF)
+
+ci-flow-$(CHAN): checks-$(CHAN) sdc-logs-$(CHAN) equiv-$(CHAN) ci-floorplan-$(CHAN) check-floorplan-test timing-$(CHAN)
+
+clean-$(CHAN):
+	rm -rf $(CHAN_BUILD)
+
+# ---------------------------------------------------------------------------
+# Top level
+# ---------------------------------------------------------------------------
+include flow/mcs_top/stages.mk
+
+.PHONY: synth-mcs_top floorplan-mcs_top place-mcs_top abstract-mcs_top early-mcs_top check-floorplan-mcs_top \
+        picture-mcs_top clean-mcs_top
+synth-mcs_top:           top-synth
+floorplan-mcs_top:       top-floorplan
+place-mcs_top:           top-place
+check-floorplan-mcs_top: top-check
+picture-mcs_top:         top-picture
+clean-mcs_top:           top-clean
+
+abstract-mcs_top:
+	@echo "the top level is not used as a block and has no abstract"; exit 1
+
+early-mcs_top: $(TOP_PLACED)
+	signoff run signoff/mcs_top.toml --early $(TOP_BUILD)/detail_place.def
+
+# ---------------------------------------------------------------------------
+# Targets by level
+# ---------------------------------------------------------------------------
+.PHONY: synth floorplan place abstract early check-floorplan picture clean ci-flow bench model
+synth:           synth-$(LEVEL)
+floorplan:       floorplan-$(LEVEL)
+place:           place-$(LEVEL)
+abstract:        abstract-$(LEVEL)
+early:           early-$(LEVEL)
+check-floorplan: check-floorplan-$(LEVEL)
+picture:         picture-$(LEVEL)
+clean:           clean-$(LEVEL)
+
+# CI takes the partition through global placement and its checks
+ci-flow: ci-flow-$(CHAN)
+
+bench:
+	bash tb/run_bench.sh
+
+model:
+	$(MAKE) -f model/murphi/murphi.mk

@@ -1,0 +1,29 @@
+# ===========================================================================
+# abstract.tcl
+# Abstract LEF and one corner's timing view of the partition
+# ===========================================================================
+
+source flow/common/open.tcl
+source flow/mcs_chan/settings.tcl
+set_thread_count $threads
+
+open_checkpoint $env(STAGE_INPUT)
+read_sdc $env(VIEW_SDC)
+estimate_parasitics -placement
+
+set corner $env(VIEW_CORNER)
+set views  $env(STAGE_OUTPUT)
+
+# The signal layers count as taken over the whole die, so the top level
+# routes round the partition and not across it.
+if {$corner eq "slow"} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set region [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+    foreach layer $abstract_blocked_layers {
+        create_obstruction -region $region -layer $layer
+    }
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

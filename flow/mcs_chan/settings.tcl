@@ -1,0 +1,101 @@
+# ===========================================================================
+# settings.tcl
+# Layout settings of the channel partition by stage
+# ===========================================================================
+
+set design                  mcs_chan
+set threads                 4
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+set site                    CoreSite
+set queue_macro             RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_masters           [list $queue_macro]
+set tie_ports               {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+
+# Cells that placement and repair must not add
+set dont_use_cells          {sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+                             sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+                             sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sdfbbp_1}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The core is sized from the synthesized cells with room for the tree,
+# repair and hold buffers. Its height is held and its width follows.
+set utilization             0.52
+set growth                  1.20
+set core_height             1198.26
+set core_margin             {10.08 11.34}
+
+# Queue memories, stacked at the south with their pins to the north
+set macro_orientation       MX
+set macro_band              60.0
+set macro_halo              10.0
+
+# Side channels beside the memories, kept sparse for the routes south
+set side_channel            120.0
+set channel_density         40
+
+# Pins
+set pin_layer               Metal4
+set pin_size                {0.20 0.72}
+set pin_pitch_tracks        4
+set pin_gap_tracks          40
+set dfi_pin_pitch_tracks    3
+set dfi_pin_order           {cke_p0 cke_p1 cs_n_p0 cs_n_p1 odt_p0 odt_p1 ras_n_p0 ras_n_p1
+                             cas_n_p0 cas_n_p1 we_n_p0 we_n_p1 bank_p0 bank_p1
+                             address_p0 address_p1 init_start init_complete}
+set west_pin_groups         {cfg_ rq_ cr_}
+set middle_pin_group        {clk rst_n scan_en scan_in scan_out}
+set east_pin_groups         {slot_ ntc_}
+
+# Routing
+set signal_layers           {Metal2 Metal5}
+set track_pitch             {0.48 0.42}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_enable             scan_en
+set scan_inputs             scan_in
+set scan_outputs            scan_out
+set scan_chains             {clk 4}
+set scan_band               20.0
+set scan_twins              {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+                             sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                             sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+                             sg13g2_dfrbp_2  sg13g2_sdfrbp_2}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set rail_layer              Metal1
+set rail_width              0.44
+set strap_layer             TopMetal1
+set strap_width             3.2
+set strap_pitch             60.48
+set strap_offset            12.0
+set supply_pin_layer        TopMetal1
+
+# Straps across the memories' upright supply pins
+set macro_strap_layer       Metal5
+set macro_strap_width       2.0
+set macro_strap_pitch       20.0
+set macro_strap_offset      5.0
+
+# A narrow halo of the memory grid keeps the vias of the rails beside it
+set macro_grid_halo         {1.0 1.0}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density           0.60
+set slack_target            -0.36
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+# Layers that the abstract blocks over the whole outline
+set abstract_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
