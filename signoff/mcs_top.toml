@@ -1,0 +1,74 @@
+# ===========================================================================
+# mcs_top.toml
+# Sign-off configuration of the top level
+# ===========================================================================
+
+include = "signoff/mcs_top.limits.toml"
+design  = "designs/mcs_top.json"
+patience = 4
+
+[files]
+synth = "build/mcs_top/synth/mcs_top.v"
+def   = "build/mcs_top/final/mcs_top.def"
+gds   = "build/mcs_top/final/mcs_top.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/mcs_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mcs_top.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Memories and the hardened partition
+# ---------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "mcs_chan"
+lef  = "build/mcs_chan/abstract/mcs_chan.lef"
+gds  = "build/mcs_chan/final/mcs_chan.gds"
+lib  = { slow = "build/mcs_chan/abstract/mcs_chan_slow.lib", typical = "build/mcs_chan/abstract/mcs_chan_typ.lib", fast = "build/mcs_chan/abstract/mcs_chan_fast.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained after global placement"
+
+# ---------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "both resets assert asynchronously and are released through their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request"]
+reason = "request level of the ring-to-core handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_port.acknowledge", "u_ring_port.busy"]
+reason = "acknowledge and busy levels of the handshake back to the ring"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.access_*"]
+reason = "access fields held stable while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.access_read_data"]
+reason = "read data held stable while the synchronized acknowledge is high"
