@@ -448,7 +448,8 @@ REF to any command               tRFC
 MRS to any command               2
 ===============================  ==========================================
 
-A REF or MRS is issued only with every bank precharged.
+A PRE all keeps the PRE distances of every open bank. A REF or MRS is
+issued only with every bank precharged.
 
 8.2 Windows and fit
 -------------------
@@ -462,12 +463,29 @@ same rule. Priority: the remaining commands of started requests, then the
 owner's column commands, the owner's row commands, backfill column
 commands and backfill row commands.
 
+No PRE or ACT is issued to a bank while a started request in it still owes
+a column command. A backfill request is not started in a bank in which an
+owner entry waits for its PRE or ACT, because backfill row hits would
+otherwise keep pushing the owner's PRE out by the RD-to-PRE distance. An
+owner request that is in its bank window when the window starts is issued
+in that window if the window is at least twice the owner's conflict
+threshold long. Shorter windows are legal but carry no such guarantee.
+
+The loader serves the current owner's queue first, then the next owner's,
+then the others in turn. An entry freed by a last burst can take a new
+request from the next cycle. The blocked mark and the eviction victim are
+chosen after the command of the same cycle, so an entry whose last burst
+issues in the cycle of an insertion does not block the inserted entry, and
+an entry started in the cycle of an eviction is not evicted. An entry
+inserted in the last cycle of a window takes the next window's flags.
+
 The last free entry of a bank window can be taken only by the current or
 the next owner. When the current owner's oldest queued request finds its
 bank window full of entries of other partitions, the loader evicts the
 youngest unstarted entry of another partition on which no entry depends,
 and returns it to the head of its partition's queue, so it is loaded
-again later in order.
+again later in order. Entries of that partition already read from the
+queue behind it are read again after it.
 
 8.3 Same-address order
 ----------------------
