@@ -100,14 +100,15 @@ $(CHAN_NETLIST): $(CHAN_STAMPS)/1_synth
 	    $(CHAN_LIBS_slow) $(call ram_lib,$(TABLE_RAM),slow),$(CHAN_LEFS),rst_n))
 	@grep -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt
 
-# Layout stages: name, script, input, output, further inputs
+# Layout stages: name, script, input, output, further inputs, more environment
 define chan_stage
 $(CHAN_STAMPS)/$(1): $(3) $(TOOL_STAMP) FORCE
 	@$$(call hash_inputs,$(3) $(2) $(CHAN_COMMON) $(5))
 
 $(4): $(CHAN_STAMPS)/$(1)
 	@echo "$(1) of $(CHAN)"
-	@$$(call run_logged,$(CHAN_LOGS)/$(1).log,$(CHAN_ENV) STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) \
+	@rm -f $(CHAN_REPORTS)/$(1).txt
+	@$$(call run_logged,$(CHAN_LOGS)/$(1).log,$(CHAN_ENV) $(6) STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) \
 	    STAGE_RECORD=$(CHAN_REPORTS)/$(1).txt $$(call layout,$(2)))
 	@test -s $(4) || { echo "$(1) ended without writing $(4)"; exit 1; }
 endef
@@ -119,16 +120,62 @@ $(eval $(call chan_stage,3_1_global,$(CHAN_FLOW)/global_place.tcl,$(CHAN_BUILD)/
 $(eval $(call chan_stage,3_2_stitch,$(CHAN_FLOW)/scan_stitch.tcl,$(CHAN_BUILD)/3_1_global.odb,$(CHAN_BUILD)/3_2_stitch.odb,flow/common/scan.tcl))
 $(eval $(call chan_stage,3_3_detail,$(CHAN_FLOW)/detail_place.tcl,$(CHAN_BUILD)/3_2_stitch.odb,$(CHAN_BUILD)/3_3_detail.odb))
 
+# From the clock tree on, the stages time the slow and fast corners together
+# and repair hold in shift mode too
+CHAN_SHIFT_SDC  := constraints/$(CHAN).shift.sdc
+CHAN_KIT_RCX    := $(PLATFORM)/IHP_rcx_patterns.rules
+CHAN_CORNER_ENV := TIMING_CORNERS="slow fast" KIT_LIBS_slow="$(CHAN_LIBS_slow)" KIT_LIBS_fast="$(CHAN_LIBS_fast)" \
+                   SHIFT_SDC=$(CHAN_SHIFT_SDC)
+CHAN_CORNER_INPUTS := $(CHAN_SHIFT_SDC) $(CHAN_LIBS_fast)
+CHAN_FINAL      := $(CHAN_BUILD)/final
+
+$(eval $(call chan_stage,4_1_cts,$(CHAN_FLOW)/clock_tree.tcl,$(CHAN_BUILD)/3_3_detail.odb,$(CHAN_BUILD)/4_1_cts.odb,\
+    flow/common/fanout_tree.tcl $(CHAN_CORNER_INPUTS),$(CHAN_CORNER_ENV)))
+$(eval $(call chan_stage,5_1_grt,$(CHAN_FLOW)/global_route.tcl,$(CHAN_BUILD)/4_1_cts.odb,$(CHAN_BUILD)/5_1_grt.odb,\
+    $(CHAN_CORNER_INPUTS),$(CHAN_CORNER_ENV)))
+$(eval $(call chan_stage,5_2_drt,$(CHAN_FLOW)/detail_route.tcl,$(CHAN_BUILD)/5_1_grt.odb,$(CHAN_BUILD)/5_2_drt.odb,\
+    $(CHAN_CORNER_INPUTS),$(CHAN_CORNER_ENV)))
+$(eval $(call chan_stage,6_final,$(CHAN_FLOW)/final.tcl,$(CHAN_BUILD)/5_2_drt.odb,$(CHAN_FINAL)/$(CHAN).odb,\
+    $(CHAN_CORNER_INPUTS) $(CHAN_KIT_RCX),$(CHAN_CORNER_ENV) KIT_RCX=$(CHAN_KIT_RCX)))
+
 # The stage that writes a database writes its DEF beside it
 $(CHAN_PLACED_DEF): $(CHAN_BUILD)/3_2_stitch.odb
 	@test -f $@ || { echo "$@ is missing: remove $< to rebuild both"; exit 1; }
 $(CHAN_DETAIL_DEF): $(CHAN_BUILD)/3_3_detail.odb
 	@test -f $@ || { echo "$@ is missing: remove $< to rebuild both"; exit 1; }
 
+# Final views beside the final database
+CHAN_FINAL_DEF  := $(CHAN_FINAL)/$(CHAN).def
+CHAN_FINAL_SPEF := $(foreach corner,$(CORNERS),$(CHAN_FINAL)/$(CHAN)_$(corner).spef)
+$(CHAN_FINAL_DEF) $(CHAN_FINAL)/$(CHAN).v $(CHAN_FINAL_SPEF): $(CHAN_FINAL)/$(CHAN).odb
+	@test -f $@ || { echo "$@ is missing: remove $< to rebuild the final views"; exit 1; }
+
+# GDS: the routed DEF streamed with the cells' and the memory's layouts. The
+# layer properties are a run-time copy of the kit's, given the LEFs' full
+# paths, because KLayout reads them from the DEF's folder and drops the vias
+# with only a warning where it finds none.
+CHAN_GDS       := $(CHAN_FINAL)/$(CHAN).gds
+CHAN_LAYOUTS   := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(QUEUE_RAM).gds
+KIT_LAYERS     := $(PLATFORM)/sg13g2.lyt
+KIT_LAYER_MAP  := $(PLATFORM)/sg13g2.map
+# Bit-cell corners and edges of the memories have no layout of their own
+EMPTY_CELLS    := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(CHAN_GDS): $(CHAN_FINAL_DEF)
+	@echo "GDS of $(CHAN)"
+	@sed -e 's#<lef-files></lef-files>#$(foreach lef,$(CHAN_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' \
+	     -e 's#<map-file>[^<]*</map-file>#<map-file>$(KIT_LAYER_MAP)</map-file>#' \
+	     $(KIT_LAYERS) > $(CHAN_FINAL)/$(CHAN).lyt
+	@$(call run_logged,$(CHAN_LOGS)/6_gds.log,GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz \
+	    -rd design_name=$(CHAN) -rd in_def=$(abspath $<) -rd in_files="$(CHAN_LAYOUTS)" -rd seal_file= \
+	    -rd tech_file=$(abspath $(CHAN_FINAL)/$(CHAN).lyt) -rd layer_map= -rd out_file=$(abspath $@) \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+	@if grep -q '^\[ERROR\]' $(CHAN_LOGS)/6_gds.log; then grep '^\[ERROR\]' $(CHAN_LOGS)/6_gds.log; rm -f $@; exit 1; fi
+
 # Abstract: LEF and one timing view a corner, each in a session of its own,
 # from constraints without the port drivers that name the slow library
-$(CHAN_STAMPS)/4_abstract: $(CHAN_BUILD)/3_3_detail.odb $(TOOL_STAMP) FORCE
-	@$(call hash_inputs,$< $(CHAN_FLOW)/abstract.tcl $(CHAN_COMMON))
+$(CHAN_STAMPS)/4_abstract: $(CHAN_FINAL)/$(CHAN).odb $(TOOL_STAMP) FORCE
+	@$(call hash_inputs,$< $(CHAN_FINAL_SPEF) $(CHAN_FLOW)/abstract.tcl $(CHAN_COMMON) $(CHAN_LIBS_typ) $(CHAN_LIBS_fast))
 
 $(CHAN_LEF) $(CHAN_VIEW_LIBS) &: $(CHAN_STAMPS)/4_abstract
 	@echo "abstract of $(CHAN)"
@@ -136,8 +183,8 @@ $(CHAN_LEF) $(CHAN_VIEW_LIBS) &: $(CHAN_STAMPS)/4_abstract
 	@grep -v '^set_driving_cell' $(CHAN_SDC) > $(@D)/$(CHAN).views.sdc
 	@$(foreach corner,$(CORNERS),\
 	    $(call run_logged,$(CHAN_LOGS)/4_abstract_$(corner).log,$(CHAN_ENV) KIT_LIBS="$(CHAN_LIBS_$(corner))" \
-	        VIEW_CORNER=$(corner) VIEW_SDC=$(@D)/$(CHAN).views.sdc STAGE_INPUT=$(CHAN_BUILD)/3_3_detail.odb \
-	        STAGE_OUTPUT=$(@D) $(call layout,$(CHAN_FLOW)/abstract.tcl)) &&) true
+	        VIEW_CORNER=$(corner) VIEW_SDC=$(@D)/$(CHAN).views.sdc VIEW_SPEF=$(CHAN_FINAL)/$(CHAN)_$(corner).spef \
+	        STAGE_INPUT=$(CHAN_FINAL)/$(CHAN).odb STAGE_OUTPUT=$(@D) $(call layout,$(CHAN_FLOW)/abstract.tcl)) &&) true
 
 # Checks of the placed partition, run every time
 .PHONY: checks-$(CHAN)
@@ -193,13 +240,26 @@ picture-$(CHAN): $(CHAN_DETAIL_DEF)
 	    openroad -exit -no_splash $(CHAN_FLOW)/picture.tcl)
 	@echo "picture: $(CHAN_BUILD)/3_3_detail.png"
 
+# Picture of the routed partition
+CHAN_PICTURE := $(CHAN_FINAL)/$(CHAN).png
+$(CHAN_PICTURE): $(CHAN_FINAL_DEF) $(CHAN_FLOW)/picture.tcl
+	@$(call run_logged,$(CHAN_LOGS)/picture_final.log,KIT_LEFS="$(CHAN_LEFS)" PICTURE_DEF=$< \
+	    PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(CHAN_FLOW)/picture.tcl)
+	@echo "picture: $@"
+
 # Level targets
 .PHONY: synth-$(CHAN) floorplan-$(CHAN) place-$(CHAN) abstract-$(CHAN) early-$(CHAN) ci-flow-$(CHAN) \
-        timing-$(CHAN) clean-$(CHAN)
+        timing-$(CHAN) clean-$(CHAN) cts-$(CHAN) route-$(CHAN) final-$(CHAN) gds-$(CHAN) layout-$(CHAN)
 synth-$(CHAN): $(CHAN_NETLIST)
 floorplan-$(CHAN): $(CHAN_BUILD)/2_3_grid.odb
 place-$(CHAN): $(CHAN_BUILD)/3_3_detail.odb timing-$(CHAN)
 abstract-$(CHAN): $(CHAN_LEF) $(CHAN_VIEW_LIBS)
+cts-$(CHAN): $(CHAN_BUILD)/4_1_cts.odb
+route-$(CHAN): $(CHAN_BUILD)/5_2_drt.odb
+final-$(CHAN): $(CHAN_FINAL)/$(CHAN).odb
+gds-$(CHAN): $(CHAN_GDS)
+layout-$(CHAN): $(CHAN_GDS) $(CHAN_LEF) $(CHAN_VIEW_LIBS) $(CHAN_PICTURE)
+	@cat $(foreach stage,4_1_cts 5_1_grt 5_2_drt 6_final,$(CHAN_REPORTS)/$(stage).txt)
 
 timing-$(CHAN): $(CHAN_BUILD)/3_2_stitch.odb
 	@cat $(CHAN_REPORTS)/3_2_stitch.txt $(wildcard $(CHAN_REPORTS)/3_3_detail.txt)

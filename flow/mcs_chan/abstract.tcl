@@ -7,15 +7,17 @@ source flow/common/open.tcl
 source flow/mcs_chan/settings.tcl
 set_thread_count $threads
 
-open_checkpoint $env(STAGE_INPUT)
-read_sdc $env(VIEW_SDC)
-estimate_parasitics -placement
-
 set corner $env(VIEW_CORNER)
 set views  $env(STAGE_OUTPUT)
 
-# The signal layers count as taken over the whole die, so the top level
-# routes round the partition and not across it.
+open_checkpoint $env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_sdc $env(VIEW_SDC)
+read_spef $env(VIEW_SPEF)
+
+# The top routes over the partition only on TopMetal1 and TopMetal2, so the
+# signal layers count as taken over the whole die. The supply pins on
+# TopMetal1 stay pins.
 if {$corner eq "slow"} {
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -23,7 +25,7 @@ if {$corner eq "slow"} {
     foreach layer $abstract_blocked_layers {
         create_obstruction -region $region -layer $layer
     }
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    write_abstract_lef $views/$design.lef
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

@@ -1,6 +1,6 @@
 # ===========================================================================
 # picture.tcl
-# Picture of the placed partition
+# Picture of the partition from its DEF
 # ===========================================================================
 
 foreach lef $env(KIT_LEFS) {

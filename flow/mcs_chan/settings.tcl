@@ -95,6 +95,52 @@ set place_density           0.60
 set slack_target            -0.36
 
 # ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# The cells' fanout limit of 8 holds on clock nets too, so the leaf clusters
+# stay at 8 sinks. The slew aim is the typical-corner limit, met at slow.
+set clock_cluster_size      8
+set clock_max_slew          0.150
+set clock_max_skew          0.150
+
+# Scan enable and the synchronized reset reach every flip-flop. The upper
+# levels of their trees span the core and take stronger buffers.
+set fanout_tree_ports       {scan_en rst_n}
+set fanout_tree_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set fanout_tree_size        8
+
+# The memories' inputs need more hold than the corner's own estimate shows
+set hold_margin             0.10
+set setup_margin            0.0
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Capacity taken off each layer. Metal2 is kept light for pin access, which
+# speeds up the detailed route.
+set layer_adjustments       {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Setup on global-route estimates read 0.37 ns better than on the extracted
+# layout at slow, so repair on those estimates aims that much past zero.
+set route_setup_margin      0.35
+
+set antenna_diode           sg13g2_antennanp
+set antenna_margin          10
+
+# ---------------------------------------------------------------------------
+# Detailed route and fill
+# ---------------------------------------------------------------------------
+# Decap cells break the Metal1 spacing rule of the kit, so the rows get
+# plain fill only.
+set filler_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------------------
+# Final views
+# ---------------------------------------------------------------------------
+# The kit's extraction rules are nominal. Slow and fast take the spread of
+# its maximum and minimum rule sets on capacitance.
+set extraction_corners      {slow 1.12 typ 1.00 fast 0.88}
+
+# ---------------------------------------------------------------------------
 # Abstract
 # ---------------------------------------------------------------------------
 # Layers that the abstract blocks over the whole outline
