@@ -1,0 +1,192 @@
+// ===========================================================================
+// mcs_chan_slot_fit.sv
+// Slot-fit check against the end of the window
+// ===========================================================================
+
+module mcs_chan_slot_fit
+  import mcs_chan_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Timing registers, DRAM clocks
+  input  logic [7:0]  t_rcd,
+  input  logic [7:0]  t_rp,
+  input  logic [7:0]  t_ras,
+  input  logic [7:0]  t_rc,
+  input  logic [7:0]  t_wtr,
+  input  logic [7:0]  t_cl,
+  input  logic [7:0]  t_wl,
+  input  logic [7:0]  t_rfc,
+
+  // Window
+  input  logic [1:0]  slot_kind,
+  input  logic [11:0] slot_left,
+
+  // Command decided this cycle
+  input  logic        open_hit,
+  input  logic        open_row,
+  input  logic        started_first,
+  input  logic        second_burst,
+
+  // Registered results for the next decision
+  output logic [5:0]  fit,
+  output logic        maintenance_fit_precharge,
+  output logic        maintenance_fit_refresh
+);
+
+  localparam int W = 18;
+
+  // ==========================================================================
+  // Thresholds
+  // ==========================================================================
+
+  // All figures are DRAM clocks from the opening command to the end of the
+  // request's last data beat. Each holds one read/write turnaround, and the
+  // row steps hold two clocks for a command slot taken by another request.
+  logic signed [W-1:0] turnaround;
+  logic signed [W-1:0] read_end;
+  logic signed [W-1:0] write_end;
+  logic signed [W-1:0] precharge_to_act;
+  logic signed [W-1:0] closed_lead;
+  logic signed [W-1:0] conflict_lead;
+  logic signed [W-1:0] read_turn;
+  logic signed [W-1:0] write_turn;
+  logic [5:0][W-1:0]   threshold;
+
+  assign read_turn        = W'(t_cl) + W'(2) - W'(t_wl);
+  assign write_turn       = W'(t_wl) + W'(t_wtr);
+  assign turnaround       = (read_turn > write_turn) ? read_turn : write_turn;
+  assign read_end         = W'(4) + W'(t_cl) + W'(4) + turnaround;
+  assign write_end        = W'(4) + W'(t_wl) + W'(4) + turnaround;
+  assign precharge_to_act = (W'(t_rc) > W'(t_ras) + W'(t_rp)) ? W'(t_rc) - W'(t_ras) : W'(t_rp);
+  assign closed_lead      = W'(t_rcd) + W'(2);
+  assign conflict_lead    = precharge_to_act + W'(2) + closed_lead;
+
+  assign threshold[FIT_HIT_READ]       = read_end;
+  assign threshold[FIT_HIT_WRITE]      = write_end;
+  assign threshold[FIT_CLOSED_READ]    = closed_lead + read_end;
+  assign threshold[FIT_CLOSED_WRITE]   = closed_lead + write_end;
+  assign threshold[FIT_CONFLICT_READ]  = conflict_lead + read_end;
+  assign threshold[FIT_CONFLICT_WRITE] = conflict_lead + write_end;
+
+  // Limits with the charge of the command decided now: none, an opened hit
+  // (its second burst) or an opened row request (both bursts and a turnaround)
+  logic [5:0][W-1:0] limit_none_q;
+  logic [5:0][W-1:0] limit_hit_q;
+  logic [5:0][W-1:0] limit_row_q;
+  logic [W-1:0]      charge_row_q;
+  logic [W-1:0]      charge_first_q;
+  logic [W-1:0]      limit_precharge_q;
+  logic [W-1:0]      limit_refresh_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_none_q      <= '0;
+      limit_hit_q       <= '0;
+      limit_row_q       <= '0;
+      charge_row_q      <= '0;
+      charge_first_q    <= '0;
+      limit_precharge_q <= '0;
+      limit_refresh_q   <= '0;
+    end else begin
+      for (int index = 0; index < 6; index++) begin
+        limit_none_q[index] <= threshold[index];
+        limit_hit_q[index]  <= threshold[index] + W'(4);
+        limit_row_q[index]  <= threshold[index] + W'(8) + turnaround;
+      end
+      charge_row_q      <= W'(8) + turnaround;
+      charge_first_q    <= W'(4) + turnaround;
+      limit_precharge_q <= W'(t_rp) + W'(1) + W'(t_rfc) + W'(1);
+      limit_refresh_q   <= W'(t_rfc) + W'(1);
+    end
+  end
+
+  // ==========================================================================
+  // Owed column slots
+  // ==========================================================================
+
+  // The running total of what started requests still owe is kept one cycle
+  // behind the decision: the change of the last decision waits in change_q.
+  logic [W-1:0]        owed_q;
+  logic [W-1:0]        change_q;
+  logic [W-1:0]        change;
+  logic signed [W-1:0] room;
+  logic                window_end;
+
+  always_comb begin
+    change = '0;
+    if (open_hit) begin
+      change = W'(4);
+    end else if (open_row) begin
+      change = charge_row_q;
+    end else if (started_first) begin
+      change = -charge_first_q;
+    end else if (second_burst) begin
+      change = -W'(4);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_q   <= '0;
+      change_q <= '0;
+    end else begin
+      owed_q   <= owed_q + change_q;
+      change_q <= change;
+    end
+  end
+
+  // Room for the next decision, with the command on the later phase
+  assign room       = {5'b0, slot_left, 1'b0} - W'(3) - owed_q - change_q;
+  assign window_end = (slot_left <= 12'd1);
+
+  // ==========================================================================
+  // Fit flags
+  // ==========================================================================
+
+  logic [5:0] fits_none;
+  logic [5:0] fits_hit;
+  logic [5:0] fits_row;
+
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      fits_none[index] = (room >= $signed(limit_none_q[index]));
+      fits_hit[index]  = (room >= $signed(limit_hit_q[index]));
+      fits_row[index]  = (room >= $signed(limit_row_q[index]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit <= '0;
+    end else if (window_end) begin
+      fit <= '0;
+    end else if (open_row) begin
+      fit <= fits_row;
+    end else if (open_hit) begin
+      fit <= fits_hit;
+    end else begin
+      fit <= fits_none;
+    end
+  end
+
+  // Refresh and manual commands, in maintenance windows only. A window of
+  // length 0 is the endless one of a stopped table.
+  logic                maintenance;
+  logic signed [W-1:0] maintenance_room;
+
+  assign maintenance      = (slot_kind == KIND_MAINTENANCE);
+  assign maintenance_room = {5'b0, slot_left, 1'b0} - W'(3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      maintenance_fit_precharge <= 1'b0;
+      maintenance_fit_refresh   <= 1'b0;
+    end else begin
+      maintenance_fit_precharge <= maintenance & ((slot_left == '0) | (maintenance_room >= $signed(limit_precharge_q)));
+      maintenance_fit_refresh   <= maintenance & ((slot_left == '0) | (maintenance_room >= $signed(limit_refresh_q)));
+    end
+  end
+
+endmodule
