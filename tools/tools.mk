@@ -39,6 +39,15 @@ layout = $(PNR) $(1)
 prove_equal = TMPDIR=/tmp tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6)
 
 # ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+# Four states by default. The kit's cell models need their timing blocks off.
+SIM4           := poppy sim
+
+# $(call simulate4,FILE_LIST,TOP,PLUSARGS)
+simulate4 = $(SIM4) -f $(1) --top $(2) -nospecify $(3)
+
+# ---------------------------------------------------------------------------
 # Versions
 # ---------------------------------------------------------------------------
 TOOL_VERSIONS  := gatesyn --version; laypnr -version; eqcheck --version; poppy --version
