@@ -313,3 +313,5 @@ bench:
 
 model:
 	$(MAKE) -f model/murphi/murphi.mk
+
+include scripts/signoff.mk

@@ -1,0 +1,258 @@
+# ===========================================================================
+# signoff.mk
+# Sign-off run, own sign-off checks and hand-off views
+# ===========================================================================
+
+CHECKS        := build/checks
+PYTHON_EXE    ?= python3
+TOP_FINAL     ?= $(TOP_BUILD)/final
+TOP_GDS       ?= $(TOP_FINAL)/$(TOP).gds
+TOP_LAYOUT    ?= layout-$(TOP)
+
+# ---------------------------------------------------------------------------
+# Views of the top
+# ---------------------------------------------------------------------------
+# The checks read the views that exist and never start the flow, because
+# make signoff builds every level first. The top is checked on its final
+# views once its back end has written them, and on its placed database until
+# then. The placed database has no clock tree and no extraction, so its wires
+# are estimated and its clocks stay ideal.
+ifneq ($(wildcard $(TOP_FINAL)/$(TOP).odb),)
+TOP_STAGE       := final
+TOP_CHECK_DB    := $(TOP_FINAL)/$(TOP).odb
+TOP_CHECK_V     := $(TOP_FINAL)/$(TOP).v
+TOP_CHECK_SPEF   = $(TOP_FINAL)/$(TOP)_$(1).spef
+TOP_CLOCK_TREE  := 1
+TOP_ESTIMATE    :=
+else
+TOP_STAGE       := placed
+TOP_CHECK_DB    := $(TOP_BUILD)/detail_place.odb
+TOP_CHECK_V     := $(TOP_BUILD)/detail_place.v
+TOP_CHECK_SPEF   = $(TOP_ESTIMATE)
+TOP_CLOCK_TREE  := 0
+TOP_ESTIMATE    := $(CHECKS)/$(TOP)_placed.spef
+endif
+
+# Wires of the placed top by estimate
+estimate_top = $(call run_logged,$(CHECKS)/placed_parasitics.log,\
+                   KIT_LIBS="$(CELL_LIB_slow) $(call ram_lib,$(TABLE_RAM),slow) $(CHAN_BUILD)/abstract/$(CHAN)_slow.lib" \
+                   KIT_RC=$(KIT_RC) STAGE_INPUT=$(TOP_CHECK_DB) STAGE_OUTPUT=$(TOP_ESTIMATE) \
+                   $(call layout,scripts/placed_parasitics.tcl))
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+FLAT_CORNERS := slow fast
+flat_libs     = $(CELL_LIB_$(1)) $(call ram_lib,$(TABLE_RAM),$(1)) $(call ram_lib,$(QUEUE_RAM),$(1))
+
+FLAT_ENV = THREADS=$(THREADS) FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_CLOCK_TREE=$(TOP_CLOCK_TREE) \
+           FLAT_TOP_NETLIST=$(TOP_CHECK_V) FLAT_CHAN_NETLIST=$(CHAN_FINAL)/$(CHAN).v \
+           $(foreach corner,$(FLAT_CORNERS),FLAT_LIBS_$(corner)="$(call flat_libs,$(corner))" \
+               FLAT_TOP_SPEF_$(corner)=$(call TOP_CHECK_SPEF,$(corner)) \
+               FLAT_CHAN_SPEF_$(corner)=$(CHAN_FINAL)/$(CHAN)_$(corner).spef)
+
+# $(call flat_timing,MODE,SDC,EXCERPT)
+flat_timing = $(FLAT_ENV) FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_EXCERPT=$(3) \
+              $(call layout,scripts/flat_timing.tcl)
+
+.PHONY: check-flat-timing check-flat-timing-test
+check-flat-timing:
+	@echo "flat timing of $(TOP) ($(TOP_STAGE)) and four $(CHAN) partitions"
+	@mkdir -p $(CHECKS)
+	@$(if $(TOP_ESTIMATE),$(estimate_top))
+	@failed=0; \
+	for mode in func shift; do \
+	    $(call flat_timing,$$mode,constraints/$(TOP).$$mode.sdc,$(CHECKS)/flat_timing_$$mode.rpt) \
+	        > $(CHECKS)/flat_timing_$$mode.log 2>&1 || failed=1; \
+	    grep '^flat:' $(CHECKS)/flat_timing_$$mode.log || tail -5 $(CHECKS)/flat_timing_$$mode.log; \
+	done; \
+	exit $$failed
+
+# Flat timing must fail where the setup uncertainty exceeds the period
+check-flat-timing-test:
+	@echo "flat timing on tests/cases/flat_timing_late_clock.sdc"
+	@mkdir -p $(CHECKS)
+	@$(if $(TOP_ESTIMATE),$(estimate_top))
+	@if $(call flat_timing,func,tests/cases/flat_timing_late_clock.sdc,$(CHECKS)/flat_timing_bad.rpt) \
+	    > $(CHECKS)/flat_timing_bad.log 2>&1; then \
+	    echo "flat timing passed a clock with 8 ns of uncertainty"; exit 1; fi
+	@grep '^flat: FAIL' $(CHECKS)/flat_timing_bad.log
+	@echo "check: flat timing fails on the late clock, as it must"
+
+# ---------------------------------------------------------------------------
+# Simulations
+# ---------------------------------------------------------------------------
+SRAM_MODELS := $(foreach model,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+                   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist,\
+                   $(SRAM_DIR)/verilog/$(model).v)
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# A run passes when the simulator ends well and the bench's last line says so.
+# $(call run_bench,DIR,BENCH,PREFIX)
+run_bench = status=0; \
+            timeout 1200 $(call simulate4,$(1)/files.f,$(2),$$(cat $(1)/plusargs 2> /dev/null)) \
+                > $(1)/sim.log 2>&1 || status=$$?; \
+            grep '^$(3):' $(1)/sim.log || true; \
+            if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(1)/sim.log)" != "BENCH PASS" ]; then \
+                echo "$(3): FAIL  $(2) did not pass, see $(1)/sim.log"; exit 1; fi
+
+# $(call scan_shift,DIR,NETLIST,PARTITION_NETLIST)
+scan_shift = scripts/scan_files.sh $(1) $(2) $(3) && $(call run_bench,$(1),scan_shift_tb,scan)
+
+.PHONY: check-scan check-scan-test
+check-scan:
+	@echo "scan shift through the chains of $(CHAN)"
+	@$(call scan_shift,$(CHECKS)/scan_$(CHAN),$(CHAN_FINAL)/$(CHAN).v)
+	@echo "scan shift through the chains of $(TOP) ($(TOP_STAGE)) and its partitions"
+	@$(call scan_shift,$(CHECKS)/scan_$(TOP),$(TOP_CHECK_V),$(CHAN_FINAL)/$(CHAN).v)
+
+# The scan test must fail on a partition with one scan input tied low
+check-scan-test:
+	@echo "scan shift on tests/cases/scan_chain_cut.sed"
+	@mkdir -p $(CHECKS)/scan_cut
+	@sed -f tests/cases/scan_chain_cut.sed $(CHAN_FINAL)/$(CHAN).v > $(CHECKS)/scan_cut/$(CHAN).v
+	@if cmp -s $(CHAN_FINAL)/$(CHAN).v $(CHECKS)/scan_cut/$(CHAN).v; then \
+	    echo "the case changed nothing in $(CHAN_FINAL)/$(CHAN).v"; exit 1; fi
+	@if ($(call scan_shift,$(CHECKS)/scan_cut,$(CHECKS)/scan_cut/$(CHAN).v)) > $(CHECKS)/scan_cut.log 2>&1; then \
+	    echo "the scan test passed a cut chain"; exit 1; fi
+	@grep 'scan: FAIL  chain' $(CHECKS)/scan_cut.log
+	@echo "check: the scan test fails on the cut chain, as it must"
+
+# The RTL once, the kit's memory and cell models, then the bench
+# $(call reset_files,RTL_ROOT,DIR)
+reset_files = mkdir -p $(2) && \
+              { cat rtl/$(CHAN).f rtl/$(TOP).f | awk 'NF && !seen[$$0]++' | sed 's|^|$(1)/|'; \
+                printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) tests/reset/reset_x_tb.sv; } > $(2)/files.f
+
+RESET_CASE := tests/cases/ring_output_without_reset.patch
+
+.PHONY: check-reset check-reset-test
+check-reset:
+	@echo "control outputs of $(TOP) after reset, four-state"
+	@$(call reset_files,.,$(CHECKS)/reset)
+	@$(call run_bench,$(CHECKS)/reset,reset_x_tb,reset)
+
+# The reset check must fail on an RTL copy whose ring output flag has no reset
+check-reset-test: $(RESET_CASE)
+	@echo "four-state reset check on $(RESET_CASE)"
+	@rm -rf $(CHECKS)/reset_bad && mkdir -p $(CHECKS)/reset_bad
+	@cp -r rtl $(CHECKS)/reset_bad/
+	@patch -p1 -s -d $(CHECKS)/reset_bad < $(RESET_CASE) || { echo "$(RESET_CASE) no longer applies to rtl/"; exit 1; }
+	@$(call reset_files,$(CHECKS)/reset_bad,$(CHECKS)/reset_bad)
+	@if ($(call run_bench,$(CHECKS)/reset_bad,reset_x_tb,reset)) > $(CHECKS)/reset_bad.log 2>&1; then \
+	    echo "the reset check passed a register without reset"; exit 1; fi
+	@grep -m 3 'reset: FAIL  ring_out_first' $(CHECKS)/reset_bad.log
+	@echo "check: the reset check fails on the register without reset, as it must"
+
+# ---------------------------------------------------------------------------
+# Layout checks
+# ---------------------------------------------------------------------------
+# $(call check_layout,INPUT,LEFS)
+check_layout = KIT_LEFS="$(2)" CHECK_INPUT=$(1) $(call layout,scripts/check_layout.tcl)
+
+.PHONY: check-layout check-layout-test
+check-layout:
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	for input in $(CHAN_FINAL)/$(CHAN).odb $(TOP_CHECK_DB); do \
+	    name=$$(basename $$input .odb); \
+	    $(call check_layout,$$input) > $(CHECKS)/layout_$$name.log 2>&1 || failed=1; \
+	    grep -A20 '^layout:' $(CHECKS)/layout_$$name.log || tail -5 $(CHECKS)/layout_$$name.log; \
+	done; \
+	exit $$failed
+
+# The layout check must fail on a sparse partition and on the bad top floorplan
+check-layout-test:
+	@echo "layout check on tests/cases/mcs_chan_sparse.def and mcs_top_bad_floorplan.def"
+	@mkdir -p $(CHECKS)
+	@if $(call check_layout,tests/cases/mcs_chan_sparse.def,$(CHAN_LEFS)) > $(CHECKS)/layout_bad_chan.log 2>&1; then \
+	    echo "the layout check passed a partition at 17% utilization"; exit 1; fi
+	@grep -A1 'layout: FAIL' $(CHECKS)/layout_bad_chan.log
+	@if $(call check_layout,tests/cases/mcs_top_bad_floorplan.def,$(TECH_LEF) $(CELL_LEF) tests/cases/mcs_top_bad_floorplan.lef) \
+	    > $(CHECKS)/layout_bad_top.log 2>&1; then \
+	    echo "the layout check passed 67 um channels and cells in the keep-out"; exit 1; fi
+	@grep -A2 'layout: FAIL' $(CHECKS)/layout_bad_top.log
+	@echo "check: the layout check fails on both bad layouts, as it must"
+
+.PHONY: check-tm2 check-tm2-test
+check-tm2:
+	@test -f $(TOP_GDS) || { echo "tm2: FAIL  no final GDS $(TOP_GDS)"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_GDS)
+
+# The spacing check must fail on two wide lines 4 um apart
+check-tm2-test:
+	@echo "TopMetal2 spacing on tests/cases/tm2_close_lines.py"
+	@mkdir -p $(CHECKS)
+	@$(PYTHON_EXE) tests/cases/tm2_close_lines.py $(CHECKS)/tm2_close_lines.gds
+	@if $(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECKS)/tm2_close_lines.gds > $(CHECKS)/tm2_bad.log 2>&1; then \
+	    echo "the spacing check passed wide lines 4 um apart"; exit 1; fi
+	@grep 'tm2: FAIL' $(CHECKS)/tm2_bad.log
+	@echo "check: the spacing check fails on the close lines, as it must"
+
+# ---------------------------------------------------------------------------
+# Own checks together
+# ---------------------------------------------------------------------------
+.PHONY: signoff-checks signoff-checks-test
+signoff-checks: check-flat-timing check-scan check-reset check-layout check-tm2
+signoff-checks-test: check-flat-timing-test check-scan-test check-reset-test check-layout-test check-tm2-test
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Both levels are built to GDS, each is judged whole by the sign-off command,
+# and the own checks follow. The judging steps all run even after a failure,
+# so one run lists all that is missing. The command exits 0 on OPEN too, so
+# its verdicts are read from the last line of each run.
+.PHONY: signoff signoff-levels
+signoff:
+	@$(MAKE) --no-print-directory layout-$(CHAN)
+	@if $(MAKE) -n $(TOP_LAYOUT) > /dev/null 2>&1; then \
+	    $(MAKE) --no-print-directory $(TOP_LAYOUT); \
+	else \
+	    echo "signoff: $(TOP) has no $(TOP_LAYOUT) yet and is checked on its placed database"; \
+	    $(MAKE) --no-print-directory place-$(TOP); \
+	fi
+	@$(MAKE) --no-print-directory -k signoff-levels signoff-checks
+	@if grep -vqx 'SIGNOFF PASS' $(CHECKS)/verdicts.txt; then \
+	    echo "signoff: open, the misses stand in signoff/pending"; \
+	else \
+	    echo "signoff: both levels pass and every own check passes"; \
+	fi
+
+signoff-levels:
+	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/verdicts.txt
+	@failed=0; \
+	for level in $(CHAN) $(TOP); do \
+	    signoff run signoff/$$level.toml > $(CHECKS)/signoff_$$level.log 2>&1 || failed=$$((failed + 1)); \
+	    tail -n 1 $(CHECKS)/signoff_$$level.log >> $(CHECKS)/verdicts.txt; \
+	    echo "signoff: $$level: $$(tail -n 1 $(CHECKS)/signoff_$$level.log)"; \
+	done; \
+	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The top is not used as a block today, so its abstract has no rule yet.
+TOP_LEF        ?= $(TOP_BUILD)/abstract/$(TOP).lef
+TOP_VIEW_LIBS  ?= $(foreach corner,$(CORNERS),$(TOP_BUILD)/abstract/$(TOP)_$(corner).lib)
+
+HANDOFF        := build/handoff
+HANDOFF_$(CHAN) = $(CHAN_GDS) $(CHAN_LEF) $(CHAN_VIEW_LIBS) $(CHAN_FINAL)/$(CHAN).v $(CHAN_FINAL_SPEF) \
+                  $(CHAN_SDC) $(CHAN_SHIFT_SDC)
+HANDOFF_$(TOP)  = $(TOP_GDS) $(TOP_LEF) $(TOP_VIEW_LIBS) $(TOP_FINAL)/$(TOP).v \
+                  $(foreach corner,$(CORNERS),$(TOP_FINAL)/$(TOP)_$(corner).spef) \
+                  constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+
+.PHONY: handoff
+handoff:
+	@rm -rf $(HANDOFF)
+	@missing=0; \
+	$(foreach level,$(CHAN) $(TOP),mkdir -p $(HANDOFF)/$(level); \
+	    for view in $(HANDOFF_$(level)); do \
+	        if [ -f $$view ]; then cp $$view $(HANDOFF)/$(level)/; \
+	        else echo "handoff: missing $$view"; missing=$$((missing + 1)); fi; \
+	    done;) \
+	if [ $$missing -ne 0 ]; then echo "handoff: $$missing views missing"; exit 1; fi
+	@$(foreach level,$(CHAN) $(TOP),(cd $(HANDOFF)/$(level) && sha256sum * > SHA256SUMS) &&) true
+	@echo "handoff: views of $(CHAN) and $(TOP) in $(HANDOFF)"
