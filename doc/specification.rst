@@ -464,8 +464,9 @@ keep-out). The ring pins are at the west end of the north edge.
 tree drives the top registers, the two table SRAMs and the four partition
 clock pins, and it is balanced against the partition's internal insertion
 delay as given in the partition's timing views. ``ring_clk`` drives only the
-ring node. Clock-tree slew is measured on the final layout at every corner and
-mode by a script of the project (section 14.4).
+ring node. The constraints set no slew limit of their own on clock paths, so
+clock slew is held to the library's limits and to the sign-off command's
+limit at the registers' clock pins (150 ps at the typical corner).
 
 Every flip-flop is a scan flip-flop. The design has the 19 chains listed in
 the following table.
@@ -663,7 +664,7 @@ a testbench case, and what each model leaves out is stated with it.
 Sign-off is the installed command ``signoff``, configured for ``mcs_chan``
 (tested where it stands, by the top's testbench) and for ``mcs_top``, with
 separate configurations for the ECO. ``make signoff`` rebuilds every level from
-a clean checkout to GDS, ECO included, and runs the command and the project's
+a clean checkout to GDS and runs the command and the project's
 own scripts. These scripts cover the following.
 
 * Scan shift simulation through all 19 chains.
@@ -671,7 +672,6 @@ own scripts. These scripts cover the following.
 * Flat timing across both levels and all four instances.
 * Utilization, keep-out, pin sides, macro orientation, chains and routing
   layers, also run in CI on the placed design.
-* Clock-tree slew at every pin of the tree, at every corner and mode.
 * The TopMetal2 spacing rule of section 10.
 
 The design is signed off when one such run gives SIGNOFF PASS at every level

@@ -32,21 +32,39 @@ proc fanout_cone {net {inverted 0}} {
 }
 
 # Takes the buffers and inverter pairs off a port's net and puts every load
-# back on it. Returns the count of cells removed.
+# back on it. Loads that take the port inverted share one new inverter on
+# the net, placed at their centre. Returns the count of cells removed.
 proc flatten_fanout {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
     lassign [fanout_cone $net] cells loads
+
+    set inverted_net "NULL"
+    set inverted_loads [lmap load $loads {expr {[lindex $load 1] ? [lindex $load 0] : [continue]}}]
+    if {[llength $inverted_loads]} {
+        set master [[ord::get_db] findMaster sg13g2_inv_2]
+        set inverter [odb::dbInst_create $block $master ${port}_inverted]
+        set inverted_net [odb::dbNet_create $block ${port}_inverted]
+        [$inverter findITerm A] connect $net
+        [$inverter findITerm Y] connect $inverted_net
+        set x 0
+        set y 0
+        foreach iterm $inverted_loads {
+            lassign [$iterm getAvgXY] valid load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set count [llength $inverted_loads]
+        $inverter setLocation [expr {$x / $count}] [expr {$y / $count}]
+        $inverter setPlacementStatus PLACED
+    }
+
     foreach load $loads {
         lassign $load iterm inverted
-        if {$inverted} {
-            error "[[$iterm getInst] getName] takes $port inverted"
-        }
-    }
-    foreach load $loads {
-        set iterm [lindex $load 0]
-        if {[$iterm getNet] ne $net} {
+        set target [expr {$inverted ? $inverted_net : $net}]
+        if {[$iterm getNet] ne $target} {
             $iterm disconnect
-            $iterm connect $net
+            $iterm connect $target
         }
     }
     foreach inst $cells {
