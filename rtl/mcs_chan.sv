@@ -286,6 +286,7 @@ module mcs_chan
     .slot_next_kind    (slot_next_kind_q),
     .entry_valid       (entry_valid),
     .entry_started     (entry_started),
+    .entry_fill        (entry_fill),
     .entry_dependent   (entry_dependent),
     .entry_free        (entry_free),
     .entry_closing     (entry_closing),

@@ -27,6 +27,7 @@ module mcs_chan_queue_read
   // Pending windows
   input  logic [N-1:0]         entry_valid,
   input  logic [N-1:0]         entry_started,
+  input  logic [N-1:0]         entry_fill,
   input  logic [N-1:0]         entry_dependent,
   input  logic [N-1:0]         entry_free,
   input  logic [N-1:0]         entry_closing,
@@ -86,6 +87,7 @@ module mcs_chan_queue_read
   logic [2:0] capture_part_q;
   logic       evict_request_q;
   logic       writeback_q;
+  logic       writeback_last_q;
   logic [7:0] wait_q;
   logic [2:0] round_q;
   logic [7:0] candidate;
@@ -192,7 +194,7 @@ module mcs_chan_queue_read
   assign bank    = decoded[27:25];
   assign row     = decoded[24:10];
   assign column  = decoded[9:0];
-  assign kill    = evict_request_q | writeback_q;
+  assign kill    = evict_request_q | writeback_q | writeback_last_q;
   assign present = capture_valid_q & ~kill;
 
   // ==========================================================================
@@ -294,16 +296,25 @@ module mcs_chan_queue_read
   // Outcome of the decoded entry
   // ==========================================================================
 
+  // An owner entry takes the victim's place at once when the victim cannot
+  // be opened in this window, so no command of this cycle can start it. A
+  // victim that may backfill is taken out a cycle later, after the check that
+  // it has not started.
   logic do_insert;
+  logic do_replace;
   logic do_drop;
   logic do_evict;
   logic do_wait;
+  logic victim_fill;
   logic freed_in_bank;
 
-  assign do_drop   = present & uncorrectable & ~drop_valid;
-  assign do_insert = present & ~uncorrectable & room;
-  assign do_evict  = present & ~uncorrectable & ~room & is_owner & (|victim);
-  assign do_wait   = present & ~uncorrectable & ~room & ~do_evict;
+  assign victim_fill = |(victim & entry_fill);
+  assign do_drop     = present & uncorrectable & ~drop_valid;
+  assign do_insert   = present & ~uncorrectable & room;
+  assign do_replace  = present & ~uncorrectable & ~room & is_owner & (|victim) & ~victim_fill;
+  assign do_evict    = present & ~uncorrectable & ~room & is_owner & (|victim) & victim_fill;
+  assign do_wait     = present & ~uncorrectable & ~room & ~is_owner
+                     | present & ~uncorrectable & ~room & is_owner & ~(|victim);
 
   always_comb begin
     freed_in_bank = 1'b0;
@@ -321,6 +332,9 @@ module mcs_chan_queue_read
         insert[index*D +: D] = first_free;
       end
     end
+    if (do_replace) begin
+      insert = victim;
+    end
   end
 
   assign insert_part    = part;
@@ -331,7 +345,7 @@ module mcs_chan_queue_read
   assign insert_blocked = |youngest_same;
   assign insert_pointer = pointer;
 
-  assign ecc_corrected     = do_insert & corrected;
+  assign ecc_corrected     = (do_insert | do_replace) & corrected;
   assign ecc_uncorrectable = do_drop;
 
   // ==========================================================================
@@ -341,6 +355,8 @@ module mcs_chan_queue_read
   logic [N-1:0]          evict_slot_q;
   logic [2:0]            evict_bank_q;
   logic                  evict_abort;
+  logic [N-1:0]          leaving;
+  logic [2:0]            leaving_bank;
   logic [ENTRY_BITS-1:0] victim_entry;
   logic [ENTRY_BITS-1:0] writeback_entry_q;
   logic [2:0]            writeback_part_q;
@@ -350,12 +366,15 @@ module mcs_chan_queue_read
   assign evict_abort  = |(evict_slot_q & entry_started) | ~|(evict_slot_q & entry_valid);
   assign evict_remove = (evict_request_q & ~evict_abort) ? evict_slot_q : '0;
 
+  assign leaving      = do_replace ? victim : evict_slot_q;
+  assign leaving_bank = do_replace ? bank : evict_bank_q;
+
   always_comb begin
     victim_entry = '0;
     for (int entry = 0; entry < N; entry++) begin
-      if (evict_slot_q[entry]) begin
+      if (leaving[entry]) begin
         victim_entry = victim_entry | {entry_part[entry], entry_write[entry], entry_tag[entry],
-                                       evict_bank_q, entry_row[entry], entry_column[entry]};
+                                       leaving_bank, entry_row[entry], entry_column[entry]};
       end
     end
   end
@@ -366,6 +385,7 @@ module mcs_chan_queue_read
       evict_slot_q      <= '0;
       evict_bank_q      <= '0;
       writeback_q       <= 1'b0;
+      writeback_last_q  <= 1'b0;
       writeback_entry_q <= '0;
       writeback_part_q  <= '0;
     end else begin
@@ -374,8 +394,9 @@ module mcs_chan_queue_read
         evict_slot_q <= victim;
         evict_bank_q <= bank;
       end
-      writeback_q <= evict_request_q & ~evict_abort;
-      if (evict_request_q) begin
+      writeback_q      <= do_replace | (evict_request_q & ~evict_abort);
+      writeback_last_q <= writeback_q;
+      if (do_replace | evict_request_q) begin
         writeback_entry_q <= victim_entry;
         writeback_part_q  <= victim_entry[43:41];
       end
@@ -412,7 +433,7 @@ module mcs_chan_queue_read
     logic       gated_clk;
     logic [5:0] head_q;
 
-    assign advance = (do_insert | do_drop) & (part == 3'(index));
+    assign advance = (do_insert | do_replace | do_drop) & (part == 3'(index));
     assign retreat = writeback_q & (writeback_part_q == 3'(index));
 
     mcs_clock_gate u_gate (

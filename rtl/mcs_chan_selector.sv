@@ -84,6 +84,7 @@ module mcs_chan_selector
   logic [7:0] write_ok_p0;
   logic [7:0] write_ok_p1;
   logic [7:0] bank_busy;
+  logic [7:0] owner_row_waits;
   logic       any_need_act;
 
   always_comb begin
@@ -97,6 +98,11 @@ module mcs_chan_selector
       write_ok_p0[bank] = bank_col_ready_p0[bank] & write_ready_p0 & any_ready_p0 & ~settle[bank];
       write_ok_p1[bank] = bank_col_ready_p1[bank] & write_ready_p1 & any_ready_p1 & ~settle[bank];
       bank_busy[bank]   = |(entry_valid[bank*D +: D] & entry_started[bank*D +: D]);
+
+      // Backfill stays out of a bank where an owner request waits for its row,
+      // because backfill hits would keep pushing the owner's PRE out.
+      owner_row_waits[bank] = |(entry_valid[bank*D +: D] & ~entry_started[bank*D +: D]
+                                & entry_own[bank*D +: D] & ~entry_hit[bank*D +: D]);
     end
   end
 
@@ -153,8 +159,8 @@ module mcs_chan_selector
       eligible[C_STARTED_ACT][entry]    = entry_valid[entry] & entry_started[entry] & entry_need_act[entry] & legal_p1[entry];
       eligible[C_OWN_COLUMN][entry]     = may_open[entry] & entry_own[entry] & is_column[entry];
       eligible[C_OWN_ROW][entry]        = may_open[entry] & entry_own[entry] & ~is_column[entry];
-      eligible[C_FILL_COLUMN][entry]    = may_open[entry] & entry_fill[entry] & is_column[entry];
-      eligible[C_FILL_ROW][entry]       = may_open[entry] & entry_fill[entry] & ~is_column[entry];
+      eligible[C_FILL_COLUMN][entry]    = may_open[entry] & entry_fill[entry] & ~owner_row_waits[bank] & is_column[entry];
+      eligible[C_FILL_ROW][entry]       = may_open[entry] & entry_fill[entry] & ~owner_row_waits[bank] & ~is_column[entry];
     end
   end
 
