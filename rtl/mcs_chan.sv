@@ -6,7 +6,7 @@
 module mcs_chan
   import mcs_chan_pkg::*;
 #(
-  parameter int D = 4
+  parameter int D = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
