@@ -187,7 +187,9 @@ and takes the bank state after any command chosen in that cycle.
 
 The queue is written on port A and read on port B. A FIFO is never read at
 the word written in the same cycle, because a request is read no earlier than
-the cycle after its write.
+the cycle after its write. Port B also writes an evicted entry back
+(section 5), because port A must stay free for the steered request that can
+arrive in every cycle.
 
 5 Memories
 ==========
@@ -213,7 +215,9 @@ The credit of an entry is held until its second burst issues or the entry is
 dropped, and is not returned when the entry leaves the FIFO for a bank window.
 A FIFO therefore always has a free word before its head for an entry that the
 loader evicts (section 6.5). The evicted entry is written back there through
-port A, in a cycle in which no steered request is written.
+port B. When the victim cannot backfill in the current window, the owner's
+entry takes its place in the bank window in the same cycle, so the owner's
+row hit keeps its latency.
 
 The two table SRAMs hold the active and the shadow slot table. The sequencer
 reads only the active one and the register block writes and reads only the
@@ -552,6 +556,24 @@ counted at the first synthesis, and D is then chosen to come nearest to the
 planned count, within the depths at which the loop closes. If the count still
 differs with D set, the estimate is corrected, and nothing is added or removed
 to reach a size.
+
+The first synthesis of the partition (slow corner, before the scan swap) gave
+the counts in the following table.
+
+=====  ================  ===========  ==============================
+Depth  Cells             Registers    Slack at 7.2727 ns
+=====  ================  ===========  ==============================
+2      17,232            2,526        +0.05 ns
+4      25,431            3,456        +0.003 ns
+6      35,195            4,519        -0.13 ns
+=====  ================  ===========  ==============================
+
+D is set to 2. It comes nearest to the planned 17,000 cells and leaves the
+loop the most slack. The testbench runs show the same throughput and latency
+at depths 2 and 4 (runs/, record of the depth choice). The top's own logic
+synthesizes to about 5,100 cells against the planned 12,000, so that estimate
+is corrected to about 5,000, and the block holds about 100,000 placed cells
+against the planned 80,000 (runs/, cell counts).
 
 13 Late ECO
 ===========

@@ -23,9 +23,11 @@ set dont_use_cells          {sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_d
 # Floorplan
 # ---------------------------------------------------------------------------
 # The core is sized from the synthesized cells with room for the tree,
-# repair and hold buffers. Its height is held and its width follows.
+# repair and hold buffers. Its height is held and its width follows. The
+# growth from the scan netlist to the routed cells was measured at 1.127 on
+# the first routed partition at depth 2, against the plan's 1.2 estimate.
 set utilization             0.52
-set growth                  1.20
+set growth                  1.13
 set core_height             1198.26
 set core_margin             {10.08 11.34}
 
