@@ -60,12 +60,13 @@ reason = "request level of the ring-to-core handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_port.acknowledge", "u_ring_port.busy"]
+from   = ["u_ring_port.ring_acknowledge", "u_ring_port.core_busy"]
 reason = "acknowledge and busy levels of the handshake back to the ring"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.access_*"]
+from   = ["u_ring_node.data", "u_ring_node.write", "u_ring_node.header_target", "u_ring_node.register_number"]
+to     = ["u_ring_port.access_write_data", "u_ring_port.access_write", "u_ring_port.access_target", "u_ring_port.access_register"]
 reason = "access fields held stable while the synchronized request is high"
 
 [[crossing]]

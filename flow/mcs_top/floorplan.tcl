@@ -147,10 +147,10 @@ foreach layer [$tech getLayers] {
 # Rows
 # ---------------------------------------------------------------------------
 # Row pieces in the channels are narrower than a channel and go, so the
-# channels stay plain.
+# channels stay plain. The wider pieces in the side margins stay, because the
+# placement checker fails on rows that stop for the partitions' whole height.
 lassign $macro_halo halo_x halo_y
-cut_rows -halo_width_x $halo_x -halo_width_y $halo_y \
-    -row_min_width [expr {$channel_width + 2 * $halo_x}]
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $channel_width
 
 # Rows that reach into the keep-out end at its west edge
 foreach row [$block getRows] {

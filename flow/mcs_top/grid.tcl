@@ -33,18 +33,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # Strap positions
 # ---------------------------------------------------------------------------
-# Rows start upright at the core bottom, so the rails alternate VSS and VDD
-# from there. Each Metal5 pair lies on a VDD and a VSS rail, which leaves the
-# rail vias of the other rows room to pass between the straps.
-foreach lib [[ord::get_db] getLibs] {
-    set found [$lib findSite $site]
-    if {$found ne "NULL"} {
-        set row_height [expr {[$found getHeight] / double($dbu)}]
-    }
-}
-set mesh_offset  [expr {$row_height - $mesh_width / 2}]
-set mesh_spacing [expr {$row_height - $mesh_width}]
-
 # TopMetal1 straps are laid out from the middle of the die, where the two
 # table SRAMs meet, so that no strap ends half over an SRAM's grid.
 set core_left    [expr {[[$block getCoreArea] xMin] / double($dbu)}]
@@ -61,19 +49,18 @@ set top_strap_offset [expr {($band_top - $core_bottom - 2 * $top_strap_width - $
 # ---------------------------------------------------------------------------
 # TopMetal2 carries power only. Its lines stay at most 5 um wide and at least
 # 5 um apart, so the wide-line spacing rule of that layer holds throughout.
+# The rails join TopMetal1 directly and the core has no Metal5 straps. Metal5
+# straps along the rails would take vias over their whole length, which close
+# Metal2 and Metal4 to every upright wire.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 add_pdn_ring    -grid top -layers {TopMetal2 TopMetal1} -widths $ring_width \
     -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe  -grid top -layer Metal1    -width $rail_width -followpins
-add_pdn_stripe  -grid top -layer Metal5    -width $mesh_width -pitch $mesh_pitch \
-    -offset $mesh_offset -spacing $mesh_spacing
 add_pdn_stripe  -grid top -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -extend_to_core_ring
 add_pdn_stripe  -grid top -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
     -offset $top_strap_offset -spacing $top_strap_spacing -extend_to_core_ring
-add_pdn_connect -grid top -layers {Metal1 Metal5}
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
-add_pdn_connect -grid top -layers {Metal5 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # ---------------------------------------------------------------------------

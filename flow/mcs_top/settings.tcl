@@ -26,7 +26,7 @@ set dont_use_cells      {sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_
 # Four partitions in a row along the south edge, channel 0 westmost. The die
 # width follows from the partition outline and the height from the aspect.
 set aspect              2.0
-set side_margin         20.16
+set side_margin         60.48
 set channel_width       30.24
 set core_margin         {17.28 18.90}
 set dfi_band_rows       4
@@ -60,8 +60,6 @@ set ring_width          4.0
 set ring_spacing        2.0
 set ring_offset         2.0
 set rail_width          0.44
-set mesh_width          2.0
-set mesh_pitch          75.6
 set strap_width         4.0
 set strap_pitch         75.6
 set top_strap_width     4.0
@@ -90,6 +88,73 @@ set scan_twins          {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
 # Placement
 # ---------------------------------------------------------------------------
 set signal_layers       {Metal2 TopMetal1}
-set place_density       0.60
+# The top logic gathers over the middle partitions, and its nets fan out from
+# there to all four. At 0.60 one Metal3 edge in that cluster overflowed in
+# global routing.
+set place_density       0.50
 set capture_depth       22.68
 set slack_target        -0.36
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# The cells' fanout limit of 8 holds on clock nets too. The partitions' clock
+# pins are sinks with the insertion delay of their timing views, which the
+# tree builder balances against the top registers.
+set clock_cluster_size      8
+set clock_max_slew          0.150
+set clock_max_skew          0.150
+set clock_root_buffer       sg13g2_buf_8
+
+# Scan enable and the two synchronized resets span the die
+set fanout_tree_ports       {scan_en}
+set reset_synchronizers     {u_core_reset_sync u_ring_reset_sync}
+set reset_inverter          sg13g2_inv_2
+set fanout_tree_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set fanout_tree_size        8
+
+# The table SRAMs' inputs need more hold than the corner's own estimate shows
+set hold_margin             0.10
+set setup_margin            0.0
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Metal1 carries only short hops next to pins, and Metal2 is kept light for
+# pin access. Metal3 keeps more of its tracks than in the partition, because
+# it carries most of the long east-west routes to the partitions.
+set route_layers            {Metal1 TopMetal1}
+set layer_adjustments       {Metal1 0.80 Metal2 0.65 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Setup on global-route estimates read 0.35 ns better than on the extracted
+# layout at slow, so repair on those estimates aims that much past zero.
+set route_setup_margin      0.35
+set max_wire_length         300
+
+# Diodes at the partition edges, and the margin of antenna repair
+set antenna_diode           sg13g2_antennanp
+set antenna_offset          4.0
+set antenna_margin          10
+
+# ---------------------------------------------------------------------------
+# Detailed route and fill
+# ---------------------------------------------------------------------------
+# Decap cells break the Metal1 spacing rule of the kit, so the rows get
+# plain fill only.
+set filler_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ---------------------------------------------------------------------------
+# Final views
+# ---------------------------------------------------------------------------
+# The kit's extraction rules are nominal. Slow and fast take the spread of
+# its maximum and minimum rule sets on capacitance.
+set extraction_corners      {slow 1.12 typ 1.00 fast 0.88}
+
+# ---------------------------------------------------------------------------
+# Grid check
+# ---------------------------------------------------------------------------
+# TopMetal2 lines wider than the limit that run side by side for longer than
+# the run keep the spacing (TM2.bR)
+set wide_width              5.0
+set wide_run                50.0
+set wide_spacing            5.0
+set table_supply_pins       {VDD! VDDARRAY! VSS!}

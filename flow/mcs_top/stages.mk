@@ -18,10 +18,13 @@ TOP_RESETS    := rst_n ring_rst_n
 
 TOP_RTL       := $(if $(wildcard $(TOP_RTL_LIST)),$(filter %.sv %.v %.svh %.vh,$(shell cat $(TOP_RTL_LIST))))
 
-# The partition enters as the abstract of its placed layout. Another view of
-# the same outline can be named on the command line.
+# The partition enters as the abstract of its routed layout. Another view of
+# the same outline can be named on the command line, with its timing views
+# beside the slow one and its GDS.
 TOP_CHAN_LEF  ?= $(CHAN_LEF)
 TOP_CHAN_LIB  ?= $(CHAN_BUILD)/abstract/$(CHAN)_slow.lib
+TOP_CHAN_GDS  ?= $(CHAN_GDS)
+top_chan_lib   = $(patsubst %_slow.lib,%_$(1).lib,$(TOP_CHAN_LIB))
 
 TOP_LEFS      := $(TECH_LEF) $(CELL_LEF) $(call ram_lef,$(TABLE_RAM)) $(TOP_CHAN_LEF)
 TOP_LIBS      := $(CELL_LIB_slow) $(call ram_lib,$(TABLE_RAM),slow) $(TOP_CHAN_LIB)
@@ -30,6 +33,15 @@ TOP_COMMON    := flow/common/open.tcl flow/common/scan.tcl $(TOP_FLOW)/settings.
                  $(TOP_CHAN_LEF) $(TOP_CHAN_LIB) tools/tools.mk $(TOOL_STAMP)
 
 TOP_ENV = KIT_LEFS="$(TOP_LEFS)" KIT_LIBS="$(TOP_LIBS)" KIT_RC=$(KIT_RC) FUNC_SDC=$(TOP_SDC)
+
+# From the clock tree on, the stages time the slow and fast corners together
+# and repair hold in shift mode too
+TOP_SHIFT_SDC     := constraints/$(TOP).shift.sdc
+TOP_KIT_RCX       := $(PLATFORM)/IHP_rcx_patterns.rules
+top_corner_libs    = $(CELL_LIB_$(1)) $(call ram_lib,$(TABLE_RAM),$(1)) $(call top_chan_lib,$(1))
+TOP_CORNER_ENV    := TIMING_CORNERS="slow fast" KIT_LIBS_slow="$(call top_corner_libs,slow)" \
+                     KIT_LIBS_fast="$(call top_corner_libs,fast)" SHIFT_SDC=$(TOP_SHIFT_SDC)
+TOP_CORNER_INPUTS := $(TOP_SHIFT_SDC) $(call top_corner_libs,fast) flow/common/fanout_tree.tcl $(TOP_FLOW)/latency.tcl
 
 # A log that holds a constraint matching nothing fails its stage.
 # $(call top_constraints_clean,LOG)
@@ -54,20 +66,22 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth
 # ---------------------------------------------------------------------------
 # Layout stages
 # ---------------------------------------------------------------------------
-# Stages: floorplan, scan swap, grid, global placement with the chains, and
-# detailed placement. The swap comes before the grid because odb edits of
-# instances fail once the supply wires exist.
-# $(call top_stage,NAME,INPUT)
+# Stages: floorplan, scan swap, grid, global placement with the chains,
+# detailed placement, clock tree, global route, detailed route and the final
+# views. The swap comes before the grid because odb edits of instances fail
+# once the supply wires exist.
+# $(call top_stage,NAME,INPUT[,OUTPUT,MORE_INPUTS,MORE_ENV])
 define top_stage
 $(TOP_STAMPS)/$(1): $(2) $(TOOL_STAMP) FORCE
-	@$$(call hash_inputs,$(2) $(TOP_FLOW)/$(1).tcl $(TOP_COMMON))
+	@$$(call hash_inputs,$(2) $(TOP_FLOW)/$(1).tcl $(TOP_COMMON) $(4))
 
-$(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1)
+$(or $(3),$(TOP_BUILD)/$(1).odb): $(TOP_STAMPS)/$(1)
 	@echo "$(1) of $(TOP)"
 	@mkdir -p $(TOP_REPORTS) && rm -f $(TOP_REPORTS)/$(1).txt
-	@$$(call run_logged,$(TOP_LOGS)/$(1).log,$(TOP_ENV) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ \
+	@$$(call run_logged,$(TOP_LOGS)/$(1).log,$(TOP_ENV) $(5) STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ \
 	    STAGE_RECORD=$(TOP_REPORTS)/$(1).txt $$(call layout,$(TOP_FLOW)/$(1).tcl))
 	@$$(call top_constraints_clean,$(TOP_LOGS)/$(1).log)
+	@test -s $$@ || { echo "$(1) ended without writing $$@"; exit 1; }
 endef
 
 $(eval $(call top_stage,floorplan,$(TOP_NETLIST)))
@@ -77,11 +91,45 @@ $(eval $(call top_stage,global_place,$(TOP_BUILD)/grid.odb))
 $(eval $(call top_stage,detail_place,$(TOP_BUILD)/global_place.odb))
 
 TOP_PLACED := $(TOP_BUILD)/detail_place.odb
+TOP_FINAL  := $(TOP_BUILD)/final
+
+$(eval $(call top_stage,clock_tree,$(TOP_PLACED),,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
+$(eval $(call top_stage,global_route,$(TOP_BUILD)/clock_tree.odb,,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
+$(eval $(call top_stage,detail_route,$(TOP_BUILD)/global_route.odb,,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
+$(eval $(call top_stage,final,$(TOP_BUILD)/detail_route.odb,$(TOP_FINAL)/$(TOP).odb,\
+    $(TOP_CORNER_INPUTS) $(TOP_KIT_RCX),$(TOP_CORNER_ENV) KIT_RCX=$(TOP_KIT_RCX)))
+
+# The final stage writes its DEF, netlist and parasitics beside the database
+TOP_FINAL_DEF  := $(TOP_FINAL)/$(TOP).def
+TOP_FINAL_SPEF := $(foreach corner,$(CORNERS),$(TOP_FINAL)/$(TOP)_$(corner).spef)
+$(TOP_FINAL_DEF) $(TOP_FINAL)/$(TOP).v $(TOP_FINAL_SPEF): $(TOP_FINAL)/$(TOP).odb
+	@test -f $@ || { echo "$@ is missing: remove $< to rebuild the final views"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+# The routed DEF streamed with the layouts of the cells, the table SRAM and
+# the partition. The layer properties are a run-time copy of the kit's with
+# the LEFs' full paths, because KLayout reads them from the DEF's folder and
+# drops the vias with only a warning where it finds none.
+TOP_GDS     := $(TOP_FINAL)/$(TOP).gds
+TOP_LAYOUTS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(TABLE_RAM).gds $(TOP_CHAN_GDS)
+
+$(TOP_GDS): $(TOP_FINAL_DEF) $(TOP_CHAN_GDS)
+	@echo "GDS of $(TOP)"
+	@sed -e 's#<lef-files></lef-files>#$(foreach lef,$(TOP_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' \
+	     -e 's#<map-file>[^<]*</map-file>#<map-file>$(KIT_LAYER_MAP)</map-file>#' \
+	     $(KIT_LAYERS) > $(TOP_FINAL)/$(TOP).lyt
+	@$(call run_logged,$(TOP_LOGS)/gds.log,GDS_ALLOW_EMPTY='$(EMPTY_CELLS)' klayout -zz \
+	    -rd design_name=$(TOP) -rd in_def=$(abspath $<) -rd in_files="$(abspath $(TOP_LAYOUTS))" -rd seal_file= \
+	    -rd tech_file=$(abspath $(TOP_FINAL)/$(TOP).lyt) -rd layer_map= -rd out_file=$(abspath $@) \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+	@if grep -q '^\[ERROR\]' $(TOP_LOGS)/gds.log; then grep '^\[ERROR\]' $(TOP_LOGS)/gds.log; rm -f $@; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Checks and picture
 # ---------------------------------------------------------------------------
-.PHONY: top-check top-check-bad top-picture
+.PHONY: top-check top-check-bad top-picture top-grid-check top-grid-check-bad
 top-check: $(TOP_PLACED)
 	@$(call run_logged,$(TOP_LOGS)/check_floorplan.log,CHECK_INPUT=$< \
 	    $(call layout,scripts/check_floorplan_top.tcl))
@@ -104,10 +152,34 @@ top-picture: $(TOP_PLACED)
 	    PICTURE_DEF=$(TOP_BUILD)/detail_place.def PICTURE=$(TOP_BUILD)/detail_place.png \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(TOP_FLOW)/picture.tcl)
 
+TOP_PICTURE := $(TOP_FINAL)/$(TOP).png
+$(TOP_PICTURE): $(TOP_FINAL_DEF) $(TOP_FLOW)/picture.tcl
+	@$(call run_logged,$(TOP_LOGS)/picture_final.log,KIT_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< \
+	    PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(TOP_FLOW)/picture.tcl)
+	@echo "picture: $@"
+
+# Supply joins to the partitions and the table SRAMs, and the spacing of
+# wide TopMetal2 lines, on the routed database
+top-grid-check: $(TOP_FINAL)/$(TOP).odb
+	@$(call run_logged,$(TOP_LOGS)/grid_check.log,$(TOP_ENV) CHECK_INPUT=$< \
+	    $(call layout,$(TOP_FLOW)/grid_check.tcl))
+
+# The check must fail on a copy that holds a wide TopMetal2 line 3 um from
+# a strap
+top-grid-check-bad: $(TOP_FINAL)/$(TOP).odb
+	@echo "grid check of $(TOP) on a wide TopMetal2 line too close to a strap"
+	@if $(TOP_ENV) CHECK_INPUT=$< CHECK_DAMAGE=1 $(call layout,$(TOP_FLOW)/grid_check.tcl) \
+	    > $(TOP_LOGS)/grid_check_bad.log 2>&1; then \
+	    echo "the grid check passed a TopMetal2 spacing fault"; exit 1; fi
+	@grep -q 'FAIL  wide_spacing' $(TOP_LOGS)/grid_check_bad.log || \
+	    { echo "the grid check failed for another reason"; tail -20 $(TOP_LOGS)/grid_check_bad.log; exit 1; }
+	@echo "check: the grid check of $(TOP) fails on the added line, as it must"
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-scan-swap top-grid top-global-place top-detail-place top-place top-timing
+.PHONY: top-synth top-floorplan top-scan-swap top-grid top-global-place top-detail-place top-place top-timing \
+        top-clock-tree top-global-route top-detail-route top-final top-gds top-layout top-clean
 top-synth:        $(TOP_NETLIST)
 top-floorplan:    $(TOP_BUILD)/floorplan.odb
 top-scan-swap:    $(TOP_BUILD)/scan_swap.odb
@@ -115,6 +187,26 @@ top-grid:         $(TOP_BUILD)/grid.odb
 top-global-place: $(TOP_BUILD)/global_place.odb
 top-detail-place: $(TOP_PLACED)
 top-place:        top-detail-place top-check top-timing
+top-clock-tree:   $(TOP_BUILD)/clock_tree.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
+top-detail-route: $(TOP_BUILD)/detail_route.odb
+top-final:        $(TOP_FINAL)/$(TOP).odb
+top-gds:          $(TOP_GDS)
+top-layout:       top-gds $(TOP_PICTURE) top-grid-check
+	@cat $(foreach stage,clock_tree global_route detail_route final,$(TOP_REPORTS)/$(stage).txt)
 
 top-timing:
 	@cat $(TOP_REPORTS)/global_place.txt $(TOP_REPORTS)/detail_place.txt
+
+# Only what this flow writes goes
+top-clean:
+	rm -rf $(TOP_BUILD)/synth $(TOP_FINAL) $(TOP_LOGS) $(TOP_REPORTS) $(TOP_STAMPS) \
+	    $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/*.v $(TOP_BUILD)/*.png
+
+# Level targets after placement
+.PHONY: cts-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) layout-$(TOP)
+cts-$(TOP):       top-clock-tree
+route-$(TOP):     top-detail-route
+final-$(TOP):     top-final
+gds-$(TOP):       top-gds
+layout-$(TOP):    top-layout
