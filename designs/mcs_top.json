@@ -71,18 +71,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=order",
-      "+test=fit",
-      "+test=owner",
-      "+test=windows",
-      "+test=notice",
-      "+test=init",
-      "+test=refusals",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +verilator+quiet",
+      "+test=latency +verilator+quiet",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +verilator+quiet",
+      "+test=order +verilator+quiet",
+      "+test=fit +verilator+quiet",
+      "+test=owner +verilator+quiet",
+      "+test=windows +verilator+quiet",
+      "+test=notice +verilator+quiet",
+      "+test=init +verilator+quiet",
+      "+test=refusals +verilator+quiet",
+      "+test=random +seed=1 +verilator+quiet",
+      "+test=random +seed=2 +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",
