@@ -1,0 +1,38 @@
+.. ===========================================================================
+.. index.rst
+.. Table of implementation runs
+.. ===========================================================================
+
+=================================
+MCS DRAM command scheduler: runs
+=================================
+
+1 Run table
+===========
+
+Every run that decided something has a record in this folder. The table
+gives the stage that each run reached and its main figures. Setup slack is
+at the slow corner (1.08 V, 125 C) and hold slack at the fast corner, both
+with 5% OCV and the specification's uncertainty. Figures after routing come
+from extracted parasitics. Overflow is counted against the router's real
+track capacity, and DRC is the router's own count.
+
+=====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
+Run    Level     Depth  Stage reached  WNS ns   TNS ns   Hold ns  Overflow  DRC   Cell area    Record
+                                                                                  um2
+=====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
+C1     mcs_chan  4      placement      -4.99    --       --       --        --    --           chan_placement.rst
+C2     mcs_chan  4      placement      +0.373   0        --       0         --    527,854      chan_placement.rst
+C3     mcs_chan  4      GDS            +0.039   0        +0.080   0         0     551,647      chan_first_route.rst
+C4     mcs_chan  4      GDS            -0.031   -0.045   +0.055   0         0     555,903      chan_depth.rst
+C5     mcs_chan  2      GDS            +0.237   0        +0.054   0         0     391,894      chan_depth.rst
+C6     mcs_chan  2      GDS            +0.238   0        +0.090   0         0     393,723      chan_depth.rst
+T1     mcs_top   4      placement      +0.405   0        --       --        --    121,700      top_first_route.rst
+T2     mcs_top   2      global route   --       --       --       3,400     --    --           top_first_route.rst
+T3     mcs_top   2      GDS            +0.663   0        +0.039   0         0     148,124      top_first_route.rst
+=====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
+
+Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
+placed the top against a stand-in abstract of the partition, so its slack is
+an estimate. The testbench and mutant runs are recorded in
+verification.rst.
