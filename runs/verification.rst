@@ -1,0 +1,87 @@
+.. ===========================================================================
+.. verification.rst
+.. Testbench, coverage, mutant and model-checking runs
+.. ===========================================================================
+
+==================================================
+MCS DRAM command scheduler: verification runs
+==================================================
+
+1 Testbench
+===========
+
+Run V1 is the sign-off command's bench check of ``mcs_top`` on the RTL at
+depth 4, with all twelve runs of the testbench. It passed, 16 of 16 items, in
+152 s including the build. The figures of its runs are given in the following
+table. The same runs gave the same figures at depth 2 in the project's own
+bench script.
+
+=========================  ========  ========
+Figure                     Limit     Run V1
+=========================  ========  ========
+``row_hit_mbps``           >= 1,100  1,100
+``owner_hit_latency``      <= 10     8
+``sustained_mbps``         --        898.7
+``sustained_bound_mbps``   --        923.2
+=========================  ========  ========
+
+The sustained rate covers whole passes of the workload's table with window
+changes and refresh. It reaches 97% of the rate that the table and refresh
+allow.
+
+2 Mutants
+=========
+
+Run V2 drew the sign-off command's 30 mutants over all modules and 20 in
+control logic (depth 4). The bench caught 20 of the 30 (66.7%, bar 85%) and
+14 of the 20 in control logic (70%, bar 70%), in 1,578 s on four cores. One
+more mutant was proved equivalent and replaced. The survivors are listed in
+the following table with the case that the bench lacks.
+
+=================================  ============================================
+Survivor                           Missing case
+=================================  ============================================
+``u_queue_read.do_drop`` stuck 0   a double-bit ECC error that must drop its
+                                   entry and return its credit
+``victim_candidate`` dependency    an eviction whose victim has a younger
+                                   same-address entry
+``slot_next_mask[7]`` inverted     partition 7 backfilling at a window change
+``all_closed_p1`` bank 4           a refresh due while bank 4 is open
+``budget left[4]`` stuck 0         a budget above 16 requests for partition 3
+``u_core_reset_flag`` stuck 1      a ring access right after a core reset ends
+``faw_count`` constant             ACTs at exactly tFAW
+timing counter and phase bits      column and ACT distances met exactly, on
+                                   both phases, in every bank
+``writeback_q`` without reset      a core reset during an eviction write-back
+``is_pre``, ``pointer_free``       bank conflicts with both entries of a bank
+                                   window in use
+=================================  ============================================
+
+The miss stands in signoff/pending until the bench catches enough of them.
+
+3 Coverage
+==========
+
+Run V3 measured coverage over all twelve runs: 98.45% of the RTL's lines
+(1,207 of 1,226) and 98.20% of its branches (492 of 501), against bars of 90%.
+The lines not reached are in the manual command unit, the ring node's
+reset handling and one branch of the reset synchronizer's test bypass.
+
+4 Model checking
+================
+
+The two Murphi models ran with the rules of the interface specification, in
+the following times on four threads.
+
+=====================  ==========  =============  ======
+Model                  States      Rules fired    Time
+=====================  ==========  =============  ======
+``ddr2_bank``          2,477,070   6,673,736      49 s
+``selector_pipeline``  6,659,608   25,166,740     196 s
+=====================  ==========  =============  ======
+
+Their counterexamples on the earlier rules led to the PRE-all recovery of
+tRP + 1, the hold of backfill behind an owner's row command, and the rules on
+same-cycle insertion and eviction in the interface specification, sections
+8.1 and 8.2. What the models leave out is listed beside them, in the models'
+README.
