@@ -43,7 +43,7 @@ proc flatten_fanout {port} {
     set inverted_loads [lmap load $loads {expr {[lindex $load 1] ? [lindex $load 0] : [continue]}}]
     if {[llength $inverted_loads]} {
         set master [[ord::get_db] findMaster sg13g2_inv_2]
-        set inverter [odb::dbInst_create $block $master ${port}_inverted]
+        set inverter [odb::dbInst_create $block $master ${port}_inverter]
         set inverted_net [odb::dbNet_create $block ${port}_inverted]
         [$inverter findITerm A] connect $net
         [$inverter findITerm Y] connect $inverted_net
