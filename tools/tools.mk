@@ -57,3 +57,19 @@ TOOL_VERSIONS  := gatesyn --version; laypnr -version; eqcheck --version; poppy -
 # ---------------------------------------------------------------------------
 # An SDC line that names nothing is only a warning in both tools.
 SDC_UNMATCHED  := \[SDC-002\] [^ ]+\.sdc:|\[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# ---------------------------------------------------------------------------
+# Testbench in the four-state simulator
+# ---------------------------------------------------------------------------
+# Every run of tb/runs.txt, on the file list that the bench script writes.
+# A run passes when its last line is BENCH PASS, as in the sign-off command.
+BENCH_SIM = poppy sim -f build/bench/files.f -DFUNCTIONAL --timescale 1ns/1ps --top mcs_tb --threads $(THREADS)
+
+.PHONY: bench-sim
+bench-sim:
+	@tb/run_bench.sh --list
+	@failed=0; while IFS= read -r line; do \
+	    [ -n "$$line" ] || continue; \
+	    last=$$($(BENCH_SIM) $$line +period_ns=7.2727 2>&1 | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ]; then echo "PASS  $$line"; else echo "FAIL  $$line"; failed=1; fi; \
+	done < tb/runs.txt; exit $$failed
