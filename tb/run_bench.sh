@@ -25,6 +25,9 @@ mkdir -p "$build"
   cat tb/mcs_tb.f
 } > "$build/files.f"
 
+# The file list alone, for another simulator
+[ "${1:-}" = "--list" ] && exit 0
+
 # Build
 if [ "${1:-}" != "--no-build" ]; then
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \

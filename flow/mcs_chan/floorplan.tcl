@@ -61,6 +61,13 @@ set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set core_area   [expr {($growth * $cell_area + $macro_area) / $utilization}]
 set core_width  [snap_up [expr {max($core_area / $core_height, $macro_width + 2 * ($side_channel + $macro_halo))}] [expr {2 * $site_width}]]
 
+# Where the SRAMs and their side channels set the width, the height follows
+# from the area instead, so the utilization still meets its target.
+set row_pitch   3.78
+if {$core_width * $core_height > $core_area} {
+    set core_height [expr {round($core_area / $core_width / $row_pitch) * $row_pitch}]
+}
+
 puts [format "outline: cells with scan %.0f um2, macros %.0f um2, core %.0f um2, %.2f x %.2f um" \
           $cell_area $macro_area $core_area $core_width $core_height]
 

@@ -23,7 +23,8 @@ set dont_use_cells          {sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_d
 # Floorplan
 # ---------------------------------------------------------------------------
 # The core is sized from the synthesized cells with room for the tree,
-# repair and hold buffers. Its height is held and its width follows. The
+# repair and hold buffers. Its height is held at most and its width
+# follows, down to the width of the SRAMs and their side channels. The
 # growth from the scan netlist to the routed cells was measured at 1.127 on
 # the first routed partition at depth 2, against the plan's 1.2 estimate.
 set utilization             0.52
