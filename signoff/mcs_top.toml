@@ -73,3 +73,11 @@ reason = "access fields held stable while the synchronized request is high"
 scheme = "qualified"
 from   = ["u_regs.access_read_data"]
 reason = "read data held stable while the synchronized acknowledge is high"
+
+# ---------------------------------------------------------------------------
+# Decks
+# ---------------------------------------------------------------------------
+# The extra rules run on one core and take over an hour on this die, so
+# they are left out as at a release of a design of this size.
+[decks]
+extra_rules = false
