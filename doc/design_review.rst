@@ -7,19 +7,28 @@
 MCS DRAM command scheduler: design review
 =============================================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. They tried to break it by
-working concrete cases through it step by step, recomputed its budgets, and
-reported only faults that they could show with a failing case. The plan was
-then corrected. Rows R1 to R13 are the findings of that review. Rows S1 to S5
-are cases found later in the corrected plan and fixed in the interface
-specification or the specification. Rows F1 to F5 were found while the
-specification and integration notes were written, by working the same kind of
-cases against the interface specification and the DDR2 rules.
+1 Findings
+==========
 
-The last column names the testbench run (``+test=NAME``), model or check that
-covers each case. The table does not record whether those runs pass. Their
-results are kept in runs/.
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it step by step, recomputed its budgets, and reported only faults that
+they could show with a failing case. The plan was then corrected. Rows R1 to
+R13 are the findings of that review. Rows S1 to S5 are cases found later in the
+corrected plan and fixed in the interface specification or the specification.
+Rows F1 to F5 were found while the specification and the integration notes were
+written, by working the same kind of cases against the interface specification
+and the DDR2 rules. Rows M1 to M5 are the counterexamples of the two Murphi
+models, ``ddr2_bank`` and ``selector_pipeline``. Row L1 was found on the first
+routed top level.
+
+The last column names what covers each case: a testbench run
+(``+test=NAME``), a Murphi model, the floorplan check in CI, a check of the
+sign-off command or one of the project's sign-off scripts. Where no testbench
+case aims at a fault yet, the row says so. The table does not record whether
+these runs pass. Their results are kept in the run records.
+
+The findings are listed in the following table.
 
 .. list-table:: Findings, fixes and coverage
    :header-rows: 1
@@ -39,15 +48,14 @@ results are kept in runs/.
      - A same-address entry is inserted blocked behind the older one until
        its last burst issues. Later requests of a refused partition are
        refused for order (refined in S2 and S3).
-     - order run, ``selector_pipeline`` model
+     - order and refusals runs, ``selector_pipeline`` model
    * - R2
      - With 13 cycles left the owner starts row hits in four banks at cycles
        0, 2, 4 and 6, each against the 7-cycle threshold. The second bursts
        run to cycle 14, and the last data ends in the next owner's time.
      - high
      - Remaining commands of started requests come first, and a request
-       starts only if it fits after the columns still owed, at two cycles
-       each.
+       starts only if it fits after the columns still owed.
      - fit run
    * - R3
      - The loader prefetches four of the next owner's requests into bank 0
@@ -64,8 +72,8 @@ results are kept in runs/.
        reads a closed bank.
      - high
      - Owner and backfill flags are reloaded from the next-window fields in
-       the cycle before the window starts. An inserted entry takes the bank
-       state after the command of its cycle.
+       the last cycle of the window. An inserted entry takes the bank state
+       after the command of its cycle.
      - windows run, ``selector_pipeline`` model
    * - R5
      - An ACT at DRAM clock 2c makes a WR legal at 2c + 5, on phase 1.
@@ -100,9 +108,11 @@ results are kept in runs/.
        50.6% at synthesis and 55 to 57% once routed. Growing the height to
        recover 52% brings the eastern partition within 31 um of the keep-out.
      - high
-     - The outline is sized from 1.2 times the synthesized area and widened
-       to 950 x 1,200 um, which leaves a 285 um corridor.
-     - CI floorplan check, growth recorded at the first partition run
+     - The outline is sized from the synthesized area times the growth to
+       the routed layout and widened, not raised. The growth was planned at
+       1.2 and measured at 1.127 in run C5, and the outline has used 1.13
+       since run C6.
+     - CI floorplan check
    * - R9
      - 1,100 MB/s is the bus peak, while refresh costs about 4.4% on a 4 Gb
        part and every owner change idles the bus.
@@ -115,13 +125,13 @@ results are kept in runs/.
        was planned on TopMetal1 and TopMetal2 only.
      - medium
      - Metal5 straps cross the table SRAMs' supply pins.
-     - sign-off grid and ir checks of ``mcs_top``
+     - sign-off grid and IR-drop checks of ``mcs_top``
    * - R11
      - A double-bit error drops an entry, and the notice carries a stored tag
        that may name another request.
      - medium
      - The dropped notice is a fatal error for the data path.
-     - ecc run
+     - notice run (ECC injection)
    * - R12
      - Refresh debt reaches 8 about 62 us after reset, while DDR2
        initialization keeps CKE low for 200 us, so a refresh is forced into
@@ -134,9 +144,10 @@ results are kept in runs/.
        about 6 ns available at the slow corner, and D = 6 would likely miss.
      - medium
      - The loop is synthesized and placed first, and D is set only within the
-       depths at which it closes.
-     - sign-off timing of ``mcs_chan`` at the slow corner, trial recorded in
-       runs/
+       depths at which it closes. Run C4 missed setup at D = 4, and D = 2
+       (run C5) met it (specification, section 12).
+     - sign-off setup check of ``mcs_chan`` at the slow corner,
+       ``scripts/flat_timing.tcl``
    * - S1
      - With D = 4, bank 0 holds three leftover conflicts of the previous
        owner and one prefetch of the next owner. The last-free-entry rule
@@ -156,7 +167,7 @@ results are kept in runs/.
      - Each partition keeps a refusal state with the first refused tag, and
        only that tag is checked again. Address refusals neither start nor
        end it (interface specification, section 4.2).
-     - order run
+     - refusals and order runs
    * - S3
      - W1, R2 and W3 to one address wait in one bank window, both younger
        ones marked behind W1. W1's last burst clears both marks, and W3 issues
@@ -171,63 +182,121 @@ results are kept in runs/.
        at clock 6 pushes the write's first column from clock 5 to 13, and the
        write's data ends at clock 25, past the window end at 24.
      - high
-     - One worst-case turnaround is charged for every started request and
-       in every threshold, with the total kept in a register outside the
+     - One worst-case turnaround is counted in every threshold and in the
+       owed charge of a started row request, kept in a register outside the
        selection path (specification, section 6).
      - fit run
    * - S5
      - A refresh started with 10 cycles left in a maintenance window runs
-       for tRFC (54 DRAM clocks) and keeps the next owner from issuing for
-       its first 17 cycles.
+       for tRFC (54 DRAM clocks, the reset value at the time) and keeps the
+       next owner from issuing for its first 17 cycles.
      - high
      - Refresh and manual commands have fit thresholds. A refresh that does
        not fit waits for the next maintenance window, and only a debt of 8
        forces one.
-     - refresh run
+     - fit run (refresh fit)
    * - F1
-     - After a PRE of all banks the channel allows REF tRP later, at clock 5
+     - After a PRE of all banks the channel allowed REF tRP later, at clock 5
        with the reset values. An 8-bank DDR2 part, which the 3-bit bank
-       address implies, needs tRP + 1 there, so the REF comes one clock early.
+       address implies, needs tRP + 1 there, so the REF came one clock early.
      - high
-     - Software writes the part's tRP + 1 into TIMING0 (integration notes,
-       section 4), at a cost of one DRAM clock per conflict. A separate
-       distance for PRE all is an open question on the interface.
-     - refresh run with the part's own timing, ``ddr2_bank`` model
+     - Fixed in the interface specification, section 8.1. The channel keeps
+       tRP + 1 after a PRE all for every bank, so TIMING0 holds the part's
+       own tRP. The same case is M1.
+     - ``ddr2_bank`` model, fit and init runs
    * - F2
      - Software writes PRE all and then EMRS2 to MANUAL in consecutive ring
-       accesses outside a maintenance window. The interface does not say
+       accesses outside a maintenance window. The interface did not say
        whether the second write replaces, follows or is dropped, so the
        initialization may skip a command.
      - medium
-     - Software writes MANUAL only while STATUS bit 1 reads 0 (integration
-       notes, section 4). The register's behaviour is an open question on
-       the interface.
+     - Fixed in the interface specification, section 8.4. A MANUAL write
+       while a command is pending is ignored and sets STATUS bit 4, and
+       software waits for STATUS bit 1 to read 0 (integration notes,
+       section 4).
      - init run
    * - F3
      - A table whose only maintenance window is 16 cycles never fits a
-       refresh (30 cycles at the reset values). The debt reaches 8 after
+       refresh (50 cycles at the reset values). The debt reaches 8 after
        8,580 cycles, and from then on a refresh is forced about every 1,073
        cycles into whatever owner's window runs.
      - medium
      - None in the design, because the forced refresh is the intended last
        resort and STATUS bit 2 reports it. The table rules are given in the
        integration notes, section 6.
-     - refresh run
+     - init run
    * - F4
      - An owner's row hit accepted 15 cycles before its window ends would
        reach the DFI in cycle a+8 with 7 cycles left, below the hit threshold
        of 11, so it waits for the owner's next window and misses 10 cycles.
      - low
-     - None in the design, because the fit rule takes precedence. The
-       latency figure is defined for requests that fit (specification,
-       section 14.2), and the wording of the interface is an open question.
+     - Fixed in the interface specification, section 4.3. The latency limit
+       holds when the window has at least the hit threshold plus 8 cycles
+       left at acceptance. The fit rule takes precedence.
      - latency run
    * - F5
      - The address map is a 4 Gb x16 part with a tRFC of 327.5 ns (91 DRAM
-       clocks). The reset value of tRFC is 54, so a channel run on reset
-       values issues the next command 37 clocks early after every REF.
+       clocks). The reset value of tRFC was 54, so a channel run on reset
+       values issued the next command 37 clocks early after every REF.
      - low
-     - The initialization writes every timing register for the fitted part
-       before the first REF (integration notes, section 4). The reset value
-       is an open question on the interface.
-     - init run with the part's own timing
+     - Fixed in the interface specification, section 6.2. The reset value of
+       tRFC is 91.
+     - init run (register reset values)
+   * - M1
+     - Bank 1 is open and a refresh falls due. The PRE all waits for tRAS,
+       and bank 0 is activated exactly tRP after it, while the device needs
+       tRP + 1 after a PRE all. A PRE all that ignores the open banks' timing
+       comes before tRAS.
+     - high
+     - A PRE all keeps the PRE distances of every open bank, and every bank
+       needs tRP + 1 after it (interface specification, section 8.1).
+     - ``ddr2_bank`` model. In the testbench, the DRAM checker holds every
+       REF and MRS after a PRE all to tRP + 1 (fit and init runs). The
+       earliest ACT after a PRE all is not yet covered by the bench.
+   * - M2
+     - The owner holds a conflict in bank 0 while backfill row hits to the
+       open row keep coming. Each backfill column moves the owner's PRE out
+       by the RD-to-PRE distance, and the owner issues nothing in its
+       window.
+     - high
+     - A backfill request is not started in a bank in which an owner entry
+       waits for its PRE or ACT (interface specification, section 8.2).
+     - ``selector_pipeline`` model. Not yet covered by the bench.
+   * - M3
+     - A request's second burst issues in the cycle in which a younger
+       request to the same address is inserted. The new entry is marked
+       blocked on the leaving entry, and the mark never clears.
+     - high
+     - The blocked mark is chosen after the command of the same cycle
+       (interface specification, section 8.2).
+     - ``selector_pipeline`` model. Not yet covered by the bench.
+   * - M4
+     - The loader picks another partition's youngest entry as the eviction
+       victim in the cycle in which the selector starts it, so a started
+       request is returned to its queue.
+     - high
+     - The eviction victim is chosen after the command of the same cycle,
+       so an entry started in that cycle is not evicted (interface
+       specification, section 8.2).
+     - ``selector_pipeline`` model. The owner run evicts entries under the
+       notice checker, but no case aims at the victim's first cycle, so it
+       is not yet covered by the bench.
+   * - M5
+     - In a 7-cycle owner window a backfill request starts in the cycle
+       before the owner's entry can, in the same bank or in another, and its
+       owed columns make the owner's request fail the fit check. The owner
+       issues nothing in its window.
+     - medium
+     - The owner's service is guaranteed only in windows of at least twice
+       the owner's conflict threshold (interface specification, section 8.2,
+       and specification, section 6.2). Shorter windows are legal.
+     - ``selector_pipeline`` model. Not yet covered by the bench.
+   * - L1
+     - The sign-off placement check of the routed top (run T3) stopped
+       inside the placer's own checker, because the standard-cell rows
+       stopped for the partitions' whole height and left the row grid
+       broken.
+     - medium
+     - Rows are kept in the side margins beside the partitions, which makes
+       the row grid whole. The checker ran clean on the new placement.
+     - sign-off placement check of ``mcs_top``

@@ -10,14 +10,14 @@ MCS DRAM command scheduler: integration notes
 1 Block at the chip level
 =========================
 
-``mcs_top`` is a hardened block of about 3,960 x 1,980 um with four channel
-partitions in a row along its south edge. Each partition sits over the DDR2
-PHY of its channel, and the PHYs abut the block's south edge. The north edge
-carries the request link from the interconnect, the four issue notices to the
-data path, the register ring, the clocks, resets and scan. A fuse bank that
-trims the PHYs fills the north-east corner of the block, where the block has
-no cells and no routing below TopMetal1. The final sizes come from the
-released layout.
+``mcs_top`` is a hardened block of about 4,060 x 2,030 um (run T3) with four
+channel partitions in a row along its south edge. Each partition sits over the
+DDR2 PHY of its channel, and the PHYs abut the block's south edge. The north
+edge carries the request link from the interconnect, the four issue notices to
+the data path, the register ring, the clocks, resets and scan. A fuse bank that
+trims the PHYs fills the north-east corner of the block, where the block has no
+cells and no routing below TopMetal1. The final sizes come from the released
+layout.
 
 Ports, registers and behaviour are defined in the interface specification.
 These notes cover what the chip needs beyond it.
@@ -106,7 +106,8 @@ runs before the sequencer is started.
 ====  ==========================================================================
 Step  Action
 ====  ==========================================================================
-1     Write TIMING0 to TIMING3 for the fitted DRAM part (notes below).
+1     Write TIMING0 to TIMING3 where the fitted DRAM part differs from the
+      reset values (notes below).
 2     Set CTRL.INIT_START and wait until STATUS bit 0 (``init_complete``)
       reads 1.
 3     Keep CKE low for 200 us with the clocks running, then set CTRL.CKE and
@@ -126,13 +127,14 @@ Step  Action
 15    Set CTRL.ODT as the board needs and set CTRL.ENABLE.
 ====  ==========================================================================
 
-Steps 4 to 14 are writes of MANUAL. Software writes MANUAL only while STATUS
-bit 1 reads 0, so only one manual command is pending at a time. The channel
-keeps tRP before a REF, tRFC after it and the mode-register distance after an
-MRS. Between a PRE all and the mode-register command after it, the status read
-and the next write over the ring take longer than tRP. The manual command
-codes are given in the following table (MANUAL bits 2 to 0 are ``ras_n``,
-``cas_n`` and ``we_n``).
+Steps 4 to 14 are writes of MANUAL. The channel holds one manual command at a
+time. A write of MANUAL while a command is pending is ignored and sets STATUS
+bit 4, as does a code other than PRE, REF, MRS or NOP. Software therefore waits
+for STATUS bit 1 to read 0 before each write, and checks that bit 4 is still 0
+at the end of the sequence. The channel keeps tRP + 1 after a PRE all, tRFC
+after a REF and the mode-register distance after an MRS, so software adds no
+waits of its own for these. The manual command codes are given in the following
+table (MANUAL bits 2 to 0 are ``ras_n``, ``cas_n`` and ``we_n``).
 
 =========  ==========  ====  ===============================  ============
 Command    Bits [2:0]  Bank  Address                          Register
@@ -153,12 +155,11 @@ The mode registers must set BL8, AL 0, CL and WL as written in TIMING2 and a
 write recovery equal to tWR in TIMING1, because the channel times its commands
 from these registers.
 
-Two values in step 1 need care. The 15-bit row, 3-bit bank and 10-bit column
-address of an x16 channel is a 4 Gb part, whose tRFC is 327.5 ns, so TIMING3
-tRFC is 91 DRAM clocks and not its reset value of 54. The channel allows tRP
-after a PRE of all banks, while an 8-bank DDR2 part needs tRP + 1 there, so
-TIMING0 tRP is written as the part's tRP + 1 (6 at 550 MT/s). This costs one
-DRAM clock on each bank conflict. tREFI is written for the DRAM's case
+The 15-bit row, 3-bit bank and 10-bit column address of an x16 channel is a
+4 Gb part, whose tRFC of 327.5 ns is 91 DRAM clocks, the reset value of
+TIMING3. An 8-bank DDR2 part needs tRP + 1 after a PRE of all banks, and the
+channel adds that clock itself (interface specification, section 8.1), so
+TIMING0 holds the part's own tRP. tREFI is written for the DRAM's case
 temperature.
 
 5 Slot table
@@ -174,12 +175,18 @@ in the following table apply to the entries.
 Window               Rule
 ===================  =========================================================
 any                  length at least 16 cycles (shorter values count as 16)
-partition window     at least the owner's largest fit threshold, so that its
-                     requests can start (16 cycles at the reset values of the
-                     timing registers, from the specification, section 6.2)
+partition window     at least twice the owner's conflict threshold (36 cycles
+                     at the reset values of the timing registers), so that an
+                     owner request waiting at the window start is served in
+                     the window
 maintenance window   long enough for the refreshes due (section 6)
 idle window          any partition may backfill
 ===================  =========================================================
+
+A partition window shorter than twice the conflict threshold is legal, but the
+owner's service in it is not guaranteed (interface specification, section 8.2).
+A window shorter than the owner's largest fit threshold (18 cycles at the reset
+values, specification, section 6.2) cannot start every kind of request.
 
 To start the table, software writes the shadow, sets ARM and then sets RUN. The
 sequencer starts on the next multiple of 4,096 cycles and swaps the tables at
@@ -199,21 +206,21 @@ end.
 
 Once a channel is enabled it owes one refresh every tREFI (2,145 DRAM clocks,
 or 1,072.5 cycles at the reset value). Refreshes are issued only in
-maintenance windows and only where the PRE of all banks, tRP and tRFC end
-inside the window. A maintenance window that follows a partition window first
-waits for the write recovery of the last write, so the length needed for k
+maintenance windows and only where the PRE of all banks, its recovery of
+tRP + 1 and tRFC end inside the window, by the fit check of the specification,
+section 6.4. A maintenance window that follows a partition window first waits
+for the write recovery of the last write, so the length needed for k
 refreshes is
 
-    M(k) = ceil(tWR / 2) + ceil((tRP + k x tRFC + 1) / 2) cycles
+    M(k) = ceil((tWR + tRP + k x tRFC + 3) / 2) cycles
 
-The following table gives M(k) for the reset values and for a 4 Gb part
-written as in section 4.
+The length is derived from the fit check and has not been measured. The
+following table gives M(k) at the reset values of the timing registers.
 
 =====================  ====  ====  =====  =======  =======
 Timing                 tWR   tRP   tRFC   M(1)     M(2)
 =====================  ====  ====  =====  =======  =======
-reset values           5     5     54     33       60
-4 Gb part              5     6     91     52       98
+reset values           5     5     91     52       98
 =====================  ====  ====  =====  =======  =======
 
 A table never reaches a refresh debt of 8 if no stretch between maintenance

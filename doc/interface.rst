@@ -30,16 +30,16 @@ controller cycle).
 
 The clocks and resets are listed in the following table.
 
-=============  =========  ===============================================
-Port           Value      Use
-=============  =========  ===============================================
-``clk``        137.5 MHz  core and DFI clock
-``ring_clk``   50 MHz     ring clock, asynchronous to ``clk``
-``rst_n``      low        core reset, asynchronous assert, synchronized
-                          release at the top
-``ring_rst_n`` low        ring reset, asynchronous assert, synchronized
-                          release in the ring node
-=============  =========  ===============================================
+==============  =========  ===============================================
+Port            Value      Use
+==============  =========  ===============================================
+``clk``         137.5 MHz  core and DFI clock
+``ring_clk``    50 MHz     ring clock, asynchronous to ``clk``
+``rst_n``       low        core reset, asynchronous assert, synchronized
+                           release at the top
+``ring_rst_n``  low        ring reset, asynchronous assert, synchronized
+                           release in the ring node
+==============  =========  ===============================================
 
 Each reset must be held low for at least 200 ns. This covers four cycles
 of the slowest clock in every mode (40 ns in scan shift), which clears the
@@ -243,18 +243,18 @@ A frame is three flits on consecutive or separate ``ring_clk`` cycles,
 each marked by ``ring_in_valid``. The header has ``ring_in_first`` set.
 The flits are given in the following table.
 
-=====  ==========  =====================================================
-Flit   Bits        Contents
-=====  ==========  =====================================================
-0      ``[15:14]`` operation: 0 read, 1 write, 2 response, 3 error
-                   response
-0      ``[13:10]`` node; this block is node 1
-0      ``[9:6]``   target: 0 top registers, 1 to 4 channel 0 to 3;
-                   other values give an error response
-0      ``[5:0]``   register number
-1      ``[15:0]``  data bits 31 to 16
-2      ``[15:0]``  data bits 15 to 0
-=====  ==========  =====================================================
+=====  ===========  =====================================================
+Flit   Bits         Contents
+=====  ===========  =====================================================
+0      ``[15:14]``  operation: 0 read, 1 write, 2 response, 3 error
+                    response
+0      ``[13:10]``  node; this block is node 1
+0      ``[9:6]``    target: 0 top registers, 1 to 4 channel 0 to 3;
+                    other values give an error response
+0      ``[5:0]``    register number
+1      ``[15:0]``   data bits 31 to 16
+2      ``[15:0]``   data bits 15 to 0
+=====  ===========  =====================================================
 
 One transaction is in flight on the ring at a time.
 
@@ -287,29 +287,29 @@ during an access in progress ends that access with an error response.
 The top registers are listed in the following table. Fields not listed
 are reserved, read 0 and ignore writes.
 
-======  ===========  ========  =======  ========================================
-Number  Name         Bits      Reset    Description
-======  ===========  ========  =======  ========================================
+======  ===========  ========  ==========  ========================================
+Number  Name         Bits      Reset       Description
+======  ===========  ========  ==========  ========================================
 0x00    ID           [31:0]    0x4D435331  read only, "MCS1"
-0x01    DRAM_WINDOW  [8:0]     0        address bits 39 to 31 of the DRAM space
-0x02    TABLE_CTRL   [0]       0        RUN: 1 runs the slot sequencer
-                     [1]       0        ARM: write 1 arms a table swap; reads 1
-                                        while a swap is armed
-                     [2]       0        ACTIVE: read only, table that runs
-0x03    TABLE_ADDR   [7:0]     0        shadow table entry for TABLE_DATA
-0x04    TABLE_DATA   [31:0]    --       write: stores the value in the shadow
-                                        table at TABLE_ADDR, then increments
-                                        TABLE_ADDR; read: the shadow entry at
-                                        TABLE_ADDR
-0x05    CRIT         [23:0]    0        criticality of partition q in bits
-                                        3q+2:3q (0 lowest)
-0x06    WINDOW       [7:0]     0        read only: entry index of the current
-                                        window
-                     [10:8]    0        read only: its owner
-                     [12:11]   1        read only: its kind
-0x08+q  BUDGET       [15:0]    0xFFFF   requests per pass of partition q
-0x10+q  BUDGET_LEFT  [15:0]    0xFFFF   read only: remaining budget of q
-======  ===========  ========  =======  ========================================
+0x01    DRAM_WINDOW  [8:0]     0           address bits 39 to 31 of the DRAM space
+0x02    TABLE_CTRL   [0]       0           RUN: 1 runs the slot sequencer
+                     [1]       0           ARM: write 1 arms a table swap; reads 1
+                                           while a swap is armed
+                     [2]       0           ACTIVE: read only, table that runs
+0x03    TABLE_ADDR   [7:0]     0           shadow table entry for TABLE_DATA
+0x04    TABLE_DATA   [31:0]    --          write: stores the value in the shadow
+                                           table at TABLE_ADDR, then increments
+                                           TABLE_ADDR; read: the shadow entry at
+                                           TABLE_ADDR
+0x05    CRIT         [23:0]    0           criticality of partition q in bits
+                                           3q+2:3q (0 lowest)
+0x06    WINDOW       [7:0]     0           read only: entry index of the current
+                                           window
+                     [10:8]    0           read only: its owner
+                     [12:11]   1           read only: its kind
+0x08+q  BUDGET       [15:0]    0xFFFF      requests per pass of partition q
+0x10+q  BUDGET_LEFT  [15:0]    0xFFFF      read only: remaining budget of q
+======  ===========  ========  ==========  ========================================
 
 6.2 Partition registers (targets 1 to 4)
 ----------------------------------------
@@ -338,12 +338,12 @@ Number  Name        Bits     Reset    Description
                     [23:16]  4        WL
 0x04    TIMING3     [7:0]    91       tRFC
                     [23:8]   2145     tREFI
-0x05    MANUAL      [0]      --       write: we_n of the manual command
-                    [1]      --       cas_n
-                    [2]      --       ras_n
-                    [5:3]    --       bank
-                    [20:6]   --       address
-0x06    STATUS      [0]      --       read only: ``dfi_init_complete``
+0x05    MANUAL      [0]               write: we_n of the manual command
+                    [1]               cas_n
+                    [2]               ras_n
+                    [5:3]             bank
+                    [20:6]            address
+0x06    STATUS      [0]      pin      read only: ``dfi_init_complete``
                     [1]      0        read only: a manual command is pending
                     [2]      0        forced refresh occurred; write 1 clears
                     [3]      0        uncorrectable ECC error occurred; write
@@ -579,7 +579,7 @@ Port                     Dir  Width  Description
 ``cfg_rdata``            out  32     register value, valid with ``cfg_ack``
 ``ntc_valid``            out  1      issue notice valid
 ``ntc_data``             out  16     issue notice
-``dfi_*``                         as at the top, without the channel digit
+``dfi_*``                --   --     as at the top, without the channel digit
 =======================  ===  =====  =========================================
 
 All partition inputs except ``rst_n`` and ``scan_*`` are captured in

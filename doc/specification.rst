@@ -34,17 +34,17 @@ The design has two levels. Their names are used unchanged in the RTL, the
 constraints and the sign-off configurations, as listed in the following
 table.
 
-============  ==========================================  ============  =======
-Level         Instances                                   Cells         SRAMs
-============  ==========================================  ============  =======
-``mcs_top``   the block                                   12,000        2
-``mcs_chan``  ``u_chan0`` to ``u_chan3``, channel 0 west  17,000 each   2 each
-============  ==========================================  ============  =======
+============  ==========================================  =============  =======
+Level         Instances                                   Planned cells  SRAMs
+============  ==========================================  =============  =======
+``mcs_top``   the block                                   12,000         2
+``mcs_chan``  ``u_chan0`` to ``u_chan3``, channel 0 west  17,000 each    2 each
+============  ==========================================  =============  =======
 
 ``mcs_chan`` is hardened once, and the same master is placed four times.
 
-The cell counts are the first estimates at a pending-window depth of 4. They
-are recomputed from the first synthesis (section 12).
+The planned cell counts are the first estimates at a pending-window depth of 4.
+The counts that synthesis and routing gave are listed in section 12.
 
 The core clock ``clk`` (7.2727 ns) is also the DFI clock, so the PHYs run
 their DRAM clock at twice its rate. The ring clock ``ring_clk`` (20 ns) is
@@ -78,8 +78,8 @@ operation and answers frames for its own node with an error response. The
 interface specification, section 2.1, gives the state of every port.
 
 A core reset ends any DRAM access, so the DRAM contents are lost and software
-initializes the DRAM again before traffic (integration notes, section 4). Refresh
-debt is not counted until the channel is enabled again.
+initializes the DRAM again before traffic (integration notes, section 4).
+Refresh debt is not counted until the channel is enabled again.
 
 3.2 Ring reset
 --------------
@@ -88,7 +88,9 @@ debt is not counted until the channel is enabled again.
 node's own synchronizer. It resets the ring node alone. While it is low the
 node ignores input flits and sends none. The core domain runs on, and an
 access that has already entered it completes there, with its response
-discarded (interface specification, section 2.2).
+discarded. Because the release passes the synchronizer, the node ignores flits
+in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises and serves a
+frame that starts on the third (interface specification, section 2.2).
 
 3.3 Ring-to-core handshake
 --------------------------
@@ -99,21 +101,22 @@ side sees the request through a two-stage synchronizer, makes the access and
 raises an acknowledge level, which returns through a second synchronizer. The
 request falls, then the acknowledge falls. A reset of either side drives its
 own level low. The other side sees that level fall and returns to idle, so an
-access is neither repeated nor left waiting. The core side also returns a busy level
-through a third synchronizer while it holds an access. After a ring reset
-the ring side starts a new request only once it sees both the acknowledge
-and the busy level low. Waiting for the acknowledge alone is not enough,
-because a late acknowledge of an access cut off by the ring reset would be
-taken as the answer to the next frame. The ring side also checks the core
-reset flag one cycle after it takes the read data, so a core reset that
-races the acknowledge gives an error response rather than data 0.
+access is neither repeated nor left waiting. The core side also returns a busy
+level through a third synchronizer while it holds an access. After a ring reset
+the ring side starts a new request only once it sees both the acknowledge and
+the busy level low. Waiting for the acknowledge alone is not enough, because a
+late acknowledge of an access cut off by the ring reset would be taken as the
+answer to the next frame. The ring side also checks the core reset flag one
+cycle after it takes the read data, so a core reset that races the acknowledge
+gives an error response rather than data 0.
 
 The ring side also keeps a flag that the core is in reset. It is set
 asynchronously by the core reset and released through a two-stage
 synchronizer on ``ring_clk``. The node samples the flag when the header flit of
 a frame for node 1 arrives. A frame whose header arrives while the flag is set
-is answered with an error response after its last flit, even if the core
-leaves reset before that flit.
+is answered with an error response as soon as its last flit has arrived,
+without entering the core domain, even if the core leaves reset before that
+flit (interface specification, section 5.3).
 
 3.4 Minimum reset length
 ------------------------
@@ -158,12 +161,15 @@ partition   queue write                  input registers, ECC encode, eight
                                          tail pointers
 partition   request queue                two 2P SRAMs, eight 32-entry FIFOs
 partition   queue read                   head pointers, read capture, ECC
-                                         decode, loader, eviction
-partition   pending windows              8 banks of depth D, per-entry flags
+                                         decode, loader, eviction and
+                                         write-back
+partition   pending windows              8 banks of depth D (D = 2),
+                                         per-entry flags
 partition   bank state and counters      open row per bank, per-bank and
                                          per-channel timing counters, ready
                                          flags, ACT history for tFAW
-partition   slot-fit check               thresholds, owed-column register
+partition   slot-fit check               threshold registers, owed-charge
+                                         register
 partition   selector                     priority, oldest-first per bank,
                                          rotating pointer across banks
 partition   refresh and manual unit      refresh debt, manual command
@@ -175,15 +181,19 @@ partition   partition registers          ``cfg_`` slave, status, counters
 
 The pipeline from the block edge to the DFI port is given cycle by cycle in
 the interface specification, section 4.3. The first column command of an
-owner's row hit leaves in cycle a+8, two cycles inside the limit of 10. Three
-limits set the stages. The route from the top to the eastern partition is up
-to about 2 mm, so every crossing between the levels is registered at both ends
-and gets a full cycle. The queue SRAM needs 5.25 ns from its clock to valid
-read data at the slow corner, so nothing but a capture flip-flop follows its
-output in that cycle, and the capture flip-flops are placed beside the output
-pins (0.064 pF maximum load). The selector loop of section 6 takes a whole
-cycle of its own, so the loader inserts the decoded entry one cycle earlier
-and takes the bank state after any command chosen in that cycle.
+owner's row hit leaves in cycle a+8 at the earliest, two cycles inside the
+limit of 10, and run V1 measured 8 cycles (section 14.2). The limit holds only
+when the window has room for the request at acceptance, because a request that
+does not fit waits for a later window.
+
+Three limits set the stages. The route from the top to the eastern partition is
+up to about 2 mm, so every crossing between the levels is registered at both
+ends and gets a full cycle. The queue SRAM needs 5.25 ns from its clock to
+valid read data at the slow corner, so nothing but a capture flip-flop follows
+its output in that cycle, and the capture flip-flops are placed beside the
+output pins (0.064 pF maximum load). The selector loop of section 6 takes a
+whole cycle of its own, so the loader inserts the decoded entry one cycle
+earlier and takes the bank state after any command chosen in that cycle.
 
 The queue is written on port A and read on port B. A FIFO is never read at
 the word written in the same cycle, because a request is read no earlier than
@@ -239,120 +249,164 @@ decision depends on the command issued in the cycle before. The loop is kept
 short in three ways. Every per-entry condition (row hit, bank closed, bank
 conflict, blocked, owner, backfill allowed) is held in a flip-flop. Each
 timing counter produces a registered ready flag one cycle ahead, so the
-selection reads flags and never compares counters. The sum that the fit check
-needs is kept in a register (section 6.3). The loop must close at the slow
+selection reads flags and never compares counters. The sums that the fit check
+needs are kept in registers (section 6.3). The loop must close at the slow
 corner with scan flip-flops, clock gates, 5% OCV and 220 ps of uncertainty.
 
-The selector chooses one command per cycle in the priority order of the
-interface specification, section 8.2. Inside a bank the oldest eligible entry
-wins, and a rotating pointer chooses among the banks. Counters run in DRAM
-clocks, and a command that becomes legal on an odd DRAM clock goes on phase
-p1, so no timing is rounded up to a whole cycle. The owner and backfill flags
-of every entry are reloaded from the registered next-window fields in the
-cycle before a window starts, in all four partitions alike. An entry inserted
+The selector chooses one command per cycle from the six classes in the
+following table, in falling priority, which is the order of the interface
+specification, section 8.2.
+
+=====  ===================================================================
+Class  Commands
+=====  ===================================================================
+1      column commands of started requests
+2      ACT of a started request whose PRE has issued
+3      opening column command of an owner's row hit
+4      opening PRE or ACT of an owner's request
+5      opening column command of a backfill row hit
+6      opening PRE or ACT of a backfill request
+=====  ===================================================================
+
+Inside a class the oldest eligible entry of each bank competes, and a rotating
+pointer chooses among the banks. An opening PRE or ACT is allowed only in a
+bank that holds no started request, so a bank that still owes a column keeps
+its row. It is also held back while a started request waits for its ACT,
+because that ACT must find the tRRD and tFAW room that was there when its PRE
+was issued. Backfill (classes 5 and 6) is kept out of a bank in which an
+unstarted owner entry waits for its PRE or ACT, because each backfill column
+would move the owner's PRE out again by the RD-to-PRE distance.
+
+Counters run in DRAM clocks, and a command that becomes legal on an odd DRAM
+clock goes on phase p1, so no timing is rounded up to a whole cycle. The owner
+and backfill flags of every entry are reloaded from the registered next-window
+fields in the last cycle of a window, in all four partitions alike, so an entry
+inserted in that cycle also carries the next window's flags. An entry inserted
 in the cycle of a command to its bank takes the bank state after that command.
 
 6.2 Fit thresholds
 ------------------
 
-The first command of a request (the column command of a row hit, the ACT of a
-closed bank, the PRE of a conflict) is issued only if the whole request ends
-inside the window. The check is
+The opening command of a request (the column command of a row hit, the ACT of
+a closed bank, the PRE of a conflict) is issued only if the whole request ends
+inside the window. The check is made in DRAM clocks. The opening command is
+counted on the later phase of its cycle, at DRAM clock t, even when it goes on
+phase p0. For a window that starts in cycle S and lasts L cycles the check is
 
-    left - owed >= T
+    t + T + owed <= 2(S + L)
 
-where ``left`` is the number of cycles left in the window including the
-current one, ``owed`` is the owed charge of section 6.3 and ``T`` is the
-request's threshold. Each threshold is computed when the timing registers are
-written, as
+where ``T`` is the request's threshold and ``owed`` is the owed charge of
+section 6.3. With no owed charge a request therefore needs ceil((T + 1) / 2)
+cycles left in the window, counting the cycle of its opening command.
 
-    T = ceil((D + 1) / 2) + U
+A threshold is the time from the opening command to the end of the second
+burst's data, plus one read-to-write or write-to-read turnaround
 
-with D the DRAM clocks from the first command to the end of the last data
-beat, 1 for a first command that falls on phase p1, and U the worst-case
-read-to-write or write-to-read turnaround in cycles
+    U = max(CL + 2 - WL, WL + tWTR)
 
-    U = ceil(max(CL + 2 - WL, WL + tWTR) / 2)
+because a request can meet one turnaround before its columns. Each row step
+also holds two DRAM clocks for a command slot that a column of another
+request can take. Here tRP' is max(tRP, tRC - tRAS), the time from a PRE to
+the ACT that follows it on the same bank. The thresholds are computed from the
+timing registers into registers of their own. With the reset values of the
+timing registers U is 7 DRAM clocks, and the six thresholds are given in the
+following table.
 
-A request can meet one read-to-write or write-to-read turnaround before its
-columns, so one U is charged in its own threshold and kept in the owed charge
-while it is started. With the reset values of the
-timing registers U is 4 cycles. The six request thresholds are given in the
-following table, with their values at the reset values of the timing
-registers. Here tRP' is max(tRP, tRC - tRAS), the time from a PRE to the ACT
-that follows it on the same bank.
-
-===============  ==========================  ===========  ==========
-Request          D (DRAM clocks)             D at reset   T (cycles)
-===============  ==========================  ===========  ==========
-read, hit        CL + 8                      13           11
-write, hit       WL + 8                      12           11
-read, closed     tRCD + CL + 8               18           14
-write, closed    tRCD + WL + 8               17           13
-read, conflict   tRP' + tRCD + CL + 8        23           16
-write, conflict  tRP' + tRCD + WL + 8        22           16
-===============  ==========================  ===========  ==========
+===============  ====================================  ========  ======
+Request          T (DRAM clocks)                       At reset  Cycles
+===============  ====================================  ========  ======
+read, hit        CL + 8 + U                            20        11
+write, hit       WL + 8 + U                            19        10
+read, closed     tRCD + 2 + CL + 8 + U                 27        14
+write, closed    tRCD + 2 + WL + 8 + U                 26        14
+read, conflict   tRP' + 2 + tRCD + 2 + CL + 8 + U      34        18
+write, conflict  tRP' + 2 + tRCD + 2 + WL + 8 + U      33        17
+===============  ====================================  ========  ======
 
 Owner requests are held to the same rule as backfill, so no request spills
-into the next owner's time. Among the remaining commands of started requests,
-column commands go before row commands, and the request that started first
-wins a tie. A request that passed the check is then delayed by earlier
-requests only through their owed columns, which the check subtracted. A
-request that starts later passes the same check with this request's charge
-included, which leaves room for the few DRAM clocks by which its ACT can delay
-this request's ACT through tRRD or tFAW.
+into the next owner's time. A request that passed the check is delayed by
+earlier requests only through their owed columns, which the check subtracted,
+and through the command slots that its row steps hold.
+
+The rule does not by itself give the owner its window. A backfill request that
+starts just before the owner's entry is ready adds its owed columns, and the
+owner's conflict can then fail the check for the rest of a short window
+(design review, row M5). An owner request that waits in its bank window
+when its window starts is therefore served in that window only if the window is
+at least twice the owner's conflict threshold long, 36 cycles at the reset
+values (interface specification, section 8.2). Shorter windows are legal.
 
 6.3 Owed charge
 ---------------
 
-Every started request adds 2 cycles for each column command it still owes and
-one turnaround U. The owed charge is the sum over all started requests. It is
-kept in a register that is updated from the command issued in each cycle (4 +
-U added when a request starts, 2 removed for each column command, U removed
-with the request's last column). The comparison therefore reads a register
-and a threshold register, and no adder over the pending entries lies in the
-loop.
+The owed charge is the time, in DRAM clocks, that started requests still need
+for their column commands. Opening a row hit adds 4 for its second burst.
+Opening a closed or conflicting request adds 8 + U for both bursts and a
+turnaround. The first column of such a request removes 4 + U, and each second
+burst removes 4. The charge is kept in a register that is updated from the
+command issued in each cycle, with the change of the latest decision held one
+cycle in a second register. Each threshold is kept three times, as it is and
+with the charge of an opening hit or an opening row command added, and the
+command decided in the cycle picks one of them. The comparison therefore reads
+registers only, and no adder over the pending entries lies in the loop.
 
 6.4 Refresh and manual commands
 -------------------------------
 
-Refresh and manual commands are issued only in maintenance windows and have
-their own thresholds, given in the following table.
+Refresh and manual commands are issued only in maintenance windows, after
+every started request has finished. They pass a fit check of their own, made
+in the same way as for requests. A refresh, or a manual REF or MRS, that finds
+a bank open first precharges all banks, and its check counts the PRE all, the
+recovery of tRP + 1 after it and tRFC. The thresholds are given in the
+following table.
 
-==================  ============================  ==========
-Command             T (cycles)                    At reset
-==================  ============================  ==========
-refresh             ceil((tRP + tRFC + 1) / 2)    30
-manual command      ceil((tRFC + 1) / 2)          28
-==================  ============================  ==========
+=================================================  ==================  ========  ======
+Command                                            T (DRAM clocks)     At reset  Cycles
+=================================================  ==================  ========  ======
+refresh, manual REF or MRS, with a bank open       tRP + 1 + tRFC + 1  98        50
+refresh or manual command, every bank closed, and  tRFC + 1            92        47
+manual PRE
+=================================================  ==================  ========  ======
 
-A refresh that does not fit waits for the next maintenance window. Once the
-debt reaches 8 the refresh is forced in whatever window runs and STATUS bit 2
-is set (interface specification, section 8.4). This is the only case in which
-the channel takes time from an owner, and the table is programmed so that it
-does not occur (integration notes, section 6).
+Before a PRE all the channel waits until the tRAS, RD-to-PRE and WR-to-PRE
+distances of every open bank have expired, and the REF or MRS follows tRP + 1
+after it (interface specification, section 8.1). The check is made when the
+PRE all is decided. A refresh that does not fit waits for the next maintenance
+window. Once the debt reaches 8 the refresh is forced in whatever window runs
+and STATUS bit 2 is set (interface specification, section 8.4). This is the
+only case in which the channel takes time from an owner, and the table is
+programmed so that it does not occur (integration notes, section 6).
 
-Before a PRE of all banks the channel waits until the tRAS, tRTP and write
-recovery of every open bank have expired. The refresh threshold is checked
-when that PRE is issued.
+A manual command is held in a register until it issues. A MANUAL write while a
+command is pending, or with a code other than PRE, REF, MRS or NOP, does not
+touch that register and sets STATUS bit 4.
 
-6.5 Bank windows and order
---------------------------
+6.5 Bank windows, loader and order
+----------------------------------
 
-A bank window has D entries. The last free entry can be taken only by the
-current or the next owner, so entries that cannot issue in the current window
-do not fill a bank against its owner. Where the current owner's oldest queued
-request finds its bank window full of other partitions' entries, the loader
-evicts the youngest unstarted entry of another partition on which no entry
-depends and writes it back before the head of its FIFO, where it is loaded
-again in order.
+A bank window has D entries. The loader reads the current owner's FIFO first,
+then the next owner's, then the other partitions' in turn. The last free entry
+of a bank window can be taken only by the current or the next owner, so
+entries that cannot issue in the current window do not fill a bank against its
+owner. An entry freed by a last burst can take a new request from the next
+cycle.
+
+Where the current owner's oldest queued request finds its bank window full of
+other partitions' entries, the loader evicts the youngest unstarted entry of
+another partition on which no entry depends. The victim is written back through
+port B before the head of its FIFO, where it is loaded again in order. Reads of
+that partition already in the queue-read pipeline behind it are discarded and
+made again after it. The victim is chosen after the command of the same cycle,
+so an entry started in that cycle is not evicted.
 
 An entry is inserted with a blocked mark that points at the youngest older
 entry of its partition to the same address in the same bank window. The mark
-clears when that entry's last burst issues. Each entry waits for exactly one
-predecessor, so three requests to one address (W1, R2, W3) issue in
-acceptance order even when one issue would have cleared two marks. The
-address comparison runs in the loader stage, outside the selector loop.
+clears when that entry's last burst issues. It is also chosen after the command
+of the same cycle, so an entry whose last burst issues in the cycle of an
+insertion does not block the inserted entry. Each entry waits for exactly one
+predecessor, so three requests to one address (W1, R2, W3) issue in acceptance
+order even when one issue would have cleared two marks. The address comparison
+runs in the loader stage, outside the selector loop.
 
 7 Windows and slot table
 ========================
@@ -384,9 +438,9 @@ takes effect one pass later. Budgets reload at the start of every pass.
 
 The partition outline is sized for 52% utilization, counted as standard-cell
 and macro area over the core area of the routed partition. The clock tree,
-timing repair and the hold buffers in front of the SRAM inputs add about 20%
-to the synthesized cell area, so the outline is sized from 1.2 times the
-synthesized area. The first estimate is derived in the following table.
+timing repair and the hold buffers in front of the SRAM inputs add to the
+synthesized cell area, and the plan allowed 20% for them. The first estimate
+is derived in the following table.
 
 ==============================  ============================  ===============
 Quantity                        Arithmetic                    Value
@@ -403,6 +457,11 @@ side channel beside the SRAMs   (950 - 702.83) / 2            124 um
 The partition is made wider rather than taller, because a partition taller
 than three quarters of the die height would reach into the fuse keep-out
 (section 8.2).
+
+The measured growth from the scan netlist to the routed layout was 1.127 in
+run C5, so the outline has been sized with a growth of 1.13 since run C6. Run
+C6 gave a partition die of 983.04 x 1,220.94 um at 50.8% utilization (D = 2).
+The floorplan stage prints the derivation for every synthesis.
 
 8.2 Die, keep-out and corridor
 ------------------------------
@@ -435,9 +494,10 @@ top-facing pins of a partition      interface specification, sec. 10  188
 The 20 um at the west and east ends holds the die's edge margin. The eastern
 partition's 188 top-facing nets need about 14% of the corridor's Metal3 and
 Metal5 tracks, which leaves room for the buffers that these long routes
-need. These figures are recomputed from the first synthesis and the first
-placement, and the floorplan check in CI holds the eastern partition's north
-edge clear of the keep-out.
+need. These figures are the first estimate. The top floorplan recomputes them
+from the partition outline, and the floorplan check in CI holds the eastern
+partition's north edge clear of the keep-out. The routed top of run T3 has a
+die of 4,063.2 x 2,031.6 um.
 
 8.3 Inside the partition
 ------------------------
@@ -558,7 +618,7 @@ differs with D set, the estimate is corrected, and nothing is added or removed
 to reach a size.
 
 The first synthesis of the partition (slow corner, before the scan swap) gave
-the counts in the following table.
+the counts in the following table (runs C4 to C6).
 
 =====  ================  ===========  ==============================
 Depth  Cells             Registers    Slack at 7.2727 ns
@@ -569,11 +629,15 @@ Depth  Cells             Registers    Slack at 7.2727 ns
 =====  ================  ===========  ==============================
 
 D is set to 2. It comes nearest to the planned 17,000 cells and leaves the
-loop the most slack. The testbench runs show the same throughput and latency
-at depths 2 and 4 (runs/, record of the depth choice). The top's own logic
-synthesizes to about 5,100 cells against the planned 12,000, so that estimate
-is corrected to about 5,000, and the block holds about 100,000 placed cells
-against the planned 80,000 (runs/, cell counts).
+loop the most slack. The routed partition missed setup by 0.031 ns at depth 4
+(run C4) and met it with +0.237 ns at depth 2 (run C5). The twelve testbench
+runs gave the same ``row_hit_mbps`` and ``owner_hit_latency`` at both depths
+(section 14.2).
+
+The routed partition of run C6 holds 23,841 cells and the routed top of run T3
+10,686, against the planned 17,000 and 12,000. The block therefore holds about
+106,000 placed cells against the planned 80,000. The estimates are corrected to
+these counts.
 
 13 Late ECO
 ===========
@@ -610,75 +674,128 @@ The ECO database is the release.
 
 The reference model and this specification come before the RTL. The
 self-checking testbench drives ``mcs_top`` and is written from the
-specifications by someone other than the RTL's author. On every DFI command it
-checks DRAM timing and bank legality against the DRAM part's own timing,
-window ownership and slot fit. It checks same-address order, budgets, credits,
-refusals, notices and ECC against the reference model. Its runs are selected
-with ``+test=NAME`` and listed in the following table.
+specifications. On every DFI command it checks the power-up state in reset,
+DRAM timing and bank legality against the timing registers as written (with
+tRP + 1 after a PRE all), window ownership, completion inside the window and
+the fit of refresh and manual commands. It matches every notice to its column
+command and runs a PHY data timing model. It checks same-address order,
+budgets, credits, refusals, register values and ECC against the reference
+model. Every run starts with both resets held for their minimum length.
 
-============  ===========================================================
-Run           Cases
-============  ===========================================================
-workload      full row-hit load on all channels, window changes and
-              refresh, activity for power
-latency       owner row hits into idle channels
-resets        each reset alone and together at 200 ns, in mid-traffic,
-              from a random start, in each cycle of a ring transfer, with
-              an access in the first cycle after release
-order         same-address pairs and triples behind each turnaround,
-              refusals and resends
-fit           window lengths swept across the thresholds, owed columns,
-              turnarounds, backfill at the window end
-owner         bank windows filled by prefetches and leftovers, eviction
-windows       table swap armed in each cycle of the last window, flags at
-              window changes, idle and maintenance windows
-notice        notice against each column command, PHY data timing model
-ecc           single and double errors injected
-init          DRAM initialization over the ring, manual commands
-random        random traffic and tables under every checker
-refresh       refresh fit, debt, forced refresh
-============  ===========================================================
+The twelve runs are selected with ``+test=NAME`` (and ``+seed=N``) and hold
+the cases in the following table.
+
+==============  ==============================================================
+Run             Cases
+==============  ==============================================================
+workload        six passes of a four-window table on all channels, two owners
+                with row hits in four banks each and backfill reads to the
+                same rows, row-hit rate in owner windows, sustained rate
+                against the table's bound, activity for power
+latency         owner row hits, reads and writes, into every bank of idle
+                channels with room left in the window, conflicts printed for
+                reference
+resets          ring reset in each ring cycle of a write, core reset in each
+                cycle of an access and after a refresh, both resets at 200 ns
+                together and in either order, frames during a core reset,
+                each reset alone in mid-traffic, a request and a ring read in
+                the first cycle after release, from a random start state
+order           same-address pairs behind each turnaround and at each point
+                near the window end, triples alone and behind a full queue,
+                one block from two partitions, random pairs and triples
+fit             partition windows of 16 to 61 cycles and lengths below 16,
+                random traffic with backfill, owner hits in four banks with
+                few cycles left, refresh due at any point of maintenance
+                windows near one tRFC long
+owner           bank 0 filled by the next owner's prefetches, and by leftovers
+                of the previous owner with requests of a later one
+                (eviction), owner row-hit latency, random load across window
+                changes
+windows         old owner's entries across a window change, table swap armed
+                at points spread across the last window, ACTIVE read back
+notice          writes to closed banks on both phases, notices against each
+                column command and the PHY data timing model, single and
+                double ECC errors across the queue word, credits of dropped
+                entries
+init            register reset values and reserved bits, ring pass-through,
+                no refresh debt while disabled, DRAM initialization over the
+                ring, refused manual codes, a MANUAL write while a command is
+                pending, refresh with the sequencer stopped, forced refresh
+                with short maintenance windows, manual commands waiting for a
+                maintenance window
+refusals        budget and order refusals, requests for a disabled channel,
+                queue, order and address refusals, heavy load on small
+                budgets and few credits
+random, seed 1  random table, criticality, budgets and traffic with bad
+                addresses, register reads, with the ring reset released before
+                the core reset at start
+random, seed 2  as seed 1 with another seed, with both resets released
+                together at start
+==============  ==============================================================
+
+Run V1, the sign-off command's bench check of ``mcs_top`` on the RTL at depth
+4, passed all twelve runs. The same runs passed at depth 2 in the project's own
+bench script (runs C4 to C6). Run V2 drew 30 mutants over all modules and 20 in
+control logic. The testbench caught 20 of the 30 (66.7%, against a bar of 85%)
+and 14 of the 20 (70%, against 70%), so the mutant check is listed as pending
+until the testbench gains the missing cases. Run V3 measured 98.45% line and
+98.20% branch coverage over the twelve runs, against bars of 90%.
 
 14.2 Figures
 ------------
 
-The testbench prints the figures in the following table. Their values are
-taken from the runs and recorded in runs/.
+The testbench prints the figures in the following table, which also gives
+their values in run V1.
 
-=====================  =========  ========  ===============================
-Figure                 Limit      Run       Measured as
-=====================  =========  ========  ===============================
-``row_hit_mbps``       >= 1,100   workload  lowest channel's rate in MB/s
-``owner_hit_latency``  <= 10      latency   largest latency in cycles
-=====================  =========  ========  ===============================
+========================  =========  ========  ======  ===============================
+Figure                    Limit      Run       Run V1  Measured as
+========================  =========  ========  ======  ===============================
+``row_hit_mbps``          >= 1,100   workload  1,100   lowest channel's rate in MB/s
+``owner_hit_latency``     <= 10      latency   8       largest latency in cycles
+``sustained_mbps``        --         workload  898.7   lowest channel's rate over
+                                                       four passes, in MB/s
+``sustained_bound_mbps``  --         workload  923.2   rate that the table and
+                                                       refresh allow, in MB/s
+========================  =========  ========  ======  ===============================
 
 ``row_hit_mbps`` is measured inside owner windows on a steady row-hit stream.
 In each window the intervals from the first to the last column command of the
 stream are summed, and the rate is 16 bytes times the number of intervals over
 their summed time. A column command every two cycles gives 1,100 MB/s. The
-workload run also prints the sustained rate over whole passes of the table,
-with window changes and refresh, beside the rate that the table and refresh
-allow.
+sustained rate counts every column command over four whole passes of the table,
+with window changes and refresh. The bound counts every column whose data can
+end inside a window that is not a maintenance window. The workload run fails if
+the sustained rate is above the bound or below 80% of it.
 
 ``owner_hit_latency`` counts cycles from the acceptance cycle a to the DFI
 cycle of the request's first column command, for an owner's row hit with no
 other request pending in its channel and at least the hit threshold plus 8
 cycles left in the owner's window at acceptance.
 
-The sign-off command reads the two figures as ``bench_row_hit_mbps`` and
+The sign-off command reads the first two figures as ``bench_row_hit_mbps`` and
 ``bench_owner_hit_latency`` and holds them to the limits above.
 
 14.3 Models
 -----------
 
-The DDR2 bank protocol and the selector pipeline are model-checked before the
-selector's RTL is written, in two small Murphi models at the smallest sizes at
+The DDR2 bank protocol and the selector pipeline were model-checked before the
+selector's RTL was written, in two small Murphi models at the smallest sizes at
 which requests collide. ``ddr2_bank`` treats the commands as messages to the
 banks, and a command that a bank state does not expect is an error.
-``selector_pipeline`` follows the pipeline cycle by cycle with all its tables
-and only the stalls and bypasses given here. Both check ownership, data, order
-and deadlock. ``make model`` runs them outside CI. Each counterexample becomes
-a testbench case, and what each model leaves out is stated with it.
+``selector_pipeline`` follows the loader, the bank windows and the selector
+cycle by cycle with all their tables and only the stalls and bypasses given
+here. Both check ownership, data, order and deadlock. ``make model`` runs them
+outside CI. With the rules of the interface specification both ran without
+error on four threads, ``ddr2_bank`` over 2,477,070 states in 49 s and
+``selector_pipeline`` over 6,659,608 states in 196 s.
+
+The counterexamples that the models gave on the earlier rules led to the
+PRE-all recovery and distances of section 6.4, the hold of backfill in section
+6.1, the same-cycle rules of section 6.5 and the owner window length of section
+6.2. They are rows M1 to M5 of the design review, which names the testbench
+run that covers each one and says where the testbench has no case yet. What the
+models leave out is stated with them, in the document "MCS channel protocol:
+Murphi models", section 7.
 
 14.4 Sign-off
 -------------
@@ -686,8 +803,8 @@ a testbench case, and what each model leaves out is stated with it.
 Sign-off is the installed command ``signoff``, configured for ``mcs_chan``
 (tested where it stands, by the top's testbench) and for ``mcs_top``, with
 separate configurations for the ECO. ``make signoff`` rebuilds every level from
-a clean checkout to GDS and runs the command and the project's
-own scripts. These scripts cover the following.
+a clean checkout to GDS and runs the command and the project's own scripts.
+These scripts cover the following.
 
 * Scan shift simulation through all 19 chains.
 * A four-state simulation in which no control output is unknown after reset.

@@ -3,9 +3,9 @@
 .. First routed channel partition
 .. ===========================================================================
 
-=====================================
+======================================
 Run C3: first routed channel partition
-=====================================
+======================================
 
 Run C3 took the depth-4 partition through the clock tree, routing, fill and
 GDS. The timing and layout groups of the sign-off command passed on it:

@@ -3,9 +3,9 @@
 .. First placements of the channel partition
 .. ===========================================================================
 
-==================================
+===================================
 Runs C1 and C2: partition placement
-==================================
+===================================
 
 The first placement of the full partition RTL (depth 4) missed the clock by
 4.99 ns at the slow corner after detailed placement. The worst paths ran
