@@ -55,31 +55,30 @@ The outline is sized for 52% utilization, counted as standard-cell and macro
 area over the core area of the routed partition. The flip-flops are replaced
 by their scan twins before placement, so the synthesized area is counted with
 the twins' areas. The tree, timing repair and the hold buffers in front of the
-SRAM inputs add about 20% to that (specification, section 8.1). The core height
-is held at 1,200 um, and the width follows from the area. The following table
-gives the derivation from the synthesis of the RTL at D = 4.
+SRAM inputs then add to that area. The plan estimated 20%, and the first
+routed partition at depth 2 measured 12.7% (run C5), so the outline is sized
+with a growth of 1.13. The width is at least the SRAMs' width with a side
+channel of 120 um and a halo of 10 um on each side, and the height follows
+from the area when that width binds. The following table gives the
+derivation from the synthesis of the RTL at D = 2 (run C7).
 
 ==============================  ===================================  ======================
 Quantity                        Arithmetic                           Value
 ==============================  ===================================  ======================
-synthesized cells               26,386 cells, 3,874 flip-flops       412,541 um2
-with the scan twins             each flip-flop at its twin's area    468,924 um2
-routed cell area                1.2 x 468,924                        562,709 um2
+synthesized cells               19,472 cells, 2,915 flip-flops       305,270 um2
+with the scan twins             each flip-flop at its twin's area    347,688 um2
+routed cell area                1.13 x 347,688                       392,887 um2
 queue SRAMs                     2 x 702.83 x 136.97                  192,533 um2
-core area at 52%                (562,709 + 192,533) / 0.52           1,452,390 um2
-core height                     317 rows of 3.78 um                  1,198.26 um
-core width                      1,452,390 / 1,198.26, up to a        1,212.48 um
+core area at 52%                (392,887 + 192,533) / 0.52           1,125,809 um2
+core width                      702.83 + 2 x (120 + 10), up to a     962.88 um
                                 multiple of two sites
-die                             core and margins of 10.08 um and     1,232.64 x 1,220.94 um
-                                11.34 um
-SRAM halo and band              round each SRAM, and between them    10 um, 60 um
-side channel                    beside each SRAM, at most 40% of     120 um
-                                its rows filled
-utilization after placement     (527,854 + 192,533) / 1,452,866      49.6%
+core height                     1,125,809 / 962.88, in rows of       1,168.02 um
+                                3.78 um (309 rows)
+die                             core and 10.08 um, 11.34 um          983.04 x 1,190.70 um
+                                margins
+utilization after routing       (393,280 + 192,533) / 1,124,663      52.1%
 ==============================  ===================================  ======================
 
-The first estimate of 950 x 1,200 um (specification, section 8.1) assumed
-330,000 um2 of synthesized cells. The partition is about 260 um wider than
-that, and its height stays under three quarters of the die height. The
-floorplan stage prints the same derivation for every synthesis (its line
-beginning with ``outline:``), and the outline is frozen with the RTL.
+The plan's first estimate of 950 x 1,200 um assumed 330,000 um2 of cells at
+depth 4. At depth 2 the partition is 33 um wider, because the SRAMs and their
+side channels set the width, and 30 um lower.
