@@ -197,7 +197,10 @@ if {[$block getName] ne $partition_master} {
         if {$wire eq "NULL"} {
             continue
         }
-        foreach shape [$wire getShapes] {
+        set shapes [odb::dbWireShapeItr]
+        set shape  [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
             set layer [shape_layer $shape getVia]
             set box [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
             if {[below_top $layer] && [overlaps $box $keepout]} {
