@@ -286,8 +286,7 @@ check-floorplan-mcs_top: top-check
 picture-mcs_top:         top-picture
 clean-mcs_top:           top-clean
 
-abstract-mcs_top:
-	@echo "the top level is not used as a block and has no abstract"; exit 1
+abstract-mcs_top: top-abstract
 
 early-mcs_top: $(TOP_PLACED)
 	signoff run signoff/mcs_top.toml --early $(TOP_BUILD)/detail_place.def

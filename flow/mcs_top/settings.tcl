@@ -158,3 +158,8 @@ set wide_width              5.0
 set wide_run                50.0
 set wide_spacing            5.0
 set table_supply_pins       {VDD! VDDARRAY! VSS!}
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+set abstract_blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}

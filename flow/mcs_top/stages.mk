@@ -210,3 +210,28 @@ route-$(TOP):     top-detail-route
 final-$(TOP):     top-final
 gds-$(TOP):       top-gds
 layout-$(TOP):    top-layout
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+# LEF and one timing view a corner, each in a session of its own, from
+# constraints without the port drivers that name the slow library
+TOP_ABSTRACT  := $(TOP_BUILD)/abstract
+TOP_LEF       := $(TOP_ABSTRACT)/$(TOP).lef
+TOP_VIEW_LIBS := $(foreach corner,$(CORNERS),$(TOP_ABSTRACT)/$(TOP)_$(corner).lib)
+
+$(TOP_STAMPS)/abstract: $(TOP_FINAL)/$(TOP).odb $(TOOL_STAMP) FORCE
+	@$(call hash_inputs,$< $(TOP_FINAL_SPEF) $(TOP_FLOW)/abstract.tcl $(TOP_COMMON) \
+	    $(call top_corner_libs,typ) $(call top_corner_libs,fast))
+
+$(TOP_LEF) $(TOP_VIEW_LIBS) &: $(TOP_STAMPS)/abstract
+	@echo "abstract of $(TOP)"
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $(TOP_SDC) > $(@D)/$(TOP).views.sdc
+	@$(foreach corner,$(CORNERS),\
+	    $(call run_logged,$(TOP_LOGS)/abstract_$(corner).log,$(TOP_ENV) KIT_LIBS="$(call top_corner_libs,$(corner))" \
+	        VIEW_CORNER=$(corner) VIEW_SDC=$(@D)/$(TOP).views.sdc VIEW_SPEF=$(TOP_FINAL)/$(TOP)_$(corner).spef \
+	        STAGE_INPUT=$(TOP_FINAL)/$(TOP).odb STAGE_OUTPUT=$(@D) $(call layout,$(TOP_FLOW)/abstract.tcl)) &&) true
+
+.PHONY: top-abstract
+top-abstract: $(TOP_LEF) $(TOP_VIEW_LIBS)
