@@ -11,7 +11,7 @@ SHELL       := /bin/bash
 LEVEL       ?= mcs_chan
 THREADS     := 4
 
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := handoff
 
 include tools/tools.mk
 

@@ -245,7 +245,7 @@ HANDOFF_$(TOP)  = $(TOP_GDS) $(TOP_LEF) $(TOP_VIEW_LIBS) $(TOP_FINAL)/$(TOP).v \
                   constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 
 .PHONY: handoff
-handoff:
+handoff: $(HANDOFF_$(CHAN)) $(HANDOFF_$(TOP))
 	@rm -rf $(HANDOFF)
 	@missing=0; \
 	$(foreach level,$(CHAN) $(TOP),mkdir -p $(HANDOFF)/$(level); \
