@@ -289,6 +289,51 @@ package mcs_model_pkg;
         errors = {errors, $sformatf(" [%s %0d < %0d]", rule, distance, minimum)};
     endfunction
 
+    local function void later(ref longint at, input longint clock);
+      if (clock > at)
+        at = clock;
+    endfunction
+
+    // First DRAM clock at which the command meets every rule of the table
+    function longint earliest(mcs_cmd_e cmd, int bank, int address);
+      longint at = NEVER;
+      later(at, last_ref + timing.trfc);
+      later(at, last_mrs + 2);
+      case (cmd)
+        CMD_ACT: begin
+          later(at, last_act[bank] + timing.trc);
+          for (int b = 0; b < 8; b++)
+            if (b != bank)
+              later(at, last_act[b] + timing.trrd);
+          if (act_history.size() >= 4)
+            later(at, act_history[act_history.size() - 4] + timing.tfaw);
+          later(at, last_pre[bank] + timing.trp + pre_gap[bank]);
+        end
+        CMD_RD, CMD_WR: begin
+          later(at, last_act[bank] + timing.trcd);
+          if (cmd == CMD_RD) begin
+            later(at, last_rd_any + 4);
+            later(at, last_wr_any + timing.wr_to_rd());
+          end else begin
+            later(at, last_wr_any + 4);
+            later(at, last_rd_any + timing.rd_to_wr());
+          end
+        end
+        CMD_PRE:
+          for (int b = 0; b < 8; b++)
+            if ((address[10] || b == bank) && open[b]) begin
+              later(at, last_act[b] + timing.tras);
+              later(at, last_rd[b] + timing.rd_to_pre());
+              later(at, last_wr[b] + timing.wr_to_pre());
+            end
+        CMD_REF, CMD_MRS:
+          for (int b = 0; b < 8; b++)
+            later(at, last_pre[b] + timing.trp + pre_gap[b]);
+        default: ;
+      endcase
+      return at;
+    endfunction
+
     // Apply one command at DRAM clock t; the result lists the broken rules
     function string apply(mcs_cmd_e cmd, int bank, int address, longint t);
       string errors = "";

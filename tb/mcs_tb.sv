@@ -946,17 +946,76 @@ module mcs_tb;
     cycles(24);
   endtask
 
+  // Rewrites the timing of every channel, which must be disabled meanwhile
+  task automatic retime(bit [31:0] timing0, bit [31:0] timing1, bit [31:0] timing2);
+    drain(3000);
+    for (int c = 0; c < 4; c++) begin
+      reg_write(c + 1, CH_CTRL, 32'h2);
+      reg_write(c + 1, CH_TIMING0, timing0);
+      reg_write(c + 1, CH_TIMING1, timing1);
+      reg_write(c + 1, CH_TIMING2, timing2);
+      enable(c);
+    end
+  endtask
+
+  // One bank at a time on every channel: a conflict read, a conflict write,
+  // a read hit behind the write and a write back to the first row
+  task automatic exact_sweep(int row);
+    for (int b = 0; b < 8; b++) begin
+      mcs_request sent [$];
+      mcs_window  w = window_now();
+      if (w == null || w.finish() - sb.now() < 400)
+        wait_cycle(w.finish() + 12);
+      for (int k = 0; k < 4; k++)
+        for (int c = 0; c < 4; c++)
+          sent.push_back(send(3, k % 2, c, b, row + 16 * (k % 3 != 0) + b, 10'h015 * k));
+      foreach (sent[i])
+        wait_done(sent[i], 800);
+      cycles(4);
+    end
+  endtask
+
+  function automatic void exact_mode(bit [1:0] kinds);
+    for (int c = 0; c < 4; c++)
+      sb.exact[c] = kinds;
+  endfunction
+
   task automatic test_latency();
     int worst = 0;
+
+    // Refresh stays out of the way. Each channel takes a request every four
+    // cycles, so a tRRD of 9 and a tFAW of 40 set the ACT times, and a long
+    // tRCD keeps the reads clear of them.
+    for (int c = 0; c < 4; c++) begin
+      reg_write(c + 1, CH_TIMING3, {8'h00, 16'hFFFF, 8'd91});
+      reg_write(c + 1, CH_TIMING0, 32'h5A0D_0550);
+      reg_write(c + 1, CH_TIMING1, 32'h0305_2809);
+    end
     setup(4'hF, 0);
     reg_write(0, TOP_CRIT, crit_value('{1, 1, 1, 2, 0, 0, 0, 0}));
     load_table('{make_entry(3, KIND_PARTITION, 3000, 1)}, 1);
     start_table();
 
-    for (int c = 0; c < 4; c++)
-      for (int b = 0; b < 8; b++)
+    // Eight closed banks a channel: ACTs at exactly tRRD and tFAW
+    exact_mode(2'b01);
+    for (int b = 0; b < 8; b++)
+      for (int c = 0; c < 4; c++)
         void'(send(3, 0, c, b, 16'h0040 + b, 0));
     drain(3000);
+    exact_mode(2'b00);
+    for (int c = 0; c < 4; c++) begin
+      longint planned [$];
+      for (int k = 0; k < 8 && k < sb.act_clocks[c].size(); k++) begin
+        longint at = (k == 0) ? sb.act_clocks[c][0] : planned[k - 1] + sb.timing[c].trrd;
+        if (k >= 4 && planned[k - 4] + sb.timing[c].tfaw > at)
+          at = planned[k - 4] + sb.timing[c].tfaw;
+        planned.push_back(at);
+        if (sb.act_clocks[c][k] != at)
+          sb.fail("latency", $sformatf("channel %0d: ACT %0d of the burst at DRAM clock %0d, expected %0d", c, k,
+                                       sb.act_clocks[c][k] - 2 * sb.base, at - 2 * sb.base));
+      end
+    end
+    retime(32'h120D_0505, 32'h0305_0E03, 32'h0004_0503);
 
     for (int rep = 0; rep < 2; rep++)
       for (int c = 0; c < 4; c++)
@@ -971,7 +1030,21 @@ module mcs_tb;
       $display("conflict on channel %0d: first column %0d cycles after acceptance", c, r.burst0_raw - r.accept_raw);
       cycles(30);
     end
-    expected_completed = 100;
+
+    // Commands that wait only for DRAM timing leave at exactly their minimum
+    // distance, over three sets of timing values
+    exact_mode(2'b11);
+    exact_sweep(16'h0180);
+    retime(32'h1A0F_0706, 32'h0406_1304, 32'h0005_0604);
+    exact_mode(2'b11);
+    exact_sweep(16'h01C0);
+    retime(32'h2D1C_0B0D, 32'h0709_1E06, 32'h0005_0606);
+    exact_mode(2'b11);
+    exact_sweep(16'h0200);
+    exact_mode(2'b00);
+    for (int c = 0; c < 4; c++)
+      $display("channel %0d: %0d commands at their exact minimum distance", c, sb.exact_checked[c]);
+    expected_completed = 300;
     finish_test();
   endtask
 
@@ -1050,6 +1123,23 @@ module mcs_tb;
     end
     drain(3000);
 
+    // The owner evicts from a bank held by the next owner's same-address pair;
+    // the pair still issues in order when it comes back
+    for (int round = 0; round < 4; round++) begin
+      mcs_request owner [4];
+      wait_window(KIND_PARTITION, 2, 200);
+      for (int c = 0; c < 4; c++) begin
+        void'(send(5, round % 2, c, 3, 16'h0040 + round, 10'h100));
+        void'(send(5, !(round % 2), c, 3, 16'h0040 + round, 10'h108));
+      end
+      cycles(24);
+      for (int c = 0; c < 4; c++)
+        owner[c] = send(2, 0, c, 3, 16'h0050 + round, 10'h000);
+      for (int c = 0; c < 4; c++)
+        wait_done(owner[c], 300);
+    end
+    drain(4000);
+
     // Random pairs and triples on two banks
     for (int i = 0; i < 120; i++) begin
       int c = $urandom_range(0, 3);
@@ -1121,6 +1211,25 @@ module mcs_tb;
       for (int b = 0; b < 4; b++)
         void'(send(1, round % 2, round % 4, b, 16'h0400 + b * 16, 16 * b));
       void'(send(2, !(round % 2), round % 4, 5, 16'h0400 + 5 * 16, 0));
+    end
+
+    // Refresh comes due while write recovery still runs in one bank: the
+    // last writes of the owner window end just before the maintenance window
+    drain(6000);
+    load_table('{make_entry(1, KIND_PARTITION, 100, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)}, 1);
+    wait_swapped();
+    for (int round = 0; round < 16; round++) begin
+      int         b = round % 8;
+      mcs_window  w;
+      wait_window(KIND_MAINTENANCE, 0, 8);
+      wait_window(KIND_PARTITION, 1, 60);
+      w = window_now();
+      for (int c = 0; c < 4; c++)
+        void'(send(1, 1, c, b, 16'h0480 + b, 0));
+      wait_cycle(w.finish() - 28 + round / 8);
+      for (int k = 1; k < 5; k++)
+        for (int c = 0; c < 4; c++)
+          void'(send(1, 1, c, b, 16'h0480 + b, 16 * k + c));
     end
     expected_completed = 1000;
     finish_test();
@@ -1330,6 +1439,22 @@ module mcs_tb;
     wait_swapped();
     if (sb.schedule.swaps < swaps)
       sb.fail("windows", $sformatf("only %0d swaps for %0d arms", sb.schedule.swaps, swaps));
+    drain(6000);
+
+    // Requests too late for an idle window must wait through a window where
+    // no one may backfill, and go in the idle window after it
+    reg_write(0, TOP_CRIT, 0);
+    load_table('{make_entry(0, KIND_IDLE, 40, 0), make_entry(0, KIND_PARTITION, 80, 0),
+                 make_entry(3, KIND_PARTITION, 60, 1)}, 1);
+    wait_swapped();
+    for (int round = 0; round < 8; round++) begin
+      mcs_window w;
+      wait_window(KIND_IDLE, 0, 16);
+      w = window_now();
+      wait_cycle(w.finish() - 14 + round % 3);
+      for (int q = 1; q < 8; q++)
+        void'(send(q, (q + round) % 2, (q + round) % 4, q, 16'h0650 + round, 16 * round));
+    end
     expected_completed = 300;
     finish_test();
   endtask
@@ -1338,14 +1463,14 @@ module mcs_tb;
   // R5 and R11: notices, data timing and ECC injection
   // =========================================================================
 
-  task automatic ecc_case(int c, bit double_error, int bit_index);
+  task automatic ecc_case(int c, bit double_error, int bit_index, int write = -1);
     mcs_request r;
     bit [31:0]  data;
     int         outcome = ecc_outcome(double_error, bit_index);
     reg_write(c + 1, CH_ECC_INJECT, {24'b0, bit_index[5:0], double_error, !double_error});
     reg_check(c + 1, CH_ECC_INJECT);
     wait_window(KIND_PARTITION, 5, 80);
-    r = send(5, bit_index % 2, c, bit_index % 8, 16'h0800 + bit_index, 16 * (bit_index % 64));
+    r = send(5, (write < 0) ? bit_index % 2 : write, c, bit_index % 8, 16'h0800 + bit_index, 16 * (bit_index % 64));
     wait_done(r, 3000);
     cycles(4);
     if (outcome == ECC_DROPPED && !r.dropped)
@@ -1393,6 +1518,11 @@ module mcs_tb;
     foreach (doubles[i])
       ecc_case((i + 1) % 4, 1, doubles[i]);
 
+    // Dropped reads and writes in turn on every channel
+    for (int c = 0; c < 4; c++)
+      for (int k = 0; k < 4; k++)
+        ecc_case(c, 1, 4 + 11 * k + c, (k + c) % 2);
+
     // Dropped entries gave their credits back: 32 fit, the 33rd is refused
     wait_window(KIND_MAINTENANCE, 0, 150);
     for (int i = 0; i < 33; i++)
@@ -1401,7 +1531,7 @@ module mcs_tb;
     drain(6000);
     for (int c = 0; c < 4; c++)
       reg_check(c + 1, CH_CMD_COUNT);
-    expected_completed = 180;
+    expected_completed = 190;
     finish_test();
   endtask
 
@@ -1571,6 +1701,22 @@ module mcs_tb;
   // Refusals: budgets, credits, causes and the refusal state
   // =========================================================================
 
+  // Remaining budgets, exactly, once the verdicts of the sent requests are in
+  task automatic budget_read_back(mcs_request sent [8][$], bit [15:0] start [8]);
+    bit [31:0] data;
+    wait_verdicts();
+    cycles(12);
+    for (int q = 0; q < 8; q++) begin
+      int taken = 0;
+      foreach (sent[q][i])
+        taken += sent[q][i].forwarded;
+      reg_read(0, TOP_BUDGET_LEFT + q, data);
+      if (data[15:0] != start[q] - taken)
+        sb.fail("refusals", $sformatf("BUDGET_LEFT of P%0d reads %04h after %0d requests from %04h, expected %04h", q,
+                                      data[15:0], taken, start[q], start[q] - taken));
+    end
+  endtask
+
   task automatic test_refusals();
     bit [31:0]  entries [$];
     mcs_request r;
@@ -1582,7 +1728,35 @@ module mcs_tb;
                 make_entry(6, KIND_PARTITION, 100, 0), make_entry(0, KIND_MAINTENANCE, 600, 1)};
     load_table(entries, 1);
     u_driver.budget_backoff = 150;
+
+    // Before the table runs every budget counts down from 0xFFFF
+    begin
+      mcs_request sent [8][$];
+      for (int i = 0; i < 40; i++)
+        for (int q = 0; q < 8; q++)
+          if (i < 20 + 3 * q)
+            sent[q].push_back(send(q, i % 2, (i + q) % 3, (i + q) % 8, 16'h0E80 + q, 16 * (i % 40)));
+      budget_read_back(sent, '{default: 16'hFFFF});
+    end
     start_table();
+
+    // Budgets of every bit pattern, read back within one pass
+    begin
+      bit [15:0]  budgets [8] = '{16'h8000, 16'h7FF0, 16'h0F0F, 16'h00F3, 16'h5A5A, 16'h3C3C, 16'h2AAA, 16'h8081};
+      mcs_request sent [8][$];
+      for (int q = 0; q < 8; q++)
+        reg_write(0, TOP_BUDGET + q, budgets[q]);
+      wait_window(KIND_PARTITION, 0, 150);
+      wait_window(KIND_MAINTENANCE, 0, 100);
+      wait_window(KIND_PARTITION, 0, 160, 24);
+      for (int i = 0; i < 18; i++)
+        for (int q = 0; q < 8; q++)
+          sent[q].push_back(send(q, i % 2, (i + q) % 3, (i + 2 * q) % 8, 16'h0E90 + q, 16 * i));
+      budget_read_back(sent, budgets);
+      drain(6000);
+      for (int q = 0; q < 8; q++)
+        reg_write(0, TOP_BUDGET + q, (q == 4) ? 5 : 16'hFFFF);
+    end
 
     // Budget of 5 a pass: the sixth is refused for budget, the seventh for order
     wait_window(KIND_PARTITION, 0, 100, 40);

@@ -23,8 +23,12 @@ module mcs_tb_dram_check #(
   import mcs_model_pkg::*;
   import mcs_tb_scoreboard_pkg::*;
 
+  localparam bit [1:0] EXACT_ROWS    = 2'b01;
+  localparam bit [1:0] EXACT_COLUMNS = 2'b10;
+
   string         name;
   mcs_dram_model dram;
+  longint        last_command_raw = NEVER;
 
   initial begin
     open_scoreboard();
@@ -45,6 +49,55 @@ module mcs_tb_dram_check #(
     end
     if (init_start !== 1'b0)
       sb.fail(name, "init_start not 0 during reset");
+  endfunction
+
+  // =========================================================================
+  // Request that a command serves
+  // =========================================================================
+
+  function automatic mcs_request served_request(mcs_cmd_e cmd, int b, bit [14:0] address);
+    foreach (sb.open_requests[CHANNEL][i]) begin
+      mcs_request r = sb.open_requests[CHANNEL][i];
+      if (r.bank() != b)
+        continue;
+      case (cmd)
+        CMD_RD, CMD_WR:
+          if (r.write == (cmd == CMD_WR) && dram.open[b] && r.row() == dram.open_row[b] &&
+              address[9:0] == (r.burst0_done ? (r.column() ^ 10'h008) : r.column()))
+            return r;
+        CMD_ACT:
+          if (!r.burst0_done && r.row() == address)
+            return r;
+        CMD_PRE:
+          if (!address[10] && !r.burst0_done && dram.open[b] && r.row() != dram.open_row[b])
+            return r;
+        default: ;
+      endcase
+    end
+    return null;
+  endfunction
+
+  // Where a directed test asks for it, a command that only waited for DRAM
+  // timing issues at exactly its first legal clock. A command that lost its
+  // cycle to another, or came from a request still in the pipeline, is left out.
+  function automatic void check_exact(mcs_cmd_e cmd, int b, bit [14:0] address, longint t, longint legal);
+    mcs_request r;
+    longint     floor;
+    bit [1:0]   kind = (cmd inside {CMD_RD, CMD_WR}) ? EXACT_COLUMNS : EXACT_ROWS;
+    if ((sb.exact[CHANNEL] & kind) == 0 || !(cmd inside {CMD_RD, CMD_WR, CMD_ACT, CMD_PRE}))
+      return;
+    r = served_request(cmd, b, address);
+    if (r == null)
+      return;
+    floor = 2 * (last_command_raw + 1);
+    if (2 * (r.accept_raw + 10) > floor)
+      floor = 2 * (r.accept_raw + 10);
+    if (legal < floor)
+      return;
+    sb.exact_checked[CHANNEL]++;
+    if (t != legal)
+      sb.fail(name, $sformatf("%s bank %0d for %s at DRAM clock %0d, legal from %0d", command_name(cmd), b,
+                              r.describe(), t - 2 * sb.base, legal - 2 * sb.base));
   endfunction
 
   // =========================================================================
@@ -91,7 +144,20 @@ module mcs_tb_dram_check #(
       string  errors;
       if (!is_command(cmd[p]) || cmd[p] == CMD_ILLEGAL)
         continue;
-      t      = 2 * sb.raw + p;
+      t = 2 * sb.raw + p;
+
+      // Phase 1 carries only what became legal on that odd clock
+      begin
+        longint legal = dram.earliest(cmd[p], bank[p], address[p]);
+        if (p == 1 && legal < t)
+          sb.fail(name, $sformatf("%s bank %0d on phase 1 at DRAM clock %0d, legal from %0d", command_name(cmd[p]),
+                                  bank[p], t - 2 * sb.base, legal - 2 * sb.base));
+        check_exact(cmd[p], bank[p], address[p], t, legal);
+      end
+      if (cmd[p] == CMD_ACT)
+        sb.act_clocks[CHANNEL].push_back(t);
+      last_command_raw = sb.raw;
+
       errors = dram.apply(cmd[p], bank[p], address[p], t);
       if (errors != "")
         sb.fail(name, $sformatf("%s bank %0d address %0h at DRAM clock %0d:%s", command_name(cmd[p]),

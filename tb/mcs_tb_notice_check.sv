@@ -121,7 +121,7 @@ module mcs_tb_notice_check #(
           if (ntc_data[15] !== 1'b1) begin
             sb.fail(name, $sformatf("notice %04h without a column command", ntc_data));
           end else begin
-            sb.column_seen(CHANNEL, sb.raw, 0, ntc_data[11:0], 0, 0, 1);
+            sb.column_seen(CHANNEL, sb.raw, 0, ntc_data[11:0], ntc_data[12], 0, 1);
           end
         end
       end

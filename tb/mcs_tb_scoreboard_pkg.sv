@@ -84,6 +84,9 @@ package mcs_tb_scoreboard_pkg;
     int        phase1_writes_after_act;
     int        phase1_writes;
     int        phase1_reads;
+    bit [1:0]  exact          [4];
+    int        exact_checked  [4];
+    longint    act_clocks     [4][$];
 
     // =======================================================================
     // Requests
@@ -187,6 +190,7 @@ package mcs_tb_scoreboard_pkg;
         manual_refused[c]  = 0;
         manual_done_raw[c] = NEVER;
         column_raws[c].delete();
+        act_clocks[c].delete();
       end
     endfunction
 
@@ -334,6 +338,8 @@ package mcs_tb_scoreboard_pkg;
               touched = 1;
           if (!touched && e.tag != r.tag)
             fail("scoreboard", $sformatf("dropped notice carries tag %03h, stored tag %03h", e.tag, r.tag));
+          if (!(40 inside {r.ecc_bits}) && e.write != r.write)
+            fail("scoreboard", $sformatf("dropped notice of %s carries write bit %b", r.describe(), e.write));
         end
         r.dropped = 1;
         dropped_total++;
