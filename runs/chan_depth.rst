@@ -3,9 +3,9 @@
 .. Choice of the pending-window depth
 .. ===========================================================================
 
-========================================
-Runs C4 to C6: pending-window depth
-========================================
+===============================================
+Runs C4 to C7: pending-window depth and outline
+===============================================
 
 The specification sets the pending-window depth D to the value that comes
 nearest to the planned 17,000 cells per partition, within the depths at
@@ -44,6 +44,9 @@ Utilization                 51.7%       49.8%       50.8%
 Die (um)                    --          --          983.04 x 1,220.94
 ==========================  ==========  ==========  ==========
 
-Run C6's figures are the flow's own extracted timing. The utilization of run
-C6 is still 1.2 points below the target, inside the project's check window
-of 50% to 54%.
+Run C6 still gave 50.8%, because the SRAMs and their 120 um side channels
+set the core width (962.88 um) and the height was held. Since run C7 the
+height follows from the area where that width binds. Run C7 has a core of
+962.88 x 1,168.02 um (309 rows) and 52.1% utilization, with setup slack of
++0.292 ns at the slow corner and hold slack of +0.082 ns at the fast corner,
+as the flow's own extracted timing gives them.

@@ -27,9 +27,11 @@ C3     mcs_chan  4      GDS            +0.039   0        +0.080   0         0   
 C4     mcs_chan  4      GDS            -0.031   -0.045   +0.055   0         0     555,903      chan_depth.rst
 C5     mcs_chan  2      GDS            +0.237   0        +0.054   0         0     391,894      chan_depth.rst
 C6     mcs_chan  2      GDS            +0.238   0        +0.090   0         0     393,723      chan_depth.rst
+C7     mcs_chan  2      GDS            +0.292   0        +0.082   0         0     393,280      chan_depth.rst
 T1     mcs_top   4      placement      +0.405   0        --       --        --    121,700      top_first_route.rst
 T2     mcs_top   2      global route   --       --       --       3,400     --    --           top_first_route.rst
 T3     mcs_top   2      GDS            +0.663   0        +0.039   0         0     148,124      top_first_route.rst
+T4     mcs_top   2      GDS            +0.500   0        +0.035   0         0     148,841      top_first_route.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1

@@ -46,3 +46,8 @@ placement check stopped inside the placer's own checker
 whole height. Rows were then kept in the side margins, which made the row
 grid whole, and the checker ran clean on the new placement. Power, IR drop,
 DRC and LVS were not run on run T3.
+
+Run T4 is the same flow with the side-margin rows and the partition of run
+C7. Its die is 4,143.84 x 2,071.92 um (8,585,705 um2), and its extracted
+setup and hold slack are +0.500 ns (slow) and +0.035 ns (fast), with 10,867
+cells of 148,841 um2 and no overflow. The placer's checker runs clean on it.
