@@ -57,7 +57,19 @@ timing counter and phase bits      column and ACT distances met exactly, on
                                    window in use
 =================================  ============================================
 
-The miss stands in signoff/pending until the bench catches enough of them.
+Run V4 drew again on the RTL at depth 2, after the bench gained exact DRAM
+distances, the phase-1 rule, ACT bursts bound by tRRD and tFAW, ECC drops on
+every channel and exact budget read-back. Each of those checks was seen to
+fail on a mutated copy of the RTL. The bench caught 25 of 30 (83.3%, bar 85%)
+and 15 of 20 in control logic (75%, bar 70%). The survivors over all modules
+are the next window's backfill mask bit of partition 7, bit 1 of a
+partition's registered next owner, the ring node's core-reset flag, the tFAW
+compare in the cycle after an ACT, and the dependency condition of the
+eviction victim. Two of the survivors in control logic were judged not
+observable: the write-back register without a reset (during reset it can
+only write zeros to a word that is always rewritten before it is read) and
+the ring's reset flag (the specification fixes no cycle across an
+asynchronous release). The miss stands in signoff/pending.
 
 3 Coverage
 ==========
@@ -67,7 +79,28 @@ Run V3 measured coverage over all twelve runs: 98.45% of the RTL's lines
 The lines not reached are in the manual command unit, the ring node's
 reset handling and one branch of the reset synchronizer's test bypass.
 
-4 Model checking
+4 Own sign-off checks
+=====================
+
+Run F1 ran the project's own checks on the final layouts of runs C7 and T4.
+All passed, with the figures in the following table, and each check was also
+run on its failing case and failed there.
+
+==========================================  ========================================
+Check                                       Result
+==========================================  ========================================
+flat timing, func, slow                     setup +0.292 ns, hold +0.153 ns
+flat timing, func, fast                     setup +2.560 ns, hold +0.035 ns
+flat timing, shift, slow and fast           setup +5.785 ns, hold +0.035 ns
+scan shift                                  19 chains, 12,734 flip-flops
+four-state reset                            18 control outputs known for 400 cycles
+partition utilization                       52.09%
+channels between partitions                 30.24 um
+keep-out                                    no cell and no metal below TopMetal1
+TopMetal2 spacing                           no line wider than 5 um, closest 2 um
+==========================================  ========================================
+
+5 Model checking
 ================
 
 The two Murphi models ran with the rules of the interface specification, in
