@@ -169,10 +169,16 @@ foreach row [$block getRows] {
     }
 }
 
-# The router reaches the SRAM pins from below through a free band.
+# The router reaches the SRAM pins from below through a free band. The
+# SRAM's Metal1 reaches its bottom edge, which its abstract does not show,
+# so a thin Metal1 obstruction keeps wires there 0.22 um away (rule M1.e).
+set metal1 [$tech findLayer Metal1]
 foreach inst $tables {
     lassign [box_of $inst] x0 y0 x1 y1
     create_blockage -region [list [expr {$x0 - $halo_x}] [expr {$y0 - $table_pin_halo}] [expr {$x1 + $halo_x}] $y0]
+    odb::dbObstruction_create $block $metal1 {*}[lmap value [list $x0 [expr {$y0 - $table_metal1_gap}] $x1 $y0] {
+        expr {round($value * $dbu)}
+    }]
 }
 
 # ---------------------------------------------------------------------------

@@ -39,6 +39,7 @@ set keepout_share       {0.20 0.25}
 # Row halo around macros, and the free band under the SRAM pins
 set macro_halo          {5.04 3.78}
 set table_pin_halo      10.0
+set table_metal1_gap    0.5
 
 # Table SRAMs side by side at the middle of the north edge, pins south
 set table_gap           30.24
