@@ -50,3 +50,9 @@ height follows from the area where that width binds. Run C7 has a core of
 962.88 x 1,168.02 um (309 rows) and 52.1% utilization, with setup slack of
 +0.292 ns at the slow corner and hold slack of +0.082 ns at the fast corner,
 as the flow's own extracted timing gives them.
+
+The routed partition of run C7 is shown below, with the queue SRAMs at the
+south and the DFI pins at the south-west corner.
+
+.. image:: images/mcs_chan.png
+   :width: 400

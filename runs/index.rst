@@ -32,9 +32,10 @@ T1     mcs_top   4      placement      +0.405   0        --       --        --  
 T2     mcs_top   2      global route   --       --       --       3,400     --    --           top_first_route.rst
 T3     mcs_top   2      GDS            +0.663   0        +0.039   0         0     148,124      top_first_route.rst
 T4     mcs_top   2      GDS            +0.500   0        +0.035   0         0     148,841      top_first_route.rst
+T5     mcs_top   2      GDS            +0.526   0        +0.032   0         0     148,460      signoff.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
 placed the top against a stand-in abstract of the partition, so its slack is
 an estimate. The testbench and mutant runs are recorded in
-verification.rst.
+verification.rst, and the whole sign-off runs S1 to S4 in signoff.rst.

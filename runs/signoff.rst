@@ -61,3 +61,54 @@ drop inside the partition is small. The survivors of the mutant draw are in
 the selector's choice of the oldest entry and of the priority class, the fit
 of closed banks, the loader's round-robin pointer and the eviction condition
 of an uncorrectable entry. They stand in signoff/pending.
+
+2 Top level
+===========
+
+Run S3 is the whole run of the top on run T4's layout, with the figures
+recorded in runs/signoff.csv. It ran beside run S2, so the partition's decks
+had not been signed off when the top's LVS looked for them. The failing
+checks are the following.
+
+.. code-block:: text
+
+   ERROR lvs          11 of 12 items passed, 1100 s
+           error inside/mcs_chan: nothing shows that this macro is clean
+   FAIL  mutants      2 of 3 items passed, 2913 s
+           fail pending/all: nothing fails under the pending row
+           mcs_top:mutants:all: remove the row
+   FAIL  drc          3 of 4 items passed, 3192 s
+           fail rule/M1.e: 3 of '5.16. M1.e Min. space of Metal1 lines ...'
+           at (1648.37, 1933.65), (2054.11, 1933.65), (2496.61, 1933.65)
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mcs_chan: no run of its own has judged this GDS
+   SIGNOFF FAIL mcs_top (not signed off): 26 passed; failed: mutants, drc,
+   lvs, levels
+
+The mutant draw itself passed (26 of 30 over all modules, 15 of 20 in control
+logic), and only the stale pending row failed, which was then removed. The
+three DRC markers lie 0.21 um below the bottom edge of the table SRAMs, where
+router Metal1 of the tie nets of the SRAMs' test inputs ran along the edge.
+The SRAM's own Metal1 reaches that edge, and its abstract does not show it.
+The floorplan now puts a Metal1 obstruction 0.5 um high under each table
+SRAM (run T5). Its other figures are given in the following table.
+
+=================================  ====================
+Figure                             Run S3
+=================================  ====================
+setup slack, func, slow            +0.598 ns
+hold slack, func and shift, fast   +0.038 ns
+clock skew, latency (slow)         0.119 ns, 1.553 ns
+clock-pin slew, typical            88.5 ps
+port skew                          0.031 ns
+utilization (cells and macros)     59.0%
+placed cells, synthesized cells    10,867, 5,079
+power (workload run)               7.32 mW
+static IR drop                     0.054% (0.65 mV)
+router violations                  0
+lines, branches covered            98.45%, 98.20%
+mutants, all and control           86.7%, 75.0%
+=================================  ====================
+
+The top's IR drop is taken with the grid fed over its TopMetal2 straps, which
+the chip's grid joins, so it shows the drop inside the block only.
