@@ -980,6 +980,72 @@ module mcs_tb;
       sb.exact[c] = kinds;
   endfunction
 
+  // Conflict threshold, tRP' + 2 + tRCD + 2 + CL or WL + 8 + U
+  function automatic int conflict_threshold(int c, bit write);
+    mcs_timing t    = sb.timing[c];
+    int        trp  = (t.trc - t.tras > t.trp) ? t.trc - t.tras : t.trp;
+    int        turn = (t.cl + 2 - t.wl > t.wl + t.twtr) ? t.cl + 2 - t.wl : t.wl + t.twtr;
+    return trp + 2 + t.trcd + 2 + (write ? t.wl : t.cl) + 8 + turn;
+  endfunction
+
+  // Lone conflicts sent across the fit threshold on every channel at once.
+  // The opening PRE leaves in cycle a+8, so the request belongs to this
+  // window exactly when 2(a+8)+1+T <= 2(S+L); otherwise it waits for the next.
+  task automatic conflict_at_threshold(int round, bit write);
+    mcs_window  w;
+    mcs_request opener [4];
+    mcs_request sent [4];
+    int         b = round % 8;
+    wait_window(KIND_PARTITION, 3, 120);
+    w = window_now();
+    for (int c = 0; c < 4; c++)
+      opener[c] = send(3, 0, c, b, 16'h0240 + round, 0);
+    foreach (opener[c])
+      wait_done(opener[c], 400);
+    wait_cycle(w.finish() - 30 + round % 6);
+    for (int c = 0; c < 4; c++)
+      sent[c] = send(3, write, c, b, 16'h0260 + round, 16 * c);
+    foreach (sent[c]) begin
+      longint accept;
+      bit     in_window;
+      bit     fits;
+      wait_done(sent[c], 600);
+      accept    = sb.rel(sent[c].accept_raw);
+      in_window = sb.rel(sent[c].burst0_raw) < w.finish();
+      fits      = 2 * (accept + 8) + 1 + conflict_threshold(c, write) <= 2 * w.finish();
+      if (in_window != fits)
+        sb.fail("latency", $sformatf("%s accepted %0d cycles before the window end: %s, threshold %0d",
+                                     sent[c].describe(), w.finish() - accept,
+                                     in_window ? "started although it did not fit" : "waited although it fitted",
+                                     conflict_threshold(c, write)));
+    end
+  endtask
+
+  // Eight closed banks, a request every cycle from the owner and three
+  // backfill partitions in turn, because one queue is read at most every
+  // third cycle. The first ACT goes on phase 0 and, with a tRRD of 2, the
+  // next three follow back to back. A tFAW of 9 then holds the fifth to
+  // phase 1 of the cycle right after the fourth, and one of 11 to phase 1
+  // of the cycle after an idle one.
+  task automatic faw_after_act(int c);
+    int     parts [4] = '{3, 0, 1, 2};
+    int     first = sb.act_clocks[c].size();
+    longint planned [$];
+    wait_window(KIND_PARTITION, 3, 150);
+    for (int b = 0; b < 8; b++)
+      void'(send(parts[b % 4], 0, c, b, 16'h0760 + b, 16 * b));
+    drain(2000);
+    for (int k = 0; k < 8 && first + k < sb.act_clocks[c].size(); k++) begin
+      longint at = (k == 0) ? 2 * (sb.act_clocks[c][first] / 2) : planned[k - 1] + sb.timing[c].trrd;
+      if (k >= 4 && planned[k - 4] + sb.timing[c].tfaw > at)
+        at = planned[k - 4] + sb.timing[c].tfaw;
+      planned.push_back(at);
+      if (sb.act_clocks[c][first + k] != at)
+        sb.fail("latency", $sformatf("channel %0d: ACT %0d of the tFAW burst at DRAM clock %0d, expected %0d", c, k,
+                                     sb.act_clocks[c][first + k] - 2 * sb.base, at - 2 * sb.base));
+    end
+  endtask
+
   task automatic test_latency();
     int worst = 0;
 
@@ -1044,6 +1110,25 @@ module mcs_tb;
     exact_mode(2'b00);
     for (int c = 0; c < 4; c++)
       $display("channel %0d: %0d commands at their exact minimum distance", c, sb.exact_checked[c]);
+
+    // Conflicting reads and writes at their fit threshold, reset timing
+    retime(32'h120D_0505, 32'h0305_0E03, 32'h0004_0503);
+    load_table('{make_entry(3, KIND_PARTITION, 200, 1)}, 1);
+    wait_swapped();
+    for (int round = 0; round < 12; round++)
+      conflict_at_threshold(round, round < 6);
+
+    // Fifth ACT held by tFAW to an odd clock, with every bank closed by a
+    // manual PRE all in a maintenance window
+    load_table('{make_entry(0, KIND_MAINTENANCE, 100, 0), make_entry(3, KIND_PARTITION, 300, 1)}, 1);
+    wait_swapped();
+    for (int faw = 9; faw <= 11; faw += 2) begin
+      retime(32'h5A0D_0550, {16'h0305, faw[7:0], 8'h02}, 32'h0004_0503);
+      for (int c = 0; c < 4; c++)
+        manual(c, CMD_PRE, 0, 15'h0400);
+      for (int c = 0; c < 4; c++)
+        faw_after_act(c);
+    end
     expected_completed = 300;
     finish_test();
   endtask
@@ -1367,6 +1452,66 @@ module mcs_tb;
     end
   endtask
 
+  // The next owner's row hit takes the last free entry of its bank during the
+  // window before its own, beside an entry that no window here lets issue.
+  // At the change its column is the first command, ahead of a backfill row
+  // hit that waited in another bank.
+  task automatic next_owner_first(int c);
+    mcs_request held;
+    mcs_request owner;
+    mcs_request fill;
+    wait_window(KIND_PARTITION, 4, 60);
+    held  = send(4, 0, c, 1, 16'h0680 + c, 0);
+    fill  = send(4, 0, c, 2, 16'h0690 + c, 0);
+    wait_done(held, 400);
+    wait_done(fill, 400);
+
+    wait_window(KIND_PARTITION, 0, 50);
+    held = send(4, 1, c, 1, 16'h06A0 + c, 0);
+    cycles(12);
+    owner = send(1, 0, c, 1, 16'h0680 + c, 10'h040);
+    fill  = send(2, 0, c, 2, 16'h0690 + c, 10'h040);
+    wait_done(owner, 400);
+    wait_done(fill, 400);
+    wait_done(held, 600);
+    if (!owner.complete || !fill.complete)
+      return;
+    if (owner.burst0_raw > fill.burst0_raw)
+      sb.fail("windows", $sformatf("channel %0d: backfill column in cycle %0d before the next owner's row hit in %0d",
+                                   c, sb.rel(fill.burst0_raw), sb.rel(owner.burst0_raw)));
+  endtask
+
+  // P7 fills bank 3 late in its own window, then the next owner P5 sends a
+  // row hit to that bank around the change. Once the hit reaches its bank
+  // window in P5's window it replaces a P7 entry at once, since P7 may not
+  // backfill there, and keeps the owner row-hit limit of 10 cycles.
+  task automatic victim_at_change(int k);
+    int         c = k % 4;
+    mcs_request opener;
+    mcs_request hit;
+    mcs_window  w;
+    int         latency;
+    wait_window(KIND_PARTITION, 5, 40);
+    opener = send(5, 0, c, 3, 16'h06C0 + k, 0);
+    wait_done(opener, 400);
+
+    wait_window(KIND_PARTITION, 7, 30);
+    w = window_now();
+    wait_cycle(w.finish() - 14);
+    void'(send(7, 0, c, 3, 16'h06D0 + k, 0));
+    void'(send(7, 1, c, 3, 16'h06E0 + k, 0));
+    wait_cycle(w.finish() - 11 + k);
+    hit = send(5, 0, c, 3, 16'h06C0 + k, 10'h040);
+    wait_done(hit, 800);
+    if (!hit.complete)
+      return;
+    latency = hit.burst0_raw - hit.accept_raw;
+    $display("windows: P5 row hit accepted %0d cycles before its window, %0d cycles", w.finish() - sb.rel(hit.accept_raw),
+             latency);
+    if (sb.rel(hit.accept_raw) + 7 >= w.finish() && latency > 10)
+      sb.fail("windows", $sformatf("channel %0d: P5 row hit beside P7 entries took %0d cycles", c, latency));
+  endtask
+
   task automatic test_windows();
     bit [31:0] table_a [$];
     bit [31:0] table_b [$];
@@ -1455,6 +1600,20 @@ module mcs_tb;
       for (int q = 1; q < 8; q++)
         void'(send(q, (q + round) % 2, (q + round) % 4, q, 16'h0650 + round, 16 * round));
     end
+    drain(3000);
+
+    // Next owner's prefetch into the last free entry, then first at the change
+    reg_write(0, TOP_CRIT, crit_value('{0, 2, 1, 3, 3, 0, 0, 0}));
+    load_table('{make_entry(0, KIND_PARTITION, 80, 0), make_entry(1, KIND_PARTITION, 80, 0),
+                 make_entry(4, KIND_PARTITION, 80, 0), make_entry(7, KIND_PARTITION, 60, 0),
+                 make_entry(5, KIND_PARTITION, 80, 1)}, 1);
+    wait_swapped();
+    for (int c = 0; c < 4; c++)
+      next_owner_first(c);
+
+    // Owner row hit that replaces an entry of P7 in the first cycle of its window
+    for (int k = 0; k < 8; k++)
+      victim_at_change(k);
     expected_completed = 300;
     finish_test();
   endtask
