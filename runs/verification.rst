@@ -71,6 +71,19 @@ only write zeros to a word that is always rewritten before it is read) and
 the ring's reset flag (the specification fixes no cycle across an
 asynchronous release). The miss stands in signoff/pending.
 
+Run S3, the top's whole sign-off run, drew the same mutants on the bench of
+run V4 and passed: 26 of 30 (86.7%) and 15 of 20 in control logic (75%).
+
+Run V5 drew them on a bench with five more directed cases: the next owner's
+row hit ahead of a waiting backfill after a window change, partition 7
+filling a bank late in its window before a window change, an eviction whose
+victim has a dependent, lone conflicts swept across the fit threshold, and
+ACT bursts bound by tFAW. It caught 28 of 30 (93.3%) and 15 of 20 in control
+logic (75%). The tFAW burst of 11 clocks was added after run V5 and was seen
+to catch the tFAW mutant on a mutated copy of the RTL only. The conflicting
+write's fit mutant still survives, and why it does was not found. Three
+checks that never failed on any mutant were taken out again after run V5.
+
 3 Coverage
 ==========
 
