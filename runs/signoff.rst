@@ -112,3 +112,19 @@ mutants, all and control           86.7%, 75.0%
 
 The top's IR drop is taken with the grid fed over its TopMetal2 straps, which
 the chip's grid joins, so it shows the drop inside the block only.
+
+Run S4 checked slack, DRC, LVS and the levels on the layout of run T5.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 78 s
+   PASS  lvs          11 of 11 items passed, 798 s
+   PASS  drc          3 of 3 items passed, 811 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mcs_chan: build/signoff/mcs_chan/report.json says FAIL
+
+Setup slack was +0.613 ns at the slow corner and hold slack +0.035 ns at the
+fast corner. The partition's decks from run S2 now stand for its GDS, so the
+top's LVS passes. The levels check fails because run S2 is not a pass, and
+that stands in signoff/pending. The remaining checks of run S3 were not run
+again on run T5.
