@@ -3,9 +3,9 @@
 .. Whole sign-off runs of both levels
 .. ===========================================================================
 
-======================================
-Runs S1 to S3: whole sign-off runs
-======================================
+==================================
+Runs S1 to S4: sign-off runs
+==================================
 
 1 Partition
 ===========
