@@ -131,3 +131,26 @@ tRP + 1, the hold of backfill behind an owner's row command, and the rules on
 same-cycle insertion and eviction in the interface specification, sections
 8.1 and 8.2. What the models leave out is listed beside them, in the models'
 README.
+
+6 Known weaknesses
+==================
+
+The following weaknesses of the verification were found and are not closed.
+
+* Where the specification leaves an internal latency open, the bench
+  accepts a range: credit return from 2 cycles before to 6 after the
+  second burst's notice, budget reload from 12 cycles before to 8 after the
+  pass start, the swap arm from 12 cycles before to 6 after the last window
+  starts, and refresh debt within 4 DRAM clocks of the ENABLE write.
+* The check for a missed refresh fires only where a refresh plainly had
+  room in a maintenance window.
+* Flits in the first two ring cycles after the ring reset ends, which the
+  specification says are ignored, are not tested.
+* The core reset is swept over 12 points after a refresh but meets request
+  commands (ACT, WR) only once, in mid-traffic.
+* The Murphi models' counterexamples M2 to M5 of the design review have no
+  directed bench case yet.
+* The fit thresholds of the specification's section 6 were read from the
+  RTL, and no run measures them directly.
+* The IR drop of each level is taken with its grid fed along every supply
+  strap of its top layer, which shows the drop inside the level only.
