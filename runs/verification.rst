@@ -113,6 +113,11 @@ keep-out                                    no cell and no metal below TopMetal1
 TopMetal2 spacing                           no line wider than 5 um, closest 2 um
 ==========================================  ========================================
 
+Run F2 repeated the checks on the final layout of run T5, and all passed.
+Flat timing gave setup slack of +0.292 ns and hold slack of +0.032 ns in
+``func`` (slow and fast), and +5.791 ns and +0.032 ns in ``shift``. The worst
+paths of each clock are kept in flat_timing_excerpt.txt.
+
 5 Model checking
 ================
 
