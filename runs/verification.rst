@@ -84,6 +84,15 @@ to catch the tFAW mutant on a mutated copy of the RTL only. The conflicting
 write's fit mutant still survives, and why it does was not found. Three
 checks that never failed on any mutant were taken out again after run V5.
 
+Run V6 drew the partition's own mutants (over the modules of ``mcs_chan``,
+tested in place) on the final bench. It caught 23 of 30 (76.7%, bar 85%),
+the same as run S2, and the control-logic draw passed. The survivors are in
+the selector's choice of the oldest entry and of the priority class, the
+fit of closed banks, the loader's round-robin pointer and the eviction
+condition of an uncorrectable entry. The final bench's draw at the top
+(the ``.ci/run`` step on a clean checkout) left one survivor over all
+modules, the ring's reset flag.
+
 3 Coverage
 ==========
 
