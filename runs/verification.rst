@@ -89,9 +89,10 @@ tested in place) on the final bench. It caught 23 of 30 (76.7%, bar 85%),
 the same as run S2, and the control-logic draw passed. The survivors are in
 the selector's choice of the oldest entry and of the priority class, the
 fit of closed banks, the loader's round-robin pointer and the eviction
-condition of an uncorrectable entry. The final bench's draw at the top
-(the ``.ci/run`` step on a clean checkout) left one survivor over all
-modules, the ring's reset flag.
+condition of an uncorrectable entry. Run V7 is the top's function step of ``.ci/run`` on a clean checkout of the
+final bench. Its draw caught 29 of 30 over all modules (96.7%) and 15 of 20
+in control logic (75%), and the one survivor over all modules is the ring's
+reset flag.
 
 3 Coverage
 ==========
