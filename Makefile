@@ -175,7 +175,7 @@ $(CHAN_GDS): $(CHAN_FINAL_DEF)
 # Abstract: LEF and one timing view a corner, each in a session of its own,
 # from constraints without the port drivers that name the slow library
 $(CHAN_STAMPS)/4_abstract: $(CHAN_FINAL)/$(CHAN).odb $(TOOL_STAMP) FORCE
-	@$(call hash_inputs,$< $(CHAN_FINAL_SPEF) $(CHAN_FLOW)/abstract.tcl $(CHAN_COMMON) $(CHAN_LIBS_typ) $(CHAN_LIBS_fast))
+	@$(call hash_inputs,$< $(CHAN_FINAL_SPEF) flow/common/abstract.tcl $(CHAN_COMMON) $(CHAN_LIBS_typ) $(CHAN_LIBS_fast))
 
 $(CHAN_LEF) $(CHAN_VIEW_LIBS) &: $(CHAN_STAMPS)/4_abstract
 	@echo "abstract of $(CHAN)"
@@ -184,7 +184,7 @@ $(CHAN_LEF) $(CHAN_VIEW_LIBS) &: $(CHAN_STAMPS)/4_abstract
 	@$(foreach corner,$(CORNERS),\
 	    $(call run_logged,$(CHAN_LOGS)/4_abstract_$(corner).log,$(CHAN_ENV) KIT_LIBS="$(CHAN_LIBS_$(corner))" \
 	        VIEW_CORNER=$(corner) VIEW_SDC=$(@D)/$(CHAN).views.sdc VIEW_SPEF=$(CHAN_FINAL)/$(CHAN)_$(corner).spef \
-	        STAGE_INPUT=$(CHAN_FINAL)/$(CHAN).odb STAGE_OUTPUT=$(@D) $(call layout,$(CHAN_FLOW)/abstract.tcl)) &&) true
+	        LEVEL_SETTINGS=$(CHAN_FLOW)/settings.tcl STAGE_INPUT=$(CHAN_FINAL)/$(CHAN).odb STAGE_OUTPUT=$(@D) $(call layout,flow/common/abstract.tcl)) &&) true
 
 # Checks of the placed partition, run every time
 .PHONY: checks-$(CHAN)

@@ -221,7 +221,7 @@ TOP_LEF       := $(TOP_ABSTRACT)/$(TOP).lef
 TOP_VIEW_LIBS := $(foreach corner,$(CORNERS),$(TOP_ABSTRACT)/$(TOP)_$(corner).lib)
 
 $(TOP_STAMPS)/abstract: $(TOP_FINAL)/$(TOP).odb $(TOOL_STAMP) FORCE
-	@$(call hash_inputs,$< $(TOP_FINAL_SPEF) $(TOP_FLOW)/abstract.tcl $(TOP_COMMON) \
+	@$(call hash_inputs,$< $(TOP_FINAL_SPEF) flow/common/abstract.tcl $(TOP_COMMON) \
 	    $(call top_corner_libs,typ) $(call top_corner_libs,fast))
 
 $(TOP_LEF) $(TOP_VIEW_LIBS) &: $(TOP_STAMPS)/abstract
@@ -231,7 +231,7 @@ $(TOP_LEF) $(TOP_VIEW_LIBS) &: $(TOP_STAMPS)/abstract
 	@$(foreach corner,$(CORNERS),\
 	    $(call run_logged,$(TOP_LOGS)/abstract_$(corner).log,$(TOP_ENV) KIT_LIBS="$(call top_corner_libs,$(corner))" \
 	        VIEW_CORNER=$(corner) VIEW_SDC=$(@D)/$(TOP).views.sdc VIEW_SPEF=$(TOP_FINAL)/$(TOP)_$(corner).spef \
-	        STAGE_INPUT=$(TOP_FINAL)/$(TOP).odb STAGE_OUTPUT=$(@D) $(call layout,$(TOP_FLOW)/abstract.tcl)) &&) true
+	        LEVEL_SETTINGS=$(TOP_FLOW)/settings.tcl STAGE_INPUT=$(TOP_FINAL)/$(TOP).odb STAGE_OUTPUT=$(@D) $(call layout,flow/common/abstract.tcl)) &&) true
 
 .PHONY: top-abstract
 top-abstract: $(TOP_LEF) $(TOP_VIEW_LIBS)

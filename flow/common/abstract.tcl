@@ -1,10 +1,10 @@
 # ===========================================================================
 # abstract.tcl
-# Abstract LEF and one corner's timing view of the partition
+# Abstract LEF and one corner's timing view of a level
 # ===========================================================================
 
 source flow/common/open.tcl
-source flow/mcs_chan/settings.tcl
+source $env(LEVEL_SETTINGS)
 set_thread_count $threads
 
 set corner $env(VIEW_CORNER)
@@ -15,9 +15,8 @@ set ::clock_tree_built 1
 read_sdc $env(VIEW_SDC)
 read_spef $env(VIEW_SPEF)
 
-# The top routes over the partition only on TopMetal1 and TopMetal2, so the
-# signal layers count as taken over the whole die. The supply pins on
-# TopMetal1 stay pins.
+# The level's settings name the layers that the level above cannot use
+# over it. Supply pins on the first free layer stay pins.
 if {$corner eq "slow"} {
     set die [[ord::get_db_block] getDieArea]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
