@@ -23,3 +23,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: the core that 52% utilization gives, with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 1171000

@@ -82,3 +82,8 @@ min = 1100
 [[goal]]
 figure = "bench_owner_hit_latency"
 max = 10
+
+# Outline at RTL freeze: four partitions, their channels and the 2:1 aspect
+[[goal]]
+figure = "die_area_um2"
+max = 8586000
