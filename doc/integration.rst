@@ -312,3 +312,63 @@ The release is the ECO database, in which the partition carries the late rule
 on backfilled activates and the top is rebuilt around it. Figures that rest on
 an abstract or on a typical-only SRAM model are marked as estimates in the
 run records.
+
+10 Supply
+=========
+
+The block has one core supply, ``VDD`` at 1.2 V nominal, and its ground
+``VSS``. The SRAMs' periphery and array supplies are joined to ``VDD`` inside
+the block, so the chip sees two rails. The chip reaches them on TopMetal2,
+the top layer of the kit, which carries power only (specification, section
+10).
+
+The top's TopMetal2 straps run east-west over the whole block, at the heights
+given in the following table. Each strap is 4 um wide and runs from x =
+5.28 um to x = 4,138.56 um, and each rail has a strap every 60 um.
+
+=======  ======  =====================  ===========
+Rail     Straps  Centre lines (y, um)   Feed points
+=======  ======  =====================  ===========
+``VDD``  33      81.85 to 2,001.85      66
+``VSS``  34      30.85 to 2,010.85      68
+=======  ======  =====================  ===========
+
+The straps leave no room above the block for a chip wire, and the kit has no
+layer above TopMetal2. The south edge abuts the PHYs and the north edge holds
+the signal pins, so the chip's grid meets the block at the west and east ends
+of the straps. The chip's TopMetal2 straps must continue every strap at its
+own height and width across both edges. The block is therefore fed at both
+ends of each strap, on the 4 um square at the end (x = 7.28 um and x =
+4,136.56 um), and these points are taken as ideal supplies. The ring's
+TopMetal2 sides are not fed. The 3% of the block is counted from these points
+inward, so the chip's own grid up to the block edge needs a budget of its own.
+
+A strap fed at both ends and loaded evenly along its length drops I x R / 8
+at its middle. At the kit's 0.0145 ohm a square, a strap has R = 4,133 um /
+4 um x 0.0145 ohm = 15.0 ohm. The four partitions draw most of the current,
+and 19 straps of each rail cross them. At the 17.36 mW of a partition in run
+S2, the 58 mA of the four partitions give each of those straps about 3.1 mA,
+or about 5.7 mV (0.48%) at the middle, within the top's 12 mV.
+
+The partition is fed where the top's TopMetal2 straps cross its TopMetal1
+supply pins and join them through TopVia2 vias. Each of the 16 ``VDD`` and 16
+``VSS`` pins is crossed by 19 straps of its rail, at the heights in the
+following table, in the partition's own coordinates.
+
+=======  ==============================  ============================  ======
+Rail     Pin centres (x, um)             Crossings (y, um)             Points
+=======  ==============================  ============================  ======
+``VDD``  52.32 to 959.52, every 60.48    44.05 to 1,124.05, every 60   304
+``VSS``  22.08 to 929.28, every 60.48    53.05 to 1,133.05, every 60   304
+=======  ==============================  ============================  ======
+
+The four partitions stand upright at the same height and the straps span the
+block, so every place has the same 304 crossings on each rail. The crossings
+are read from the top's final database, and where the places differed only
+the crossings shared by all four would be used.
+
+The static IR-drop limit of 3% per rail is shared between the levels as the
+specification, section 10, gives. The partition is judged from ideal
+supplies at its crossings. The top is judged from its feed points with each
+partition drawing the power of its own run at its pins. A cell in a partition
+sees the sum of the two drops.

@@ -3,7 +3,7 @@
 # Sign-off configuration of the channel partition
 # ===========================================================================
 
-include = "signoff/mcs_chan.limits.toml"
+include = ["signoff/mcs_chan.limits.toml", "signoff/mcs_chan.supply.toml"]
 design  = "designs/mcs_chan.json"
 patience = 3
 
@@ -83,3 +83,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained after global placement"
+
+# ---------------------------------------------------------------------------
+# Power and IR drop
+# ---------------------------------------------------------------------------
+# The grid is fed where the top's TopMetal2 straps cross the TopMetal1
+# supply pins, 19 points on each pin, and not along the whole pin. All four
+# places have the same crossings. The points stand in mcs_chan.supply.toml,
+# which scripts/supply_sources.py writes from the top's final database.
+[power]
+mode = "func"

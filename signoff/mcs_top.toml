@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ===========================================================================
 
-include = "signoff/mcs_top.limits.toml"
+include = ["signoff/mcs_top.limits.toml", "signoff/mcs_top.supply.toml"]
 design  = "designs/mcs_top.json"
 patience = 4
 
@@ -73,6 +73,16 @@ reason = "access fields held stable while the synchronized request is high"
 scheme = "qualified"
 from   = ["u_regs.access_read_data"]
 reason = "read data held stable while the synchronized acknowledge is high"
+
+# ---------------------------------------------------------------------------
+# Power and IR drop
+# ---------------------------------------------------------------------------
+# The chip's grid continues the TopMetal2 straps across the west and east
+# edges, so the grid is fed at both ends of every strap. The points stand in
+# mcs_top.supply.toml, which scripts/supply_sources.py writes from the final
+# database. Each partition counts with the power of its own run.
+[power]
+mode = "func"
 
 # ---------------------------------------------------------------------------
 # Decks
