@@ -174,7 +174,7 @@ The findings are listed in the following table.
        before R2 where a write fits and a read does not.
      - high
      - Each mark points at the youngest older entry to the same address
-       (interface specification, section 8.3).
+       (interface specification, section 8.4).
      - order run, ``selector_pipeline`` model
    * - S4
      - A write to a closed bank starts with its ACT at DRAM clock 0 with 12
@@ -210,7 +210,7 @@ The findings are listed in the following table.
        whether the second write replaces, follows or is dropped, so the
        initialization may skip a command.
      - medium
-     - Fixed in the interface specification, section 8.4. A MANUAL write
+     - Fixed in the interface specification, section 8.5. A MANUAL write
        while a command is pending is ignored and sets STATUS bit 4, and
        software waits for STATUS bit 1 to read 0 (integration notes,
        section 4).

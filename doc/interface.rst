@@ -487,7 +487,104 @@ and returns it to the head of its partition's queue, so it is loaded
 again later in order. Entries of that partition already read from the
 queue behind it are read again after it.
 
-8.3 Same-address order
+8.3 Backfill ACTs and the next owner's tFAW
+-------------------------------------------
+
+This rule belongs to the ECO release. The frozen design does not have it.
+
+A backfill request that needs an ACT must leave the owner of the next window
+an ACT at the first DRAM clock of that window. For a current window that
+occupies cycles [S, S + L) that clock is W = 2(S + L). An ACT at DRAM clock a
+counts against the next owner when a + tFAW > W, and an ACT at W meets tFAW
+when at most three ACTs count.
+
+The rule applies while the next window is a partition window. It holds back
+backfill requests whose bank is closed or open on another row, whose opening
+command is therefore an ACT or a PRE. Owner requests and backfill row hits are
+not held by it. Backfill requests of the next owner itself (in an idle window,
+or in a window of a partition of higher criticality) count like those of any
+other partition.
+
+Check. The opening ACT or PRE of such a request is issued in DFI cycle c only
+if fewer than two ACTs were issued in cycles up to c - 2, or if the
+second-newest of them, at DRAM clock a, has a + tFAW <= W. The check is made a
+cycle ahead from registered state, so it treats cycle c - 1 as if it held an
+ACT, whether or not it did. No other ACT is issued between the PRE of a
+conflict and its ACT, so the check made at the PRE also covers that ACT. A
+request that is held stays in its bank window and is checked again in each
+later cycle. When an owner request needs its entry, the loader evicts it as
+any other backfill entry (section 8.2). The check is not made for the first
+cycle of a window, in which no request is opened.
+
+Guarantee. Every request ends inside its window, so each ACT lies at least
+tRCD + 4 + min(CL, WL) + 4 DRAM clocks before the end of its window. While
+tFAW is at most that distance plus 32 DRAM clocks, no ACT reaches across a
+whole window of 16 cycles. The check then leaves at most three counting ACTs
+up to and including each backfill ACT, so tFAW can delay an ACT at W only when
+an ACT of an owner request, which the rule does not limit, follows the last
+backfill ACT. Where none follows, an ACT at W meets tFAW. It also meets tRRD
+while tRRD is shorter than the distance above. Neither distance then delays
+the next owner's first ACT, which comes in cycle S + L + 1 at the earliest.
+The distances of the ACT's own bank (tRP, tRC) are not part of the guarantee.
+
+The figures at 550 MT/s and the reset values of the timing registers are
+given in the following table.
+
+===============================  ========================  ======================
+Quantity                         Arithmetic                Value
+===============================  ========================  ======================
+DRAM clock                       2 / 550 MT/s              3.636 ns
+tFAW                             TIMING1 reset value       14 clocks, 50.9 ns
+tRRD                             TIMING1 reset value       3 clocks, 10.9 ns
+shortest distance, ACT to W      tRCD + 4 + WL + 4         17 clocks, 61.8 ns
+margin of tRRD                   17 - 3                    14 clocks, 50.9 ns
+margin of tFAW                   17 - 14                   3 clocks, 10.9 ns
+largest tFAW of the guarantee    32 + 17                   49 clocks, 178.2 ns
+===============================  ========================  ======================
+
+At these values no ACT counts against the next owner, since every ACT of the
+window ends its tFAW at least 3 DRAM clocks before W. The rule then holds back
+no request that the fit check passes, and the ECO release issues the same
+commands as the frozen design. The one exception is an owner request that
+evicts a held entry in the last cycles of a window, which takes its place at
+once rather than after the eviction. The rule takes effect with a larger tFAW
+in TIMING1. With the other timing registers at their reset values, a request
+that passes the fit check is held only for a tFAW of 35 DRAM clocks or more.
+
+The rule in the special cases is given in the following table.
+
+==================================  =========================================
+Case                                Behaviour
+==================================  =========================================
+next window idle                    no check, since the idle window has no
+                                    owner
+next window maintenance             no check, since a maintenance window
+                                    issues no ACT (its refresh and manual
+                                    commands are PRE, REF and MRS)
+window after an idle or             ACTs of the window before are not
+maintenance window                  checked against it, and within the tFAW
+                                    of the guarantee none of them counts
+current window maintenance          no request is opened, so none is held
+current window idle                 every request is a backfill request and
+                                    is checked against the next owner
+next window of the same owner       checked as any other partition window,
+                                    and that owner's requests in the current
+                                    window are owner requests and not held
+next owner with nothing queued      checked the same, because a request of
+                                    the next owner can still arrive before
+                                    its window starts
+table swap                          the next-window fields are those of
+                                    entry 0 of the new table (section 7.2),
+                                    which is checked as any next window
+table stopped                       the channel sees the endless maintenance
+                                    window from the cycle after RUN is
+                                    cleared and opens no request
+table started                       the first window follows the endless
+                                    maintenance window, and ACTs issued
+                                    before a stop are not checked against it
+==================================  =========================================
+
+8.4 Same-address order
 ----------------------
 
 Requests of one partition to the same address are issued in acceptance
@@ -495,7 +592,7 @@ order: the first burst of a request issues only after the last burst of
 every older request of its partition to the same address. Order between
 partitions, and between different addresses, is free.
 
-8.4 Refresh and manual commands
+8.5 Refresh and manual commands
 -------------------------------
 
 Once ENABLE is set the channel adds one refresh to its debt every tREFI
@@ -512,7 +609,7 @@ window, and sets STATUS bit 1 until then. PRE (one bank or all), REF, MRS
 and EMRS, and NOP are accepted; any other code is refused and sets STATUS
 bit 4. MRS and EMRS carry the bank and address fields unchanged.
 
-8.5 ECC
+8.6 ECC
 -------
 
 Each queue word holds the 44-bit entry in bits 43 to 0 and a SEC-DED code

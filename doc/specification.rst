@@ -218,7 +218,7 @@ Level             Macro                                Size (um)          Count
 The two queue SRAMs of a partition are accessed together as 256 words of 64
 bits, eight 32-entry FIFOs, one for each software partition. A queue word
 holds the 44-bit entry and a 7-bit SEC-DED code (interface specification,
-section 8.5). The code is generated in the queue-write stage and checked in
+section 8.6). The code is generated in the queue-write stage and checked in
 the loader, outside the selector loop.
 
 The credit of an entry is held until its second burst issues or the entry is
@@ -336,6 +336,13 @@ when its window starts is therefore served in that window only if the window is
 at least twice the owner's conflict threshold long, 36 cycles at the reset
 values (interface specification, section 8.2). Shorter windows are legal.
 
+In the ECO release a backfill request that needs an ACT is also held back for
+the next owner's tFAW (interface specification, section 8.3). That check
+leaves the fit flags as they are. It clears the entry's backfill flag when the
+flag is taken, a cycle before the decision, from the registered cycles left,
+the registered kind of the next window and the count of the second-newest ACT
+in the tFAW history. The selector loop therefore reads no new signal.
+
 6.3 Owed charge
 ---------------
 
@@ -373,7 +380,7 @@ distances of every open bank have expired, and the REF or MRS follows tRP + 1
 after it (interface specification, section 8.1). The check is made when the
 PRE all is decided. A refresh that does not fit waits for the next maintenance
 window. Once the debt reaches 8 the refresh is forced in whatever window runs
-and STATUS bit 2 is set (interface specification, section 8.4). This is the
+and STATUS bit 2 is set (interface specification, section 8.5). This is the
 only case in which the channel takes time from an owner, and the table is
 programmed so that it does not occur (integration notes, section 6).
 
@@ -643,20 +650,44 @@ these counts.
 ===========
 
 After sign-off one rule is added. A backfilled ACT must leave the next
-window's owner an activate within tFAW. When the next window is a partition
-window, a backfill ACT at DRAM clock t is issued only if, counting it, fewer
-than four ACTs fall in the last tFAW DRAM clocks before the next window's
-first DRAM clock. For a current window that starts in cycle S and lasts L
-cycles that clock is 2(S + L). The next owner can then issue an ACT as soon as
-its window starts. Owner ACTs are not limited by the rule.
+window's owner an ACT within tFAW, as the interface specification, section
+8.3, gives it. Owner requests and backfill row hits are not limited by it.
 
-The change is confined to the partition's slot-fit check, which already holds
-the ACT history for tFAW and receives the window end and the next owner on its
-``slot_`` ports, so no pin changes. The ECO is applied as a script to the
-frozen, routed partition database, with the outline and pins kept and one
-master in all four places. The frozen RTL and scripts stay as they are, and
-the RTL change is a patch that make applies to a copy. The ECO must meet the
-following conditions.
+The change is confined to the next state of the backfill flags of the
+pending-window entries, which are taken again in every cycle. One module,
+``mcs_chan_faw_guard`` in ``mcs_chan_window``, passes each flag when the
+entry is a row hit or when there is room, and clears it otherwise. There is
+room when the next window is not a partition window, when the flags are taken
+for the next window (``slot_left`` 1), or when the remaining tFAW of the
+second-newest ACT is at most twice the cycles left. The loader reads the same
+flag, so an owner request that needs the entry of a held request takes its
+place at once, as for any entry that cannot backfill in the cycle (section 5).
+The selector, the fit check and the timing counters are not touched, and no
+pin changes. The module reads only the registers in the following table and
+the next state of the two entry flags.
+
+=========================  ==================================  ==============================
+Signal                     Frozen netlist                      Content
+=========================  ==================================  ==============================
+cycles left                ``slot_left_q[11:0]``               cycles left in the window,
+                                                               this one included
+next window kind           ``slot_next_kind_q[1:0]``           0 for a partition window
+tFAW history               ``u_bank_timer.faw_count[19:10]``   remaining tFAW of the
+                                                               second-newest ACT, DRAM clocks
+row hit, next state        D of ``u_window.entry_hit[15:0]``   entry's row is open
+backfill, next state       D of ``u_window.entry_fill[15:0]``  replaced by the module's output
+=========================  ==================================  ==============================
+
+Bit 0 of ``slot_next_kind_q`` has a reset value of 1, so in the frozen netlist
+its register holds the complement. Synthesis of the patched partition with the
+project's script (run E2) gave 19,508 cells against 19,472 for the frozen RTL,
+36 more and no new register, or 0.15% of the 23,891 routed cells. The module
+alone synthesized to 69 cells in the same run.
+
+The ECO is applied as a script to the frozen, routed partition database, with
+the outline and pins kept and one master in all four places. The frozen RTL
+and scripts stay as they are, and the RTL change is a patch that make applies
+to a copy. The ECO must meet the following conditions.
 
 * Fewer than 5% of the partition's cells are changed.
 * The ECO netlist is equivalent to the patched RTL.

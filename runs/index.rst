@@ -39,3 +39,5 @@ Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
 placed the top against a stand-in abstract of the partition, so its slack is
 an estimate. The testbench and mutant runs are recorded in
 verification.rst, and the whole sign-off runs S1 to S4 in signoff.rst.
+Runs E1 and E2, the testbench and synthesis of the ECO's patched RTL, are
+recorded in eco_rtl.rst.
