@@ -313,4 +313,9 @@ bench:
 model:
 	$(MAKE) -f model/murphi/murphi.mk
 
+# ---------------------------------------------------------------------------
+# ECO on the routed partition
+# ---------------------------------------------------------------------------
+include flow/mcs_chan_eco/stages.mk
+
 include scripts/signoff.mk

@@ -293,23 +293,28 @@ launched inside a partition and crosses the top without a register, so its
 ================
 
 The views in the following table are built by make from a checkout of the
-block's repository. They are not kept in the repository.
+block's repository (``make handoff``, into ``build/handoff``). They are not
+kept in the repository.
 
 ===========  ======================================  =========================
 View         ``mcs_chan``                            ``mcs_top``
 ===========  ======================================  =========================
 GDS          layout of the partition                 merged layout of the block
 LEF          abstract with pins and blockages        abstract of the block
-Liberty      timing view, slow and fast corners      timing view, slow and fast
-                                                     corners
-netlist      final netlist with scan                 final netlist with scan
-SPEF         extracted parasitics                    extracted parasitics
+Liberty      timing view, slow, typical and fast     timing view, slow, typical
+             corners                                 and fast corners
+netlist      final netlist with scan, with and       final netlist with scan,
+             without supply connections              with and without supply
+                                                     connections
+SPEF         extracted parasitics by corner          extracted parasitics by
+                                                     corner
 SDC          ``func`` and ``shift`` constraints      ``func`` and ``shift``
                                                      constraints
+budgets      port budgets and outline                port budgets and outline
 ===========  ======================================  =========================
 
 The release is the ECO database, in which the partition carries the late rule
-on backfilled activates and the top is rebuilt around it. Figures that rest on
+on backfilled activates and the top's layout is merged again with it. Figures that rest on
 an abstract or on a typical-only SRAM model are marked as estimates in the
 run records.
 
@@ -372,3 +377,14 @@ specification, section 10, gives. The partition is judged from ideal
 supplies at its crossings. The top is judged from its feed points with each
 partition drawing the power of its own run at its pins. A cell in a partition
 sees the sum of the two drops.
+
+11 ECO views
+============
+
+The release is the ECO database. The late rule on backfilled activates is
+applied as an ECO on the routed partition, so its outline, pins and abstract
+LEF stay exactly as frozen and one master still serves all four places. The
+partition's GDS, netlists, parasitics and timing views come from the ECO
+database. The top's own layout, netlist and parasitics are those of the frozen
+top, and its GDS is merged again with the ECO partition's layout. The top's
+timing views are written again with the ECO partition's timing views.

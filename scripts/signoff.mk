@@ -3,8 +3,14 @@
 # Sign-off run, own sign-off checks and hand-off views
 # ===========================================================================
 
-CHECKS        := build/checks
+CHECKS        ?= build/checks
 PYTHON_EXE    ?= python3
+
+# The own checks read the frozen partition and RTL by default; after the
+# ECO they are run again on the ECO partition and the patched RTL.
+CHECK_CHAN    ?= $(CHAN_FINAL)
+CHECK_RTL     ?= .
+CHECK_TOP_GDS ?= $(TOP_GDS)
 TOP_FINAL     ?= $(TOP_BUILD)/final
 TOP_GDS       ?= $(TOP_FINAL)/$(TOP).gds
 TOP_LAYOUT    ?= layout-$(TOP)
@@ -46,10 +52,10 @@ FLAT_CORNERS := slow fast
 flat_libs     = $(CELL_LIB_$(1)) $(call ram_lib,$(TABLE_RAM),$(1)) $(call ram_lib,$(QUEUE_RAM),$(1))
 
 FLAT_ENV = THREADS=$(THREADS) FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_CLOCK_TREE=$(TOP_CLOCK_TREE) \
-           FLAT_TOP_NETLIST=$(TOP_CHECK_V) FLAT_CHAN_NETLIST=$(CHAN_FINAL)/$(CHAN).v \
+           FLAT_TOP_NETLIST=$(TOP_CHECK_V) FLAT_CHAN_NETLIST=$(CHECK_CHAN)/$(CHAN).v \
            $(foreach corner,$(FLAT_CORNERS),FLAT_LIBS_$(corner)="$(call flat_libs,$(corner))" \
                FLAT_TOP_SPEF_$(corner)=$(call TOP_CHECK_SPEF,$(corner)) \
-               FLAT_CHAN_SPEF_$(corner)=$(CHAN_FINAL)/$(CHAN)_$(corner).spef)
+               FLAT_CHAN_SPEF_$(corner)=$(CHECK_CHAN)/$(CHAN)_$(corner).spef)
 
 # $(call flat_timing,MODE,SDC,EXCERPT)
 flat_timing = $(FLAT_ENV) FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_EXCERPT=$(3) \
@@ -103,9 +109,9 @@ scan_shift = scripts/scan_files.sh $(1) $(2) $(3) && $(call run_bench,$(1),scan_
 .PHONY: check-scan check-scan-test
 check-scan:
 	@echo "scan shift through the chains of $(CHAN)"
-	@$(call scan_shift,$(CHECKS)/scan_$(CHAN),$(CHAN_FINAL)/$(CHAN).v)
+	@$(call scan_shift,$(CHECKS)/scan_$(CHAN),$(CHECK_CHAN)/$(CHAN).v)
 	@echo "scan shift through the chains of $(TOP) ($(TOP_STAGE)) and its partitions"
-	@$(call scan_shift,$(CHECKS)/scan_$(TOP),$(TOP_CHECK_V),$(CHAN_FINAL)/$(CHAN).v)
+	@$(call scan_shift,$(CHECKS)/scan_$(TOP),$(TOP_CHECK_V),$(CHECK_CHAN)/$(CHAN).v)
 
 # The scan test must fail on a partition with one scan input tied low
 check-scan-test:
@@ -122,7 +128,7 @@ check-scan-test:
 # The RTL once, the kit's memory and cell models, then the bench
 # $(call reset_files,RTL_ROOT,DIR)
 reset_files = mkdir -p $(2) && \
-              { cat rtl/$(CHAN).f rtl/$(TOP).f | awk 'NF && !seen[$$0]++' | sed 's|^|$(1)/|'; \
+              { cat $(1)/rtl/$(CHAN).f $(1)/rtl/$(TOP).f | awk 'NF && !seen[$$0]++' | sed 's|^|$(1)/|'; \
                 printf '%s\n' $(SRAM_MODELS) $(CELL_MODELS) tests/reset/reset_x_tb.sv; } > $(2)/files.f
 
 RESET_CASE := tests/cases/ring_output_without_reset.patch
@@ -130,7 +136,7 @@ RESET_CASE := tests/cases/ring_output_without_reset.patch
 .PHONY: check-reset check-reset-test
 check-reset:
 	@echo "control outputs of $(TOP) after reset, four-state"
-	@$(call reset_files,.,$(CHECKS)/reset)
+	@$(call reset_files,$(CHECK_RTL),$(CHECKS)/reset)
 	@$(call run_bench,$(CHECKS)/reset,reset_x_tb,reset)
 
 # The reset check must fail on an RTL copy whose ring output flag has no reset
@@ -155,7 +161,7 @@ check_layout = KIT_LEFS="$(2)" CHECK_INPUT=$(1) $(call layout,scripts/check_layo
 check-layout:
 	@mkdir -p $(CHECKS)
 	@failed=0; \
-	for input in $(CHAN_FINAL)/$(CHAN).odb $(TOP_CHECK_DB); do \
+	for input in $(CHECK_CHAN)/$(CHAN).odb $(TOP_CHECK_DB); do \
 	    name=$$(basename $$input .odb); \
 	    $(call check_layout,$$input) > $(CHECKS)/layout_$$name.log 2>&1 || failed=1; \
 	    grep -A20 '^layout:' $(CHECKS)/layout_$$name.log || tail -5 $(CHECKS)/layout_$$name.log; \
@@ -177,8 +183,8 @@ check-layout-test:
 
 .PHONY: check-tm2 check-tm2-test
 check-tm2:
-	@test -f $(TOP_GDS) || { echo "tm2: FAIL  no final GDS $(TOP_GDS)"; exit 1; }
-	@$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_GDS)
+	@test -f $(CHECK_TOP_GDS) || { echo "tm2: FAIL  no final GDS $(CHECK_TOP_GDS)"; exit 1; }
+	@$(PYTHON_EXE) scripts/check_tm2_spacing.py $(CHECK_TOP_GDS)
 
 # The spacing check must fail on two wide lines 4 um apart
 check-tm2-test:
@@ -193,18 +199,29 @@ check-tm2-test:
 # ---------------------------------------------------------------------------
 # Own checks together
 # ---------------------------------------------------------------------------
-.PHONY: signoff-checks signoff-checks-test
+.PHONY: signoff-checks signoff-checks-test signoff-checks-eco
 signoff-checks: check-flat-timing check-scan check-reset check-layout check-tm2
 signoff-checks-test: check-flat-timing-test check-scan-test check-reset-test check-layout-test check-tm2-test
+
+# The same checks with the ECO partition in all four places: its netlist and
+# parasitics in flat timing and scan, its database in the layout check, the
+# patched RTL in the reset check and the top's GDS merged with its layout
+signoff-checks-eco:
+	@$(MAKE) --no-print-directory -k signoff-checks CHECKS=build/checks_eco CHECK_CHAN=$(ECO_FINAL) \
+	    CHECK_RTL=$(ECO_SRC) CHECK_TOP_GDS=$(ECO_TOP_GDS)
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Both levels are built to GDS, each is judged whole by the sign-off command,
-# and the own checks follow. The judging steps all run even after a failure,
-# so one run lists all that is missing. The command exits 0 on OPEN too, so
-# its verdicts are read from the last line of each run.
-.PHONY: signoff signoff-levels
+# Both levels are built to GDS, then the ECO on the routed partition and the
+# top's GDS with it. The sign-off command judges each level whole before and
+# after the ECO, and the own checks follow on both. The judging steps all
+# run even after a failure, so one run lists all that is missing. The
+# command exits 0 on OPEN too, so its verdicts are read from the last line
+# of each run.
+SIGNOFF_CONFIGS := $(CHAN) $(TOP) $(ECO) $(TOP)_eco
+
+.PHONY: signoff signoff-levels signoff-eco
 signoff:
 	@$(MAKE) --no-print-directory layout-$(CHAN)
 	@if $(MAKE) -n $(TOP_LAYOUT) > /dev/null 2>&1; then \
@@ -213,17 +230,25 @@ signoff:
 	    echo "signoff: $(TOP) has no $(TOP_LAYOUT) yet and is checked on its placed database"; \
 	    $(MAKE) --no-print-directory place-$(TOP); \
 	fi
-	@$(MAKE) --no-print-directory -k signoff-levels signoff-checks
+	@$(MAKE) --no-print-directory signoff-eco
+	@$(MAKE) --no-print-directory -k signoff-levels signoff-checks signoff-checks-eco
 	@if grep -vqx 'SIGNOFF PASS' $(CHECKS)/verdicts.txt; then \
 	    echo "signoff: open, the misses stand in signoff/pending"; \
 	else \
-	    echo "signoff: both levels pass and every own check passes"; \
+	    echo "signoff: every level passes before and after the ECO, and every own check passes"; \
 	fi
+
+# The ECO's layout, the top's GDS with it, the descriptions of the patched
+# design and the proof of the ECO netlist against the patched RTL
+signoff-eco:
+	@$(MAKE) --no-print-directory eco-layout eco-top
+	@$(PYTHON_EXE) scripts/design_json.py --check --eco
+	@$(MAKE) --no-print-directory equiv-$(ECO)
 
 signoff-levels:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/verdicts.txt
 	@failed=0; \
-	for level in $(CHAN) $(TOP); do \
+	for level in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$level.toml > $(CHECKS)/signoff_$$level.log 2>&1 || failed=$$((failed + 1)); \
 	    tail -n 1 $(CHECKS)/signoff_$$level.log >> $(CHECKS)/verdicts.txt; \
 	    echo "signoff: $$level: $$(tail -n 1 $(CHECKS)/signoff_$$level.log)"; \
@@ -233,16 +258,15 @@ signoff-levels:
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# The top is not used as a block today, so its abstract has no rule yet.
-TOP_LEF        ?= $(TOP_BUILD)/abstract/$(TOP).lef
-TOP_VIEW_LIBS  ?= $(foreach corner,$(CORNERS),$(TOP_BUILD)/abstract/$(TOP)_$(corner).lib)
-
+# The release is the ECO database: the partition's views come from the ECO
+# and the top's GDS holds it in all four places. The top's own layout and
+# parasitics are the frozen ones.
 HANDOFF        := build/handoff
-HANDOFF_$(CHAN) = $(CHAN_GDS) $(CHAN_LEF) $(CHAN_VIEW_LIBS) $(CHAN_FINAL)/$(CHAN).v $(CHAN_FINAL_SPEF) \
-                  $(CHAN_SDC) $(CHAN_SHIFT_SDC)
-HANDOFF_$(TOP)  = $(TOP_GDS) $(TOP_LEF) $(TOP_VIEW_LIBS) $(TOP_FINAL)/$(TOP).v \
-                  $(foreach corner,$(CORNERS),$(TOP_FINAL)/$(TOP)_$(corner).spef) \
-                  constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+HANDOFF_BUDGETS := doc/budgets.rst
+HANDOFF_$(CHAN) = $(ECO_GDS) $(ECO_LEF) $(ECO_VIEW_LIBS) $(ECO_FINAL_V) $(ECO_POWER_V) $(ECO_FINAL_SPEF) \
+                  $(CHAN_SDC) $(CHAN_SHIFT_SDC) $(HANDOFF_BUDGETS)
+HANDOFF_$(TOP)  = $(ECO_TOP_GDS) $(ECO_TOP_LEF) $(ECO_TOP_LIBS) $(TOP_FINAL)/$(TOP).v $(ECO_TOP_POWER_V) \
+                  $(TOP_FINAL_SPEF) constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_BUDGETS)
 
 .PHONY: handoff
 handoff: $(HANDOFF_$(CHAN)) $(HANDOFF_$(TOP))
