@@ -492,20 +492,22 @@ queue behind it are read again after it.
 
 This rule belongs to the ECO release. The frozen design does not have it.
 
-A backfill request that needs an ACT must leave the owner of the next window
-an ACT at the first DRAM clock of that window. For a current window that
+A backfill request must leave the owner of the next window an ACT at the
+first DRAM clock of that window. For a current window that
 occupies cycles [S, S + L) that clock is W = 2(S + L). An ACT at DRAM clock a
 counts against the next owner when a + tFAW > W, and an ACT at W meets tFAW
 when at most three ACTs count.
 
 The rule applies while the next window is a partition window. It holds back
-backfill requests whose bank is closed or open on another row, whose opening
-command is therefore an ACT or a PRE. Owner requests and backfill row hits are
-not held by it. Backfill requests of the next owner itself (in an idle window,
+every backfill request that has not started, row hits included, because the
+row state of the next cycle is known too late in the cycle to take part in the
+check. Only requests whose bank is closed or open on another row open with an
+ACT or a PRE, and only these can break the guarantee. Owner requests are not
+held by the rule. Backfill requests of the next owner itself (in an idle window,
 or in a window of a partition of higher criticality) count like those of any
 other partition.
 
-Check. The opening ACT or PRE of such a request is issued in DFI cycle c only
+Check. The opening command of a backfill request is issued in DFI cycle c only
 if fewer than two ACTs were issued in cycles up to c - 2, or if the
 second-newest of them, at DRAM clock a, has a + tFAW <= W. The check is made a
 cycle ahead from registered state, so it treats cycle c - 1 as if it held an

@@ -655,8 +655,11 @@ window's owner an ACT within tFAW, as the interface specification, section
 
 The change is confined to the next state of the backfill flags of the
 pending-window entries, which are taken again in every cycle. One module,
-``mcs_chan_faw_guard`` in ``mcs_chan_window``, passes each flag when the
-entry is a row hit or when there is room, and clears it otherwise. There is
+``mcs_chan_faw_guard`` in ``mcs_chan_window``, passes each flag when there
+is room and clears it otherwise. Row hits are held too, since the next state
+of an entry's row-hit flag settles at the end of the cycle, after the ECC
+decode and row compare of an inserted entry, and cannot also pass through the
+module in time. There is
 room when the next window is not a partition window, when the flags are taken
 for the next window (``slot_left`` 1), or when the remaining tFAW of the
 second-newest ACT is at most twice the cycles left. The loader reads the same
@@ -664,7 +667,7 @@ flag, so an owner request that needs the entry of a held request takes its
 place at once, as for any entry that cannot backfill in the cycle (section 5).
 The selector, the fit check and the timing counters are not touched, and no
 pin changes. The module reads only the registers in the following table and
-the next state of the two entry flags.
+the next state of the backfill flag.
 
 =========================  ==================================  ==============================
 Signal                     Frozen netlist                      Content
@@ -674,15 +677,14 @@ cycles left                ``slot_left_q[11:0]``               cycles left in th
 next window kind           ``slot_next_kind_q[1:0]``           0 for a partition window
 tFAW history               ``u_bank_timer.faw_count[19:10]``   remaining tFAW of the
                                                                second-newest ACT, DRAM clocks
-row hit, next state        D of ``u_window.entry_hit[15:0]``   entry's row is open
 backfill, next state       D of ``u_window.entry_fill[15:0]``  replaced by the module's output
 =========================  ==================================  ==============================
 
 Bit 0 of ``slot_next_kind_q`` has a reset value of 1, so in the frozen netlist
 its register holds the complement. Synthesis of the patched partition with the
-project's script (run E2) gave 19,508 cells against 19,472 for the frozen RTL,
-36 more and no new register, or 0.15% of the 23,891 routed cells. The module
-alone synthesized to 69 cells in the same run.
+project's script (run E4) gave 19,554 cells against 19,472 for the frozen RTL,
+with no new register. The module alone synthesized to 51 cells, and the ECO
+added 67 cells to the routed partition, 0.28% of its 23,891 cells.
 
 The ECO is applied as a script to the frozen, routed partition database, with
 the outline and pins kept and one master in all four places. The frozen RTL

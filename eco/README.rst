@@ -11,10 +11,9 @@ Late ECO: RTL change
 ========
 
 The ECO adds the rule of the interface specification, section 8.3, to the
-channel partition ``mcs_chan``. A backfill request that needs an ACT is held
-back while the ACTs before it would leave the next window's owner no ACT at
-the first DRAM clock of its window under tFAW. Owner requests and backfill
-row hits are not held.
+channel partition ``mcs_chan``. A backfill request is held back while the
+ACTs before it would leave the next window's owner no ACT at the first DRAM
+clock of its window under tFAW. Owner requests are not held.
 
 The rule lives in one new module, ``mcs_chan_faw_guard``, placed once in
 ``mcs_chan_window``. It changes only the next state of the per-entry backfill

@@ -77,7 +77,6 @@ diff -ruN a/rtl/mcs_chan_faw_guard.sv b/rtl/mcs_chan_faw_guard.sv
 +
 +  // Next state of the entry flags
 +  input  logic [N-1:0] fill_next,
-+  input  logic [N-1:0] hit_next,
 +  output logic [N-1:0] fill_guarded
 +);
 +
@@ -100,8 +99,9 @@ diff -ruN a/rtl/mcs_chan_faw_guard.sv b/rtl/mcs_chan_faw_guard.sv
 +
 +  assign room = ~next_owned | window_last | ({3'b0, faw_second} <= next_start);
 +
-+  // Row hits need no ACT and always pass
-+  assign fill_guarded = fill_next & (hit_next | {N{room}});
++  // Row hits are held as well. Their row state for the next cycle settles
++  // only at the end of the cycle, too late to join the flag.
++  assign fill_guarded = fill_next & {N{room}};
 +
 +endmodule
 diff -ruN a/rtl/mcs_chan_window.sv b/rtl/mcs_chan_window.sv
@@ -117,34 +117,28 @@ diff -ruN a/rtl/mcs_chan_window.sv b/rtl/mcs_chan_window.sv
    // Entry state
    output logic [N-1:0]         entry_valid,
    output logic [N-1:0]         entry_started,
-@@ -112,6 +115,10 @@
+@@ -112,6 +115,9 @@
    // Entries
    // ==========================================================================
  
-+  logic [N-1:0] hit_next;
 +  logic [N-1:0] fill_next;
 +  logic [N-1:0] fill_guarded;
 +
    assign entry_free    = select & entry_burst & {N{select_column}};
    assign entry_closing = select & ~entry_burst & {N{select_column}};
  
-@@ -161,6 +168,10 @@
+@@ -161,6 +167,9 @@
  
      assign part_source  = insert[entry] ? insert_part : entry_part[entry];
      assign row_source   = insert[entry] ? insert_row : entry_row[entry];
 +
-+    assign hit_next[entry]  = bank_open[BANK] & (row_source == bank_row[BANK]);
 +    assign fill_next[entry] = part_fill[part_source];
 +
      always_comb begin
        pointer_free = 1'b0;
        for (int other = 0; other < D; other++) begin
-@@ -211,10 +222,10 @@
-         entry_own[entry]    <= 1'b0;
-         entry_fill[entry]   <= 1'b0;
-       end else begin
--        entry_hit[entry]    <= bank_open[BANK] & (row_source == bank_row[BANK]);
-+        entry_hit[entry]    <= hit_next[entry];
+@@ -214,7 +223,7 @@
+         entry_hit[entry]    <= bank_open[BANK] & (row_source == bank_row[BANK]);
          entry_closed[entry] <= ~bank_open[BANK];
          entry_own[entry]    <= part_own[part_source];
 -        entry_fill[entry]   <= part_fill[part_source];
@@ -152,7 +146,7 @@ diff -ruN a/rtl/mcs_chan_window.sv b/rtl/mcs_chan_window.sv
        end
      end
  
-@@ -247,6 +258,19 @@
+@@ -247,6 +256,18 @@
    end
  
    // ==========================================================================
@@ -164,7 +158,6 @@ diff -ruN a/rtl/mcs_chan_window.sv b/rtl/mcs_chan_window.sv
 +    .slot_next_kind (slot_next_kind),
 +    .faw_second     (faw_second),
 +    .fill_next      (fill_next),
-+    .hit_next       (hit_next),
 +    .fill_guarded   (fill_guarded)
 +  );
 +

@@ -19,7 +19,6 @@ set guard_ports {
     {slot_next_kind  q    slot_next_kind_q         0}
     {faw_second      q    u_bank_timer.faw_count   10}
     {fill_next       d    u_window.entry_fill      0}
-    {hit_next        d    u_window.entry_hit       0}
     {fill_guarded    pin  u_window.entry_fill      0}
 }
 

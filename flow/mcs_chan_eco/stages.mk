@@ -92,7 +92,7 @@ TIMING_CORNERS_ECO := slow fast
 
 # $(call eco_stage,NAME,SCRIPT,INPUT,OUTPUT,MORE_INPUTS,MORE_ENV)
 define eco_stage
-$(ECO_STAMPS)/$(1): $(3) $(TOOL_STAMP) FORCE
+$(ECO_STAMPS)/$(1): $(3) $(5) $(TOOL_STAMP) FORCE
 	@$$(call hash_inputs,$(3) $(2) $(ECO_SCRIPTS) $(CHAN_COMMON) $(CHAN_CORNER_INPUTS) $(5))
 
 $(4): $(ECO_STAMPS)/$(1)
