@@ -50,10 +50,12 @@
       "build/eco/src/tb/mcs_tb_scoreboard_pkg.sv",
       "build/eco/src/tb/mcs_tb_dram_check.sv",
       "build/eco/src/tb/mcs_tb_window_check.sv",
+      "build/eco/src/tb/mcs_tb_faw_check.sv",
       "build/eco/src/tb/mcs_tb_notice_check.sv",
       "build/eco/src/tb/mcs_tb_phy.sv",
       "build/eco/src/tb/mcs_tb_req_driver.sv",
       "build/eco/src/tb/mcs_tb_ring_master.sv",
+      "build/eco/src/tb/mcs_tb_faw_case.sv",
       "build/eco/src/tb/mcs_tb.sv"
     ],
     "inc": [],
@@ -71,7 +73,8 @@
       "+test=init +verilator+quiet",
       "+test=refusals +verilator+quiet",
       "+test=random +seed=1 +verilator+quiet",
-      "+test=random +seed=2 +verilator+quiet"
+      "+test=random +seed=2 +verilator+quiet",
+      "+test=faw_backfill +verilator+quiet"
     ],
     "instance": "dut.u_chan0"
   },
