@@ -300,3 +300,90 @@ The findings are listed in the following table.
      - Rows are kept in the side margins beside the partitions, which makes
        the row grid whole. The checker ran clean on the new placement.
      - sign-off placement check of ``mcs_top``
+
+2 Review of the late ECO
+========================
+
+The late ECO (interface specification, section 8.3) changes the architecture,
+so it was reviewed again by a reviewer who had no part in it and read only the
+requirements, the specification and the RTL patch. The reviewer worked the
+rule and the patch through cycle by cycle with DRAM clocks, window lengths and
+register values. The arithmetic of the check, the window edges, the widths
+and the reset values were found correct. The faults found are listed in the
+following table. The ECO's testbench runs are those of the patched testbench
+(eco/README.rst).
+
+.. list-table:: Findings on the late ECO
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - At the reset values of the timing registers no ACT can count against
+       the next owner (tFAW 14, and every ACT at least 17 DRAM clocks before
+       W), so the rule never acts and no run exercised it. The text claimed
+       a change of the eviction order at these values, which cannot occur.
+       The frozen design lets four ACTs count at W within the guarantee's
+       range only with shorter DRAM timings, for example tRCD 2, CL 3, WL 2,
+       tWTR 1, tRRD 3 and tFAW 44: ACTs at DRAM clocks 159, 166, 174 and 182
+       with W = 200.
+     - medium
+     - The text states that the check holds nothing while tFAW <= d + tRRD
+       (20 DRAM clocks at reset values), and the false sentence is removed.
+       Directed cases program a larger tFAW, and shorter timings within the
+       guarantee.
+     - ``faw_backfill`` case of the patched testbench, window checker on
+       every run
+   * - A2
+     - The guard clears the backfill flag of any entry in a held window,
+       also of a conflict that has issued its PRE and still owes its ACT.
+     - none
+     - Not a fault. Started requests are chosen by their own classes, which
+       do not read the backfill flag, and the eviction victim is an unstarted
+       entry (interface specification, section 8.2). The text now says so.
+     - window checker (every request ends inside its window)
+   * - A3
+     - The guarantee's sentence "only when the two newest ACTs before W
+       belong to owner requests" is false: with ACTs at 157 (backfill
+       history), 164 (owner), 167 (backfill) and 182 (owner) and tFAW 44,
+       an ACT at W = 200 misses tFAW while the two newest are owner and
+       backfill ACTs.
+     - low
+     - The guarantee is restated as a property of the observed ACTs: where
+       no owner ACT follows the last backfill ACT before W, at most three
+       ACTs count at W.
+     - window checker of the patched testbench
+   * - A4
+     - The guarantee assumed tRRD shorter than the distance from an ACT to
+       W, but TIMING1 holds tRRD up to 255.
+     - low
+     - The limit tRRD <= d is stated as a condition of the guarantee.
+     - specification text; the testbench programs no tRRD beyond it
+   * - A5
+     - Above tFAW = d + 32 (49 DRAM clocks at reset values) an ACT of a
+       window before an idle window counts against the owner after it, for
+       example at tFAW 91.
+     - low
+     - The limit tFAW <= d + 32 is stated as a condition of the guarantee.
+     - specification text; the testbench programs no tFAW beyond it
+   * - A6
+     - The text relied on two properties without stating them: no request
+       is opened in a window's first DFI cycle, and no ACT falls between a
+       conflict's PRE and its ACT.
+     - low
+     - Both are stated (interface specification, sections 8.2 and 8.3).
+     - window checker of the patched testbench
+   * - A7
+     - The rule protects an ACT at W, while the next owner's first ACT comes
+       at W + 2 at the earliest, so holds with a + tFAW in (W, W + 2] are not
+       needed. The requirement's "an activate within tFAW" could also be read
+       as the whole four-ACT window.
+     - low
+     - Kept at W, which is 2 DRAM clocks stricter than needed and simple to
+       check. The text states that the rule protects the next owner's first
+       ACT and does not reserve the four-ACT window.
+     - specification text

@@ -464,7 +464,8 @@ owner's column commands, the owner's row commands, backfill column
 commands and backfill row commands.
 
 No PRE or ACT is issued to a bank while a started request in it still owes
-a column command. A backfill request is not started in a bank in which an
+a column command. While a started request waits for its ACT after its PRE,
+no other request is opened with a PRE or an ACT. A backfill request is not started in a bank in which an
 owner entry waits for its PRE or ACT, because backfill row hits would
 otherwise keep pushing the owner's PRE out by the RD-to-PRE distance. An
 owner request that is in its bank window when the window starts is issued
@@ -493,41 +494,50 @@ queue behind it are read again after it.
 This rule belongs to the ECO release. The frozen design does not have it.
 
 A backfill request must leave the owner of the next window an ACT at the
-first DRAM clock of that window. For a current window that
-occupies cycles [S, S + L) that clock is W = 2(S + L). An ACT at DRAM clock a
-counts against the next owner when a + tFAW > W, and an ACT at W meets tFAW
-when at most three ACTs count.
+first DRAM clock of that window. For a current window that occupies DFI
+cycles [S, S + L) that clock is W = 2(S + L). An ACT at DRAM clock a counts
+against the next owner when a + tFAW > W, and an ACT at W meets tFAW when at
+most three ACTs count. The rule protects the next owner's first ACT. It does
+not reserve the whole four-ACT window for the next owner.
 
 The rule applies while the next window is a partition window. It holds back
 every backfill request that has not started, row hits included, because the
 row state of the next cycle is known too late in the cycle to take part in the
 check. Only requests whose bank is closed or open on another row open with an
 ACT or a PRE, and only these can break the guarantee. Owner requests are not
-held by the rule. Backfill requests of the next owner itself (in an idle window,
-or in a window of a partition of higher criticality) count like those of any
-other partition.
+held by the rule, and neither are started requests, whose remaining commands
+come first in any window (section 8.2). Backfill requests of the
+next owner itself (in an idle window, or in a window of a partition of higher
+criticality) count like those of any other partition.
 
 Check. The opening command of a backfill request is issued in DFI cycle c only
-if fewer than two ACTs were issued in cycles up to c - 2, or if the
-second-newest of them, at DRAM clock a, has a + tFAW <= W. The check is made a
+if at most one ACT was issued in cycles up to c - 2, or if the second-newest
+ACT of those cycles, at DRAM clock a, has a + tFAW <= W. The check is made a
 cycle ahead from registered state, so it treats cycle c - 1 as if it held an
 ACT, whether or not it did. No other ACT is issued between the PRE of a
-conflict and its ACT, so the check made at the PRE also covers that ACT. A
-request that is held stays in its bank window and is checked again in each
-later cycle. When an owner request needs its entry, the loader evicts it as
-any other backfill entry (section 8.2). The check is not made for the first
-cycle of a window, in which no request is opened.
+conflict and its ACT (section 8.2), so the check made at the PRE also covers
+that ACT. A request that is held is checked again in each later cycle, and
+the loader may evict it for an owner request as any other backfill entry
+(section 8.2). No request is opened in the first DFI cycle of a window,
+because the fit flags that its decision reads are cleared in the last cycle
+of the window before (specification, section 6.2). The check is therefore not
+made for that cycle.
 
-Guarantee. Every request ends inside its window, so each ACT lies at least
-tRCD + 4 + min(CL, WL) + 4 DRAM clocks before the end of its window. While
-tFAW is at most that distance plus 32 DRAM clocks, no ACT reaches across a
-whole window of 16 cycles. The check then leaves at most three counting ACTs
-up to and including each backfill ACT, so tFAW can delay an ACT at W only when
-an ACT of an owner request, which the rule does not limit, follows the last
-backfill ACT. Where none follows, an ACT at W meets tFAW. It also meets tRRD
-while tRRD is shorter than the distance above. Neither distance then delays
-the next owner's first ACT, which comes in cycle S + L + 1 at the earliest.
+Guarantee. Where no ACT of an owner request follows the last backfill ACT
+before W, at most three ACTs count at W, so an ACT at W meets tFAW. This holds
+while the timing registers meet the following limits, in which
+d = tRCD + 8 + min(CL, WL) is the shortest distance from an ACT to the end of
+its window (every request ends inside its window).
+
+* tFAW <= d + 32, so that no ACT of an earlier window counts at W. The
+  shortest window is 16 cycles, or 32 DRAM clocks.
+* tRRD <= d, so that an ACT at W also meets tRRD.
+
+The next owner's first ACT comes in cycle S + L + 1 at the earliest, at DRAM
+clock W + 2, so the rule is 2 DRAM clocks stricter than the earliest ACT needs.
 The distances of the ACT's own bank (tRP, tRC) are not part of the guarantee.
+Software that programs tFAW or tRRD beyond these limits loses the guarantee,
+and the testbench programs none beyond them.
 
 The figures at 550 MT/s and the reset values of the timing registers are
 given in the following table.
@@ -538,20 +548,17 @@ Quantity                         Arithmetic                Value
 DRAM clock                       2 / 550 MT/s              3.636 ns
 tFAW                             TIMING1 reset value       14 clocks, 50.9 ns
 tRRD                             TIMING1 reset value       3 clocks, 10.9 ns
-shortest distance, ACT to W      tRCD + 4 + WL + 4         17 clocks, 61.8 ns
-margin of tRRD                   17 - 3                    14 clocks, 50.9 ns
-margin of tFAW                   17 - 14                   3 clocks, 10.9 ns
-largest tFAW of the guarantee    32 + 17                   49 clocks, 178.2 ns
+d, shortest distance ACT to W    tRCD + 8 + min(CL, WL)    17 clocks, 61.8 ns
+largest tRRD of the guarantee    d                         17 clocks, 61.8 ns
+largest tFAW of the guarantee    d + 32                    49 clocks, 178.2 ns
 ===============================  ========================  ======================
 
-At these values no ACT counts against the next owner, since every ACT of the
-window ends its tFAW at least 3 DRAM clocks before W. The rule then holds back
-no request that the fit check passes, and the ECO release issues the same
-commands as the frozen design. The one exception is an owner request that
-evicts a held entry in the last cycles of a window, which takes its place at
-once rather than after the eviction. The rule takes effect with a larger tFAW
-in TIMING1. With the other timing registers at their reset values, a request
-that passes the fit check is held only for a tFAW of 35 DRAM clocks or more.
+At these values no ACT counts against the next owner. Two ACTs are at least
+tRRD apart and each lies at least d before W, so the second-newest ACT ends
+its tFAW by W whenever tFAW <= d + tRRD = 20 DRAM clocks. The check then holds
+nothing, and the ECO release issues exactly the commands of the frozen design.
+The rule takes effect with a larger tFAW in TIMING1, or with shorter DRAM
+timings that bring ACTs closer to the end of the window.
 
 The rule in the special cases is given in the following table.
 
