@@ -94,16 +94,16 @@ global_route -congestion_report_file $reports/global_route.congestion.rpt -verbo
 # ---------------------------------------------------------------------------
 # Repair on routed estimates
 # ---------------------------------------------------------------------------
+# The kit's wire values give Metal1 no capacitance, so estimates on global
+# routes missed nets with Metal1 runs by up to five times. Metal1 takes about
+# the capacitance that extraction gives it.
+set_layer_rc -layer Metal1 -capacitance $metal1_capacitance
 estimate_parasitics -global_routing
 report_corner_timing routed_estimate $env(STAGE_RECORD)
 
 global_route -start_incremental
 
-# Hold repair turns drivers in front of the table SRAMs into delay cells,
-# which drive weakly. The write data reaches both tables on one net along
-# their pin edge, where the extracted slew of such a driver came out far
-# above the estimate, so long wires are cut with buffers first.
-repair_design -max_wire_length $max_wire_length
+repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $env(SHIFT_SDC) $env(FUNC_SDC) $hold_margin

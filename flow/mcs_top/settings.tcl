@@ -129,7 +129,8 @@ set layer_adjustments       {Metal1 0.80 Metal2 0.65 Metal3 0.30 Metal4 0.15 Met
 # Setup on global-route estimates read 0.35 ns better than on the extracted
 # layout at slow, so repair on those estimates aims that much past zero.
 set route_setup_margin      0.35
-set max_wire_length         300
+# Metal1 capacitance of those estimates, in pF/um
+set metal1_capacitance      1.6E-04
 
 # Diodes at the partition edges, and the margin of antenna repair
 set antenna_diode           sg13g2_antennanp

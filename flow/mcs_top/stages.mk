@@ -176,6 +176,19 @@ top-grid-check-bad: $(TOP_FINAL)/$(TOP).odb
 	@echo "check: the grid check of $(TOP) fails on the added line, as it must"
 
 # ---------------------------------------------------------------------------
+# Cell classes
+# ---------------------------------------------------------------------------
+# Placed cells of each level's final database by origin, against the
+# synthesized netlist of that level
+.PHONY: cell-classes
+cell-classes: $(CHAN_FINAL)/$(CHAN).odb $(TOP_FINAL)/$(TOP).odb
+	@$(call run_logged,$(CHAN_LOGS)/cell_classes.log,CLASS_INPUT=$(CHAN_FINAL)/$(CHAN).odb \
+	    CLASS_NETLIST=$(CHAN_NETLIST) $(call layout,scripts/cell_classes.tcl))
+	@$(call run_logged,$(TOP_LOGS)/cell_classes.log,CLASS_INPUT=$(TOP_FINAL)/$(TOP).odb \
+	    CLASS_NETLIST=$(TOP_NETLIST) $(call layout,scripts/cell_classes.tcl))
+	@grep -h '^cells:' $(CHAN_LOGS)/cell_classes.log $(TOP_LOGS)/cell_classes.log
+
+# ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 .PHONY: top-synth top-floorplan top-scan-swap top-grid top-global-place top-detail-place top-place top-timing \
