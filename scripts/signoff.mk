@@ -197,10 +197,28 @@ check-tm2-test:
 	@echo "check: the spacing check fails on the close lines, as it must"
 
 # ---------------------------------------------------------------------------
+# Supply feed points
+# ---------------------------------------------------------------------------
+# The feed points in signoff/ are generated from the final top. They are
+# written again from the current layout and must come out the same.
+SUPPLY_TABLES := $(foreach level,$(TOP) $(CHAN),signoff/$(level).supply.toml)
+
+.PHONY: check-supply
+check-supply:
+	@mkdir -p $(CHECKS)/supply
+	@$(PYTHON_EXE) scripts/supply_sources.py $(TOP_FINAL)/$(TOP).def $(CHAN_LEF) \
+	    $(CHECKS)/supply/$(TOP).supply.toml $(CHECKS)/supply/$(CHAN).supply.toml
+	@for table in $(SUPPLY_TABLES); do \
+	    cmp -s $$table $(CHECKS)/supply/$$(basename $$table) || \
+	        { echo "supply: FAIL  $$table differs from the final layout's feed points"; exit 1; }; \
+	done
+	@echo "supply: pass  feed points of both levels match the final layout"
+
+# ---------------------------------------------------------------------------
 # Own checks together
 # ---------------------------------------------------------------------------
 .PHONY: signoff-checks signoff-checks-test signoff-checks-eco
-signoff-checks: check-flat-timing check-scan check-reset check-layout check-tm2
+signoff-checks: check-flat-timing check-scan check-reset check-layout check-tm2 check-supply
 signoff-checks-test: check-flat-timing-test check-scan-test check-reset-test check-layout-test check-tm2-test
 
 # The same checks with the ECO partition in all four places: its netlist and
