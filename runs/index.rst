@@ -33,6 +33,7 @@ T2     mcs_top   2      global route   --       --       --       3,400     --  
 T3     mcs_top   2      GDS            +0.663   0        +0.039   0         0     148,124      top_first_route.rst
 T4     mcs_top   2      GDS            +0.500   0        +0.035   0         0     148,841      top_first_route.rst
 T5     mcs_top   2      GDS            +0.526   0        +0.032   0         0     148,460      signoff.rst
+T6     mcs_top   2      GDS            +1.242   0        +0.018   0         0     130,635      top_cells.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
