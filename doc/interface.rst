@@ -68,8 +68,8 @@ While ``rst_n`` is low and in the cycle after its synchronized release:
   Every channel is disabled, so software must initialize the DRAM again
   before traffic (DRAM contents are lost);
 * the ring keeps running. A frame addressed to this node is answered at
-  once with an error response (section 5.3). Frames for other nodes pass
-  as usual.
+  once with an error response, also for a few ``ring_clk`` cycles after
+  ``rst_n`` rises (section 5.3). Frames for other nodes pass as usual.
 
 2.2 Ring reset alone
 --------------------
@@ -278,6 +278,22 @@ While the core domain is in reset, a frame for node 1 is answered at once
 with an error response, without entering the core domain. A core reset
 during an access in progress ends that access with an error response.
 
+The node learns that ``rst_n`` has risen through a two-stage synchronizer
+and one more register on ``ring_clk``, and it takes the state of the core
+when the header flit arrives. The ring cycles after the release are counted
+from the first rising edge of ``ring_clk`` after ``rst_n`` rises, which is
+cycle 1. The outcome of a frame for node 1 by the cycle of its header is
+given in the following table. Cycle 4 can give either outcome, because
+``rst_n`` rises asynchronously to ``ring_clk``.
+
+=================  ====================
+Header in cycle    Outcome
+=================  ====================
+1 to 3             error response
+4                  either
+5 and later        served
+=================  ====================
+
 6 Registers
 ===========
 
@@ -459,9 +475,12 @@ owns or may backfill. Every request completes inside the window of its
 first command: the last data beat of its second burst ends no later than
 DRAM clock 2(S + L), counting a column command at DRAM clock t as ending
 at t + CL + 4 (read) or t + WL + 4 (write). Owner requests are held to the
-same rule. Priority: the remaining commands of started requests, then the
-owner's column commands, the owner's row commands, backfill column
-commands and backfill row commands.
+same rule. Priority: the column commands of started requests, the ACT of
+a started request whose PRE has issued, then the owner's column commands,
+the owner's row commands, backfill column commands and backfill row
+commands. A command is issued in every cycle in
+which one may issue. Within a class the oldest request of a bank goes
+first, and the order between banks is free.
 
 No PRE or ACT is issued to a bank while a started request in it still owes
 a column command. While a started request waits for its ACT after its PRE,

@@ -132,6 +132,7 @@ package mcs_model_pkg;
     int        ecc_bits [$];
     int        final_cause;
     int        seen_verdict;
+    longint    present_raw;
 
     function new(bit [2:0] part = 0, bit write = 0, bit [11:0] tag = 0, bit [39:0] addr = 0);
       this.part        = part;
@@ -140,6 +141,7 @@ package mcs_model_pkg;
       this.addr        = addr;
       this.final_cause = -1;
       this.seen_verdict = -1;
+      this.present_raw  = FOREVER;
       this.ecc_expect  = ECC_NONE;
     endfunction
 
@@ -910,6 +912,400 @@ package mcs_model_pkg;
         pairs++;
       end
       return "";
+    endfunction
+  endclass
+
+  // =========================================================================
+  // Issue order
+  // =========================================================================
+
+  localparam int CLASS_STARTED      = 0;
+  localparam int CLASS_STARTED_ACT  = 1;
+  localparam int CLASS_OWNER_COLUMN = 2;
+  localparam int CLASS_OWNER_ROW    = 3;
+  localparam int CLASS_FILL_COLUMN  = 4;
+  localparam int CLASS_FILL_ROW     = 5;
+  localparam int CLASS_NONE         = 6;
+
+  // Room that a request held back by the order must still have in its window
+  localparam int FIT_MARGIN = 8;
+
+  function automatic string class_name(int class_index);
+    case (class_index)
+      CLASS_STARTED:      return "column of a started request";
+      CLASS_STARTED_ACT:  return "ACT of a started request";
+      CLASS_OWNER_COLUMN: return "owner column";
+      CLASS_OWNER_ROW:    return "owner row command";
+      CLASS_FILL_COLUMN:  return "backfill column";
+      CLASS_FILL_ROW:     return "backfill row command";
+      default:            return "no request command";
+    endcase
+  endfunction
+
+  class mcs_candidate;
+    mcs_request request;
+    mcs_cmd_e   cmd;
+    int         bank;
+    int         class_index;
+
+    function string describe();
+      if (request == null)
+        return $sformatf("%s bank %0d (%s)", command_name(cmd), bank, class_name(class_index));
+      return $sformatf("%s of %s (%s)", command_name(cmd), request.describe(), class_name(class_index));
+    endfunction
+  endclass
+
+  // Started requests of one channel and the commands that they still owe,
+  // rebuilt from its DFI commands and notices. A row command names no
+  // request, so a started request whose first column is owed is kept as the
+  // set of unblocked requests that the ACT may have opened. Where it holds more
+  // than one, any of them may be the started one, so their first columns all
+  // count as continuations and none of them is taken as eligible.
+  class mcs_issue_model;
+    mcs_timing     timing;
+    mcs_dram_model dram;
+    bit            act_owed   [8];
+    mcs_request    first_owed [8][$];
+    bit            first_sure [8];
+
+    function new(mcs_timing timing);
+      this.timing = timing;
+      dram        = new(timing);
+      reset();
+    endfunction
+
+    // A core reset ends every request; the DRAM keeps its banks
+    function void reset();
+      for (int b = 0; b < 8; b++) begin
+        act_owed[b]   = 0;
+        first_sure[b] = 0;
+        first_owed[b].delete();
+      end
+    endfunction
+
+    // =======================================================================
+    // Request state
+    // =======================================================================
+
+    function int turnaround();
+      int read_write  = timing.cl + 2 - timing.wl;
+      int write_read  = timing.wl + timing.twtr;
+      return (read_write > write_read) ? read_write : write_read;
+    endfunction
+
+    function bit row_hit(mcs_request r);
+      return dram.open[r.bank()] && dram.open_row[r.bank()] == r.row();
+    endfunction
+
+    function int threshold(mcs_request r);
+      int columns = (r.write ? timing.wl : timing.cl) + 8 + turnaround();
+      int trp     = (timing.trc - timing.tras > timing.trp) ? timing.trc - timing.tras : timing.trp;
+      if (row_hit(r))
+        return columns;
+      if (!dram.open[r.bank()])
+        return timing.trcd + 2 + columns;
+      return trp + 2 + timing.trcd + 2 + columns;
+    endfunction
+
+    function bit second_owed(mcs_request r);
+      return r.burst0_done && !r.complete && !r.dropped;
+    endfunction
+
+    function bit in_first_owed(mcs_request r);
+      foreach (first_owed[r.bank()][i])
+        if (first_owed[r.bank()][i] == r)
+          return 1;
+      return 0;
+    endfunction
+
+    // Unstarted for certain: no command of its own has issued
+    function bit unstarted(mcs_request r);
+      return !r.burst0_done && !r.complete && !r.dropped && !act_owed[r.bank()] && !in_first_owed(r);
+    endfunction
+
+    function bit bank_started(int b, ref mcs_request open [$]);
+      if (act_owed[b] || first_owed[b].size() > 0)
+        return 1;
+      foreach (open[i])
+        if (open[i].bank() == b && second_owed(open[i]))
+          return 1;
+      return 0;
+    endfunction
+
+    function bit any_act_owed();
+      foreach (act_owed[b])
+        if (act_owed[b])
+          return 1;
+      return 0;
+    endfunction
+
+    function int owed(ref mcs_request open [$]);
+      int total = 0;
+      foreach (open[i])
+        if (second_owed(open[i]))
+          total += 4;
+      for (int b = 0; b < 8; b++)
+        if (act_owed[b] || first_owed[b].size() > 0)
+          total += 8 + turnaround();
+      return total;
+    endfunction
+
+    function bit blocked(mcs_request r, ref mcs_request open [$]);
+      foreach (open[i])
+        if (open[i] != r && open[i].forward_seq < r.forward_seq && open[i].same_address(r) &&
+            !open[i].complete && !open[i].dropped && open[i].ecc_expect != ECC_DROPPED)
+          return 1;
+      return 0;
+    endfunction
+
+    function mcs_cmd_e column_of(mcs_request r);
+      return r.write ? CMD_WR : CMD_RD;
+    endfunction
+
+    function mcs_cmd_e opening_of(mcs_request r);
+      if (row_hit(r))
+        return column_of(r);
+      return dram.open[r.bank()] ? CMD_PRE : CMD_ACT;
+    endfunction
+
+    function bit legal(mcs_cmd_e cmd, int b, longint t);
+      return dram.earliest(cmd, b, 0) <= t;
+    endfunction
+
+    function bit owns(mcs_window w, int part);
+      return w != null && w.kind == KIND_PARTITION && w.owner == part;
+    endfunction
+
+    // =======================================================================
+    // Eligible set
+    // =======================================================================
+
+    // Continuations whose next command is legal on the later phase of the cycle
+    function void continuations(longint t, ref mcs_request open [$], ref mcs_candidate found [$]);
+      foreach (open[i])
+        if (second_owed(open[i]) && legal(column_of(open[i]), open[i].bank(), t)) begin
+          mcs_candidate e = new();
+          e.request     = open[i];
+          e.cmd         = column_of(open[i]);
+          e.bank        = open[i].bank();
+          e.class_index = CLASS_STARTED;
+          found.push_back(e);
+        end
+      for (int b = 0; b < 8; b++) begin
+        if (act_owed[b] && legal(CMD_ACT, b, t)) begin
+          mcs_candidate e = new();
+          e.cmd         = CMD_ACT;
+          e.bank        = b;
+          e.class_index = CLASS_STARTED_ACT;
+          found.push_back(e);
+        end
+        if (first_sure[b]) begin
+          bit all_legal = 1;
+          foreach (first_owed[b][i])
+            if (!legal(column_of(first_owed[b][i]), b, t))
+              all_legal = 0;
+          if (all_legal) begin
+            mcs_candidate e = new();
+            e.request     = (first_owed[b].size() == 1) ? first_owed[b][0] : null;
+            e.cmd         = column_of(first_owed[b][0]);
+            e.bank        = b;
+            e.class_index = CLASS_STARTED;
+            found.push_back(e);
+          end
+        end
+      end
+    endfunction
+
+    // Requests that a case has placed in their bank window, opening commands
+    // only: legal, unblocked, inside the window with room to spare, and not
+    // held by a started request or by an owner entry that waits for its row
+    function void openings(longint t, mcs_window w, mcs_slot_schedule schedule, ref mcs_request open [$],
+                           ref mcs_candidate found [$]);
+      int owed_now;
+      if (w == null || w.kind == KIND_MAINTENANCE)
+        return;
+      owed_now = owed(open);
+      foreach (open[i]) begin
+        mcs_request   r = open[i];
+        mcs_cmd_e     cmd;
+        bit           column;
+        bit           owner;
+        mcs_candidate e;
+        if (r.present_raw > t / 2 || !unstarted(r) || !schedule.may_backfill(w, r.part) || blocked(r, open))
+          continue;
+        cmd    = opening_of(r);
+        column = cmd inside {CMD_RD, CMD_WR};
+        owner  = owns(w, r.part);
+        if (cmd == CMD_PRE || !legal(cmd, r.bank(), t))
+          continue;
+        if (!column && (bank_started(r.bank(), open) || any_act_owed()))
+          continue;
+        if (!w.endless && t + threshold(r) + owed_now + FIT_MARGIN > 2 * w.finish())
+          continue;
+        if (!owner && owner_row_waits(r.bank(), w, open))
+          continue;
+        e             = new();
+        e.request     = r;
+        e.cmd         = cmd;
+        e.bank        = r.bank();
+        e.class_index = owner ? (column ? CLASS_OWNER_COLUMN : CLASS_OWNER_ROW)
+                              : (column ? CLASS_FILL_COLUMN : CLASS_FILL_ROW);
+        found.push_back(e);
+      end
+    endfunction
+
+    // Any owner request of the bank not yet started that is no row hit,
+    // placed by a case or not
+    function bit owner_row_waits(int b, mcs_window w, ref mcs_request open [$]);
+      foreach (open[i])
+        if (open[i].bank() == b && owns(w, open[i].part) && !open[i].burst0_done && !open[i].dropped &&
+            open[i].ecc_expect != ECC_DROPPED && !row_hit(open[i]))
+          return 1;
+      return 0;
+    endfunction
+
+    // =======================================================================
+    // Class of an issued command
+    // =======================================================================
+
+    function int row_class(mcs_cmd_e cmd, int b, bit [14:0] address, mcs_window w, ref mcs_request open [$]);
+      int found = CLASS_NONE;
+      foreach (open[i]) begin
+        mcs_request r = open[i];
+        bit         match;
+        if (r.bank() != b || r.burst0_done || r.dropped)
+          continue;
+        match = (cmd == CMD_ACT) ? (r.row() == address) : (dram.open[b] && r.row() != dram.open_row[b]);
+        if (!match)
+          continue;
+        if (owns(w, r.part))
+          found = CLASS_OWNER_ROW;
+        else if (found == CLASS_NONE)
+          found = CLASS_FILL_ROW;
+      end
+      return found;
+    endfunction
+
+    function int issued_class(mcs_cmd_e cmd, int b, bit [14:0] address, mcs_request column, bit burst,
+                              mcs_window w, ref mcs_request open [$]);
+      if (cmd inside {CMD_RD, CMD_WR}) begin
+        if (column == null)
+          return CLASS_NONE;
+        if (burst || in_first_owed(column))
+          return CLASS_STARTED;
+        if (w == null)
+          return CLASS_NONE;
+        return owns(w, column.part) ? CLASS_OWNER_COLUMN : CLASS_FILL_COLUMN;
+      end
+      if (w == null || w.kind == KIND_MAINTENANCE)
+        return CLASS_NONE;
+      if (cmd == CMD_ACT)
+        return act_owed[b] ? CLASS_STARTED_ACT : row_class(cmd, b, address, w, open);
+      if (cmd == CMD_PRE && !address[10])
+        return row_class(cmd, b, address, w, open);
+      return CLASS_NONE;
+    endfunction
+
+    // =======================================================================
+    // Check and update, once for every DFI cycle
+    // =======================================================================
+
+    // One DFI cycle: the command (CMD_NONE for none) against the eligible set
+    // before it, then the state after it. The result lists the broken rules.
+    function string step(longint raw, mcs_cmd_e cmd, int phase, int b, bit [14:0] address, mcs_request column,
+                         bit burst, mcs_window w, mcs_slot_schedule schedule, ref mcs_request open [$]);
+      string        errors = "";
+      longint       t      = 2 * raw + 1;
+      mcs_candidate found [$];
+      int           issued;
+      bit           request_command;
+
+      continuations(t, open, found);
+      openings(t, w, schedule, open, found);
+      request_command = cmd inside {CMD_RD, CMD_WR, CMD_ACT} || (cmd == CMD_PRE && !address[10]);
+      issued = request_command ? issued_class(cmd, b, address, column, burst, w, open) : CLASS_NONE;
+
+      // Nothing at all while a command was eligible
+      if (cmd == CMD_NONE && found.size() > 0)
+        errors = {errors, $sformatf(" [no command while %s was eligible]", found[0].describe())};
+
+      // Class order, and age inside a bank for the second bursts of a partition
+      if (issued != CLASS_NONE)
+        foreach (found[i]) begin
+          if (found[i].class_index < issued) begin
+            errors = {errors, $sformatf(" [%s %s issued while %s was eligible]", class_name(issued),
+                                        command_name(cmd), found[i].describe())};
+            break;
+          end
+          if (issued == CLASS_STARTED && burst && column != null && found[i].request != null &&
+              found[i].request != column && found[i].bank == b && found[i].request.part == column.part &&
+              second_owed(found[i].request) && found[i].request.forward_seq < column.forward_seq) begin
+            errors = {errors, $sformatf(" [second burst of %s ahead of the older %s]", column.describe(),
+                                        found[i].request.describe())};
+            break;
+          end
+        end
+
+      // Backfill stays out of a bank where a placed owner entry waits for its row
+      if (issued inside {CLASS_FILL_COLUMN, CLASS_FILL_ROW})
+        foreach (open[i])
+          if (open[i].bank() == b && open[i].present_raw <= raw && owns(w, open[i].part) &&
+              unstarted(open[i]) && !row_hit(open[i]) && open[i].ecc_expect != ECC_DROPPED) begin
+            errors = {errors, $sformatf(" [%s %s in bank %0d while the owner's %s waits for its row command]",
+                                        class_name(issued), command_name(cmd), b, open[i].describe())};
+            break;
+          end
+
+      // A bank keeps its row while a started request in it owes a column
+      if (cmd == CMD_ACT && first_sure[b])
+        errors = {errors, $sformatf(" [ACT to bank %0d while a started request owes its first column]", b)};
+      if (cmd == CMD_PRE)
+        for (int k = 0; k < 8; k++)
+          if ((address[10] || k == b) && (first_sure[k] || second_column_owed(k, open)))
+            errors = {errors, $sformatf(" [PRE to bank %0d while a started request owes a column]", k)};
+
+      // Update
+      case (cmd)
+        CMD_RD, CMD_WR:
+          if (column != null && !burst && in_first_owed(column)) begin
+            if (first_sure[b])
+              first_owed[b].delete();
+            foreach (first_owed[b][i])
+              if (first_owed[b][i] == column) begin
+                first_owed[b].delete(i);
+                break;
+              end
+            first_sure[b] = 0;
+          end
+        CMD_ACT: begin
+          act_owed[b] = 0;
+          first_owed[b].delete();
+          foreach (open[i])
+            if (open[i].bank() == b && open[i].row() == address && !open[i].burst0_done && !open[i].dropped &&
+                !blocked(open[i], open) && (w == null || w.kind != KIND_MAINTENANCE))
+              first_owed[b].push_back(open[i]);
+          first_sure[b] = first_owed[b].size() == 1;
+        end
+        CMD_PRE:
+          for (int k = 0; k < 8; k++)
+            if (address[10] || k == b) begin
+              first_owed[k].delete();
+              first_sure[k] = 0;
+              act_owed[k] = !address[10] && row_class(cmd, k, address, w, open) != CLASS_NONE &&
+                            w != null && w.kind != KIND_MAINTENANCE;
+            end
+        default: ;
+      endcase
+      if (is_command(cmd))
+        void'(dram.apply(cmd, b, address, 2 * raw + phase));
+      return errors;
+    endfunction
+
+    function bit second_column_owed(int b, ref mcs_request open [$]);
+      foreach (open[i])
+        if (open[i].bank() == b && second_owed(open[i]))
+          return 1;
+      return 0;
     endfunction
   endclass
 

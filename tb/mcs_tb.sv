@@ -225,6 +225,19 @@ module mcs_tb;
       .ntc_data  (ntc_data[16 * c +: 16])
     );
 
+    mcs_tb_issue_check #(.CHANNEL(c)) u_issue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .address   (dfi_address[c]),
+      .bank      (dfi_bank[c]),
+      .ras_n     (dfi_ras_n[c]),
+      .cas_n     (dfi_cas_n[c]),
+      .we_n      (dfi_we_n[c]),
+      .cs_n      (dfi_cs_n[c]),
+      .ntc_valid (ntc_valid[c]),
+      .ntc_data  (ntc_data[16 * c +: 16])
+    );
+
     mcs_tb_phy #(.CHANNEL(c)) u_phy (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -1390,8 +1403,200 @@ module mcs_tb;
 
     // Random load with every owner's requests waiting across window changes
     random_traffic(600, '{0, 1, 2, 3}, 3, 30);
+    issue_order_cases();
     expected_completed = 500;
     finish_test();
+  endtask
+
+  // =========================================================================
+  // Issue order and loader turns
+  // =========================================================================
+
+  // With nothing else of the channel waiting for the loader, a forwarded
+  // request is inserted in cycle a+7, in time for the command that leaves in
+  // cycle a+8
+  task automatic place(mcs_request r);
+    int waited = 0;
+    while (!r.forwarded && waited < 40) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!r.forwarded)
+      sb.fail("bench", $sformatf("%s never forwarded", r.describe()));
+    else
+      r.present_raw = r.accept_raw + 8;
+  endtask
+
+  // Two row hits of the next owner fill a bank window in the owner's window,
+  // and both go as backfill columns at once, in every entry of every bank
+  task automatic backfill_hits_each_entry(int c);
+    for (int b = 0; b < 8; b++) begin
+      mcs_request opener;
+      mcs_request hits [2];
+      wait_window(KIND_PARTITION, 0, 120);
+      opener = send(1, 0, c, b, 16'h0800 + 8 * c + b, 0);
+      wait_done(opener, 400);
+      for (int k = 0; k < 2; k++)
+        hits[k] = send(1, k, c, b, 16'h0800 + 8 * c + b, 16 * (k + 1));
+      foreach (hits[k])
+        place(hits[k]);
+      foreach (hits[k])
+        wait_done(hits[k], 400);
+    end
+  endtask
+
+  // Backfill hits of P2 run in bank 5 when the owner's conflict arrives; once
+  // the owner's entry is in the bank window no P2 request starts there
+  task automatic owner_row_holds_backfill(int k);
+    int         c = k % 4;
+    mcs_request opener;
+    mcs_request fills [3];
+    mcs_request owner;
+    wait_window(KIND_PARTITION, 0, 150);
+    opener = send(2, 0, c, 5, 16'h0820 + k, 0);
+    wait_done(opener, 400);
+    for (int i = 0; i < 3; i++)
+      fills[i] = send(2, i != 1, c, 5, 16'h0820 + k, 16 * (i + 1));
+    cycles(k);
+    owner = send(0, 0, c, 5, 16'h0830 + k, 0);
+    place(owner);
+    wait_done(owner, 600);
+    foreach (fills[i])
+      wait_done(fills[i], 600);
+  endtask
+
+  // An owner request whose queue word has a double error is dropped and
+  // evicts nothing, although its bank window is full of the next owner's
+  // entries: the blocked one goes as soon as the started one has finished.
+  // A tRP of 200 holds the started conflict's ACT while the error is armed.
+  task automatic drop_beside_backfill(int c);
+    mcs_request opener;
+    mcs_request started;
+    mcs_request held;
+    mcs_request dropped;
+    reg_write(c + 1, CH_CTRL, 32'h2);
+    reg_write(c + 1, CH_TIMING0, 32'h120D_C805);
+    enable(c);
+    wait_window(KIND_PARTITION, 0, 400);
+    opener = send(1, 0, c, 6, 16'h0840, 0);
+    wait_done(opener, 400);
+    started = send(1, 1, c, 6, 16'h0850, 0);
+    held    = send(1, 0, c, 6, 16'h0850, 10'h004);
+    place(held);
+    reg_write(c + 1, CH_ECC_INJECT, {24'b0, 6'd2, 1'b1, 1'b0});
+    dropped = send(0, 0, c, 6, 16'h0860, 0);
+    wait_done(dropped, 600);
+    wait_done(started, 600);
+    wait_done(held, 600);
+    if (!dropped.dropped)
+      sb.fail("owner", $sformatf("channel %0d: %s with a double error was not dropped", c, dropped.describe()));
+    drain(2000);
+    reg_write(c + 1, CH_CTRL, 32'h2);
+    reg_write(c + 1, CH_TIMING0, 32'h120D_0505);
+    enable(c);
+  endtask
+
+  // In an idle window no partition owns, so a bank window takes one request
+  // at a time and the loader's turns show in the issue order. P2 and P3 each
+  // queue four row hits to one bank, and their first bursts alternate.
+  task automatic loader_turns(int c);
+    mcs_request opener;
+    mcs_request sent [$];
+    mcs_request issued [$];
+    wait_window(KIND_IDLE, 0, 400);
+    opener = send(2, 0, c, 4, 16'h0880 + c, 0);
+    wait_done(opener, 400);
+    for (int i = 0; i < 8; i++)
+      sent.push_back(send(2 + i % 2, 0, c, 4, 16'h0880 + c, 16 * (i + 1)));
+    foreach (sent[i])
+      wait_done(sent[i], 800);
+    issued = sent;
+    issued.sort(r) with (r.burst0_raw);
+    for (int i = 1; i < issued.size(); i++)
+      if (issued[i].part == issued[i - 1].part)
+        sb.fail("owner", $sformatf("channel %0d: loader served P%0d twice in turn, %s after %s", c,
+                                   issued[i].part, issued[i].describe(), issued[i - 1].describe()));
+  endtask
+
+  // After a PRE all, an owner read to a closed bank that has room for a row
+  // hit but not for its ACT waits for the owner's next window. A cycle more
+  // of room lets it start at once.
+  task automatic closed_at_threshold(int c);
+    mcs_timing t    = sb.timing[c];
+    int        turn = (t.cl + 2 - t.wl > t.wl + t.twtr) ? t.cl + 2 - t.wl : t.wl + t.twtr;
+    int        hit  = t.cl + 8 + turn;
+    int        act  = t.trcd + 2 + hit;
+    manual(c, CMD_PRE, 0, 15'h0400);
+    for (int k = 0; k < 4; k++) begin
+      mcs_window  w;
+      mcs_request r;
+      longint     room;
+      bit         fits;
+      wait_window(KIND_PARTITION, 0, 60);
+      w = window_now();
+      wait_cycle(w.finish() - 20 - k);
+      r = send(0, 0, c, k, 16'h08A0 + k, 0);
+      wait_done(r, 3000);
+      room = 2 * w.finish() - (2 * (sb.rel(r.accept_raw) + 8) + 1);
+      fits = room >= act;
+      if (k < 3 && room < hit)
+        sb.fail("owner", $sformatf("channel %0d: closed-bank case %0d has %0d DRAM clocks, below a row hit's %0d", c, k,
+                                   room, hit));
+      if ((sb.rel(r.burst0_raw) < w.finish()) != fits)
+        sb.fail("owner", $sformatf("channel %0d: %s to a closed bank with %0d DRAM clocks of room, threshold %0d: %s", c,
+                                   r.describe(), room, act, fits ? "waited although it fitted" :
+                                   "started although only a row hit fitted"));
+    end
+  endtask
+
+  // A backfill conflict's PRE and an owner row hit's first burst leave in
+  // adjacent cycles, two queues apart, and a tRP of 6 makes the conflict's
+  // ACT legal on the clock of the hit's second burst: the burst goes first
+  task automatic started_column_before_act(int c);
+    for (int trp = 5; trp <= 7; trp++) begin
+      mcs_request opener [2];
+      mcs_request conflict;
+      mcs_request hit;
+      reg_write(c + 1, CH_CTRL, 32'h2);
+      reg_write(c + 1, CH_TIMING0, {24'h120D_00, 8'd5} | (trp << 8));
+      enable(c);
+      wait_window(KIND_PARTITION, 0, 200);
+      opener[0] = send(0, 0, c, 3, 16'h08C0 + trp, 0);
+      opener[1] = send(0, 0, c, 1, 16'h08D0 + trp, 0);
+      foreach (opener[i])
+        wait_done(opener[i], 400);
+      cycles(20);
+      conflict = send(2, 0, c, 3, 16'h08E0 + trp, 0);
+      hit      = send(0, 0, c, 1, 16'h08D0 + trp, 10'h040);
+      wait_done(conflict, 400);
+      wait_done(hit, 400);
+    end
+    drain(2000);
+    reg_write(c + 1, CH_CTRL, 32'h2);
+    reg_write(c + 1, CH_TIMING0, 32'h120D_0505);
+    enable(c);
+  endtask
+
+  task automatic issue_order_cases();
+    drain(3000);
+    reg_write(0, TOP_CRIT, crit_value('{3, 1, 1, 0, 0, 0, 0, 0}));
+    load_table('{make_entry(0, KIND_PARTITION, 800, 0), make_entry(1, KIND_PARTITION, 100, 0),
+                 make_entry(0, KIND_MAINTENANCE, 64, 1)}, 1);
+    wait_swapped();
+    for (int c = 0; c < 4; c++)
+      backfill_hits_each_entry(c);
+    for (int k = 0; k < 12; k++)
+      owner_row_holds_backfill(k);
+    closed_at_threshold(1);
+    load_table('{make_entry(0, KIND_PARTITION, 800, 0), make_entry(1, KIND_PARTITION, 100, 1)}, 1);
+    wait_swapped();
+    drop_beside_backfill(2);
+    for (int c = 0; c < 4; c++)
+      started_column_before_act(c);
+    load_table('{make_entry(0, KIND_IDLE, 4000, 1)}, 1);
+    wait_swapped();
+    for (int c = 0; c < 4; c++)
+      loader_turns(c);
   endtask
 
   // =========================================================================
@@ -2126,6 +2331,40 @@ module mcs_tb;
     reg_check(0, TOP_WINDOW);
   endtask
 
+  // A frame whose header arrives in ring cycle k after rst_n rises, counting
+  // the first rising edge of ring_clk after the release as cycle 1. The
+  // release lands 2 ns after an edge, clear of the first synchronizer stage.
+  task automatic frame_after_core_reset(int k);
+    bit [15:0] header;
+    bit [31:0] data;
+    longint    edges [3];
+    longint    sent;
+    longint    response;
+    bit        got;
+    @(posedge ring_clk);
+    #2.0;
+    rst_n = 1'b0;
+    #(RESET_NS);
+    @(posedge ring_clk);
+    #2.0;
+    rst_n       = 1'b1;
+    u_ring.busy = 1;
+    repeat (k - 1)
+      @(posedge ring_clk);
+    u_ring.send_frame({2'd0, 4'd1, 4'd0, TOP_ID[5:0]}, 16'h0000, 16'h0000, edges, sent);
+    u_ring.take_response(got, header, data, response);
+    u_ring.busy = 0;
+    if (!got)
+      sb.fail("ring", $sformatf("no response to a frame in ring cycle %0d after the core reset", k));
+    else if (k <= 3 && header[15:14] != 2'd3)
+      sb.fail("ring", $sformatf("frame in ring cycle %0d after the core reset answered with operation %0d, error expected",
+                                k, header[15:14]));
+    else if (k >= 5 && (header[15:14] != 2'd2 || data != ID_VALUE))
+      sb.fail("ring", $sformatf("frame in ring cycle %0d after the core reset answered with operation %0d and %08h",
+                                k, header[15:14], data));
+    wait_core_up();
+  endtask
+
   task automatic test_resets();
     bit [31:0]  entries [$];
     bit [31:0]  entries_b [$];
@@ -2182,6 +2421,10 @@ module mcs_tb;
     #(RESET_NS);
     rst_n = 1'b1;
     wait_core_up();
+
+    // The ring node's core-reset flag: refused up to ring cycle 3, served from 5
+    for (int k = 1; k <= 6; k++)
+      frame_after_core_reset(k);
 
     // Traffic, then the ring reset alone in the middle of it
     setup(4'hF, 0);

@@ -45,6 +45,7 @@ package mcs_tb_scoreboard_pkg;
     mcs_intake_model   intake;
     mcs_register_model regs;
     mcs_order_model    order;
+    mcs_issue_model    issue [4];
 
     // =======================================================================
     // Channel state mirrors
@@ -118,8 +119,10 @@ package mcs_tb_scoreboard_pkg;
     bit     verbose;
 
     function new();
-      for (int c = 0; c < 4; c++)
+      for (int c = 0; c < 4; c++) begin
         timing[c] = new();
+        issue[c]  = new(timing[c]);
+      end
       schedule   = new();
       intake     = new();
       regs       = new();
@@ -207,6 +210,7 @@ package mcs_tb_scoreboard_pkg;
       verdict_queue.delete();
       for (int c = 0; c < 4; c++) begin
         open_requests[c].delete();
+        issue[c].reset();
       end
       events.delete();
       order.reset();
