@@ -471,25 +471,25 @@ issued only with every bank precharged.
 -------------------
 
 A request's first command is issued only in a window where its partition
-owns or may backfill. Every request completes inside the window of its
-first command: the last data beat of its second burst ends no later than
-DRAM clock 2(S + L), counting a column command at DRAM clock t as ending
-at t + CL + 4 (read) or t + WL + 4 (write). Owner requests are held to the
-same rule. Priority: the column commands of started requests, the ACT of
-a started request whose PRE has issued, then the owner's column commands,
-the owner's row commands, backfill column commands and backfill row
-commands. A command is issued in every cycle in
-which one may issue. Within a class the oldest request of a bank goes
-first, and the order between banks is free.
+owns or may backfill. Every request completes inside the window of its first
+command: the last data beat of its second burst ends no later than DRAM
+clock 2(S + L), counting a column command at DRAM clock t as ending at t +
+CL + 4 (read) or t + WL + 4 (write). Owner requests are held to the same
+rule. Priority: the column commands of started requests, the ACT of a
+started request whose PRE has issued, then the owner's column commands, the
+owner's row commands, backfill column commands and backfill row commands. A
+command is issued in every cycle in which one may issue. Within a class the
+oldest request of a bank goes first, and the order between banks is free.
 
-No PRE or ACT is issued to a bank while a started request in it still owes
-a column command. While a started request waits for its ACT after its PRE,
-no other request is opened with a PRE or an ACT. A backfill request is not started in a bank in which an
-owner entry waits for its PRE or ACT, because backfill row hits would
-otherwise keep pushing the owner's PRE out by the RD-to-PRE distance. An
-owner request that is in its bank window when the window starts is issued
-in that window if the window is at least twice the owner's conflict
-threshold long. Shorter windows are legal but carry no such guarantee.
+No PRE or ACT is issued to a bank while a started request in it still owes a
+column command. While a started request waits for its ACT after its PRE, no
+other request is opened with a PRE or an ACT. A backfill request is not
+started in a bank in which an owner entry waits for its PRE or ACT, because
+backfill row hits would otherwise keep pushing the owner's PRE out by the
+RD-to-PRE distance. An owner request that is in its bank window when the
+window starts is issued in that window if the window is at least twice the
+owner's conflict threshold long. Shorter windows are legal but carry no such
+guarantee.
 
 The loader serves the current owner's queue first, then the next owner's,
 then the others in turn. An entry freed by a last burst can take a new
