@@ -34,11 +34,13 @@ T3     mcs_top   2      GDS            +0.663   0        +0.039   0         0   
 T4     mcs_top   2      GDS            +0.500   0        +0.035   0         0     148,841      top_first_route.rst
 T5     mcs_top   2      GDS            +0.526   0        +0.032   0         0     148,460      signoff.rst
 T6     mcs_top   2      GDS            +1.242   0        +0.018   0         0     130,635      top_cells.rst
+E3     mcs_chan  2      ECO, GDS       -0.123   -0.288   +0.083   0         0     --           eco.rst
+E4     mcs_chan  2      ECO, GDS       +0.254   0        +0.082   0         0     394,077      eco.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
 placed the top against a stand-in abstract of the partition, so its slack is
 an estimate. The testbench and mutant runs are recorded in
 verification.rst, and the whole sign-off runs S1 to S4 in signoff.rst.
-Runs E1 and E2, the testbench and synthesis of the ECO's patched RTL, are
-recorded in eco_rtl.rst.
+Runs E1 to E5, the late ECO on the frozen partition, are recorded in
+eco.rst.
