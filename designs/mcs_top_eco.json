@@ -64,6 +64,7 @@
       "build/eco/src/tb/mcs_tb_window_check.sv",
       "build/eco/src/tb/mcs_tb_faw_check.sv",
       "build/eco/src/tb/mcs_tb_notice_check.sv",
+      "build/eco/src/tb/mcs_tb_issue_check.sv",
       "build/eco/src/tb/mcs_tb_phy.sv",
       "build/eco/src/tb/mcs_tb_req_driver.sv",
       "build/eco/src/tb/mcs_tb_ring_master.sv",

@@ -1,7 +1,7 @@
 diff -ruN a/model/mcs_model_pkg.sv b/model/mcs_model_pkg.sv
 --- a/model/mcs_model_pkg.sv
 +++ b/model/mcs_model_pkg.sv
-@@ -729,6 +729,85 @@
+@@ -731,6 +731,85 @@
    endclass
  
    // =========================================================================
@@ -90,12 +90,13 @@ diff -ruN a/model/mcs_model_pkg.sv b/model/mcs_model_pkg.sv
 diff -ruN a/tb/mcs_tb.f b/tb/mcs_tb.f
 --- a/tb/mcs_tb.f
 +++ b/tb/mcs_tb.f
-@@ -2,8 +2,10 @@
+@@ -2,9 +2,11 @@
  tb/mcs_tb_scoreboard_pkg.sv
  tb/mcs_tb_dram_check.sv
  tb/mcs_tb_window_check.sv
 +tb/mcs_tb_faw_check.sv
  tb/mcs_tb_notice_check.sv
+ tb/mcs_tb_issue_check.sv
  tb/mcs_tb_phy.sv
  tb/mcs_tb_req_driver.sv
  tb/mcs_tb_ring_master.sv
@@ -104,7 +105,7 @@ diff -ruN a/tb/mcs_tb.f b/tb/mcs_tb.f
 diff -ruN a/tb/mcs_tb.sv b/tb/mcs_tb.sv
 --- a/tb/mcs_tb.sv
 +++ b/tb/mcs_tb.sv
-@@ -225,6 +225,19 @@
+@@ -238,6 +238,19 @@
        .ntc_data  (ntc_data[16 * c +: 16])
      );
  
@@ -124,7 +125,7 @@ diff -ruN a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      mcs_tb_phy #(.CHANNEL(c)) u_phy (
        .clk           (clk),
        .rst_n         (rst_n),
-@@ -235,6 +248,8 @@
+@@ -248,6 +261,8 @@
      );
    end
  
@@ -133,7 +134,7 @@ diff -ruN a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    // =========================================================================
    // Clocks and cycle count
    // =========================================================================
-@@ -2310,7 +2325,7 @@
+@@ -2553,7 +2568,7 @@
  
      booted = 1;
      if (!(test inside {"workload", "latency", "order", "fit", "owner", "windows", "notice", "init", "refusals",
