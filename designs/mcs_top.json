@@ -63,18 +63,21 @@
       "tb/mcs_tb_window_check.sv",
       "tb/mcs_tb_notice_check.sv",
       "tb/mcs_tb_issue_check.sv",
+      "tb/mcs_tb_refresh_rule.sv",
       "tb/mcs_tb_phy.sv",
       "tb/mcs_tb_req_driver.sv",
       "tb/mcs_tb_ring_master.sv",
       "tb/mcs_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload +verilator+quiet",
       "+test=latency +verilator+quiet",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +verilator+quiet",
+      "+test=resets +start=both +verilator+rand+reset+2 +verilator+seed+7 +verilator+quiet",
       "+test=order +verilator+quiet",
       "+test=fit +verilator+quiet",
       "+test=owner +verilator+quiet",
@@ -82,8 +85,8 @@
       "+test=notice +verilator+quiet",
       "+test=init +verilator+quiet",
       "+test=refusals +verilator+quiet",
-      "+test=random +seed=1 +verilator+quiet",
-      "+test=random +seed=2 +verilator+quiet"
+      "+test=random +seed=1 +start=ring +verilator+rand+reset+2 +verilator+seed+11 +verilator+quiet",
+      "+test=random +seed=2 +start=core +verilator+rand+reset+2 +verilator+seed+12 +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",

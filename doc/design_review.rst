@@ -24,9 +24,8 @@ routed top level.
 
 The last column names what covers each case: a testbench run
 (``+test=NAME``), a Murphi model, the floorplan check in CI, a check of the
-sign-off command or one of the project's sign-off scripts. Where no testbench
-case aims at a fault yet, the row says so. The table does not record whether
-these runs pass. Their results are kept in the run records.
+sign-off command or one of the project's sign-off scripts. The table does not
+record whether these runs pass. Their results are kept in the run records.
 
 The findings are listed in the following table.
 
@@ -56,7 +55,8 @@ The findings are listed in the following table.
      - high
      - Remaining commands of started requests come first, and a request
        starts only if it fits after the columns still owed.
-     - fit run
+     - fit run (each threshold met with zero cycles to spare and missed by
+       one)
    * - R3
      - The loader prefetches four of the next owner's requests into bank 0
        (D = 4). The owner's row hit to bank 0 cannot be inserted, and its
@@ -102,7 +102,9 @@ The findings are listed in the following table.
        and software initializes the DRAM again. The ring node answers with an
        error during a core reset, and the handshake returns to idle on either
        reset.
-     - resets run
+     - resets run: each reset swept over every cycle of a ring read and
+       write, the core reset against ACT, RD, WR, PRE, REF and an eviction
+       write-back, and accesses in the first cycles after either reset
    * - R8
      - 330,000 um2 of cells and two 96,267 um2 SRAMs over 860 x 1,200 um give
        50.6% at synthesis and 55 to 57% once routed. Growing the height to
@@ -185,7 +187,8 @@ The findings are listed in the following table.
      - One worst-case turnaround is counted in every threshold and in the
        owed charge of a started row request, kept in a register outside the
        selection path (specification, section 6).
-     - fit run
+     - fit run (each threshold met with zero cycles to spare and missed by
+       one, on four sets of timing values)
    * - S5
      - A refresh started with 10 cycles left in a maintenance window runs
        for tRFC (54 DRAM clocks, the reset value at the time) and keeps the
@@ -194,7 +197,8 @@ The findings are listed in the following table.
      - Refresh and manual commands have fit thresholds. A refresh that does
        not fit waits for the next maintenance window, and only a debt of 8
        forces one.
-     - fit run (refresh fit)
+     - fit run (refresh windows of the needed length and one cycle
+       shorter, with banks open and closed)
    * - F1
      - After a PRE of all banks the channel allowed REF tRP later, at clock 5
        with the reset values. An 8-bank DDR2 part, which the 3-bit bank
@@ -251,8 +255,9 @@ The findings are listed in the following table.
      - A PRE all keeps the PRE distances of every open bank, and every bank
        needs tRP + 1 after it (interface specification, section 8.1).
      - ``ddr2_bank`` model. In the testbench, the DRAM checker holds every
-       REF and MRS after a PRE all to tRP + 1 (fit and init runs). The
-       earliest ACT after a PRE all is not yet covered by the bench.
+       REF and MRS after a PRE all to tRP + 1 (fit and init runs), and the
+       latency run issues the first ACT after a PRE all at exactly tRP + 1
+       on four values of tRP.
    * - M2
      - The owner holds a conflict in bank 0 while backfill row hits to the
        open row keep coming. Each backfill column moves the owner's PRE out
@@ -261,7 +266,11 @@ The findings are listed in the following table.
      - high
      - A backfill request is not started in a bank in which an owner entry
        waits for its PRE or ACT (interface specification, section 8.2).
-     - ``selector_pipeline`` model. Not yet covered by the bench.
+     - ``selector_pipeline`` model. Owner run: backfill row hits streamed
+       into the bank of an owner's conflict start no more once the conflict
+       is in its bank window. At depth 2 the last-free-entry rule already
+       keeps a second backfill entry out of that bank window, so the case
+       does not yet isolate the hold itself.
    * - M3
      - A request's second burst issues in the cycle in which a younger
        request to the same address is inserted. The new entry is marked
@@ -269,7 +278,9 @@ The findings are listed in the following table.
      - high
      - The blocked mark is chosen after the command of the same cycle
        (interface specification, section 8.2).
-     - ``selector_pipeline`` model. Not yet covered by the bench.
+     - ``selector_pipeline`` model. Order run: a same-address request
+       inserted in the cycle in which the older one's last burst is decided
+       issues right behind it.
    * - M4
      - The loader picks another partition's youngest entry as the eviction
        victim in the cycle in which the selector starts it, so a started
@@ -278,9 +289,8 @@ The findings are listed in the following table.
      - The eviction victim is chosen after the command of the same cycle,
        so an entry started in that cycle is not evicted (interface
        specification, section 8.2).
-     - ``selector_pipeline`` model. The owner run evicts entries under the
-       notice checker, but no case aims at the victim's first cycle, so it
-       is not yet covered by the bench.
+     - ``selector_pipeline`` model. Owner run: an owner entry decoded in the
+       cycle in which the backfill victim starts leaves the victim in place.
    * - M5
      - In a 7-cycle owner window a backfill request starts in the cycle
        before the owner's entry can, in the same bank or in another, and its
@@ -290,7 +300,10 @@ The findings are listed in the following table.
      - The owner's service is guaranteed only in windows of at least twice
        the owner's conflict threshold (interface specification, section 8.2,
        and specification, section 6.2). Shorter windows are legal.
-     - ``selector_pipeline`` model. Not yet covered by the bench.
+     - ``selector_pipeline`` model. Owner run: owner conflicts waiting at
+       the start of windows of twice the conflict threshold are served in
+       them, beside backfill from four partitions, and 20-cycle windows are
+       run for reference.
    * - L1
      - The sign-off placement check of the routed top (run T3) stopped
        inside the placer's own checker, because the standard-cell rows

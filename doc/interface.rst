@@ -79,9 +79,12 @@ are ignored. A ring access whose core half is in progress completes in the
 core domain, and its response is discarded. The core domain continues
 without interruption, and the handshake between the domains returns to
 idle, so no access is repeated or left hanging. Because the release is
-synchronized, flits in the first two ``ring_clk`` cycles after
-``ring_rst_n`` rises are ignored. A frame that starts on the third cycle or
-later is served normally.
+synchronized, flits sampled on the first two rising edges of ``ring_clk``
+after ``ring_rst_n`` rises are ignored. A frame that starts on the third edge
+or later is served normally. A frame whose header falls on one of the first
+two edges is not served, and those of its flits that arrive from the third
+edge on pass to the ring output unchanged, as flits of no frame (section
+5.2).
 
 3 Top-level ports
 =================
@@ -208,7 +211,10 @@ not affect each other.
 
 Budgets. Each partition has a budget of requests per pass of the slot
 table (BUDGET register). An accepted request decrements the remaining
-budget. The remaining budget is reloaded from BUDGET at the start of every
+budget. The remaining budget is reloaded from BUDGET in the first cycle S_0
+of every pass (section 7.2). A request checked in cycle S_0 + 1 or later is
+checked against the new budget, and one checked in S_0 or earlier against
+the old one. A request checked in S_0 itself is not counted in the new
 pass. Before the table runs the remaining budget is the reset value of
 BUDGET.
 
@@ -216,7 +222,9 @@ Credits. The top keeps one credit counter for each partition and channel
 (32 counters, 0 to 32, reset value 32). A forwarded request takes one; a
 credit returns when the partition frees a queue entry of that partition,
 which happens when the request's second burst issues or when the request
-is dropped for an uncorrectable ECC error.
+is dropped for an uncorrectable ECC error. If N is the DFI cycle of that
+burst's column command, or of the dropped notice, a request checked in
+cycle N + 2 or later finds the credit and one checked in N + 1 does not.
 
 Requests for a channel that is disabled are forwarded and wait in its
 queue until the channel is enabled.
@@ -263,7 +271,8 @@ One transaction is in flight on the ring at a time.
 
 A frame whose operation is a response, or whose node is not 1, passes to
 the ring output unchanged, one ``ring_clk`` cycle after each flit
-arrives. A read or write frame for node 1 is consumed. The register access
+arrives. So does a flit without ``ring_in_first`` that arrives while no frame
+for node 1 is being received. A read or write frame for node 1 is consumed. The register access
 is made in the core domain, and the node then sends a response frame of
 three consecutive flits: operation 2, the same node, target and register,
 and the register's value after the access (the read data, or for a write
@@ -419,10 +428,11 @@ from the cycle after RUN is cleared) the channels see a maintenance window
 with no end.
 
 Table swap. Software writes the shadow table and sets ARM. The arm is
-sampled when the successor of the last entry is fetched, which happens at
-the start of the last entry's window. If it is set then, the shadow
-becomes active at the end of the last entry and the next pass starts at
-its entry 0; ARM then clears. An arm that arrives later takes effect one
+sampled when the successor of the last entry is fetched, in cycle
+S_last - 6, where S_last is the first DFI cycle of the last entry's window.
+An ARM write that takes effect in the core in cycle S_last - 7 or earlier is
+seen there. The shadow then becomes active at the end of the last entry and
+the next pass starts at its entry 0; ARM then clears. An arm that arrives later takes effect one
 pass later. If RUN is set while ARM is set, the swap happens at the first
 epoch. The next-window fields seen by the partitions are therefore always
 those of the window that follows.
@@ -624,11 +634,21 @@ partitions, and between different addresses, is free.
 -------------------------------
 
 Once ENABLE is set the channel adds one refresh to its debt every tREFI
-DRAM clocks. In a maintenance window it precharges all banks if any is
-open and issues REF while the debt is above 0, provided that the PRE, tRP
-and tRFC end inside the window. If the debt reaches 8, a refresh is forced
-in whatever window runs, and STATUS bit 2 is set. The debt does not count
-while ENABLE is 0.
+DRAM clocks. If the CTRL write that sets ENABLE takes effect in cycle e,
+its CKE, ODT and INIT_START values reach the DFI port in cycle e + 1, and
+the k-th refresh is owed from cycle e + ceil(k x tREFI / 2). With the
+sequencer stopped and every bank closed past tRP and tRFC, the REF of that
+refresh is issued in DFI cycle e + 2 + ceil(k x tREFI / 2).
+
+In a maintenance window the channel precharges all banks if any is open
+and issues REF while the debt is above 0, provided that the PRE, tRP and
+tRFC end inside the window (specification, section 6.4). A refresh owed
+when a maintenance window starts in cycle S issues its first command in
+cycle S + 1, or as soon after as the banks' timing allows. If the debt
+reaches 8, a refresh is forced in whatever window runs, and STATUS bit 2 is
+set. While ENABLE is 0 the debt and the time counted towards the next
+refresh hold their values, so a tREFI written smaller than that time owes
+at once the refreshes of the time already counted.
 
 A write of MANUAL queues one command. A write while a command is
 pending is ignored and sets STATUS bit 4. It issues in a maintenance window,

@@ -299,29 +299,52 @@ where ``T`` is the request's threshold and ``owed`` is the owed charge of
 section 6.3. With no owed charge a request therefore needs ceil((T + 1) / 2)
 cycles left in the window, counting the cycle of its opening command.
 
-A threshold is the time from the opening command to the end of the second
-burst's data, plus one read-to-write or write-to-read turnaround
+A threshold is the longest time from the opening command to the end of the
+request's last data beat, when the request is held only by the rules of the
+interface specification, section 8.1, and loses at most one command slot to
+another request at each row step. It is built from the DRAM timing in the
+steps of the following table, with BL8 bursts and AL = 0.
 
-    U = max(CL + 2 - WL, WL + tWTR)
+=========================  ====================  ====================================
+Step                       DRAM clocks           Rule that sets it
+=========================  ====================  ====================================
+second burst               4                     RD to RD and WR to WR are 4 clocks
+data of the second burst   CL + 4 or WL + 4      data starts CL (read) or WL (write)
+                                                 after the column and lasts 4 clocks
+turnaround U               max(CL + 2 - WL,      RD to WR (CL + 4 + 2 - WL) and WR to
+                           WL + tWTR)            RD (WL + 4 + tWTR) exceed a column
+                                                 slot of 4 clocks by these amounts
+ACT to first column        tRCD + 2              tRCD, and one slot of 2 clocks that a
+                                                 started request's column can take
+PRE to ACT                 tRP' + 2              tRP after the PRE and tRC after the
+                                                 bank's last ACT, plus one slot
+=========================  ====================  ====================================
 
-because a request can meet one turnaround before its columns. Each row step
-also holds two DRAM clocks for a command slot that a column of another
-request can take. Here tRP' is max(tRP, tRC - tRAS), the time from a PRE to
-the ACT that follows it on the same bank. The thresholds are computed from the
-timing registers into registers of their own. With the reset values of the
-timing registers U is 7 DRAM clocks, and the six thresholds are given in the
-following table.
+The turnaround is counted once, because a column of the other direction that
+a started request still owes can come between the opening command and the
+request's first column, while the request's own two bursts have one
+direction. The owed charge of section 6.3 covers the owed columns themselves.
+The PRE of a conflict comes at least tRAS after the bank's last ACT, so the
+ACT that follows it waits at most tRP' = max(tRP, tRC - tRAS). The six
+thresholds are given in the following table, with their values at the reset
+values of the timing registers, where U is 7 DRAM clocks.
 
-===============  ====================================  ========  ======
-Request          T (DRAM clocks)                       At reset  Cycles
-===============  ====================================  ========  ======
-read, hit        CL + 8 + U                            20        11
-write, hit       WL + 8 + U                            19        10
-read, closed     tRCD + 2 + CL + 8 + U                 27        14
-write, closed    tRCD + 2 + WL + 8 + U                 26        14
-read, conflict   tRP' + 2 + tRCD + 2 + CL + 8 + U      34        18
-write, conflict  tRP' + 2 + tRCD + 2 + WL + 8 + U      33        17
-===============  ====================================  ========  ======
+===============  ==============================  ========  ======
+Request          T (DRAM clocks)                 At reset  Cycles
+===============  ==============================  ========  ======
+read, hit        4 + CL + 4 + U                  20        11
+write, hit       4 + WL + 4 + U                  19        10
+read, closed     tRCD + 2 + (read, hit)          27        14
+write, closed    tRCD + 2 + (write, hit)         26        14
+read, conflict   tRP' + 2 + (read, closed)       34        18
+write, conflict  tRP' + 2 + (write, closed)      33        17
+===============  ==============================  ========  ======
+
+The channel computes the thresholds from the timing registers into registers
+of its own. The fit run of the testbench derives them by this table on four
+sets of timing values and shows, for each request and each set, that a lone
+owner request with exactly the cycles of the table left at its opening
+command is started and one with a cycle less waits for the next window.
 
 Owner requests are held to the same rule as backfill, so no request spills
 into the next owner's time. A request that passed the check is delayed by
@@ -332,9 +355,10 @@ The rule does not by itself give the owner its window. A backfill request that
 starts just before the owner's entry is ready adds its owed columns, and the
 owner's conflict can then fail the check for the rest of a short window
 (design review, row M5). An owner request that waits in its bank window
-when its window starts is therefore served in that window only if the window is
-at least twice the owner's conflict threshold long, 36 cycles at the reset
-values (interface specification, section 8.2). Shorter windows are legal.
+when its window starts is therefore sure to be served in that window only if
+the window is at least twice the owner's conflict threshold long, 36 cycles at
+the reset values (interface specification, section 8.2). Shorter windows are
+legal.
 
 In the ECO release a backfill request that needs an ACT is also held back for
 the next owner's tFAW (interface specification, section 8.3). That check
@@ -362,18 +386,30 @@ registers only, and no adder over the pending entries lies in the loop.
 
 Refresh and manual commands are issued only in maintenance windows, after
 every started request has finished. They pass a fit check of their own, made
-in the same way as for requests. A refresh, or a manual REF or MRS, that finds
-a bank open first precharges all banks, and its check counts the PRE all, the
-recovery of tRP + 1 after it and tRFC. The thresholds are given in the
+in the same way as for requests, with the first command counted on the later
+phase of its cycle. A refresh, or a manual REF or MRS, that finds a bank open
+first precharges all banks. Its REF follows the PRE all after tRP + 1
+(interface specification, section 8.1), and no command follows the REF for
+tRFC. The REF is also counted on the later phase of its cycle, which adds up
+to one DRAM clock, so the threshold with a bank open is (tRP + 1) + tRFC + 1.
+With every bank closed the REF is the first command. Its threshold keeps the
+same clock as a margin, so a REF whose tRFC would end exactly at the window end
+waits for the next maintenance window. The thresholds are given in the
 following table.
 
-=================================================  ==================  ========  ======
-Command                                            T (DRAM clocks)     At reset  Cycles
-=================================================  ==================  ========  ======
-refresh, manual REF or MRS, with a bank open       tRP + 1 + tRFC + 1  98        50
-refresh or manual command, every bank closed, and  tRFC + 1            92        47
+=================================================  ======================  ========  ======
+Command                                            T (DRAM clocks)         At reset  Cycles
+=================================================  ======================  ========  ======
+refresh, manual REF or MRS, with a bank open       (tRP + 1) + tRFC + 1    98        50
+refresh or manual command, every bank closed, and  tRFC + 1                92        47
 manual PRE
-=================================================  ==================  ========  ======
+=================================================  ======================  ========  ======
+
+A due refresh issues its first command in the second cycle of the
+maintenance window, so a window that is to serve one refresh must be one
+cycle longer than the Cycles column, 51 cycles with a bank open and 48 with
+every bank closed at the reset values. The fit run shows both lengths, and one
+cycle less, in simulation.
 
 Before a PRE all the channel waits until the tRAS, RD-to-PRE and WR-to-PRE
 distances of every open bank have expired, and the REF or MRS follows tRP + 1
@@ -763,7 +799,12 @@ tRP + 1 after a PRE all), window ownership, completion inside the window and
 the fit of refresh and manual commands. It matches every notice to its column
 command and runs a PHY data timing model. It checks same-address order,
 budgets, credits, refusals, register values and ECC against the reference
-model. Every run starts with both resets held for their minimum length.
+model. Every run starts with both resets low from power-up. The one named
+by ``+start`` (both by default) is released at exactly its 200 ns minimum
+and the other 137 ns later, and three runs start from a random state of
+every flip-flop. The latency, resets, order, fit, owner, init and refusals
+runs end with directed cases that begin from a core reset of minimum length,
+so they do not depend on the rest of the run.
 
 The twelve runs are selected with ``+test=NAME`` (and ``+seed=N``) and hold
 the cases in the following table.
@@ -777,23 +818,31 @@ workload        six passes of a four-window table on all channels, two owners
                 against the table's bound, activity for power
 latency         owner row hits, reads and writes, into every bank of idle
                 channels with room left in the window, conflicts printed for
-                reference
-resets          ring reset in each ring cycle of a write, core reset in each
-                cycle of an access and after a refresh, both resets at 200 ns
-                together and in either order, frames during a core reset,
-                each reset alone in mid-traffic, a request and a ring read in
-                the first cycle after release, from a random start state
+                reference, the first ACT after a PRE all at exactly tRP + 1
+resets          ring reset in each ring cycle of a read and a write, core
+                reset in each cycle of a read and a write, both resets at
+                200 ns together and in either order, frames during a core
+                reset, each reset alone in mid-traffic, a request and a ring
+                read in the first cycle after release, frames in the first
+                ring cycles after a ring reset, the core reset against ACT,
+                RD, WR, PRE, REF and an eviction write-back, from a random
+                start state
 order           same-address pairs behind each turnaround and at each point
                 near the window end, triples alone and behind a full queue,
-                one block from two partitions, random pairs and triples
+                one block from two partitions, random pairs and triples, a
+                same-address request inserted as the older one leaves
 fit             partition windows of 16 to 61 cycles and lengths below 16,
                 random traffic with backfill, owner hits in four banks with
                 few cycles left, refresh due at any point of maintenance
-                windows near one tRFC long
+                windows near one tRFC long, every threshold of section 6 at
+                zero cycles to spare and one short on four sets of timing
+                values
 owner           bank 0 filled by the next owner's prefetches, and by leftovers
                 of the previous owner with requests of a later one
                 (eviction), owner row-hit latency, random load across window
-                changes
+                changes, backfill hits against an owner's conflict, an
+                eviction victim that starts in the cycle it is picked, owner
+                windows of twice the conflict threshold and of 20 cycles
 windows         old owner's entries across a window change, table swap armed
                 at points spread across the last window, ACTIVE read back
 notice          writes to closed banks on both phases, notices against each
@@ -805,16 +854,22 @@ init            register reset values and reserved bits, ring pass-through,
                 ring, refused manual codes, a MANUAL write while a command is
                 pending, refresh with the sequencer stopped, forced refresh
                 with short maintenance windows, manual commands waiting for a
-                maintenance window
+                maintenance window, the cycle of each REF after ENABLE
 refusals        budget and order refusals, requests for a disabled channel,
                 queue, order and address refusals, heavy load on small
-                budgets and few credits
+                budgets and few credits, the cycle in which a credit returns
+                and a budget reloads
 random, seed 1  random table, criticality, budgets and traffic with bad
-                addresses, register reads, with the ring reset released before
-                the core reset at start
-random, seed 2  as seed 1 with another seed, with both resets released
-                together at start
+                addresses, register reads, from a random start state with the
+                ring reset released first at its minimum
+random, seed 2  as seed 1 with another seed, with the core reset released
+                first at its minimum
 ==============  ==============================================================
+
+Besides the checkers of the runs, a refresh checker judges every
+maintenance window against the debt rule of the interface specification,
+section 8.4: a refresh whose debt is sure, whose first command is legal and
+which still fits the window two cycles later must have started by then.
 
 Run V1, the sign-off command's bench check of ``mcs_top`` on the RTL at depth
 4, passed all twelve runs. The same runs passed at depth 2 in the project's own

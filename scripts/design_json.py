@@ -45,6 +45,7 @@ def descriptions(source=""):
     top_files = unique(chan_files + read_list("rtl/mcs_top.f", source))
     rest_of_top = [name for name in top_files if name not in chan_files]
     bench_files = read_list("tb/mcs_tb.f", source)
+    bench_inc = [prefix + "tb"]
     plusargs = read_list("tb/runs.txt", source, paths=False)
     model = prefix + "model/mcs_model_pkg.sv"
 
@@ -66,7 +67,7 @@ def descriptions(source=""):
         "bench": {
             "top": "mcs_tb",
             "files": bench_files,
-            "inc": [],
+            "inc": bench_inc,
             "data": [],
             "seconds": bench_seconds,
             "plusargs": plusargs,
@@ -90,7 +91,7 @@ def descriptions(source=""):
         "bench": {
             "top": "mcs_tb",
             "files": rest_of_top + bench_files,
-            "inc": [],
+            "inc": bench_inc,
             "data": [],
             "seconds": bench_seconds,
             "plusargs": plusargs,

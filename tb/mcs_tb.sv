@@ -238,6 +238,17 @@ module mcs_tb;
       .ntc_data  (ntc_data[16 * c +: 16])
     );
 
+    mcs_tb_refresh_rule #(.CHANNEL(c)) u_refresh (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .address (dfi_address[c]),
+      .bank    (dfi_bank[c]),
+      .ras_n   (dfi_ras_n[c]),
+      .cas_n   (dfi_cas_n[c]),
+      .we_n    (dfi_we_n[c]),
+      .cs_n    (dfi_cs_n[c])
+    );
+
     mcs_tb_phy #(.CHANNEL(c)) u_phy (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -357,6 +368,7 @@ module mcs_tb;
     if (sb.order.pairs < expected_order_checks)
       sb.fail("bench", $sformatf("only %0d same-address pairs checked, %0d expected", sb.order.pairs,
                                  expected_order_checks));
+    run_directed_cases();
     sb.summary();
     $display("FIGURE %s_cycles %0d", test, sb.raw);
     if (sb.errors == 0)
@@ -2513,6 +2525,8 @@ module mcs_tb;
     finish_test();
   endtask
 
+`include "mcs_tb_directed.svh"
+
   // =========================================================================
   // Test selection
   // =========================================================================
@@ -2541,12 +2555,7 @@ module mcs_tb;
     repeat (2)
       @(posedge clk);
     sb.checking = 1;
-    #(RESET_NS - 2.0 - period_ns);
-    if (seed % 2)
-      ring_rst_n = 1'b1;
-    #1.0;
-    rst_n      = 1'b1;
-    ring_rst_n = 1'b1;
+    power_up_release();
     wait_core_up();
     ring_idle(3);
     reg_check(0, TOP_ID);

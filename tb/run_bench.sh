@@ -7,7 +7,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
+rtl=${RTL_DIR:-rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 period_ns=7.2727
 
@@ -16,12 +17,13 @@ mkdir -p "$build"
 
 # File list: RTL once each, kit SRAM models, clock-gate model, bench
 {
-  cat rtl/mcs_chan.f rtl/mcs_top.f | awk 'NF && !seen[$0]++'
+  cat rtl/mcs_chan.f rtl/mcs_top.f | awk 'NF && !seen[$0]++' | sed "s#^rtl/#$rtl/#"
   echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "tb/models/sg13g2_slgcp_1.v"
+  echo "+incdir+tb"
   cat tb/mcs_tb.f
 } > "$build/files.f"
 
@@ -46,6 +48,7 @@ failed=0
 start=$(date +%s.%N)
 while IFS= read -r line || [ -n "$line" ]; do
   [ -z "$line" ] && continue
+  [ -n "${RUNS:-}" ] && ! echo "$line" | grep -q -- "${RUNS}" && continue
   name=$(echo "$line" | tr ' ' '\n' | grep -v '^+verilator' | sed 's/^+//' | paste -sd, -)
   log="$build/$(echo "$name" | tr '=,+' '___').log"
   t0=$(date +%s.%N)
