@@ -475,7 +475,11 @@ MRS to any command               2
 ===============================  ==========================================
 
 A PRE all keeps the PRE distances of every open bank. A REF or MRS is
-issued only with every bank precharged.
+issued only with every bank precharged. A bank takes no command in the
+controller cycle after an ACT or PRE to it (every bank after a PRE all),
+whatever the distances in the table, because its ready flags for that cycle
+are taken before the command is known. Where tRCD or tRP is 3 DRAM clocks or
+less, this delays the next command to the bank by one cycle.
 
 8.2 Windows and fit
 -------------------

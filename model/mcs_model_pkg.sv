@@ -967,6 +967,7 @@ package mcs_model_pkg;
     bit            act_owed   [8];
     mcs_request    first_owed [8][$];
     bit            first_sure [8];
+    longint        settle     [8];
 
     function new(mcs_timing timing);
       this.timing = timing;
@@ -979,6 +980,7 @@ package mcs_model_pkg;
       for (int b = 0; b < 8; b++) begin
         act_owed[b]   = 0;
         first_sure[b] = 0;
+        settle[b]     = -1;
         first_owed[b].delete();
       end
     endfunction
@@ -1068,7 +1070,10 @@ package mcs_model_pkg;
       return dram.open[r.bank()] ? CMD_PRE : CMD_ACT;
     endfunction
 
+    // A bank takes no command in the cycle after its ACT or PRE
     function bit legal(mcs_cmd_e cmd, int b, longint t);
+      if (settle[b] == t / 2)
+        return 0;
       return dram.earliest(cmd, b, 0) <= t;
     endfunction
 
@@ -1296,6 +1301,12 @@ package mcs_model_pkg;
             end
         default: ;
       endcase
+      if (cmd == CMD_ACT)
+        settle[b] = raw + 1;
+      if (cmd == CMD_PRE)
+        for (int k = 0; k < 8; k++)
+          if (address[10] || k == b)
+            settle[k] = raw + 1;
       if (is_command(cmd))
         void'(dram.apply(cmd, b, address, 2 * raw + phase));
       return errors;
