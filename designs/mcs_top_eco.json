@@ -65,19 +65,22 @@
       "build/eco/src/tb/mcs_tb_faw_check.sv",
       "build/eco/src/tb/mcs_tb_notice_check.sv",
       "build/eco/src/tb/mcs_tb_issue_check.sv",
+      "build/eco/src/tb/mcs_tb_refresh_rule.sv",
       "build/eco/src/tb/mcs_tb_phy.sv",
       "build/eco/src/tb/mcs_tb_req_driver.sv",
       "build/eco/src/tb/mcs_tb_ring_master.sv",
       "build/eco/src/tb/mcs_tb_faw_case.sv",
       "build/eco/src/tb/mcs_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/src/tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload +verilator+quiet",
       "+test=latency +verilator+quiet",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +verilator+quiet",
+      "+test=resets +start=both +verilator+rand+reset+2 +verilator+seed+7 +verilator+quiet",
       "+test=order +verilator+quiet",
       "+test=fit +verilator+quiet",
       "+test=owner +verilator+quiet",
@@ -85,9 +88,8 @@
       "+test=notice +verilator+quiet",
       "+test=init +verilator+quiet",
       "+test=refusals +verilator+quiet",
-      "+test=random +seed=1 +verilator+quiet",
-      "+test=random +seed=2 +verilator+quiet",
-      "+test=faw_backfill +verilator+quiet"
+      "+test=random +seed=1 +start=ring +verilator+rand+reset+2 +verilator+seed+11 +verilator+quiet",
+      "+test=random +seed=2 +start=core +verilator+rand+reset+2 +verilator+seed+12 +verilator+quiet"
     ]
   },
   "spec": "doc/specification.rst",

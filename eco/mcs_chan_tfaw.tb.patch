@@ -1,7 +1,7 @@
 diff -ruN a/model/mcs_model_pkg.sv b/model/mcs_model_pkg.sv
 --- a/model/mcs_model_pkg.sv
 +++ b/model/mcs_model_pkg.sv
-@@ -731,6 +731,85 @@
+@@ -731,6 +731,100 @@
    endclass
  
    // =========================================================================
@@ -23,29 +23,31 @@ diff -ruN a/model/mcs_model_pkg.sv b/model/mcs_model_pkg.sv
 +      this.part  = -1;
 +    endfunction
 +
++    function bit named();
++      return part >= 0 && window != null;
++    endfunction
++
 +    function bit backfill();
 +      return window.kind == KIND_IDLE || (window.kind == KIND_PARTITION && window.owner != part);
 +    endfunction
 +
 +    function string describe(longint next_clock);
 +      string who = "no request";
-+      if (part >= 0 && window != null)
++      if (named())
 +        who = $sformatf("P%0d %s", part, backfill() ? "backfill" : "owner");
 +      return $sformatf("W-%0d bank %0d %s", next_clock - clock, bank, who);
 +    endfunction
 +  endclass
 +
-+  // The next owner must get an ACT at the first DRAM clock W of its window.
-+  // An ACT at a counts against it when a + tFAW > W, and at most three may.
-+  // Only backfill ACTs of the ending window are held to this; owner ACTs,
-+  // and ACTs of windows that the rule did not cover, only count.
++  // The next owner's first ACT at DRAM clock W of its window. An ACT at a
++  // counts against it when a + tFAW > W, and one at W meets tFAW while at
++  // most three count.
 +  class mcs_faw_rule;
 +    mcs_window current;
 +    longint    next_clock;
 +    int        tfaw;
 +    mcs_act    counted [$];
-+    int        backfills;
-+    int        blocking;
++    mcs_act    newest;
 +
 +    static function bit applies(mcs_window current, mcs_window next);
 +      return !current.endless && next != null && !next.endless && next.kind == KIND_PARTITION;
@@ -57,22 +59,35 @@ diff -ruN a/model/mcs_model_pkg.sv b/model/mcs_model_pkg.sv
 +      this.tfaw       = tfaw;
 +    endfunction
 +
-+    // ACTs in issue order; each must name its window and request
++    // ACTs in issue order
 +    function void judge(mcs_act acts [$]);
 +      counted.delete();
-+      backfills = 0;
-+      blocking  = -1;
++      newest = null;
 +      foreach (acts[i])
-+        if (acts[i].clock < next_clock && acts[i].clock + tfaw > next_clock)
-+          counted.push_back(acts[i]);
-+      foreach (counted[k]) begin
-+        if (counted[k].window == null || counted[k].part < 0)
-+          continue;
-+        if (counted[k].backfill())
-+          backfills++;
-+        if (k >= 3 && blocking < 0 && counted[k].window == current && counted[k].backfill())
-+          blocking = k;
-+      end
++        if (acts[i].clock < next_clock) begin
++          newest = acts[i];
++          if (acts[i].clock + tfaw > next_clock)
++            counted.push_back(acts[i]);
++        end
++    endfunction
++
++    // The guarantee covers a change where the last ACT before W is a backfill ACT
++    function bit covered();
++      return newest != null && newest.named() && newest.backfill();
++    endfunction
++
++    function bit broken();
++      return covered() && counted.size() > 3;
++    endfunction
++
++    // Check of a backfill opening command in DFI cycle c. Cycle c - 1 counts
++    // as if it held an ACT, so only ACTs up to c - 2 are read.
++    function bit allows(mcs_act acts [$], longint cycle);
++      mcs_act earlier [$];
++      foreach (acts[i])
++        if (acts[i].cycle <= cycle - 2)
++          earlier.push_back(acts[i]);
++      return earlier.size() < 2 || earlier[earlier.size() - 2].clock + tfaw <= next_clock;
 +    endfunction
 +
 +    function string listing();
@@ -90,13 +105,14 @@ diff -ruN a/model/mcs_model_pkg.sv b/model/mcs_model_pkg.sv
 diff -ruN a/tb/mcs_tb.f b/tb/mcs_tb.f
 --- a/tb/mcs_tb.f
 +++ b/tb/mcs_tb.f
-@@ -2,9 +2,11 @@
+@@ -2,10 +2,12 @@
  tb/mcs_tb_scoreboard_pkg.sv
  tb/mcs_tb_dram_check.sv
  tb/mcs_tb_window_check.sv
 +tb/mcs_tb_faw_check.sv
  tb/mcs_tb_notice_check.sv
  tb/mcs_tb_issue_check.sv
+ tb/mcs_tb_refresh_rule.sv
  tb/mcs_tb_phy.sv
  tb/mcs_tb_req_driver.sv
  tb/mcs_tb_ring_master.sv
@@ -105,8 +121,8 @@ diff -ruN a/tb/mcs_tb.f b/tb/mcs_tb.f
 diff -ruN a/tb/mcs_tb.sv b/tb/mcs_tb.sv
 --- a/tb/mcs_tb.sv
 +++ b/tb/mcs_tb.sv
-@@ -238,6 +238,19 @@
-       .ntc_data  (ntc_data[16 * c +: 16])
+@@ -249,6 +249,19 @@
+       .cs_n    (dfi_cs_n[c])
      );
  
 +    mcs_tb_faw_check #(.CHANNEL(c)) u_faw (
@@ -125,7 +141,7 @@ diff -ruN a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      mcs_tb_phy #(.CHANNEL(c)) u_phy (
        .clk           (clk),
        .rst_n         (rst_n),
-@@ -248,6 +261,8 @@
+@@ -259,6 +272,8 @@
      );
    end
  
@@ -134,19 +150,18 @@ diff -ruN a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    // =========================================================================
    // Clocks and cycle count
    // =========================================================================
-@@ -2553,7 +2568,7 @@
- 
-     booted = 1;
-     if (!(test inside {"workload", "latency", "order", "fit", "owner", "windows", "notice", "init", "refusals",
--                       "random", "resets"})) begin
-+                       "random", "resets", "faw_backfill"})) begin
-       $display("BENCH FAIL unknown test %s", test);
-       $finish;
-     end
+@@ -1831,6 +1846,7 @@
+     // Owner row hit that replaces an entry of P7 in the first cycle of its window
+     for (int k = 0; k < 8; k++)
+       victim_at_change(k);
++    u_faw_case.run();
+     expected_completed = 300;
+     finish_test();
+   endtask
 diff -ruN a/tb/mcs_tb_faw_case.sv b/tb/mcs_tb_faw_case.sv
 --- a/tb/mcs_tb_faw_case.sv
 +++ b/tb/mcs_tb_faw_case.sv
-@@ -0,0 +1,180 @@
+@@ -0,0 +1,233 @@
 +// ===========================================================================
 +// mcs_tb_faw_case.sv
 +// Directed case: backfill ACTs before the next owner's window
@@ -158,179 +173,232 @@ diff -ruN a/tb/mcs_tb_faw_case.sv b/tb/mcs_tb_faw_case.sv
 +  import mcs_model_pkg::*;
 +  import mcs_tb_scoreboard_pkg::*;
 +
-+  // tFAW of 64 DRAM clocks, and of 48 within the guarantee's 49
-+  localparam bit [31:0] TIMING0      = 32'h120D_0505;
-+  localparam bit [31:0] TIMING1_WIDE = 32'h0305_4003;
-+  localparam bit [31:0] TIMING1      = 32'h0305_3003;
-+  localparam bit [31:0] TIMING2      = 32'h0004_0503;
++  // Short DRAM timings: tRCD 2, tRP 3, tRAS 8, tRC 11, tRRD 3, tFAW 44, tWR 3,
++  // tWTR 1, tRTP 2, CL 3, WL 2, so d = 12 and tFAW is at its limit d + 32
++  localparam bit [31:0] SHORT0 = 32'h0B08_0302;
++  localparam bit [31:0] SHORT1 = 32'h0103_2C03;
++  localparam bit [31:0] SHORT2 = 32'h0002_0302;
 +
-+  localparam int FILLS     = 6;
-+  localparam int NEXT_BANK = 7;
++  // Reset values with tFAW 49, the limit d + 32, or 46
++  localparam bit [31:0] RESET0   = 32'h120D_0505;
++  localparam bit [31:0] FAW_HOLD = 32'h0305_3103;
++  localparam bit [31:0] FAW_PASS = 32'h0305_2E03;
++  localparam bit [31:0] RESET2   = 32'h0004_0503;
 +
-+  int     rounds;
-+  longint owner_delay_max;
++  localparam int OWNER = 1;
++  localparam int NEXT  = 2;
++
++  int rounds;
 +
 +  // =========================================================================
-+  // One window change
++  // Timing registers
 +  // =========================================================================
 +
-+  // ACTs of channel c that count against an ACT at DRAM clock next_clock (absolute)
-+  function automatic void counting(int c, longint next_clock, output int count, output string listing);
-+    int tfaw = sb.timing[c].tfaw;
-+    count   = 0;
-+    listing = "";
++  function automatic bit [14:0] mode_register(bit [31:0] timing1, bit [31:0] timing2);
++    bit [2:0] recovery = timing1[23:16] - 1;
++    bit [2:0] latency  = timing2[15:8];
++    return {3'b000, recovery, 1'b0, 1'b0, latency, 1'b0, 3'b011};
++  endfunction
++
++  // A core reset first, because a disable stops the refresh interval without
++  // clearing it. Refresh is pushed out of the case.
++  task automatic restart(bit [31:0] timing0, bit [31:0] timing1, bit [31:0] timing2);
++    mcs_tb.drain(3000);
++    #(mcs_tb.period_ns / 4.0);
++    mcs_tb.rst_n = 1'b0;
++    #(mcs_tb.RESET_NS);
++    mcs_tb.rst_n = 1'b1;
++    mcs_tb.wait_core_up();
++    for (int c = 0; c < 4; c++) begin
++      mcs_tb.reg_write(c + 1, CH_TIMING0, timing0);
++      mcs_tb.reg_write(c + 1, CH_TIMING1, timing1);
++      mcs_tb.reg_write(c + 1, CH_TIMING2, timing2);
++      mcs_tb.reg_write(c + 1, CH_TIMING3, {8'h00, 16'hFFFF, 8'd91});
++    end
++    mcs_tb.reg_write(0, TOP_DRAM_WINDOW, mcs_tb.WINDOW_VALUE);
++    for (int c = 0; c < 4; c++) begin
++      mcs_tb.reg_write(c + 1, CH_CTRL, 32'h2);
++      mcs_tb.manual(c, CMD_PRE, 0, 15'h0400);
++      mcs_tb.manual(c, CMD_MRS, 0, mode_register(timing1, timing2));
++      mcs_tb.enable(c);
++    end
++  endtask
++
++  task automatic retime(bit [31:0] timing0, bit [31:0] timing1, bit [31:0] timing2);
++    mcs_tb.retime(timing0, timing1, timing2);
++    for (int c = 0; c < 4; c++)
++      mcs_tb.reg_write(c + 1, CH_MANUAL, mcs_tb.manual_value(CMD_MRS, 0, mode_register(timing1, timing2)));
++    for (int c = 0; c < 4; c++)
++      mcs_tb.wait_manual(c);
++  endtask
++
++  // =========================================================================
++  // Rounds
++  // =========================================================================
++
++  function automatic longint first_command(mcs_request r);
++    return sb.rel(r.burst0_raw);
++  endfunction
++
++  function automatic string acts_of(int c, mcs_window w);
++    string  text = "";
++    longint next_clock = 2 * (w.finish() + sb.base);
 +    for (int i = 0; i < sb.act_clocks[c].size(); i++) begin
 +      longint a = sb.act_clocks[c][i];
-+      if (a < next_clock && a + tfaw > next_clock) begin
-+        listing = {listing, (count == 0) ? "" : ", ", $sformatf("W-%0d", next_clock - a)};
-+        count++;
-+      end
++      if (a >= 2 * (w.start + sb.base) && a < next_clock)
++        text = {text, $sformatf(" W-%0d", next_clock - a)};
++    end
++    return text;
++  endfunction
++
++  // Every bank closed by a manual PRE all, then P0's window before P1's
++  // window of the given table entry
++  task automatic wait_hold(int entry);
++    mcs_window w;
++    mcs_tb.wait_window(KIND_MAINTENANCE, 0, 60);
++    for (int c = 0; c < 4; c++)
++      mcs_tb.reg_write(c + 1, CH_MANUAL, mcs_tb.manual_value(CMD_PRE, 0, 15'h0400));
++    for (int c = 0; c < 4; c++)
++      mcs_tb.wait_manual(c);
++    forever begin
++      mcs_tb.wait_window(KIND_PARTITION, 0, 60);
++      w = mcs_tb.window_now();
++      if (w.index == entry - 1)
++        return;
++      mcs_tb.wait_cycle(w.finish());
++    end
++  endtask
++
++  // Closed-bank writes of backfill partitions wait through P0's window, in
++  // which no one may backfill, and open at the start of P1's short window
++  task automatic released(bit [3:0] channels, int count, ref mcs_request sent [4][$]);
++    for (int c = 0; c < 4; c++)
++      if (channels[c])
++        for (int k = 0; k < count; k++)
++          sent[c].push_back(mcs_tb.send(4 + k, 1, c, k, 16'h0C00 + 16 * rounds + k, 16 * k));
++  endtask
++
++  // Requests before request held start in P1's window. Request held fits
++  // there but must wait for a later window.
++  function automatic void judge_released(int c, mcs_window w, int held, string label, mcs_request sent [$]);
++    $display("faw_backfill: %s, channel %0d, ACTs%s in %s", label, c, acts_of(c, w), w.describe());
++    foreach (sent[k]) begin
++      bit inside_window = sent[k].complete && first_command(sent[k]) < w.finish();
++      if (k < held && !inside_window)
++        sb.fail("faw_backfill", $sformatf("%s: %s did not start in %s", label, sent[k].describe(), w.describe()));
++      if (k == held && inside_window)
++        sb.fail("faw_backfill", $sformatf("%s: %s started in cycle %0d of %s, where the rule holds it", label,
++                                          sent[k].describe(), first_command(sent[k]), w.describe()));
 +    end
 +  endfunction
 +
-+  // Backfill requests to closed banks, or to banks open on another row, wait
-+  // in their bank windows through a window of P0, in which no one may
-+  // backfill. They open in the short window after it, whose whole length lies
-+  // within tFAW of its end. The next owner's row miss waits in bank 7.
-+  task automatic change(int c, int next_owner, bit write, bit conflict, int fills [$]);
-+    int         reach = conflict ? 1 : 2;
-+    mcs_window  hold;
-+    mcs_window  w;
-+    mcs_request next_miss;
-+    mcs_request sent [$];
-+    longint     next_clock;
-+    int         count;
-+    string      listing;
-+    longint     owner_act;
-+    int         row = 16'h0C00 + 16 * rounds;
++  // P4 opens bank 0 and P7 bank 7, and the next owner's row hit behind P7's
++  // read is held by the rule. The owner's row hit to bank 7 then finds the
++  // bank window full and evicts the held entry.
++  task automatic evicted(int c, output mcs_request sent [$]);
++    sent.push_back(mcs_tb.send(4, 1, c, 0, 16'h0D00 + 16 * rounds, 0));
++    sent.push_back(mcs_tb.send(7, 0, c, 7, 16'h0D08 + 16 * rounds, 0));
++    mcs_tb.cycles(12);
++    sent.push_back(mcs_tb.send(NEXT, 0, c, 7, 16'h0D08 + 16 * rounds, 10'h040));
++  endtask
 +
-+    // Every bank closed, then open on another row where asked
-+    mcs_tb.wait_window(KIND_MAINTENANCE, 0, 60);
-+    mcs_tb.manual(c, CMD_PRE, 0, 15'h0400);
-+    mcs_tb.wait_window(KIND_PARTITION, 0, 70);
-+    hold = mcs_tb.window_now();
-+    if (conflict) begin
-+      for (int k = 0; k < FILLS; k++)
-+        sent.push_back(mcs_tb.send(0, 0, c, k, row + k, 0));
-+      foreach (sent[i])
-+        mcs_tb.wait_done(sent[i], 400);
-+      sent.delete();
-+    end
-+    for (int k = 0; k < FILLS; k++)
-+      sent.push_back(mcs_tb.send(fills[k % fills.size()], write, c, k, row + k + 8 * conflict, 16 * k));
-+    next_miss = mcs_tb.send(next_owner, !write, c, NEXT_BANK, row + 15, 0);
-+    foreach (sent[i])
-+      mcs_tb.wait_done(sent[i], 1200);
-+    mcs_tb.wait_done(next_miss, 600);
-+    if (sb.rel(sent[0].accept_raw) + 12 > hold.finish())
-+      sb.fail("faw_backfill", $sformatf("channel %0d: backfill requests accepted too late for %s", c, hold.describe()));
++  function automatic void judge_evicted(int c, mcs_window w, mcs_request sent [$]);
++    $display("faw_backfill: eviction, channel %0d, ACTs%s in %s; P%0d row hit from cycle %0d, P%0d from %0d", c,
++             acts_of(c, w), w.describe(), OWNER, first_command(sent[3]), NEXT, first_command(sent[2]));
++    foreach (sent[k])
++      if (!sent[k].complete)
++        return;
++    if (first_command(sent[3]) >= w.finish())
++      sb.fail("faw_backfill", $sformatf("eviction: owner %s did not start in %s", sent[3].describe(), w.describe()));
++    if (first_command(sent[2]) < w.finish())
++      sb.fail("faw_backfill", $sformatf("eviction: held %s started in cycle %0d of %s", sent[2].describe(),
++                                        first_command(sent[2]), w.describe()));
++  endfunction
 +
-+    // The ACT at W must meet tFAW, and the case must have reached the rule
-+    w          = sb.schedule.find(hold.finish(), sb.now());
-+    next_clock = 2 * (w.finish() + sb.base);
-+    counting(c, next_clock, count, listing);
-+    owner_act = NEVER;
-+    foreach (sb.act_clocks[c][i])
-+      if (sb.act_clocks[c][i] >= next_clock && owner_act == NEVER)
-+        owner_act = sb.act_clocks[c][i];
-+    $display("faw_backfill: channel %0d %s%s after %s: ACTs %s before W, next owner's first ACT at W+%0d",
-+             c, write ? "writes" : "reads", conflict ? " to open banks" : "", hold.describe(), listing,
-+             owner_act - next_clock);
-+    if (count > 3)
-+      sb.fail("faw_backfill", $sformatf("channel %0d, end of %s: %0d ACTs (%s) count against tFAW %0d, so P%0d gets no ACT at W",
-+                                        c, w.describe(), count, listing, sb.timing[c].tfaw, next_owner));
-+    if (count < reach)
-+      sb.fail("faw_backfill", $sformatf("channel %0d, end of %s: %0d ACTs in the tFAW before W, %0d expected, the case did not reach the rule",
-+                                        c, w.describe(), count, reach));
-+    if (owner_act == NEVER)
-+      sb.fail("faw_backfill", $sformatf("channel %0d: no ACT after the end of %s", c, w.describe()));
-+    else if (!conflict && owner_act - next_clock > owner_delay_max)
-+      owner_delay_max = owner_act - next_clock;
++  task automatic settle_round(mcs_request sent [4][$], output mcs_window w, input mcs_window hold);
++    for (int c = 0; c < 4; c++)
++      foreach (sent[c][i])
++        mcs_tb.wait_done(sent[c][i], 1200);
++    w = sb.schedule.find(hold.finish(), sb.now());
 +    rounds++;
 +  endtask
 +
-+  function automatic void checker_seen(int c, int checked, int reached, int backfills);
-+    $display("faw_backfill: channel %0d checker judged %0d window changes, %0d with ACTs counting, %0d backfill ACTs among them",
-+             c, checked, reached, backfills);
-+    if (reached < rounds / 4 || backfills < rounds / 4)
-+      sb.fail("faw_backfill", $sformatf("channel %0d checker saw ACTs counting at %0d window changes only", c, reached));
++  // =========================================================================
++  // Case
++  // =========================================================================
++
++  function automatic void checker_seen(int c, int changes, int openings, int conflicts);
++    $display("faw_backfill: channel %0d checker judged %0d window changes, %0d backfill openings, %0d conflicts",
++             c, changes, openings, conflicts);
++    if (changes == 0 || openings == 0)
++      sb.fail("faw_backfill", $sformatf("channel %0d checker judged no window change or no backfill opening", c));
 +  endfunction
 +
-+  // =========================================================================
-+  // Test
-+  // =========================================================================
-+
 +  task automatic run();
-+    owner_delay_max = 0;
-+    rounds          = 0;
-+
-+    // Refresh is pushed out, so that the manual PRE all is the only one
-+    for (int c = 0; c < 4; c++) begin
-+      mcs_tb.reg_write(c + 1, CH_TIMING1, TIMING1_WIDE);
-+      mcs_tb.reg_write(c + 1, CH_TIMING3, {8'h00, 16'hFFFF, 8'd91});
-+    end
-+    mcs_tb.setup(4'hF, 0);
-+    mcs_tb.reg_write(0, TOP_CRIT, mcs_tb.crit_value('{0, 4, 4, 0, 1, 1, 1, 1}));
-+
-+    // P1's window of 30 cycles ends, P2's row miss waits for its own
-+    mcs_tb.load_table('{make_entry(0, KIND_PARTITION, 80, 0), make_entry(1, KIND_PARTITION, 30, 0),
-+                        make_entry(2, KIND_PARTITION, 80, 0), make_entry(0, KIND_MAINTENANCE, 100, 1)}, 1);
++    mcs_request sent [4][$];
++    mcs_window  hold;
++    mcs_window  w;
++    rounds = 0;
++    restart(SHORT0, SHORT1, SHORT2);
++    mcs_tb.reg_write(0, TOP_CRIT, mcs_tb.crit_value('{0, 4, 2, 0, 1, 1, 1, 1}));
++    mcs_tb.load_table('{make_entry(0, KIND_PARTITION, 80, 0), make_entry(OWNER, KIND_PARTITION, 24, 0),
++                        make_entry(NEXT, KIND_PARTITION, 80, 0), make_entry(0, KIND_MAINTENANCE, 100, 0),
++                        make_entry(0, KIND_PARTITION, 80, 0), make_entry(OWNER, KIND_PARTITION, 25, 0),
++                        make_entry(NEXT, KIND_PARTITION, 80, 0), make_entry(0, KIND_MAINTENANCE, 100, 1)}, 1);
 +    mcs_tb.start_table();
++
++    // Short timings: ACTs at W-46, W-43 and W-40, and the fourth would fit at W-18
++    wait_hold(1);
++    hold = mcs_tb.window_now();
++    released(4'hF, 4, sent);
++    settle_round(sent, w, hold);
 +    for (int c = 0; c < 4; c++)
-+      for (int k = 0; k < 3; k++)
-+        change(c, 2, k == 1, k == 2, '{4, 5, 6, 7});
++      judge_released(c, w, 3, "short timings", sent[c]);
 +
-+    // In an idle window the next owner's own requests are backfill as well
-+    mcs_tb.load_table('{make_entry(0, KIND_PARTITION, 80, 0), make_entry(0, KIND_IDLE, 30, 0),
-+                        make_entry(2, KIND_PARTITION, 80, 0), make_entry(0, KIND_MAINTENANCE, 100, 1)}, 1);
-+    mcs_tb.wait_swapped();
-+    for (int c = 0; c < 4; c++)
-+      change(c, 2, c % 2, c / 2, '{2, 4, 2, 5});
-+    $display("FIGURE faw_owner_act_delay %0d", owner_delay_max);
++    // Reset timings: ACTs at W-48 and W-45, so the third request is held at
++    // tFAW 49 and not at 46
++    retime(RESET0, FAW_HOLD, RESET2);
++    wait_hold(5);
++    hold = mcs_tb.window_now();
++    foreach (sent[c])
++      sent[c].delete();
++    released(4'h3, 3, sent);
++    evicted(2, sent[2]);
++    evicted(3, sent[3]);
++    mcs_tb.wait_cycle(hold.finish());
++    for (int c = 2; c < 4; c++)
++      sent[c].push_back(mcs_tb.send(OWNER, 1, c, 7, 16'h0D08 + 16 * rounds, 10'h080));
++    settle_round(sent, w, hold);
++    for (int c = 0; c < 2; c++)
++      judge_released(c, w, 2, "tFAW 49", sent[c]);
++    for (int c = 2; c < 4; c++)
++      judge_evicted(c, w, sent[c]);
 +
-+    // Within the guarantee, P1's window of 24 cycles
-+    mcs_tb.retime(TIMING0, TIMING1, TIMING2);
-+    mcs_tb.load_table('{make_entry(0, KIND_PARTITION, 80, 0), make_entry(1, KIND_PARTITION, 24, 0),
-+                        make_entry(2, KIND_PARTITION, 80, 0), make_entry(0, KIND_MAINTENANCE, 100, 1)}, 1);
-+    mcs_tb.wait_swapped();
-+    for (int c = 0; c < 4; c++)
-+      change(c, 2, c % 2, 0, '{4, 5, 6, 7});
++    retime(RESET0, FAW_PASS, RESET2);
++    wait_hold(5);
++    hold = mcs_tb.window_now();
++    foreach (sent[c])
++      sent[c].delete();
++    released(4'h3, 3, sent);
++    settle_round(sent, w, hold);
++    for (int c = 0; c < 2; c++)
++      judge_released(c, w, 3, "tFAW 46", sent[c]);
 +
-+    // Random backfill across window changes at tFAW 48, then 64
-+    mcs_tb.load_table('{make_entry(1, KIND_PARTITION, 40, 0), make_entry(2, KIND_PARTITION, 24, 0),
-+                        make_entry(0, KIND_IDLE, 30, 0), make_entry(1, KIND_PARTITION, 60, 0),
-+                        make_entry(0, KIND_MAINTENANCE, 100, 1)}, 1);
-+    mcs_tb.wait_swapped();
-+    mcs_tb.random_traffic(400, '{1, 2, 4, 5, 6, 7}, 3, 40);
-+    mcs_tb.drain(20000);
-+    mcs_tb.retime(TIMING0, TIMING1_WIDE, TIMING2);
-+    mcs_tb.random_traffic(400, '{1, 2, 4, 5, 6, 7}, 3, 40);
-+    mcs_tb.drain(20000);
-+
-+    // Each channel's checker judged changes with ACTs counting
-+    checker_seen(0, mcs_tb.g_channel[0].u_faw.checked, mcs_tb.g_channel[0].u_faw.reached,
-+                 mcs_tb.g_channel[0].u_faw.backfills);
-+    checker_seen(1, mcs_tb.g_channel[1].u_faw.checked, mcs_tb.g_channel[1].u_faw.reached,
-+                 mcs_tb.g_channel[1].u_faw.backfills);
-+    checker_seen(2, mcs_tb.g_channel[2].u_faw.checked, mcs_tb.g_channel[2].u_faw.reached,
-+                 mcs_tb.g_channel[2].u_faw.backfills);
-+    checker_seen(3, mcs_tb.g_channel[3].u_faw.checked, mcs_tb.g_channel[3].u_faw.reached,
-+                 mcs_tb.g_channel[3].u_faw.backfills);
-+    mcs_tb.expected_completed = 900;
-+    mcs_tb.finish_test();
++    checker_seen(0, mcs_tb.g_channel[0].u_faw.changes, mcs_tb.g_channel[0].u_faw.checked_openings,
++                 mcs_tb.g_channel[0].u_faw.conflicts);
++    checker_seen(1, mcs_tb.g_channel[1].u_faw.changes, mcs_tb.g_channel[1].u_faw.checked_openings,
++                 mcs_tb.g_channel[1].u_faw.conflicts);
++    checker_seen(2, mcs_tb.g_channel[2].u_faw.changes, mcs_tb.g_channel[2].u_faw.checked_openings,
++                 mcs_tb.g_channel[2].u_faw.conflicts);
++    checker_seen(3, mcs_tb.g_channel[3].u_faw.changes, mcs_tb.g_channel[3].u_faw.checked_openings,
++                 mcs_tb.g_channel[3].u_faw.conflicts);
 +  endtask
-+
-+  initial begin
-+    wait (mcs_tb.booted);
-+    if (mcs_tb.test == "faw_backfill")
-+      run();
-+  end
 +
 +endmodule
 diff -ruN a/tb/mcs_tb_faw_check.sv b/tb/mcs_tb_faw_check.sv
 --- a/tb/mcs_tb_faw_check.sv
 +++ b/tb/mcs_tb_faw_check.sv
-@@ -0,0 +1,137 @@
+@@ -0,0 +1,272 @@
 +// ===========================================================================
 +// mcs_tb_faw_check.sv
 +// Next owner's tFAW checker of one channel
@@ -355,27 +423,68 @@ diff -ruN a/tb/mcs_tb_faw_check.sv b/tb/mcs_tb_faw_check.sv
 +  import mcs_model_pkg::*;
 +  import mcs_tb_scoreboard_pkg::*;
 +
-+  string     name;
-+  mcs_act    acts [$];
-+  mcs_act    unnamed [8];
-+  int        resets_seen;
-+  longint    watch_cycle;
-+  int        checked;
-+  int        reached;
-+  int        backfills;
++  // A row command before a bank's next column, and whether it was a PRE
++  typedef struct {
++    longint cycle;
++    bit     precharge;
++  } row_step_t;
++
++  // The request that a first burst names, with the row commands before it
++  class opening;
++    bit [11:0] tag;
++    int        part;
++    longint    column_cycle;
++    row_step_t steps [$];
++    int        tfaw;
++  endclass
++
++  // A single-bank PRE and the first other row command before its bank's ACT
++  class precharge_gap;
++    longint cycle;
++    int     bank;
++    bit     closed;
++    string  intruder;
++  endclass
++
++  string        name;
++  mcs_act       acts [$];
++  mcs_act       unnamed [8];
++  row_step_t    steps [8][$];
++  opening       openings [$];
++  precharge_gap gaps [$];
++  int           resets_seen;
++  longint       watch_cycle;
++  int           changes;
++  int           covered;
++  int           checked_openings;
++  int           conflicts;
 +
 +  initial begin
 +    open_scoreboard();
-+    name        = $sformatf("faw%0d", CHANNEL);
-+    watch_cycle = 0;
-+    checked     = 0;
-+    reached     = 0;
-+    backfills   = 0;
++    name             = $sformatf("faw%0d", CHANNEL);
++    watch_cycle      = 0;
++    changes          = 0;
++    covered          = 0;
++    checked_openings = 0;
++    conflicts        = 0;
 +  end
 +
 +  // =========================================================================
-+  // ACTs and the requests that they open
++  // Commands
 +  // =========================================================================
++
++  function automatic void row_command(longint cycle, int b, bit precharge);
++    row_step_t step;
++    step.cycle     = cycle;
++    step.precharge = precharge;
++    steps[b].push_back(step);
++  endfunction
++
++  function automatic void other_row_command(longint cycle, int b, string what);
++    foreach (gaps[i])
++      if (!gaps[i].closed && gaps[i].bank != b && gaps[i].intruder == "")
++        gaps[i].intruder = $sformatf("%s bank %0d in cycle %0d", what, b, cycle);
++  endfunction
 +
 +  function automatic void sample();
 +    longint cycle = sb.now();
@@ -387,17 +496,48 @@ diff -ruN a/tb/mcs_tb_faw_check.sv b/tb/mcs_tb_faw_check.sv
 +          mcs_act a = new(2 * cycle + p, b);
 +          acts.push_back(a);
 +          unnamed[b] = a;
++          other_row_command(cycle, b, "ACT");
++          foreach (gaps[i])
++            if (!gaps[i].closed && gaps[i].bank == b)
++              gaps[i].closed = 1;
++          row_command(cycle, b, 0);
 +        end
 +        CMD_RD, CMD_WR: begin
 +          bit [11:0] tag = ntc_data[11:0];
-+          if (unnamed[b] != null && ntc_valid === 1'b1 && sb.by_tag.exists(tag))
-+            unnamed[b].part = sb.by_tag[tag].part;
++          if (ntc_valid === 1'b1 && sb.by_tag.exists(tag)) begin
++            if (unnamed[b] != null)
++              unnamed[b].part = sb.by_tag[tag].part;
++            if (ntc_data[13] == 1'b0) begin
++              opening o = new();
++              o.tag          = tag;
++              o.part         = sb.by_tag[tag].part;
++              o.column_cycle = cycle;
++              o.steps        = steps[b];
++              o.tfaw         = sb.timing[CHANNEL].tfaw;
++              openings.push_back(o);
++            end
++          end
 +          unnamed[b] = null;
++          steps[b].delete();
 +        end
 +        CMD_PRE:
-+          for (int k = 0; k < 8; k++)
-+            if (address[p][10] || k == b)
++          if (address[p][10]) begin
++            for (int k = 0; k < 8; k++) begin
 +              unnamed[k] = null;
++              steps[k].delete();
++            end
++          end else begin
++            precharge_gap g = new();
++            other_row_command(cycle, b, "PRE");
++            foreach (gaps[i])
++              if (!gaps[i].closed && gaps[i].bank == b)
++                gaps[i].closed = 1;
++            g.cycle = cycle;
++            g.bank  = b;
++            gaps.push_back(g);
++            unnamed[b] = null;
++            row_command(cycle, b, 1);
++          end
 +        default: ;
 +      endcase
 +    end
@@ -406,24 +546,79 @@ diff -ruN a/tb/mcs_tb_faw_check.sv b/tb/mcs_tb_faw_check.sv
 +  endfunction
 +
 +  // =========================================================================
++  // Openings and conflicts
++  // =========================================================================
++
++  // A PRE in a maintenance window is a manual command and opens no request
++  function automatic int judge_opening(opening o);
++    longint    cycle = o.column_cycle;
++    mcs_window w;
++    mcs_window next;
++    foreach (o.steps[k]) begin
++      mcs_window at = sb.schedule.find(o.steps[k].cycle, sb.now());
++      if (at == null)
++        return 0;
++      if (!o.steps[k].precharge || at.kind != KIND_MAINTENANCE) begin
++        cycle = o.steps[k].cycle;
++        break;
++      end
++    end
++    w = sb.schedule.find(cycle, sb.now());
++    if (w == null)
++      return 0;
++    if (w.endless)
++      return 1;
++    next = sb.schedule.find(w.finish(), sb.now());
++    if (next == null)
++      return 0;
++
++    if (cycle == w.start)
++      sb.fail(name, $sformatf("tag %03h of P%0d opened in cycle %0d, the first of %s", o.tag, o.part, cycle,
++                              w.describe()));
++    else if ((w.kind == KIND_IDLE || (w.kind == KIND_PARTITION && w.owner != o.part)) &&
++             mcs_faw_rule::applies(w, next)) begin
++      mcs_faw_rule rule = new(w, o.tfaw);
++      checked_openings++;
++      if (!rule.allows(acts, cycle))
++        sb.fail(name, $sformatf("backfill tag %03h of P%0d opened in cycle %0d of %s, P%0d next: the second-newest ACT up to cycle %0d leaves tFAW %0d after W = DRAM clock %0d",
++                                o.tag, o.part, cycle, w.describe(), next.owner, cycle - 2, o.tfaw, rule.next_clock));
++    end
++    return 1;
++  endfunction
++
++  function automatic int judge_gap(precharge_gap g);
++    mcs_window w = sb.schedule.find(g.cycle, sb.now());
++    if (w == null)
++      return 0;
++    if (w.kind == KIND_MAINTENANCE)
++      return 1;
++    if (!g.closed)
++      return 0;
++    conflicts++;
++    if (g.intruder != "")
++      sb.fail(name, $sformatf("%s between the PRE of bank %0d in cycle %0d and its ACT, in %s", g.intruder, g.bank,
++                              g.cycle, w.describe()));
++    return 1;
++  endfunction
++
++  // =========================================================================
 +  // Window changes
 +  // =========================================================================
 +
-+  function automatic void judge(mcs_window current, mcs_window next);
++  function automatic void judge_change(mcs_window current, mcs_window next);
 +    mcs_faw_rule rule = new(current, sb.timing[CHANNEL].tfaw);
 +    rule.judge(acts);
-+    checked++;
-+    if (rule.counted.size() > 0)
-+      reached++;
-+    backfills += rule.backfills;
++    changes++;
 +    foreach (rule.counted[k])
-+      if (rule.counted[k].window == null || rule.counted[k].part < 0)
++      if (!rule.counted[k].named())
 +        sb.fail(name, $sformatf("ACT at DRAM clock %0d, %0d before the end of %s, names no request",
 +                                rule.counted[k].clock, rule.next_clock - rule.counted[k].clock, current.describe()));
-+    if (rule.blocking >= 0)
-+      sb.fail(name, $sformatf("end of %s, P%0d next: %0d ACTs count against tFAW %0d at W = DRAM clock %0d (%s); the backfill ACT at W-%0d leaves P%0d no ACT at W",
++    if (rule.covered() && rule.counted.size() > 0)
++      covered++;
++    if (rule.broken())
++      sb.fail(name, $sformatf("end of %s, P%0d next: %0d ACTs count against tFAW %0d at W = DRAM clock %0d (%s), the last a backfill ACT, so P%0d gets no ACT at W",
 +                              current.describe(), next.owner, rule.counted.size(), rule.tfaw, rule.next_clock,
-+                              rule.listing(), rule.next_clock - rule.counted[rule.blocking].clock, next.owner));
++                              rule.listing(), next.owner));
 +  endfunction
 +
 +  function automatic void settle();
@@ -433,6 +628,10 @@ diff -ruN a/tb/mcs_tb_faw_check.sv b/tb/mcs_tb_faw_check.sv
 +        if (acts[i].window == null)
 +          break;
 +      end
++    while (openings.size() > 0 && judge_opening(openings[0]))
++      void'(openings.pop_front());
++    while (gaps.size() > 0 && judge_gap(gaps[0]))
++      void'(gaps.pop_front());
 +    while (watch_cycle <= sb.now()) begin
 +      mcs_window current = sb.schedule.find(watch_cycle, sb.now());
 +      mcs_window next;
@@ -448,7 +647,7 @@ diff -ruN a/tb/mcs_tb_faw_check.sv b/tb/mcs_tb_faw_check.sv
 +      if (next == null)
 +        return;
 +      if (mcs_faw_rule::applies(current, next))
-+        judge(current, next);
++        judge_change(current, next);
 +      watch_cycle = current.finish();
 +    end
 +  endfunction
@@ -457,8 +656,12 @@ diff -ruN a/tb/mcs_tb_faw_check.sv b/tb/mcs_tb_faw_check.sv
 +    if (resets_seen != sb.core_resets) begin
 +      resets_seen = sb.core_resets;
 +      acts.delete();
-+      for (int b = 0; b < 8; b++)
++      openings.delete();
++      gaps.delete();
++      for (int b = 0; b < 8; b++) begin
 +        unnamed[b] = null;
++        steps[b].delete();
++      end
 +      watch_cycle = 0;
 +    end
 +    if (sb.checking && rst_n && sb.core_up) begin
@@ -468,11 +671,3 @@ diff -ruN a/tb/mcs_tb_faw_check.sv b/tb/mcs_tb_faw_check.sv
 +  end
 +
 +endmodule
-diff -ruN a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt
-+++ b/tb/runs.txt
-@@ -10,3 +10,4 @@
- +test=refusals +verilator+quiet
- +test=random +seed=1 +verilator+quiet
- +test=random +seed=2 +verilator+quiet
-++test=faw_backfill +verilator+quiet
