@@ -37,15 +37,23 @@ Patch                       Files
                             ``rtl/mcs_chan_bank_timer.sv`` (``faw_second``
                             port), ``rtl/mcs_chan.sv`` (its wiring),
                             ``rtl/mcs_chan.f``
+``mcs_chan_tfaw.tb.patch``  ``tb/mcs_tb_faw_check.sv`` (new, the rule's
+                            checker on every run), ``tb/mcs_tb_faw_case.sv``
+                            (new, the directed case inside the ``windows``
+                            run), ``tb/mcs_tb.sv``, ``tb/mcs_tb.f``,
+                            ``model/mcs_model_pkg.sv`` (the rule in the
+                            reference model)
 ==========================  ====================================================
 
 3 Application
 =============
 
 The frozen RTL in ``rtl/`` stays as it is, so make can rebuild the frozen
-database. make applies the patches to a copy under ``build/eco``, in the
-order of the table, with ``patch -p1`` from the root of that copy. The copy
-holds ``rtl/``, ``tb/`` and ``model/``, so the testbench runs on the patched
-RTL with ``build/eco/tb/run_bench.sh``, and synthesis and the equivalence
-check read ``build/eco/rtl/mcs_chan.f``. A patch that does not apply cleanly
-stops the build.
+database. ``make eco-sources`` applies the patches to a copy under
+``build/eco/src``, the RTL patches first, with ``patch -p1`` from the root of
+that copy. The copy holds ``rtl/``, ``tb/`` and ``model/``. Synthesis and the
+equivalence check read its file list ``build/eco/src/mcs_chan.f``, and the
+sign-off configurations of the ECO read the design descriptions
+``designs/mcs_chan_eco.json`` and ``designs/mcs_top_eco.json``, which
+``scripts/design_json.py --eco`` writes from the copy. A patch that does not
+apply exactly stops the build.
