@@ -162,6 +162,12 @@ channel adds that clock itself (interface specification, section 8.1), so
 TIMING0 holds the part's own tRP. tREFI is written for the DRAM's case
 temperature.
 
+In the ECO release, the next window's owner keeps its first ACT under tFAW
+only while tFAW <= d + 32 and tRRD <= d, with d = tRCD + 8 + min(CL, WL) in
+DRAM clocks (interface specification, section 8.3). At the reset values d is
+17, so tFAW may be set up to 49 and tRRD up to 17. Software that needs larger
+values loses that guarantee, not DRAM legality.
+
 5 Slot table
 ============
 
@@ -313,10 +319,37 @@ SDC          ``func`` and ``shift`` constraints      ``func`` and ``shift``
 budgets      port budgets and outline                port budgets and outline
 ===========  ======================================  =========================
 
-The release is the ECO database, in which the partition carries the late rule
-on backfilled activates and the top's layout is merged again with it. Figures that rest on
-an abstract or on a typical-only SRAM model are marked as estimates in the
-run records.
+The release is the ECO database, in which the partition carries the late
+rule on backfilled activates and the top's layout is merged again with it.
+Figures that rest on an abstract or on a typical-only SRAM model are marked as
+estimates in the run records.
+
+Each view was checked as given in the following table. The run records name
+the runs.
+
+===========  ==================================================================
+View         Checked against
+===========  ==================================================================
+GDS          the kit's DRC deck without waivers and LVS against the final
+             netlist, by the sign-off command at each level; the TopMetal2
+             spacing and keep-out checks of the project
+LEF          the partition's ECO abstract is byte for byte the frozen one
+             (make fails otherwise); the top reads it in its own sign-off
+Liberty      written one corner to a session; the sign-off command's corners
+             check compares it with the layout's timing; flat timing reads
+             the netlists and parasitics instead
+netlist      equivalence with the RTL (the patched RTL after the ECO) by the
+             sign-off command and by the project's equivalence script; gate
+             simulation of every testbench run; scan shift through all 19
+             chains
+SPEF         extracted by the final stage; read by the sign-off timing checks
+             and by the project's flat timing across both levels
+SDC          the sign-off command's constraint checks (every endpoint
+             constrained, every constraint matching, exceptions with reasons)
+budgets      the partition's port budgets by the sign-off command at the
+             partition, and by flat timing across both levels and all four
+             partitions
+===========  ==================================================================
 
 10 Supply
 =========
