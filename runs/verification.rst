@@ -83,6 +83,8 @@ logic (75%). The tFAW burst of 11 clocks was added after run V5 and was seen
 to catch the tFAW mutant on a mutated copy of the RTL only. The conflicting
 write's fit mutant still survives, and why it does was not found. Three
 checks that never failed on any mutant were taken out again after run V5.
+That statement is not borne out by the history, in which no commit after the
+bench of run V5 removes a check.
 
 Run V6 drew the partition's own mutants (over the modules of ``mcs_chan``,
 tested in place) on the final bench. It caught 23 of 30 (76.7%, bar 85%),
@@ -93,6 +95,95 @@ condition of an uncorrectable entry. Run V7 is the top's function step of ``.ci/
 final bench. Its draw caught 29 of 30 over all modules (96.7%) and 15 of 20
 in control logic (75%), and the one survivor over all modules is the ring's
 reset flag.
+
+Run V8 drew the partition's mutants again after the bench gained an
+issue-order checker (``tb/mcs_tb_issue_check.sv``). At every DFI cycle it
+compares the command with the eligible set that the reference model keeps
+(``mcs_issue_model``) and with the order of the interface specification,
+section 8.2: started columns, the ACT of a started request, owner columns,
+owner row commands, backfill columns and backfill row commands, the oldest
+request of a bank first, and no idle cycle while a command may issue. The
+bench also gained directed cases for the loader's turns between partitions, a
+closed-bank request with room for a hit but not for its ACT, an eviction of an
+uncorrectable entry, and the ring's error window after a core reset on both
+sides of its bound (interface specification, section 5.3). Each new check was
+seen to fail on a mutated copy of the RTL, as the following table gives.
+
+========================================  ===================================
+Check                                     Fails on
+========================================  ===================================
+class order, started column first         draw mutant 19 (``class_top``)
+age of second bursts within a bank        draw mutant 97
+idle cycle while a request is eligible    draw mutants 18 and 23
+backfill held for the owner's row         copy without that hold
+no PRE or ACT while a column is owed      copy with ``bank_busy`` at 0
+loader turns between partitions           draw mutant 20 (``round_q[1]``)
+closed bank with room for a hit only      copy giving closed entries the hit
+                                          threshold
+ring error window after a core reset      copy with the synchronizer stuck
+========================================  ===================================
+
+Run V8 caught 27 of 30 over all modules (90%) and 15 of 20 in control logic
+(75%), in 10.5 minutes on four threads. Run V9 drew the top's mutants on the
+same bench and caught 30 of 30 and 15 of 20. Of the three survivors over all
+modules, two change no output, as follows, and the third is a loading
+latency that the specification leaves open.
+
+* Mutant 0 (``eligible[23]`` in the oldest-entry choice) acts only when
+  entries 6 and 7 of bank 3 both wait for the ACT of a started request. An
+  entry waits for its ACT only after its own PRE (``entry_need_act`` is set
+  from ``select_pre``). An opening PRE needs ``~bank_busy`` and
+  ``~any_need_act`` (``may_open`` in ``mcs_chan_selector.sv``), and
+  ``bank_busy`` is any valid, started entry of the bank. So once one entry of
+  the bank has started, the other cannot issue its PRE until the first is
+  freed, and an insertion or reset clears both flags.
+* Mutant 16 (``entry_closed[11]`` in the case item for a read hit) differs
+  from the RTL only in the state hit = 1 with closed = 1. Both flags are taken
+  in every cycle from the same bank state, ``entry_hit <= bank_open & row
+  match`` and ``entry_closed <= ~bank_open``, and reset to 0 and 1, so that
+  state never occurs.
+* Mutant 17 (``bank_freed`` of one bank stuck high) makes a waiting
+  partition read its queue again, which costs loader cycles and nothing else
+  at the ports. The interface specification gives no loading latency to hold
+  it to.
+
+Run V10 is the bench with the directed cases of the second review's gaps
+(``tb/mcs_tb_directed.svh``, run from every test's end) and the missed-refresh
+checker (``tb/mcs_tb_refresh_rule.sv``). Each check was seen to fail on an
+edit of a copy of the RTL, switched on by a plusarg, as the following table
+gives. The twelve runs took 27 to 35 s together on a loaded machine, against
+14 to 21 s before, and 282,942 simulated cycles against 209,509.
+
+==  ========================================  ================================
+N   Edit in the copy                          Check that failed
+==  ========================================  ================================
+1   ACT after PRE all at tRP + 2              M1 case, earliest ACT at tRP + 1
+3   same-address mark taken on a leaving      M3 case, second request 21
+    entry                                     cycles late
+4   started eviction victim not aborted       M4 case
+5   owner row command waits for backfill      M5 case, 36-cycle window
+6   tRP' taken as tRP in the fit threshold    fit, started one cycle short
+7   refresh threshold one clock short         fit, refresh one cycle short
+8   credit returned a cycle late              credit cycle check
+9   budget reloaded a cycle early             budget reload checks
+10  refresh interval one clock longer         init REF timing, REF reset sweep
+11  request level kept through a ring reset   ring-reset read sweep
+12  reset flag not checked after read data    core-reset read sweep
+13  ring node released one edge early         ring release, flits ignored
+==  ========================================  ================================
+
+Every fit threshold of the specification, section 6.2, was met at zero cycles
+to spare and held one cycle short, on four timing sets. At the reset values
+they are 20, 19, 27, 26, 34 and 33 DRAM clocks (11, 10, 14, 14, 18 and 17
+cycles). In 20-cycle owner windows 20 of 24 owner conflicts were carried to
+the next window, as row M5 of the design review expects, and in 36-cycle
+windows all were served.
+
+The fit run's short timing set first failed the issue-order checker with
+idle cycles in which a started column seemed legal. The bank takes no command
+in the cycle after its ACT or PRE, which binds where tRCD or tRP is 3 DRAM
+clocks or less. The interface specification, section 8.1, now states it and
+the reference model follows it.
 
 3 Coverage
 ==========
@@ -150,22 +241,36 @@ README.
 6 Known weaknesses
 ==================
 
-The following weaknesses of the verification were found and are not closed.
+The weaknesses of the verification that are known and not closed are the
+following.
 
-* Where the specification leaves an internal latency open, the bench
-  accepts a range: credit return from 2 cycles before to 6 after the
-  second burst's notice, budget reload from 12 cycles before to 8 after the
-  pass start, the swap arm from 12 cycles before to 6 after the last window
-  starts, and refresh debt within 4 DRAM clocks of the ENABLE write.
-* The check for a missed refresh fires only where a refresh plainly had
-  room in a maintenance window.
-* Flits in the first two ring cycles after the ring reset ends, which the
-  specification says are ignored, are not tested.
-* The core reset is swept over 12 points after a refresh but meets request
-  commands (ACT, WR) only once, in mid-traffic.
-* The Murphi models' counterexamples M2 to M5 of the design review have no
-  directed bench case yet.
-* The fit thresholds of the specification's section 6 were read from the
-  RTL, and no run measures them directly.
-* The IR drop of each level is taken with its grid fed along every supply
-  strap of its top layer, which shows the drop inside the level only.
+* The M2 case does not isolate its rule: at depth 2 the last-free-entry rule
+  already keeps a second backfill entry out of the bank, so a copy without
+  the hold for the owner's row passes it. The issue-order checker catches
+  that copy in the owner run instead.
+* The missed-refresh checker, the core-reset sweep's own checks and the
+  power-up order variants were never seen to fail on a mutated copy.
+* The ring-reset write sweep covers ring cycles 0 to 13 of an access, reads
+  0 to 21 and the core reset 0 to 47 of a read.
+* The swap arm is checked within a range (12 cycles early to 6 late), because
+  the cycle in which a ring write takes effect in the core cannot be seen at
+  the ports. The budget and refresh-debt checks of the random runs keep their
+  ranges for the same reason, while directed cases check the exact cycles.
+* The issue-order checker checks the opening classes only for requests that
+  a directed case has placed, since the loader's timing in general traffic
+  is not specified. The loader's turns are checked with two partitions.
+* The bench's refresh-debt model restarts its count at every enable, while
+  the design keeps the debt and the interval while ENABLE is 0. The
+  specification now states the design's behaviour, and the cases that change
+  timing after traffic reset the core first to stay clear of the difference.
+* The fit thresholds of refresh hold one DRAM clock more than DDR2 needs
+  with every bank closed (tRFC + 1), which the specification states.
+* Two design weaknesses were found and are listed, since the RTL is frozen.
+  A request checked in the first cycle of a pass is counted in neither
+  pass's budget, because the reload overwrites its take. A smaller tREFI
+  written after a long enabled time owes a burst of refreshes at once.
+* The ECO's directed case could not make the frozen design break the
+  guarantee within the limits of the interface specification, section 8.3.
+  It fails on the frozen design through the rule's own check.
+* The IR drop of the partitions at the top is fed at the middle of each of
+  their pins, and all four partitions take the activity of ``u_chan0``.
