@@ -8,7 +8,12 @@ foreach lef $env(KIT_LEFS) {
 }
 read_def $env(PICTURE_DEF)
 
-save_image -width 2000 \
+set width 2000
+if {[info exists env(PICTURE_WIDTH)]} {
+    set width $env(PICTURE_WIDTH)
+}
+
+save_image -width $width \
     -display_option {Misc/Instances/names true} \
     -display_option {Blockages/Placement true} \
     -display_option {Nets/Power false} \

@@ -158,6 +158,14 @@ $(TOP_PICTURE): $(TOP_FINAL_DEF) $(TOP_FLOW)/picture.tcl
 	    PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) $(TOP_FLOW)/picture.tcl)
 	@echo "picture: $@"
 
+# The README's small picture of the final top
+.PHONY: readme-picture
+readme-picture: $(TOP_FINAL_DEF) $(TOP_FLOW)/picture.tcl
+	@$(call run_logged,$(TOP_LOGS)/picture_readme.log,KIT_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< \
+	    PICTURE=doc/images/$(TOP).png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -threads $(THREADS) $(TOP_FLOW)/picture.tcl)
+	@echo "picture: doc/images/$(TOP).png"
+
 # Supply joins to the partitions and the table SRAMs, and the spacing of
 # wide TopMetal2 lines, on the routed database
 top-grid-check: $(TOP_FINAL)/$(TOP).odb
