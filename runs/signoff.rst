@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==================================
-Runs S1 to S4: sign-off runs
+Runs S1 to S13: sign-off runs
 ==================================
 
 1 Partition
@@ -128,3 +128,53 @@ fast corner. The partition's decks from run S2 now stand for its GDS, so the
 top's LVS passes. The levels check fails because run S2 is not a pass, and
 that stands in signoff/pending. The remaining checks of run S3 were not run
 again on run T5.
+
+3 IR drop from the feed points
+==============================
+
+Runs S2 and S3 fed each level's grid along every strap of its top supply
+layer, so they showed the drop inside a level only. The chip feeds the block
+at both ends of every TopMetal2 strap on the west and east edges (integration
+notes, section 10), and each partition takes its current where the top's
+TopMetal2 straps cross its TopMetal1 pins. ``scripts/supply_sources.py``
+writes those points from the final top into ``signoff/mcs_top.supply.toml``
+and ``signoff/mcs_chan.supply.toml``, and ``make check-supply`` holds the
+committed tables to the current layout. Runs S5 (partition, layout of run C7)
+and S6 (top, layout of run T5, with each partition drawing the power of its
+own run) checked power and IR drop alone. Their drops are given in the
+following table, at the typical corner in ``func`` mode.
+
+======  ===================  ==================  ===================
+Rail    Partition, S5        Top, S6             Sum
+======  ===================  ==================  ===================
+VDD     0.035% (0.42 mV)     0.333% (3.99 mV)    0.368% of 3%
+VSS     0.036% (0.43 mV)     0.325% (3.90 mV)    0.361% of 3%
+======  ===================  ==================  ===================
+
+The top's worst points are the supply pins of the two middle partitions, at
+the middle of the straps. The top's drop rose from 0.054% to 0.33% because
+the four partitions' 69 mW now flow through its straps. Both shares (2% and
+1%) are met with wide margins, so the grids were not changed. The sum adds
+the two levels' worst points, which lie at different places, so it is an
+upper bound.
+
+4 The ECO and the final layouts
+===============================
+
+Run S7 checked the ECO partition of run E4 in the logic, timing, layout and
+decks groups. All 23 checks passed: setup +0.264 ns and hold +0.078 ns,
+DRC and LVS clean, IR drop 0.036%, and the frozen check found the pins, pin
+order and outline unchanged, with 67 cells added and 125 nets routed again.
+Run S8 checked the top with the ECO partition (layout of run T6) in the same
+groups. Its 18 checks of logic, timing and layout passed, with setup
++1.222 ns and hold +0.020 ns. Power, IR drop, DRC and LVS could not run yet,
+because they read the ECO partition's whole run, which did not exist then.
+
+Run S9 was a whole run of the frozen partition on the bench of run V8. Every
+check passed but the record, because the bench's cycle counts had moved
+with the new cases. The mutant draw passed.
+
+The top of run T6 holds 8,229 cells, fewer than the 10,000 above which the
+sign-off command leaves the kit's extra DRC rules out of a top (``extra_rules
+= false``), so its DRC runs them. Their latch-up part takes well over an hour
+on this die.
