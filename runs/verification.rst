@@ -219,6 +219,26 @@ Flat timing gave setup slack of +0.292 ns and hold slack of +0.032 ns in
 ``func`` (slow and fast), and +5.791 ns and +0.032 ns in ``shift``. The worst
 paths of each clock are kept in flat_timing_excerpt.txt.
 
+Run F4 repeated the checks on the layouts of runs C7 and T6, and run F5 on
+the release, with the ECO partition of run E4 in all four places
+(``make signoff-checks-eco``). Both passed every check, and ``make
+check-supply`` found the committed feed points equal to those of the final
+top. Their flat timing is given in the following table, and the worst paths
+of run F5 are kept in flat_timing_excerpt.txt.
+
+==============================  ===================  ===================
+Mode and corner                 F4, before the ECO   F5, after the ECO
+==============================  ===================  ===================
+``func``, slow, setup and hold  +0.292, +0.117 ns    +0.254, +0.117 ns
+``func``, fast, setup and hold  +2.627, +0.018 ns    +2.627, +0.018 ns
+``shift``, slow                 +5.777, +0.117 ns    +5.777, +0.117 ns
+``shift``, fast                 +6.536, +0.018 ns    +6.536, +0.018 ns
+==============================  ===================  ===================
+
+The ECO's worst setup paths end at the ``entry_fill`` registers that the
+guard now drives. The worst hold paths are the table SRAMs' write data at the
+top, which run T6 left 0.014 ns thinner than run T5.
+
 5 Model checking
 ================
 
