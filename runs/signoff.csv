@@ -27,6 +27,35 @@ mcs_chan,setup_slack_ns,0.322399
 mcs_chan,synth_cells,19470
 mcs_chan,timed_endpoints,17452
 mcs_chan,wire_length_um,1.34434e+06
+mcs_chan_eco,bench_fit_cycles,27829
+mcs_chan_eco,bench_init_cycles,25563
+mcs_chan_eco,bench_latency_cycles,31167
+mcs_chan_eco,bench_notice_cycles,19320
+mcs_chan_eco,bench_order_cycles,12908
+mcs_chan_eco,bench_owner_cycles,34256
+mcs_chan_eco,bench_owner_hit_latency,8
+mcs_chan_eco,bench_owner_short_window_carried,19
+mcs_chan_eco,bench_random_cycles,13699
+mcs_chan_eco,bench_refusals_cycles,34156
+mcs_chan_eco,bench_resets_cycles,58449
+mcs_chan_eco,bench_row_hit_mbps,1100
+mcs_chan_eco,bench_sustained_bound_mbps,923.2
+mcs_chan_eco,bench_sustained_mbps,898.7
+mcs_chan_eco,bench_windows_cycles,32181
+mcs_chan_eco,bench_workload_cycles,9226
+mcs_chan_eco,cell_area_um2,394077
+mcs_chan_eco,changed_cells,67
+mcs_chan_eco,core_area_um2,1.12466e+06
+mcs_chan_eco,die_area_um2,1.17051e+06
+mcs_chan_eco,excepted_endpoints,0
+mcs_chan_eco,exceptions,2
+mcs_chan_eco,hold_slack_ns,0.077925
+mcs_chan_eco,period_ns,7.2727
+mcs_chan_eco,power_mw,17.1809
+mcs_chan_eco,setup_slack_ns,0.26398
+mcs_chan_eco,synth_cells,19552
+mcs_chan_eco,timed_endpoints,17452
+mcs_chan_eco,wire_length_um,1.34828e+06
 mcs_top,bench_fit_cycles,15341
 mcs_top,bench_init_cycles,23265
 mcs_top,bench_latency_cycles,10963
