@@ -340,17 +340,19 @@ following table. The ECO's testbench runs are those of the patched testbench
        the next owner (tFAW 14, and every ACT at least 17 DRAM clocks before
        W), so the rule never acts and no run exercised it. The text claimed
        a change of the eviction order at these values, which cannot occur.
-       The frozen design lets four ACTs count at W within the guarantee's
-       range only with shorter DRAM timings, for example tRCD 2, CL 3, WL 2,
-       tWTR 1, tRRD 3 and tFAW 44: ACTs at DRAM clocks 159, 166, 174 and 182
-       with W = 200.
+       By hand, shorter DRAM timings (tRCD 2, CL 3, WL 2, tWTR 1, tRRD 3,
+       tFAW 44) would let four ACTs count at W = 200, at DRAM clocks 159,
+       166, 174 and 182. The testbench could not build that schedule on the
+       frozen design, whose fit check sees owed columns two to three cycles
+       late: its closest schedule put three ACTs in the interval.
      - medium
      - The text states that the check holds nothing while tFAW <= d + tRRD
        (20 DRAM clocks at reset values), and the false sentence is removed.
        Directed cases program a larger tFAW, and shorter timings within the
-       guarantee.
-     - ``faw_backfill`` case of the patched testbench, window checker on
-       every run
+       guarantee. On the frozen design they fail the check of section 8.3,
+       not the guarantee.
+     - faw case in the ``windows`` run of the patched testbench, window
+       checker on every run
    * - A2
      - The guard clears the backfill flag of any entry in a held window,
        also of a conflict that has issued its PRE and still owes its ACT.
