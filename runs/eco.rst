@@ -135,3 +135,43 @@ The same case failed on the frozen RTL, where four ACTs counted against the
 next owner at W. The design check failed, because the patched bench had 13
 runs and the sign-off command allows 12. The case was then moved into an
 existing run (section 5).
+
+5 Test after the review
+=======================
+
+The design review of the ECO (design review, section 2) found that the rule
+never acts at the reset values of the timing registers and that the first
+case programmed a tFAW beyond the guarantee's limit. Run E6 is the reworked
+patched testbench. Its case runs inside the ``windows`` run, so the bench
+keeps twelve runs. It programs timings within the limits of the interface
+specification, section 8.3: short timings (tRCD 2, tRP 3, CL 3, WL 2, tWTR 1,
+tRRD 3, tFAW 44), a pair at the reset timings with tFAW 49 (a fitting
+backfill request must be held) and 46 (the same request must issue), and an
+owner request that evicts a held backfill entry. The window checker also
+asserts that no request opens in a window's first DFI cycle and that no
+other PRE or ACT falls between a conflict's PRE and its ACT. Each was seen
+to fail once on a copy of the patched RTL, as the following table gives.
+
+===================================  ==========================================
+Check                                Copy that failed it
+===================================  ==========================================
+no opening in a window's first       fit flags left at 1 in the window's last
+cycle                                cycle (``mcs_chan_slot_fit.sv``)
+nothing between PRE and ACT          ``any_need_act`` tied to 0
+                                     (``mcs_chan_selector.sv``)
+guarantee at W                       frozen RTL with tFAW 64, beyond the limit
+===================================  ==========================================
+
+On the patched RTL all twelve runs passed, in 26.7 s together. On the frozen
+RTL only ``windows`` failed, with 18 errors, for example the following.
+
+.. code-block:: text
+
+   [faw0] backfill tag 3a0 of P7 opened in cycle 5333 of ... [5318, 5342),
+   P2 next: the second-newest ACT up to cycle 5331 leaves tFAW 44 after
+   W = DRAM clock 10684
+
+Within the limits the frozen design never put four ACTs in the interval, so
+it fails the check of section 8.3 and not the guarantee. The whole sign-off
+runs of the ECO partition and of the top with it are runs S11, S13 and S14
+(signoff.rst).
