@@ -178,3 +178,44 @@ The top of run T6 holds 8,229 cells, fewer than the 10,000 above which the
 sign-off command leaves the kit's extra DRC rules out of a top (``extra_rules
 = false``), so its DRC runs them. Their latch-up part takes well over an hour
 on this die.
+
+5 Release runs
+==============
+
+Runs S10 and S11 are the whole runs of the partition before and after the
+ECO, on the layouts of runs C7 and E4 and the final bench (runs V10 and E6),
+both with ``--record``. Both end in SIGNOFF PASS. Their closing lines are the
+following.
+
+.. code-block:: text
+
+   S10  PASS  mutants      2 of 2 items passed, 4381 s
+        SIGNOFF PASS mcs_chan: 29 passed; not applicable: frozen, rebuilt,
+        levels, faults, record
+   S11  PASS  goals        2 of 2 items passed, 0 s
+        SIGNOFF PASS mcs_chan_eco: 30 passed; not applicable: rebuilt,
+        levels, faults, record
+
+Their main figures are given in the following table.
+
+=================================  ====================  ====================
+Figure                             S10, before the ECO   S11, after the ECO
+=================================  ====================  ====================
+setup slack, slow                  +0.322 ns             +0.264 ns
+hold slack, fast                   +0.078 ns             +0.078 ns
+placed cells                       23,891                23,958
+cells added, removed, resized      --                    67, 0, 0
+nets routed again                  --                    125
+power (workload run)               17.17 mW              17.18 mW
+static IR drop (feed points)       0.035%                0.035%
+DRC, LVS                           clean, clean          clean, clean
+lines, branches covered            99.75%, 99.37%        99.75%, 99.37%
+mutants, all and control           90.0%, 75.0%          90.0%, 75.0%
+frozen pins, pin order, outline    --                    unchanged
+=================================  ====================  ====================
+
+The mutant survivors over all modules were 0, 2 and 16 in run S10, and 0, 2
+and 17 in run S11, whose draw was made on the patched RTL. Survivors 0 and 16
+change no output (verification.rst, section 2). Survivor 2 (the
+same-address compare of entry 2 in the loader) and survivor 17 have no
+directed case yet.
