@@ -214,8 +214,8 @@ mutants, all and control           90.0%, 75.0%          90.0%, 75.0%
 frozen pins, pin order, outline    --                    unchanged
 =================================  ====================  ====================
 
-The mutant survivors over all modules were 0, 2 and 16 in run S10, and 0, 2
-and 17 in run S11, whose draw was made on the patched RTL. Survivors 0 and 16
-change no output (verification.rst, section 2). Survivor 2 (the
-same-address compare of entry 2 in the loader) and survivor 17 have no
-directed case yet.
+The mutant survivors over all modules were 0, 2 and 16 in run S10. Run S11
+drew on the patched RTL and numbers the same three mutations 0, 2 and 17.
+Two of them (0, and 16 of run S10) change no output (verification.rst,
+section 2). Survivor 2, the same-address compare of entry 2 in the loader,
+has no directed case yet.
