@@ -264,6 +264,8 @@ README.
 The weaknesses of the verification that are known and not closed are the
 following.
 
+* Mutant 2 of the partition's draw (the same-address compare of entry 2 in
+  the loader) survived runs S10 and S11 and has no directed case yet.
 * The M2 case does not isolate its rule: at depth 2 the last-free-entry rule
   already keeps a second backfill entry out of the bank, so a copy without
   the hold for the owner's row passes it. The issue-order checker catches
