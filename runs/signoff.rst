@@ -219,3 +219,13 @@ drew on the patched RTL and numbers the same three mutations 0, 2 and 17.
 Two of them (0, and 16 of run S10) change no output (verification.rst,
 section 2). Survivor 2, the same-address compare of entry 2 in the loader,
 has no directed case yet.
+
+Run S14 is the release run of the ECO partition (``signoff run
+signoff/mcs_chan_eco.toml --release``), whose bars leave nothing open and
+compare the figures with the record that run S11 wrote. It ends as follows.
+
+.. code-block:: text
+
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mcs_chan_eco: 31 passed; not applicable: rebuilt, levels,
+   faults
