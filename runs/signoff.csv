@@ -84,3 +84,32 @@ mcs_top,setup_slack_ns,0.598397
 mcs_top,synth_cells,5079
 mcs_top,timed_endpoints,8307
 mcs_top,wire_length_um,1.21797e+06
+mcs_top_eco,bench_fit_cycles,27829
+mcs_top_eco,bench_init_cycles,25563
+mcs_top_eco,bench_latency_cycles,31167
+mcs_top_eco,bench_notice_cycles,19320
+mcs_top_eco,bench_order_cycles,12908
+mcs_top_eco,bench_owner_cycles,34256
+mcs_top_eco,bench_owner_hit_latency,8
+mcs_top_eco,bench_owner_short_window_carried,19
+mcs_top_eco,bench_random_cycles,13699
+mcs_top_eco,bench_refusals_cycles,34156
+mcs_top_eco,bench_resets_cycles,58449
+mcs_top_eco,bench_row_hit_mbps,1100
+mcs_top_eco,bench_sustained_bound_mbps,923.2
+mcs_top_eco,bench_sustained_mbps,898.7
+mcs_top_eco,bench_windows_cycles,32181
+mcs_top_eco,bench_workload_cycles,9226
+mcs_top_eco,cell_area_um2,130635
+mcs_top_eco,core_area_um2,8.3568e+06
+mcs_top_eco,die_area_um2,8.5857e+06
+mcs_top_eco,excepted_endpoints,2528
+mcs_top_eco,exceptions,20
+mcs_top_eco,hold_slack_ns,0.019588
+mcs_top_eco,max_delays_ns,37
+mcs_top_eco,period_ns,7.2727
+mcs_top_eco,power_mw,75.9046
+mcs_top_eco,setup_slack_ns,1.22156
+mcs_top_eco,synth_cells,5079
+mcs_top_eco,timed_endpoints,8307
+mcs_top_eco,wire_length_um,1.19285e+06

@@ -229,3 +229,24 @@ compare the figures with the record that run S11 wrote. It ends as follows.
    PASS  record       31 of 31 items passed, 0 s
    SIGNOFF PASS mcs_chan_eco: 31 passed; not applicable: rebuilt, levels,
    faults
+
+Run S13 is the whole run of the top with the ECO partition in all four places
+(layout of run T6, ECO partition of run E4), with ``--record``. Its DRC ran
+the kit's extra rules, because the top holds fewer than 10,000 cells, and
+took 7,909 s. It ends as follows.
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1764 s
+   PASS  drc          3 of 3 items passed, 7909 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS mcs_top_eco: 30 passed; not applicable: frozen, rebuilt,
+   faults, record
+
+Its setup slack is +1.222 ns and its hold slack +0.020 ns, the static IR
+drop 0.330% (3.96 mV) from the feed points with each partition drawing the
+power of run S11, the power 75.9 mW, coverage 98.45% of lines and 98.40% of
+branches, and the mutant draw 96.7% over all modules and 75.0% in control
+logic. The levels check read run S11, and the block holds 81,134 cells over
+both levels by the command's count. Run S12, the same top with the frozen
+partition, had not ended when this record was written.
