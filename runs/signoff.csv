@@ -56,34 +56,35 @@ mcs_chan_eco,setup_slack_ns,0.26398
 mcs_chan_eco,synth_cells,19552
 mcs_chan_eco,timed_endpoints,17452
 mcs_chan_eco,wire_length_um,1.34828e+06
-mcs_top,bench_fit_cycles,15341
-mcs_top,bench_init_cycles,23265
-mcs_top,bench_latency_cycles,10963
-mcs_top,bench_notice_cycles,19304
-mcs_top,bench_order_cycles,7539
-mcs_top,bench_owner_cycles,11885
+mcs_top,bench_fit_cycles,27829
+mcs_top,bench_init_cycles,25563
+mcs_top,bench_latency_cycles,31167
+mcs_top,bench_notice_cycles,19320
+mcs_top,bench_order_cycles,12908
+mcs_top,bench_owner_cycles,34256
 mcs_top,bench_owner_hit_latency,8
-mcs_top,bench_random_cycles,8958
-mcs_top,bench_refusals_cycles,29215
-mcs_top,bench_resets_cycles,25801
+mcs_top,bench_owner_short_window_carried,19
+mcs_top,bench_random_cycles,13699
+mcs_top,bench_refusals_cycles,34156
+mcs_top,bench_resets_cycles,58449
 mcs_top,bench_row_hit_mbps,1100
 mcs_top,bench_sustained_bound_mbps,923.2
 mcs_top,bench_sustained_mbps,898.7
-mcs_top,bench_windows_cycles,16576
-mcs_top,bench_workload_cycles,9203
-mcs_top,cell_area_um2,148841
+mcs_top,bench_windows_cycles,22158
+mcs_top,bench_workload_cycles,9226
+mcs_top,cell_area_um2,130635
 mcs_top,core_area_um2,8.3568e+06
 mcs_top,die_area_um2,8.5857e+06
 mcs_top,excepted_endpoints,2528
 mcs_top,exceptions,20
-mcs_top,hold_slack_ns,0.037941
+mcs_top,hold_slack_ns,0.019588
 mcs_top,max_delays_ns,37
 mcs_top,period_ns,7.2727
-mcs_top,power_mw,7.32006
-mcs_top,setup_slack_ns,0.598397
+mcs_top,power_mw,75.8573
+mcs_top,setup_slack_ns,1.22156
 mcs_top,synth_cells,5079
 mcs_top,timed_endpoints,8307
-mcs_top,wire_length_um,1.21797e+06
+mcs_top,wire_length_um,1.19285e+06
 mcs_top_eco,bench_fit_cycles,27829
 mcs_top_eco,bench_init_cycles,25563
 mcs_top_eco,bench_latency_cycles,31167

@@ -249,4 +249,6 @@ power of run S11, the power 75.9 mW, coverage 98.45% of lines and 98.40% of
 branches, and the mutant draw 96.7% over all modules and 75.0% in control
 logic. The levels check read run S11, and the block holds 81,134 cells over
 both levels by the command's count. Run S12, the same top with the frozen
-partition, had not ended when this record was written.
+partition and ``--record``, also ends in SIGNOFF PASS (30 passed), with
+setup +1.222 ns, hold +0.020 ns, IR drop 0.329%, and mutants 96.7% and 80.0%,
+its levels check reading run S10.
