@@ -41,6 +41,11 @@ RAM_CORNER_fast := fast_1p32V_m55C
 ram_lib = $(SRAM_DIR)/lib/$(1)_$(RAM_CORNER_$(2)).lib
 ram_lef = $(SRAM_DIR)/lef/$(1).lef
 
+# Extraction: the kit's nominal rules, scaled for each corner
+KIT_RCX        := $(PLATFORM)/IHP_rcx_patterns.rules
+RCX_INPUTS     := $(KIT_RCX) flow/common/extract.tcl flow/common/extraction.tcl
+RCX_ENV        := EXTRACTION_CORNERS="$(CORNERS)" KIT_RCX=$(KIT_RCX)
+
 # A stamp file is rewritten only when the content of its inputs changes, so
 # a stage is redone for a changed input and never for a newer date.
 # $(call hash_inputs,FILES)
@@ -51,8 +56,7 @@ hash_inputs = mkdir -p $(@D) && sha256sum $(1) > $@.new && \
 TOOL_STAMP := build/tool_versions.txt
 $(TOOL_STAMP): FORCE
 	@mkdir -p $(@D)
-	@{ $(TOOL_VERSIONS); } > $@.new 2>&1
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(TOOL_VERSIONS); } > $@.$$$$ 2>&1; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # $(call run_logged,LOG,COMMAND): the log stays, its key lines are shown
 run_logged = mkdir -p $(dir $(1)) && \
@@ -123,7 +127,6 @@ $(eval $(call chan_stage,3_3_detail,$(CHAN_FLOW)/detail_place.tcl,$(CHAN_BUILD)/
 # From the clock tree on, the stages time the slow and fast corners together
 # and repair hold in shift mode too
 CHAN_SHIFT_SDC  := constraints/$(CHAN).shift.sdc
-CHAN_KIT_RCX    := $(PLATFORM)/IHP_rcx_patterns.rules
 CHAN_CORNER_ENV := TIMING_CORNERS="slow fast" KIT_LIBS_slow="$(CHAN_LIBS_slow)" KIT_LIBS_fast="$(CHAN_LIBS_fast)" \
                    SHIFT_SDC=$(CHAN_SHIFT_SDC)
 CHAN_CORNER_INPUTS := $(CHAN_SHIFT_SDC) $(CHAN_LIBS_fast)
@@ -136,7 +139,7 @@ $(eval $(call chan_stage,5_1_grt,$(CHAN_FLOW)/global_route.tcl,$(CHAN_BUILD)/4_1
 $(eval $(call chan_stage,5_2_drt,$(CHAN_FLOW)/detail_route.tcl,$(CHAN_BUILD)/5_1_grt.odb,$(CHAN_BUILD)/5_2_drt.odb,\
     $(CHAN_CORNER_INPUTS),$(CHAN_CORNER_ENV)))
 $(eval $(call chan_stage,6_final,$(CHAN_FLOW)/final.tcl,$(CHAN_BUILD)/5_2_drt.odb,$(CHAN_FINAL)/$(CHAN).odb,\
-    $(CHAN_CORNER_INPUTS) $(CHAN_KIT_RCX),$(CHAN_CORNER_ENV) KIT_RCX=$(CHAN_KIT_RCX)))
+    $(CHAN_CORNER_INPUTS) $(RCX_INPUTS),$(CHAN_CORNER_ENV) $(RCX_ENV)))
 
 # The stage that writes a database writes its DEF beside it
 $(CHAN_PLACED_DEF): $(CHAN_BUILD)/3_2_stitch.odb

@@ -648,6 +648,43 @@ synchronized request or acknowledge, two cycles later. Every other timing
 exception carries its reason in the constraint file, and one inside a single
 clock domain also needs a proof or a testbench assertion.
 
+11.1 Parasitic corners
+----------------------
+
+The kit ships one set of extraction rules at nominal geometry, and tables of
+the same form at its minimum and maximum geometry. Every corner is extracted
+from the nominal rules with OpenROAD's extractor, and resistance, coupling
+capacitance and ground capacitance are then scaled for the corner. The slow
+corner takes maximum RC and the fast corner minimum RC. The factors are the
+mean ratios of the kit's maximum and minimum tables to its nominal table,
+taken over every entry of a layer (``scripts/rc_corners.py``, whose output
+is the following table).
+
+==========  ======  ======  ======  ======  ======  ======
+Layer       slow R  slow Cg slow Cc fast R  fast Cg fast Cc
+==========  ======  ======  ======  ======  ======  ======
+Metal1       1.227   1.140   1.111   0.773   0.865   0.891
+Metal2       1.170   1.151   1.106   0.830   0.855   0.894
+Metal3       1.170   1.155   1.108   0.830   0.852   0.868
+Metal4       1.170   1.154   1.105   0.830   0.854   0.896
+Metal5       1.170   1.156   1.104   0.830   0.853   0.909
+TopMetal1    1.167   1.121   1.099   0.833   0.881   0.900
+TopMetal2    1.364   1.096   1.075   0.636   0.906   0.957
+Metal2-5     1.170   1.154   1.106   0.830   0.853   0.892
+==========  ======  ======  ======  ======  ======  ======
+
+The extractor scales every layer alike, so the flow takes the mean of Metal2
+to Metal5 (last row). These layers carry all of the partition's signal wire
+and 96% of the top's (1,146 of 1,193 mm in sign-off run S13). Metal1 carries
+only short runs, and TopMetal2 carries no signal.
+
+The sign-off command extracts the layout again by itself and scales only
+the capacitance, by 1.12 and 0.88. The hand-off parasitics are therefore
+slower than the sign-off timing at the slow corner and faster at the fast
+corner, which is the safe side for setup and for hold. The hand-off views,
+the partition's timing views and the project's flat timing all read the
+parasitics of this section.
+
 12 Sizing
 =========
 

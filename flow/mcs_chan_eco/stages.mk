@@ -107,7 +107,7 @@ $(eval $(call eco_stage,eco_1_place,$(ECO_FLOW)/place.tcl,$(ECO_FROZEN_DB),$(ECO
     $(ECO_GUARD_V) $(CHAN_FINAL_SPEF),GUARD_NETLIST=$(ECO_GUARD_V)))
 $(eval $(call eco_stage,eco_2_route,$(ECO_FLOW)/route.tcl,$(ECO_BUILD)/eco_1_place.odb,$(ECO_BUILD)/eco_2_route.odb))
 $(eval $(call eco_stage,eco_3_final,$(ECO_FLOW)/final.tcl,$(ECO_BUILD)/eco_2_route.odb,$(ECO_FINAL)/$(CHAN).odb,\
-    flow/mcs_chan/final.tcl $(CHAN_KIT_RCX),KIT_RCX=$(CHAN_KIT_RCX)))
+    flow/mcs_chan/final.tcl $(RCX_INPUTS),$(RCX_ENV)))
 
 ECO_FINAL_DEF   := $(ECO_FINAL)/$(CHAN).def
 ECO_FINAL_V     := $(ECO_FINAL)/$(CHAN).v

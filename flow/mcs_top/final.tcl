@@ -17,8 +17,6 @@ set final   [file dirname $env(STAGE_OUTPUT)]
 # ---------------------------------------------------------------------------
 # Layout views
 # ---------------------------------------------------------------------------
-# Extraction drops the router's patches from the database, so the database
-# and the DEF are written first.
 save_checkpoint $env(STAGE_OUTPUT)
 write_def     $final/$design.def
 write_verilog $final/$design.v
@@ -26,23 +24,14 @@ write_verilog $final/$design.v
 # ---------------------------------------------------------------------------
 # Parasitics by corner
 # ---------------------------------------------------------------------------
-extract_parasitics -ext_model_file $env(KIT_RCX)
-write_spef $final/${design}_nominal.spef
-
-set channel [open $final/${design}_nominal.spef]
-set nominal [read $channel]
-close $channel
-file delete $final/${design}_nominal.spef
-if {![regexp -line {^\*C_UNIT\s+([0-9.]+)\s+(\S+)} $nominal line unit_value unit_name]} {
-    error "no capacitance unit in the extracted parasitics"
+# OpenROAD's extractor, which sign-off uses too, runs one corner to a
+# session from the DEF, with the wire RC factors of each corner.
+foreach corner $env(EXTRACTION_CORNERS) {
+    set ::env(EXTRACT_DEF)    $final/$design.def
+    set ::env(EXTRACT_CORNER) $corner
+    set ::env(EXTRACT_SPEF)   $final/${design}_$corner.spef
+    exec openroad -exit -no_splash -threads $threads flow/common/extract.tcl >& $reports/extract_$corner.log
 }
-foreach {corner scale} $extraction_corners {
-    set unit [format "*C_UNIT %g %s" [expr {$unit_value * $scale}] $unit_name]
-    set channel [open $final/${design}_$corner.spef w]
-    puts -nonewline $channel [regsub -line {^\*C_UNIT\s.*$} $nominal $unit]
-    close $channel
-}
-unset nominal
 
 foreach corner $env(TIMING_CORNERS) {
     read_spef -corner $corner $final/${design}_$corner.spef

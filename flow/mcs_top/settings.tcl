@@ -145,13 +145,6 @@ set antenna_margin          10
 set filler_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ---------------------------------------------------------------------------
-# Final views
-# ---------------------------------------------------------------------------
-# The kit's extraction rules are nominal. Slow and fast take the spread of
-# its maximum and minimum rule sets on capacitance.
-set extraction_corners      {slow 1.12 typ 1.00 fast 0.88}
-
-# ---------------------------------------------------------------------------
 # Grid check
 # ---------------------------------------------------------------------------
 # TopMetal2 lines wider than the limit that run side by side for longer than

@@ -37,7 +37,6 @@ TOP_ENV = KIT_LEFS="$(TOP_LEFS)" KIT_LIBS="$(TOP_LIBS)" KIT_RC=$(KIT_RC) FUNC_SD
 # From the clock tree on, the stages time the slow and fast corners together
 # and repair hold in shift mode too
 TOP_SHIFT_SDC     := constraints/$(TOP).shift.sdc
-TOP_KIT_RCX       := $(PLATFORM)/IHP_rcx_patterns.rules
 top_corner_libs    = $(CELL_LIB_$(1)) $(call ram_lib,$(TABLE_RAM),$(1)) $(call top_chan_lib,$(1))
 TOP_CORNER_ENV    := TIMING_CORNERS="slow fast" KIT_LIBS_slow="$(call top_corner_libs,slow)" \
                      KIT_LIBS_fast="$(call top_corner_libs,fast)" SHIFT_SDC=$(TOP_SHIFT_SDC)
@@ -97,7 +96,7 @@ $(eval $(call top_stage,clock_tree,$(TOP_PLACED),,$(TOP_CORNER_INPUTS),$(TOP_COR
 $(eval $(call top_stage,global_route,$(TOP_BUILD)/clock_tree.odb,,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
 $(eval $(call top_stage,detail_route,$(TOP_BUILD)/global_route.odb,,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
 $(eval $(call top_stage,final,$(TOP_BUILD)/detail_route.odb,$(TOP_FINAL)/$(TOP).odb,\
-    $(TOP_CORNER_INPUTS) $(TOP_KIT_RCX),$(TOP_CORNER_ENV) KIT_RCX=$(TOP_KIT_RCX)))
+    $(TOP_CORNER_INPUTS) $(RCX_INPUTS),$(TOP_CORNER_ENV) $(RCX_ENV)))
 
 # The final stage writes its DEF, netlist and parasitics beside the database
 TOP_FINAL_DEF  := $(TOP_FINAL)/$(TOP).def
