@@ -295,6 +295,28 @@ Inputs are taken as driven by an ``sg13g2_buf_4``. Outputs are loaded with
 launched inside a partition and crosses the top without a register, so its
 3.75 ns covers the partition's clock-to-output and the route through the top.
 
+Every budget counts from the clock edge at one register of the block, the
+register whose clock arrival lies nearest the mean arrival of that clock at
+the block's registers (macros and clock gates left out). The hand-off
+constraints name its clock pin with ``-reference_pin``, one file for each
+mode and corner, because the register is chosen again at each corner. An
+input delay of 3.6 ns at the slow corner therefore means data valid 3.6 ns
+after the clock edge reaches that register, which is about 3.6 ns plus the
+mean arrival after the edge at the ``clk`` port. The mean arrivals of the
+release are given in the following table, from ``make handoff``.
+
+==========  ============  =========  =========  =========
+Level       Clock         Slow       Typical    Fast
+==========  ============  =========  =========  =========
+``mcs_top`` ``clk``       1.708 ns   1.051 ns   0.677 ns
+``mcs_top`` ``ring_clk``  0.796 ns   0.498 ns   0.327 ns
+partition   ``clk``       0.980 ns   0.607 ns   0.393 ns
+==========  ============  =========  =========  =========
+
+An integrator who needs plain numbers adds the mean arrival of the corner to
+each budget and drops the reference pin. The register nearest the mean lies
+within a few picoseconds of it, so the slack moves by that much.
+
 9 Hand-off views
 ================
 
@@ -315,12 +337,18 @@ netlist      final netlist with scan, with and       final netlist with scan,
 SPEF         extracted parasitics by corner          extracted parasitics by
                                                      corner
 SDC          ``func`` and ``shift`` constraints      ``func`` and ``shift``
-                                                     constraints
+             by corner                               constraints by corner
 budgets      port budgets and outline                port budgets and outline
 ===========  ======================================  =========================
 
 The release is the ECO database, in which the partition carries the late
 rule on backfilled activates and the top's layout is merged again with it.
+The files of one corner go together: for setup at the slow corner, for
+example, ``mcs_top.func.slow.sdc`` is read with ``mcs_top_slow.spef`` and
+the partitions' ``mcs_chan_slow.lib``, or with ``mcs_chan_slow.spef`` and
+the partition's netlist for flat timing. Setup is judged at the slow
+corner and hold at the slow and the fast corner, as the specification,
+section 11, states. The typical files serve power and clock slew.
 Figures that rest on an abstract or on a typical-only SRAM model are marked as
 estimates in the run records.
 
@@ -335,17 +363,29 @@ GDS          the kit's DRC deck without waivers and LVS against the final
              spacing and keep-out checks of the project
 LEF          the partition's ECO abstract is byte for byte the frozen one
              (make fails otherwise); the top reads it in its own sign-off
-Liberty      written one corner to a session; the sign-off command's corners
-             check compares it with the layout's timing; flat timing reads
-             the netlists and parasitics instead
+Liberty      written one corner to a session from the hand-off SPEF; the
+             top's sign-off times the partitions by these views, and its
+             corners check holds each file to its corner. The views are
+             not compared with the partition's own timing by any check;
+             flat timing reads the netlists and parasitics instead.
 netlist      equivalence with the RTL (the patched RTL after the ECO) by the
              sign-off command and by the project's equivalence script; gate
              simulation of every testbench run; scan shift through all 19
              chains
-SPEF         extracted by the final stage; read by the sign-off timing checks
-             and by the project's flat timing across both levels
-SDC          the sign-off command's constraint checks (every endpoint
-             constrained, every constraint matching, exceptions with reasons)
+SPEF         extracted by corner from the final DEF with OpenROAD's
+             extractor and the RC factors of the specification, section
+             11.1; the timing views are characterized on it and the
+             project's flat timing reads it. The sign-off command extracts
+             the layout afresh and reads none of these files.
+SDC          read in OpenSTA with the final netlist of its level, with the
+             sign-off command's installation hidden, by ``make
+             check-handoff``. With the sign-off run's own parasitics the
+             worst setup and hold slack of each mode and corner lie within
+             10 ps of the run's, and with the hand-off SPEF within 2% of
+             the core clock period. The source constraints, which the
+             flow and the sign-off command read, passed its constraint
+             checks (every endpoint constrained, every constraint
+             matching, exceptions with reasons).
 budgets      the partition's port budgets by the sign-off command at the
              partition, and by flat timing across both levels and all four
              partitions

@@ -231,9 +231,10 @@ signoff-checks-eco:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Both levels are built to GDS, then the ECO on the routed partition and the
-# top's GDS with it. The sign-off command judges each level whole before and
-# after the ECO, and the own checks follow on both. The judging steps all
+# Both levels are built to GDS, then the ECO on the routed partition, the
+# top's GDS with it and the hand-off views. The sign-off command judges each
+# level whole before and after the ECO, the own checks follow on both, and
+# the hand-off constraints are timed against the runs. The judging steps all
 # run even after a failure, so one run lists all that is missing. The
 # command exits 0 on OPEN too, so its verdicts are read from the last line
 # of each run.
@@ -248,13 +249,14 @@ signoff:
 	    echo "signoff: $(TOP) has no $(TOP_LAYOUT) yet and is checked on its placed database"; \
 	    $(MAKE) --no-print-directory place-$(TOP); \
 	fi
-	@$(MAKE) --no-print-directory signoff-eco
-	@$(MAKE) --no-print-directory -k signoff-levels signoff-checks signoff-checks-eco
-	@if grep -vqx 'SIGNOFF PASS' $(CHECKS)/verdicts.txt; then \
-	    echo "signoff: open, the misses stand in signoff/pending"; \
-	else \
-	    echo "signoff: every level passes before and after the ECO, and every own check passes"; \
-	fi
+	@$(MAKE) --no-print-directory signoff-eco handoff
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-levels signoff-checks signoff-checks-eco || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
+	if [ $$status -ne 0 ]; then \
+	    echo "signoff: open, the misses stand in signoff/pending"; exit 1; \
+	fi; \
+	echo "signoff: every level passes before and after the ECO, and every own check passes"
 
 # The ECO's layout, the top's GDS with it, the descriptions of the patched
 # design and the proof of the ECO netlist against the patched RTL
@@ -263,28 +265,85 @@ signoff-eco:
 	@$(PYTHON_EXE) scripts/design_json.py --check --eco
 	@$(MAKE) --no-print-directory equiv-$(ECO)
 
+# The top's run reads its partition's run, so each level runs after its
+# partition: the frozen chain and the ECO chain go side by side.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHAINS := "$(CHAN) $(TOP)" "$(ECO) $(TOP)_eco"
+
 signoff-levels:
 	@mkdir -p $(CHECKS) && rm -f $(CHECKS)/verdicts.txt
-	@failed=0; \
-	for level in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$level.toml > $(CHECKS)/signoff_$$level.log 2>&1 || failed=$$((failed + 1)); \
-	    tail -n 1 $(CHECKS)/signoff_$$level.log >> $(CHECKS)/verdicts.txt; \
-	    echo "signoff: $$level: $$(tail -n 1 $(CHECKS)/signoff_$$level.log)"; \
+	@for chain in $(SIGNOFF_CHAINS); do \
+	    ( for level in $$chain; do \
+	          start=$$SECONDS; \
+	          signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_$$level.log 2>&1; \
+	          echo "signoff: $$level: $$(tail -n 1 $(CHECKS)/signoff_$$level.log) in $$((SECONDS - start)) s"; \
+	      done ) & \
 	done; \
-	exit $$failed
+	wait
+	@for level in $(SIGNOFF_CONFIGS); do tail -n 1 $(CHECKS)/signoff_$$level.log >> $(CHECKS)/verdicts.txt; done
+	@! grep -vqx 'SIGNOFF PASS' $(CHECKS)/verdicts.txt
 
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
+HANDOFF        := build/handoff
+HANDOFF_BUDGETS := doc/budgets.rst
+HANDOFF_MODES  := func shift
+HANDOFF_SDC    := build/handoff_sdc
+
+# Constraints by mode and corner, in which the port budgets count from the
+# register that the budget procedure chooses on the final layout, so that
+# they read in any timer
+HANDOFF_SDC_$(CHAN) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+                           $(HANDOFF_SDC)/$(CHAN)/$(CHAN).$(mode).$(corner).sdc))
+HANDOFF_SDC_$(TOP)  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+                           $(HANDOFF_SDC)/$(TOP)/$(TOP).$(mode).$(corner).sdc))
+
+sdc_mode   = $(word 2,$(subst ., ,$(basename $(notdir $(1)))))
+sdc_corner = $(word 3,$(subst ., ,$(basename $(notdir $(1)))))
+
+$(HANDOFF_SDC)/$(CHAN)/%.sdc: $(ECO_FINAL)/$(CHAN).odb $(ECO_FINAL_SPEF) scripts/handoff_sdc.tcl \
+                              constraints/$(CHAN).func.sdc constraints/$(CHAN).shift.sdc
+	@mkdir -p $(@D)
+	@$(call run_logged,$(basename $@).log,KIT_LIBS="$(CHAN_LIBS_$(call sdc_corner,$@))" KIT_RC=$(KIT_RC) \
+	    STAGE_INPUT=$< HANDOFF_SPEF=$(ECO_FINAL)/$(CHAN)_$(call sdc_corner,$@).spef \
+	    HANDOFF_SDC=constraints/$(CHAN).$(call sdc_mode,$@).sdc HANDOFF_CORNER=$(call sdc_corner,$@) HANDOFF_OUT=$@ \
+	    $(call layout,scripts/handoff_sdc.tcl))
+
+$(HANDOFF_SDC)/$(TOP)/%.sdc: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL_SPEF) $(ECO_VIEW_LIBS) scripts/handoff_sdc.tcl \
+                             constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+	@mkdir -p $(@D)
+	@$(call run_logged,$(basename $@).log,KIT_LIBS="$(call eco_top_libs,$(call sdc_corner,$@))" KIT_RC=$(KIT_RC) \
+	    STAGE_INPUT=$< HANDOFF_SPEF=$(TOP_FINAL)/$(TOP)_$(call sdc_corner,$@).spef \
+	    HANDOFF_SDC=constraints/$(TOP).$(call sdc_mode,$@).sdc HANDOFF_CORNER=$(call sdc_corner,$@) HANDOFF_OUT=$@ \
+	    $(call layout,scripts/handoff_sdc.tcl))
+
 # The release is the ECO database: the partition's views come from the ECO
 # and the top's GDS holds it in all four places. The top's own layout and
 # parasitics are the frozen ones.
-HANDOFF        := build/handoff
-HANDOFF_BUDGETS := doc/budgets.rst
 HANDOFF_$(CHAN) = $(ECO_GDS) $(ECO_LEF) $(ECO_VIEW_LIBS) $(ECO_FINAL_V) $(ECO_POWER_V) $(ECO_FINAL_SPEF) \
-                  $(CHAN_SDC) $(CHAN_SHIFT_SDC) $(HANDOFF_BUDGETS)
+                  $(HANDOFF_SDC_$(CHAN)) $(HANDOFF_BUDGETS)
 HANDOFF_$(TOP)  = $(ECO_TOP_GDS) $(ECO_TOP_LEF) $(ECO_TOP_LIBS) $(TOP_FINAL)/$(TOP).v $(ECO_TOP_POWER_V) \
-                  $(TOP_FINAL_SPEF) constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_BUDGETS)
+                  $(TOP_FINAL_SPEF) $(HANDOFF_SDC_$(TOP)) $(HANDOFF_BUDGETS)
+
+# Each hand-off constraint file, read in a plain timer with the final
+# netlist of its level and either parasitics, must give the worst slack of
+# the level's sign-off run by mode and corner
+HANDOFF_CHECKS := build/checks_handoff
+corner_lib_options = $(foreach corner,$(CORNERS),--libs "$(corner):$(call $(1),$(corner))")
+chan_handoff_libs = $(CHAN_LIBS_$(1))
+
+.PHONY: check-handoff
+check-handoff: $(HANDOFF_SDC_$(CHAN)) $(HANDOFF_SDC_$(TOP))
+	@$(PYTHON_EXE) scripts/handoff_check.py --level $(CHAN) --out $(HANDOFF_CHECKS)/$(CHAN) \
+	    --report build/signoff/$(ECO)/report.json --netlist $(ECO_FINAL_V) $(call corner_lib_options,chan_handoff_libs) \
+	    --spef '$(ECO_FINAL)/$(CHAN)_{corner}.spef' --signoff-spef 'build/signoff/$(ECO)/parasitics/{corner_name}.spef' \
+	    --sdc '$(HANDOFF_SDC)/$(CHAN)/$(CHAN).{mode}.{corner}.sdc'
+	@$(PYTHON_EXE) scripts/handoff_check.py --level $(TOP) --out $(HANDOFF_CHECKS)/$(TOP) \
+	    --report build/signoff/$(TOP)_eco/report.json --netlist $(TOP_FINAL)/$(TOP).v $(call corner_lib_options,eco_top_libs) \
+	    --spef '$(TOP_FINAL)/$(TOP)_{corner}.spef' --signoff-spef 'build/signoff/$(TOP)_eco/parasitics/{corner_name}.spef' \
+	    --sdc '$(HANDOFF_SDC)/$(TOP)/$(TOP).{mode}.{corner}.sdc'
 
 .PHONY: handoff
 handoff: $(HANDOFF_$(CHAN)) $(HANDOFF_$(TOP))
