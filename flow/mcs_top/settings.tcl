@@ -114,8 +114,10 @@ set reset_inverter          sg13g2_inv_2
 set fanout_tree_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set fanout_tree_size        8
 
-# The table SRAMs' inputs need more hold than the corner's own estimate shows
-set hold_margin             0.10
+# The table SRAMs' inputs need more hold than the corner's own estimate
+# shows: their write data lost 0.10 ns of hold from the global-route
+# estimate to the extracted fast corner.
+set hold_margin             0.15
 set setup_margin            0.0
 
 # ---------------------------------------------------------------------------
