@@ -52,6 +52,7 @@
       "tb/mcs_tb_notice_check.sv",
       "tb/mcs_tb_issue_check.sv",
       "tb/mcs_tb_refresh_rule.sv",
+      "tb/mcs_tb_budget_check.sv",
       "tb/mcs_tb_phy.sv",
       "tb/mcs_tb_req_driver.sv",
       "tb/mcs_tb_ring_master.sv",

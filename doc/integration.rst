@@ -237,6 +237,33 @@ reaches 8 the channel forces a refresh in whatever window runs, takes that
 time from the owner and sets STATUS bit 2. Software should treat that bit as a
 fault of the table.
 
+The timing registers are written only while the channel is disabled
+(interface specification, section 6.2). Disabling the channel does not clear
+the time counted towards the next refresh, which holds its value until
+ENABLE is set again, and only a core reset clears it. A smaller tREFI then
+owes the time already counted at once, at one refresh a cycle from the
+enable (interface specification, section 8.5). The count is always below the
+tREFI that it was counted under, so a change from T to T' on a running
+channel follows these steps and forces no refresh:
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     Clear CTRL.ENABLE. Queued requests wait, and refreshes already owed are
+      still issued in maintenance windows.
+2     Read the refresh debt d from STATUS bits 11 to 8.
+3     Check that d + floor((T - 1) / (T' - 2)) <= 7. If not, lower tREFI in
+      smaller steps, or wait until maintenance windows have served the debt
+      and read it again.
+4     Write TIMING3 with T' and set CTRL.ENABLE.
+====  ==========================================================================
+
+A larger tREFI owes at most one refresh at once, the one whose time has
+come. A smaller one owes at most one while T' >= T / 2 + 2, so at the reset
+value of 2,145 tREFI may be lowered to 1,075 in one step whenever the debt
+reads 6 or less. The table must also serve the new rate (the rule above on
+stretches between maintenance windows).
+
 7 Ring, clocks and resets
 =========================
 

@@ -210,13 +210,20 @@ request, in acceptance order, however deep its pipeline is. Partitions do
 not affect each other.
 
 Budgets. Each partition has a budget of requests per pass of the slot
-table (BUDGET register). An accepted request decrements the remaining
-budget. The remaining budget is reloaded from BUDGET in the first cycle S_0
-of every pass (section 7.2). A request checked in cycle S_0 + 1 or later is
-checked against the new budget, and one checked in S_0 or earlier against
-the old one. A request checked in S_0 itself is not counted in the new
-pass. Before the table runs the remaining budget is the reset value of
-BUDGET.
+table (BUDGET register). A forwarded request decrements the remaining
+budget. The remaining budget is reloaded from BUDGET in the first cycle S_k
+of every pass k (section 7.2). A request checked in cycle S_k + 1 or later is
+checked against the new budget, and one checked in S_k or earlier against
+the old one. A request checked in S_k itself is forwarded only while the old
+pass has budget left, and the reload then overwrites its decrement.
+
+The budget therefore bounds each partition as follows: of the requests
+checked in cycles S_k + 1 to S_(k+1), which are those accepted in cycles S_k
+to S_(k+1) - 1, at most B_k are forwarded, where B_k is the value that
+BUDGET holds in cycle S_k. The bound is exact and is reached when the
+partition sends enough requests. A BUDGET write that takes effect after
+S_k applies from the next pass. Before the table runs, and after a core
+reset until the first pass starts, the bound is the reset value of BUDGET.
 
 Credits. The top keeps one credit counter for each partition and channel
 (32 counters, 0 to 32, reset value 32). A forwarded request takes one; a
@@ -650,9 +657,18 @@ tRFC end inside the window (specification, section 6.4). A refresh owed
 when a maintenance window starts in cycle S issues its first command in
 cycle S + 1, or as soon after as the banks' timing allows. If the debt
 reaches 8, a refresh is forced in whatever window runs, and STATUS bit 2 is
-set. While ENABLE is 0 the debt and the time counted towards the next
-refresh hold their values, so a tREFI written smaller than that time owes
-at once the refreshes of the time already counted.
+set. The debt saturates at 15.
+
+The channel counts the time towards the next refresh in DRAM clocks, two
+in every cycle in which ENABLE is 1, and adds one to the debt in every
+cycle in which the count plus 2 reaches tREFI, subtracting tREFI. Only a
+core reset clears the count. While ENABLE is 0 the debt and the count hold
+their values. A tREFI of T written while the count stands at c therefore
+raises the debt by floor(c / (T - 2)), one in each cycle from the first
+enabled cycle after the write. With debt d and no other refresh, a debt of
+8 is reached in cycle e + 8 - d of the enable e, and the forced REF with
+every bank closed follows in DFI cycle e + 10 - d. The count never exceeds
+the tREFI it was counted under less 1.
 
 A write of MANUAL queues one command. A write while a command is
 pending is ignored and sets STATUS bit 4. It issues in a maintenance window,

@@ -185,6 +185,56 @@ in the cycle after its ACT or PRE, which binds where tRCD or tRP is 3 DRAM
 clocks or less. The interface specification, section 8.1, now states it and
 the reference model follows it.
 
+Run V12 is the bench with the budget checker (``tb/mcs_tb_budget_check.sv``)
+and two directed cases. The checker watches the request link in every run.
+It takes a request as forwarded when no nack with its tag follows two cycles
+after its acceptance, and counts the forwarded requests of each partition
+that were accepted in cycles S_k to S_(k+1) - 1, with the pass starts S_k of
+the bench's window schedule. It fails when a count passes the value that
+BUDGET held in cycle S_k (interface specification, section 4.2). The refusals
+run gained a case in which a partition with one request of its budget left
+sends three requests checked in cycles S + 1 to S + 3 of the next pass: the
+first two are forwarded and the third is refused. The init run gained the
+tREFI case of the integration notes, section 6. Channel 0 counts 3,736 and
+3,734 DRAM clocks at a tREFI of 4,000, is disabled, and takes a tREFI of 600,
+within the rule, and of 440, which breaks it. The first owes 6 refreshes, with
+no REF in the owner's window and STATUS bit 2 at 0. The second owes 8 and
+forces a REF in cycle e + 10 of its enable e in the owner's window, with
+STATUS bit 2 set.
+
+``make bench`` passed all twelve runs on the clean RTL in 30.8 s (29.4 s
+before, on the same machine), with 310,868 simulated cycles against 296,507.
+The init run grew from 25,563 to 39,380 cycles and the refusals run from
+34,156 to 34,700. The checker judged 100 passes with forwarded requests in
+the refusals run, 23 of them filled exactly to their budget, and no pass of
+the other runs reached its budget.
+
+Each new check was seen to fail on a copy of the RTL with one of the patches
+in the following table. The patch is applied to a copy of rtl/ and the bench
+is run with RTL_DIR and BENCH_BUILD pointing at the copy.
+
+======================================  ==========  ==============================================
+Patch                                   Run         Failing line
+======================================  ==========  ==============================================
+bench_fault_budget_reload_late          refusals    ``[budget] ... P1: 3 requests forwarded,
+                                                    checked in cycles 8001 to 8003, over a BUDGET
+                                                    of 2``
+bench_fault_refresh_forced_early        init        ``[refresh] ... tREFI 600 within the rule:
+                                                    REF or PRE all in pass 3 entry 1 kind 0 owner
+                                                    0 [6600, 6900)`` and ``[refresh] ... tREFI 440
+                                                    owing 8 from cycle 6620: no forced REF in
+                                                    cycle 6630``
+======================================  ==========  ==============================================
+
+The budget fault also failed the existing reload check (a request checked in
+cycle 1 of the pass refused) and the new case (forwarded 111, 110 expected).
+The refresh fault forces a refresh at a debt of 6. In the bench's own run the
+window checker stops it after 20 errors (``REF ... with refresh debt at most
+6``) before the tREFI case starts, so the case's two lines were seen only in
+a run of the same binary with ``+max_errors=400``. A fault that the forced
+half alone would catch (the count kept running while ENABLE is 0) was not
+built.
+
 3 Coverage
 ==========
 
@@ -281,16 +331,22 @@ following.
 * The issue-order checker checks the opening classes only for requests that
   a directed case has placed, since the loader's timing in general traffic
   is not specified. The loader's turns are checked with two partitions.
-* The bench's refresh-debt model restarts its count at every enable, while
-  the design keeps the debt and the interval while ENABLE is 0. The
-  specification now states the design's behaviour, and the cases that change
-  timing after traffic reset the core first to stay clear of the difference.
 * The fit thresholds of refresh hold one DRAM clock more than DDR2 needs
   with every bank closed (tRFC + 1), which the specification states.
-* Two design weaknesses were found and are listed, since the RTL is frozen.
-  A request checked in the first cycle of a pass is counted in neither
-  pass's budget, because the reload overwrites its take. A smaller tREFI
-  written after a long enabled time owes a burst of refreshes at once.
+* Two properties of the design bind software, since the RTL is frozen. A
+  request checked in the first cycle S_k of a pass is checked against the
+  old pass's budget and the reload overwrites its take, so the budget bounds
+  the requests checked in cycles S_k + 1 to S_(k+1), which the budget
+  checker asserts (run V12). A smaller tREFI owes the time already counted at
+  one refresh a cycle, which the integration notes, section 6, turn into a
+  programming rule.
+* The budget checker takes BUDGET at a pass start as the larger of two
+  values when a ring write lands within 2 cycles of it, because the landing
+  cycle cannot be seen at the ports.
+* The bench's refresh-debt model carries the time counted across a disable
+  only where a directed case sets it from the ODT edges (the tREFI case of
+  run V12). Elsewhere it still restarts at every enable, and the cases that
+  change timing after traffic reset the core first.
 * The ECO's directed case could not make the frozen design break the
   guarantee within the limits of the interface specification, section 8.3.
   It fails on the frozen design through the rule's own check.

@@ -173,6 +173,16 @@ module mcs_tb;
     .nack_cause (req_nack_cause)
   );
 
+  mcs_tb_budget_check u_budget (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_desc   (req_desc),
+    .nack_valid (req_nack_valid),
+    .nack_tag   (req_nack_tag)
+  );
+
   mcs_tb_ring_master u_ring (
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_rst_n),
@@ -369,6 +379,7 @@ module mcs_tb;
       sb.fail("bench", $sformatf("only %0d same-address pairs checked, %0d expected", sb.order.pairs,
                                  expected_order_checks));
     run_directed_cases();
+    u_budget.report();
     sb.summary();
     $display("FIGURE %s_cycles %0d", test, sb.raw);
     if (sb.errors == 0)
@@ -418,6 +429,8 @@ module mcs_tb;
     end
     if (target == 0 && number == TOP_TABLE_CTRL && value[1])
       sb.schedule.arm(sb.rel(start), FOREVER);
+    if (target == 0 && number >= TOP_BUDGET && number < TOP_BUDGET + 8)
+      u_budget.budget_write(number - TOP_BUDGET, value[15:0], sb.rel(start));
   endfunction
 
   function automatic void after_write(int target, int number, bit [31:0] value, longint lo, longint hi);
@@ -433,8 +446,10 @@ module mcs_tb;
             sb.fail("bench", $sformatf("RUN landed between %0d and %0d, too near an epoch", sb.rel(lo), sb.rel(hi)));
         end
         default:
-          if (number >= TOP_BUDGET && number < TOP_BUDGET + 8)
+          if (number >= TOP_BUDGET && number < TOP_BUDGET + 8) begin
             sb.intake.budget[number - TOP_BUDGET] = value[15:0];
+            u_budget.budget_landed(number - TOP_BUDGET, sb.rel(lo), sb.rel(hi));
+          end
       endcase
     end else if (target <= 4) begin
       int c = target - 1;

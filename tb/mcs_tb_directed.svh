@@ -17,6 +17,7 @@
 
   logged_command_t command_log [4][$];
   longint          odt_rise    [4][$];
+  longint          odt_fall    [4][$];
   bit              odt_last    [4];
 
   always @(posedge clk) begin
@@ -37,6 +38,8 @@
         end
         if (dfi_odt[c][0] === 1'b1 && !odt_last[c])
           odt_rise[c].push_back(sb.now());
+        if (dfi_odt[c][0] === 1'b0 && odt_last[c])
+          odt_fall[c].push_back(sb.now());
         odt_last[c] = (dfi_odt[c][0] === 1'b1);
       end
     end else begin
@@ -49,6 +52,7 @@
     for (int c = 0; c < 4; c++) begin
       command_log[c].delete();
       odt_rise[c].delete();
+      odt_fall[c].delete();
     end
   endfunction
 
@@ -1205,6 +1209,38 @@
         sb.fail("refusals", $sformatf("request checked in cycle %0d of the pass: forwarded %0d, %0d left after it",
                                       check - owned.finish(), forwarded, left[15:0]));
     end
+
+    // With one request of the old budget left, the requests checked from
+    // cycle S + 1 on count in the new pass: of three in a row the third is
+    // refused, so the pass forwards exactly its budget of 2
+    begin
+      mcs_window  owned;
+      mcs_request probe [3];
+      longint     check [3];
+      bit         forwarded [3];
+      await_window(KIND_PARTITION, 1, 150);
+      owned = window_now();
+      finish_request(send(1, 0, 1, 1, 16'h0E20, 10'h200), 300);
+      foreach (probe[i])
+        probe[i] = request(1, 0, 1, 1, 16'h0E20, 10'h240 + 16 * i);
+      send_at(owned.finish(), probe[0]);
+      u_driver.push(probe[1]);
+      u_driver.push(probe[2]);
+      foreach (probe[i])
+        first_verdict(probe[i], check[i], forwarded[i]);
+      $display("refusals: requests checked in cycles %0d, %0d and %0d of the pass, forwarded %0d%0d%0d",
+               check[0] - owned.finish(), check[1] - owned.finish(), check[2] - owned.finish(), forwarded[0],
+               forwarded[1], forwarded[2]);
+      if (check[0] != owned.finish() + 1 || check[1] != check[0] + 1 || check[2] != check[1] + 1)
+        sb.fail("refusals", $sformatf("budget fill: requests checked in cycles %0d, %0d and %0d of the pass, S + 1 to S + 3 expected",
+                                      check[0] - owned.finish(), check[1] - owned.finish(),
+                                      check[2] - owned.finish()));
+      else if (!forwarded[0] || !forwarded[1] || forwarded[2])
+        sb.fail("refusals", $sformatf("budget fill: forwarded %0d%0d%0d from cycle S + 1 on a budget of 2, 110 expected",
+                                      forwarded[0], forwarded[1], forwarded[2]));
+      foreach (probe[i])
+        finish_request(probe[i], 2000);
+    end
     write_register(0, TOP_BUDGET + 1, 16'hFFFF);
   endtask
 
@@ -1280,6 +1316,82 @@
   endtask
 
   // =========================================================================
+  // tREFI lowered on a running channel
+  // =========================================================================
+
+  // Channel 0 counts 1,850 cycles at a tREFI of 4,000, short of its first
+  // refresh, and is disabled. ODT rises and falls with ENABLE and marks both
+  // cycles. A tREFI written then owes floor(counted / (tREFI - 2)) refreshes
+  // at one a cycle from the next enable, and a debt of 8 forces a REF two
+  // cycles later in the owner's window.
+  localparam int OLD_TREFI = 4000;
+
+  task automatic trefi_change(int trefi);
+    longint    enabled;
+    longint    disabled;
+    longint    again;
+    longint    forced_at;
+    int        counted;
+    int        owed;
+    int        debt;
+    bit        kept;
+    bit [31:0] status;
+    mcs_window w;
+    fresh_start();
+    write_register(0, TOP_DRAM_WINDOW, WINDOW_VALUE);
+    write_register(1, CH_TIMING3, {8'h00, 16'(OLD_TREFI), 8'd91});
+    prepare_dram(0);
+    write_register(0, TOP_CRIT, 0);
+    run_table('{make_entry(0, KIND_MAINTENANCE, 400, 0), make_entry(0, KIND_PARTITION, 300, 1)});
+    clear_log();
+    write_register(1, CH_CTRL, 32'h7);
+    wait (odt_rise[0].size() > 0);
+    enabled = odt_rise[0][0] - 1;
+    wait_cycle(enabled + 1850);
+    write_register(1, CH_CTRL, 32'h2);
+    wait (odt_fall[0].size() > 0);
+    disabled = odt_fall[0][0] - 1;
+    counted  = 2 * (disabled - enabled);
+
+    // Rule: debt + floor((old tREFI - 1) / (new tREFI - 2)) <= 7
+    read_register(1, CH_STATUS, status);
+    debt = status[11:8];
+    kept = debt + (OLD_TREFI - 1) / (trefi - 2) <= 7;
+    owed = debt + counted / (trefi - 2);
+    write_register(1, CH_TIMING3, {8'h00, trefi[15:0], 8'd91});
+    await_window(KIND_PARTITION, 0, 250);
+    sb.carried[0] = counted;
+    write_register(1, CH_CTRL, 32'h7);
+    wait (odt_rise[0].size() > 1);
+    again     = odt_rise[0][1] - 1;
+    forced_at = again + 2 + 8 - debt;
+    w         = sb.schedule.find(again, sb.now());
+    wait_cycle(again + 40);
+    read_register(1, CH_STATUS, status);
+    $display("refresh: tREFI %0d to %0d after %0d DRAM clocks counted, rule %s, debt %0d owed, STATUS %08h", OLD_TREFI,
+             trefi, counted, kept ? "kept" : "broken", owed, status);
+    if (kept && owed >= 8)
+      sb.fail("refresh", $sformatf("tREFI %0d keeps the rule but owes %0d refreshes", trefi, owed));
+    if (owed >= 8) begin
+      int first = find_refresh(0, again, w.finish());
+      if (first < 0 || command_log[0][first].cycle != forced_at || command_log[0][first].cmd != CMD_REF)
+        sb.fail("refresh", $sformatf("tREFI %0d owing %0d from cycle %0d: no forced REF in cycle %0d of %s", trefi,
+                                     owed, again, forced_at, w.describe()));
+      if (!status[2])
+        sb.fail("refresh", $sformatf("tREFI %0d owing %0d: STATUS bit 2 reads 0", trefi, owed));
+    end else begin
+      wait_cycle(w.finish());
+      if (find_refresh(0, again, w.finish()) >= 0)
+        sb.fail("refresh", $sformatf("tREFI %0d within the rule: REF or PRE all in %s", trefi, w.describe()));
+      if (status[2] || status[11:8] != owed)
+        sb.fail("refresh", $sformatf("tREFI %0d within the rule: STATUS %08h, debt %0d and no forced refresh expected",
+                                     trefi, status, owed));
+      recheck(1, CH_STATUS);
+    end
+    finish_cases("init");
+  endtask
+
+  // =========================================================================
   // Dispatch
   // =========================================================================
 
@@ -1291,7 +1403,11 @@
       "order":    order_cases();
       "resets":   reset_cases();
       "refusals": refusal_cases();
-      "init":     refresh_debt_exact();
+      "init": begin
+        refresh_debt_exact();
+        trefi_change(600);
+        trefi_change(440);
+      end
       default: ;
     endcase
   endtask

@@ -63,7 +63,7 @@ module mcs_tb_refresh_rule #(
       return 0;
     if (t - sb.enable_hi[CHANNEL] - 4 < 0)
       return 0;
-    debt = int'((t - sb.enable_hi[CHANNEL] - 4) / trefi) - refreshes;
+    debt = sb.owed_at_least(CHANNEL, t - sb.enable_hi[CHANNEL] - 4) - refreshes;
     return (debt < 0) ? 0 : debt;
   endfunction
 

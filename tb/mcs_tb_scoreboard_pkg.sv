@@ -54,6 +54,7 @@ package mcs_tb_scoreboard_pkg;
     bit        ctrl_settled   [4];
     longint    enable_lo      [4];
     longint    enable_hi      [4];
+    longint    carried        [4];
     int        refreshes      [4];
     longint    refresh_raws   [4][$];
     longint    debt8_maybe    [4];
@@ -172,6 +173,7 @@ package mcs_tb_scoreboard_pkg;
         ctrl_settled[c]    = 1;
         enable_lo[c]       = NEVER;
         enable_hi[c]       = NEVER;
+        carried[c]         = 0;
         refreshes[c]       = 0;
         refresh_raws[c].delete();
         debt8_maybe[c]     = NEVER;
@@ -424,6 +426,18 @@ package mcs_tb_scoreboard_pkg;
     // Refresh debt, in DRAM clocks of the absolute count
     // =======================================================================
 
+    // Refreshes owed at least, from DRAM clocks since the enable. Time carried
+    // from before the enable is owed at one refresh a cycle.
+    function int owed_at_least(int c, longint clocks);
+      int owed;
+      if (clocks < 0)
+        return 0;
+      owed = int'((clocks + carried[c]) / timing[c].trefi);
+      if (carried[c] > 0 && owed > clocks / 2)
+        owed = int'(clocks / 2);
+      return owed;
+    endfunction
+
     function void debt_bounds(int c, longint t, output int lo, output int hi);
       int trefi = timing[c].trefi;
       if (enable_lo[c] == NEVER || trefi <= 0) begin
@@ -431,8 +445,8 @@ package mcs_tb_scoreboard_pkg;
         hi = 0;
         return;
       end
-      hi = int'((t - enable_lo[c] + 4) / trefi) - refreshes[c];
-      lo = (t - enable_hi[c] - 4 < 0) ? 0 : int'((t - enable_hi[c] - 4) / trefi) - refreshes[c];
+      hi = int'((t - enable_lo[c] + 4 + carried[c]) / trefi) - refreshes[c];
+      lo = owed_at_least(c, t - enable_hi[c] - 4) - refreshes[c];
       if (lo < 0)
         lo = 0;
       if (hi < 0)
@@ -453,9 +467,9 @@ package mcs_tb_scoreboard_pkg;
       high = 0;
       if (enable_lo[c] == NEVER || trefi <= 0)
         return;
-      high = int'((2 * hi - enable_lo[c] + 8) / trefi) - refreshes_before(c, lo - 4);
+      high = int'((2 * hi - enable_lo[c] + 8 + carried[c]) / trefi) - refreshes_before(c, lo - 4);
       if (2 * lo - enable_hi[c] - 8 > 0)
-        low = int'((2 * lo - enable_hi[c] - 8) / trefi) - refreshes_before(c, hi + 4);
+        low = owed_at_least(c, 2 * lo - enable_hi[c] - 8) - refreshes_before(c, hi + 4);
       if (low < 0)
         low = 0;
       if (high > 15)
