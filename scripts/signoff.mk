@@ -267,8 +267,10 @@ signoff-eco:
 
 # The top's run reads its partition's run, so each level runs after its
 # partition: the frozen chain and the ECO chain go side by side.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Each chain gets half the
+# machine's cores.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 7
 SIGNOFF_CHAINS := "$(CHAN) $(TOP)" "$(ECO) $(TOP)_eco"
 
 signoff-levels:
@@ -276,7 +278,7 @@ signoff-levels:
 	@for chain in $(SIGNOFF_CHAINS); do \
 	    ( for level in $$chain; do \
 	          start=$$SECONDS; \
-	          signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_$$level.log 2>&1; \
+	          signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_$$level.log 2>&1; \
 	          echo "signoff: $$level: $$(tail -n 1 $(CHECKS)/signoff_$$level.log) in $$((SECONDS - start)) s"; \
 	      done ) & \
 	done; \
