@@ -297,7 +297,7 @@ early-mcs_top: $(TOP_PLACED)
 # ---------------------------------------------------------------------------
 # Targets by level
 # ---------------------------------------------------------------------------
-.PHONY: synth floorplan place abstract early check-floorplan picture clean ci-flow bench model
+.PHONY: synth floorplan place abstract early check-floorplan picture clean ci-flow bench check-bench-faults model
 synth:           synth-$(LEVEL)
 floorplan:       floorplan-$(LEVEL)
 place:           place-$(LEVEL)
@@ -312,6 +312,9 @@ ci-flow: ci-flow-$(CHAN)
 
 bench:
 	bash tb/run_bench.sh
+
+check-bench-faults:
+	bash tests/bench_faults.sh
 
 model:
 	$(MAKE) -f model/murphi/murphi.mk

@@ -839,9 +839,10 @@ budgets, credits, refusals, register values and ECC against the reference
 model. Every run starts with both resets low from power-up. The one named
 by ``+start`` (both by default) is released at exactly its 200 ns minimum
 and the other 137 ns later, and three runs start from a random state of
-every flip-flop. The latency, resets, order, fit, owner, init and refusals
-runs end with directed cases that begin from a core reset of minimum length,
-so they do not depend on the rest of the run.
+every flip-flop. Where the ring is released first, a frame sent before the
+core release must get an error response. The latency, resets, order, fit,
+owner, init and refusals runs end with directed cases that begin from a core
+reset of minimum length, so they do not depend on the rest of the run.
 
 The twelve runs are selected with ``+test=NAME`` (and ``+seed=N``) and hold
 the cases in the following table.
@@ -867,7 +868,9 @@ resets          ring reset in each ring cycle of a read and a write, core
 order           same-address pairs behind each turnaround and at each point
                 near the window end, triples alone and behind a full queue,
                 one block from two partitions, random pairs and triples, a
-                same-address request inserted as the older one leaves
+                same-address request inserted as the older one leaves, a
+                read held by a long write-to-read turnaround in the first
+                entry of each bank with a younger write to its block
 fit             partition windows of 16 to 61 cycles and lengths below 16,
                 random traffic with backfill, owner hits in four banks with
                 few cycles left, refresh due at any point of maintenance

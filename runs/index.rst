@@ -41,7 +41,7 @@ E4     mcs_chan  2      ECO, GDS       +0.254   0        +0.082   0         0   
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
 placed the top against a stand-in abstract of the partition, so its slack is
 an estimate. The testbench and mutant runs are recorded in
-verification.rst (V1 to V10, and the project's own checks F1 to F5), and
+verification.rst (V1 to V11, and the project's own checks F1 to F5), and
 the sign-off runs S1 to S14 in signoff.rst. Runs E1 to E5, the late ECO on
 the frozen partition, are recorded in eco.rst, and run T6, the top without
 its wire-length buffers, in top_cells.rst. Release 1.0 is the layout of runs

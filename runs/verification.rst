@@ -185,6 +185,99 @@ in the cycle after its ACT or PRE, which binds where tRCD or tRP is 3 DRAM
 clocks or less. The interface specification, section 8.1, now states it and
 the reference model follows it.
 
+Patch                                   Run         Failing line
+======================================  ==========  ==============================================
+bench_fault_budget_reload_late          refusals    ``[budget] ... P1: 3 requests forwarded,
+                                                    checked in cycles 8001 to 8003, over a BUDGET
+                                                    of 2``
+bench_fault_refresh_forced_early        init        ``[refresh] ... tREFI 600 within the rule:
+                                                    REF or PRE all in pass 3 entry 1 kind 0 owner
+                                                    0 [6600, 6900)`` and ``[refresh] ... tREFI 440
+                                                    owing 8 from cycle 6620: no forced REF in
+                                                    cycle 6630``
+======================================  ==========  ==============================================
+
+The budget fault also failed the existing reload check (a request checked in
+cycle 1 of the pass refused) and the new case (forwarded 111, 110 expected).
+The refresh fault forces a refresh at a debt of 6. In the bench's own run the
+window checker stops it after 20 errors (``REF ... with refresh debt at most
+6``) before the tREFI case starts, so the case's two lines were seen only in
+a run of the same binary with ``+max_errors=400``. A fault that the forced
+half alone would catch (the count kept running while ENABLE is 0) was not
+built.
+=======
+Run V11 is the bench with four more checks, each seen to fail on a copy of
+the RTL with a deliberate fault. The faults are kept as patches in
+tests/cases, and ``make check-bench-faults`` applies each one to a copy under
+build/, runs the one run named beside it in tests/cases/bench_faults.txt and
+passes when that run fails with the expected line while the clean RTL passes
+it. The checks and their faults are given in the following table, which
+continues the numbering of run V10.
+
+==  =====================================  ========  ==============================
+N   Fault in the copy (patch)              Run       Check that failed
+==  =====================================  ========  ==============================
+14  draw mutant 2, same-address compare    order     same-address pair in a bank's
+    of entry 2 stuck at 0                            first entry
+    (``same_address_entry2``)
+15  refresh only from a debt of 2          workload  missed-refresh checker
+    (``refresh_debt_two``)
+16  first request checked after a core     resets    core-reset sweep over DRAM
+    reset refused for a full queue                   commands, request waiting
+    (``first_check_refused``)                        through the reset
+17  ring node's core-reset flag taken      order     power-up with the ring
+    from the ring reset pin                          released first
+    (``core_flag_ring_reset``)
+==  =====================================  ========  ==============================
+
+Mutant 2 of the partition's draw drops entry 2 from the loader's
+same-address compare. At depth 2 entry 2 is the first entry of bank 1, so
+a younger request to the block of an older request there is inserted without
+its blocked mark. The new case in the order run sends, in each bank b of
+every channel, a write hit T to bank b + 4, a read hit X to bank b and a
+write hit Y to the block of X, with the bank window of b empty so that X takes
+its first entry. tWTR is raised to 16 DRAM clocks, so X waits out the
+write-to-read turnaround well after Y has been inserted, while Y could issue
+at once. The interface specification, section 8.4, requires the first burst
+of Y after the last burst of X, and the case checks exactly that. On the
+mutated copy it fails in bank 1 of every channel and in no other bank, as
+follows, and the scoreboard's order check fails with it. The issue-order
+checker does not.
+
+::
+
+  ERROR [order] cycle 4223 (raw 17133): channel 0 bank 1: write issued 16 cycles before the last burst of the older read of its block
+
+On the clean RTL X issues 12 cycles after the last burst of T and Y 3 cycles
+after the last burst of X, in every bank.
+
+The other three faults give these lines.
+
+::
+
+  ERROR [refresh0] cycle 1537 (raw 1587): refresh due since cycle 1535 and fitting the window, none started by cycle 1537
+  ERROR [resets] cycle 8 (raw 43579): request waiting through the reset accepted in cycle 0, forwarded 0
+  ERROR [power-up] cycle 27 (raw 77): frame with the core still in reset answered with operation 2, error expected
+
+The sweep's message now gives the verdict, because the request is always
+accepted in cycle 0 and only its forwarding can fail. The power-up check is
+new. Where the ring is released first, a read frame for the node whose header
+arrives on ring edge 5 after that release must get an error response, because
+the core is still in reset (interface specification, section 2.1). Edge 5 is
+chosen because a flag that followed the ring reset would by then read the
+core as up.
+
+The twelve runs of run V11 (``make bench``) passed and took 28.0 s
+together, with 294,750 simulated cycles against 296,507 for the same bench
+before these checks. The order run grew from 12,908 to 17,906 cycles, since
+the new case starts from its own core reset. The random run with seed 1
+shrank from 13,699 to 7,372 cycles, because its power-up frame draws from the
+random stream and so changes the table and traffic that follow.
+``make check-bench-faults`` passed all four faults in 36 minutes, most of it
+in five builds of the bench. The sign-off command's bench step on the
+partition's configuration alone (``--only bench``) passed 15 of 15 items in
+352 s on the same bench.
+
 Run V12 is the bench with the budget checker (``tb/mcs_tb_budget_check.sv``)
 and two directed cases. The checker watches the request link in every run.
 It takes a request as forwarded when no nack with its tag follows two cycles
@@ -213,27 +306,9 @@ Each new check was seen to fail on a copy of the RTL with one of the patches
 in the following table. The patch is applied to a copy of rtl/ and the bench
 is run with RTL_DIR and BENCH_BUILD pointing at the copy.
 
-======================================  ==========  ==============================================
-Patch                                   Run         Failing line
-======================================  ==========  ==============================================
-bench_fault_budget_reload_late          refusals    ``[budget] ... P1: 3 requests forwarded,
-                                                    checked in cycles 8001 to 8003, over a BUDGET
-                                                    of 2``
-bench_fault_refresh_forced_early        init        ``[refresh] ... tREFI 600 within the rule:
-                                                    REF or PRE all in pass 3 entry 1 kind 0 owner
-                                                    0 [6600, 6900)`` and ``[refresh] ... tREFI 440
-                                                    owing 8 from cycle 6620: no forced REF in
-                                                    cycle 6630``
-======================================  ==========  ==============================================
+======================================  ==========  =======================================
 
-The budget fault also failed the existing reload check (a request checked in
-cycle 1 of the pass refused) and the new case (forwarded 111, 110 expected).
-The refresh fault forces a refresh at a debt of 6. In the bench's own run the
-window checker stops it after 20 errors (``REF ... with refresh debt at most
-6``) before the tREFI case starts, so the case's two lines were seen only in
-a run of the same binary with ``+max_errors=400``. A fault that the forced
-half alone would catch (the count kept running while ENABLE is 0) was not
-built.
+BENCH_BOTH_PLACEHOLDER
 
 3 Coverage
 ==========
@@ -314,14 +389,22 @@ README.
 The weaknesses of the verification that are known and not closed are the
 following.
 
-* Mutant 2 of the partition's draw (the same-address compare of entry 2 in
-  the loader) survived runs S10 and S11 and has no directed case yet.
 * The M2 case does not isolate its rule: at depth 2 the last-free-entry rule
   already keeps a second backfill entry out of the bank, so a copy without
   the hold for the owner's row passes it. The issue-order checker catches
   that copy in the owner run instead.
-* The missed-refresh checker, the core-reset sweep's own checks and the
-  power-up order variants were never seen to fail on a mutated copy.
+* The core-reset sweep over DRAM commands compares the commands it logged
+  with the cycle of the reset, but its log stops at the falling edge of
+  ``rst_n``, so that comparison cannot fail on a fault in the reset path.
+  A DFI register that the reset does not clear at once would show at the
+  first clock edge of the reset in the DRAM checker's power-up check, which
+  was not tried on a faulty copy. The sweep's own check of the request that
+  waits through the reset was seen to fail (run V11).
+* Of the power-up order variants only the ring-first one has a check of its
+  own (run V11). With the core released first, or both together, the bench
+  checks only the power-up state in reset, the rise of ``req_ready`` and the
+  first register read, which no fault specific to that order was made to
+  fail.
 * The ring-reset write sweep covers ring cycles 0 to 13 of an access, reads
   0 to 21 and the core reset 0 to 47 of a read.
 * The swap arm is checked within a range (12 cycles early to 6 late), because

@@ -847,11 +847,68 @@
         sb.fail("order", $sformatf("channel %0d: no same-address insertion in the cycle of the older last burst", c));
   endtask
 
+  // =========================================================================
+  // Same-address pair with the older request in a bank's first entry
+  // =========================================================================
+
+  // A write hit T to bank b + 4 turns the bus, so the read hit X to bank b
+  // waits out WL + 4 + tWTR while the write hit Y to the same block could
+  // already issue. tWTR is raised to 16 so that X still waits when the
+  // loader has inserted Y. The bank window of b is empty when X arrives, so
+  // X takes its first entry (entry 2 for bank 1 at depth 2).
+  task automatic same_address_first_entry();
+    int held = 0;
+    for (int b = 0; b < 8; b++) begin
+      int         turn   = (b + 4) % 8;
+      int         row    = 16'h0D40 + b;
+      int         column = 16 * b + 10'h200;
+      mcs_request opener [$];
+      mcs_request t [4];
+      mcs_request x [4];
+      mcs_request y [4];
+      await_window(KIND_PARTITION, 2, 160);
+      for (int c = 0; c < 4; c++) begin
+        opener.push_back(send(2, 0, c, b, row, 10'h3F0));
+        opener.push_back(send(2, 0, c, turn, row + 16'h0100, 10'h3F0));
+      end
+      foreach (opener[i])
+        finish_request(opener[i], 300);
+      for (int c = 0; c < 4; c++) begin
+        t[c] = send(2, 1, c, turn, row + 16'h0100, column);
+        x[c] = send(2, 0, c, b, row, column);
+        y[c] = send(2, 1, c, b, row, column ^ 10'h005);
+      end
+      for (int c = 0; c < 4; c++) begin
+        finish_request(t[c], 300);
+        finish_request(x[c], 300);
+        finish_request(y[c], 300);
+        if (!t[c].complete || !x[c].complete || !y[c].complete)
+          continue;
+        $display("order: bank %0d channel %0d: T last burst %0d, X accepted %0d bursts %0d and %0d, Y accepted %0d first burst %0d",
+                 b, c, sb.rel(t[c].burst1_raw), sb.rel(x[c].accept_raw), sb.rel(x[c].burst0_raw),
+                 sb.rel(x[c].burst1_raw), sb.rel(y[c].accept_raw), sb.rel(y[c].burst0_raw));
+        if (x[c].burst0_raw > y[c].accept_raw + 12)
+          held++;
+        if (y[c].burst0_raw <= x[c].burst1_raw)
+          sb.fail("order", $sformatf("channel %0d bank %0d: write issued %0d cycles before the last burst of the older read of its block",
+                                     c, b, x[c].burst1_raw - y[c].burst0_raw));
+      end
+    end
+    if (held == 0)
+      sb.fail("order", "no older read was held more than 12 cycles past the younger write's acceptance");
+  endtask
+
   task automatic order_cases();
     fresh_start();
     bring_up(4'hF);
     run_table('{make_entry(2, KIND_PARTITION, 300, 0), make_entry(0, KIND_MAINTENANCE, 60, 1)});
     same_address_at_last_burst();
+    fresh_start();
+    for (int c = 0; c < 4; c++)
+      write_register(c + 1, CH_TIMING1, 32'h1005_0E03);
+    bring_up(4'hF);
+    run_table('{make_entry(2, KIND_PARTITION, 300, 0), make_entry(0, KIND_MAINTENANCE, 60, 1)});
+    same_address_first_entry();
     finish_cases("order");
   endtask
 
@@ -871,10 +928,38 @@
     if (first != "core")
       ring_rst_n = 1'b1;
     if (first != "both") begin
-      #137.0;
-      rst_n      = 1'b1;
-      ring_rst_n = 1'b1;
+      fork
+        begin
+          #137.0;
+          rst_n      = 1'b1;
+          ring_rst_n = 1'b1;
+        end
+        if (first == "ring")
+          frame_before_core_release();
+      join
     end
+  endtask
+
+  // With the ring released first, a frame whose header arrives on ring edge 5
+  // after that release finds the core still in reset and gets an error.
+  // Edge 5 is late enough that a core flag following the ring reset would
+  // already read the core as up.
+  task automatic frame_before_core_release();
+    bit [15:0] header;
+    bit [31:0] data;
+    longint    edges [3];
+    longint    sent;
+    longint    response;
+    bit        got;
+    repeat (4)
+      @(posedge ring_clk);
+    u_ring.busy = 1;
+    u_ring.send_frame({2'd0, 4'd1, 4'd0, TOP_ID[5:0]}, 16'h0000, 16'h0000, edges, sent);
+    u_ring.take_response(got, header, data, response);
+    u_ring.busy = 0;
+    if (!got || header[15:14] != 2'd3)
+      sb.fail("power-up", $sformatf("frame with the core still in reset answered with operation %0d, error expected",
+                                    got ? int'(header[15:14]) : -1));
   endtask
 
   // =========================================================================
@@ -1041,7 +1126,8 @@
       wait_core_up();
       cycles(8);
       if (first.accept_raw != sb.base || !first.forwarded)
-        sb.fail("resets", $sformatf("request waiting through the reset accepted in cycle %0d", sb.rel(first.accept_raw)));
+        sb.fail("resets", $sformatf("request waiting through the reset accepted in cycle %0d, forwarded %0d",
+                                    sb.rel(first.accept_raw), first.forwarded));
 
       // A command reaches the DFI port only if its cycle ends before the reset
       for (int c = 0; c < 4; c++) begin
