@@ -34,6 +34,8 @@ T3     mcs_top   2      GDS            +0.663   0        +0.039   0         0   
 T4     mcs_top   2      GDS            +0.500   0        +0.035   0         0     148,841      top_first_route.rst
 T5     mcs_top   2      GDS            +0.526   0        +0.032   0         0     148,460      signoff.rst
 T6     mcs_top   2      GDS            +1.242   0        +0.018   0         0     130,635      top_cells.rst
+T7     mcs_top   2      GDS            +0.655   0        +0.001   0         0     135,205      views.rst
+T8     mcs_top   2      GDS            +0.669   0        +0.040   0         0     135,884      views.rst
 E3     mcs_chan  2      ECO, GDS       -0.123   -0.288   +0.083   0         0     --           eco.rst
 E4     mcs_chan  2      ECO, GDS       +0.254   0        +0.082   0         0     394,077      eco.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
@@ -45,4 +47,8 @@ verification.rst (V1 to V11, and the project's own checks F1 to F5), and
 the sign-off runs S1 to S14 in signoff.rst. Runs E1 to E5, the late ECO on
 the frozen partition, are recorded in eco.rst, and run T6, the top without
 its wire-length buffers, in top_cells.rst. Release 1.0 is the layout of runs
-E4 and T6.
+E4 and T6. Run X1 and runs T7 and T8, in views.rst, extracted every corner
+with its own resistance and capacitance and laid the top out again on the
+partition's corrected views. Release 1.0.1 is the layout of runs E4 and T8.
+The partition's layout is that of run C7, whose flow report now reads setup
++0.275 ns and hold +0.075 ns on the corrected parasitics.

@@ -308,7 +308,14 @@ is run with RTL_DIR and BENCH_BUILD pointing at the copy.
 
 ======================================  ==========  =======================================
 
-BENCH_BOTH_PLACEHOLDER
+The bench of release 1.0.1 holds the checks of both runs V11 and V12. Its
+twelve runs (``make bench``) passed on the clean RTL in 27.7 s together, with
+309,103 simulated cycles against 296,507 before either. The order run has
+17,906 cycles, the init run 39,446, the refusals run 35,677, and the random
+run with seed 1 7,372. Run V13 is ``make check-bench-faults`` on this
+bench.
+
+V13_RESULTS
 
 3 Coverage
 ==========
