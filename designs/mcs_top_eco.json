@@ -66,6 +66,7 @@
       "build/eco/src/tb/mcs_tb_notice_check.sv",
       "build/eco/src/tb/mcs_tb_issue_check.sv",
       "build/eco/src/tb/mcs_tb_refresh_rule.sv",
+      "build/eco/src/tb/mcs_tb_budget_check.sv",
       "build/eco/src/tb/mcs_tb_phy.sv",
       "build/eco/src/tb/mcs_tb_req_driver.sv",
       "build/eco/src/tb/mcs_tb_ring_master.sv",

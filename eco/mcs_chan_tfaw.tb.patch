@@ -105,7 +105,7 @@ diff -ruN a/model/mcs_model_pkg.sv b/model/mcs_model_pkg.sv
 diff -ruN a/tb/mcs_tb.f b/tb/mcs_tb.f
 --- a/tb/mcs_tb.f
 +++ b/tb/mcs_tb.f
-@@ -2,10 +2,12 @@
+@@ -2,6 +2,7 @@
  tb/mcs_tb_scoreboard_pkg.sv
  tb/mcs_tb_dram_check.sv
  tb/mcs_tb_window_check.sv
@@ -113,6 +113,7 @@ diff -ruN a/tb/mcs_tb.f b/tb/mcs_tb.f
  tb/mcs_tb_notice_check.sv
  tb/mcs_tb_issue_check.sv
  tb/mcs_tb_refresh_rule.sv
+@@ -9,4 +10,5 @@
  tb/mcs_tb_phy.sv
  tb/mcs_tb_req_driver.sv
  tb/mcs_tb_ring_master.sv
@@ -121,7 +122,7 @@ diff -ruN a/tb/mcs_tb.f b/tb/mcs_tb.f
 diff -ruN a/tb/mcs_tb.sv b/tb/mcs_tb.sv
 --- a/tb/mcs_tb.sv
 +++ b/tb/mcs_tb.sv
-@@ -249,6 +249,19 @@
+@@ -259,6 +259,19 @@
        .cs_n    (dfi_cs_n[c])
      );
  
@@ -141,7 +142,7 @@ diff -ruN a/tb/mcs_tb.sv b/tb/mcs_tb.sv
      mcs_tb_phy #(.CHANNEL(c)) u_phy (
        .clk           (clk),
        .rst_n         (rst_n),
-@@ -259,6 +272,8 @@
+@@ -269,6 +282,8 @@
      );
    end
  
@@ -150,7 +151,7 @@ diff -ruN a/tb/mcs_tb.sv b/tb/mcs_tb.sv
    // =========================================================================
    // Clocks and cycle count
    // =========================================================================
-@@ -1831,6 +1846,7 @@
+@@ -1846,6 +1861,7 @@
      // Owner row hit that replaces an entry of P7 in the first cycle of its window
      for (int k = 0; k < 8; k++)
        victim_at_change(k);
