@@ -14,8 +14,10 @@ The channel partition ``mcs_chan`` is timed on its own, with its ports
 constrained as if the top level stood around it. Its budgets follow from the
 delays at the block edge (integration notes, section 8) and from the rules of
 the specification, section 11. Every delay counts from the mean clock arrival
-at the partition's registers (``at_mean_arrival clk``), and the setup
-uncertainty of 0.22 ns comes on top of it.
+at the partition's registers, and the setup uncertainty of 0.22 ns comes on
+top of it. The constraints take the register nearest the mean as the
+reference of the delays, and the hand-off constraints name it for each
+corner (integration notes, section 8).
 
 A signal between the top and a partition is registered at both ends, so its
 cycle is shared between the route inside the top and the route inside the

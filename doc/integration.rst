@@ -335,8 +335,8 @@ release are given in the following table, from ``make handoff``.
 ==========  ============  =========  =========  =========
 Level       Clock         Slow       Typical    Fast
 ==========  ============  =========  =========  =========
-``mcs_top`` ``clk``       1.708 ns   1.051 ns   0.677 ns
-``mcs_top`` ``ring_clk``  0.796 ns   0.498 ns   0.327 ns
+``mcs_top`` ``clk``       1.698 ns   1.048 ns   0.677 ns
+``mcs_top`` ``ring_clk``  0.796 ns   0.497 ns   0.326 ns
 partition   ``clk``       0.980 ns   0.607 ns   0.393 ns
 ==========  ============  =========  =========  =========
 

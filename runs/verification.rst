@@ -313,9 +313,26 @@ twelve runs (``make bench``) passed on the clean RTL in 27.7 s together, with
 309,103 simulated cycles against 296,507 before either. The order run has
 17,906 cycles, the init run 39,446, the refusals run 35,677, and the random
 run with seed 1 7,372. Run V13 is ``make check-bench-faults`` on this
-bench.
+bench, with the six faults of runs V11 and V12 and one more, a DFI output
+register that the core reset clears only at a clock edge
+(``dfi_sync_reset``). The DRAM checker's power-up check catches it in the
+resets run (``phase 0 not in the power-up state during reset``). Run V13 is
+given in the following table. The first four lines come from one whole run
+of the target, which was stopped after them; the last three were run from a
+list of their own with the same script. Each clean-RTL run passed, and each
+faulty copy failed its run with the expected line.
 
-V13_RESULTS
+======================  ========  =======
+Fault                   Run       Result
+======================  ========  =======
+same_address_entry2     order     pass
+refresh_debt_two        workload  pass
+first_check_refused     resets    pass
+core_flag_ring_reset    order     pass
+dfi_sync_reset          resets    pass   
+budget_reload_late      refusals  pass
+refresh_forced_early    init      pass   
+======================  ========  =======
 
 3 Coverage
 ==========
@@ -403,10 +420,9 @@ following.
 * The core-reset sweep over DRAM commands compares the commands it logged
   with the cycle of the reset, but its log stops at the falling edge of
   ``rst_n``, so that comparison cannot fail on a fault in the reset path.
-  A DFI register that the reset does not clear at once would show at the
-  first clock edge of the reset in the DRAM checker's power-up check, which
-  was not tried on a faulty copy. The sweep's own check of the request that
-  waits through the reset was seen to fail (run V11).
+  A DFI register that the reset does not clear at once is caught by the DRAM
+  checker's power-up check instead (run V13). The sweep's own check of the
+  request that waits through the reset was seen to fail (run V11).
 * Of the power-up order variants only the ring-first one has a check of its
   own (run V11). With the core released first, or both together, the bench
   checks only the power-up state in reset, the rise of ``req_ready`` and the
@@ -437,6 +453,16 @@ following.
   only where a directed case sets it from the ODT edges (the tREFI case of
   run V12). Elsewhere it still restarts at every enable, and the cases that
   change timing after traffic reset the core first.
+* The tREFI case's own two checks were seen to fail on the faulty copy
+  ``refresh_forced_early`` only in a run with ``+max_errors=400``, because
+  in the bench's run the window checker stops it first, and
+  ``make check-bench-faults`` holds that copy to the window checker's line.
+* Mutant 17 of the partition's draw (``bank_freed`` of one bank inverted)
+  survived the 1.0.1 runs S15 and S17, as 18 of the ECO partition's draw. It
+  was caught in run S10, through the random run with seed 1, whose stimulus
+  the new power-up frame changed. It makes a waiting partition read its queue
+  again, which costs loader cycles, and the interface specification gives no
+  loading latency to hold it to.
 * The ECO's directed case could not make the frozen design break the
   guarantee within the limits of the interface specification, section 8.3.
   It fails on the frozen design through the rule's own check.
