@@ -329,9 +329,9 @@ same_address_entry2     order     pass
 refresh_debt_two        workload  pass
 first_check_refused     resets    pass
 core_flag_ring_reset    order     pass
-dfi_sync_reset          resets    pass   
+dfi_sync_reset          resets    pass
 budget_reload_late      refusals  pass
-refresh_forced_early    init      pass   
+refresh_forced_early    init      pass
 ======================  ========  =======
 
 3 Coverage
