@@ -284,7 +284,9 @@ signoff-levels:
 	done; \
 	wait
 	@for level in $(SIGNOFF_CONFIGS); do tail -n 1 $(CHECKS)/signoff_$$level.log >> $(CHECKS)/verdicts.txt; done
-	@! grep -vqx 'SIGNOFF PASS' $(CHECKS)/verdicts.txt
+	@passed=$$(grep -c '^SIGNOFF PASS ' $(CHECKS)/verdicts.txt); \
+	if [ $$passed -ne $(words $(SIGNOFF_CONFIGS)) ]; then \
+	    echo "signoff: $$passed of $(words $(SIGNOFF_CONFIGS)) levels pass"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Hand-off views
