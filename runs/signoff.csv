@@ -1,14 +1,14 @@
 name,figure,value
-mcs_chan,bench_fit_cycles,27829
-mcs_chan,bench_init_cycles,25563
+mcs_chan,bench_fit_cycles,26345
+mcs_chan,bench_init_cycles,39446
 mcs_chan,bench_latency_cycles,31167
 mcs_chan,bench_notice_cycles,19320
-mcs_chan,bench_order_cycles,12908
-mcs_chan,bench_owner_cycles,34256
+mcs_chan,bench_order_cycles,17906
+mcs_chan,bench_owner_cycles,34261
 mcs_chan,bench_owner_hit_latency,8
-mcs_chan,bench_owner_short_window_carried,19
-mcs_chan,bench_random_cycles,13699
-mcs_chan,bench_refusals_cycles,34156
+mcs_chan,bench_owner_short_window_carried,17
+mcs_chan,bench_random_cycles,7372
+mcs_chan,bench_refusals_cycles,35677
 mcs_chan,bench_resets_cycles,58449
 mcs_chan,bench_row_hit_mbps,1100
 mcs_chan,bench_sustained_bound_mbps,923.2
@@ -22,21 +22,21 @@ mcs_chan,excepted_endpoints,0
 mcs_chan,exceptions,2
 mcs_chan,hold_slack_ns,0.077925
 mcs_chan,period_ns,7.2727
-mcs_chan,power_mw,17.1691
+mcs_chan,power_mw,17.1779
 mcs_chan,setup_slack_ns,0.322399
 mcs_chan,synth_cells,19470
 mcs_chan,timed_endpoints,17452
 mcs_chan,wire_length_um,1.34434e+06
-mcs_chan_eco,bench_fit_cycles,27829
-mcs_chan_eco,bench_init_cycles,25563
+mcs_chan_eco,bench_fit_cycles,26345
+mcs_chan_eco,bench_init_cycles,39446
 mcs_chan_eco,bench_latency_cycles,31167
 mcs_chan_eco,bench_notice_cycles,19320
-mcs_chan_eco,bench_order_cycles,12908
-mcs_chan_eco,bench_owner_cycles,34256
+mcs_chan_eco,bench_order_cycles,17906
+mcs_chan_eco,bench_owner_cycles,34261
 mcs_chan_eco,bench_owner_hit_latency,8
-mcs_chan_eco,bench_owner_short_window_carried,19
-mcs_chan_eco,bench_random_cycles,13699
-mcs_chan_eco,bench_refusals_cycles,34156
+mcs_chan_eco,bench_owner_short_window_carried,17
+mcs_chan_eco,bench_random_cycles,7372
+mcs_chan_eco,bench_refusals_cycles,35677
 mcs_chan_eco,bench_resets_cycles,58449
 mcs_chan_eco,bench_row_hit_mbps,1100
 mcs_chan_eco,bench_sustained_bound_mbps,923.2
@@ -51,66 +51,66 @@ mcs_chan_eco,excepted_endpoints,0
 mcs_chan_eco,exceptions,2
 mcs_chan_eco,hold_slack_ns,0.077925
 mcs_chan_eco,period_ns,7.2727
-mcs_chan_eco,power_mw,17.1809
+mcs_chan_eco,power_mw,17.1897
 mcs_chan_eco,setup_slack_ns,0.26398
 mcs_chan_eco,synth_cells,19552
 mcs_chan_eco,timed_endpoints,17452
 mcs_chan_eco,wire_length_um,1.34828e+06
-mcs_top,bench_fit_cycles,27829
-mcs_top,bench_init_cycles,25563
+mcs_top,bench_fit_cycles,26345
+mcs_top,bench_init_cycles,39446
 mcs_top,bench_latency_cycles,31167
 mcs_top,bench_notice_cycles,19320
-mcs_top,bench_order_cycles,12908
-mcs_top,bench_owner_cycles,34256
+mcs_top,bench_order_cycles,17906
+mcs_top,bench_owner_cycles,34261
 mcs_top,bench_owner_hit_latency,8
-mcs_top,bench_owner_short_window_carried,19
-mcs_top,bench_random_cycles,13699
-mcs_top,bench_refusals_cycles,34156
+mcs_top,bench_owner_short_window_carried,17
+mcs_top,bench_random_cycles,7372
+mcs_top,bench_refusals_cycles,35677
 mcs_top,bench_resets_cycles,58449
 mcs_top,bench_row_hit_mbps,1100
 mcs_top,bench_sustained_bound_mbps,923.2
 mcs_top,bench_sustained_mbps,898.7
 mcs_top,bench_windows_cycles,22158
 mcs_top,bench_workload_cycles,9226
-mcs_top,cell_area_um2,130635
+mcs_top,cell_area_um2,135884
 mcs_top,core_area_um2,8.3568e+06
 mcs_top,die_area_um2,8.5857e+06
 mcs_top,excepted_endpoints,2528
 mcs_top,exceptions,20
-mcs_top,hold_slack_ns,0.019588
+mcs_top,hold_slack_ns,0.045392
 mcs_top,max_delays_ns,37
 mcs_top,period_ns,7.2727
-mcs_top,power_mw,75.8573
-mcs_top,setup_slack_ns,1.22156
-mcs_top,synth_cells,5079
+mcs_top,power_mw,76.0403
+mcs_top,setup_slack_ns,0.743749
+mcs_top,synth_cells,5086
 mcs_top,timed_endpoints,8307
-mcs_top,wire_length_um,1.19285e+06
-mcs_top_eco,bench_fit_cycles,27829
-mcs_top_eco,bench_init_cycles,25563
+mcs_top,wire_length_um,1.22348e+06
+mcs_top_eco,bench_fit_cycles,26345
+mcs_top_eco,bench_init_cycles,39446
 mcs_top_eco,bench_latency_cycles,31167
 mcs_top_eco,bench_notice_cycles,19320
-mcs_top_eco,bench_order_cycles,12908
-mcs_top_eco,bench_owner_cycles,34256
+mcs_top_eco,bench_order_cycles,17906
+mcs_top_eco,bench_owner_cycles,34261
 mcs_top_eco,bench_owner_hit_latency,8
-mcs_top_eco,bench_owner_short_window_carried,19
-mcs_top_eco,bench_random_cycles,13699
-mcs_top_eco,bench_refusals_cycles,34156
+mcs_top_eco,bench_owner_short_window_carried,17
+mcs_top_eco,bench_random_cycles,7372
+mcs_top_eco,bench_refusals_cycles,35677
 mcs_top_eco,bench_resets_cycles,58449
 mcs_top_eco,bench_row_hit_mbps,1100
 mcs_top_eco,bench_sustained_bound_mbps,923.2
 mcs_top_eco,bench_sustained_mbps,898.7
 mcs_top_eco,bench_windows_cycles,32181
 mcs_top_eco,bench_workload_cycles,9226
-mcs_top_eco,cell_area_um2,130635
+mcs_top_eco,cell_area_um2,135884
 mcs_top_eco,core_area_um2,8.3568e+06
 mcs_top_eco,die_area_um2,8.5857e+06
 mcs_top_eco,excepted_endpoints,2528
 mcs_top_eco,exceptions,20
-mcs_top_eco,hold_slack_ns,0.019588
+mcs_top_eco,hold_slack_ns,0.045392
 mcs_top_eco,max_delays_ns,37
 mcs_top_eco,period_ns,7.2727
-mcs_top_eco,power_mw,75.9046
-mcs_top_eco,setup_slack_ns,1.22156
-mcs_top_eco,synth_cells,5079
+mcs_top_eco,power_mw,76.0876
+mcs_top_eco,setup_slack_ns,0.743749
+mcs_top_eco,synth_cells,5086
 mcs_top_eco,timed_endpoints,8307
-mcs_top_eco,wire_length_um,1.19285e+06
+mcs_top_eco,wire_length_um,1.22348e+06

@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==================================
-Runs S1 to S13: sign-off runs
+Runs S1 to S20: sign-off runs
 ==================================
 
 1 Partition
@@ -252,3 +252,61 @@ both levels by the command's count. Run S12, the same top with the frozen
 partition and ``--record``, also ends in SIGNOFF PASS (30 passed), with
 setup +1.222 ns, hold +0.020 ns, IR drop 0.329%, and mutants 96.7% and 80.0%,
 its levels check reading run S10.
+
+6 Release 1.0.1
+===============
+
+Runs S15 to S18 are one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit 3fb8c5c with an empty build folder, on the layouts of
+runs C7, E4 and T8 and the bench of run V13's faults (runs V11 and V12).
+The make built both levels and the ECO to GDS and the hand-off views, ran
+the four sign-off configurations in two chains side by side (the frozen
+partition then the top, the ECO partition then the top with it), seven cores
+each, and then the project's own checks and the hand-off check. The make
+took 10,837 s from start to end. The machine was loaded beside it: by the
+bench fault run V13, by the CI run CI1 from 20:12 and by the release runs
+S19 and S20 from 20:43. Every level ends in SIGNOFF PASS, with the times and
+figures in the following table. The lock check is not applicable in a checkout outside the
+project's own folder, where it finds no locked files to compare.
+
+===============================  ==============  ==============  ==============  ==============
+Figure                           S15 mcs_chan    S16 mcs_top     S17 ECO chan    S18 ECO top
+===============================  ==============  ==============  ==============  ==============
+run time                         2,601 s         7,573 s         2,530 s         7,256 s
+DRC time (extra rules at top)    2,023 s         7,567 s         2,018 s         7,249 s
+setup slack, slow                +0.322 ns       +0.744 ns       +0.264 ns       +0.744 ns
+hold slack, fast                 +0.078 ns       +0.045 ns       +0.078 ns       +0.045 ns
+placed cells                     23,891          8,763           23,958          8,763
+static IR drop (feed points)     0.035%          0.330%          0.035%          0.330%
+power (workload run)             17.18 mW        76.04 mW        17.19 mW        76.09 mW
+lines, branches covered          99.75, 99.37%   98.45, 98.20%   99.75, 99.37%   98.45, 98.20%
+mutants, all and control         90.0, 75.0%     100, 75.0%      90.0, 75.0%     100, 75.0%
+cells over both levels           --              80,709          --              81,117
+===============================  ==============  ==============  ==============  ==============
+
+Every own check passed (runs F6 and F7, verification.rst, section 4) and
+so did the hand-off check (run H1, views.rst). The make still ended as open,
+because its last step compared each verdict line whole with "SIGNOFF PASS"
+while the command writes the count of checks after those words. The step
+now counts the lines that begin with them; on this run's verdicts it passes,
+and with one level open it fails. The records of all four runs were
+written to runs/signoff.csv. The mutant
+survivors of the partition over all modules are 0, 16 and 17 in run S15 (0,
+17 and 18 in run S17). Survivor 2 of run S10, the same-address compare, is
+now caught by the case of run V11. Mutant 17 (``bank_freed``) survives,
+as verification.rst, section 6, explains. Both tops caught every mutant
+over all modules and 15 of 20 in control logic.
+
+Run S19 is the release run of the ECO partition (``signoff run
+signoff/mcs_chan_eco.toml --release``), against the record of run S17. It
+ends as follows.
+
+.. code-block:: text
+
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mcs_chan_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Run S20 is the release run of the top with the ECO partition (``signoff run
+signoff/mcs_top_eco.toml --release``), against the record of run S18. It had
+not ended when this record was written; its DRC with the kit's extra rules
+was still running.

@@ -388,6 +388,27 @@ The ECO's worst setup paths end at the ``entry_fill`` registers that the
 guard now drives. The worst hold paths are the table SRAMs' write data at the
 top, which run T6 left 0.014 ns thinner than run T5.
 
+Runs F6 and F7 are the same checks in the clean-checkout ``make signoff`` of
+release 1.0.1, before and after the ECO, on the parasitics extracted by
+corner and the top of run T8 (runs/views.rst). Every check passed. The flat
+timing of runs F5 and F7, after the ECO, is given in the following table.
+
+==============================  ===================  ===================
+Mode and corner                 F5 (1.0)             F7 (1.0.1)
+==============================  ===================  ===================
+``func``, slow, setup and hold  +0.254, +0.117 ns    +0.219, +0.245 ns
+``func``, fast, setup and hold  +2.627, +0.018 ns    +2.309, +0.040 ns
+``shift``, slow                 +5.777, +0.117 ns    +5.786, +0.245 ns
+``shift``, fast                 +6.536, +0.018 ns    +6.543, +0.040 ns
+==============================  ===================  ===================
+
+Run F6, before the ECO, gave the same figures but setup at ``func`` slow,
++0.275 ns against +0.292 ns in run F4. The slow corner's resistance now
+carries the kit's spread, which costs the partition's worst paths 0.02 to
+0.04 ns. The hold gain at the fast corner is the top's larger hold margin of
+run T8. Setup at ``func`` fast fell from +2.627 to +2.309 ns, whose paths
+were not traced, since they keep over 2 ns.
+
 5 Model checking
 ================
 

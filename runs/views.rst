@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 =========================================
-Runs X1, T7 and T8: corrected views
+Runs X1, T7, T8 and H1: corrected views
 =========================================
 
 Release 1.0 handed off two kinds of view that could not be read as
@@ -83,3 +83,50 @@ delay and that starts 3.6 ns after the reference register's clock edge. It
 passes six buffers (0.69 ns) in run T8. The worst register-to-register path
 is the table SRAM's read data into its capture register, as in run T6, with
 +1.30 ns in the flow's report.
+
+3 Flat timing
+=============
+
+Flat timing across both levels and all four partitions reads the
+hand-off parasitics. Before and after the change it gave the figures in the
+following table (runs F4 and F5 of release 1.0, runs F6 and F7 of the
+clean-checkout ``make signoff``).
+
+==========================  ==============  ==============  ==============  ==============
+Mode, corner                F4 before ECO   F6 before ECO   F5 after ECO    F7 after ECO
+==========================  ==============  ==============  ==============  ==============
+``func`` slow, setup        +0.292 ns       +0.275 ns       +0.254 ns       +0.219 ns
+``func`` slow, hold         +0.117 ns       +0.245 ns       +0.117 ns       +0.245 ns
+``func`` fast, setup        +2.627 ns       +2.309 ns       +2.627 ns       +2.309 ns
+``func`` fast, hold         +0.018 ns       +0.040 ns       +0.018 ns       +0.040 ns
+``shift`` slow, setup       +5.777 ns       +5.786 ns       +5.777 ns       +5.786 ns
+``shift`` fast, hold        +0.018 ns       +0.040 ns       +0.018 ns       +0.040 ns
+==========================  ==============  ==============  ==============  ==============
+
+4 Hand-off constraints
+======================
+
+``make handoff`` now writes the ``func`` and ``shift`` constraints of both
+levels for each corner (``scripts/handoff_sdc.tcl``). Each file is the
+signed-off constraint file with the budget procedure replaced by the clock
+pin of the register that it chooses on the final layout in a session of that
+corner, and with the clocks propagated. Run H1 is ``make check-handoff`` in
+the clean-checkout ``make signoff``. It read each file in OpenSTA with the
+final netlist of its level, in a mount namespace in which the sign-off
+command's installation is an empty folder, once with the sign-off run's own
+parasitics and once with the hand-off SPEF, and compared the worst late and
+early slack with runs S17 and S18. All 24 comparisons passed, with the
+largest differences given in the following table.
+
+==========  =========================  =========================
+Level       sign-off's parasitics      hand-off SPEF
+==========  =========================  =========================
+partition   4.3 ps (limit 10 ps)       45.2 ps (limit 145 ps)
+top         1.7 ps (limit 10 ps)       52.1 ps (limit 145 ps)
+==========  =========================  =========================
+
+With the sign-off run's parasitics the only difference is the register
+chosen as reference, which the place-and-route tool picks where the
+sign-off command runs OpenSTA. With the hand-off SPEF the slow corner reads
+0.045 to 0.052 ns less setup slack, because it carries the kit's
+resistance spread, and the typical corner matches to 0.2 ps.
