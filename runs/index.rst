@@ -55,3 +55,27 @@ The partition's layout is that of run C7, whose flow report now reads setup
 the own checks F6 and F7 are in verification.rst, the hand-off check H1 in
 views.rst, and the sign-off runs S15 to S20 of release 1.0.1, one ``make
 signoff`` from a clean checkout and the two release runs, in signoff.rst.
+
+2 Continuous integration
+========================
+
+``.ci/run`` now runs its independent steps side by side: the top's mutant
+draw, coverage and bench as three sign-off runs with their own output
+folders, the partition's bench before and after the ECO, and the layout
+steps. Release 1.0 ran them one after another in 44 minutes on a loaded
+machine. Runs CI1 and CI2 ran it on clean checkouts with an empty HOME, as
+the following table gives.
+
+=====  =======  ========  ==========================================  =========================
+Run    Commit   Result    Load beside it                              Time
+=====  =======  ========  ==========================================  =========================
+CI1    3fb8c5c  13 of 13  two whole top sign-off runs, two release    3,725 s, longest chain
+                passed    runs and bench fault builds                 the partition's benches
+CI2    efd2f24  13 of 13  the top's release run (one DRC deck)        1,013 s (16.9 minutes)
+                passed
+=====  =======  ========  ==========================================  =========================
+
+Between the two runs the partition's bench steps before and after the ECO
+were set side by side, since in run CI1 they ran in series and made the
+longest chain (2,675 s and 1,049 s). In run CI2 the longest step was the
+top's mutant draw, at 1,013 s on seven cores.
