@@ -69,9 +69,9 @@ the following table gives.
 =====  =======  ========  ==========================================  =========================
 Run    Commit   Result    Load beside it                              Time
 =====  =======  ========  ==========================================  =========================
-CI1    3fb8c5c  13 of 13  two whole top sign-off runs, two release    3,725 s, longest chain
+CI1    c601d6f  13 of 13  two whole top sign-off runs, two release    3,725 s, longest chain
                 passed    runs and bench fault builds                 the partition's benches
-CI2    efd2f24  13 of 13  the top's release run (one DRC deck)        1,013 s (16.9 minutes)
+CI2    d3e4c6f  13 of 13  the top's release run (one DRC deck)        1,013 s (16.9 minutes)
                 passed
 =====  =======  ========  ==========================================  =========================
 

@@ -257,7 +257,7 @@ its levels check reading run S10.
 ===============
 
 Runs S15 to S18 are one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
-checkout of commit 3fb8c5c with an empty build folder, on the layouts of
+checkout of commit c601d6f with an empty build folder, on the layouts of
 runs C7, E4 and T8 and the bench of run V13's faults (runs V11 and V12).
 The make built both levels and the ECO to GDS and the hand-off views, ran
 the four sign-off configurations in two chains side by side (the frozen
