@@ -716,32 +716,32 @@ runs gave the same ``row_hit_mbps`` and ``owner_hit_latency`` at both depths
 
 The planned 17,000 cells per partition and 12,000 at the top, and the block's
 80,000, are estimates of synthesized logic. Synthesis gives 19,470 cells per
-partition and 5,079 at the top (macros not counted), 82,959 in all. Placed
+partition and 5,086 at the top (macros not counted), 82,966 in all. Placed
 cells are the cells that the layout flow places, without physical-only cells.
 These are fill alone, because the kit's cells hold their own well ties and
 decap cells break a Metal1 spacing rule of the kit. The cells of the final
-databases of runs C7 and T6 are listed by origin in the following table, as
+databases of runs C7 and T8 are listed by origin in the following table, as
 ``make cell-classes`` prints them.
 
 ====================================  ================  ================
-Class                                 ``mcs_chan``, C7  ``mcs_top``, T6
+Class                                 ``mcs_chan``, C7  ``mcs_top``, T8
 ====================================  ================  ================
-logic from synthesis                  13,992            3,874
+logic from synthesis                  13,992            3,821
 scan flip-flops                       2,915             1,074
-clock tree                            534               213
+clock tree                            534               206
 scan-enable and reset trees           845               319
 port buffers                          235               399
-wire-length buffers                   0                 17
-slew, load and fanout repair          727               144
-logic rebuilt by setup repair         2,325             12
-setup repair buffers and copies       1,719             940
-hold buffers                          82                45
-tie cells                             516               223
+wire-length buffers                   0                 38
+slew, load and fanout repair          727               258
+logic rebuilt by setup repair         2,325             96
+setup repair buffers and copies       1,719             1,092
+hold buffers                          82                268
+tie cells                             516               224
 diodes at partition pins              0                 952
-antenna repair diodes                 1                 17
-placed cells                          23,891            8,229
-physical-only cells                   39,425            203,735
-placed and physical-only cells        63,316            211,964
+antenna repair diodes                 1                 16
+placed cells                          23,891            8,763
+physical-only cells                   39,425            203,619
+placed and physical-only cells        63,316            212,382
 ====================================  ================  ================
 
 Every flip-flop is swapped for its scan twin in place, so scan adds no cells.
@@ -754,7 +754,7 @@ fanout limit of 8 sets. Slew and load repair adds 727 buffers, and tie cells
 drive the unused test and mask inputs of the SRAMs and the data inputs of
 the constant registers that synthesis keeps.
 
-The top grows from 5,079 to 8,229 cells. Its own logic is small, but its nets
+The top grows from 5,086 to 8,763 cells. Its own logic is small, but its nets
 run across the die to four partitions, so they take buffers for slew, load
 and setup. Each partition input, and each gate that a partition output
 drives, takes an antenna diode, because the router sees a partition only
@@ -762,12 +762,14 @@ through its abstract, while the kit's antenna rules follow each net across
 the partition edge. Every switching port has a buffer, and each tied input of
 the table SRAMs has its own tie cell.
 
-The block therefore holds 4 x 23,891 + 8,229 = 103,793 placed cells, against
+The block therefore holds 4 x 23,891 + 8,763 = 104,327 placed cells, against
 the planned 80,000, and the estimates are corrected to these counts. Run T5
 held 10,814 cells at the top, 2,639 of them buffers that cut every wire at
 300 um. The cut made up for estimates on global routes that gave Metal1 no
 capacitance, and from run T6 on those estimates take Metal1's extracted
-capacitance instead.
+capacitance instead. Run T8 holds 534 cells more than run T6, most of them
+setup and hold repair after the partition's timing views were written
+again from parasitics that carry the kit's resistance spread (section 11.1).
 
 13 Late ECO
 ===========
