@@ -307,6 +307,13 @@ ends as follows.
    SIGNOFF PASS mcs_chan_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 Run S20 is the release run of the top with the ECO partition (``signoff run
-signoff/mcs_top_eco.toml --release``), against the record of run S18. It had
-not ended when this record was written; its DRC with the kit's extra rules
-was still running.
+signoff/mcs_top_eco.toml --release``), against the record of run S18. It
+took 7,583 s, 7,576 s of it in the DRC with the kit's extra rules, and ends
+as follows.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7576 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mcs_top_eco: 30 passed; not applicable: lock, frozen, rebuilt, faults
