@@ -307,21 +307,21 @@ HANDOFF_SDC_$(TOP)  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNER
 sdc_mode   = $(word 2,$(subst ., ,$(basename $(notdir $(1)))))
 sdc_corner = $(word 3,$(subst ., ,$(basename $(notdir $(1)))))
 
-$(HANDOFF_SDC)/$(CHAN)/%.sdc: $(ECO_FINAL)/$(CHAN).odb $(ECO_FINAL_SPEF) scripts/handoff_sdc.tcl \
-                              constraints/$(CHAN).func.sdc constraints/$(CHAN).shift.sdc
-	@mkdir -p $(@D)
-	@$(call run_logged,$(basename $@).log,KIT_LIBS="$(CHAN_LIBS_$(call sdc_corner,$@))" KIT_RC=$(KIT_RC) \
-	    STAGE_INPUT=$< HANDOFF_SPEF=$(ECO_FINAL)/$(CHAN)_$(call sdc_corner,$@).spef \
-	    HANDOFF_SDC=constraints/$(CHAN).$(call sdc_mode,$@).sdc HANDOFF_CORNER=$(call sdc_corner,$@) HANDOFF_OUT=$@ \
-	    $(call layout,scripts/handoff_sdc.tcl))
+chan_handoff_libs = $(CHAN_LIBS_$(1))
 
-$(HANDOFF_SDC)/$(TOP)/%.sdc: $(TOP_FINAL)/$(TOP).odb $(TOP_FINAL_SPEF) $(ECO_VIEW_LIBS) scripts/handoff_sdc.tcl \
-                             constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
-	@mkdir -p $(@D)
-	@$(call run_logged,$(basename $@).log,KIT_LIBS="$(call eco_top_libs,$(call sdc_corner,$@))" KIT_RC=$(KIT_RC) \
-	    STAGE_INPUT=$< HANDOFF_SPEF=$(TOP_FINAL)/$(TOP)_$(call sdc_corner,$@).spef \
-	    HANDOFF_SDC=constraints/$(TOP).$(call sdc_mode,$@).sdc HANDOFF_CORNER=$(call sdc_corner,$@) HANDOFF_OUT=$@ \
-	    $(call layout,scripts/handoff_sdc.tcl))
+# $(call handoff_sdc_rule,LEVEL,DATABASE,FINAL_FOLDER,LIBS_FUNCTION,MORE_INPUTS)
+define handoff_sdc_rule
+$(HANDOFF_SDC)/$(1)/%.sdc: $(2) $(foreach corner,$(CORNERS),$(3)/$(1)_$(corner).spef) $(5) scripts/handoff_sdc.tcl \
+                           constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	@mkdir -p $$(@D)
+	@$$(call run_logged,$$(basename $$@).log,KIT_LIBS="$$(call $(4),$$(call sdc_corner,$$@))" KIT_RC=$(KIT_RC) \
+	    STAGE_INPUT=$$< HANDOFF_SPEF=$(3)/$(1)_$$(call sdc_corner,$$@).spef \
+	    HANDOFF_SDC=constraints/$(1).$$(call sdc_mode,$$@).sdc HANDOFF_CORNER=$$(call sdc_corner,$$@) HANDOFF_OUT=$$@ \
+	    $$(call layout,scripts/handoff_sdc.tcl))
+endef
+
+$(eval $(call handoff_sdc_rule,$(CHAN),$(ECO_FINAL)/$(CHAN).odb,$(ECO_FINAL),chan_handoff_libs))
+$(eval $(call handoff_sdc_rule,$(TOP),$(TOP_FINAL)/$(TOP).odb,$(TOP_FINAL),eco_top_libs,$(ECO_VIEW_LIBS)))
 
 # The release is the ECO database: the partition's views come from the ECO
 # and the top's GDS holds it in all four places. The top's own layout and
@@ -336,18 +336,17 @@ HANDOFF_$(TOP)  = $(ECO_TOP_GDS) $(ECO_TOP_LEF) $(ECO_TOP_LIBS) $(TOP_FINAL)/$(T
 # the level's sign-off run by mode and corner
 HANDOFF_CHECKS := build/checks_handoff
 corner_lib_options = $(foreach corner,$(CORNERS),--libs "$(corner):$(call $(1),$(corner))")
-chan_handoff_libs = $(CHAN_LIBS_$(1))
+
+# $(call handoff_check,LEVEL,CONFIGURATION,NETLIST,FINAL_FOLDER,LIBS_FUNCTION)
+handoff_check = $(PYTHON_EXE) scripts/handoff_check.py --level $(1) --out $(HANDOFF_CHECKS)/$(1) \
+                    --report build/signoff/$(2)/report.json --netlist $(3) $(call corner_lib_options,$(5)) \
+                    --spef '$(4)/$(1)_{corner}.spef' --signoff-spef 'build/signoff/$(2)/parasitics/{corner_name}.spef' \
+                    --sdc '$(HANDOFF_SDC)/$(1)/$(1).{mode}.{corner}.sdc'
 
 .PHONY: check-handoff
 check-handoff: $(HANDOFF_SDC_$(CHAN)) $(HANDOFF_SDC_$(TOP))
-	@$(PYTHON_EXE) scripts/handoff_check.py --level $(CHAN) --out $(HANDOFF_CHECKS)/$(CHAN) \
-	    --report build/signoff/$(ECO)/report.json --netlist $(ECO_FINAL_V) $(call corner_lib_options,chan_handoff_libs) \
-	    --spef '$(ECO_FINAL)/$(CHAN)_{corner}.spef' --signoff-spef 'build/signoff/$(ECO)/parasitics/{corner_name}.spef' \
-	    --sdc '$(HANDOFF_SDC)/$(CHAN)/$(CHAN).{mode}.{corner}.sdc'
-	@$(PYTHON_EXE) scripts/handoff_check.py --level $(TOP) --out $(HANDOFF_CHECKS)/$(TOP) \
-	    --report build/signoff/$(TOP)_eco/report.json --netlist $(TOP_FINAL)/$(TOP).v $(call corner_lib_options,eco_top_libs) \
-	    --spef '$(TOP_FINAL)/$(TOP)_{corner}.spef' --signoff-spef 'build/signoff/$(TOP)_eco/parasitics/{corner_name}.spef' \
-	    --sdc '$(HANDOFF_SDC)/$(TOP)/$(TOP).{mode}.{corner}.sdc'
+	@$(call handoff_check,$(CHAN),$(ECO),$(ECO_FINAL_V),$(ECO_FINAL),chan_handoff_libs)
+	@$(call handoff_check,$(TOP),$(TOP)_eco,$(TOP_FINAL)/$(TOP).v,$(TOP_FINAL),eco_top_libs)
 
 .PHONY: handoff
 handoff: $(HANDOFF_$(CHAN)) $(HANDOFF_$(TOP))
