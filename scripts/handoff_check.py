@@ -21,7 +21,7 @@ MODES = ["func", "shift"]
 # sign-off's extraction leaves nominal, so it is held to the record's
 # tolerance, 2% of the core clock period.
 SAME_PARASITICS_NS = 0.010
-HANDOFF_PARASITICS_NS = 0.02 * 7.2727
+HANDOFF_PARASITICS_SHARE = 0.02
 
 
 def parse():
@@ -51,7 +51,7 @@ def hidden_install():
     return os.path.dirname(os.path.dirname(os.path.realpath(command)))
 
 
-def time_one(args, mode, corner, parasitics, spef):
+def time_one(args, install, mode, corner, parasitics, spef):
     label = f"{args.level} {mode} {corner} {parasitics}"
     log = os.path.join(args.out, f"{mode}.{corner}.{parasitics}.log")
     env = dict(os.environ,
@@ -60,7 +60,6 @@ def time_one(args, mode, corner, parasitics, spef):
                HANDOFF_SPEF=spef, HANDOFF_SDC=args.sdc.format(mode=mode, corner=corner),
                HANDOFF_LABEL=label)
     timer = "sta -no_init -no_splash -exit scripts/handoff_timing.tcl"
-    install = hidden_install()
     if install:
         command = ["unshare", "-m", "sh", "-c", f"mount -t tmpfs none {install} && exec {timer}"]
     else:
@@ -79,6 +78,12 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     with open(args.report) as report:
         figures = json.load(report)["figures"]
+    period = figures.get("period_ns")
+    if period is None:
+        print(f"handoff: FAIL  {args.level}: the sign-off report has no period_ns")
+        return 1
+    period = period["value"] if isinstance(period, dict) else period
+    install = hidden_install()
 
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -86,7 +91,7 @@ def main():
             for corner in CORNERS:
                 for parasitics, pattern in (("signoff", args.signoff_spef), ("handoff", args.spef)):
                     spef = pattern.format(corner=corner, corner_name=CORNERS[corner])
-                    jobs[(mode, corner, parasitics)] = pool.submit(time_one, args, mode, corner, parasitics, spef)
+                    jobs[(mode, corner, parasitics)] = pool.submit(time_one, args, install, mode, corner, parasitics, spef)
 
     failed = 0
     print(f"handoff: {args.level}, worst slack in ns, sign-off run against the hand-off constraints")
@@ -104,7 +109,8 @@ def main():
                 reference.append(value["value"] if isinstance(value, dict) else value)
             if reference is None:
                 continue
-            for parasitics, tolerance in (("signoff", SAME_PARASITICS_NS), ("handoff", HANDOFF_PARASITICS_NS)):
+            for parasitics, tolerance in (("signoff", SAME_PARASITICS_NS),
+                                          ("handoff", HANDOFF_PARASITICS_SHARE * period)):
                 measured, error = jobs[(mode, corner, parasitics)].result()
                 if error:
                     print(f"handoff: FAIL  {args.level} {mode} {corner} {parasitics} parasitics: {error}")

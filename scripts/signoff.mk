@@ -219,7 +219,8 @@ check-supply:
 # ---------------------------------------------------------------------------
 .PHONY: signoff-checks signoff-checks-test signoff-checks-eco
 signoff-checks: check-flat-timing check-scan check-reset check-layout check-tm2 check-supply
-signoff-checks-test: check-flat-timing-test check-scan-test check-reset-test check-layout-test check-tm2-test
+signoff-checks-test: check-flat-timing-test check-scan-test check-reset-test check-layout-test check-tm2-test \
+                     check-handoff-test
 
 # The same checks with the ECO partition in all four places: its netlist and
 # parasitics in flat timing and scan, its database in the layout check, the
@@ -337,16 +338,28 @@ HANDOFF_$(TOP)  = $(ECO_TOP_GDS) $(ECO_TOP_LEF) $(ECO_TOP_LIBS) $(TOP_FINAL)/$(T
 HANDOFF_CHECKS := build/checks_handoff
 corner_lib_options = $(foreach corner,$(CORNERS),--libs "$(corner):$(call $(1),$(corner))")
 
-# $(call handoff_check,LEVEL,CONFIGURATION,NETLIST,FINAL_FOLDER,LIBS_FUNCTION)
-handoff_check = $(PYTHON_EXE) scripts/handoff_check.py --level $(1) --out $(HANDOFF_CHECKS)/$(1) \
+# $(call handoff_check,LEVEL,CONFIGURATION,NETLIST,FINAL_FOLDER,LIBS_FUNCTION[,SDC,OUT])
+handoff_check = $(PYTHON_EXE) scripts/handoff_check.py --level $(1) --out $(or $(7),$(HANDOFF_CHECKS)/$(1)) \
                     --report build/signoff/$(2)/report.json --netlist $(3) $(call corner_lib_options,$(5)) \
                     --spef '$(4)/$(1)_{corner}.spef' --signoff-spef 'build/signoff/$(2)/parasitics/{corner_name}.spef' \
-                    --sdc '$(HANDOFF_SDC)/$(1)/$(1).{mode}.{corner}.sdc'
+                    --sdc '$(or $(6),$(HANDOFF_SDC)/$(1)/$(1).{mode}.{corner}.sdc)'
 
 .PHONY: check-handoff
 check-handoff: $(HANDOFF_SDC_$(CHAN)) $(HANDOFF_SDC_$(TOP))
 	@$(call handoff_check,$(CHAN),$(ECO),$(ECO_FINAL_V),$(ECO_FINAL),chan_handoff_libs)
 	@$(call handoff_check,$(TOP),$(TOP)_eco,$(TOP_FINAL)/$(TOP).v,$(TOP_FINAL),eco_top_libs)
+
+# The check must fail on the signed-off constraints themselves, which read
+# the sign-off command's installation
+.PHONY: check-handoff-test
+check-handoff-test:
+	@echo "hand-off check on constraints/$(CHAN).{mode}.sdc"
+	@mkdir -p $(CHECKS)
+	@if $(call handoff_check,$(CHAN),$(ECO),$(ECO_FINAL_V),$(ECO_FINAL),chan_handoff_libs,\
+	        constraints/$(CHAN).{mode}.sdc,$(HANDOFF_CHECKS)/bad) > $(CHECKS)/handoff_bad.log 2>&1; then \
+	    echo "the hand-off check passed constraints that source the sign-off procedures"; exit 1; fi
+	@grep -m 2 'handoff: FAIL .*timer failed' $(CHECKS)/handoff_bad.log
+	@echo "check: the hand-off check fails on the source constraints, as it must"
 
 .PHONY: handoff
 handoff: $(HANDOFF_$(CHAN)) $(HANDOFF_$(TOP))
