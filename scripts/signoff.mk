@@ -339,10 +339,10 @@ HANDOFF_CHECKS := build/checks_handoff
 corner_lib_options = $(foreach corner,$(CORNERS),--libs "$(corner):$(call $(1),$(corner))")
 
 # $(call handoff_check,LEVEL,CONFIGURATION,NETLIST,FINAL_FOLDER,LIBS_FUNCTION[,SDC,OUT])
-handoff_check = $(PYTHON_EXE) scripts/handoff_check.py --level $(1) --out $(or $(7),$(HANDOFF_CHECKS)/$(1)) \
+handoff_check = $(PYTHON_EXE) scripts/handoff_check.py --level $(1) --out $(or $(strip $(7)),$(HANDOFF_CHECKS)/$(1)) \
                     --report build/signoff/$(2)/report.json --netlist $(3) $(call corner_lib_options,$(5)) \
                     --spef '$(4)/$(1)_{corner}.spef' --signoff-spef 'build/signoff/$(2)/parasitics/{corner_name}.spef' \
-                    --sdc '$(or $(6),$(HANDOFF_SDC)/$(1)/$(1).{mode}.{corner}.sdc)'
+                    --sdc '$(or $(strip $(6)),$(HANDOFF_SDC)/$(1)/$(1).{mode}.{corner}.sdc)'
 
 .PHONY: check-handoff
 check-handoff: $(HANDOFF_SDC_$(CHAN)) $(HANDOFF_SDC_$(TOP))
@@ -359,6 +359,8 @@ check-handoff-test:
 	        constraints/$(CHAN).{mode}.sdc,$(HANDOFF_CHECKS)/bad) > $(CHECKS)/handoff_bad.log 2>&1; then \
 	    echo "the hand-off check passed constraints that source the sign-off procedures"; exit 1; fi
 	@grep -m 2 'handoff: FAIL .*timer failed' $(CHECKS)/handoff_bad.log
+	@grep -q 'sdc.tcl' $(HANDOFF_CHECKS)/bad/func.slow.signoff.log || \
+	    { echo "the hand-off check failed for another reason"; exit 1; }
 	@echo "check: the hand-off check fails on the source constraints, as it must"
 
 .PHONY: handoff
