@@ -63,7 +63,7 @@ signoff`` from a clean checkout and the two release runs, in signoff.rst.
 draw, coverage and bench as three sign-off runs with their own output
 folders, the partition's bench before and after the ECO, and the layout
 steps. Release 1.0 ran them one after another in 44 minutes on a loaded
-machine. Runs CI1 and CI2 ran it on clean checkouts with an empty HOME, as
+machine. Runs CI1 to CI3 ran it on clean checkouts with an empty HOME, as
 the following table gives.
 
 =====  =======  ========  ==========================================  =========================
@@ -72,6 +72,8 @@ Run    Commit   Result    Load beside it                              Time
 CI1    c601d6f  13 of 13  two whole top sign-off runs, two release    3,725 s, longest chain
                 passed    runs and bench fault builds                 the partition's benches
 CI2    d3e4c6f  13 of 13  the top's release run (one DRC deck)        1,013 s (16.9 minutes)
+                passed
+CI3    165e1e0  13 of 13  none                                        890 s (14.8 minutes)
                 passed
 =====  =======  ========  ==========================================  =========================
 
