@@ -320,6 +320,26 @@ model:
 	$(MAKE) -f model/murphi/murphi.mk
 
 # ---------------------------------------------------------------------------
+# Documents
+# ---------------------------------------------------------------------------
+RST_CASE := tests/cases/malformed_table.rst
+RST_LOGS := build/checks
+
+.PHONY: check-rst check-rst-test
+check-rst:
+	@python3 scripts/check_rst.py
+
+# The document check must fail on a table with text in its column margin
+check-rst-test:
+	@echo "document check on $(RST_CASE)"
+	@mkdir -p $(RST_LOGS)
+	@if python3 scripts/check_rst.py $(RST_CASE) > $(RST_LOGS)/rst_bad.log 2>&1; then \
+	    cat $(RST_LOGS)/rst_bad.log; echo "the document check passed a malformed table"; exit 1; fi
+	@grep 'Malformed table. Text in column margin' $(RST_LOGS)/rst_bad.log || \
+	    { echo "the document check failed for another reason"; cat $(RST_LOGS)/rst_bad.log; exit 1; }
+	@echo "check: the document check fails on the malformed table, as it must"
+
+# ---------------------------------------------------------------------------
 # ECO on the routed partition
 # ---------------------------------------------------------------------------
 include flow/mcs_chan_eco/stages.mk

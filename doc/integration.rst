@@ -332,13 +332,13 @@ after the clock edge reaches that register, which is about 3.6 ns plus the
 mean arrival after the edge at the ``clk`` port. The mean arrivals of the
 release are given in the following table, from ``make handoff``.
 
-==========  ============  =========  =========  =========
-Level       Clock         Slow       Typical    Fast
-==========  ============  =========  =========  =========
-``mcs_top`` ``clk``       1.698 ns   1.048 ns   0.677 ns
-``mcs_top`` ``ring_clk``  0.796 ns   0.497 ns   0.326 ns
-partition   ``clk``       0.980 ns   0.607 ns   0.393 ns
-==========  ============  =========  =========  =========
+===========  ============  =========  =========  =========
+Level        Clock         Slow       Typical    Fast
+===========  ============  =========  =========  =========
+``mcs_top``  ``clk``       1.698 ns   1.048 ns   0.677 ns
+``mcs_top``  ``ring_clk``  0.796 ns   0.497 ns   0.326 ns
+partition    ``clk``       0.980 ns   0.607 ns   0.393 ns
+===========  ============  =========  =========  =========
 
 An integrator who needs plain numbers adds the mean arrival of the corner to
 each budget and drops the reference pin. The register nearest the mean lies

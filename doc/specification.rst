@@ -660,18 +660,18 @@ mean ratios of the kit's maximum and minimum tables to its nominal table,
 taken over every entry of a layer (``scripts/rc_corners.py``, whose output
 is the following table).
 
-==========  ======  ======  ======  ======  ======  ======
-Layer       slow R  slow Cg slow Cc fast R  fast Cg fast Cc
-==========  ======  ======  ======  ======  ======  ======
-Metal1       1.227   1.140   1.111   0.773   0.865   0.891
-Metal2       1.170   1.151   1.106   0.830   0.855   0.894
-Metal3       1.170   1.155   1.108   0.830   0.852   0.868
-Metal4       1.170   1.154   1.105   0.830   0.854   0.896
-Metal5       1.170   1.156   1.104   0.830   0.853   0.909
-TopMetal1    1.167   1.121   1.099   0.833   0.881   0.900
-TopMetal2    1.364   1.096   1.075   0.636   0.906   0.957
-Metal2-5     1.170   1.154   1.106   0.830   0.853   0.892
-==========  ======  ======  ======  ======  ======  ======
+==========  =======  =======  =======  =======  =======  =======
+Layer       slow R   slow Cg  slow Cc  fast R   fast Cg  fast Cc
+==========  =======  =======  =======  =======  =======  =======
+Metal1        1.227    1.140    1.111    0.773    0.865    0.891
+Metal2        1.170    1.151    1.106    0.830    0.855    0.894
+Metal3        1.170    1.155    1.108    0.830    0.852    0.868
+Metal4        1.170    1.154    1.105    0.830    0.854    0.896
+Metal5        1.170    1.156    1.104    0.830    0.853    0.909
+TopMetal1     1.167    1.121    1.099    0.833    0.881    0.900
+TopMetal2     1.364    1.096    1.075    0.636    0.906    0.957
+Metal2-5      1.170    1.154    1.106    0.830    0.853    0.892
+==========  =======  =======  =======  =======  =======  =======
 
 The extractor scales every layer alike, so the flow takes the mean of Metal2
 to Metal5 (last row). These layers carry all of the partition's signal wire

@@ -185,27 +185,6 @@ in the cycle after its ACT or PRE, which binds where tRCD or tRP is 3 DRAM
 clocks or less. The interface specification, section 8.1, now states it and
 the reference model follows it.
 
-Patch                                   Run         Failing line
-======================================  ==========  ==============================================
-bench_fault_budget_reload_late          refusals    ``[budget] ... P1: 3 requests forwarded,
-                                                    checked in cycles 8001 to 8003, over a BUDGET
-                                                    of 2``
-bench_fault_refresh_forced_early        init        ``[refresh] ... tREFI 600 within the rule:
-                                                    REF or PRE all in pass 3 entry 1 kind 0 owner
-                                                    0 [6600, 6900)`` and ``[refresh] ... tREFI 440
-                                                    owing 8 from cycle 6620: no forced REF in
-                                                    cycle 6630``
-======================================  ==========  ==============================================
-
-The budget fault also failed the existing reload check (a request checked in
-cycle 1 of the pass refused) and the new case (forwarded 111, 110 expected).
-The refresh fault forces a refresh at a debt of 6. In the bench's own run the
-window checker stops it after 20 errors (``REF ... with refresh debt at most
-6``) before the tREFI case starts, so the case's two lines were seen only in
-a run of the same binary with ``+max_errors=400``. A fault that the forced
-half alone would catch (the count kept running while ENABLE is 0) was not
-built.
-=======
 Run V11 is the bench with four more checks, each seen to fail on a copy of
 the RTL with a deliberate fault. The faults are kept as patches in
 tests/cases, and ``make check-bench-faults`` applies each one to a copy under
@@ -306,7 +285,27 @@ Each new check was seen to fail on a copy of the RTL with one of the patches
 in the following table. The patch is applied to a copy of rtl/ and the bench
 is run with RTL_DIR and BENCH_BUILD pointing at the copy.
 
-======================================  ==========  =======================================
+======================================  ==========  ==============================================
+Patch                                   Run         Failing line
+======================================  ==========  ==============================================
+bench_fault_budget_reload_late          refusals    ``[budget] ... P1: 3 requests forwarded,
+                                                    checked in cycles 8001 to 8003, over a BUDGET
+                                                    of 2``
+bench_fault_refresh_forced_early        init        ``[refresh] ... tREFI 600 within the rule:
+                                                    REF or PRE all in pass 3 entry 1 kind 0 owner
+                                                    0 [6600, 6900)`` and ``[refresh] ... tREFI 440
+                                                    owing 8 from cycle 6620: no forced REF in
+                                                    cycle 6630``
+======================================  ==========  ==============================================
+
+The budget fault also failed the existing reload check (a request checked in
+cycle 1 of the pass refused) and the new case (forwarded 111, 110 expected).
+The refresh fault forces a refresh at a debt of 6. In the bench's own run the
+window checker stops it after 20 errors (``REF ... with refresh debt at most
+6``) before the tREFI case starts, so the case's two lines were seen only in
+a run of the same binary with ``+max_errors=400``. A fault that the forced
+half alone would catch (the count kept running while ENABLE is 0) was not
+built.
 
 The bench of release 1.0.1 holds the checks of both runs V11 and V12. Its
 twelve runs (``make bench``) passed on the clean RTL in 27.7 s together, with

@@ -54,17 +54,17 @@ def derive(rules_dir):
                     raise SystemExit(f"rc_corners: no {kind} values for {layer} at the {name} corner")
                 factors[(corner, layer, kind)] = sum(found) / len(found)
 
-    rule = "==========  " + "  ".join(["======"] * 6)
+    rule = "==========  " + "  ".join(["======="] * 6)
     print(rule)
-    print("Layer       slow R  slow Cg slow Cc fast R  fast Cg fast Cc")
+    print("Layer       slow R   slow Cg  slow Cc  fast R   fast Cg  fast Cc")
     print(rule)
     for layer in LAYERS:
         values = [factors[(corner, layer, kind)] for corner in ("slow", "fast") for kind in KINDS]
-        print(f"{layer:<12}" + "  ".join(f"{value:6.3f}" for value in values))
+        print(f"{layer:<12}" + "  ".join(f"{value:7.3f}" for value in values))
     signal = LAYERS[1:5]
     values = [sum(factors[(corner, layer, kind)] for layer in signal) / len(signal)
               for corner in ("slow", "fast") for kind in KINDS]
-    print(f"{'Metal2-5':<12}" + "  ".join(f"{value:6.3f}" for value in values))
+    print(f"{'Metal2-5':<12}" + "  ".join(f"{value:7.3f}" for value in values))
     print(rule)
 
 
