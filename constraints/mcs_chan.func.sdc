@@ -10,6 +10,10 @@ create_clock -name clk -period 7.2727 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
+# Clock-path slew limit, within the characterized clock-pin slews of the
+# memories at the slow corner and with room for a metal-only change
+set_max_transition -clock_path 0.350 [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

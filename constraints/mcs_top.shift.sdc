@@ -12,6 +12,10 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# Clock-path slew limit, within the characterized clock-pin slews of the
+# memories at the slow corner and with room for a metal-only change
+set_max_transition -clock_path 0.350 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -571,9 +571,34 @@ keep-out). The ring pins are at the west end of the north edge.
 tree drives the top registers, the two table SRAMs and the four partition
 clock pins, and it is balanced against the partition's internal insertion
 delay as given in the partition's timing views. ``ring_clk`` drives only the
-ring node. The constraints set no slew limit of their own on clock paths, so
-clock slew is held to the library's limits and to the sign-off command's
-limit at the registers' clock pins (150 ps at the typical corner).
+ring node.
+
+Every clock of both levels is held to a transition of 0.350 ns on its clock
+paths in both modes (``set_max_transition -clock_path``). The limit holds at
+every corner, and the slow corner binds. It is derived in the following table
+from the clock-pin slews that the kit's slow libraries characterize and from
+the trees of release 1.0.1. The worst pin must stay below it after a
+metal-only change that hangs one more flip-flop on a leaf net at the end of
+200 um of clock wire, which adds 36 fF at the slow corner. The limit lies at
+the 0.3496 ns point of the SRAMs' tables, well inside their characterized
+range. The sign-off command also holds the registers' clock pins to 150 ps at
+the typical corner.
+
+==========================================  ==============  ==========================================
+Figure, slow corner                         Slew            Source
+==========================================  ==============  ==========================================
+flip-flop and clock-gate ``CLK``,           0.019 to        ``sg13g2_stdcell_slow_1p08V_125C``
+characterized                               2.507 ns
+SRAM ``A_CLK`` and ``B_CLK``,               0.008 to        ``RM_IHPSG13_1P_256x32_c2_bm_bist`` and
+characterized                               0.595 ns        ``RM_IHPSG13_2P_256x32_c2_bm_bist``,
+                                                            ``slow_1p08V_125C``
+worst register or SRAM clock pin, 1.0.1     0.154 ns        run F8
+worst tree pin, 1.0.1                       0.242 ns        run F8
+worst leaf after the metal-only change      0.318 ns        run F8, estimate
+limit                                       0.350 ns
+==========================================  ==============  ==========================================
+
+At the fast corner the worst pin of release 1.0.1 is 0.103 ns.
 
 Every flip-flop is a scan flip-flop. The design has the 19 chains listed in
 the following table.

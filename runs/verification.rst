@@ -409,6 +409,57 @@ carries the kit's spread, which costs the partition's worst paths 0.02 to
 run T8. Setup at ``func`` fast fell from +2.627 to +2.309 ns, whose paths
 were not traced, since they keep over 2 ns.
 
+Run F8 is the clock-slew check (``make check-clock-slew``) on the final
+databases of release 1.0.1, once with the frozen partition and once with the
+ECO partition in all four places (``CHECK_CHAN`` set to each final folder,
+the top of run T8). The check reads the clock-path limit of 0.350 ns from
+each constraint file and, in one session of the place-and-route tool for
+each mode and corner, times the slew at every pin that a clock reaches: tree
+buffers and inverters, clock gates, and the register, SRAM and partition
+clock pins. It does so on three views, the partition alone on its extracted
+parasitics, the top with the partitions' timing views, and both levels flat
+with all four partitions. All 24 sessions passed, 12 with each partition, in
+22 s for twelve. The ECO partition gave the same figures, because the ECO
+added no clock pin. The worst pins are given in the following table, which
+holds for ``func`` and ``shift`` alike.
+
+=========  ======  ==================  ==================  ===============
+View       Pins    Clock pins, slow    Tree pins, slow     Any pin, fast
+=========  ======  ==================  ==================  ===============
+partition  4,047   0.154 ns            0.242 ns            0.098 ns
+top        1,522   0.145 ns            0.233 ns            0.103 ns
+flat       17,706  0.154 ns            0.242 ns            0.103 ns
+=========  ======  ==================  ==================  ===============
+
+The worst tree pins are the inputs of the four leaf buffers behind one clock
+gate's subtree root in the partition (``clkbuf_leaf_0__00260_/A`` to
+``clkbuf_leaf_3__00260_/A``) and a branch buffer of the top's tree
+(``clkbuf_6_4_0_clk/A``). At the slow corner the SRAMs' clock pins lie
+between 0.061 and 0.092 ns and the partitions' clock pins at the top between
+0.053 and 0.113 ns.
+
+For the limit, sessions of the same kind at the slow corner added 36 fF to
+each leaf net in turn, one flip-flop clock pin of 2.8 fF and 200 um of clock
+wire. The change of slew was taken with the net's capacitance lumped and
+added to the extracted slew. The worst leaf then reached 0.318 ns in the
+partition, on a leaf driven by an ``sg13g2_inv_1``, and 0.305 ns at the top.
+These sessions were run by hand and are not kept as a script.
+
+Run F8-test is ``make check-clock-slew-test`` on the frozen partition. With
+``tests/cases/clock_slew_tight.sdc``, which reads the partition's
+constraints and lowers the limit to 0.100 ns, the check failed at the slow
+corner on 2,474 of 4,047 pins, as follows. With ``tests/cases/clock_slew_no_limit.sdc``, which
+creates the clock without a limit, it failed before timing.
+
+::
+
+  slew: FAIL  mcs_chan func  slow   4047 pins, worst 0.242 ns, limit 0.100 ns, 2474 pins over the limit
+  slew:       mcs_chan func  slow  0.242 ns over the limit of 0.100 ns at clkbuf_leaf_0__00260_/A
+  slew: FAIL  mcs_chan func  slow  no set_max_transition -clock_path in tests/cases/clock_slew_no_limit.sdc
+
+Neither run is part of a whole ``make signoff``, and the check was not run
+on a top laid out with the new constraints.
+
 5 Model checking
 ================
 

@@ -86,6 +86,65 @@ check-flat-timing-test:
 	@echo "check: flat timing fails on the late clock, as it must"
 
 # ---------------------------------------------------------------------------
+# Clock-path slew
+# ---------------------------------------------------------------------------
+# The top alone sees its partitions through the timing views beside the
+# partition's final folder, and flat it reads their netlist and parasitics.
+SLEW_CORNERS    := slow fast
+SLEW_MODES      := func shift
+CHECK_CHAN_VIEW  = $(dir $(CHECK_CHAN))abstract/$(CHAN)_$(1).lib
+
+SLEW_LIBS_$(CHAN) = $(CHAN_LIBS_$(1))
+SLEW_LIBS_$(TOP)  = $(CELL_LIB_$(1)) $(call ram_lib,$(TABLE_RAM),$(1)) $(call CHECK_CHAN_VIEW,$(1))
+SLEW_LIBS_flat    = $(call flat_libs,$(1))
+
+SLEW_ENV_$(CHAN) = SLEW_TOP=$(CHAN) SLEW_NETLISTS=$(CHECK_CHAN)/$(CHAN).v SLEW_SPEF=$(CHECK_CHAN)/$(CHAN)_$(1).spef
+SLEW_ENV_$(TOP)  = SLEW_TOP=$(TOP) SLEW_NETLISTS=$(TOP_CHECK_V) SLEW_SPEF=$(call TOP_CHECK_SPEF,$(1))
+SLEW_ENV_flat    = SLEW_TOP=$(TOP) SLEW_NETLISTS="$(TOP_CHECK_V) $(CHECK_CHAN)/$(CHAN).v" \
+                   SLEW_SPEF=$(call TOP_CHECK_SPEF,$(1)) SLEW_PARTITION=$(CHAN) SLEW_PARTITION_COUNT=4 \
+                   SLEW_PARTITION_SPEF=$(CHECK_CHAN)/$(CHAN)_$(1).spef
+
+# $(call clock_slew,LEVEL,MODE,CORNER,SDC)
+clock_slew = THREADS=$(THREADS) SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) SLEW_SDC=$(4) \
+             SLEW_LIBS="$(call SLEW_LIBS_$(1),$(3))" $(call SLEW_ENV_$(1),$(3)) \
+             $(call layout,scripts/check_clock_slew.tcl)
+
+# A run passes only with its own verdict line.
+# $(call clock_slew_logged,LEVEL,MODE,CORNER,SDC,LOG)
+clock_slew_logged = { $(call clock_slew,$(1),$(2),$(3),$(4)) > $(5) 2>&1 && grep -q '^slew: pass ' $(5); } || \
+                    { grep '^slew: FAIL' $(5) || { tail -5 $(5); echo "slew: FAIL  $(1) $(2) $(3) ended without a verdict"; }; false; }
+
+.PHONY: check-clock-slew check-clock-slew-test
+check-clock-slew:
+	@mkdir -p $(CHECKS)/clock_slew
+	@if [ "$(TOP_CLOCK_TREE)" != 1 ]; then \
+	    echo "slew: FAIL  $(TOP) has no clock tree yet ($(TOP_STAGE) database)"; exit 1; fi
+	@failed=0; \
+	$(foreach level,$(CHAN) $(TOP) flat,$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),\
+	    log=$(CHECKS)/clock_slew/$(level).$(mode).$(corner).log; \
+	    sdc=constraints/$(if $(filter $(CHAN),$(level)),$(CHAN),$(TOP)).$(mode).sdc; \
+	    if $(call clock_slew_logged,$(level),$(mode),$(corner),$$sdc,$$log); then \
+	        grep '^slew:' $$log; else failed=1; fi;))) \
+	exit $$failed
+
+# The check must fail on a limit below the partition's tree slews and on
+# constraints without a limit
+SLEW_TIGHT_CASE    := tests/cases/clock_slew_tight.sdc
+SLEW_NO_LIMIT_CASE := tests/cases/clock_slew_no_limit.sdc
+
+check-clock-slew-test:
+	@echo "clock-path slew on $(SLEW_TIGHT_CASE) and $(SLEW_NO_LIMIT_CASE)"
+	@mkdir -p $(CHECKS)
+	@if $(call clock_slew,$(CHAN),func,slow,$(SLEW_TIGHT_CASE)) > $(CHECKS)/clock_slew_tight.log 2>&1; then \
+	    echo "the slew check passed a limit of 0.100 ns on the partition's tree"; exit 1; fi
+	@grep '^slew: FAIL .*pins over the limit' $(CHECKS)/clock_slew_tight.log
+	@grep -m 3 '^slew: .*over the limit of 0.100 ns at' $(CHECKS)/clock_slew_tight.log
+	@if $(call clock_slew,$(CHAN),func,slow,$(SLEW_NO_LIMIT_CASE)) > $(CHECKS)/clock_slew_no_limit.log 2>&1; then \
+	    echo "the slew check passed constraints without a clock-path limit"; exit 1; fi
+	@grep '^slew: FAIL .*no set_max_transition -clock_path' $(CHECKS)/clock_slew_no_limit.log
+	@echo "check: the slew check fails on the tight limit and on the missing one, as it must"
+
+# ---------------------------------------------------------------------------
 # Simulations
 # ---------------------------------------------------------------------------
 SRAM_MODELS := $(foreach model,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
@@ -218,13 +277,14 @@ check-supply:
 # Own checks together
 # ---------------------------------------------------------------------------
 .PHONY: signoff-checks signoff-checks-test signoff-checks-eco
-signoff-checks: check-flat-timing check-scan check-reset check-layout check-tm2 check-supply
-signoff-checks-test: check-flat-timing-test check-scan-test check-reset-test check-layout-test check-tm2-test \
-                     check-handoff-test
+signoff-checks: check-flat-timing check-clock-slew check-scan check-reset check-layout check-tm2 check-supply
+signoff-checks-test: check-flat-timing-test check-clock-slew-test check-scan-test check-reset-test check-layout-test \
+                     check-tm2-test check-handoff-test
 
 # The same checks with the ECO partition in all four places: its netlist and
-# parasitics in flat timing and scan, its database in the layout check, the
-# patched RTL in the reset check and the top's GDS merged with its layout
+# parasitics in flat timing, clock slew and scan, its database in the layout
+# check, the patched RTL in the reset check and the top's GDS merged with its
+# layout
 signoff-checks-eco:
 	@$(MAKE) --no-print-directory -k signoff-checks CHECKS=build/checks_eco CHECK_CHAN=$(ECO_FINAL) \
 	    CHECK_RTL=$(ECO_SRC) CHECK_TOP_GDS=$(ECO_TOP_GDS)

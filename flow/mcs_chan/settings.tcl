@@ -101,7 +101,9 @@ set slack_target            -0.36
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 # The cells' fanout limit of 8 holds on clock nets too, so the leaf clusters
-# stay at 8 sinks. The slew aim is the typical-corner limit, met at slow.
+# stay at 8 sinks. The slew aim is sign-off's typical-corner limit at the
+# clock pins. The extracted tree exceeds it at slow and stays well below the
+# constraints' clock-path limit there.
 set clock_cluster_size      8
 set clock_max_slew          0.150
 set clock_max_skew          0.150
