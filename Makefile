@@ -120,7 +120,7 @@ endef
 $(eval $(call chan_stage,2_1_floorplan,$(CHAN_FLOW)/floorplan.tcl,$(CHAN_NETLIST),$(CHAN_BUILD)/2_1_floorplan.odb))
 $(eval $(call chan_stage,2_2_scan,$(CHAN_FLOW)/scan_swap.tcl,$(CHAN_BUILD)/2_1_floorplan.odb,$(CHAN_BUILD)/2_2_scan.odb,flow/common/scan.tcl))
 $(eval $(call chan_stage,2_3_grid,$(CHAN_FLOW)/grid.tcl,$(CHAN_BUILD)/2_2_scan.odb,$(CHAN_BUILD)/2_3_grid.odb))
-$(eval $(call chan_stage,3_1_global,$(CHAN_FLOW)/global_place.tcl,$(CHAN_BUILD)/2_3_grid.odb,$(CHAN_BUILD)/3_1_global.odb))
+$(eval $(call chan_stage,3_1_global,$(CHAN_FLOW)/global_place.tcl,$(CHAN_BUILD)/2_3_grid.odb,$(CHAN_BUILD)/3_1_global.odb,flow/common/spares.tcl))
 $(eval $(call chan_stage,3_2_stitch,$(CHAN_FLOW)/scan_stitch.tcl,$(CHAN_BUILD)/3_1_global.odb,$(CHAN_BUILD)/3_2_stitch.odb,flow/common/scan.tcl))
 $(eval $(call chan_stage,3_3_detail,$(CHAN_FLOW)/detail_place.tcl,$(CHAN_BUILD)/3_2_stitch.odb,$(CHAN_BUILD)/3_3_detail.odb))
 
@@ -196,6 +196,22 @@ checks-$(CHAN): $(CHAN_BUILD)/3_2_stitch.odb
 	@$(call run_logged,$(CHAN_LOGS)/checks.log,$(CHAN_ENV) STAGE_INPUT=$< STAGE_RECORD=$(CHAN_REPORTS)/checks.txt \
 	    $(call layout,$(CHAN_FLOW)/checks.tcl))
 
+# The constraint check must fail on a register whose clock is tied low as
+# the spare flip-flops' clocks are
+.PHONY: checks-spares-test
+checks-spares-test: $(CHAN_BUILD)/3_2_stitch.odb
+	@echo "constraint check on a register with its clock tied low"
+	@mkdir -p $(CHAN_BUILD)/tests
+	@$(call run_logged,$(CHAN_LOGS)/register_clock_tied.log,CASE_INPUT=$< \
+	    CASE_OUTPUT=$(CHAN_BUILD)/tests/register_clock_tied.odb $(call layout,tests/cases/register_clock_tied.tcl))
+	@if $(CHAN_ENV) STAGE_INPUT=$(CHAN_BUILD)/tests/register_clock_tied.odb \
+	    STAGE_RECORD=$(CHAN_BUILD)/tests/checks_bad.txt $(call layout,$(CHAN_FLOW)/checks.tcl) \
+	    > $(CHAN_LOGS)/checks_bad.log 2>&1; then \
+	    echo "the constraint check passed a register with its clock tied low"; exit 1; fi
+	@grep -q 'FAIL constraints' $(CHAN_LOGS)/checks_bad.log && grep -q 'u_window.entry_fill.*8.*/CLK' $(CHAN_LOGS)/checks_bad.log || \
+	    { echo "the constraint check failed for another reason"; tail -20 $(CHAN_LOGS)/checks_bad.log; exit 1; }
+	@echo "check: the constraint check fails on the register with its clock tied low, as it must"
+
 CHAN_SDC_LOGS := $(foreach stage,1_synth 2_1_floorplan 2_2_scan 2_3_grid 3_1_global 3_2_stitch,$(CHAN_LOGS)/$(stage).log)
 
 .PHONY: sdc-logs-$(CHAN)
@@ -216,7 +232,7 @@ CHECK_DEF ?= $(CHAN_DETAIL_DEF)
 check_floorplan = $(CHAN_ENV) CHECK_SETTINGS=$(CHAN_FLOW)/settings.tcl CHECK_DEF=$(1) \
                   $(call layout,scripts/check_floorplan.tcl)
 
-.PHONY: check-floorplan-$(CHAN) ci-floorplan-$(CHAN) check-floorplan-test
+.PHONY: check-floorplan-$(CHAN) ci-floorplan-$(CHAN) check-floorplan-test check-floorplan-spares-test
 check-floorplan-$(CHAN): $(CHECK_DEF)
 	@$(call run_logged,$(CHAN_LOGS)/check_floorplan.log,$(call check_floorplan,$<))
 
@@ -234,6 +250,20 @@ check-floorplan-test: $(CHAN_PLACED_DEF)
 	@grep -q 'FAIL  pin_sides .*dfi_cke_p0' $(CHAN_LOGS)/check_floorplan_bad.log || \
 	    { echo "the floorplan check failed for another reason"; tail -20 $(CHAN_LOGS)/check_floorplan_bad.log; exit 1; }
 	@echo "check: the floorplan check fails on the moved pin, as it must"
+
+# The floorplan check must fail on spare cells beyond their budget
+check-floorplan-spares-test: $(CHAN_PLACED_DEF)
+	@echo "floorplan check on spare cells beyond the budget"
+	@mkdir -p $(CHAN_BUILD)/tests
+	@$(call run_logged,$(CHAN_LOGS)/spares_over_budget.log,$(CHAN_ENV) CASE_INPUT=$< \
+	    CASE_OUTPUT=$(CHAN_BUILD)/tests/spares_over_budget.def $(call layout,tests/cases/spares_over_budget.tcl))
+	@if $(call check_floorplan,$(CHAN_BUILD)/tests/spares_over_budget.def) > $(CHAN_LOGS)/check_floorplan_spares.log 2>&1; then \
+	    echo "the floorplan check passed spare cells beyond the budget"; exit 1; fi
+	@grep -q 'FAIL  spare_budget' $(CHAN_LOGS)/check_floorplan_spares.log || \
+	    { echo "the floorplan check failed for another reason"; tail -20 $(CHAN_LOGS)/check_floorplan_spares.log; exit 1; }
+	@grep -q 'pass  utilization' $(CHAN_LOGS)/check_floorplan_spares.log || \
+	    { echo "the spare cells reached the design's own utilization"; exit 1; }
+	@echo "check: the floorplan check fails on the spare cells beyond the budget, as it must"
 
 # Picture of the placed partition
 .PHONY: picture-$(CHAN)
@@ -270,7 +300,8 @@ timing-$(CHAN): $(CHAN_BUILD)/3_2_stitch.odb
 early-$(CHAN): $(CHAN_PLACED_DEF)
 	signoff run signoff/$(CHAN).toml --early $(CHAN_PLACED_DEF)
 
-ci-flow-$(CHAN): checks-$(CHAN) sdc-logs-$(CHAN) equiv-$(CHAN) ci-floorplan-$(CHAN) check-floorplan-test timing-$(CHAN)
+ci-flow-$(CHAN): checks-$(CHAN) checks-spares-test sdc-logs-$(CHAN) equiv-$(CHAN) ci-floorplan-$(CHAN) check-floorplan-test \
+                 check-floorplan-spares-test timing-$(CHAN)
 
 clean-$(CHAN):
 	rm -rf $(CHAN_BUILD)
@@ -318,6 +349,19 @@ check-bench-faults:
 
 model:
 	$(MAKE) -f model/murphi/murphi.mk
+
+# Spare cells of both levels with their positions. The partition's list is
+# read from the ECO database once it exists.
+SPARES_CHAN ?= $(or $(wildcard build/$(CHAN)_eco/final/$(CHAN).odb),$(CHAN_FINAL)/$(CHAN).odb)
+SPARES_TOP  ?= $(TOP_FINAL)/$(TOP).odb
+
+.PHONY: spares
+spares: $(SPARES_CHAN) $(SPARES_TOP)
+	@$(call run_logged,$(CHAN_LOGS)/spares.log,LIST_INPUT=$(SPARES_CHAN) LIST_OUTPUT=$(CHAN_REPORTS)/spares.txt \
+	    $(call layout,scripts/list_spares.tcl))
+	@$(call run_logged,$(TOP_LOGS)/spares.log,LIST_INPUT=$(SPARES_TOP) LIST_OUTPUT=$(TOP_REPORTS)/spares.txt \
+	    $(call layout,scripts/list_spares.tcl))
+	@grep -h '^spares:' $(CHAN_LOGS)/spares.log $(TOP_LOGS)/spares.log
 
 # ---------------------------------------------------------------------------
 # ECO on the routed partition

@@ -402,3 +402,74 @@ following table. The ECO's testbench runs are those of the patched testbench
        check. The text states that the rule protects the next owner's first
        ACT and does not reserve the four-ACT window.
      - specification text
+
+3 Review of the spare-cell plan
+===============================
+
+The spare-cell plan (specification, section 13) was worked through the cases
+in the following table on the first layouts with spares. The last column
+names the run or check that covers each case.
+
+.. list-table:: Findings on the spare-cell plan
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Neither die can grow. Spares counted in with the design's own cells
+       read 52.2% on the first placed partition with spares, above the
+       floorplan check's 52%, although the routed partition stayed inside
+       its range of 50 to 54%.
+     - medium
+     - The spares are sized from a budget of 1.5 points of the partition's
+       utilization. The floorplan check reads the design's own cells against
+       52% and the spares against their budget and 54% in all.
+     - floorplan check (``spare_budget``), run C8, and
+       ``make check-floorplan-spares-test``
+   * - P2
+     - Every flip-flop of the design is a scan flip-flop, and the stitch,
+       the scan cover, the top's chain check and the scan shift test count
+       them all. A spare scan flip-flop would either join a chain or fail
+       these checks. A plain spare flip-flop with its clock tied low is
+       unclocked, and the top's global placement stopped on check_setup.
+     - medium
+     - The spare flip-flops are plain ``sg13g2_dfrbp_1`` cells with every
+       input tied low, so the scan checks count the same flip-flops as
+       before. The constraint checks drop exactly the spare clock pins and
+       fail on any other unclocked register.
+     - ``make check-scan``, floorplan check (``scan_cover``),
+       ``make checks-mcs_chan`` and ``make checks-spares-test``
+   * - P3
+     - The router moves neighbouring wires and the clock trunks of a routed
+       database, even when they are marked fixed or dont_touch, so a change
+       that routes its nets on the database alters more than its own wires.
+     - high
+     - The metal-only stage makes every other net special from the DEF,
+       with its shapes as special wires, routes only the changed nets and
+       splices their wiring into the DEF.
+     - metal-only trial, run E7
+   * - P4
+     - The clock tree is built with sink clusters of 8, the fanout limit, so
+       a used spare flip-flop hung on the nearest leaf breaks the limit. In
+       run C8 only 20 ungated leaves have a free place, within 60 um of 7 of
+       the 40 clusters.
+     - medium
+     - A used spare flip-flop takes a leaf with a free place within 60 um,
+       or else its cluster's buffer as a clock buffer on the nearest ungated
+       branch net with a free place (57 such nets, 24 to 176 um from every
+       cluster). The tree is left as it is.
+     - ``make spares`` on run C8
+   * - P5
+     - The router cannot see a partition's gates through its abstract, so
+       a spare that a change joins to a partition output at the top needs a
+       diode beside it. In run T8 one gate behind a partition output, a slew
+       buffer that repair added after the diodes were placed, had none.
+     - medium
+     - Each cluster at the top carries two spare diodes, and the top's
+       global route gives a diode to every gate that repair adds behind a
+       partition output.
+     - run T9, diodes at the gates behind partition outputs

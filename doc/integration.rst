@@ -488,3 +488,34 @@ partition's GDS, netlists, parasitics and timing views come from the ECO
 database. The top's own layout, netlist and parasitics are those of the frozen
 top, and its GDS is merged again with the ECO partition's layout. The top's
 timing views are written again with the ECO partition's timing views.
+
+12 Spare cells
+==============
+
+Both levels carry spare cells for a later change in the metal layers alone
+(specification, section 13). The partition holds 40 clusters and the top 13.
+The spares stand in the routed databases, in the netlists and in the GDS of
+both levels, and in each of the four partition places alike. They are
+tied low and drive nothing, so they change neither the pins nor the timing
+at the block edge.
+
+Every spare instance is named ``spare_<cluster>_<kind>_<index>``, with the
+cluster in two digits from 00, such as ``spare_07_nand_1``. The kinds are
+``inv``, ``nand``, ``nor``, ``aoi``, ``oai``, ``mux``, ``xnor``, ``buf``,
+``dff`` and, at the top, ``diode``. Each cluster's tie cells are
+``spare_<cluster>_tielo_<index>`` and drive the nets
+``spare_<cluster>_low_<index>``. A change that uses a spare input takes it off
+its tie net. A tie cell left with no load can stay.
+
+``make spares`` lists every spare of both levels with its cell and the
+centre of its placement, in ``build/mcs_chan/reports/spares.txt`` and
+``build/mcs_top/reports/spares.txt``. The partition's list is read from the
+ECO database once it exists. For each cluster the command also gives the
+nearest ungated leaf and branch clock nets with a free place under the
+fanout limit of 8, for a spare flip-flop that a change clocks (specification,
+section 9). In a script, the spares of a level are found by the pattern
+``spare_*`` and a cluster by ``spare_07_*``.
+
+The spare gates, diodes and tie cells, and the tie nets, are marked
+dont_touch in the databases, so that repair leaves them. A change that uses
+a spare clears the mark on that cell. The spare flip-flops carry no mark.

@@ -182,7 +182,7 @@ partition   partition registers          ``cfg_`` slave, status, counters
 The pipeline from the block edge to the DFI port is given cycle by cycle in
 the interface specification, section 4.3. The first column command of an
 owner's row hit leaves in cycle a+8 at the earliest, two cycles inside the
-limit of 10, and run V1 measured 8 cycles (section 14.2). The limit holds only
+limit of 10, and run V1 measured 8 cycles (section 15.2). The limit holds only
 when the window has room for the request at acceptance, because a request that
 does not fit waits for a later window.
 
@@ -594,6 +594,18 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable
 on ``scan_en``. They gate the pending-window entries, the FIFO head registers
 and the register banks.
 
+The spare flip-flops of section 13 load no clock net until a change uses
+one. A used spare flip-flop is clocked from an ungated leaf net of the tree
+that has a free place under the fanout limit of 8 and lies within 60 um of
+its cluster. Where there is none, its cluster's ``sg13g2_buf_8`` serves as a
+spare clock buffer, driven from the nearest ungated branch net with a free
+place. The tree is built with sink clusters of 8, so such leaves are few. In
+run C8, 20 ungated leaves have a free place, within 60 um of 7 of the 40
+clusters, while 57 ungated branch nets have one, from 24 to 176 um from
+every cluster (``make spares``). The tree's clustering is therefore left as
+it is. A used spare flip-flop has no scan pins, so it stands outside the
+chains, unscanned, and the change that uses it lists it in its record.
+
 10 Power grid
 =============
 
@@ -712,7 +724,7 @@ D is set to 2. It comes nearest to the planned 17,000 cells and leaves the
 loop the most slack. The routed partition missed setup by 0.031 ns at depth 4
 (run C4) and met it with +0.237 ns at depth 2 (run C5). The twelve testbench
 runs gave the same ``row_hit_mbps`` and ``owner_hit_latency`` at both depths
-(section 14.2).
+(section 15.2).
 
 The planned 17,000 cells per partition and 12,000 at the top, and the block's
 80,000, are estimates of synthesized logic. Synthesis gives 19,470 cells per
@@ -720,29 +732,32 @@ partition and 5,086 at the top (macros not counted), 82,966 in all. Placed
 cells are the cells that the layout flow places, without physical-only cells.
 These are fill alone, because the kit's cells hold their own well ties and
 decap cells break a Metal1 spacing rule of the kit. The cells of the final
-databases of runs C7 and T8 are listed by origin in the following table, as
-``make cell-classes`` prints them.
+databases of runs C7 and T8, and of runs C8 and T9 with the spare cells of
+section 13, are listed by origin in the following table, as ``make
+cell-classes`` prints them.
 
-====================================  ================  ================
-Class                                 ``mcs_chan``, C7  ``mcs_top``, T8
-====================================  ================  ================
-logic from synthesis                  13,992            3,821
-scan flip-flops                       2,915             1,074
-clock tree                            534               206
-scan-enable and reset trees           845               319
-port buffers                          235               399
-wire-length buffers                   0                 38
-slew, load and fanout repair          727               258
-logic rebuilt by setup repair         2,325             96
-setup repair buffers and copies       1,719             1,092
-hold buffers                          82                268
-tie cells                             516               224
-diodes at partition pins              0                 952
-antenna repair diodes                 1                 16
-placed cells                          23,891            8,763
-physical-only cells                   39,425            203,619
-placed and physical-only cells        63,316            212,382
-====================================  ================  ================
+====================================  ==============  ==============  ==============  ==============
+Class                                 ``mcs_chan``,   ``mcs_top``,    ``mcs_chan``,   ``mcs_top``,
+                                      C7              T8              C8              T9
+====================================  ==============  ==============  ==============  ==============
+logic from synthesis                  13,992          3,821           14,610          3,849
+scan flip-flops                       2,915           1,074           2,915           1,074
+clock tree                            534             206             535             197
+scan-enable and reset trees           845             319             845             319
+port buffers                          235             399             235             399
+wire-length buffers                   0               38              0               6
+slew, load and fanout repair          727             258             896             149
+logic rebuilt by setup repair         2,325           96              1,869           4
+setup repair buffers and copies       1,719           1,092           1,538           939
+hold buffers                          82              268             91              42
+tie cells                             516             224             516             223
+diodes at partition pins              0               952             0               952
+antenna repair diodes                 1               16              0               17
+spare cells and their tie cells       0               0               760             273
+placed cells                          23,891          8,763           24,810          8,443
+physical-only cells                   39,425          203,619         38,458          203,563
+placed and physical-only cells        63,316          212,382         63,268          212,006
+====================================  ==============  ==============  ==============  ==============
 
 Every flip-flop is swapped for its scan twin in place, so scan adds no cells.
 The partition grows by 4,421 cells (23%) over its netlist. Setup repair of
@@ -771,7 +786,194 @@ capacitance instead. Run T8 holds 534 cells more than run T6, most of them
 setup and hold repair after the partition's timing views were written
 again from parasitics that carry the kit's resistance spread (section 11.1).
 
-13 Late ECO
+13 Spare cells
+==============
+
+Both levels carry spare cells, so that a later change of the logic can be
+made in the metal layers alone. The spares are placed at the end of the
+global placement of each level, before the scan chains are stitched, in
+clusters on a regular grid. Their inputs are tied low and their outputs are
+left open until a change connects them.
+
+13.1 Area budget
+----------------
+
+The outline goals leave no room to grow either die, so the spares are sized
+from area. The spares and their tie cells may add at most 1.5 points to the
+utilization of the partition (52.16% in run F7), which must stay within 50
+to 54%. The budget and the grid are derived in the following table.
+
+=================================  ==========================  ===============
+Quantity                           Arithmetic                  Value
+=================================  ==========================  ===============
+partition core                     962.88 x 1,168.02           1,124,663 um2
+spare budget                       0.015 x 1,124,663           16,870 um2
+gates of one cluster               section 13.2                125.2 um2
+flip-flops of one cluster          2 x 52.62                   105.2 um2
+tie cells of one cluster           4 x 7.26                    29.0 um2
+one cluster                        125.2 + 105.2 + 29.0        259.5 um2
+clusters within the budget         16,870 / 259.5              65
+grid pitch                         chosen                      120 um
+clusters placed, run C8            grid cells with logic       40
+spare area, run C8                 40 x 259.5                  10,378 um2
+utilization added, run C8          10,378 / 1,124,663          0.92 points
+=================================  ==========================  ===============
+
+The routed partition of run C8 has 53.1% utilization, against 52.1% in run
+C7, inside the range. At the top, 13 clusters of 270.3 um2 each, diodes
+included, take 3,514 um2 (run T9), 2.6% of the top's own cell area, on a
+grid of 240 um that follows the top logic.
+
+The floorplan check reads the design's own cells and the spares apart. On the
+placed partition of run C8 (after the scan stitch and after detailed
+placement alike) it reads 50.8% for the design's own cells, against at most
+52%, and 0.92 points for the spares, against at most 1.5 points and 54% in
+all.
+
+13.2 Cells of a cluster
+-----------------------
+
+Every cluster holds the cells in the following table. The multiplexer, the
+XNOR and the AOI and OAI gates cover the usual small fixes in one cell each,
+and the buffer is the cell that the late ECO put on its long inputs, strong
+enough for a wire across the partition.
+
+======  ====================  ===========  =============
+Kind    Cell                  Per cluster  Tied inputs
+======  ====================  ===========  =============
+inv     ``sg13g2_inv_1``      4            4
+nand    ``sg13g2_nand2_1``    2            4
+nor     ``sg13g2_nor2_1``     2            4
+aoi     ``sg13g2_a21oi_1``    1            3
+oai     ``sg13g2_o21ai_1``    1            3
+mux     ``sg13g2_mux2_1``     1            3
+xnor    ``sg13g2_xnor2_1``    1            2
+buf     ``sg13g2_buf_8``      1            1
+dff     ``sg13g2_dfrbp_1``    2            6
+diode   ``sg13g2_antennanp``  2, top only  none
+tielo   ``sg13g2_tielo``      4            --
+======  ====================  ===========  =============
+
+The 30 tied inputs of a cluster share four tie cells, within the fanout
+limit of 8. The counts of each level are given in the following table.
+
+=================  ========  =====  ==========  ======  =========  =====
+Level, run         Clusters  Gates  Flip-flops  Diodes  Tie cells  Cells
+=================  ========  =====  ==========  ======  =========  =====
+``mcs_chan``, C8   40        520    80          0       160        760
+``mcs_top``, T9    13        169    26          26      52         273
+=================  ========  =====  ==========  ======  =========  =====
+
+13.3 Reach
+----------
+
+A metal-only change cannot buffer a long wire with a cell of its own. The
+late ECO buffered every input of its guard that stood more than 60 um from
+its driver (run E4), so 60 um is taken as the wire that a connection can
+afford at 137.5 MHz without a buffer. On a grid of 120 um, no point of the
+logic lies more than 120 um (Manhattan) from a cluster, and 60 um on
+average. Half of the logic therefore finds a cluster within the unbuffered
+reach, and a change elsewhere uses the cluster's buffer, or two of its
+inverters, on the longer wire. The weighting of section 13.4 shortens these
+distances in the logic that changes most.
+
+A change of the size and mix of the late ECO (67 cells in run E4, section
+14) needs 113 spare cells, because a two-input AND takes a NAND and an
+inverter, a three-input NOR takes three spare gates and a four-input NOR
+four, and an AOI with two pairs takes two AOIs and an inverter. The need by kind is given
+in the following table, against a region of four clusters around one point.
+
+========  ========================================  ======  ==============
+Kind      Cells of run E4                           Needed  Region of four
+========  ========================================  ======  ==============
+inv       11 inv, 14 and2, 2 nor2b, 5 nor3,         41      16 (39%)
+          2 nor4, 5 a221oi, 2 nand3
+nand      14 and2, 1 nand2, 2 nand3, 2 nor4         21      8 (38%)
+nor       9 nor2, 2 nor2b, 5 nor3, 2 nor4           25      8 (32%)
+aoi, oai  5 a221oi                                  10      8 (80%)
+buf       15 buf_8, 1 buf_1                         16      4 (25%)
+========  ========================================  ======  ==============
+
+One region takes a quarter to a third of such a change, and its buffers run
+out first. The whole change would draw on about 16 clusters over some
+480 um, far past the unbuffered reach, so a change of that size is made as a
+placed ECO, as the late ECO was. A metal-only change takes up to one region:
+about 4 cells of that mix from one cluster within 60 um, or about 17 from the
+four clusters within 120 um, with their buffers on the longer wires.
+
+13.4 Placement
+--------------
+
+The grid covers the core. A grid cell with fewer placed cells than the
+level's minimum gets no cluster. A cluster stands at the centre of its grid
+cell, pulled toward the nearest centroid of the blocks that later changes
+are most likely to touch, by a share of the distance and at most half a
+pitch. A cluster that would stand on a macro or its margin, or on a
+placement blockage, is dropped. The cells of a cluster are set in rows of
+30 um at its point and legalized with the rest. The settings of each level
+are given in the following table.
+
+==================  ====================================  ===========================
+Setting             ``mcs_chan``                          ``mcs_top``
+==================  ====================================  ===========================
+pitch               120 um                                240 um
+minimum cells       100                                   40
+pull                0.4                                   0.5
+macro margin        60 um                                 12 um
+blocks              ``u_selector``, ``u_window``,         ``u_budget``, ``u_intake``,
+                    ``u_bank_timer``, ``u_slot_fit``,     ``u_credit``, the read
+                    ``u_queue_read``, ``u_queue_write``,  capture of each table SRAM,
+                    ``u_maintenance``, ``u_dfi``          ``u_ring_node``,
+                                                          ``u_ring_port``
+==================  ====================================  ===========================
+
+The partition's margin of 60 um keeps clusters out of the band over the
+queue SRAMs' pins, where the hold buffers of their inputs stand. In the
+first trials of run C8, a margin of 12 um let hold at the fast corner fall to
++0.021 ns at a write data pin of the upper SRAM, and a pull of 0.5 gave
+setup +0.095 ns with a clock tree 0.2 ns longer, where 0.4 gave +0.227 ns.
+
+13.5 Names and ties
+-------------------
+
+Every spare instance is named ``spare_<cluster>_<kind>_<index>``, with the
+cluster in two digits from 00 (for example ``spare_07_inv_1``,
+``spare_07_dff_0``, ``spare_07_tielo_0``), and each tie net
+``spare_<cluster>_low_<index>``. Clusters are numbered by grid rows from the
+south-west corner. The kinds are those of section 13.2.
+
+The gates, diodes and tie cells, and the tie nets, are marked dont_touch, so
+that repair neither removes the spares nor splits their tie nets. The
+flip-flops are not marked, because a dont_touch flip-flop stops the tree
+builder (ODB-0370). ``make spares`` lists every spare of both levels with
+its cell and position (integration notes, section 12).
+
+13.6 Spare flip-flops
+---------------------
+
+The spare flip-flops are plain ``sg13g2_dfrbp_1`` cells with D, CLK and
+RESET_B tied low. They are held in reset with Q at 0, load no clock net and
+have no scan pins. The scan stitch, the scan cover of the floorplan check,
+the top's chain check and the scan shift test count scan flip-flops only, so
+they see the same 2,915 flip-flops in each partition and 1,074 at the top as
+before. The constraint checks of the partition and of the top's global
+placement see the spare clock pins as unclocked. They drop exactly those pins
+from the findings and fail on any other, and ``make checks-spares-test``
+shows that a real register tied the same way still fails. Section 9 gives
+the clock of a used spare flip-flop.
+
+13.7 Diodes at the top
+----------------------
+
+Each gate that a partition output drives has an antenna diode beside it
+(section 12), because the router cannot see through the partition's
+abstract. In run T8 one of 428 such gates had none, a slew buffer that
+repair put behind a partition output after the diodes were placed. The top's
+global route now gives such gates their diodes after repair. A spare that a
+change connects to a partition output needs a diode too, so each cluster at
+the top carries two spare diodes.
+
+14 Late ECO
 ===========
 
 After sign-off one rule is added. A backfilled ACT must leave the next
@@ -809,7 +1011,11 @@ Bit 0 of ``slot_next_kind_q`` has a reset value of 1, so in the frozen netlist
 its register holds the complement. Synthesis of the patched partition with the
 project's script (run E4) gave 19,554 cells against 19,472 for the frozen RTL,
 with no new register. The module alone synthesized to 51 cells, and the ECO
-added 67 cells to the routed partition, 0.28% of its 23,891 cells.
+added 67 cells to the routed partition, 0.28% of its 23,891 cells. Replayed
+unchanged on the partition with spare cells (run E8), it added 69 cells,
+0.28% of 24,810, and used no spare. The sign-off goal of at most 1,194
+changed cells is 5% of the 23,891 cells of release 1.0.1, below the 1,240
+that 5% of 24,810 gives, and is kept.
 
 The ECO is applied as a script to the frozen, routed partition database, with
 the outline and pins kept and one master in all four places. The frozen RTL
@@ -824,10 +1030,10 @@ to a copy. The ECO must meet the following conditions.
 
 The ECO database is the release.
 
-14 Verification and sign-off
+15 Verification and sign-off
 ============================
 
-14.1 Testbench
+15.1 Testbench
 --------------
 
 The reference model and this specification come before the RTL. The
@@ -921,7 +1127,7 @@ and 14 of the 20 (70%, against 70%), so the mutant check is listed as pending
 until the testbench gains the missing cases. Run V3 measured 98.45% line and
 98.20% branch coverage over the twelve runs, against bars of 90%.
 
-14.2 Figures
+15.2 Figures
 ------------
 
 The testbench prints the figures in the following table, which also gives
@@ -955,7 +1161,7 @@ cycles left in the owner's window at acceptance.
 The sign-off command reads the first two figures as ``bench_row_hit_mbps`` and
 ``bench_owner_hit_latency`` and holds them to the limits above.
 
-14.3 Models
+15.3 Models
 -----------
 
 The DDR2 bank protocol and the selector pipeline were model-checked before the
@@ -977,7 +1183,7 @@ run that covers each one and says where the testbench has no case yet. What the
 models leave out is stated with them, in the document "MCS channel protocol:
 Murphi models", section 7.
 
-14.4 Sign-off
+15.4 Sign-off
 -------------
 
 Sign-off is the installed command ``signoff``, configured for ``mcs_chan``
@@ -989,8 +1195,8 @@ These scripts cover the following.
 * Scan shift simulation through all 19 chains.
 * A four-state simulation in which no control output is unknown after reset.
 * Flat timing across both levels and all four instances.
-* Utilization, keep-out, pin sides, macro orientation, chains and routing
-  layers, also run in CI on the placed design.
+* Utilization and the spare budget, keep-out, pin sides, macro orientation,
+  chains and routing layers, also run in CI on the placed design.
 * The TopMetal2 spacing rule of section 10.
 
 The design is signed off when one such run gives SIGNOFF PASS at every level

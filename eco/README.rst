@@ -20,7 +20,7 @@ The rule lives in one new module, ``mcs_chan_faw_guard``, placed once in
 flags ``entry_fill``, from registers that the frozen design already has
 (``slot_left_q``, ``slot_next_kind_q`` and ``u_bank_timer.faw_count[1]``).
 The selector, the fit check and the timing counters are unchanged, and no
-register or pin is added. The specification, section 13, gives the signals
+register or pin is added. The specification, section 14, gives the signals
 and the size.
 
 2 Patches

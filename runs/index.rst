@@ -38,6 +38,9 @@ T7     mcs_top   2      GDS            +0.655   0        +0.001   0         0   
 T8     mcs_top   2      GDS            +0.669   0        +0.040   0         0     135,884      views.rst
 E3     mcs_chan  2      ECO, GDS       -0.123   -0.288   +0.083   0         0     --           eco.rst
 E4     mcs_chan  2      ECO, GDS       +0.254   0        +0.082   0         0     394,077      eco.rst
+C8     mcs_chan  2      GDS            +0.227   0        +0.066   0         0     404,776      spares.rst
+E8     mcs_chan  2      ECO, GDS       +0.227   0        +0.066   0         0     405,620      spares.rst
+T9     mcs_top   2      GDS            +1.137   0        +0.045   0         0     134,257      spares.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
@@ -55,6 +58,9 @@ The partition's layout is that of run C7, whose flow report now reads setup
 the own checks F6 and F7 are in verification.rst, the hand-off check H1 in
 views.rst, and the sign-off runs S15 to S20 of release 1.0.1, one ``make
 signoff`` from a clean checkout and the two release runs, in signoff.rst.
+Runs C8, E8 and T9, in spares.rst, laid out both levels again with spare
+cells and replayed the late ECO on the partition. Run E6 names a testbench
+run of the ECO and run E7 the metal-only trial, so the replay is run E8.
 
 2 Continuous integration
 ========================

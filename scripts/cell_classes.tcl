@@ -53,6 +53,7 @@ set classes {
     tie          "tie cells"
     block_diode  "diodes at partition pins"
     repair_diode "antenna repair diodes"
+    spare        "spare cells and their tie cells"
     physical     "physical-only cells"
 }
 set count [dict create]
@@ -68,6 +69,9 @@ proc class_of {inst} {
     if {[$master isFiller] || $type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]
         || [string match -nocase *decap* [$master getName]]} {
         return physical
+    }
+    if {[regexp {^spare_\d\d_[a-z]+_\d+$} $name]} {
+        return spare
     }
     if {$type eq "CORE_ANTENNACELL"} {
         return [expr {[string match partition_diode_* $name] ? "block_diode" : "repair_diode"}]

@@ -7,6 +7,8 @@
 # Targets of the specification
 # ---------------------------------------------------------------------------
 set target_utilization   52.0
+set target_spare_points  1.5
+set target_spare_ceiling 54.0
 set target_orientation   MX
 set target_chains        4
 set target_signal_top    Metal5
@@ -55,7 +57,10 @@ proc um {value} {
 # ---------------------------------------------------------------------------
 # Utilization
 # ---------------------------------------------------------------------------
+# Spare cells and their tie cells are read apart from the design's own
+# cells, against a budget of their own.
 set cell_area  0.0
+set spare_area 0.0
 set macro_area 0.0
 set macros     {}
 foreach inst [$block getInsts] {
@@ -67,15 +72,21 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set placed    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set spares    [expr {100.0 * $spare_area / $core_area}]
 verdict utilization [expr {$placed <= $target_utilization}] \
     [format "%.1f%% of %.0f um2 (cells %.0f, macros %.0f), at most %.0f%%" \
          $placed $core_area $cell_area $macro_area $target_utilization]
+verdict spare_budget [expr {$spares <= $target_spare_points && $placed + $spares <= $target_spare_ceiling}] \
+    [format "spares %.0f um2, %.2f points, at most %.1f; with them %.1f%%, at most %.0f%%" \
+         $spare_area $spares $target_spare_points [expr {$placed + $spares}] $target_spare_ceiling]
 verdict outline_settings [expr {abs(100.0 * $utilization - $target_utilization) < 1e-6
                                 && $macro_orientation eq $target_orientation}] \
     "utilization $utilization, memories $macro_orientation"

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 source flow/common/open.tcl
+source flow/common/spares.tcl
 source flow/mcs_chan/settings.tcl
 set_thread_count $threads
 
@@ -17,10 +18,16 @@ set failures {}
 # Constraints
 # ---------------------------------------------------------------------------
 # Any line from check_setup names an unclocked register, a port without a
-# delay, an unconstrained endpoint, a loop or a stray generated clock.
+# delay, an unconstrained endpoint, a loop or a stray generated clock. The
+# report keeps every line, the spare flip-flops' included.
 set setup_report $report_dir/check_setup.rpt
-check_setup -verbose > $setup_report
-if {[file size $setup_report]} {
+with_output_to_variable findings { check_setup -verbose }
+set channel [open $setup_report w]
+puts -nonewline $channel $findings
+close $channel
+set findings [findings_without_spares $findings]
+if {[string trim $findings] ne ""} {
+    puts $findings
     lappend failures "constraints: see $setup_report"
 }
 

@@ -98,6 +98,34 @@ set place_density           0.60
 set slack_target            -0.36
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# One cluster per 120 um grid cell that holds logic, pulled toward the
+# nearest of these blocks. The flip-flops are plain ones with every input
+# tied low, so they sit on no chain and load no clock net.
+# Clusters keep out of the 60 um band over the memories' pins, where the
+# hold buffers of their inputs stand. Closer in, they cost the write data
+# pins most of their hold margin at the fast corner.
+set spare_groups            {u_selector u_window u_bank_timer u_slot_fit u_queue_read u_queue_write
+                             u_maintenance u_dfi}
+set spare_pitch             120.0
+set spare_pull              0.4
+set spare_clearance         60.0
+set spare_min_cells         100
+set spare_row_width         30.0
+set spare_kinds             {inv  sg13g2_inv_1   4
+                             nand sg13g2_nand2_1 2
+                             nor  sg13g2_nor2_1  2
+                             aoi  sg13g2_a21oi_1 1
+                             oai  sg13g2_o21ai_1 1
+                             mux  sg13g2_mux2_1  1
+                             xnor sg13g2_xnor2_1 1
+                             buf  sg13g2_buf_8   1
+                             dff  sg13g2_dfrbp_1 2}
+set spare_tie               sg13g2_tielo/L_LO
+set spare_tie_fanout        8
+
+# ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 # The cells' fanout limit of 8 holds on clock nets too, so the leaf clusters

@@ -26,7 +26,8 @@ foreach port $fanout_tree_ports {
 # Reset trees
 # ---------------------------------------------------------------------------
 # The synchronized reset is the output of the test-mode mux behind the
-# synchronizer's last stage.
+# synchronizer's last stage. Synthesis may put the stage on either data
+# input of the mux and invert the select to match.
 proc reset_root {synchronizer} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match "$synchronizer.held*" [$inst getName]]} {
@@ -36,7 +37,7 @@ proc reset_root {synchronizer} {
         foreach load $loads {
             lassign $load iterm inverted
             set master [[$iterm getInst] getMaster]
-            if {!$inverted && [string match sg13g2_mux2* [$master getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+            if {!$inverted && [string match sg13g2_mux2* [$master getName]] && [[$iterm getMTerm] getName] in {A0 A1}} {
                 return [[[$iterm getInst] findITerm X] getNet]
             }
         }

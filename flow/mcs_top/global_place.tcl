@@ -5,6 +5,7 @@
 
 source flow/common/open.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/mcs_top/settings.tcl
 set_thread_count $threads
 
@@ -55,6 +56,11 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+insert_spares
 
 # ---------------------------------------------------------------------------
 # Chains
@@ -116,6 +122,7 @@ repair_design
 # ---------------------------------------------------------------------------
 # Every endpoint and port is timed once the chains are stitched.
 with_output_to_variable findings { check_setup -verbose }
+set findings [findings_without_spares $findings]
 if {[string trim $findings] ne ""} {
     error "timing setup is incomplete:\n$findings"
 }

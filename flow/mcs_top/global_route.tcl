@@ -41,35 +41,50 @@ proc add_diode {net x y} {
     incr diodes
 }
 
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $chan_master} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+# Gates that already have their diode, by net and gate
+set diode_gates {}
+
+proc add_partition_diodes {with_inputs} {
+    global block chan_master offset diode_gates
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $chan_master} {
             continue
         }
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] valid x y
-            if {$y - [$box yMin] < [$box yMax] - $y} {
-                set y [expr {[$box yMin] - $offset}]
-            } else {
-                set y [expr {[$box yMax] + $offset}]
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
             }
-            add_diode $net $x $y
-            continue
-        }
-        foreach load [$net getITerms] {
-            set gate [$load getInst]
-            if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
+            if {[$iterm isInputSignal]} {
+                if {!$with_inputs} {
+                    continue
+                }
+                lassign [$iterm getAvgXY] valid x y
+                if {$y - [$box yMin] < [$box yMax] - $y} {
+                    set y [expr {[$box yMin] - $offset}]
+                } else {
+                    set y [expr {[$box yMax] + $offset}]
+                }
+                add_diode $net $x $y
+                continue
+            }
+            foreach load [$net getITerms] {
+                set gate [$load getInst]
+                set master [$gate getMaster]
+                if {![$load isInputSignal] || [$master isBlock] || [$master getType] eq "CORE_ANTENNACELL"
+                    || [dict exists $diode_gates "[$net getName] [$gate getName]"]} {
+                    continue
+                }
                 lassign [$gate getLocation] x y
-                add_diode $net [expr {$x + [[$gate getMaster] getWidth]}] $y
+                add_diode $net [expr {$x + [$master getWidth]}] $y
+                dict set diode_gates "[$net getName] [$gate getName]" 1
             }
         }
     }
 }
+
+add_partition_diodes 1
 puts "antenna: $diodes diodes at the partition pins and the gates that they drive"
 
 global_connect
@@ -107,6 +122,13 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $env(SHIFT_SDC) $env(FUNC_SDC) $hold_margin
+
+# Repair puts buffers behind some partition outputs, and each takes a diode
+# as the first gates did.
+set before $diodes
+add_partition_diodes 0
+puts "antenna: [expr {$diodes - $before}] diodes at gates that repair added behind partition outputs"
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route.congestion_repaired.rpt
 

@@ -97,6 +97,33 @@ set capture_depth       22.68
 set slack_target        -0.36
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# One cluster per 240 um grid cell that holds top logic, pulled toward the
+# nearest of these blocks. Each cluster carries two diodes for a spare that
+# a change joins to a partition output.
+# The read capture registers under each table SRAM stand for its ports.
+set spare_groups        {u_budget u_intake u_credit u_sequencer.capture_0 u_sequencer.capture_1
+                         u_ring_node u_ring_port}
+set spare_pitch         240.0
+set spare_pull          0.5
+set spare_clearance     12.0
+set spare_min_cells     40
+set spare_row_width     30.0
+set spare_kinds         {inv   sg13g2_inv_1     4
+                         nand  sg13g2_nand2_1   2
+                         nor   sg13g2_nor2_1    2
+                         aoi   sg13g2_a21oi_1   1
+                         oai   sg13g2_o21ai_1   1
+                         mux   sg13g2_mux2_1    1
+                         xnor  sg13g2_xnor2_1   1
+                         buf   sg13g2_buf_8     1
+                         dff   sg13g2_dfrbp_1   2
+                         diode sg13g2_antennanp 2}
+set spare_tie           sg13g2_tielo/L_LO
+set spare_tie_fanout    8
+
+# ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 # The cells' fanout limit of 8 holds on clock nets too. The partitions' clock

@@ -86,7 +86,7 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP_NETLIST)))
 $(eval $(call top_stage,scan_swap,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,grid,$(TOP_BUILD)/scan_swap.odb))
-$(eval $(call top_stage,global_place,$(TOP_BUILD)/grid.odb))
+$(eval $(call top_stage,global_place,$(TOP_BUILD)/grid.odb,,flow/common/spares.tcl))
 $(eval $(call top_stage,detail_place,$(TOP_BUILD)/global_place.odb))
 
 TOP_PLACED := $(TOP_BUILD)/detail_place.odb
