@@ -323,5 +323,6 @@ model:
 # ECO on the routed partition
 # ---------------------------------------------------------------------------
 include flow/mcs_chan_eco/stages.mk
+include flow/mcs_chan_eco/metal.mk
 
 include scripts/signoff.mk

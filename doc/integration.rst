@@ -488,3 +488,72 @@ partition's GDS, netlists, parasitics and timing views come from the ECO
 database. The top's own layout, netlist and parasitics are those of the frozen
 top, and its GDS is merged again with the ECO partition's layout. The top's
 timing views are written again with the ECO partition's timing views.
+
+12 Metal-only changes
+=====================
+
+A late logic fix can be made in metal alone with the spare cells of the
+routed partition. The cells, their places and the fill stay as they are,
+so only the masks from Metal1 to Metal5 and their vias change. The stage
+starts from a routed DEF with spares and a change file, and it is built by
+the ``metal_change`` template of ``flow/mcs_chan_eco/metal.mk``, which gives
+each change its own build folder and the target ``make metal-<name>``. The
+trial change is ``make metal-trial`` (run E7 of the run records), which
+works on a copy of the ECO partition in ``build/mcs_chan_trial``.
+
+The change file is a Tcl file of the edits in the following table, one a
+line. Nets and pins are named as in the DEF.
+
+=======================================  ===================================================
+Edit                                     Effect
+=======================================  ===================================================
+``new_net NAME``                         creates a signal net
+``join_spare INSTANCE PIN NET``          a spare's input leaves its tie net, or its open
+                                         output joins a net. Only instances named
+                                         ``spare_*`` are taken.
+``move_pin INSTANCE PIN NET``            an existing pin leaves its net for another
+=======================================  ===================================================
+
+A spare flip-flop is clocked as the specification, section 9, gives. Its
+``CLK`` pin may join only a leaf net of the ungated clock tree with fewer than
+eight loads, or a net that a spare buffer drives from a net of the ungated
+tree, with an even count of inverters from ``clk``. Its ``RESET_B`` pin
+follows the same rule on the ``rst_n`` tree. ``make metal-trial-leaves
+SPARE=INSTANCE`` lists the nearest nets of both kinds with their loads, so
+that the change file can name one, and ``join_spare`` refuses any other net.
+
+The stage runs in the four steps and the stream of the following table,
+and each step writes its record in ``reports/``.
+
+==================  =====================================================================
+Step                Work and checks
+==================  =====================================================================
+``metal_1_patch``   reads the routed DEF, applies the edits and removes the wiring of
+                    every net whose pins changed
+``metal_2_route``   in a scratch session from the patched DEF, turns every other net
+                    into a special net with its shapes as special wires, then routes the
+                    changed nets (global and detailed route, four threads). It fails on
+                    any violation in the router's report and on any open changed net.
+``metal_3_splice``  puts the routed nets into the patched DEF. It fails where cells,
+                    places, fill, pins, vias or supply wires differ from the start, or
+                    where any other net's statement differs from the start by one byte.
+``metal_4_final``   writes the database, the netlists and the SPEF of each corner by the
+                    project's extraction, and reports timing. It fails on an open net or
+                    an antenna violation.
+GDS                 streams the final DEF with the cells' and the memory's layouts
+==================  =====================================================================
+
+The router moves the neighbours and clock trunks of the nets it routes,
+whatever their wire type, which is why the other nets are held as special
+wires. Their copies are dropped again before the scratch DEF is written, so
+only the changed nets are taken from it. The rules of spacing that a
+non-default rule gives a clock net are not held for a net in its special
+form, so a changed net can pass a held clock net at the minimum spacing.
+
+The sign-off configuration of a change names its start DEF in a
+``[frozen]`` table with ``keep = ["base_layers"]``, the layers Metal1 to
+Metal5 with their vias, and the changed nets under ``except``. Its figure
+``nets_rerouted`` gives the cost of the change. ``make metal-checks-test``
+shows the stage failing on a removed fill cell, a spare moved onto its
+neighbour, a held net that lost its wire, a spare flip-flop clocked behind a
+clock gate and a changed net cut open.

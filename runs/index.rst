@@ -38,6 +38,7 @@ T7     mcs_top   2      GDS            +0.655   0        +0.001   0         0   
 T8     mcs_top   2      GDS            +0.669   0        +0.040   0         0     135,884      views.rst
 E3     mcs_chan  2      ECO, GDS       -0.123   -0.288   +0.083   0         0     --           eco.rst
 E4     mcs_chan  2      ECO, GDS       +0.254   0        +0.082   0         0     394,077      eco.rst
+E7     mcs_chan  2      metal, GDS     +0.227   0        +0.066   --        0     405,620      metal_trial.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
@@ -54,7 +55,10 @@ The partition's layout is that of run C7, whose flow report now reads setup
 +0.275 ns and hold +0.075 ns on the corrected parasitics. The bench runs V11 to V13 and
 the own checks F6 and F7 are in verification.rst, the hand-off check H1 in
 views.rst, and the sign-off runs S15 to S20 of release 1.0.1, one ``make
-signoff`` from a clean checkout and the two release runs, in signoff.rst.
+signoff`` from a clean checkout and the two release runs, in signoff.rst. Run
+E7, a metal-only trial change on a copy of the ECO partition with spare
+cells, and its sign-off run S21 are recorded in metal_trial.rst. The trial
+is not released.
 
 2 Continuous integration
 ========================
