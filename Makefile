@@ -387,5 +387,6 @@ check-rst-test:
 # ECO on the routed partition
 # ---------------------------------------------------------------------------
 include flow/mcs_chan_eco/stages.mk
+include flow/mcs_chan_eco/metal.mk
 
 include scripts/signoff.mk

@@ -41,6 +41,7 @@ E4     mcs_chan  2      ECO, GDS       +0.254   0        +0.082   0         0   
 C8     mcs_chan  2      GDS            +0.227   0        +0.066   0         0     404,776      spares.rst
 E8     mcs_chan  2      ECO, GDS       +0.227   0        +0.066   0         0     405,620      spares.rst
 T9     mcs_top   2      GDS            +1.137   0        +0.045   0         0     134,257      spares.rst
+E7     mcs_chan  2      metal, GDS     +0.227   0        +0.066   --        0     405,620      metal_trial.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
@@ -61,6 +62,9 @@ signoff`` from a clean checkout and the two release runs, in signoff.rst.
 Runs C8, E8 and T9, in spares.rst, laid out both levels again with spare
 cells and replayed the late ECO on the partition. Run E6 names a testbench
 run of the ECO and run E7 the metal-only trial, so the replay is run E8.
+Run E7, a metal-only trial change on a copy of the ECO partition with
+spare cells, and its sign-off run S21 are recorded in metal_trial.rst. The
+trial is not released.
 
 2 Continuous integration
 ========================
