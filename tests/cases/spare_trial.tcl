@@ -19,11 +19,11 @@ move_pin _28631_ B1 trial_restored
 # ---------------------------------------------------------------------------
 # Flip-flop
 # ---------------------------------------------------------------------------
-# The nearest ungated leaf with a free place is 833 um away, so the
-# cluster's spare buffer takes the clock from a tree net 21 um away.
+# The nearest ungated leaf with a free place is 503 um away, so the
+# cluster's spare buffer takes the clock from a tree net 23 um away.
 new_net trial_clock
-join_spare spare_39_buf_0 A clknet_5_42__f_clk
+join_spare spare_39_buf_0 A clknet_5_7__f_clk
 join_spare spare_39_buf_0 X trial_clock
 join_spare spare_39_dff_0 CLK trial_clock
-join_spare spare_39_dff_0 RESET_B rst_n_tree_0_3679281
+join_spare spare_39_dff_0 RESET_B rst_n_tree_0_3678256
 join_spare spare_39_dff_0 D trial_restored
