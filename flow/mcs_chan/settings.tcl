@@ -142,8 +142,11 @@ set fanout_tree_ports       {scan_en rst_n}
 set fanout_tree_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set fanout_tree_size        8
 
-# The memories' inputs need more hold than the corner's own estimate shows
-set hold_margin             0.10
+# The memories' inputs need more hold than the corner's own estimate shows.
+# Their write data lost 0.075 ns from global route to the extracted layout
+# once the clock slew limit and the spares were in, so the margin matches
+# the top's.
+set hold_margin             0.15
 set setup_margin            0.0
 
 # ---------------------------------------------------------------------------
