@@ -144,7 +144,12 @@ $(ECO_STAMPS)/eco_abstract: $(ECO_FINAL)/$(CHAN).odb $(TOOL_STAMP) FORCE
 	@$(call hash_inputs,$< $(ECO_FINAL_SPEF) flow/common/abstract.tcl $(CHAN_COMMON) $(CHAN_LIBS_typ) $(CHAN_LIBS_fast))
 
 # One corner a session, as for the frozen partition. The outline and pins
-# are frozen, so the abstract LEF must come out as the frozen one.
+# are frozen, so the abstract LEF must come out as the frozen one. Only the
+# antenna figures of a pin may differ, because the router can move the wire
+# of a pin's net beside a new cell. The top's sign-off after the ECO reads
+# this LEF, so its antenna check takes the new figures.
+same_abstract = cmp -s <(grep -v '^ *ANTENNA' $(1)) <(grep -v '^ *ANTENNA' $(2))
+
 $(ECO_LEF) $(ECO_VIEW_LIBS) &: $(ECO_STAMPS)/eco_abstract
 	@echo "abstract of the ECO $(CHAN)"
 	@mkdir -p $(@D)
@@ -155,6 +160,9 @@ $(ECO_LEF) $(ECO_VIEW_LIBS) &: $(ECO_STAMPS)/eco_abstract
 	        LEVEL_SETTINGS=$(CHAN_FLOW)/settings.tcl STAGE_INPUT=$(ECO_FINAL)/$(CHAN).odb STAGE_OUTPUT=$(@D) \
 	        $(call layout,flow/common/abstract.tcl)) &&) true
 	@if cmp -s $(ECO_LEF) $(CHAN_LEF); then echo "check: the ECO abstract LEF equals the frozen one"; \
+	elif $(call same_abstract,$(CHAN_LEF),$(ECO_LEF)); then \
+	    echo "check: the ECO abstract LEF equals the frozen one but for pin antenna figures"; \
+	    { diff $(CHAN_LEF) $(ECO_LEF) || true; } | grep ANTENNA | head; \
 	else echo "check: FAIL  the ECO abstract LEF differs from the frozen one"; diff $(CHAN_LEF) $(ECO_LEF) | head; exit 1; fi
 
 # ---------------------------------------------------------------------------
@@ -215,9 +223,9 @@ equiv-$(ECO): $(ECO_FINAL_V) $(ECO_APPLIED)
 # ---------------------------------------------------------------------------
 # Failing cases of the ECO's own checks
 # ---------------------------------------------------------------------------
-# A patch whose context the frozen RTL lacks must stop the sources, and the
+# A patch whose context the frozen RTL lacks must stop the sources, the
 # count of changed cells must fail the final ECO database under a limit of
-# 0.1%.
+# 0.1%, and the abstract comparison must fail on a pin moved by one track.
 ECO_TESTS := build/eco_tests
 
 .PHONY: eco-checks-test
@@ -236,7 +244,11 @@ eco-checks-test: $(ECO_FINAL)/$(CHAN).odb
 	    $(call layout,tests/cases/eco_change_limit.tcl) > $(ECO_LOGS)/change_limit.log 2>&1; then \
 	    echo "the count of changed cells passed a limit of 0.1%"; exit 1; fi
 	@grep -m1 'the ECO changed' $(ECO_LOGS)/change_limit.log
-	@echo "check: both ECO checks fail on their cases, as they must"
+	@echo "abstract comparison with a pin moved by one track"
+	@sed -f tests/cases/abstract_pin_moved.sed $(CHAN_LEF) > $(ECO_TESTS)/pin_moved.lef
+	@if $(call same_abstract,$(CHAN_LEF),$(ECO_TESTS)/pin_moved.lef); then \
+	    echo "the abstract comparison passed a moved pin"; exit 1; fi
+	@echo "check: the three ECO checks fail on their cases, as they must"
 
 # ---------------------------------------------------------------------------
 # Targets
