@@ -310,6 +310,12 @@ Header in cycle    Outcome
 5 and later        served
 =================  ====================
 
+The table holds while the ring node runs. When ``ring_rst_n`` rises together
+with ``rst_n``, the node's own release governs, and a frame whose header
+arrives on the third rising edge of ``ring_clk`` after it is served (section
+2.2). The node takes the core as up while it is itself in reset, and the core
+flag has cleared by that edge.
+
 6 Registers
 ===========
 
@@ -519,6 +525,17 @@ chosen after the command of the same cycle, so an entry whose last burst
 issues in the cycle of an insertion does not block the inserted entry, and
 an entry started in the cycle of an eviction is not evicted. An entry
 inserted in the last cycle of a window takes the next window's flags.
+
+The loader reads one queue in a cycle, and a queue is not read again before
+its last read has been decoded, so it is read at most once in three cycles.
+A partition whose oldest request finds no room in its bank window is not read
+again until a burst issues or an eviction is made in that bank, or the window
+changes, so it takes no turn from the other partitions while it waits. A
+request whose bank window has room is therefore read in cycle a+5 and inserted
+in cycle a+7 whenever no other queue with a request to load comes before it,
+also while other partitions wait for room, the next owner included. A row hit
+of a partition that may issue in the window, with no other command to issue,
+then has its first column command in cycle a+8, as in section 4.3.
 
 The last free entry of a bank window can be taken only by the current or
 the next owner. When the current owner's oldest queued request finds its

@@ -51,7 +51,7 @@ E4 and T6. Run X1 and runs T7 and T8, in views.rst, extracted every corner
 with its own resistance and capacitance and laid the top out again on the
 partition's corrected views. Release 1.0.1 is the layout of runs E4 and T8.
 The partition's layout is that of run C7, whose flow report now reads setup
-+0.275 ns and hold +0.075 ns on the corrected parasitics. The bench runs V11 to V13 and
++0.275 ns and hold +0.075 ns on the corrected parasitics. The bench runs V11 to V15 and
 the own checks F6 and F7 are in verification.rst, the hand-off check H1 in
 views.rst, and the sign-off runs S15 to S20 of release 1.0.1, one ``make
 signoff`` from a clean checkout and the two release runs, in signoff.rst.

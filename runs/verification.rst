@@ -334,6 +334,134 @@ budget_reload_late      refusals  pass
 refresh_forced_early    init      pass
 ======================  ========  =======
 
+Run V14 is the bench with three more checks, each seen to fail on a faulty
+copy of the RTL in tests/cases. They close items of section 6: a loading
+figure that draw mutant 17 breaks, a core-reset sweep over DRAM commands that
+can now fail on a reset fault, and checks of their own for the power-up with
+the core released first and with both resets together. The faults are given
+in the following table, which continues the numbering of run V11.
+
+==  =====================================  ========  ==============================
+N   Fault in the copy (patch)              Run       Check that failed
+==  =====================================  ========  ==============================
+18  draw mutant 17, bank 4 read as freed   owner     loader case, row hits beside
+    while its second entry issues no                 a next owner waiting for room
+    burst (``waiting_bank4_woken``)
+19  DFI command fields cleared only at a   resets    core-reset sweep, DFI ports
+    clock edge, chip select and CKE at               right after the falling edge
+    once (``dfi_command_edge_clear``)
+20  ring node's view of the core reset to  random,   power-up with the core
+    "in reset" (``core_seen_stale``)       seed 2    released first
+21  core flag released three ring cycles   resets    power-up with both resets
+    late (``core_flag_late``)                        released together
+==  =====================================  ========  ==============================
+
+Mutant 17 inverts bit 1 of bank 4's term in ``bank_freed``, so bank 4 reads
+as freed in every cycle in which its second entry issues no burst. A
+partition that waits for room in bank 4 is woken at once, and its queue is
+read again every third cycle. The next owner comes before the other
+partitions at the loader, so where the next owner is the partition that
+waits, its reads take the loader from a backfill request in one cycle of
+three. The interface specification, section 8.2, now gives the loading
+figure that the pipeline of its section 4.3 implies: a partition that waits
+for room takes no turn, so a lone request is read in cycle a+5 and inserted
+in a+7, and a row hit leaves in a+8. The new case in the owner run fills bank
+4 of every channel with two requests of the next owner P5, which may not
+backfill in P1's window, adds a third that waits, and then sends six read and
+write hits of P2 to the open bank 1 of each channel, spaced so that their
+reads meet the waiting queue's cadence in all three phases. It runs twice. On
+the clean RTL all 48 hits left in cycle a+8. On the mutated copy 10 of the
+24 hits of the first round left in a+9, as follows, and 10 more in the second
+round, where the run stopped at its 20th error.
+
+::
+
+  ERROR [loader] cycle 10217 (raw 34724): channel 0: P2 RD tag 96b ch 0 bank 1 row f80 col 010 first burst in cycle a+9 while P5 waits for room in bank 4, a+8 expected
+
+The core-reset sweep now watches the DFI ports from the falling edge of
+``rst_n`` to cycle 8 after the reset. It takes one sample an eighth of a
+cycle after the edge, before any clock edge, and one at every clock edge
+after it. Every sample must hold the power-up state, because the registers
+clear without a clock edge (specification, section 3.4) and the channels
+leave reset disabled (interface specification, section 2.1). A command seen
+in these samples enters the command log, so the sweep's comparison of shown
+commands with the cycle of the reset now sees a command that outlives the
+reset. The copy ``dfi_command_edge_clear`` clears address, bank, ``ras_n``,
+``cas_n`` and ``we_n`` only at the next clock edge. A NOP already has their
+power-up values, so the core resets before the sweep, which fall on no
+command, pass. On this copy the sweep fails in each round on the channels that issue
+a command in the DFI cycle in which the reset falls, as follows for a read of
+channel 1, and the DRAM checker's line follows at the next clock edge.
+
+::
+
+  ERROR [resets] cycle 4184 (raw 43459): channel 1 phase 0 not in the power-up state right after the falling edge, core reset in cycle 4184: cke 0 cs_n 1 ras_n 1 cas_n 0 we_n 1 odt 0 bank 0 address 40
+  ERROR [dram1] cycle 4185 (raw 43460): phase 0 not in the power-up state during reset: cke 0 cs_n 1 ras_n 1 cas_n 0 we_n 1 odt 0 bank 0 address 40
+
+The power-up checks send a read of DRAM_WINDOW whose header arrives on ring
+edge 3 after the ring's release, in the random run with seed 2 (core first)
+and in the resets run (both together), and require a response with the reset
+value 0. A stale core access would show its own data, since the register is
+not ID. Released together, ring cycle 3 of the table of the interface
+specification, section 5.3, would give an error, but the ring node holds its
+view of the core as up while it is itself in reset, and the core flag has
+cleared by ring edge 3. The frame is served, and section 5.3 now states it.
+The copy ``core_seen_stale`` resets that view to "in reset", which refuses
+the header in both orders. The copy ``core_flag_late`` lets the header pass
+on the held view, but its access finds the flag still set. With the core
+released first the flag has cleared 137 ns before the ring's release, so
+only the release together fails. The ring-first check expects an error in
+either copy.
+
+The two copies give these lines.
+
+::
+
+  ERROR [power-up] cycle 40 (raw 71): core released first: frame on ring edge 3 answered with operation 3 and data 00000000, DRAM_WINDOW 0 expected
+  ERROR [power-up] cycle 24 (raw 55): resets released together: frame on ring edge 3 answered with operation 3 and data 00000000, DRAM_WINDOW 0 expected
+
+The late flag also fails the existing check of frames after a core reset
+alone in the same run (``frame in ring cycle 5 after the core reset answered
+with operation 3``).
+
+The reset gate that the window checker, the refresh-rule checker and the
+budget checker each carried (``resets_seen != sb.core_resets``) is now one
+scoreboard function, ``reset_taken``, which keeps a mark for each checker by
+name. A first version passed the checker's own counter as an ``inout``
+argument. In the Verilator build the window checkers of that version cleared
+their pending bursts after the first core reset in every cycle, and the owner
+run failed with ``tag 3b0 second burst without a first``. This was not traced
+further, and the version by name passes.
+
+``make bench`` passed all twelve runs on the clean RTL in 28.4 s, with
+309,945 simulated cycles against 309,103 for the bench of release 1.0.1
+(run V14). The owner run grew from 34,261 to 35,639 cycles with the loader
+case. The resets run went from 58,449 to 58,372 cycles and the random run with
+seed 2 from 7,776 to 7,317, because the new power-up frame's idle flits
+draw from the random stream and so change the traffic that follows.
+
+Run V15 is ``tests/bench_faults.sh``, the script of ``make
+check-bench-faults``, on this bench. The four new faults were run from a list
+of their own with the same script, in 28.2 minutes, most of it in five builds
+of the bench. Each clean-RTL run passed, and each faulty copy failed its run
+with the expected line of tests/cases/bench_faults.txt, as the following
+table gives. A whole run of ``make check-bench-faults`` with all eleven
+faults was started on the final bench and had passed its first two,
+``same_address_entry2`` and ``refresh_debt_two``, after 16 minutes, when it
+was left. The other five faults of runs V11 to V13 were not run again on this
+bench.
+
+======================  ==============  =======
+Fault                   Run             Result
+======================  ==============  =======
+waiting_bank4_woken     owner           pass
+dfi_command_edge_clear  resets          pass
+core_seen_stale         random, seed 2  pass
+core_flag_late          resets          pass
+======================  ==============  =======
+
+The sign-off command's mutant draw was not run on this bench (no run V16).
+
 3 Coverage
 ==========
 
@@ -431,24 +559,29 @@ README.
 6 Known weaknesses
 ==================
 
-The weaknesses of the verification that are known and not closed are the
-following.
+Runs V14 and V15 closed three weaknesses of release 1.0.1. Mutant 17 of the
+partition's draw now breaks a stated loading figure, the core-reset sweep's
+DFI comparison logs past the falling edge of ``rst_n`` and fails on a reset
+fault, and the power-up with the core released first and with both resets
+together each have a check of their own. What remains of them is listed
+with the other weaknesses that are known and not closed, as follows.
 
 * The M2 case does not isolate its rule: at depth 2 the last-free-entry rule
   already keeps a second backfill entry out of the bank, so a copy without
   the hold for the owner's row passes it. The issue-order checker catches
   that copy in the owner run instead.
-* The core-reset sweep over DRAM commands compares the commands it logged
-  with the cycle of the reset, but its log stops at the falling edge of
-  ``rst_n``, so that comparison cannot fail on a fault in the reset path.
-  A DFI register that the reset does not clear at once is caught by the DRAM
-  checker's power-up check instead (run V13). The sweep's own check of the
-  request that waits through the reset was seen to fail (run V11).
-* Of the power-up order variants only the ring-first one has a check of its
-  own (run V11). With the core released first, or both together, the bench
-  checks only the power-up state in reset, the rise of ``req_ready`` and the
-  first register read, which no fault specific to that order was made to
-  fail.
+* The core-reset sweep over DRAM commands and the DRAM checker see the same
+  faults in the DFI registers' reset, since any value that outlives the
+  falling edge also stands at the next clock edge, where the checker samples.
+  The sweep's comparison of shown commands with the reset cycle was seen to
+  fail only through its power-up samples (run V15, fault 19). No copy was
+  built that keeps a whole command, chip select included, past the edge and
+  leaves a NOP cleared.
+* The power-up checks with the core released first and with both resets
+  together each hold one frame, on ring edge 3 after the ring's release
+  (run V14). The fault of the core-first check (``core_seen_stale``) also
+  fails the check of the release together, and no fault was built that fails
+  only the core-first order.
 * The ring-reset write sweep covers ring cycles 0 to 13 of an access, reads
   0 to 21 and the core reset 0 to 47 of a read.
 * The swap arm is checked within a range (12 cycles early to 6 late), because
@@ -456,8 +589,9 @@ following.
   the ports. The budget and refresh-debt checks of the random runs keep their
   ranges for the same reason, while directed cases check the exact cycles.
 * The issue-order checker checks the opening classes only for requests that
-  a directed case has placed, since the loader's timing in general traffic
-  is not specified. The loader's turns are checked with two partitions.
+  a directed case has placed, since the loader's timing is specified only
+  for a request that no other queue comes before (interface specification,
+  section 8.2). The loader's turns are checked with two partitions.
 * The fit thresholds of refresh hold one DRAM clock more than DDR2 needs
   with every bank closed (tRFC + 1), which the specification states.
 * Two properties of the design bind software, since the RTL is frozen. A
@@ -479,11 +613,11 @@ following.
   in the bench's run the window checker stops it first, and
   ``make check-bench-faults`` holds that copy to the window checker's line.
 * Mutant 17 of the partition's draw (``bank_freed`` of one bank inverted)
-  survived the 1.0.1 runs S15 and S17, as 18 of the ECO partition's draw. It
-  was caught in run S10, through the random run with seed 1, whose stimulus
-  the new power-up frame changed. It makes a waiting partition read its queue
-  again, which costs loader cycles, and the interface specification gives no
-  loading latency to hold it to.
+  survived the 1.0.1 runs S15 and S17, as 18 of the ECO partition's draw.
+  The loader case of run V14 fails on a copy with it (run V15, fault 18),
+  against the loading figure of the interface specification, section 8.2.
+  The sign-off command's draw was not run again on this bench, so whether
+  it now counts the mutant as caught is not known.
 * The ECO's directed case could not make the frozen design break the
   guarantee within the limits of the interface specification, section 8.3.
   It fails on the frozen design through the rule's own check.

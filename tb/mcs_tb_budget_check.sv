@@ -40,7 +40,6 @@ module mcs_tb_budget_check (
   longint        pass_of   [8];
   int            count     [8];
   int            bound     [8];
-  int            resets_seen;
   int            passes;
   int            full_passes;
 
@@ -138,8 +137,7 @@ module mcs_tb_budget_check (
   // =========================================================================
 
   always @(posedge clk) begin
-    if (resets_seen != sb.core_resets || !rst_n) begin
-      resets_seen = sb.core_resets;
+    if (sb.reset_taken("budget") || !rst_n) begin
       restart();
     end else if (sb.checking && sb.core_up) begin
       longint cycle;

@@ -793,6 +793,53 @@
       sb.fail("owner", "no owner conflict in a long window");
   endtask
 
+  // =========================================================================
+  // Loader: a partition waiting for room takes no turn
+  // =========================================================================
+
+  // P5 owns the next window and may not backfill in P1's. Its two requests
+  // fill the bank window of bank 4 and a third waits for room. P2's row hits
+  // to the open bank 1 are spaced so that their reads meet the three-cycle
+  // read cadence of a queue in every phase. While P5 waits its queue is not
+  // read, so every hit is read in cycle a+5 and leaves in a+8.
+  task automatic waiting_partition_no_turn();
+    int worst [4];
+    write_register(0, TOP_CRIT, crit_value('{0, 4, 1, 1, 1, 4, 0, 0}));
+    swap_table('{make_entry(1, KIND_PARTITION, 400, 0), make_entry(5, KIND_PARTITION, 100, 0),
+                 make_entry(0, KIND_MAINTENANCE, 60, 1)});
+    for (int round = 0; round < 2; round++) begin
+      mcs_request opener [4];
+      await_window(KIND_PARTITION, 1, 330);
+      for (int c = 0; c < 4; c++)
+        opener[c] = send(2, 0, c, 1, 16'h0F80 + round, 0);
+      foreach (opener[c])
+        finish_request(opener[c], 200);
+      for (int c = 0; c < 4; c++)
+        for (int i = 0; i < 3; i++)
+          void'(send(5, i % 2, c, 4, 16'h0F90 + 4 * round + i, 0));
+      cycles(30);
+      for (int k = 0; k < 6; k++) begin
+        mcs_request hit [4];
+        for (int c = 0; c < 4; c++)
+          hit[c] = send(2, (k + c) % 2, c, 1, 16'h0F80 + round, 16 * (k + 1));
+        foreach (hit[c]) begin
+          int latency;
+          finish_request(hit[c], 200);
+          latency = hit[c].burst0_raw - hit[c].accept_raw;
+          if (latency > worst[c])
+            worst[c] = latency;
+          if (latency != 8)
+            sb.fail("loader", $sformatf("channel %0d: %s first burst in cycle a+%0d while P5 waits for room in bank 4, a+8 expected",
+                                        c, hit[c].describe(), latency));
+        end
+        cycles(1 + k % 3);
+      end
+      settle(3000);
+    end
+    $display("loader: row hits beside a waiting next owner, latest first burst a+%0d a+%0d a+%0d a+%0d", worst[0],
+             worst[1], worst[2], worst[3]);
+  endtask
+
   task automatic owner_cases();
     fresh_start();
     bring_up(4'hF);
@@ -803,6 +850,8 @@
     victim_started_in_cycle();
     settle(4000);
     owner_window_length();
+    settle(4000);
+    waiting_partition_no_turn();
     finish_cases("owner");
   endtask
 
@@ -927,7 +976,9 @@
       rst_n = 1'b1;
     if (first != "core")
       ring_rst_n = 1'b1;
-    if (first != "both") begin
+    if (first == "both")
+      frame_on_third_ring_edge("resets released together");
+    else begin
       fork
         begin
           #137.0;
@@ -936,8 +987,35 @@
         end
         if (first == "ring")
           frame_before_core_release();
+        if (first == "core")
+          frame_on_third_ring_edge("core released first");
       join
     end
+  endtask
+
+  // The ring node serves a frame from ring edge 3 after its own release. With
+  // the core released first or together with the ring, the core flag has
+  // settled by then, so a read of DRAM_WINDOW is served with its reset value.
+  // Any other register than ID shows a stale core access in the data.
+  task automatic frame_on_third_ring_edge(string order);
+    bit [15:0] header;
+    bit [31:0] data;
+    longint    edges [3];
+    longint    sent;
+    longint    response;
+    bit        got;
+    wait (ring_rst_n === 1'b1);
+    repeat (2)
+      @(posedge ring_clk);
+    u_ring.busy = 1;
+    u_ring.send_frame({2'd0, 4'd1, 4'd0, TOP_DRAM_WINDOW[5:0]}, 16'h0000, 16'h0000, edges, sent);
+    u_ring.take_response(got, header, data, response);
+    u_ring.busy = 0;
+    $display("power-up: %s, frame on ring edge 3 answered with operation %0d, data %08h", order,
+             got ? int'(header[15:14]) : -1, data);
+    if (!got || header[15:14] != 2'd2 || data != 32'h0)
+      sb.fail("power-up", $sformatf("%s: frame on ring edge 3 answered with operation %0d and data %08h, DRAM_WINDOW 0 expected",
+                                    order, got ? int'(header[15:14]) : -1, data));
   endtask
 
   // With the ring released first, a frame whose header arrives on ring edge 5
@@ -1064,6 +1142,50 @@
   // Core reset swept over DRAM commands
   // =========================================================================
 
+  // DFI from the falling edge of a core reset to cycle 8 after it. The first
+  // sample is taken an eighth of a cycle after the edge, before any clock
+  // edge, because the DFI registers must clear without one. The channels
+  // leave reset disabled, so the power-up state holds in every sample.
+  // Commands seen go into the log under the cycles that follow the reset.
+  function automatic void sample_reset_dfi(longint cycle, string when, longint reset_cycle);
+    for (int c = 0; c < 4; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        mcs_cmd_e cmd = decode_command(dfi_cs_n[c][p], dfi_ras_n[c][p], dfi_cas_n[c][p], dfi_we_n[c][p]);
+        if (is_command(cmd) && cmd != CMD_ILLEGAL) begin
+          logged_command_t e;
+          e.cycle   = cycle;
+          e.phase   = p;
+          e.cmd     = cmd;
+          e.bank    = dfi_bank[c][p];
+          e.address = dfi_address[c][p];
+          command_log[c].push_back(e);
+        end
+        if (dfi_cke[c][p] !== 1'b0 || dfi_cs_n[c][p] !== 1'b1 || dfi_ras_n[c][p] !== 1'b1 ||
+            dfi_cas_n[c][p] !== 1'b1 || dfi_we_n[c][p] !== 1'b1 || dfi_odt[c][p] !== 1'b0 ||
+            dfi_address[c][p] !== '0 || dfi_bank[c][p] !== '0)
+          sb.fail("resets", $sformatf("channel %0d phase %0d not in the power-up state %s, core reset in cycle %0d: cke %b cs_n %b ras_n %b cas_n %b we_n %b odt %b bank %0h address %0h",
+                                      c, p, when, reset_cycle, dfi_cke[c][p], dfi_cs_n[c][p], dfi_ras_n[c][p],
+                                      dfi_cas_n[c][p], dfi_we_n[c][p], dfi_odt[c][p], dfi_bank[c][p],
+                                      dfi_address[c][p]));
+      end
+      if (dfi_init_start[c] !== 1'b0)
+        sb.fail("resets", $sformatf("channel %0d init_start not 0 %s, core reset in cycle %0d", c, when, reset_cycle));
+    end
+  endfunction
+
+  task automatic watch_reset_dfi(longint reset_cycle);
+    int after = 0;
+    wait (rst_n === 1'b0);
+    #(period_ns / 8.0);
+    sample_reset_dfi(reset_cycle + 1, "right after the falling edge", reset_cycle);
+    for (int n = 1; after < 8; n++) begin
+      @(posedge clk);
+      if (sb.core_up)
+        after++;
+      sample_reset_dfi(reset_cycle + n, $sformatf("at clock edge %0d after the falling edge", n), reset_cycle);
+    end
+  endtask
+
   // Commands at their DFI cycle a+8 on four channels, one cycle apart, so
   // that the reset falls before the decision, in it, in the DFI cycle and
   // after it. The read hit replaces a next owner's prefetch, so its cycle is
@@ -1118,13 +1240,13 @@
       u_driver.drop_all();
       fork
         core_reset_pulse();
+        watch_reset_dfi(reset_cycle);
         begin
           #(RESET_NS / 2.0);
           u_driver.push(first);
         end
       join
       wait_core_up();
-      cycles(8);
       if (first.accept_raw != sb.base || !first.forwarded)
         sb.fail("resets", $sformatf("request waiting through the reset accepted in cycle %0d, forwarded %0d",
                                     sb.rel(first.accept_raw), first.forwarded));

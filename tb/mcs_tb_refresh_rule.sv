@@ -28,7 +28,6 @@ module mcs_tb_refresh_rule #(
   string         name;
   mcs_timing     timing;
   mcs_dram_model dram;
-  int            resets_seen;
   longint        enabled_at;
   int            refreshes;
   bit            waiting_ref;
@@ -97,8 +96,7 @@ module mcs_tb_refresh_rule #(
   endfunction
 
   always @(posedge clk) begin
-    if (resets_seen != sb.core_resets || !rst_n) begin
-      resets_seen = sb.core_resets;
+    if (sb.reset_taken(name) || !rst_n) begin
       restart();
     end else if (sb.checking && sb.core_up) begin
       longint cycle;

@@ -224,6 +224,15 @@ package mcs_tb_scoreboard_pkg;
       core_resets++;
     endfunction
 
+    // True once for each core reset that the named checker has not yet taken
+    int reset_marks [string];
+
+    function bit reset_taken(string name);
+      bit fresh = (reset_marks.exists(name) ? reset_marks[name] : 0) != core_resets;
+      reset_marks[name] = core_resets;
+      return fresh;
+    endfunction
+
     // =======================================================================
     // Request intake
     // =======================================================================

@@ -62,7 +62,6 @@ module mcs_tb_window_check #(
   window_event pending [$];
   mcs_window   first_window [int];
   longint      row_command [8];
-  int          resets_seen;
   longint      watch_cycle;
   mcs_window   watched;
   window_stats stats [longint];
@@ -385,8 +384,7 @@ module mcs_tb_window_check #(
   endfunction
 
   always @(posedge clk) begin
-    if (resets_seen != sb.core_resets) begin
-      resets_seen = sb.core_resets;
+    if (sb.reset_taken(name)) begin
       pending.delete();
       first_window.delete();
       stats.delete();
