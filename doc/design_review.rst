@@ -451,7 +451,8 @@ names the run or check that covers each case.
      - The metal-only stage makes every other net special from the DEF,
        with its shapes as special wires, routes only the changed nets and
        splices their wiring into the DEF.
-     - metal-only trial, run E7
+     - metal-only trials, runs E7 and E10, with the frozen check of
+       sign-off runs S21 and S22 (9 nets rerouted, every other wire held)
    * - P4
      - The clock tree is built with sink clusters of 8, the fanout limit, so
        a used spare flip-flop hung on the nearest leaf breaks the limit. In
@@ -461,8 +462,10 @@ names the run or check that covers each case.
      - A used spare flip-flop takes a leaf with a free place within 60 um,
        or else its cluster's buffer as a clock buffer on the nearest ungated
        branch net with a free place (57 such nets, 24 to 176 um from every
-       cluster). The tree is left as it is.
-     - ``make spares`` on run C8
+       cluster). The tree is left as it is. The reset takes a leaf of the
+       ``rst_n`` tree by the same rule, or a spare buffer or inverter pair.
+     - ``make spares`` on runs C8 and C9, the trial's flip-flop in runs E10
+       and S22
    * - P5
      - The router cannot see a partition's gates through its abstract, so
        a spare that a change joins to a partition output at the top needs a
@@ -472,4 +475,4 @@ names the run or check that covers each case.
      - Each cluster at the top carries two spare diodes, and the top's
        global route gives a diode to every gate that repair adds behind a
        partition output.
-     - run T9, diodes at the gates behind partition outputs
+     - runs T9 and T10, diodes at the gates behind partition outputs

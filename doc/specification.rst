@@ -600,8 +600,9 @@ limit                                       0.350 ns
 
 At the fast corner the worst pin of release 1.0.1 is 0.103 ns.
 
-Every flip-flop is a scan flip-flop. The design has the 19 chains listed in
-the following table.
+Every flip-flop of the logic is a scan flip-flop, and only the spare
+flip-flops of section 13 are plain ones. The design has the 19 chains listed
+in the following table.
 
 ============  ======  ==========================================
 Level         Chains  Clock
@@ -625,11 +626,15 @@ that has a free place under the fanout limit of 8 and lies within 60 um of
 its cluster. Where there is none, its cluster's ``sg13g2_buf_8`` serves as a
 spare clock buffer, driven from the nearest ungated branch net with a free
 place. The tree is built with sink clusters of 8, so such leaves are few. In
-run C8, 20 ungated leaves have a free place, within 60 um of 7 of the 40
-clusters, while 57 ungated branch nets have one, from 24 to 176 um from
+run C9, 23 ungated leaves have a free place, within 60 um of 5 of the 40
+clusters, while 50 ungated branch nets have one, from 20 to 165 um from
 every cluster (``make spares``). The tree's clustering is therefore left as
-it is. A used spare flip-flop has no scan pins, so it stands outside the
-chains, unscanned, and the change that uses it lists it in its record.
+it is. The flip-flop's ``RESET_B`` joins the ``rst_n`` tree by the same
+rule. That tree has one leaf with a free place in the partition of run C9,
+so a second used flip-flop takes its reset through a spare buffer or a pair
+of the cluster's spare inverters from a branch of the tree. A used spare
+flip-flop has no scan pins, so it stands outside the chains, unscanned, and
+the change that uses it lists it in its record.
 
 10 Power grid
 =============
@@ -757,31 +762,31 @@ partition and 5,086 at the top (macros not counted), 82,966 in all. Placed
 cells are the cells that the layout flow places, without physical-only cells.
 These are fill alone, because the kit's cells hold their own well ties and
 decap cells break a Metal1 spacing rule of the kit. The cells of the final
-databases of runs C7 and T8, and of runs C8 and T9 with the spare cells of
-section 13, are listed by origin in the following table, as ``make
+databases of runs C7 and T8, and of runs C9 and T10 with the spare cells of
+section 13 and the clock-path slew limit of section 9, are listed by origin in the following table, as ``make
 cell-classes`` prints them.
 
 ====================================  ==============  ==============  ==============  ==============
 Class                                 ``mcs_chan``,   ``mcs_top``,    ``mcs_chan``,   ``mcs_top``,
-                                      C7              T8              C8              T9
+                                      C7              T8              C9              T10
 ====================================  ==============  ==============  ==============  ==============
-logic from synthesis                  13,992          3,821           14,610          3,849
+logic from synthesis                  13,992          3,821           14,592          3,841
 scan flip-flops                       2,915           1,074           2,915           1,074
-clock tree                            534             206             535             197
-scan-enable and reset trees           845             319             845             319
+clock tree                            534             206             530             216
+scan-enable and reset trees           845             319             845             318
 port buffers                          235             399             235             399
-wire-length buffers                   0               38              0               6
-slew, load and fanout repair          727             258             896             149
-logic rebuilt by setup repair         2,325           96              1,869           4
-setup repair buffers and copies       1,719           1,092           1,538           939
-hold buffers                          82              268             91              42
-tie cells                             516             224             516             223
+wire-length buffers                   0               38              0               10
+slew, load and fanout repair          727             258             878             126
+logic rebuilt by setup repair         2,325           96              2,248           0
+setup repair buffers and copies       1,719           1,092           1,447           984
+hold buffers                          82              268             189             42
+tie cells                             516             224             515             224
 diodes at partition pins              0               952             0               952
-antenna repair diodes                 1               16              0               17
-spare cells and their tie cells       0               0               760             273
-placed cells                          23,891          8,763           24,810          8,443
-physical-only cells                   39,425          203,619         38,458          203,563
-placed and physical-only cells        63,316          212,382         63,268          212,006
+antenna repair diodes                 1               16              1               15
+spare cells and their tie cells       0               0               760             252
+placed cells                          23,891          8,763           25,155          8,453
+physical-only cells                   39,425          203,619         38,404          203,538
+placed and physical-only cells        63,316          212,382         63,559          211,991
 ====================================  ==============  ==============  ==============  ==============
 
 Every flip-flop is swapped for its scan twin in place, so scan adds no cells.
@@ -811,6 +816,13 @@ capacitance instead. Run T8 holds 534 cells more than run T6, most of them
 setup and hold repair after the partition's timing views were written
 again from parasitics that carry the kit's resistance spread (section 11.1).
 
+With the spares of section 13 and the clock-path slew limit, release 1.1
+holds 4 x 25,155 + 8,453 = 109,073 placed cells before the late ECO and
+4 x 25,224 + 8,453 = 109,349 after it (runs C9, E9 and T10). The spares
+take 4 x 760 + 252 = 3,292 of them. In the partition, slew and load repair
+adds 151 buffers more than in run C7 and hold repair 107 more, which the
+slew limit and the hold margin of 0.15 ns need.
+
 13 Spare cells
 ==============
 
@@ -839,21 +851,23 @@ tie cells of one cluster           4 x 7.26                    29.0 um2
 one cluster                        125.2 + 105.2 + 29.0        259.5 um2
 clusters within the budget         16,870 / 259.5              65
 grid pitch                         chosen                      120 um
-clusters placed, run C8            grid cells with logic       40
-spare area, run C8                 40 x 259.5                  10,378 um2
-utilization added, run C8          10,378 / 1,124,663          0.92 points
+clusters placed, run C9            grid cells with logic       40
+spare area, run C9                 40 x 259.5                  10,378 um2
+utilization added, run C9          10,378 / 1,124,663          0.92 points
 =================================  ==========================  ===============
 
-The routed partition of run C8 has 53.1% utilization, against 52.1% in run
-C7, inside the range. At the top, 13 clusters of 270.3 um2 each, diodes
-included, take 3,514 um2 (run T9), 2.6% of the top's own cell area, on a
+The routed partition of run C9 has 53.4% utilization, against 52.1% in run
+C7, inside the range. The spares add 0.92 points of it, and the repair
+that the clock-path slew limit (section 9) and a hold margin of 0.15 ns
+need adds the other 0.4. At the top, 12 clusters of 270.3 um2 each, diodes
+included, take 3,244 um2 (run T10), 2.4% of the top's own cell area, on a
 grid of 240 um that follows the top logic.
 
 The floorplan check reads the design's own cells and the spares apart. On the
-placed partition of run C8 (after the scan stitch and after detailed
-placement alike) it reads 50.8% for the design's own cells, against at most
+placed partition of run C9 (after the scan stitch and after detailed
+placement alike) it reads 51.2% for the design's own cells, against at most
 52%, and 0.92 points for the spares, against at most 1.5 points and 54% in
-all.
+all (52.1%).
 
 13.2 Cells of a cluster
 -----------------------
@@ -885,8 +899,8 @@ limit of 8. The counts of each level are given in the following table.
 =================  ========  =====  ==========  ======  =========  =====
 Level, run         Clusters  Gates  Flip-flops  Diodes  Tie cells  Cells
 =================  ========  =====  ==========  ======  =========  =====
-``mcs_chan``, C8   40        520    80          0       160        760
-``mcs_top``, T9    13        169    26          26      52         273
+``mcs_chan``, C9   40        520    80          0       160        760
+``mcs_top``, T10   12        156    24          24      48         252
 =================  ========  =====  ==========  ======  =========  =====
 
 13.3 Reach

@@ -42,6 +42,10 @@ C8     mcs_chan  2      GDS            +0.227   0        +0.066   0         0   
 E8     mcs_chan  2      ECO, GDS       +0.227   0        +0.066   0         0     405,620      spares.rst
 T9     mcs_top   2      GDS            +1.137   0        +0.045   0         0     134,257      spares.rst
 E7     mcs_chan  2      metal, GDS     +0.227   0        +0.066   --        0     405,620      metal_trial.rst
+C9     mcs_chan  2      GDS            +0.298   0        +0.056   0         0     408,004      spares.rst
+E9     mcs_chan  2      ECO, GDS       +0.220   0        +0.056   0         0     408,848      spares.rst
+T10    mcs_top   2      GDS            +0.665   0        +0.060   0         0     133,961      spares.rst
+E10    mcs_chan  2      metal, GDS     +0.220   0        +0.056   --        0     408,848      metal_trial.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
@@ -64,7 +68,10 @@ cells and replayed the late ECO on the partition. Run E6 names a testbench
 run of the ECO and run E7 the metal-only trial, so the replay is run E8.
 Run E7, a metal-only trial change on a copy of the ECO partition with
 spare cells, and its sign-off run S21 are recorded in metal_trial.rst. The
-trial is not released.
+trial is not released. Runs C9, E9 and T10 laid both levels out again with
+the spares and the clock-path slew limit, and are the layouts of release
+1.1 (spares.rst, section 5). Run E10 made the trial change again on a copy
+of run E9, and run S22 signed it off (metal_trial.rst, section 5).
 
 2 Continuous integration
 ========================

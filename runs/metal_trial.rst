@@ -3,9 +3,9 @@
 .. Runs of the metal-only trial change on spares
 .. ===========================================================================
 
-=====================================================
-Runs E7 and S21: metal-only trial change
-=====================================================
+=============================================================
+Runs E7, E10, S21 and S22: metal-only trial change
+=============================================================
 
 Run E7 applied a small trial change to a copy of the ECO partition with
 spare cells, with the metal-only stage (``make metal-trial``, integration
@@ -158,3 +158,101 @@ build folder. They were made with ``make eco-sources`` and the run was
 started again. The start database was not signed off on its own, the
 clock-path slew check was not run at the top or flat levels, and the
 function, bench and mutant checks were not run on the trial.
+
+5 Trial on the release layout
+=============================
+
+Runs E7 and S21 were made on the spare database of run E8, before the clock
+slew limit and the partition's hold margin of 0.15 ns (runs/spares.rst,
+section 5). Run E10 applied the same change to a copy of the release's ECO
+partition (run E9), and run S22 signed it off under the same scratch
+configuration. The release layout has other names for the tree nets near
+cluster 39, so the change file names the nets that ``make
+metal-trial-leaves SPARE=spare_39_dff_0`` gave on it: the clock through the
+cluster's spare buffer from ``clknet_5_7__f_clk`` (7 loads, 23 um away;
+the nearest ungated leaf with a free place is 503 um away) and the reset
+from the leaf ``rst_n_tree_0_3678256`` (6 loads, 62 um away). The inverter
+pair and the net ``_12109_`` are the same.
+
+The stage's records of run E10 give the following figures. The whole ``make
+metal-trial`` took 78 s.
+
+=====================  =====================================================  =======
+Step                   Result                                                 Time
+=====================  =====================================================  =======
+``metal_1_patch``      13 edits, 9 nets changed, 63,586 cells before and      0.5 s
+                       after
+``metal_2_route``      9 nets routed, 25,403 held, 0 router violations,       3.9 s
+                       0 open
+``metal_3_splice``     9 nets spliced, 25,403 held nets equal to the start    4.8 s
+``metal_4_final``      0 open, 0 antenna violations, three extractions        44.8 s
+GDS                    streamed without errors                                7 s
+=====================  =====================================================  =======
+
+Run S22 ran ``signoff run tests/cases/mcs_chan_trial.toml --only
+logic,timing,layout,decks -j 4 --out build/signoff/mcs_chan_trial`` on it
+in 1,456 s, beside other runs. All 23 checks passed. The closing lines are
+the following.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 130 s
+   PASS  routing      6 of 6 items passed, 862 s
+   PASS  rtl          7 of 7 items passed, 892 s
+   PASS  lvs          10 of 10 items passed, 968 s
+   PASS  power        3 of 3 items passed, 985 s
+   PASS  ir           2 of 2 items passed, 1339 s
+   PASS  drc          3 of 3 items passed, 1456 s
+   SIGNOFF PARTIAL mcs_chan_trial (not signed off): 23 passed; not run: lock, design, bench,
+   coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+The figures of both trials are given in the following table. In run S22 the
+frozen check found changes of the excepted nets on nine of them on Metal1,
+Via1, Metal2, Via2 and Metal3, on eight on Via3 and Metal4 and on five on
+Via4 and Metal5, and nothing else changed.
+
+========================================  ===========  ===========
+Figure                                    S21          S22
+========================================  ===========  ===========
+``cells_added``, removed, resized, moved  0            0
+``nets_rerouted``                         9            9
+setup slack, slow                         +0.287 ns    +0.306 ns
+hold slack, fast                          +0.065 ns    +0.048 ns
+DRC and router violations                 0            0
+IR drop                                   --           0.035%
+timed endpoints                           --           17,456
+========================================  ===========  ===========
+
+The stage's own timing of run E10 gave the figures in the following table,
+on the paths through the changed nets.
+
+=========================================  ===========
+Path                                       Run E10
+=========================================  ===========
+recovery at ``spare_39_dff_0/RESET_B``     +2.058 ns
+setup through the inverter pair            +1.052 ns
+hold at ``spare_39_dff_0/D``               +0.240 ns
+=========================================  ===========
+
+Flat timing across the top of run T10 and four trial partitions (``make
+check-flat-timing check-clock-slew CHECK_CHAN=build/mcs_chan_trial/final
+CHECKS=build/checks_trial``) passed in both modes. The clock-path slew check
+passed at the partition, at the top and flat, at the slow and fast corners
+in both modes, with 0.282 ns at the partition and 0.297 ns at the top
+against the limit of 0.350 ns. The trial writes no timing views of its own,
+so the top-alone part of the slew check read the views of the release's ECO
+partition, while the partition and flat parts read the trial's netlist and
+parasitics.
+
+.. code-block:: text
+
+   flat: pass  func  slow   setup wns   0.220 tns     0.000  hold wns   0.287 tns     0.000
+   flat: pass  func  fast   setup wns   2.505 tns     0.000  hold wns   0.056 tns     0.000
+   flat: pass  shift slow   setup wns   5.521 tns     0.000  hold wns   0.287 tns     0.000
+   flat: pass  shift fast   setup wns   6.461 tns     0.000  hold wns   0.056 tns     0.000
+   slew: pass  mcs_chan func  slow   4042 pins, worst 0.282 ns, limit 0.350 ns
+   slew: pass  flat     func  slow  17706 pins, worst 0.297 ns, limit 0.350 ns
+
+The spare design needed no change for either trial. The function, bench and
+mutant groups were not run on the trial, and the trial database is not
+released.

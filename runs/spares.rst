@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. spares.rst
-.. Runs C8, E8 and T9: spare cells at both levels
+.. Runs C8 to T10: spare cells at both levels
 .. ===========================================================================
 
-==============================================
-Runs C8, E8 and T9: spare cells at both levels
-==============================================
+============================================
+Runs C8 to T10: spare cells at both levels
+============================================
 
 1 Cause and fix
 ===============
@@ -134,9 +134,78 @@ where they read them.
 4 Not run
 =========
 
-No whole sign-off run was made on any of the three layouts, and the sign-off
+No whole sign-off run was made on any of the three layouts of this section, and the sign-off
 command did not run on the ECO partition or the top. Flat timing across both
 levels, the hand-off check, the TopMetal2 spacing check, the testbench and
 its faulty RTL copies were not run. The spare diodes and the clock places of
 section 9 of the specification were counted on the databases, and no
 metal-only change was tried on them.
+
+5 Release layouts
+=================
+
+Runs C8, E8 and T9 were made without the clock-path slew limit of 0.350 ns
+(specification, section 9). With the limit and the spares together, the
+first layout of the partition read +0.323 ns of setup and only +0.030 ns of
+hold at the fast corner in the flow's final report, and the sign-off
+command's timing checks read +0.372 ns and +0.017 ns. The worst hold
+endpoints were the write data pins of the lower queue SRAM, as in the first
+try of run C8.
+
+.. code-block:: text
+
+   u_queue.g_half[0].u_macro/B_DIN[19] (RM_IHPSG13_2P_256x32_c2_bm_bist)    0.83    0.86    0.03 (MET)
+   u_queue.g_half[0].u_macro/A_DIN[2] (RM_IHPSG13_2P_256x32_c2_bm_bist)    0.81    0.84    0.03 (MET)
+
+The global route's hold repair had left +0.105 ns there on estimated
+wires, so the extracted layout lost 0.075 ns against the estimate. The
+partition's hold repair margin was raised from 0.10 to 0.15 ns, the top's
+value. Run C9 is the partition laid out so, run E9 the late ECO replayed on
+it and run T10 the top on its views, as the following table gives. They are
+the layouts of release 1.1.
+
+=========================  =========  =========  =========  =========
+Figure                     C9         E9         T9         T10
+=========================  =========  =========  =========  =========
+placed cells               25,155     25,224     8,443      8,453
+spare cells                760        760        273        252
+utilization                53.4%      53.5%      58.8%      58.8%
+setup                      +0.298 ns  +0.220 ns  +1.137 ns  +0.665 ns
+hold, fast corner          +0.056 ns  +0.056 ns  +0.045 ns  +0.060 ns
+hold, slow corner          +0.323 ns  +0.323 ns  +0.249 ns  +0.287 ns
+clock latency, slow        0.840 to   0.840 to   1.416 to   1.443 to
+                           1.075 ns   1.075 ns   1.772 ns   1.837 ns
+router violations          0          0          0          0
+=========================  =========  =========  =========  =========
+
+The margin added 72 cells to the partition and cost 0.025 ns of setup.
+The top has 12 clusters in run T10 against 13 in run T9. Its global
+placement on the new views put another set of grid cells over the minimum
+of 40 cells, which gave one cluster more at the south-west end of the top
+logic (1,676 um, 1,245 um) and two fewer in the row beside the read
+capture of the table SRAMs (y = 1,917 um), as the spare script's log lines
+of both runs give. The sign-off command's timing checks read +0.357 ns of setup and
++0.048 ns of hold on run C9. The floorplan check reads 51.2% for the
+design's own cells on the placed partition and 0.92 points for the spares,
+52.1% in all.
+
+Run E9 added 69 cells, 0.27% of the 25,155 frozen cells, and used no spare.
+Its detailed route moved the wire of the input net ``slot_left[8]`` beside
+a guard cell, which changed that pin's antenna ratios on Metal4 in the
+abstract LEF (``ANTENNAMAXAREACAR`` 45.97 to 47.73) while every pin shape,
+the outline and the obstructions stayed. The ECO's abstract check compared
+the whole file and stopped. It now compares the LEF without its antenna
+lines and prints the antenna differences, and it fails on a pin moved by one
+track (``make eco-checks-test``). The top's sign-off after the ECO reads the
+ECO's LEF, so its antenna check takes the new ratios.
+
+.. code-block:: text
+
+   check: the ECO abstract LEF equals the frozen one but for pin antenna figures
+   <     ANTENNAMAXAREACAR 45.969781 LAYER Metal4 ;
+   <     ANTENNAMAXSIDEAREACAR 202.216118 LAYER Metal4 ;
+   >     ANTENNAMAXAREACAR 47.728022 LAYER Metal4 ;
+   >     ANTENNAMAXSIDEAREACAR 210.128206 LAYER Metal4 ;
+
+The sign-off runs of release 1.1 on these layouts are in signoff.rst,
+section 7.
