@@ -459,7 +459,13 @@ core_seen_stale         random, seed 2  pass
 core_flag_late          resets          pass
 ======================  ==============  =======
 
-The sign-off command's mutant draw was not run on this bench (no run V16).
+The sign-off command's mutant draw ran on this bench in the partition's
+run S23 of release 1.1 (signoff.rst, section 7). It caught 28 of 30 over
+all modules (93.3%), with one more proved equivalent, and 15 of 20 in
+control logic (75%). Mutant 17 (``bank_freed``) no longer survives, and the
+survivors over all modules are mutants 0 and 16, which section 2 shows to
+change no output. The five survivors in control logic are those of the
+1.0.1 runs, listed in section 6.
 
 3 Coverage
 ==========
@@ -610,7 +616,8 @@ README.
 ==================
 
 Runs V14 and V15 closed three weaknesses of release 1.0.1. Mutant 17 of the
-partition's draw now breaks a stated loading figure, the core-reset sweep's
+partition's draw now breaks a stated loading figure (the loader case fails
+on a copy with it, run V15, fault 18, and run S23's draw counts it caught), the core-reset sweep's
 DFI comparison logs past the falling edge of ``rst_n`` and fails on a reset
 fault, and the power-up with the core released first and with both resets
 together each have a check of their own. What remains of them is listed
@@ -662,12 +669,13 @@ with the other weaknesses that are known and not closed, as follows.
   ``refresh_forced_early`` only in a run with ``+max_errors=400``, because
   in the bench's run the window checker stops it first, and
   ``make check-bench-faults`` holds that copy to the window checker's line.
-* Mutant 17 of the partition's draw (``bank_freed`` of one bank inverted)
-  survived the 1.0.1 runs S15 and S17, as 18 of the ECO partition's draw.
-  The loader case of run V14 fails on a copy with it (run V15, fault 18),
-  against the loading figure of the interface specification, section 8.2.
-  The sign-off command's draw was not run again on this bench, so whether
-  it now counts the mutant as caught is not known.
+* Five mutants in control logic survive every draw since release 1.0.1
+  (runs S15 and S23), within the bar of 70%, and have no case of their own:
+  91 (``u_window.entry_closed`` without reset), 93 (the partition compare
+  of the loader's wait mark inverted), 94 (``one_p0[0]`` of bank 2's PRE
+  timer stuck at 0), 102 (the phase bit of bank 0's ACT timer stuck at 0)
+  and 103 (the younger-same-address term of the loader stuck at 0).
+  Whether each can be seen at the ports was not worked out.
 * The ECO's directed case could not make the frozen design break the
   guarantee within the limits of the interface specification, section 8.3.
   It fails on the frozen design through the rule's own check.
