@@ -447,8 +447,13 @@ with the expected line of tests/cases/bench_faults.txt, as the following
 table gives. A whole run of ``make check-bench-faults`` with all eleven
 faults was started on the final bench and had passed its first two,
 ``same_address_entry2`` and ``refresh_debt_two``, after 16 minutes, when it
-was left. The other five faults of runs V11 to V13 were not run again on this
-bench.
+was left. The other five faults of runs V11 to V13 (``first_check_refused``,
+``core_flag_ring_reset``, ``dfi_sync_reset``, ``budget_reload_late`` and
+``refresh_forced_early``) then ran from a list of their own with the same
+script on the final bench, at low priority beside the sign-off runs of
+release 1.1, from 03:53 to 05:17. Each passed, so all eleven faults of
+tests/cases/bench_faults.txt have failed their runs with their expected
+lines on this bench, though not in one whole run.
 
 ======================  ==============  =======
 Fault                   Run             Result
