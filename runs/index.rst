@@ -80,8 +80,9 @@ of run E9, and run S22 signed it off (metal_trial.rst, section 5).
 draw, coverage and bench as three sign-off runs with their own output
 folders, the partition's bench before and after the ECO, and the layout
 steps. Release 1.0 ran them one after another in 44 minutes on a loaded
-machine. Runs CI1 to CI3 ran it on clean checkouts with an empty HOME, as
-the following table gives.
+machine. Runs CI1 to CI4 ran it on clean checkouts with an empty HOME, as
+the following table gives. Run CI4 has the two steps of the document check
+more than the others.
 
 =====  =======  ========  ==========================================  =========================
 Run    Commit   Result    Load beside it                              Time
@@ -92,9 +93,19 @@ CI2    d3e4c6f  13 of 13  the top's release run (one DRC deck)        1,013 s (1
                 passed
 CI3    165e1e0  13 of 13  none                                        890 s (14.8 minutes)
                 passed
+CI4    7fd31d3  15 of 15  two top sign-off runs in their DRC and      2,039 s, at the lowest
+                passed    the release runs of release 1.1             priority
 =====  =======  ========  ==========================================  =========================
 
 Between the two runs the partition's bench steps before and after the ECO
 were set side by side, since in run CI1 they ran in series and made the
 longest chain (2,675 s and 1,049 s). In run CI2 the longest step was the
 top's mutant draw, at 1,013 s on seven cores.
+
+Run CI4 ran at the lowest scheduling priority beside the DRC of two top
+sign-off runs, so that it would not slow their single-threaded decks, and
+its longest step was the top's mutant draw at 2,039 s. Two earlier starts,
+on commits 33b74b2 and 7fd31d3, were stopped, the second after its document
+and partition steps had passed, because with the sign-off runs beside them
+the machine's load reached 40. Later commits change documents and run records
+only.
