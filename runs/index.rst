@@ -71,7 +71,10 @@ spare cells, and its sign-off run S21 are recorded in metal_trial.rst. The
 trial is not released. Runs C9, E9 and T10 laid both levels out again with
 the spares and the clock-path slew limit, and are the layouts of release
 1.1 (spares.rst, section 5). Run E10 made the trial change again on a copy
-of run E9, and run S22 signed it off (metal_trial.rst, section 5).
+of run E9, and run S22 signed it off (metal_trial.rst, section 5). The
+sign-off runs S23 to S31 of release 1.1, one ``make signoff`` from a clean
+checkout and the release runs, are in signoff.rst, section 7, with the
+hand-off check H2, and the own checks F8 to F10 in verification.rst.
 
 2 Continuous integration
 ========================

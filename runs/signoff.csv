@@ -4,113 +4,113 @@ mcs_chan,bench_init_cycles,39446
 mcs_chan,bench_latency_cycles,31167
 mcs_chan,bench_notice_cycles,19320
 mcs_chan,bench_order_cycles,17906
-mcs_chan,bench_owner_cycles,34261
+mcs_chan,bench_owner_cycles,35639
 mcs_chan,bench_owner_hit_latency,8
 mcs_chan,bench_owner_short_window_carried,17
 mcs_chan,bench_random_cycles,7372
 mcs_chan,bench_refusals_cycles,35677
-mcs_chan,bench_resets_cycles,58449
+mcs_chan,bench_resets_cycles,58372
 mcs_chan,bench_row_hit_mbps,1100
 mcs_chan,bench_sustained_bound_mbps,923.2
 mcs_chan,bench_sustained_mbps,898.7
 mcs_chan,bench_windows_cycles,22158
 mcs_chan,bench_workload_cycles,9226
-mcs_chan,cell_area_um2,393280
+mcs_chan,cell_area_um2,408004
 mcs_chan,core_area_um2,1.12466e+06
 mcs_chan,die_area_um2,1.17051e+06
 mcs_chan,excepted_endpoints,0
 mcs_chan,exceptions,2
-mcs_chan,hold_slack_ns,0.077925
+mcs_chan,hold_slack_ns,0.047695
 mcs_chan,period_ns,7.2727
-mcs_chan,power_mw,17.1779
-mcs_chan,setup_slack_ns,0.322399
+mcs_chan,power_mw,17.1662
+mcs_chan,setup_slack_ns,0.356513
 mcs_chan,synth_cells,19470
 mcs_chan,timed_endpoints,17452
-mcs_chan,wire_length_um,1.34434e+06
+mcs_chan,wire_length_um,1.33548e+06
 mcs_chan_eco,bench_fit_cycles,26345
 mcs_chan_eco,bench_init_cycles,39446
 mcs_chan_eco,bench_latency_cycles,31167
 mcs_chan_eco,bench_notice_cycles,19320
 mcs_chan_eco,bench_order_cycles,17906
-mcs_chan_eco,bench_owner_cycles,34261
+mcs_chan_eco,bench_owner_cycles,35639
 mcs_chan_eco,bench_owner_hit_latency,8
 mcs_chan_eco,bench_owner_short_window_carried,17
 mcs_chan_eco,bench_random_cycles,7372
 mcs_chan_eco,bench_refusals_cycles,35677
-mcs_chan_eco,bench_resets_cycles,58449
+mcs_chan_eco,bench_resets_cycles,58372
 mcs_chan_eco,bench_row_hit_mbps,1100
 mcs_chan_eco,bench_sustained_bound_mbps,923.2
 mcs_chan_eco,bench_sustained_mbps,898.7
 mcs_chan_eco,bench_windows_cycles,32181
 mcs_chan_eco,bench_workload_cycles,9226
-mcs_chan_eco,cell_area_um2,394077
-mcs_chan_eco,changed_cells,67
+mcs_chan_eco,cell_area_um2,408848
+mcs_chan_eco,changed_cells,69
 mcs_chan_eco,core_area_um2,1.12466e+06
 mcs_chan_eco,die_area_um2,1.17051e+06
 mcs_chan_eco,excepted_endpoints,0
 mcs_chan_eco,exceptions,2
-mcs_chan_eco,hold_slack_ns,0.077925
+mcs_chan_eco,hold_slack_ns,0.047727
 mcs_chan_eco,period_ns,7.2727
-mcs_chan_eco,power_mw,17.1897
-mcs_chan_eco,setup_slack_ns,0.26398
+mcs_chan_eco,power_mw,17.1774
+mcs_chan_eco,setup_slack_ns,0.306104
 mcs_chan_eco,synth_cells,19552
 mcs_chan_eco,timed_endpoints,17452
-mcs_chan_eco,wire_length_um,1.34828e+06
+mcs_chan_eco,wire_length_um,1.33957e+06
 mcs_top,bench_fit_cycles,26345
 mcs_top,bench_init_cycles,39446
 mcs_top,bench_latency_cycles,31167
 mcs_top,bench_notice_cycles,19320
 mcs_top,bench_order_cycles,17906
-mcs_top,bench_owner_cycles,34261
+mcs_top,bench_owner_cycles,35639
 mcs_top,bench_owner_hit_latency,8
 mcs_top,bench_owner_short_window_carried,17
 mcs_top,bench_random_cycles,7372
 mcs_top,bench_refusals_cycles,35677
-mcs_top,bench_resets_cycles,58449
+mcs_top,bench_resets_cycles,58372
 mcs_top,bench_row_hit_mbps,1100
 mcs_top,bench_sustained_bound_mbps,923.2
 mcs_top,bench_sustained_mbps,898.7
 mcs_top,bench_windows_cycles,22158
 mcs_top,bench_workload_cycles,9226
-mcs_top,cell_area_um2,135884
+mcs_top,cell_area_um2,133961
 mcs_top,core_area_um2,8.3568e+06
 mcs_top,die_area_um2,8.5857e+06
 mcs_top,excepted_endpoints,2528
 mcs_top,exceptions,20
-mcs_top,hold_slack_ns,0.045392
+mcs_top,hold_slack_ns,0.064364
 mcs_top,max_delays_ns,37
 mcs_top,period_ns,7.2727
-mcs_top,power_mw,76.0403
-mcs_top,setup_slack_ns,0.743749
-mcs_top,synth_cells,5086
+mcs_top,power_mw,75.8658
+mcs_top,setup_slack_ns,0.700242
+mcs_top,synth_cells,5081
 mcs_top,timed_endpoints,8307
-mcs_top,wire_length_um,1.22348e+06
+mcs_top,wire_length_um,1.21705e+06
 mcs_top_eco,bench_fit_cycles,26345
 mcs_top_eco,bench_init_cycles,39446
 mcs_top_eco,bench_latency_cycles,31167
 mcs_top_eco,bench_notice_cycles,19320
 mcs_top_eco,bench_order_cycles,17906
-mcs_top_eco,bench_owner_cycles,34261
+mcs_top_eco,bench_owner_cycles,35639
 mcs_top_eco,bench_owner_hit_latency,8
 mcs_top_eco,bench_owner_short_window_carried,17
 mcs_top_eco,bench_random_cycles,7372
 mcs_top_eco,bench_refusals_cycles,35677
-mcs_top_eco,bench_resets_cycles,58449
+mcs_top_eco,bench_resets_cycles,58372
 mcs_top_eco,bench_row_hit_mbps,1100
 mcs_top_eco,bench_sustained_bound_mbps,923.2
 mcs_top_eco,bench_sustained_mbps,898.7
 mcs_top_eco,bench_windows_cycles,32181
 mcs_top_eco,bench_workload_cycles,9226
-mcs_top_eco,cell_area_um2,135884
+mcs_top_eco,cell_area_um2,133961
 mcs_top_eco,core_area_um2,8.3568e+06
 mcs_top_eco,die_area_um2,8.5857e+06
 mcs_top_eco,excepted_endpoints,2528
 mcs_top_eco,exceptions,20
-mcs_top_eco,hold_slack_ns,0.045392
+mcs_top_eco,hold_slack_ns,0.064364
 mcs_top_eco,max_delays_ns,37
 mcs_top_eco,period_ns,7.2727
-mcs_top_eco,power_mw,76.0876
-mcs_top_eco,setup_slack_ns,0.743749
-mcs_top_eco,synth_cells,5086
+mcs_top_eco,power_mw,75.9107
+mcs_top_eco,setup_slack_ns,0.700335
+mcs_top_eco,synth_cells,5081
 mcs_top_eco,timed_endpoints,8307
-mcs_top_eco,wire_length_um,1.22348e+06
+mcs_top_eco,wire_length_um,1.21705e+06

@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ==================================
-Runs S1 to S20: sign-off runs
+Runs S1 to S31: sign-off runs
 ==================================
 
 1 Partition
@@ -317,3 +317,90 @@ as follows.
    PASS  levels       1 of 1 items passed, 0 s
    PASS  record       31 of 31 items passed, 0 s
    SIGNOFF PASS mcs_top_eco: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+7 Release 1.1
+=============
+
+Runs S23 to S26 are one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit 33b74b2 with an empty build folder, on the layouts of
+runs C9, E9 and T10 and the bench of run V14. The checkout stood beside the
+project's own folder, so the lock check compared the locked limits and
+passed in each run. The make built both levels and the ECO to GDS and the
+hand-off views, ran the four sign-off configurations in two chains side by
+side, seven cores each, and then the project's own checks, the clock-path
+slew check among them, and the hand-off check. It took 14,166 s from start
+to end. The machine was loaded beside it by the release runs below, by bench fault
+runs and by CI runs from 01:50 to 01:59, 02:37 to 03:29 and 04:53 to 05:27
+(runs/index.rst, section 2), with a load of up to 40 on its 15 cores. The two top runs took 9,127 and 10,733 s, most of it in the
+single-threaded deck of the kit's extra DRC rules, against 7,573 and 7,256 s
+in release 1.0.1. Every level ends in SIGNOFF PASS, with
+the times and figures in the following table.
+
+===============================  ==============  ==============  ==============  ==============
+Figure                           S23 mcs_chan    S24 mcs_top     S25 ECO chan    S26 ECO top
+===============================  ==============  ==============  ==============  ==============
+run time                         2,564 s         9,127 s         2,828 s         10,733 s
+DRC time (extra rules at top)    2,328 s         9,122 s         2,823 s         10,726 s
+setup slack, slow                +0.357 ns       +0.700 ns       +0.306 ns       +0.700 ns
+hold slack, fast                 +0.048 ns       +0.064 ns       +0.048 ns       +0.064 ns
+placed cells                     25,155          8,453           25,224          8,453
+static IR drop (feed points)     0.035%          0.329%          0.035%          0.329%
+power (workload run)             17.17 mW        75.87 mW        17.18 mW        75.91 mW
+clock slew, typical              91.4 ps         93.2 ps         91.7 ps         93.2 ps
+lines, branches covered          99.75, 99.37%   98.45, 98.20%   99.75, 99.37%   98.45, 98.20%
+mutants, all and control         93.3, 75.0%     96.7, 80.0%     93.3, 75.0%     96.7, 80.0%
+changed cells of the ECO         --              --              69              --
+===============================  ==============  ==============  ==============  ==============
+
+The partition's draw caught mutant 17 (``bank_freed``) on the case written
+for it, the loader case of run V14, and its survivors over all modules are
+mutants 0 and 16 (verification.rst, section 2). The top's draw lost mutant
+11, the refusal state's partition compare, which the draws of release 1.0.1
+had caught, and gained one mutant in control logic (verification.rst,
+section 6). The records of all four runs were written to runs/signoff.csv.
+
+Every own check passed (runs F9 and F10, verification.rst, section 4), and
+so did the hand-off check (run H2): 24 of 24 comparisons, the largest
+differences 4.5 ps (partition) and 0.2 ps (top) with the sign-off
+parasitics against a limit of 10 ps, and 86.0 ps and 37.8 ps with the
+hand-off SPEF against 145 ps. The make ended with the following lines.
+
+.. code-block:: text
+
+   signoff: mcs_chan: SIGNOFF PASS mcs_chan: 29 passed; not applicable: frozen, rebuilt, levels, faults, record in 2564 s
+   signoff: mcs_chan_eco: SIGNOFF PASS mcs_chan_eco: 30 passed; not applicable: rebuilt, levels, faults, record in 2828 s
+   signoff: mcs_top: SIGNOFF PASS mcs_top: 30 passed; not applicable: frozen, rebuilt, faults, record in 9127 s
+   signoff: mcs_top_eco: SIGNOFF PASS mcs_top_eco: 30 passed; not applicable: frozen, rebuilt, faults, record in 10733 s
+   signoff: every level passes before and after the ECO, and every own check passes
+
+The step that reads the verdicts, mended after release 1.0.1, counted four
+passing levels, so the item that release 1.0.1 left open is closed.
+
+The release runs were made on a build of the same commit in the project's
+own folder, whose final DEFs, netlists and abstract LEF are byte for byte
+those of runs S23 to S26. A release run holds its figures to
+runs/signoff.csv, so the figures of that build were recorded first. Run S27
+is a whole run of ``signoff/mcs_chan_eco.toml`` with ``--record`` (SIGNOFF
+PASS, 30 passed), and run S30 is a run of ``signoff/mcs_top_eco.toml`` with
+``--record`` and every check but the DRC (29 passed in 5,700 s).
+
+Run S28 is the release run of the ECO partition (``signoff run
+signoff/mcs_chan_eco.toml --release``), on three cores beside the other
+runs. It took 7,748 s and ends as follows.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 5100 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mcs_chan_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Run S29, the first release run of the top with the ECO partition, was
+started while run S27 still ran and failed three checks. Its DRC and LVS
+stopped at once with ``there is no file
+build/signoff/mcs_chan_eco/report.json``, because run S27 had emptied that
+folder, and its record check found ``bench_owner_cycles`` 35,639 against
+the 34,261 of release 1.0.1, because run S30 had not yet recorded the new
+bench. Every other check passed. Run S31 is the same release run, started
+after run S27 ended and before run S30 recorded. It had not ended when
+this record was written.

@@ -598,6 +598,38 @@ creates the clock without a limit, it failed before timing.
 Neither run is part of a whole ``make signoff``, and the check was not run
 on a top laid out with the new constraints.
 
+Runs F9 and F10 are the project's own checks in the clean-checkout ``make
+signoff`` of release 1.1 (signoff.rst, section 7), on the layouts of runs
+C9 and T10, with the frozen partition (F9) and with the ECO partition of run
+E9 in all four places (F10). Every check passed, the clock-path slew check
+among them, with the figures in the following table.
+
+==========================================  ========================  ========================
+Check                                       F9, before the ECO        F10, after the ECO
+==========================================  ========================  ========================
+flat timing, ``func``, slow, setup, hold    +0.298, +0.287 ns         +0.220, +0.287 ns
+flat timing, ``func``, fast, setup, hold    +2.506, +0.056 ns         +2.506, +0.056 ns
+flat timing, ``shift``, slow and fast       +5.521, +0.056 ns         +5.521, +0.056 ns
+clock-path slew, partition, slow and fast   0.282, 0.154 ns           0.282, 0.154 ns
+clock-path slew, top, slow and fast         0.297, 0.146 ns           0.297, 0.146 ns
+clock-path slew, flat, slow and fast        0.297, 0.154 ns           0.297, 0.154 ns
+scan shift                                  19 chains, 12,734         19 chains, 12,734
+                                            flip-flops                flip-flops
+four-state reset                            18 control outputs known  18 control outputs known
+partition utilization                       53.40%                    53.47%
+channels between partitions                 30.24 um                  30.24 um
+keep-out, TopMetal2 spacing, feed points    pass                      pass
+==========================================  ========================  ========================
+
+The slew limit of 0.350 ns holds with 0.053 ns to spare, at the input of the
+top's leaf buffer ``clkbuf_leaf_3_clk``, and the slews are the same in both
+modes. The worst clock pin of a register is 0.148 ns, at the top's table
+read capture. The
+partition's slew grew from 0.242 ns (run F8) to 0.282 ns, at the input of
+``clkbuf_3_3__f_clk``, with the tree that the limit and the spare clusters
+gave. The flat hold margin at the fast corner is 0.056 ns, against
+0.040 ns in run F7.
+
 5 Model checking
 ================
 
@@ -674,6 +706,15 @@ with the other weaknesses that are known and not closed, as follows.
   ``refresh_forced_early`` only in a run with ``+max_errors=400``, because
   in the bench's run the window checker stops it first, and
   ``make check-bench-faults`` holds that copy to the window checker's line.
+* Mutant 11 of the top's draw survives in runs S24 and S26: bit 2 of the
+  partition number stuck at 0 in the compare ``part == p`` of the intake's
+  refusal state (``rtl/mcs_top_intake.sv``, line 123), so that requests of
+  partitions 4 to 7 are checked against the refusal state of partitions 0
+  to 3. The top's draws of release 1.0.1 caught every mutant over all
+  modules. The bench of run V14 changed the random traffic that follows its
+  power-up frames, and which run had caught this mutant before was not
+  traced. No directed case of refusals across partitions 4 and 0 was
+  written for it.
 * Five mutants in control logic survive every draw since release 1.0.1
   (runs S15 and S23), within the bar of 70%, and have no case of their own:
   91 (``u_window.entry_closed`` without reset), 93 (the partition compare
