@@ -529,8 +529,8 @@ so only the masks from Metal1 to Metal5 and their vias change. The stage
 starts from a routed DEF with spares and a change file, and it is built by
 the ``metal_change`` template of ``flow/mcs_chan_eco/metal.mk``, which gives
 each change its own build folder and the target ``make metal-<name>``. The
-trial change is ``make metal-trial`` (run E7 of the run records), which
-works on a copy of the ECO partition in ``build/mcs_chan_trial``.
+trial change is ``make metal-trial`` (runs E7 and E10 of the run records),
+which works on a copy of the ECO partition in ``build/mcs_chan_trial``.
 
 The change file is a Tcl file of the edits in the following table, one a
 line. Nets and pins are named as in the DEF.

@@ -1051,10 +1051,10 @@ its register holds the complement. Synthesis of the patched partition with the
 project's script (run E4) gave 19,554 cells against 19,472 for the frozen RTL,
 with no new register. The module alone synthesized to 51 cells, and the ECO
 added 67 cells to the routed partition, 0.28% of its 23,891 cells. Replayed
-unchanged on the partition with spare cells (run E8), it added 69 cells,
-0.28% of 24,810, and used no spare. The sign-off goal of at most 1,194
-changed cells is 5% of the 23,891 cells of release 1.0.1, below the 1,240
-that 5% of 24,810 gives, and is kept.
+unchanged on the partition of release 1.1 with spare cells (run E9), it
+added 69 cells, 0.27% of 25,155, and used no spare. The sign-off goal of at
+most 1,194 changed cells is 5% of the 23,891 cells of release 1.0.1, below
+the 1,257 that 5% of 25,155 gives, and is kept.
 
 The ECO is applied as a script to the frozen, routed partition database, with
 the outline and pins kept and one master in all four places. The frozen RTL
