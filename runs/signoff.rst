@@ -402,5 +402,18 @@ build/signoff/mcs_chan_eco/report.json``, because run S27 had emptied that
 folder, and its record check found ``bench_owner_cycles`` 35,639 against
 the 34,261 of release 1.0.1, because run S30 had not yet recorded the new
 bench. Every other check passed. Run S31 is the same release run, started
-after run S27 ended and before run S30 recorded. It had not ended when
-this record was written.
+after run S27 ended and before run S30 recorded. It took 6,478 s, 6,470 s
+of it in the DRC with the kit's extra rules, and its record check, which
+passed, held its figures to those of run S30. It ends as follows.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  lvs          11 of 11 items passed, 3829 s
+   PASS  drc          3 of 3 items passed, 6470 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mcs_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+The figures of runs S27, S30 and S31 equal those that runs S25 and S26
+recorded, and runs/signoff.csv holds the record of runs S23 to S26.
