@@ -329,12 +329,13 @@ passed in each run. The make built both levels and the ECO to GDS and the
 hand-off views, ran the four sign-off configurations in two chains side by
 side, seven cores each, and then the project's own checks, the clock-path
 slew check among them, and the hand-off check. It took 14,166 s from start
-to end. The machine was loaded beside it by the release runs below, by bench fault
-runs and by CI runs from 01:50 to 01:59, 02:37 to 03:29 and 04:53 to 05:27
-(runs/index.rst, section 2), with a load of up to 40 on its 15 cores. The two top runs took 9,127 and 10,733 s, most of it in the
-single-threaded deck of the kit's extra DRC rules, against 7,573 and 7,256 s
-in release 1.0.1. Every level ends in SIGNOFF PASS, with
-the times and figures in the following table.
+to end. The machine was loaded beside it by the release runs below, by bench
+fault runs and by CI runs from 01:50 to 01:59, 02:37 to 03:29 and 04:53 to
+05:27 (runs/index.rst, section 2), with a load of up to 40 on its 15 cores.
+The two top runs took 9,127 and 10,733 s, most of it in the single-threaded
+deck of the kit's extra DRC rules, against 7,573 and 7,256 s in release
+1.0.1. Every level ends in SIGNOFF PASS, with the times and figures in the
+following table.
 
 ===============================  ==============  ==============  ==============  ==============
 Figure                           S23 mcs_chan    S24 mcs_top     S25 ECO chan    S26 ECO top
@@ -356,8 +357,9 @@ The partition's draw caught mutant 17 (``bank_freed``) on the case written
 for it, the loader case of run V14, and its survivors over all modules are
 mutants 0 and 16 (verification.rst, section 2). The top's draw lost mutant
 11, the refusal state's partition compare, which the draws of release 1.0.1
-had caught, and gained one mutant in control logic (verification.rst,
-section 6). The records of all four runs were written to runs/signoff.csv.
+had caught, and caught one more in control logic, 16 of 20 against 15
+(verification.rst, section 6). The records of all four runs were written to
+runs/signoff.csv.
 
 Every own check passed (runs F9 and F10, verification.rst, section 4), and
 so did the hand-off check (run H2): 24 of 24 comparisons, the largest

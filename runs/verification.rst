@@ -624,11 +624,10 @@ keep-out, TopMetal2 spacing, feed points    pass                      pass
 The slew limit of 0.350 ns holds with 0.053 ns to spare, at the input of the
 top's leaf buffer ``clkbuf_leaf_3_clk``, and the slews are the same in both
 modes. The worst clock pin of a register is 0.148 ns, at the top's table
-read capture. The
-partition's slew grew from 0.242 ns (run F8) to 0.282 ns, at the input of
-``clkbuf_3_3__f_clk``, with the tree that the limit and the spare clusters
-gave. The flat hold margin at the fast corner is 0.056 ns, against
-0.040 ns in run F7.
+read capture. The partition's slew grew from 0.242 ns (run F8) to 0.282 ns,
+at the input of ``clkbuf_3_3__f_clk``, with the tree that the limit and the
+spare clusters gave. The flat hold margin at the fast corner is 0.056 ns,
+against 0.040 ns in run F7.
 
 5 Model checking
 ================
@@ -654,11 +653,12 @@ README.
 
 Runs V14 and V15 closed three weaknesses of release 1.0.1. Mutant 17 of the
 partition's draw now breaks a stated loading figure (the loader case fails
-on a copy with it, run V15, fault 18, and run S23's draw counts it caught), the core-reset sweep's
-DFI comparison logs past the falling edge of ``rst_n`` and fails on a reset
-fault, and the power-up with the core released first and with both resets
-together each have a check of their own. What remains of them is listed
-with the other weaknesses that are known and not closed, as follows.
+on a copy with it, run V15, fault 18, and run S23's draw counts it caught),
+the core-reset sweep's DFI comparison logs past the falling edge of
+``rst_n`` and fails on a reset fault, and the power-up with the core
+released first and with both resets together each have a check of their own.
+What remains of them is listed with the other weaknesses that are known and
+not closed, as follows.
 
 * The M2 case does not isolate its rule: at depth 2 the last-free-entry rule
   already keeps a second backfill entry out of the bank, so a copy without
