@@ -20,8 +20,9 @@ keep   = ["pins", "pin_order", "outline"]
 reason = "one master serves all four places of the top, so its outline and pins stay as frozen"
 
 # Added, removed and resized cells stay under 5% of the frozen partition's
-# 23,891 cells of release 1.0.1. The spare cells of run C8 raise the frozen
-# count to 24,810, whose 5% (1,240) is looser, so the goal stays at 1,194.
+# 23,891 cells of release 1.0.1. The release 1.1 partition (run C9) holds
+# 25,155 cells with its spares, whose 5% (1,257) is looser, so the goal
+# stays at 1,194.
 [[goal]]
 figure = "changed_cells"
 value  = "cells_added + cells_removed + cells_resized"
