@@ -384,6 +384,33 @@ check-rst-test:
 	@echo "check: the document check fails on the malformed table, as it must"
 
 # ---------------------------------------------------------------------------
+# Rebuilt layouts
+# ---------------------------------------------------------------------------
+# A rebuild from a clean checkout must give the released layouts and views
+# again, dates aside. REFERENCE names the other build folder.
+COMPARE_CASE := build/checks/compare_case
+
+.PHONY: compare-builds compare-builds-test
+compare-builds:
+	@test -n "$(REFERENCE)" || { echo "compare-builds: give REFERENCE=<build folder>"; exit 1; }
+	@python3 scripts/compare_builds.py $(REFERENCE) build
+
+# The comparison must fail on a partition GDS with one shape moved by one
+# database unit, and on that file alone
+compare-builds-test:
+	@rm -rf $(COMPARE_CASE) && mkdir -p $(COMPARE_CASE)
+	@cd build && for folder in mcs_chan mcs_chan_eco mcs_top mcs_top_eco handoff; do \
+	    cp -rs $$PWD/$$folder $(CURDIR)/$(COMPARE_CASE)/; done
+	@rm $(COMPARE_CASE)/mcs_chan_eco/final/mcs_chan.gds
+	@python3 tests/cases/gds_shape_moved.py build/mcs_chan_eco/final/mcs_chan.gds $(COMPARE_CASE)/mcs_chan_eco/final/mcs_chan.gds
+	@if python3 scripts/compare_builds.py build $(COMPARE_CASE) > $(COMPARE_CASE).log 2>&1; then \
+	    echo "the build comparison passed a moved shape"; exit 1; fi
+	@test "$$(grep -c 'compare: FAIL' $(COMPARE_CASE).log)" = 1 && \
+	    grep 'compare: FAIL mcs_chan_eco/final/mcs_chan.gds differs' $(COMPARE_CASE).log || \
+	    { echo "the build comparison failed for another reason"; grep FAIL $(COMPARE_CASE).log; exit 1; }
+	@echo "check: the build comparison fails on the moved shape alone, as it must"
+
+# ---------------------------------------------------------------------------
 # ECO on the routed partition
 # ---------------------------------------------------------------------------
 include flow/mcs_chan_eco/stages.mk
