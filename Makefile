@@ -390,3 +390,45 @@ include flow/mcs_chan_eco/stages.mk
 include flow/mcs_chan_eco/metal.mk
 
 include scripts/signoff.mk
+
+# ---------------------------------------------------------------------------
+# Power analysis
+# ---------------------------------------------------------------------------
+# The analysis reads the power folders of the ECO levels' sign-off runs and a
+# workload run of the testbench with memory probes. POWER_RUNS names the runs
+# in the tables, else the reports' names stand.
+POWER_CHAN  ?= build/signoff/mcs_chan_eco/power
+POWER_TOP   ?= build/signoff/mcs_top_eco/power
+POWER_PROBE ?= build/bench_power/workload_probe.log
+POWER_OUT   ?= build/power/power_tables.rst
+POWER_RUNS  ?=
+POWER_TESTS := build/power/tests
+
+.PHONY: power-probe power-analysis power-analysis-test
+power-probe: $(ECO_APPLIED)
+	@BENCH_BUILD=$(dir $(POWER_PROBE)) PROBE_LOG=$(abspath $(POWER_PROBE)) scripts/power_probe.sh
+
+power-analysis:
+	@$(PYTHON_EXE) scripts/power_analysis.py $(POWER_CHAN) $(POWER_TOP) $(POWER_PROBE) $(POWER_OUT) $(POWER_RUNS)
+
+# The analysis must fail on a partition folder whose instances.tsv is cut
+# within a line, and on one that lost whole lines
+power-analysis-test:
+	@for case in cut lines_lost; do \
+	    folder=$(POWER_TESTS)/$$case/mcs_chan_eco; \
+	    rm -rf $$folder && mkdir -p $$folder/power $$folder/activity; \
+	    for file in power/power.log power/macro0.lib power/macro1.lib activity/activity.tcl report.json; do \
+	        test -f $(POWER_CHAN)/../$$file || { echo "$(POWER_CHAN)/../$$file is missing"; exit 1; }; \
+	        ln -sf $$(realpath $(POWER_CHAN)/../$$file) $$folder/$$file; \
+	    done; \
+	    sed -n -f tests/cases/power_instances_$$case.sed $(POWER_CHAN)/instances.tsv > $$folder/power/instances.tsv; \
+	    echo "power analysis on tests/cases/power_instances_$$case.sed"; \
+	    if $(PYTHON_EXE) scripts/power_analysis.py $$folder/power $(POWER_TOP) $(POWER_PROBE) \
+	        $(POWER_TESTS)/$$case/tables.rst > $(POWER_TESTS)/$$case.log 2>&1; then \
+	        cat $(POWER_TESTS)/$$case.log; echo "the power analysis passed a damaged instances.tsv"; exit 1; fi; \
+	    grep 'power analysis: FAIL' $(POWER_TESTS)/$$case.log || \
+	        { echo "the power analysis failed without its message"; cat $(POWER_TESTS)/$$case.log; exit 1; }; \
+	done
+	@grep -q 'cannot be parsed' $(POWER_TESTS)/cut.log && grep -q 'instances add up to' $(POWER_TESTS)/lines_lost.log || \
+	    { echo "the power analysis failed for another reason"; exit 1; }
+	@echo "check: the power analysis fails on both damaged copies of instances.tsv, as it must"

@@ -75,6 +75,9 @@ of run E9, and run S22 signed it off (metal_trial.rst, section 5). The
 sign-off runs S23 to S31 of release 1.1, one ``make signoff`` from a clean
 checkout and the release runs, are in signoff.rst, section 7, with the
 hand-off check H2, and the own checks F8 to F10 in verification.rst.
+Run Q1 splits the power of runs S25 and S26 by unit, memory port and
+register, and estimates the largest savings at the same clock, outline and
+function (`Run Q1: power of release 1.1 by unit <power.rst>`_).
 
 2 Continuous integration
 ========================
