@@ -579,10 +579,14 @@ every corner, and the slow corner binds. It is derived in the following table
 from the clock-pin slews that the kit's slow libraries characterize and from
 the trees of release 1.0.1. The worst pin must stay below it after a
 metal-only change that hangs one more flip-flop on a leaf net at the end of
-200 um of clock wire, which adds 36 fF at the slow corner. The limit lies at
-the 0.3496 ns point of the SRAMs' tables, well inside their characterized
-range. The sign-off command also holds the registers' clock pins to 150 ps at
-the typical corner.
+200 um of clock wire, which adds 36 fF at the slow corner. Of these, 2.8 fF
+are the ``CLK`` pin of the spare flip-flop ``sg13g2_dfrbp_1`` in the slow
+library and 33.4 fF the wire, at the 0.145 fF/um of the kit's clock wire
+values (``set_wire_rc -clock``) times the slow corner's capacitance factor
+of 1.154 (section 11.1). The wire's resistance is 2.49 ohm/um times 1.170,
+582 ohm in all. The limit lies at the 0.3496 ns point of the SRAMs' tables,
+well inside their characterized range. The sign-off command also holds the
+registers' clock pins to 150 ps at the typical corner.
 
 ==========================================  ==============  ==========================================
 Figure, slow corner                         Slew            Source
@@ -594,11 +598,27 @@ characterized                               0.595 ns        ``RM_IHPSG13_2P_256x
                                                             ``slow_1p08V_125C``
 worst register or SRAM clock pin, 1.0.1     0.154 ns        run F8
 worst tree pin, 1.0.1                       0.242 ns        run F8
-worst leaf after the metal-only change      0.318 ns        run F8, estimate
+worst leaf with 200 um more wire, 1.1       0.424 ns        run F12, estimate
+worst leaf with 60 um more wire, 1.1        0.230 ns        run F13, estimate
 limit                                       0.350 ns
 ==========================================  ==============  ==========================================
 
 At the fast corner the worst pin of release 1.0.1 is 0.103 ns.
+
+With 200 um of wire, release 1.1 misses the limit by this estimate. In run
+F12 the added flip-flop takes six leaves to or over 0.350 ns, all driven by
+``sg13g2_buf_1``: the leaves of the partition's two queue SRAMs (up to
+0.424 ns), those of the two table SRAMs (up to 0.388 ns), and one register
+leaf at each level (0.354 and 0.364 ns). Every other leaf stays below the
+limit, the worst at 0.345 ns on an ``sg13g2_inv_1``. A used spare
+flip-flop hangs on a leaf only within 60 um of its cluster, by the rule
+given below, and with 60 um of wire every leaf stays at or below 0.230 ns
+in the partition and 0.217 ns at the top (run F13). The limit therefore
+holds for a change that keeps to the rule, and it is unchanged. The margin
+for 200 um that this derivation set out to give is open, and a later
+layout can give those six leaves a larger driver. A flip-flop clocked
+through its cluster's buffer from a branch net is not estimated, and the
+clock-path slew check of the changed layout reads it.
 
 Every flip-flop of the logic is a scan flip-flop, and only the spare
 flip-flops of section 13 are plain ones. The design has the 19 chains listed
@@ -1011,6 +1031,13 @@ repair put behind a partition output after the diodes were placed. The top's
 global route now gives such gates their diodes after repair. A spare that a
 change connects to a partition output needs a diode too, so each cluster at
 the top carries two spare diodes.
+
+The kit's antenna deck takes a partition's driver as the diode of every gate
+that it reaches, on every layer. The top's GDS is therefore also read with a
+stricter copy of that deck, in which a layer's metal counts until diffusion
+joins the gate's net at that layer (``make check-antenna-strict``). A ratio
+up to 1.1 times a rule's limit, 220 for the cumulative metal's 200, is
+listed and may stand, and a higher one fails.
 
 14 Late ECO
 ===========

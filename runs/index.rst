@@ -75,6 +75,9 @@ of run E9, and run S22 signed it off (metal_trial.rst, section 5). The
 sign-off runs S23 to S31 of release 1.1, one ``make signoff`` from a clean
 checkout and the release runs, are in signoff.rst, section 7, with the
 hand-off check H2, and the own checks F8 to F10 in verification.rst.
+Runs F12 and F13, the leaf-load estimates on the release layouts, are in
+verification.rst, section 4.1, and run K1, the stricter antenna deck on the
+release top, in antenna.rst.
 
 2 Continuous integration
 ========================

@@ -629,6 +629,92 @@ at the input of ``clkbuf_3_3__f_clk``, with the tree that the limit and the
 spare clusters gave. The flat hold margin at the fast corner is 0.056 ns,
 against 0.040 ns in run F7.
 
+4.1 Leaf load of release 1.1
+----------------------------
+
+Run F12 is ``make check-leaf-load`` on the layouts of release 1.1, the ECO
+partition of run E9 and the top of run T10, read from the clean-checkout
+build of the release (``CHECK_CHAN`` and ``TOP_FINAL`` set to its final
+folders). It repeats the estimate of run F8 with a script of its own,
+``scripts/check_leaf_load.tcl``. In one session of the place-and-route tool
+for each level, at the slow corner in ``func`` mode, the script takes every
+leaf of the clock trees, a net that a tree buffer or inverter drives and
+whose loads are register or SRAM clock pins. To each leaf it adds an
+``sg13g2_dfrbp_1`` at the end of 200 um of wire from the leaf's load of
+worst slew. The wire is written into a copy of the leaf's extracted net in
+20 segments at 2.909 ohm and 0.1671 fF per micron, 36.2 fF with the clock
+pin (specification, section 9), and the copy is read over the extracted
+parasitics. The timer then gives the slew at every pin of the leaf. Both
+levels took 10 s together, and both failed, as the following table gives.
+
+=========  ======  =================  ===============  ======================================
+Level      Leaves  Worst, extracted   Worst, loaded    Worst leaf after the load
+=========  ======  =================  ===============  ======================================
+partition  410     0.145 ns           0.424 ns         ``clknet_leaf_9_clk``, queue SRAM
+top        158     0.148 ns           0.388 ns         ``clknet_leaf_15_clk``, table SRAM
+=========  ======  =================  ===============  ======================================
+
+The leaves at or over the limit are the following, from the check's log.
+
+::
+
+  leaf:       mcs_chan slow  0.424 ns at or over the limit on clknet_leaf_9_clk (sg13g2_buf_1) at u_queue.g_half[1].u_macro/B_CLK
+  leaf:       mcs_chan slow  0.419 ns at or over the limit on clknet_leaf_8_clk (sg13g2_buf_1) at u_queue.g_half[0].u_macro/A_CLK
+  leaf:       mcs_chan slow  0.354 ns at or over the limit on clknet_leaf_46_clk (sg13g2_buf_1) at leaf_load_298/CLK
+  leaf: FAIL  mcs_chan slow  worst loaded leaf 0.424 ns, limit 0.350 ns, 3 leaf nets at or over it
+  leaf:       mcs_top  slow  0.388 ns at or over the limit on clknet_leaf_15_clk (sg13g2_buf_1) at u_sequencer.u_table_0.u_macro/A_CLK
+  leaf:       mcs_top  slow  0.384 ns at or over the limit on clknet_leaf_79_clk (sg13g2_buf_1) at u_sequencer.u_table_1.u_macro/A_CLK
+  leaf:       mcs_top  slow  0.364 ns at or over the limit on clknet_leaf_22_clk (sg13g2_buf_1) at leaf_load_50/CLK
+  leaf: FAIL  mcs_top  slow  worst loaded leaf 0.388 ns, limit 0.350 ns, 3 leaf nets at or over it
+
+All six are driven by ``sg13g2_buf_1``, whose output slew grows by about
+6 ps for each femtofarad at these loads, so the 36 fF add 0.22 to 0.30 ns.
+The tree of release 1.1 has three such leaves in the partition and six at
+the top. Run F8's 0.318 ns was reached on a leaf driven by ``sg13g2_inv_1``,
+and the inverter leaves of release 1.1 reach 0.335 ns in the partition and
+0.345 ns at the top. The SRAMs' clock pins read a third more than their
+driver's slew, because the SRAM library measures slew from 30% to 70% with
+a derating of 0.5 and the cell library from 20% to 80%. The limit of 0.350
+ns is taken at the SRAMs' clock pins in their own measure, as in the
+clock-path slew check. The frozen partition of run C9 gave the same worst
+leaves.
+
+Run F12 was repeated with shorter wires (``LEAF_WIRE``), as the following
+table gives.
+
+=========  =============  =============  =============
+Level      100 um         150 um         200 um
+=========  =============  =============  =============
+partition  0.285 ns       0.355 ns       0.424 ns
+top        0.258 ns       0.318 ns       0.388 ns
+=========  =============  =============  =============
+
+Run F13 is the same check with ``LEAF_WIRE=60``, the reach within which
+section 9 of the specification lets a used spare flip-flop hang on a leaf.
+Both levels passed in 12 s.
+
+::
+
+  leaf: pass  mcs_chan slow  worst loaded leaf 0.230 ns, limit 0.350 ns
+  leaf: pass  mcs_top  slow  worst loaded leaf 0.217 ns, limit 0.350 ns
+
+Run F12-test is ``make check-leaf-load-test`` on the same partition. With
+``tests/cases/leaf_load_tight.sdc``, whose limit of 0.200 ns every extracted
+leaf meets, the check failed on 267 loaded leaves. With constraints that do
+not exist, it failed before timing.
+
+::
+
+  leaf: FAIL  mcs_chan slow  worst loaded leaf 0.424 ns, limit 0.200 ns, 267 leaf nets at or over it
+  leaf: FAIL  mcs_chan slow  cannot read build/checks/leaf_load_test/missing.sdc
+
+The check reads each level alone and ``func`` mode only, whose clock slews
+equal those of ``shift`` in run F10. It loads every leaf, also those that
+have no free place under the fanout limit of 8 or lie far from a spare
+cluster, and it counts the new wire's coupling as ground capacitance. It is
+not part of ``make signoff-checks``. No leaf was resized, because the
+layouts are frozen.
+
 5 Model checking
 ================
 

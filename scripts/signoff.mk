@@ -145,6 +145,54 @@ check-clock-slew-test:
 	@echo "check: the slew check fails on the tight limit and on the missing one, as it must"
 
 # ---------------------------------------------------------------------------
+# Leaf load
+# ---------------------------------------------------------------------------
+# Slew of every clock leaf at the slow corner with one more flip-flop, the
+# spares' own, hung at the end of a clock wire. Each level is read alone, as
+# in the slew check, in the functional mode.
+LEAF_CELL := sg13g2_dfrbp_1
+LEAF_WIRE ?= 200
+
+# $(call leaf_load,LEVEL,SDC,DIR)
+leaf_load = THREADS=$(THREADS) SLEW_LEVEL=$(1) SLEW_SDC=$(2) SLEW_LIBS="$(call SLEW_LIBS_$(1),slow)" \
+            $(call SLEW_ENV_$(1),slow) KIT_RC=$(KIT_RC) LEAF_CELL=$(LEAF_CELL) LEAF_WIRE=$(LEAF_WIRE) \
+            LEAF_OUT=$(3) $(call layout,scripts/check_leaf_load.tcl)
+
+.PHONY: check-leaf-load check-leaf-load-test
+check-leaf-load:
+	@mkdir -p $(CHECKS)/leaf_load
+	@if [ "$(TOP_CLOCK_TREE)" != 1 ]; then \
+	    echo "leaf: FAIL  $(TOP) has no clock tree yet ($(TOP_STAGE) database)"; exit 1; fi
+	@failed=0; \
+	$(foreach level,$(CHAN) $(TOP),\
+	    log=$(CHECKS)/leaf_load/$(level).log; \
+	    if $(call leaf_load,$(level),constraints/$(level).func.sdc,$(CHECKS)/leaf_load) > $$log 2>&1 && grep -q '^leaf: pass ' $$log; then \
+	        grep '^leaf:' $$log; \
+	    else \
+	        grep '^leaf:' $$log || { tail -5 $$log; echo "leaf: FAIL  $(level) ended without a verdict"; }; failed=1; \
+	    fi;) \
+	exit $$failed
+
+# The check must fail on a limit that the extracted leaves meet and the
+# loaded ones do not, and on constraints that are missing
+LEAF_TIGHT_CASE   := tests/cases/leaf_load_tight.sdc
+LEAF_MISSING_CASE := $(CHECKS)/leaf_load_test/missing.sdc
+
+check-leaf-load-test:
+	@echo "leaf load on $(LEAF_TIGHT_CASE) and the missing $(LEAF_MISSING_CASE)"
+	@mkdir -p $(CHECKS)/leaf_load_test && rm -f $(LEAF_MISSING_CASE)
+	@if $(call leaf_load,$(CHAN),$(LEAF_TIGHT_CASE),$(CHECKS)/leaf_load_test) > $(CHECKS)/leaf_load_tight.log 2>&1; then \
+	    echo "the leaf-load check passed a limit of 0.200 ns"; exit 1; fi
+	@grep '^leaf: FAIL .*limit 0.200 ns, [0-9]* leaf nets at or over it' $(CHECKS)/leaf_load_tight.log
+	@awk '/worst leaf .* extracted/ { found = 1; if ($$6 + 0 >= 0.200) bad = 1 } \
+	     END { if (!found || bad) { print "the extracted leaves already miss 0.200 ns"; exit 1 } }' \
+	    $(CHECKS)/leaf_load_tight.log
+	@if $(call leaf_load,$(CHAN),$(LEAF_MISSING_CASE),$(CHECKS)/leaf_load_test) > $(CHECKS)/leaf_load_missing.log 2>&1; then \
+	    echo "the leaf-load check passed without constraints"; exit 1; fi
+	@grep '^leaf: FAIL .*cannot read $(LEAF_MISSING_CASE)' $(CHECKS)/leaf_load_missing.log
+	@echo "check: the leaf-load check fails on the tight limit and on the missing constraints, as it must"
+
+# ---------------------------------------------------------------------------
 # Simulations
 # ---------------------------------------------------------------------------
 SRAM_MODELS := $(foreach model,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
@@ -254,6 +302,53 @@ check-tm2-test:
 	    echo "the spacing check passed wide lines 4 um apart"; exit 1; fi
 	@grep 'tm2: FAIL' $(CHECKS)/tm2_bad.log
 	@echo "check: the spacing check fails on the close lines, as it must"
+
+# ---------------------------------------------------------------------------
+# Stricter antenna deck
+# ---------------------------------------------------------------------------
+# The kit's antenna deck, rewritten at run time so that a layer's area
+# counts until diffusion joins the gate's net at that layer. KLayout exits 0
+# after an error in a deck, so its log is read too.
+KIT_DRC_DECKS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KIT_DRC_RULES  := -rd drc_json_default=$(KIT_DRC_DECKS)/sg13g2_tech_default.json \
+                  -rd drc_json=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+ANTENNA_GDS    ?= $(ECO_TOP_GDS)
+ANTENNA_CELL   ?= $(TOP)
+ANTENNA_CASE   := tests/cases/antenna_long_wire.py
+
+# $(call antenna_strict,GDS,CELL,DIR)
+antenna_strict = test -f $(1) || { echo "antenna: FAIL  no GDS $(1)"; exit 1; }; \
+                 rm -rf $(3) && mkdir -p $(3) || exit 1; \
+                 $(PYTHON_EXE) scripts/antenna_strict_deck.py $(KIT_DRC_DECKS)/antenna.drc $(abspath $(3))/antenna_strict.drc || exit 1; \
+                 start=$$SECONDS; \
+                 klayout -b -r $(abspath $(3))/antenna_strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+                     -rd report=$(abspath $(3))/antenna.lyrdb -rd log=$(abspath $(3))/deck.log -rd threads=$(THREADS) \
+                     $(KIT_DRC_RULES) > $(3)/klayout.log 2>&1 || true; \
+                 echo "antenna: deck ran for $$((SECONDS - start)) s on $(1)"; \
+                 if grep -m 5 '^ERROR' $(3)/klayout.log; then echo "antenna: FAIL  KLayout stopped, see $(3)/klayout.log"; exit 1; fi; \
+                 $(PYTHON_EXE) scripts/check_antenna.py $(3)/antenna.lyrdb --deck $(abspath $(3))/antenna_strict.drc
+
+.PHONY: check-antenna-strict check-antenna-strict-test
+check-antenna-strict:
+	@$(call antenna_strict,$(ANTENNA_GDS),$(ANTENNA_CELL),$(CHECKS)/antenna_strict)
+
+# The stricter deck must fail gates on long Metal1 wires, also one whose
+# driver only Metal2 joins, and the report reader must fail on a report
+# that is missing
+check-antenna-strict-test:
+	@echo "stricter antenna deck on $(ANTENNA_CASE)"
+	@mkdir -p $(CHECKS)
+	@$(PYTHON_EXE) $(ANTENNA_CASE) $(CHECKS)/antenna_long_wire.gds
+	@if ($(call antenna_strict,$(CHECKS)/antenna_long_wire.gds,antenna_long_wire,$(CHECKS)/antenna_case)) \
+	    > $(CHECKS)/antenna_case.log 2>&1; then \
+	    cat $(CHECKS)/antenna_case.log; echo "the antenna check passed gates on long wires"; exit 1; fi
+	@grep 'antenna: FAIL  14 violations .* on 2 gates, 7 notes .* on 1 gates' $(CHECKS)/antenna_case.log || \
+	    { echo "the antenna check failed for another reason"; tail -20 $(CHECKS)/antenna_case.log; exit 1; }
+	@grep 'antenna: fail  Ant.b_Metal1 .*ratio 300.0 ' $(CHECKS)/antenna_case.log
+	@if $(PYTHON_EXE) scripts/check_antenna.py $(CHECKS)/antenna_case/missing.lyrdb > $(CHECKS)/antenna_missing.log 2>&1; then \
+	    echo "the antenna check passed a missing report"; exit 1; fi
+	@grep 'antenna: FAIL  cannot read' $(CHECKS)/antenna_missing.log
+	@echo "check: the antenna check fails on the long wires and on the missing report, as it must"
 
 # ---------------------------------------------------------------------------
 # Supply feed points
