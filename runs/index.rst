@@ -78,6 +78,9 @@ hand-off check H2, and the own checks F8 to F10 in verification.rst.
 Run Q1 splits the power of runs S25 and S26 by unit, memory port and
 register, and estimates the largest savings at the same clock, outline and
 function (`Run Q1: power of release 1.1 by unit <power.rst>`_).
+Runs F12 and F13, the leaf-load estimates on the release layouts, are in
+verification.rst, section 4.1, and run K1, the stricter antenna deck on the
+release top, in antenna.rst.
 
 2 Continuous integration
 ========================
