@@ -529,8 +529,9 @@ so only the masks from Metal1 to Metal5 and their vias change. The stage
 starts from a routed DEF with spares and a change file, and it is built by
 the ``metal_change`` template of ``flow/mcs_chan_eco/metal.mk``, which gives
 each change its own build folder and the target ``make metal-<name>``. The
-trial change is ``make metal-trial`` (runs E7 and E10 of the run records),
-which works on a copy of the ECO partition in ``build/mcs_chan_trial``.
+trial change is ``make metal-trial`` (runs E7, E10 and E11 of the run
+records), which works on a copy of the ECO partition in
+``build/mcs_chan_trial``.
 
 The change file is a Tcl file of the edits in the following table, one a
 line. Nets and pins are named as in the DEF.
@@ -560,7 +561,8 @@ and each step writes its record in ``reports/``.
 Step                Work and checks
 ==================  =====================================================================
 ``metal_1_patch``   reads the routed DEF, applies the edits and removes the wiring of
-                    every net whose pins changed
+                    every net whose pins changed. Every changed net in the timer's
+                    clock network takes the tree's non-default rule.
 ``metal_2_route``   in a scratch session from the patched DEF, turns every other net
                     into a special net with its shapes as special wires, then routes the
                     changed nets (global and detailed route, four threads). It fails on
@@ -569,17 +571,40 @@ Step                Work and checks
                     places, fill, pins, vias or supply wires differ from the start, or
                     where any other net's statement differs from the start by one byte.
 ``metal_4_final``   writes the database, the netlists and the SPEF of each corner by the
-                    project's extraction, and reports timing. It fails on an open net or
-                    an antenna violation.
+                    project's extraction, and reports timing. It fails on an open net, a
+                    gap under a non-default rule's spacing, a changed clock net without
+                    the tree's rule, or an antenna violation.
 GDS                 streams the final DEF with the cells' and the memory's layouts
 ==================  =====================================================================
 
 The router moves the neighbours and clock trunks of the nets it routes,
 whatever their wire type, which is why the other nets are held as special
 wires. Their copies are dropped again before the scratch DEF is written, so
-only the changed nets are taken from it. The rules of spacing that a
-non-default rule gives a clock net are not held for a net in its special
-form, so a changed net can pass a held clock net at the minimum spacing.
+only the changed nets are taken from it.
+
+The upper nets of the clock tree carry the non-default rule ``CTS_NDR_0``
+(specification, section 9). After the edits, the patch step reads the
+functional constraints and gives that rule, with ``USE CLOCK``, to every
+changed net that the timer sees in a clock network, at any level of the
+tree. In the trial these are the spare buffer's input and output. A tie net
+on an unused spare clock pin carries no clock and keeps the default rule.
+The router then routes these nets with the rule's width and spacing. The
+splice takes each net's statement with its ``NONDEFAULTRULE`` from the
+scratch DEF, and the rule's definition stays in the head of the patched DEF,
+so both reach the final DEF and database.
+
+The router keeps only the LEF's spacing from a held net, whatever rule the
+net carries. In run E10, a changed tree net without the rule ran 34 um
+beside a held tree trunk at 0.515 um, where the trunk's rule asks for
+0.56 um. The final step therefore measures every wire and via of the
+changed nets against those of every other net on the same layer, wherever
+one of the two lies on a path with a rule, and fails on a gap under the
+rule's spacing. Tapered paths carry no rule and are not held to it, and
+cell pins are left out. On the start DEF of the trial, the same measure
+finds the 47 tree nets with the rule at or above its spacing on every ruled
+path. A changed net without a rule that the router brings too close to a
+held tree net stops the stage, because the stage cannot make the router
+keep the held net's rule.
 
 The sign-off configuration of a change names its start DEF in a
 ``[frozen]`` table with ``keep = ["base_layers"]``, the layers Metal1 to
@@ -587,4 +612,6 @@ Metal5 with their vias, and the changed nets under ``except``. Its figure
 ``nets_rerouted`` gives the cost of the change. ``make metal-checks-test``
 shows the stage failing on a removed fill cell, a spare moved onto its
 neighbour, a held net that lost its wire, a spare flip-flop clocked behind a
-clock gate and a changed net cut open.
+clock gate, a changed net cut open, a changed clock net whose rule was
+taken out of the final DEF, and the trial's clock nets routed without the
+rule, where one of them passes a held trunk at 0.515 um as in run E10.

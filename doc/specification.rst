@@ -620,6 +620,27 @@ Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable
 on ``scan_en``. They gate the pending-window entries, the FIFO head registers
 and the register banks.
 
+The tree builder routes the nets near the root of the partition's tree with
+the non-default rule ``CTS_NDR_0``. In run E9 these are 25 nets of the
+ungated tree from ``clk`` on and the first net of each of the 22 gated
+trees, 47 of the 562 clock nets. The other 515 keep the default rule. On
+the signal layers the rule keeps each layer's minimum width and doubles the
+gap between wires on neighbouring tracks, as the following table gives, so
+that the tracks beside such a wire stay empty. Next to the pins that it
+joins, the router tapers the wire to the default rule (``TAPER`` in the
+DEF).
+
+=========  ========  ============  ============
+Layer      Width     Spacing of    Spacing of
+                     the rule      the LEF
+=========  ========  ============  ============
+Metal1     0.16 um   0.52 um       0.18 um
+Metal2     0.20 um   0.56 um       0.21 um
+Metal3     0.20 um   0.44 um       0.21 um
+Metal4     0.20 um   0.56 um       0.21 um
+Metal5     0.20 um   0.44 um       0.21 um
+=========  ========  ============  ============
+
 The spare flip-flops of section 13 load no clock net until a change uses
 one. A used spare flip-flop is clocked from an ungated leaf net of the tree
 that has a free place under the fanout limit of 8 and lies within 60 um of
@@ -634,7 +655,10 @@ rule. That tree has one leaf with a free place in the partition of run C9,
 so a second used flip-flop takes its reset through a spare buffer or a pair
 of the cluster's spare inverters from a branch of the tree. A used spare
 flip-flop has no scan pins, so it stands outside the chains, unscanned, and
-the change that uses it lists it in its record.
+the change that uses it lists it in its record. Every clock net that a
+metal-only change connects or rewires is routed with ``CTS_NDR_0``, at
+whatever level of the tree it lies, and keeps the rule's spacing from every
+other net, as does any changed net beside a tree net that carries the rule.
 
 10 Power grid
 =============
@@ -999,7 +1023,7 @@ before. The constraint checks of the partition and of the top's global
 placement see the spare clock pins as unclocked. They drop exactly those pins
 from the findings and fail on any other, and ``make checks-spares-test``
 shows that a real register tied the same way still fails. Section 9 gives
-the clock of a used spare flip-flop.
+the clock of a used spare flip-flop and the routing rule of its clock nets.
 
 13.7 Diodes at the top
 ----------------------

@@ -46,6 +46,7 @@ C9     mcs_chan  2      GDS            +0.298   0        +0.056   0         0   
 E9     mcs_chan  2      ECO, GDS       +0.220   0        +0.056   0         0     408,848      spares.rst
 T10    mcs_top   2      GDS            +0.665   0        +0.060   0         0     133,961      spares.rst
 E10    mcs_chan  2      metal, GDS     +0.220   0        +0.056   --        0     408,848      metal_trial.rst
+E11    mcs_chan  2      metal, GDS     +0.220   0        +0.056   --        0     408,848      metal_trial.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
@@ -74,7 +75,10 @@ the spares and the clock-path slew limit, and are the layouts of release
 of run E9, and run S22 signed it off (metal_trial.rst, section 5). The
 sign-off runs S23 to S31 of release 1.1, one ``make signoff`` from a clean
 checkout and the release runs, are in signoff.rst, section 7, with the
-hand-off check H2, and the own checks F8 to F10 in verification.rst.
+hand-off check H2, and the own checks F8 to F10 in verification.rst. Run
+E11 made the trial again with the clock tree's non-default rule on the
+changed clock nets, and run S32 signed it off, with its flat timing and
+clock-path slew as run F11 (metal_trial.rst, section 6).
 
 2 Continuous integration
 ========================

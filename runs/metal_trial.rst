@@ -3,9 +3,9 @@
 .. Runs of the metal-only trial change on spares
 .. ===========================================================================
 
-=============================================================
-Runs E7, E10, S21 and S22: metal-only trial change
-=============================================================
+===================================================================
+Runs E7, E10, E11, S21, S22 and S32: metal-only trial change
+===================================================================
 
 Run E7 applied a small trial change to a copy of the ECO partition with
 spare cells, with the metal-only stage (``make metal-trial``, integration
@@ -256,3 +256,125 @@ parasitics.
 The spare design needed no change for either trial. The function, bench and
 mutant groups were not run on the trial, and the trial database is not
 released.
+
+6 Trial with the clock tree's rule
+==================================
+
+The tree builder routes the nets near the root of the clock tree with the
+non-default rule ``CTS_NDR_0`` (specification, section 9), but runs E7 and
+E10 routed the trial's clock nets on the default rule. Both of them, the
+tree net ``clknet_5_7__f_clk`` and ``trial_clock`` behind the spare buffer,
+lie in the timer's clock network. The route also held every other net as
+special wires, and the router keeps only the LEF's spacing from those,
+whatever their rule. In a rebuild of run E10 with the scripts before this
+change, ``clknet_5_7__f_clk`` runs 34 um beside the held trunk
+``clknet_3_1_0_clk`` on Metal4 at 0.515 to 0.520 um, where the trunk's rule
+asks for 0.56 um. The sign-off routing check did not see it, because it
+holds every net with a rule to the LEF's spacing alone.
+
+The patch step now reads the functional constraints after the edits and
+gives every changed net in a clock network the rule that the clock nets
+carry, with ``USE CLOCK``. The final step fails on a changed clock net
+without that rule. It also measures each wire and via of the changed nets
+against those of every other net on the same layer, wherever one of the
+two lies on a path with a rule, and fails on a gap under the rule's
+spacing. Paths that the router tapers to the default rule next to pins
+carry no rule in the database and are left out, as are cell pins. On the
+start DEF, the measure finds the 47 nets with the rule at 0.595 um or more
+on Metal4 (rule 0.56 um) on every ruled path, while their tapered ends come
+as close as 0.21 um in 414 pairs of shapes, all shorter than 2 um. Run E11
+is ``make metal-trial`` with these steps (98 s), and its records give the
+following lines.
+
+.. code-block:: text
+
+   metal_patch      edits 13  nets changed 9  cells 63586 before, 63586 after  1.7 s
+   clock_rule       clock nets 2  rule CTS_NDR_0
+   metal_route      nets 9 routed  25403 held  violations 0  6.1 s
+   metal_splice     nets 25403 held  9 rerouted  9 changed  failures 0  5.7 s
+   rule_spacing     rule of the net      closest 0.440 um, need 0.440 um, on Metal3 between
+                    clknet_5_7__f_clk and net5658  under 0
+   rule_spacing     rule of a neighbour  closest 1.000 um, need 0.560 um, on Metal4 between
+                    clknet_5_7__f_clk and clknet_3_1_0_clk  under 0
+   clock_rule       clock nets 2  rule CTS_NDR_0  without it 0
+   final            setup slow  wns   0.220 tns     0.000  hold slow    0.323 tns    0.000
+                    hold fast    0.056 tns    0.000
+
+The final DEF gives both nets ``+ USE CLOCK + NONDEFAULTRULE CTS_NDR_0``
+and their wires away from the pins without ``TAPER``, and the rule's
+definition is unchanged in its head. ``make metal-checks-test`` now fails
+the stage on seven cases. The two new ones are a final DEF in which
+``clknet_5_7__f_clk`` lost its rule (``changed clock nets without the rule
+CTS_NDR_0``), and the patched DEF of run E11 routed again with the rule
+taken off both clock nets. That route gives ``clknet_5_7__f_clk`` the wires
+of run E10 again (``5 gaps under a non-default rule's spacing``).
+
+Run S32 ran ``signoff run tests/cases/mcs_chan_trial.toml --only
+logic,timing,layout,decks -j 4 --out build/signoff/mcs_chan_trial`` on run
+E11 in 2,163 s, beside other runs. All 23 checks passed, and the verdict is
+partial because the other groups were left out. The frozen check found the
+excepted nets changed on nine of them on Metal1 to Metal3 and their vias,
+on eight on Via3 and Metal4 and on six on Via4 and Metal5, and nothing else
+changed. The routing check gives the same note as in every run of the
+partition, since the tree's own nets carry the rule.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 186 s
+   PASS  routing      6 of 6 items passed, 1166 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  lvs          10 of 10 items passed, 1348 s
+   PASS  drc          3 of 3 items passed, 2156 s
+   SIGNOFF PARTIAL mcs_chan_trial (not signed off): 23 passed; not run: lock, design, bench,
+   coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+Flat timing and the clock-path slew check (run F11) were run on the trial
+as for run E10, with ``make check-flat-timing check-clock-slew
+CHECK_CHAN=build/mcs_chan_trial/final CHECKS=build/checks_trial``. Flat
+timing passed in both modes at both corners, and both checks took 58 s.
+The top-alone part of the slew check failed there, because the trial has no
+timing views of its own. ``make check-clock-slew`` was run again with
+``'CHECK_CHAN_VIEW=build/mcs_chan_eco/abstract/mcs_chan_$(1).lib'``, which
+points that part at the views of the release's ECO partition, and passed
+at every level in both modes and at both corners in 32 s. The main lines
+are the following.
+
+.. code-block:: text
+
+   flat: pass  func  slow   setup wns   0.220 tns     0.000  hold wns   0.287 tns     0.000
+   flat: pass  func  fast   setup wns   2.506 tns     0.000  hold wns   0.056 tns     0.000
+   slew: pass  mcs_chan func  slow   4042 pins, worst 0.282 ns, limit 0.350 ns
+   slew: pass  flat     func  slow  17706 pins, worst 0.297 ns, limit 0.350 ns
+
+The figures before and after the change are given in the following table.
+The capacitances and slews at the slow corner come from a timing session of
+their own on each final database with its SPEF.
+
+=========================================================  ===============  ===============
+Figure                                                     E10, S22         E11, S32
+=========================================================  ===============  ===============
+changed clock nets with ``CTS_NDR_0``                      0 of 2           2 of 2
+closest gap to a held net with the rule                    0.515 um         1.000 um
+gaps under a rule's spacing (pairs of shapes)              5                0
+``nets_rerouted``, cells added, removed, resized, moved    9, 0             9, 0
+``clknet_5_7__f_clk`` wire and total capacitance           27.3, 53.0 fF    24.3, 50.0 fF
+slew at its loads, slow                                    0.062 ns         0.060 ns
+slew at ``spare_39_dff_0/CLK``, slow                       0.028 ns         0.028 ns
+setup through the inverter pair, stage's timing            +1.052 ns        +1.070 ns
+hold at ``spare_39_dff_0/D``, stage's timing               +0.240 ns        +0.241 ns
+setup slack, slow, sign-off                                +0.306 ns        +0.306 ns
+hold slack, fast, sign-off                                 +0.048 ns        +0.048 ns
+clock slew, sign-off                                       --               91.7 ps
+worst clock-path slew, partition and flat                  0.282, 0.297 ns  0.282, 0.297 ns
+DRC and router violations                                  0                0
+``make metal-trial``                                       78 s             98 s
+=========================================================  ===============  ===============
+
+The figures of the first column for the spacing, the capacitance and the
+slew were measured on the rebuild of run E10. The clock slew of run S22 was
+not recorded, and that of run S32 equals that of the release's ECO
+partition (run S25). The router still keeps only the LEF's spacing from the
+held nets. A changed net without a rule that it brings too close to a held
+net with the rule now stops the stage, but the stage has no means to route
+it around that net. The function, bench and mutant groups were not run on
+the trial, and the trial database is not released.

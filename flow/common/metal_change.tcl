@@ -451,6 +451,247 @@ proc check_opens {names record} {
 }
 
 # ---------------------------------------------------------------------------
+# Clock nets and the tree's rule
+# ---------------------------------------------------------------------------
+# Listed nets in the timer's clock network, which needs the constraints.
+# A tie net on a spare flip-flop's clock pin carries no clock, so it is
+# left out.
+proc changed_clock_nets {names} {
+    set clocks {}
+    foreach net [sta::find_all_clk_nets] {
+        dict set clocks [$net getName] 1
+    }
+    set found {}
+    foreach name $names {
+        if {[dict exists $clocks $name]} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+# The one non-default rule that the clock nets carry
+proc clock_tree_rule {} {
+    set rules {}
+    foreach net [sta::find_all_clk_nets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            dict incr rules [$rule getName]
+        }
+    }
+    if {[dict size $rules] != 1} {
+        error "the clock nets carry [dict size $rules] non-default rules ([dict keys $rules]), not exactly one"
+    }
+    return [[metal_block] findNonDefaultRule [lindex [dict keys $rules] 0]]
+}
+
+proc check_clock_rules {names record} {
+    set clocks [changed_clock_nets $names]
+    if {![llength $clocks]} {
+        append_record $record [format "%-16s clock nets 0" clock_rule]
+        return
+    }
+    set rule [[clock_tree_rule] getName]
+    set missing {}
+    foreach name $clocks {
+        set own [[[metal_block] findNet $name] getNonDefaultRule]
+        if {$own eq "NULL" || [$own getName] ne $rule} {
+            lappend missing $name
+        }
+    }
+    append_record $record [format "%-16s clock nets %d  rule %s  without it %d" clock_rule \
+        [llength $clocks] $rule [llength $missing]]
+    if {[llength $missing]} {
+        error "changed clock nets without the rule $rule: [join $missing {, }]"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Spacing of the rule
+# ---------------------------------------------------------------------------
+# Shape ids of a net's wire that lie on paths with a rule. The router
+# tapers a wire to the default rule next to pins, and such paths carry
+# no rule.
+proc ruled_shape_ids {wire} {
+    set ids {}
+    set ruled 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                            $odb::dbWireDecoder_VWIRE]} {
+            set ruled 0
+        } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+            set ruled 1
+        } elseif {$ruled} {
+            dict set ids [$decoder getJunctionId] 1
+        }
+    }
+    return $ids
+}
+
+# Metal rectangles of a net's wire and vias, as {LAYER xmin ymin xmax ymax
+# RULED}, where RULED is 1 on a path with the net's rule
+proc metal_rects {net} {
+    set rects {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $rects
+    }
+    set ruled_ids {}
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        set ruled_ids [ruled_shape_ids $wire]
+    }
+    set tech [[metal_block] getTech]
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        set ruled [dict exists $ruled_ids [$iterator getShapeId]]
+        if {![$shape isVia]} {
+            lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+                               $ruled]
+            continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            set via [$shape getVia]
+        }
+        lassign [odb::dbShape_getViaXY $shape] x y
+        foreach rect [via_rects $via $x $y] {
+            if {[[$tech findLayer [lindex $rect 0]] getType] eq "ROUTING"} {
+                lappend rects [list {*}$rect $ruled]
+            }
+        }
+    }
+    return $rects
+}
+
+# Spacing of a net's rule on a layer in DBU, 0 without a rule
+proc rule_spacing {net layer} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return 0
+    }
+    foreach layer_rule [$rule getLayerRules] {
+        if {[[$layer_rule getLayer] getName] eq $layer} {
+            return [$layer_rule getSpacing]
+        }
+    }
+    return 0
+}
+
+# Every wire and via of a listed net against those of every other net on
+# the same layer, wherever one of the two shapes lies on a path with a
+# rule. Cell pins are left out. Fails on a gap under the larger spacing of
+# the rules that apply.
+proc check_rule_spacing {names record} {
+    set block [metal_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set listed {}
+    foreach name $names {
+        dict set listed $name 1
+    }
+
+    # Listed shapes by layer. Pairs are measured within twice the largest
+    # rule spacing of the layer, so that the closest pair is reported even
+    # where the rule is met.
+    array set reach {}
+    foreach rule [$block getNonDefaultRules] {
+        foreach layer_rule [$rule getLayerRules] {
+            set layer [[$layer_rule getLayer] getName]
+            set spacing [expr {2 * [$layer_rule getSpacing]}]
+            if {![info exists reach($layer)] || $spacing > $reach($layer)} {
+                set reach($layer) $spacing
+            }
+        }
+    }
+    array set own {}
+    array set window {}
+    foreach name $names {
+        set net [$block findNet $name]
+        foreach rect [metal_rects $net] {
+            lassign $rect layer x0 y0 x1 y1 ruled
+            if {![info exists reach($layer)]} {
+                continue
+            }
+            lappend own($layer) [list $net $x0 $y0 $x1 $y1 $ruled]
+            if {![info exists window($layer)]} {
+                set window($layer) [list $x0 $y0 $x1 $y1]
+            }
+            lassign $window($layer) u0 v0 u1 v1
+            set window($layer) [list [expr {min($u0, $x0)}] [expr {min($v0, $y0)}] \
+                                     [expr {max($u1, $x1)}] [expr {max($v1, $y1)}]]
+        }
+    }
+
+    # Closest pair and shortfalls, once where a listed net's shape has the
+    # rule and once where only its neighbour's shape has it
+    set classes {own neighbour}
+    foreach class $classes {
+        set closest($class) ""
+        set under($class) 0
+    }
+    foreach other [$block getNets] {
+        if {[$other isSpecial]} {
+            continue
+        }
+        set other_name [$other getName]
+        set other_listed [dict exists $listed $other_name]
+        foreach rect [metal_rects $other] {
+            lassign $rect layer x0 y0 x1 y1 other_ruled
+            if {![info exists window($layer)]} {
+                continue
+            }
+            set limit $reach($layer)
+            lassign $window($layer) u0 v0 u1 v1
+            if {$x0 >= $u1 + $limit || $u0 >= $x1 + $limit || $y0 >= $v1 + $limit || $v0 >= $y1 + $limit} {
+                continue
+            }
+            foreach entry $own($layer) {
+                lassign $entry net u0 v0 u1 v1 ruled
+                if {$net eq $other || ($other_listed && [string compare [$net getName] $other_name] >= 0)} {
+                    continue
+                }
+                set dx [expr {max(0, $u0 - $x1, $x0 - $u1)}]
+                set dy [expr {max(0, $v0 - $y1, $y0 - $v1)}]
+                if {$dx >= $limit || $dy >= $limit} {
+                    continue
+                }
+                set need_own [expr {$ruled ? [rule_spacing $net $layer] : 0}]
+                set need_other [expr {$other_ruled ? [rule_spacing $other $layer] : 0}]
+                set need [expr {max($need_own, $need_other)}]
+                if {!$need} {
+                    continue
+                }
+                set gap [expr {hypot($dx, $dy)}]
+                set class [expr {$need_own >= $need_other ? "own" : "neighbour"}]
+                if {$closest($class) eq "" || $gap - $need < [lindex $closest($class) 0] - [lindex $closest($class) 1]} {
+                    set closest($class) [list $gap $need $layer [$net getName] $other_name]
+                }
+                if {$gap < $need} {
+                    incr under($class)
+                }
+            }
+        }
+    }
+
+    foreach class $classes title {"rule of the net" "rule of a neighbour"} {
+        if {$closest($class) eq ""} {
+            append_record $record [format "%-16s %-19s  no pair within twice the rule's spacing" rule_spacing $title]
+            continue
+        }
+        lassign $closest($class) gap need layer name other_name
+        append_record $record [format "%-16s %-19s  closest %.3f um, need %.3f um, on %s between %s and %s  under %d" \
+            rule_spacing $title [expr {$gap / $dbu}] [expr {double($need) / $dbu}] $layer $name $other_name \
+            $under($class)]
+    }
+    if {$under(own) + $under(neighbour)} {
+        error "[expr {$under(own) + $under(neighbour)}] gaps under a non-default rule's spacing, see $record"
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Lists
 # ---------------------------------------------------------------------------
 proc read_list {path} {

@@ -31,10 +31,12 @@ write_verilog $final/$design.v
 write_verilog -include_pwr_gnd $final/${design}_power.v
 
 # ---------------------------------------------------------------------------
-# Opens and antennas
+# Opens, rule spacing, clock rule and antennas
 # ---------------------------------------------------------------------------
 set changed [read_list $env(METAL_NETS)]
 check_opens $changed $env(STAGE_RECORD)
+check_rule_spacing $changed $env(STAGE_RECORD)
+check_clock_rules $changed $env(STAGE_RECORD)
 set antennas [check_antennas -report_file $reports/metal_4_antennas.rpt]
 append_record $env(STAGE_RECORD) [format "%-16s violations %d" antennas $antennas]
 if {$antennas} {

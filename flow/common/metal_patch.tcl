@@ -45,6 +45,27 @@ foreach name $changed {
 }
 
 # ---------------------------------------------------------------------------
+# Clock rule
+# ---------------------------------------------------------------------------
+# A changed clock net takes the rule of the tree's nets, so that the router
+# gives it the rule's width and spacing. This holds for tree nets that the
+# tree builder left on the default rule too.
+set ::clock_tree_built 1
+read_constraints $env(FUNC_SDC)
+set clock_nets [changed_clock_nets $changed]
+set rule_name none
+if {[llength $clock_nets]} {
+    set rule [clock_tree_rule]
+    set rule_name [$rule getName]
+    foreach name $clock_nets {
+        set net [$block findNet $name]
+        $net setNonDefaultRule $rule
+        $net setSigType CLOCK
+        puts "metal: clock net $name takes the rule $rule_name"
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Views and record
 # ---------------------------------------------------------------------------
 write_def $env(STAGE_OUTPUT)
@@ -56,3 +77,4 @@ close [open $env(STAGE_RECORD) w]
 append_record $env(STAGE_RECORD) [format "%-16s edits %d  nets changed %d  cells %d before, %d after  %.1f s" \
     metal_patch [llength $::metal_edits] [llength $changed] $cells_before [llength [$block getInsts]] \
     [expr {([clock milliseconds] - $started) / 1000.0}]]
+append_record $env(STAGE_RECORD) [format "%-16s clock nets %d  rule %s" clock_rule [llength $clock_nets] $rule_name]

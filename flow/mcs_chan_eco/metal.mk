@@ -92,8 +92,10 @@ $(eval $(call metal_change,trial,$(TRIAL_BUILD),$(TRIAL_START),$(TRIAL_CHANGE)))
 # Each case starts from the trial's copy and must fail for its own reason: a
 # removed fill cell, a spare moved one site onto its neighbour (which the
 # router cannot route clean), a held net that lost its wire, a spare
-# flip-flop clocked behind a clock gate, and a changed net cut open in the
-# final DEF.
+# flip-flop clocked behind a clock gate, a changed net cut open in the
+# final DEF, a changed clock net that lost the tree's rule in the final
+# DEF, and the changed clock nets routed without that rule, which brings
+# one of them too close to a held tree net that carries it.
 METAL_TESTS := build/metal_tests
 
 # $(call metal_case,CASE): patch, route and splice with a change file of tests/cases
@@ -114,7 +116,24 @@ metal_expect_failure = mkdir -p $(METAL_TESTS)/$(1) && \
     { grep -m1 -E '$(3)' $(METAL_TESTS)/$(1).log || \
       { echo "$(1) failed for another reason"; tail -5 $(METAL_TESTS)/$(1).log; exit 1; }; }
 
-METAL_OPEN_CASE := $(METAL_TESTS)/metal_open_net
+# $(call metal_reroute,CASE): route, splice and final views from the case's patched DEF
+metal_reroute = $(METAL_ENV) STAGE_INPUT=$(METAL_TESTS)/$(1)/metal_1_patch.def \
+                    METAL_NETS=$(TRIAL_BUILD)/metal_1_changed_nets.txt STAGE_OUTPUT=$(METAL_TESTS)/$(1)/metal_2_route.def \
+                    STAGE_RECORD=$(METAL_TESTS)/$(1)/metal_2_route.txt $(call layout,flow/common/metal_route.tcl) && \
+                METAL_START=$(TRIAL_START) STAGE_INPUT=$(METAL_TESTS)/$(1)/metal_1_patch.def \
+                    METAL_ROUTED=$(METAL_TESTS)/$(1)/metal_2_route.def METAL_NETS=$(TRIAL_BUILD)/metal_1_changed_nets.txt \
+                    STAGE_OUTPUT=$(METAL_TESTS)/$(1)/final/$(CHAN).def STAGE_RECORD=$(METAL_TESTS)/$(1)/metal_3_splice.txt \
+                    tclsh flow/common/metal_splice.tcl && \
+                $(call metal_final_case,$(1))
+
+# $(call metal_final_case,CASE): final views of the case's final DEF
+metal_final_case = $(METAL_ENV) $(RCX_ENV) METAL_NETS=$(TRIAL_BUILD)/metal_1_changed_nets.txt \
+                       STAGE_OUTPUT=$(METAL_TESTS)/$(1)/final/$(CHAN).odb STAGE_RECORD=$(METAL_TESTS)/$(1)/metal_4_final.txt \
+                       $(call layout,flow/common/metal_final.tcl)
+
+METAL_OPEN_CASE    := $(METAL_TESTS)/metal_open_net
+METAL_RULE_CASE    := $(METAL_TESTS)/metal_clock_rule
+METAL_SPACING_CASE := $(METAL_TESTS)/metal_rule_spacing
 
 .PHONY: metal-checks-test
 metal-checks-test: $(TRIAL_BUILD)/final/$(CHAN).def
@@ -134,7 +153,18 @@ metal-checks-test: $(TRIAL_BUILD)/final/$(CHAN).def
 	echo "$$net is cut to its first segment"; \
 	awk -v net="$$net" '$$1 == "-" {inside = ($$2 == net)} inside && $$1 == "NEW" {if ($$NF == ";") print "      ;"; next} {print}' \
 	    $< > $(METAL_OPEN_CASE)/final/$(CHAN).def
-	@$(call metal_expect_failure,metal_open_net,$(METAL_ENV) $(RCX_ENV) METAL_NETS=$(TRIAL_BUILD)/metal_1_changed_nets.txt \
-	    STAGE_OUTPUT=$(METAL_OPEN_CASE)/final/$(CHAN).odb STAGE_RECORD=$(METAL_OPEN_CASE)/metal_4_final.txt \
-	    $(call layout,flow/common/metal_final.tcl),open nets: )
-	@echo "check: the metal-only stage fails on all five cases, as it must"
+	@$(call metal_expect_failure,metal_open_net,$(call metal_final_case,metal_open_net),open nets: )
+	@echo "final views of a changed clock net without the tree's rule"
+	@mkdir -p $(METAL_RULE_CASE)/final
+	@net=$$(awk 'NR == FNR {changed[$$1] = 1; next} $$1 == "-" {net = $$2} / NONDEFAULTRULE / && (net in changed) {print net; exit}' \
+	    $(TRIAL_BUILD)/metal_1_changed_nets.txt $<); \
+	echo "$$net loses its rule"; \
+	awk -v net="$$net" '$$1 == "-" {inside = ($$2 == net)} inside {sub(/ [+] NONDEFAULTRULE [^ ]+/, "")} {print}' \
+	    $< > $(METAL_RULE_CASE)/final/$(CHAN).def
+	@$(call metal_expect_failure,metal_clock_rule,$(call metal_final_case,metal_clock_rule),changed clock nets without the rule)
+	@echo "changed clock nets routed without the tree's rule"
+	@mkdir -p $(METAL_SPACING_CASE)
+	@awk 'NR == FNR {changed[$$1] = 1; next} $$1 == "-" {inside = ($$2 in changed)} inside {sub(/ [+] NONDEFAULTRULE [^ ]+/, "")} {print}' \
+	    $(TRIAL_BUILD)/metal_1_changed_nets.txt $(TRIAL_BUILD)/metal_1_patch.def > $(METAL_SPACING_CASE)/metal_1_patch.def
+	@$(call metal_expect_failure,metal_rule_spacing,$(call metal_reroute,metal_rule_spacing),gaps under a non-default rule)
+	@echo "check: the metal-only stage fails on all seven cases, as it must"
