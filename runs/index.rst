@@ -46,6 +46,7 @@ C9     mcs_chan  2      GDS            +0.298   0        +0.056   0         0   
 E9     mcs_chan  2      ECO, GDS       +0.220   0        +0.056   0         0     408,848      spares.rst
 T10    mcs_top   2      GDS            +0.665   0        +0.060   0         0     133,961      spares.rst
 E10    mcs_chan  2      metal, GDS     +0.220   0        +0.056   --        0     408,848      metal_trial.rst
+E11    mcs_chan  2      metal, GDS     +0.220   0        +0.056   --        0     408,848      metal_trial.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
@@ -81,6 +82,9 @@ function (`Run Q1: power of release 1.1 by unit <power.rst>`_).
 Runs F12 and F13, the leaf-load estimates on the release layouts, are in
 verification.rst, section 4.1, and run K1, the stricter antenna deck on the
 release top, in antenna.rst.
+Run E11 made the trial again with the clock tree's non-default rule on the
+changed clock nets, and run S32 signed it off, with its flat timing and
+clock-path slew as run F11 (metal_trial.rst, section 6).
 
 2 Continuous integration
 ========================
