@@ -451,8 +451,10 @@ names the run or check that covers each case.
      - The metal-only stage makes every other net special from the DEF,
        with its shapes as special wires, routes only the changed nets and
        splices their wiring into the DEF.
-     - metal-only trials, runs E7 and E10, with the frozen check of
-       sign-off runs S21 and S22 (9 nets rerouted, every other wire held)
+     - metal-only trials, runs E7, E10 and E11, with the frozen check of
+       sign-off runs S21, S22 and S32 (9 nets rerouted, every other wire
+       held); in E11 the changed clock nets carry the tree's rule and the
+       stage measures the rule's spacing around them
    * - P4
      - The clock tree is built with sink clusters of 8, the fanout limit, so
        a used spare flip-flop hung on the nearest leaf breaks the limit. In
