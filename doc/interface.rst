@@ -530,12 +530,15 @@ The loader reads one queue in a cycle, and a queue is not read again before
 its last read has been decoded, so it is read at most once in three cycles.
 A partition whose oldest request finds no room in its bank window is not read
 again until a burst issues or an eviction is made in that bank, or the window
-changes, so it takes no turn from the other partitions while it waits. A
+changes, so it takes no turn from the other partitions while it waits. The
+current owner waits in the same way when its bank window holds no entry that
+may be evicted, for example when the window is full of its own entries. A
 request whose bank window has room is therefore read in cycle a+5 and inserted
 in cycle a+7 whenever no other queue with a request to load comes before it,
-also while other partitions wait for room, the next owner included. A row hit
-of a partition that may issue in the window, with no other command to issue,
-then has its first column command in cycle a+8, as in section 4.3.
+also while other partitions wait for room, the current and the next owner
+included. A row hit of a partition that may issue in the window, with no other
+command to issue, then has its first column command in cycle a+8, as in
+section 4.3.
 
 The last free entry of a bank window can be taken only by the current or
 the next owner. When the current owner's oldest queued request finds its

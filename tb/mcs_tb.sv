@@ -379,6 +379,7 @@ module mcs_tb;
       sb.fail("bench", $sformatf("only %0d same-address pairs checked, %0d expected", sb.order.pairs,
                                  expected_order_checks));
     run_directed_cases();
+    run_top_cases();
     u_budget.report();
     sb.summary();
     $display("FIGURE %s_cycles %0d", test, sb.raw);
@@ -2541,6 +2542,7 @@ module mcs_tb;
   endtask
 
 `include "mcs_tb_directed.svh"
+`include "mcs_tb_top_cases.svh"
 
   // =========================================================================
   // Test selection
