@@ -347,6 +347,10 @@ bench:
 check-bench-faults:
 	bash tests/bench_faults.sh
 
+.PHONY: check-proofs
+check-proofs:
+	bash tests/formal/run_proofs.sh
+
 model:
 	$(MAKE) -f model/murphi/murphi.mk
 
