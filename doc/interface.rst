@@ -666,10 +666,12 @@ partitions, and between different addresses, is free.
 
 Once ENABLE is set the channel adds one refresh to its debt every tREFI
 DRAM clocks. If the CTRL write that sets ENABLE takes effect in cycle e,
-its CKE, ODT and INIT_START values reach the DFI port in cycle e + 1, and
-the k-th refresh is owed from cycle e + ceil(k x tREFI / 2). With the
-sequencer stopped and every bank closed past tRP and tRFC, the REF of that
-refresh is issued in DFI cycle e + 2 + ceil(k x tREFI / 2).
+with c DRAM clocks already counted towards the next refresh (0 after a
+core reset), its CKE, ODT and INIT_START values reach the DFI port in
+cycle e + 1, and the k-th refresh after it is owed from cycle
+e + ceil((k x tREFI - c) / 2). With the sequencer stopped and every bank
+closed past tRP and tRFC, the REF of that refresh is issued in DFI cycle
+e + 2 + ceil((k x tREFI - c) / 2).
 
 In a maintenance window the channel precharges all banks if any is open
 and issues REF while the debt is above 0, provided that the PRE, tRP and
@@ -682,13 +684,14 @@ set. The debt saturates at 15.
 The channel counts the time towards the next refresh in DRAM clocks, two
 in every cycle in which ENABLE is 1, and adds one to the debt in every
 cycle in which the count plus 2 reaches tREFI, subtracting tREFI. Only a
-core reset clears the count. While ENABLE is 0 the debt and the count hold
-their values. A tREFI of T written while the count stands at c therefore
-raises the debt by floor(c / (T - 2)), one in each cycle from the first
-enabled cycle after the write. With debt d and no other refresh, a debt of
-8 is reached in cycle e + 8 - d of the enable e, and the forced REF with
-every bank closed follows in DFI cycle e + 10 - d. The count never exceeds
-the tREFI it was counted under less 1.
+core reset clears the count. While ENABLE is 0 the count holds its value
+and the debt does not grow. Refreshes already owed are still issued in
+maintenance windows and lower it. A tREFI of T written while the count
+stands at c therefore raises the debt by floor(c / (T - 2)), one in each
+cycle from the first enabled cycle after the write. With debt d and no
+other refresh, a debt of 8 is reached in cycle e + 8 - d of the enable e,
+and the forced REF with every bank closed follows in DFI cycle e + 10 - d.
+The count never exceeds the tREFI it was counted under less 1.
 
 A write of MANUAL queues one command. A write while a command is
 pending is ignored and sets STATUS bit 4. It issues in a maintenance window,

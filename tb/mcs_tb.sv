@@ -403,15 +403,8 @@ module mcs_tb;
   function automatic void before_write(int target, int number, bit [31:0] value, longint start);
     if (target >= 1 && target <= 4) begin
       int c = target - 1;
-      if (number == CH_CTRL) begin
-        sb.ctrl_settled[c] = 0;
-        if (value[0] && !sb.regs.ctrl[c][0]) begin
-          sb.enable_lo[c] = 2 * start;
-          sb.enable_hi[c] = FOREVER;
-          sb.refreshes[c] = 0;
-          sb.refresh_raws[c].delete();
-        end
-      end
+      if (number == CH_CTRL)
+        sb.ctrl_begin(c, value[3:0], start);
       if (number == CH_MANUAL) begin
         mcs_cmd_e cmd = manual_code(value);
         manual_ignored[c] = sb.manual[c].size() > 0 || sb.manual_nop[c];
@@ -455,19 +448,15 @@ module mcs_tb;
     end else if (target <= 4) begin
       int c = target - 1;
       case (number)
-        CH_CTRL: begin
-          sb.ctrl_settled[c] = 1;
-          if (value[0] && sb.enable_hi[c] == FOREVER)
-            sb.enable_hi[c] = 2 * hi;
-          if (!value[0]) begin
-            sb.enable_lo[c] = NEVER;
-            sb.enable_hi[c] = NEVER;
-          end
-        end
+        CH_CTRL:
+          sb.ctrl_end(c, value[3:0], lo, hi);
         CH_TIMING0, CH_TIMING1:
           sb.timing[c].write_register(number, value);
-        CH_TIMING2, CH_TIMING3:
+        CH_TIMING2, CH_TIMING3: begin
+          if (number == CH_TIMING3)
+            sb.refi_written(c, value[23:8], 2 * hi);
           sb.timing[c].write_register(number, value & 32'h00FF_FFFF);
+        end
         CH_MANUAL: begin
           if (!manual_ignored[c])
             sb.manual_write_hi[c] = hi;
@@ -2249,8 +2238,132 @@ module mcs_tb;
       end
     join
     u_driver.idle_percent = 0;
+    refresh_across_disable();
     expected_completed = 1000;
     finish_test();
+  endtask
+
+  // =========================================================================
+  // Refresh count across a disable
+  // =========================================================================
+
+  // One channel is disabled late in its refresh interval while the others
+  // take requests, and enabled again with requests waiting. The count holds
+  // over the disable, so the next refresh is owed once the rest of the
+  // interval has been counted, well before a whole tREFI from the enable,
+  // and STATUS is read then. ODT is set with the disable and cleared with
+  // the enable, so that both cycles show at the DFI port.
+  task automatic refresh_across_disable();
+    int         c      = seed % 4;
+    int         trefi  = sb.count_refi[c];
+    int         waited = 0;
+    int         owed_then;
+    int         owed_now;
+    int         unused;
+    longint     count_lo;
+    longint     count_hi;
+    mcs_request sent [$];
+
+    drain(20000);
+    while (!(sb.count_bounds(c, 2 * sb.raw, count_lo, count_hi) && count_lo >= trefi / 2 &&
+             count_hi <= trefi - 300)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > trefi) begin
+        sb.fail("refresh", $sformatf("channel %0d: count not known late in its interval", c));
+        return;
+      end
+    end
+    reg_write(c + 1, CH_CTRL, 32'h6);
+    void'(sb.count_bounds(c, 2 * sb.raw, count_lo, count_hi));
+
+    // Requests for every channel; those of the disabled one wait
+    for (int i = 0; i < 16; i++)
+      sent.push_back(send(i % 8, i % 2, (c + i) % 4, i % 8, 16'h0F00 + i, 16 * i));
+    cycles(100);
+    reg_check(c + 1, CH_STATUS);
+    cycles(60);
+    sb.increments(c, 2 * sb.raw, owed_then, unused);
+    reg_write(c + 1, CH_CTRL, 32'h3);
+
+    waited = 0;
+    do begin
+      @(posedge clk);
+      sb.increments(c, 2 * sb.raw, owed_now, unused);
+      waited++;
+    end while (owed_now == owed_then && waited < trefi);
+    if (owed_now == owed_then)
+      sb.fail("refresh", $sformatf("channel %0d: no refresh owed within tREFI of the enable", c));
+    $display("refresh: channel %0d disabled with %0d to %0d of tREFI %0d counted, next refresh owed in cycle %0d after the enable",
+             c, count_lo, count_hi, trefi, sb.now() - sb.rel(sb.enable_lo[c] / 2));
+    reg_check(c + 1, CH_STATUS);
+    foreach (sent[i])
+      wait_done(sent[i], 4000);
+    owed_while_disabled(c);
+  endtask
+
+  // With debt owed, the channel is disabled over a maintenance window that
+  // fits a refresh, which must still be served
+  task automatic owed_while_disabled(int c);
+    int        needed  = cycles_needed(refresh_threshold(sb.timing[c], 1)) + 8;
+    int        fitting = 0;
+    int        waited  = 0;
+    int        paid;
+    int        lo, hi;
+    bit        ready;
+    longint    landed;
+    mcs_window w;
+    mcs_window served;
+
+    for (int i = 0; i < 256; i++) begin
+      bit [31:0] entry = sb.schedule.image[sb.schedule.active][i];
+      if (entry_kind(entry) == KIND_MAINTENANCE && entry_length(entry) >= needed)
+        fitting++;
+      if (entry[17])
+        break;
+    end
+    if (fitting == 0) begin
+      $display("refresh: channel %0d: no maintenance window of %0d cycles in the table, no refresh while disabled", c,
+               needed);
+      return;
+    end
+
+    // Debt owed outside a maintenance window, with room for the write to land
+    do begin
+      @(posedge clk);
+      waited++;
+      w = window_now();
+      sb.debt_bounds(c, 2 * sb.raw, lo, hi);
+      ready = lo >= 1 && w != null && !w.endless && w.kind != KIND_MAINTENANCE && w.finish() - sb.now() > 40;
+    end while (!ready && waited < 4 * sb.count_refi[c]);
+    if (!ready) begin
+      $display("refresh: channel %0d: no debt outside maintenance windows in %0d cycles, no refresh while disabled",
+               c, waited);
+      return;
+    end
+    paid = sb.refreshes[c];
+    reg_write(c + 1, CH_CTRL, 32'h6);
+    landed = sb.now();
+
+    // Disabled until a maintenance window that fits a refresh has passed
+    served = null;
+    waited = 0;
+    while (waited < 4000) begin
+      w = window_now();
+      if (served != null && w != served)
+        break;
+      if (served == null && w != null && !w.endless && w.kind == KIND_MAINTENANCE && w.start > landed &&
+          w.length >= needed)
+        served = w;
+      @(posedge clk);
+      waited++;
+    end
+    reg_check(c + 1, CH_STATUS);
+    reg_write(c + 1, CH_CTRL, 32'h3);
+    $display("refresh: channel %0d disabled with debt %0d to %0d over %s, %0d refreshes", c, lo, hi,
+             (served == null) ? "no maintenance window" : served.describe(), sb.refreshes[c] - paid);
+    if (served == null)
+      sb.fail("refresh", $sformatf("channel %0d: no maintenance window while disabled", c));
   endtask
 
   // =========================================================================

@@ -506,8 +506,7 @@
         bit open   = any_open_at(c, w.start);
         int needed = open ? open_needed : closed_needed;
         bit fits   = w.length >= needed;
-        lo = int'((2 * (w.start - 1 + sb.base) - sb.enable_hi[c] - 4) / sb.timing[c].trefi) -
-             sb.refreshes_before(c, w.start - 1 + sb.base);
+        lo = sb.sure_debt_at(c, w.start - 1 + sb.base);
         if (lo < 1)
           continue;
         found = find_refresh(c, w.start, w.finish());
@@ -840,6 +839,46 @@
              worst[1], worst[2], worst[3]);
   endtask
 
+  // =========================================================================
+  // Loader: the wait for room holds only the waiting partition
+  // =========================================================================
+
+  // P5 fills bank 4 and waits for room as in the case before. Row hits of
+  // P4 and P7, which may backfill, then go to the open bank 1 one at a time.
+  // Neither partition waits, so each hit is read at once and leaves in a+8.
+  task automatic waiting_partition_alone();
+    mcs_request opener [4];
+    int         late = 0;
+    await_window(KIND_PARTITION, 1, 250);
+    for (int c = 0; c < 4; c++)
+      opener[c] = send(2, 0, c, 1, 16'h0FA0, 0);
+    foreach (opener[c])
+      finish_request(opener[c], 200);
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 3; i++)
+        void'(send(5, i % 2, c, 4, 16'h0FB0 + i, 0));
+    cycles(30);
+    for (int k = 0; k < 4; k++) begin
+      mcs_request hit [4];
+      for (int c = 0; c < 4; c++)
+        hit[c] = send((k % 2) ? 7 : 4, (k + c) % 2, c, 1, 16'h0FA0, 16 * (k + 1));
+      foreach (hit[c]) begin
+        finish_request(hit[c], 200);
+        if (hit[c].complete && hit[c].burst0_raw - hit[c].accept_raw == 8)
+          continue;
+        late++;
+        if (hit[c].complete)
+          sb.fail("loader", $sformatf("channel %0d: %s first burst in cycle a+%0d while P5 waits for room in bank 4, a+8 expected",
+                                      c, hit[c].describe(), hit[c].burst0_raw - hit[c].accept_raw));
+        else
+          sb.fail("loader", $sformatf("channel %0d: %s no first burst by cycle a+200 while P5 waits for room in bank 4, a+8 expected",
+                                      c, hit[c].describe()));
+      end
+    end
+    settle(3000);
+    $display("loader: %0d of 16 row hits of P4 and P7 beside a waiting next owner left after a+8", late);
+  endtask
+
   task automatic owner_cases();
     fresh_start();
     bring_up(4'hF);
@@ -852,6 +891,7 @@
     owner_window_length();
     settle(4000);
     waiting_partition_no_turn();
+    waiting_partition_alone();
     finish_cases("owner");
   endtask
 
@@ -1568,7 +1608,9 @@
     owed = debt + counted / (trefi - 2);
     write_register(1, CH_TIMING3, {8'h00, trefi[15:0], 8'd91});
     await_window(KIND_PARTITION, 0, 250);
-    sb.carried[0] = counted;
+    if (sb.carried_lo[0] != counted || sb.carried_hi[0] != counted)
+      sb.fail("refresh", $sformatf("bench count %0d to %0d across the disable, the ODT edges give %0d",
+                                   sb.carried_lo[0], sb.carried_hi[0], counted));
     write_register(1, CH_CTRL, 32'h7);
     wait (odt_rise[0].size() > 1);
     again     = odt_rise[0][1] - 1;

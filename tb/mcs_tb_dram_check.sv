@@ -118,6 +118,8 @@ module mcs_tb_dram_check #(
                                 p, cs_n[p], ras_n[p], cas_n[p], we_n[p]));
       if (cmd[p] == CMD_NONE && cke[p] === 1'b1)
         sb.fail(name, $sformatf("phase %0d deselected while CKE is high, NOP expected", p));
+      if (cmd[p] == CMD_NOP && cke[p] !== 1'b1)
+        sb.fail(name, $sformatf("phase %0d carries a NOP while CKE is low, deselect expected", p));
       if (is_command(cmd[p])) begin
         count++;
         if (cke[p] !== 1'b1)
@@ -127,6 +129,10 @@ module mcs_tb_dram_check #(
     if (count > 1)
       sb.fail(name, $sformatf("two commands in one cycle: %s and %s", command_name(cmd[0]),
                               command_name(cmd[1])));
+
+    // A CTRL write that changes CKE, ODT or INIT_START shows when it took effect
+    if (!sb.ctrl_settled[CHANNEL])
+      sb.ctrl_seen(CHANNEL, {init_start, odt[0], cke[0]}, sb.raw - 1);
 
     // Static outputs follow CTRL once its write has settled
     if (sb.ctrl_settled[CHANNEL]) begin

@@ -28,8 +28,6 @@ module mcs_tb_refresh_rule #(
   string         name;
   mcs_timing     timing;
   mcs_dram_model dram;
-  longint        enabled_at;
-  int            refreshes;
   bit            waiting_ref;
   longint        deadline;
   longint        due_from;
@@ -47,8 +45,6 @@ module mcs_tb_refresh_rule #(
   function automatic void restart();
     timing      = new();
     dram        = new(timing);
-    enabled_at  = NEVER;
-    refreshes   = 0;
     waiting_ref = 0;
     deadline    = NEVER;
     due_from    = NEVER;
@@ -56,14 +52,9 @@ module mcs_tb_refresh_rule #(
 
   // Debt that is sure at DRAM clock t of the absolute count
   function automatic int sure_debt(longint t);
-    int trefi = sb.timing[CHANNEL].trefi;
-    int debt;
-    if (sb.enable_hi[CHANNEL] == NEVER || sb.enable_hi[CHANNEL] == FOREVER || trefi <= 0)
-      return 0;
-    if (t - sb.enable_hi[CHANNEL] - 4 < 0)
-      return 0;
-    debt = sb.owed_at_least(CHANNEL, t - sb.enable_hi[CHANNEL] - 4) - refreshes;
-    return (debt < 0) ? 0 : debt;
+    int lo, hi;
+    sb.debt_bounds(CHANNEL, t, lo, hi);
+    return lo;
   endfunction
 
   function automatic void judge(longint cycle);
@@ -103,10 +94,6 @@ module mcs_tb_refresh_rule #(
       bit     refresh_command;
       cycle           = sb.now();
       refresh_command = 0;
-      if (sb.enable_lo[CHANNEL] != enabled_at) begin
-        enabled_at = sb.enable_lo[CHANNEL];
-        refreshes  = 0;
-      end
       timing.trcd = sb.timing[CHANNEL].trcd;
       timing.trp  = sb.timing[CHANNEL].trp;
       timing.tras = sb.timing[CHANNEL].tras;
@@ -126,7 +113,6 @@ module mcs_tb_refresh_rule #(
           continue;
         void'(dram.apply(cmd, bank[p], address[p], 2 * sb.raw + p));
         if (cmd == CMD_REF) begin
-          refreshes++;
           waiting_ref     = 0;
           refresh_command = 1;
         end

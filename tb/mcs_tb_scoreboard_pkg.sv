@@ -23,6 +23,15 @@ package mcs_tb_scoreboard_pkg;
     bit        refused;
   endclass
 
+  // Enabled cycles of a channel, in DRAM clocks of the absolute count: from
+  // a clock in [on_lo, on_hi] to one in [off_lo, off_hi]
+  class mcs_enabled_stretch;
+    longint on_lo;
+    longint on_hi;
+    longint off_lo;
+    longint off_hi;
+  endclass
+
   class mcs_scoreboard;
 
     // =======================================================================
@@ -54,7 +63,6 @@ package mcs_tb_scoreboard_pkg;
     bit        ctrl_settled   [4];
     longint    enable_lo      [4];
     longint    enable_hi      [4];
-    longint    carried        [4];
     int        refreshes      [4];
     longint    refresh_raws   [4][$];
     longint    debt8_maybe    [4];
@@ -89,6 +97,24 @@ package mcs_tb_scoreboard_pkg;
     bit [1:0]  exact          [4];
     int        exact_checked  [4];
     longint    act_clocks     [4][$];
+
+    // =======================================================================
+    // Refresh count mirrors
+    // =======================================================================
+
+    mcs_enabled_stretch stretches [4][$];
+    longint    folded_lo      [4];
+    longint    folded_hi      [4];
+    longint    carried_lo     [4];
+    longint    carried_hi     [4];
+    int        owed_lo        [4];
+    int        owed_hi        [4];
+    int        count_refi     [4];
+    longint    refi_changed   [4];
+    bit [3:0]  ctrl_from      [4];
+    bit [3:0]  ctrl_to        [4];
+    bit        ctrl_shown     [4];
+    longint    manual_refresh_raws [4][$];
 
     // =======================================================================
     // Requests
@@ -173,9 +199,19 @@ package mcs_tb_scoreboard_pkg;
         ctrl_settled[c]    = 1;
         enable_lo[c]       = NEVER;
         enable_hi[c]       = NEVER;
-        carried[c]         = 0;
         refreshes[c]       = 0;
         refresh_raws[c].delete();
+        stretches[c].delete();
+        folded_lo[c]       = 0;
+        folded_hi[c]       = 0;
+        carried_lo[c]      = 0;
+        carried_hi[c]      = 0;
+        owed_lo[c]         = 0;
+        owed_hi[c]         = 0;
+        count_refi[c]      = timing[c].trefi;
+        refi_changed[c]    = NEVER;
+        ctrl_shown[c]      = 0;
+        manual_refresh_raws[c].delete();
         debt8_maybe[c]     = NEVER;
         debt8_sure[c]      = NEVER;
         forced_refreshes[c] = 0;
@@ -432,30 +468,191 @@ package mcs_tb_scoreboard_pkg;
     endfunction
 
     // =======================================================================
-    // Refresh debt, in DRAM clocks of the absolute count
+    // Refresh count and debt, in DRAM clocks of the absolute count
     // =======================================================================
 
-    // Refreshes owed at least, from DRAM clocks since the enable. Time carried
-    // from before the enable is owed at one refresh a cycle.
-    function int owed_at_least(int c, longint clocks);
-      int owed;
-      if (clocks < 0)
+    // A CTRL write that changes ENABLE opens or closes a stretch
+    function void ctrl_begin(int c, bit [3:0] value, longint start);
+      mcs_enabled_stretch s;
+      ctrl_settled[c] = 0;
+      ctrl_from[c]    = regs.ctrl[c];
+      ctrl_to[c]      = value;
+      ctrl_shown[c]   = 0;
+      if (value[0] && !ctrl_from[c][0]) begin
+        s        = new();
+        s.on_lo  = 2 * start;
+        s.on_hi  = FOREVER;
+        s.off_lo = FOREVER;
+        s.off_hi = FOREVER;
+        stretches[c].push_back(s);
+        enable_lo[c] = 2 * start;
+        enable_hi[c] = FOREVER;
+      end
+      if (!value[0] && ctrl_from[c][0] && stretches[c].size() > 0)
+        stretches[c][$].off_lo = 2 * start;
+    endfunction
+
+    // CKE, ODT and INIT_START reach DFI in the cycle after the write takes
+    // effect, so a write that changes one of them shows its cycle
+    function void ctrl_seen(int c, bit [3:1] shown, longint cycle);
+      mcs_enabled_stretch s;
+      if (ctrl_settled[c] || ctrl_shown[c] || ctrl_to[c][3:1] == ctrl_from[c][3:1] || shown != ctrl_to[c][3:1])
+        return;
+      ctrl_shown[c] = 1;
+      if (ctrl_to[c][0] == ctrl_from[c][0] || stretches[c].size() == 0)
+        return;
+      s = stretches[c][$];
+      if (ctrl_to[c][0]) begin
+        s.on_lo      = 2 * cycle;
+        s.on_hi      = 2 * cycle;
+        enable_lo[c] = 2 * cycle;
+        enable_hi[c] = 2 * cycle;
+      end else begin
+        s.off_lo = 2 * cycle;
+        s.off_hi = 2 * cycle;
+      end
+    endfunction
+
+    // The write took effect after cycle lo and before cycle hi
+    function void ctrl_end(int c, bit [3:0] value, longint lo, longint hi);
+      mcs_enabled_stretch s;
+      ctrl_settled[c] = 1;
+      if (value[0] == ctrl_from[c][0] || stretches[c].size() == 0) begin
+        if (!value[0]) begin
+          enable_lo[c] = NEVER;
+          enable_hi[c] = NEVER;
+        end
+        return;
+      end
+      s = stretches[c][$];
+      if (value[0]) begin
+        if (s.on_lo < 2 * lo)
+          s.on_lo = 2 * lo;
+        if (s.on_hi > 2 * hi)
+          s.on_hi = 2 * hi;
+        enable_lo[c] = s.on_lo;
+        enable_hi[c] = s.on_hi;
+      end else begin
+        if (s.off_lo < 2 * lo)
+          s.off_lo = 2 * lo;
+        if (s.off_hi > 2 * hi)
+          s.off_hi = 2 * hi;
+        enable_lo[c] = NEVER;
+        enable_hi[c] = NEVER;
+      end
+    endfunction
+
+    // Refreshes owed after a count of carried has gone on for the given
+    // clocks. A count past tREFI is owed at one refresh a cycle.
+    function int owed(longint clocks, longint carried, int trefi);
+      longint count;
+      if (clocks <= 0)
         return 0;
-      owed = int'((clocks + carried[c]) / timing[c].trefi);
-      if (carried[c] > 0 && owed > clocks / 2)
-        owed = int'(clocks / 2);
-      return owed;
+      count = (trefi > 0) ? (clocks + carried) / trefi : clocks / 2;
+      if (count > clocks / 2)
+        count = clocks / 2;
+      return int'(count);
+    endfunction
+
+    // Stretches that no check looks back into are summed
+    function void fold(int c);
+      while (stretches[c].size() > 0 && stretches[c][0].off_hi < 2 * raw - 60000) begin
+        mcs_enabled_stretch s = stretches[c].pop_front();
+        if (s.off_lo > s.on_hi)
+          folded_lo[c] += s.off_lo - s.on_hi;
+        folded_hi[c] += s.off_hi - s.on_lo;
+      end
+    endfunction
+
+    // Clocks counted since the last tREFI change, by DRAM clock t
+    function void clocks_counted(int c, longint t, output longint lo, output longint hi);
+      fold(c);
+      lo = folded_lo[c];
+      hi = folded_hi[c];
+      foreach (stretches[c][i]) begin
+        mcs_enabled_stretch s = stretches[c][i];
+        longint upper = (t + 4 < s.off_hi) ? t + 4 : s.off_hi;
+        longint lower = (t - 4 < s.off_lo) ? t - 4 : s.off_lo;
+        if (upper > s.on_lo)
+          hi += upper - s.on_lo;
+        if (lower > s.on_hi)
+          lo += lower - s.on_hi;
+      end
+    endfunction
+
+    // Refreshes added to the debt by DRAM clock t since the core reset
+    function void increments(int c, longint t, output int lo, output int hi);
+      longint clocks_lo, clocks_hi;
+      clocks_counted(c, t, clocks_lo, clocks_hi);
+      lo = owed_lo[c] + owed(clocks_lo, carried_lo[c], count_refi[c]);
+      hi = owed_hi[c] + owed(clocks_hi, carried_hi[c], count_refi[c]);
+    endfunction
+
+    // Count towards the next refresh at DRAM clock t; 0 where the refreshes
+    // owed by then are not known exactly
+    function bit count_bounds(int c, longint t, output longint lo, output longint hi);
+      longint clocks_lo, clocks_hi;
+      int     trefi = count_refi[c];
+      int     owed_low, owed_high;
+      clocks_counted(c, t, clocks_lo, clocks_hi);
+      owed_low  = owed(clocks_lo, carried_lo[c], trefi);
+      owed_high = owed(clocks_hi, carried_hi[c], trefi);
+      lo = carried_lo[c] + clocks_lo - longint'(owed_low) * trefi;
+      hi = carried_hi[c] + clocks_hi - longint'(owed_high) * trefi;
+      return owed_low == owed_high && owed_lo[c] == owed_hi[c];
+    endfunction
+
+    // tREFI is written while the channel is disabled. The count keeps its
+    // value and runs on under the new tREFI.
+    function void refi_written(int c, int trefi, longint landed);
+      int     old = count_refi[c];
+      longint clocks_lo = folded_lo[c];
+      longint clocks_hi = folded_hi[c];
+      int     owed_low, owed_high;
+      if (trefi == old)
+        return;
+      if (enable_lo[c] != NEVER)
+        fail("bench", $sformatf("channel %0d: TIMING3 written while the channel is enabled", c));
+      foreach (stretches[c][i]) begin
+        mcs_enabled_stretch s = stretches[c][i];
+        if (s.off_lo > s.on_hi)
+          clocks_lo += s.off_lo - s.on_hi;
+        if (s.off_hi > s.on_lo)
+          clocks_hi += s.off_hi - s.on_lo;
+      end
+      owed_low  = owed(clocks_lo, carried_lo[c], old);
+      owed_high = owed(clocks_hi, carried_hi[c], old);
+      if (owed_low == owed_high) begin
+        carried_lo[c] = carried_lo[c] + clocks_lo - longint'(owed_low) * old;
+        carried_hi[c] = carried_hi[c] + clocks_hi - longint'(owed_high) * old;
+      end else begin
+        carried_lo[c] = 0;
+        if (carried_hi[c] < old - 1)
+          carried_hi[c] = old - 1;
+      end
+      owed_lo[c] += owed_low;
+      owed_hi[c] += owed_high;
+      folded_lo[c] = 0;
+      folded_hi[c] = 0;
+      stretches[c].delete();
+      count_refi[c]   = trefi;
+      refi_changed[c] = landed;
+    endfunction
+
+    // Whether a manual REF pays a refresh of the debt is left open, so one
+    // that may find debt lowers only the lower bound
+    function void manual_refresh(int c, longint t);
+      int lo, hi;
+      debt_bounds(c, t, lo, hi);
+      if (hi > 0)
+        manual_refresh_raws[c].push_back(raw);
     endfunction
 
     function void debt_bounds(int c, longint t, output int lo, output int hi);
-      int trefi = timing[c].trefi;
-      if (enable_lo[c] == NEVER || trefi <= 0) begin
-        lo = 0;
-        hi = 0;
-        return;
-      end
-      hi = int'((t - enable_lo[c] + 4 + carried[c]) / trefi) - refreshes[c];
-      lo = owed_at_least(c, t - enable_hi[c] - 4) - refreshes[c];
+      int added_lo, added_hi;
+      increments(c, t, added_lo, added_hi);
+      hi = added_hi - refreshes[c];
+      lo = added_lo - refreshes[c] - manual_refresh_raws[c].size();
       if (lo < 0)
         lo = 0;
       if (hi < 0)
@@ -469,16 +666,29 @@ package mcs_tb_scoreboard_pkg;
       return count;
     endfunction
 
+    function int manual_refreshes_before(int c, longint cycle);
+      int count = manual_refresh_raws[c].size();
+      while (count > 0 && manual_refresh_raws[c][count - 1] > cycle)
+        count--;
+      return count;
+    endfunction
+
+    // Debt sure at the start of a cycle, from the REFs before it
+    function int sure_debt_at(int c, longint cycle);
+      int added_lo, added_hi;
+      int debt;
+      increments(c, 2 * cycle, added_lo, added_hi);
+      debt = added_lo - refreshes_before(c, cycle) - manual_refreshes_before(c, cycle);
+      return (debt < 0) ? 0 : debt;
+    endfunction
+
     // Debt that a register read between lo and hi (cycles) may return
     function void debt_range(int c, longint lo, longint hi, output int low, output int high);
-      int trefi = timing[c].trefi;
-      low  = 0;
-      high = 0;
-      if (enable_lo[c] == NEVER || trefi <= 0)
-        return;
-      high = int'((2 * hi - enable_lo[c] + 8 + carried[c]) / trefi) - refreshes_before(c, lo - 4);
-      if (2 * lo - enable_hi[c] - 8 > 0)
-        low = owed_at_least(c, 2 * lo - enable_hi[c] - 8) - refreshes_before(c, hi + 4);
+      int added_lo, added_hi, unused;
+      increments(c, 2 * hi + 4, unused, added_hi);
+      increments(c, 2 * lo - 4, added_lo, unused);
+      high = added_hi - refreshes_before(c, lo - 4);
+      low  = added_lo - refreshes_before(c, hi + 4) - manual_refreshes_before(c, hi + 4);
       if (low < 0)
         low = 0;
       if (high > 15)

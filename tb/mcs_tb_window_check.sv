@@ -194,8 +194,7 @@ module mcs_tb_window_check #(
       sb_window_columns(w, s.columns, s.first_clock, s.last_clock, steady, first);
       stats.delete(w.start);
     end
-    if (w.kind == KIND_MAINTENANCE && !w.endless && sb.enable_hi[CHANNEL] != FOREVER &&
-        sb.enable_hi[CHANNEL] != NEVER && sb.enable_hi[CHANNEL] < 2 * (w.start + sb.base) &&
+    if (w.kind == KIND_MAINTENANCE && !w.endless && sb.refi_changed[CHANNEL] < 2 * (w.start + sb.base) &&
         sb.manual[CHANNEL].size() == 0) begin
       int     margin = timing.tras;
       longint free_at;
@@ -258,6 +257,8 @@ module mcs_tb_window_check #(
         if (match) begin
           void'(sb.manual[CHANNEL].pop_front());
           sb.manual_done_raw[CHANNEL] = sb.raw;
+          if (cmd == CMD_REF)
+            sb.manual_refresh(CHANNEL, 2 * sb.raw + p);
           e.kind = EV_MANUAL;
           pending.push_back(e);
           if (cmd == CMD_PRE) begin
@@ -281,9 +282,9 @@ module mcs_tb_window_check #(
             int lo, hi;
             for (int k = 0; k < 8; k++)
               row_command[k] = NEVER;
-            if (sb.enable_lo[CHANNEL] == NEVER)
-              sb.fail(name, "PRE all on a disabled channel that is no manual command");
             sb.debt_bounds(CHANNEL, 2 * sb.raw + p, lo, hi);
+            if (sb.enable_lo[CHANNEL] == NEVER && hi < 1)
+              sb.fail(name, "PRE all on a disabled channel with no refresh debt that is no manual command");
             e.kind    = EV_REFRESH_PRE;
             e.debt_hi = hi;
           end else begin
@@ -294,8 +295,6 @@ module mcs_tb_window_check #(
         end
         CMD_REF: begin
           int lo, hi;
-          if (sb.enable_lo[CHANNEL] == NEVER)
-            sb.fail(name, "REF on a disabled channel that is no manual command");
           sb.debt_bounds(CHANNEL, 2 * sb.raw + p, lo, hi);
           sb.refreshes[CHANNEL]++;
           sb.refresh_raws[CHANNEL].push_back(sb.raw);
