@@ -4,11 +4,11 @@ mcs_chan,bench_init_cycles,39446
 mcs_chan,bench_latency_cycles,31167
 mcs_chan,bench_notice_cycles,19320
 mcs_chan,bench_order_cycles,17906
-mcs_chan,bench_owner_cycles,35639
+mcs_chan,bench_owner_cycles,36199
 mcs_chan,bench_owner_hit_latency,8
 mcs_chan,bench_owner_short_window_carried,17
-mcs_chan,bench_random_cycles,7372
-mcs_chan,bench_refusals_cycles,35677
+mcs_chan,bench_random_cycles,9070
+mcs_chan,bench_refusals_cycles,39196
 mcs_chan,bench_resets_cycles,58372
 mcs_chan,bench_row_hit_mbps,1100
 mcs_chan,bench_sustained_bound_mbps,923.2
@@ -32,11 +32,11 @@ mcs_chan_eco,bench_init_cycles,39446
 mcs_chan_eco,bench_latency_cycles,31167
 mcs_chan_eco,bench_notice_cycles,19320
 mcs_chan_eco,bench_order_cycles,17906
-mcs_chan_eco,bench_owner_cycles,35639
+mcs_chan_eco,bench_owner_cycles,36199
 mcs_chan_eco,bench_owner_hit_latency,8
 mcs_chan_eco,bench_owner_short_window_carried,17
-mcs_chan_eco,bench_random_cycles,7372
-mcs_chan_eco,bench_refusals_cycles,35677
+mcs_chan_eco,bench_random_cycles,9070
+mcs_chan_eco,bench_refusals_cycles,39196
 mcs_chan_eco,bench_resets_cycles,58372
 mcs_chan_eco,bench_row_hit_mbps,1100
 mcs_chan_eco,bench_sustained_bound_mbps,923.2
@@ -61,11 +61,11 @@ mcs_top,bench_init_cycles,39446
 mcs_top,bench_latency_cycles,31167
 mcs_top,bench_notice_cycles,19320
 mcs_top,bench_order_cycles,17906
-mcs_top,bench_owner_cycles,35639
+mcs_top,bench_owner_cycles,36199
 mcs_top,bench_owner_hit_latency,8
 mcs_top,bench_owner_short_window_carried,17
-mcs_top,bench_random_cycles,7372
-mcs_top,bench_refusals_cycles,35677
+mcs_top,bench_random_cycles,9070
+mcs_top,bench_refusals_cycles,39196
 mcs_top,bench_resets_cycles,58372
 mcs_top,bench_row_hit_mbps,1100
 mcs_top,bench_sustained_bound_mbps,923.2
@@ -90,11 +90,11 @@ mcs_top_eco,bench_init_cycles,39446
 mcs_top_eco,bench_latency_cycles,31167
 mcs_top_eco,bench_notice_cycles,19320
 mcs_top_eco,bench_order_cycles,17906
-mcs_top_eco,bench_owner_cycles,35639
+mcs_top_eco,bench_owner_cycles,36199
 mcs_top_eco,bench_owner_hit_latency,8
 mcs_top_eco,bench_owner_short_window_carried,17
-mcs_top_eco,bench_random_cycles,7372
-mcs_top_eco,bench_refusals_cycles,35677
+mcs_top_eco,bench_random_cycles,9070
+mcs_top_eco,bench_refusals_cycles,39196
 mcs_top_eco,bench_resets_cycles,58372
 mcs_top_eco,bench_row_hit_mbps,1100
 mcs_top_eco,bench_sustained_bound_mbps,923.2
