@@ -38,6 +38,9 @@ layout = $(PNR) $(1)
 # $(call prove_equal,WORK_DIR,FILE_LIST,NETLIST,STAGES,CELL_LIB,RAM_LIB)
 prove_equal = TMPDIR=/tmp tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6)
 
+# $(call prove_mutant,WORK_DIR,NAME,FILE_LIST,CELL_LIB,RAM_LIB)
+prove_mutant = TMPDIR=/tmp tools/prove_mutant.sh $(1) $(2) $(3) $(4) $(5)
+
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
