@@ -350,6 +350,51 @@ check-bench-faults:
 model:
 	$(MAKE) -f model/murphi/murphi.mk
 
+# ---------------------------------------------------------------------------
+# Mutant proofs
+# ---------------------------------------------------------------------------
+# Survivors of the partition's sign-off draw that no port shows, proved equal
+# to the RTL from reset: m16 by the equivalence checker, m0 by invariants
+# where the checker gave no answer. The draw caught m25, so both proofs must
+# fail on it. Each proof may take up to 30 minutes.
+PROOF_EQUIV     := m16
+PROOF_INDUCTION := m0
+PROOF_BAD       := m25
+PROOF_BUILD     := build/proofs
+PROOF_LIBS      := $(CELL_LIB_slow) $(call ram_lib,$(QUEUE_RAM),slow)
+
+.PHONY: prove-mutants prove-mutants-test
+prove-mutants:
+	@mkdir -p $(PROOF_BUILD)
+	@failed=0; \
+	for name in $(PROOF_EQUIV); do \
+	    $(call prove_mutant,$(PROOF_BUILD)/$$name,$$name,$(CHAN_RTL_LIST),$(PROOF_LIBS)) \
+	        > $(PROOF_BUILD)/$$name.log 2>&1 || failed=1; \
+	    grep '^proof:' $(PROOF_BUILD)/$$name.log || { tail -20 $(PROOF_BUILD)/$$name.log; failed=1; }; \
+	done; \
+	for name in $(PROOF_INDUCTION); do \
+	    bash tests/proofs/induction.sh $$name $$name $(CHAN_RTL_LIST) $(PROOF_BUILD)/$$name \
+	        > $(PROOF_BUILD)/$$name.log 2>&1 || failed=1; \
+	    grep '^induction: ' $(PROOF_BUILD)/$$name.log || { tail -20 $(PROOF_BUILD)/$$name.log; failed=1; }; \
+	done; exit $$failed
+
+# The equivalence checker must find a difference, and the induction must
+# fail and find the first cycle from reset where m25 sets its state apart
+prove-mutants-test:
+	@mkdir -p $(PROOF_BUILD)
+	@status=0; $(call prove_mutant,$(PROOF_BUILD)/$(PROOF_BAD),$(PROOF_BAD),$(CHAN_RTL_LIST),$(PROOF_LIBS)) \
+	    > $(PROOF_BUILD)/$(PROOF_BAD).log 2>&1 || status=$$?; \
+	grep '^proof:' $(PROOF_BUILD)/$(PROOF_BAD).log || tail -20 $(PROOF_BUILD)/$(PROOF_BAD).log; \
+	if [ $$status -ne 1 ] || [ ! -s $(PROOF_BUILD)/$(PROOF_BAD)/difference.vcd ]; then \
+	    echo "check: the equivalence proof ended with $$status on $(PROOF_BAD), a difference was expected"; exit 1; fi
+	@status=0; bash tests/proofs/induction.sh $(PROOF_BAD) $(PROOF_INDUCTION) $(CHAN_RTL_LIST) \
+	    $(PROOF_BUILD)/$(PROOF_BAD)_induction > $(PROOF_BUILD)/$(PROOF_BAD)_induction.log 2>&1 || status=$$?; \
+	grep '^induction: \|^first difference\|^  ' $(PROOF_BUILD)/$(PROOF_BAD)_induction.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^induction: search/engine_0/trace.vcd' $(PROOF_BUILD)/$(PROOF_BAD)_induction.log \
+	    || ! grep -q '^first difference' $(PROOF_BUILD)/$(PROOF_BAD)_induction.log; then \
+	    echo "check: the induction did not fail on $(PROOF_BAD) with a trace from reset"; exit 1; fi
+	@echo "check: both mutant proofs fail on $(PROOF_BAD), as they must"
+
 # Spare cells of both levels with their positions. The partition's list is
 # read from the ECO database once it exists.
 SPARES_CHAN ?= $(or $(wildcard build/$(CHAN)_eco/final/$(CHAN).odb),$(CHAN_FINAL)/$(CHAN).odb)
