@@ -1196,12 +1196,16 @@ init            register reset values and reserved bits, ring pass-through,
 refusals        budget and order refusals, requests for a disabled channel,
                 queue, order and address refusals, heavy load on small
                 budgets and few credits, the cycle in which a credit returns
-                and a budget reloads
+                and a budget reloads, refusals of partitions q and q + 4
+                side by side, row hits beside an owner that waits for room
 random, seed 1  random table, criticality, budgets and traffic with bad
                 addresses, register reads, from a random start state with the
-                ring reset released first at its minimum
+                ring reset released first at its minimum, then a channel
+                disabled late in its refresh interval and enabled again, and
+                disabled with refresh debt over a maintenance window
 random, seed 2  as seed 1 with another seed, with the core reset released
-                first at its minimum
+                first at its minimum, and without the maintenance window
+                step, which its table lacks
 ==============  ==============================================================
 
 Besides the checkers of the runs, a refresh checker judges every
