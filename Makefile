@@ -347,9 +347,24 @@ bench:
 check-bench-faults:
 	bash tests/bench_faults.sh
 
-.PHONY: check-proofs
+.PHONY: check-proofs check-mutant-proofs check-mutant-proofs-test
 check-proofs:
 	bash tests/formal/run_proofs.sh
+
+# Draw mutants of the partition proved to change no port (tests/proofs)
+check-mutant-proofs:
+	bash tests/proofs/mutant_proofs.sh
+
+# The same proof must fail on the copy of draw mutant 93, which the owner
+# run sees at the ports
+check-mutant-proofs-test:
+	@mkdir -p build/mutant_proofs_test
+	@if PROOF_LIST=tests/proofs/proofs_bad.txt PROOF_BUILD=build/mutant_proofs_test \
+	    bash tests/proofs/mutant_proofs.sh > build/mutant_proofs_test.log 2>&1; then \
+	    cat build/mutant_proofs_test.log; echo "the mutant proof passed the copy of mutant 93"; exit 1; fi
+	@grep -E 'mutant-proof: FAIL wait_mark_part4 \((FAIL|UNKNOWN),' build/mutant_proofs_test.log || \
+	    { echo "the mutant proof failed for another reason"; cat build/mutant_proofs_test.log; exit 1; }
+	@echo "check: the mutant proof fails on the copy of mutant 93, as it must"
 
 model:
 	$(MAKE) -f model/murphi/murphi.mk
