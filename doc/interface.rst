@@ -774,3 +774,10 @@ All partition inputs except ``rst_n`` and ``scan_*`` are captured in
 input registers, and all outputs come from registers. The slot broadcast
 is registered at the top and again at the partition input, so all four
 partitions see a window change in the same cycle.
+
+The slot fields of a cycle name the window of the cycle after: the next
+window's fields where ``slot_left`` is 1, the current ones otherwise. Where
+they name a partition window and the cycle after is in a partition window,
+its ``slot_owner`` is the owner they named. The partitions take their
+entries' owner flags from these fields a cycle ahead, so the flags agree with
+the owner that the loader reads.
