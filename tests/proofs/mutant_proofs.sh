@@ -95,6 +95,10 @@ SBY
   verdict=$(grep -o 'DONE ([A-Z]*' "$work/sby.log" | tail -n 1 | sed 's/DONE (//')
   if [ "$verdict" = PASS ] && grep -q 'successful proof by k-induction' "$work/sby.log"; then
     echo "pass, k-induction at depth $depth, $((SECONDS - start)) s" > "$work/result"
+  elif grep -q 'summary: *failed assertion' "$work/sby.log"; then
+    # The solver can stop while it writes the trace of a failed step, and
+    # sby then ends in ERROR although the assertion failed
+    echo "FAIL, $(grep -c 'summary: *failed assertion' "$work/sby.log") assertions failed, see $work/sby.log" > "$work/result"
   else
     echo "${verdict:-ERROR}, see $work/sby.log" > "$work/result"
   fi
