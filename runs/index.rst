@@ -85,6 +85,15 @@ release top, in antenna.rst.
 Run E11 made the trial again with the clock tree's non-default rule on the
 changed clock nets, and run S32 signed it off, with its flat timing and
 clock-path slew as run F11 (metal_trial.rst, section 6).
+Runs V17 to V22 answer every mutant that survived the draws of release
+1.1, with bench cases, faulty copies and proofs, and run V20 is one whole
+``make check-bench-faults`` (verification.rst, section 2.1). Runs S33 to
+S40, the function records and release runs of release 1.1.1, are in
+signoff.rst, section 8. Runs R1 and R2 rebuilt both levels, the ECO and the
+hand-off views from clean checkouts of commits 1b59310 and e4385c1, in 11.5
+and 12.6 minutes, and ``make compare-builds`` found each of the 60 files of
+both equal to the build of release 1.1 but for the dates in the GDS and SPEF
+files (signoff.rst, section 8).
 
 2 Continuous integration
 ========================
