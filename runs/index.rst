@@ -102,7 +102,7 @@ files (signoff.rst, section 8).
 draw, coverage and bench as three sign-off runs with their own output
 folders, the partition's bench before and after the ECO, and the layout
 steps. Release 1.0 ran them one after another in 44 minutes on a loaded
-machine. Runs CI1 to CI4 ran it on clean checkouts with an empty HOME, as
+machine. Runs CI1 to CI5 ran it on clean checkouts with an empty HOME, as
 the following table gives. Run CI4 has the two steps of the document check
 more than the others.
 
@@ -117,6 +117,9 @@ CI3    165e1e0  13 of 13  none                                        890 s (14.
                 passed
 CI4    7fd31d3  15 of 15  two top sign-off runs in their DRC and      2,039 s, at the lowest
                 passed    the release runs of release 1.1             priority
+CI5    bb4437b  15 of 15  the top's release run in its DRC, two       3,922 s, at the lowest
+                passed    function records, the bench-fault run and   priority
+                          proofs
 =====  =======  ========  ==========================================  =========================
 
 Between the two runs the partition's bench steps before and after the ECO
@@ -131,3 +134,8 @@ on commits 33b74b2 and 7fd31d3, were stopped, the second after its document
 and partition steps had passed, because with the sign-off runs beside them
 the machine's load reached 40. Later commits change documents and run records
 only.
+
+Run CI5 ran on the commit of release 1.1.1's proofs, at the lowest priority
+beside the runs of that release, and its longest step was the top's mutant
+draw. The later commits change a proof script's verdict reading, which CI
+does not run, and documents and run records only.
