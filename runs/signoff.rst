@@ -419,3 +419,96 @@ passed, held its figures to those of run S30. It ends as follows.
 
 The figures of runs S27, S30 and S31 equal those that runs S25 and S26
 recorded, and runs/signoff.csv holds the record of runs S23 to S26.
+
+8 Release 1.1.1
+===============
+
+Release 1.1.1 keeps the layouts of release 1.1 and changes the testbench,
+so the function checks of every level ran again on the new bench, and the
+release runs of both levels after the ECO ran on commit e4385c1. The bench
+checks were recorded first, because a release run holds the bench's cycle
+counts to runs/signoff.csv: runs S33 to S36 are ``signoff run
+signoff/LEVEL.toml --only bench --record`` for ``mcs_chan``, ``mcs_top``,
+``mcs_chan_eco`` and ``mcs_top_eco``, each 15 or 16 of 15 or 16 bench items
+passed, and each recorded 16 figures. The owner, refusals and random runs
+changed their cycle counts (36,199, 39,196 and 9,070 against 35,639, 35,677
+and 7,372), and every other figure stayed.
+
+Runs S37 and S38 are ``--only function --record`` for ``mcs_chan`` and
+``mcs_top``, with the bench on the RTL and the netlists, coverage and the
+mutant draw. Each passed its five checks (design, bench, gate
+simulation, coverage and mutants), on three cores beside the release runs,
+in 9,247 s and 9,605 s. The partition's draw caught 28 of 30 over all
+modules (93.3%) and 16 of 20 in control logic (80.0%), against 28 and 15 in
+run S23, and the top's 30 of 30 (100%) and 18 of 20 (90.0%), against 29 and
+16 in run S24. Coverage stayed at 99.75% and 99.37% of lines and branches in
+the partition and 98.45% and 98.20% at the top. Neither record run changed a
+figure of runs/signoff.csv beyond those of runs S33 and S34. The levels
+after the ECO had no function run of their own with ``--record``. Their
+bench figures were recorded by runs S35 and S36, and their coverage and
+mutant figures, which runs/signoff.csv does not hold, come from the release
+runs S39 and S40, which cannot record.
+
+Run S39 is the release run of the ECO partition (``signoff run
+signoff/mcs_chan_eco.toml --release``, on four cores, with its own output
+folder), started beside run S40. It took 5,854 s and ends as follows.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  bench        15 of 15 items passed, 5323 s
+   PASS  coverage     3 of 3 items passed, 5351 s
+   PASS  gatesim      24 of 24 items passed, 5524 s
+   PASS  mutants      2 of 2 items passed, 5854 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mcs_chan_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its draw caught 28 of 30 mutants over all modules (93.3%, one more proved
+equivalent) and 16 of 20 in control logic (80.0%), against 28 and 15 in run
+S25. Mutant 93 is now caught, and the survivors are mutants 0, 17 (the
+``entry_closed[11]`` mutant that run S23 numbers 16), 91, 94, 102 and 103,
+each proved in runs V17, V21 and V22 to change no output from reset. Line
+and branch coverage stayed at 99.75% and 99.37%, and setup, hold, power and
+every other figure equal those of run S25.
+
+Run S40 is the release run of the top with the ECO partition (``signoff run
+signoff/mcs_top_eco.toml --release``, on four cores), started on the same
+commit beside run S39. Its levels check and its DRC and LVS read the
+partition's report in build/signoff/mcs_chan_eco, which held run S27 of
+release 1.1, the whole record run of the same ECO partition GDS and RTL,
+because run S39 wrote to a folder of its own so that the report could not
+be emptied under the top's decks as in run S29. It took 10,692 s, most of
+it in the DRC with the kit's extra rules, and ends as follows.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  lvs          11 of 11 items passed, 3498 s
+   PASS  coverage     3 of 3 items passed, 4619 s
+   PASS  bench        16 of 16 items passed, 4792 s
+   PASS  gatesim      24 of 24 items passed, 6245 s
+   PASS  mutants      2 of 2 items passed, 7134 s
+   PASS  drc          3 of 3 items passed, 10692 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mcs_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its draw caught 30 of 30 mutants over all modules (100%, two more proved
+equivalent) and 18 of 20 in control logic (90.0%), against 29 and 16 in run
+S26, and the survivors are the top's mutants 94 and 109, proved in runs V18
+and V17 to change no port. Coverage stayed at 98.45% and 98.20%, and setup
+(+0.700 ns), hold (+0.064 ns), power (75.91 mW) and every other figure equal
+those of run S26.
+
+Runs R1 and R2 rebuilt the layouts of both levels, the ECO, the top with
+the ECO partition and the hand-off views from clean checkouts of commits
+1b59310 and e4385c1, each in a clone beside the project with an empty build
+folder (``make layout-mcs_chan``, ``layout-mcs_top``, ``eco-layout``,
+``eco-top`` and ``handoff``, 11.5 and 12.6 minutes). ``make compare-builds``
+held each build to the clean-checkout build of release 1.1 (commit 33b74b2,
+runs S23 to S26): all 60 files, the final DEFs, netlists, databases, SPEF
+and GDS of the partition, the ECO partition and the top, the top's GDS with
+the ECO partition and every hand-off view, were equal byte for byte but for
+the dates that the tools write into a GDS library and a SPEF header. The
+comparison fails on a GDS with one shape moved by one database unit (``make
+compare-builds-test``).
