@@ -28,3 +28,9 @@ uncertainty_ns = [0.05, 0.22]
 [[goal]]
 figure = "die_area_um2"
 max = 1171000
+
+# Workload power after release 1.1.1: typical corner, functional mode, the
+# bench's workload run at 137.5 MHz, about 30% below 17.18 mW
+[[goal]]
+figure = "power_mw"
+max = 12.0

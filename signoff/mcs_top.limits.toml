@@ -87,3 +87,9 @@ max = 10
 [[goal]]
 figure = "die_area_um2"
 max = 8586000
+
+# Workload power after release 1.1.1, with the four partitions' own figures:
+# about 30% below 75.91 mW
+[[goal]]
+figure = "power_mw"
+max = 54.0
