@@ -211,6 +211,7 @@ module mcs_chan
   mcs_chan_queue_write u_queue_write (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .request_valid (rq_valid_q),
     .request_entry (rq_entry_q),
     .inject_single (inject_single),
@@ -537,6 +538,7 @@ module mcs_chan
   mcs_chan_bank_timer u_bank_timer (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .t_rcd                  (t_rcd),
     .t_rp                   (t_rp),
     .t_ras                  (t_ras),
@@ -582,6 +584,7 @@ module mcs_chan
   mcs_chan_slot_fit u_slot_fit (
     .clk                       (clk),
     .rst_n                     (rst_n),
+    .scan_en                   (scan_en),
     .t_rcd                     (t_rcd),
     .t_rp                      (t_rp),
     .t_ras                     (t_ras),

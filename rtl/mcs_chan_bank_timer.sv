@@ -6,6 +6,7 @@
 module mcs_chan_bank_timer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Timing registers, DRAM clocks
   input  logic [7:0]       t_rcd,
@@ -98,16 +99,67 @@ module mcs_chan_bank_timer (
   // ACT after a precharge waits for tRP, or for tRC when tRC exceeds tRAS + tRP
   assign precharge_to_act = (W'(t_rc) > W'(t_ras) + W'(t_rp)) ? W'(t_rc) - W'(t_ras) : W'(t_rp);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [D_COUNT-1:0][W-1:0] distance_p0_next;
+  logic [D_COUNT-1:0][W-1:0] distance_p1_next;
+
+  always_comb begin
+    for (int index = 0; index < D_COUNT; index++) begin
+      distance_p0_next[index] = (distance[index] > W'(2)) ? distance[index] - W'(2) : '0;
+      distance_p1_next[index] = (distance[index] > W'(1)) ? distance[index] - W'(1) : '0;
+    end
+  end
+
+  // Configuration copies. Each gate opens wherever a copy differs from what
+  // its timing registers give, so a copy left wrong by scan or by any write
+  // is reloaded in the next cycle, as an ungated copy would be.
+  logic resetting;
+  logic distance_p0_clk;
+  logic distance_p1_clk;
+  logic precharge_to_act_clk;
+
+  assign resetting = ~rst_n;
+
+  mcs_clock_gate u_distance_p0_gate (
+    .clk       (clk),
+    .enable    ((distance_p0_next != distance_p0) | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (distance_p0_clk)
+  );
+
+  mcs_clock_gate u_distance_p1_gate (
+    .clk       (clk),
+    .enable    ((distance_p1_next != distance_p1) | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (distance_p1_clk)
+  );
+
+  mcs_clock_gate u_precharge_to_act_gate (
+    .clk       (clk),
+    .enable    ((precharge_to_act != precharge_to_act_q) | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (precharge_to_act_clk)
+  );
+
+  always_ff @(posedge distance_p0_clk or negedge rst_n) begin
     if (!rst_n) begin
-      distance_p0        <= '0;
-      distance_p1        <= '0;
+      distance_p0 <= '0;
+    end else begin
+      distance_p0 <= distance_p0_next;
+    end
+  end
+
+  always_ff @(posedge distance_p1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance_p1 <= '0;
+    end else begin
+      distance_p1 <= distance_p1_next;
+    end
+  end
+
+  always_ff @(posedge precharge_to_act_clk or negedge rst_n) begin
+    if (!rst_n) begin
       precharge_to_act_q <= '0;
     end else begin
-      for (int index = 0; index < D_COUNT; index++) begin
-        distance_p0[index] <= (distance[index] > W'(2)) ? distance[index] - W'(2) : '0;
-        distance_p1[index] <= (distance[index] > W'(1)) ? distance[index] - W'(1) : '0;
-      end
       precharge_to_act_q <= precharge_to_act;
     end
   end
@@ -134,6 +186,7 @@ module mcs_chan_bank_timer (
     mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(3)) u_act (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .start       ({cmd_pre_all, bank_pre_one[bank], bank_act[bank]}),
       .phase       (cmd_phase),
       .distance_p0 ({distance_p0[D_RPA], distance_p0[D_RP], distance_p0[D_RC]}),
@@ -147,6 +200,7 @@ module mcs_chan_bank_timer (
     mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(3)) u_pre (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .start       ({bank_write[bank], bank_read[bank], bank_act[bank]}),
       .phase       (cmd_phase),
       .distance_p0 ({distance_p0[D_WTP], distance_p0[D_RTP], distance_p0[D_RAS]}),
@@ -160,6 +214,7 @@ module mcs_chan_bank_timer (
     mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(1)) u_col (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .start       (bank_act[bank]),
       .phase       (cmd_phase),
       .distance_p0 (distance_p0[D_RCD]),
@@ -182,6 +237,7 @@ module mcs_chan_bank_timer (
   mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(1)) u_rrd (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (cmd_act),
     .phase       (cmd_phase),
     .distance_p0 (distance_p0[D_RRD]),
@@ -194,6 +250,7 @@ module mcs_chan_bank_timer (
   mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(2)) u_read (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       ({cmd_write, cmd_read}),
     .phase       (cmd_phase),
     .distance_p0 ({distance_p0[D_WTR], distance_p0[D_CCD]}),
@@ -206,6 +263,7 @@ module mcs_chan_bank_timer (
   mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(2)) u_write (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       ({cmd_read, cmd_write}),
     .phase       (cmd_phase),
     .distance_p0 ({distance_p0[D_RTW], distance_p0[D_CCD]}),
@@ -218,6 +276,7 @@ module mcs_chan_bank_timer (
   mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(2)) u_any (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       ({cmd_mode, cmd_refresh}),
     .phase       (cmd_phase),
     .distance_p0 ({distance_p0[D_MRD], distance_p0[D_RFC]}),
@@ -249,7 +308,17 @@ module mcs_chan_bank_timer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The window holds still once every count is out and both flags are set
+  logic faw_clk;
+
+  mcs_clock_gate u_faw_gate (
+    .clk       (clk),
+    .enable    (cmd_act | (|faw_count) | ~faw_ready_p0 | ~faw_ready_p1 | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (faw_clk)
+  );
+
+  always_ff @(posedge faw_clk or negedge rst_n) begin
     if (!rst_n) begin
       faw_count    <= '0;
       faw_ready_p0 <= 1'b1;

@@ -379,27 +379,52 @@ module mcs_chan_queue_read
     end
   end
 
+  logic evict_clk;
+  logic writeback_clk;
+
+  mcs_clock_gate u_evict_gate (
+    .clk       (clk),
+    .enable    (do_evict | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (evict_clk)
+  );
+
+  mcs_clock_gate u_writeback_gate (
+    .clk       (clk),
+    .enable    (do_replace | evict_request_q | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (writeback_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      evict_request_q   <= 1'b0;
-      evict_slot_q      <= '0;
-      evict_bank_q      <= '0;
-      writeback_q       <= 1'b0;
-      writeback_last_q  <= 1'b0;
+      evict_request_q  <= 1'b0;
+      writeback_q      <= 1'b0;
+      writeback_last_q <= 1'b0;
+    end else begin
+      evict_request_q  <= do_evict;
+      writeback_q      <= do_replace | (evict_request_q & ~evict_abort);
+      writeback_last_q <= writeback_q;
+    end
+  end
+
+  always_ff @(posedge evict_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evict_slot_q <= '0;
+      evict_bank_q <= '0;
+    end else begin
+      evict_slot_q <= victim;
+      evict_bank_q <= bank;
+    end
+  end
+
+  always_ff @(posedge writeback_clk or negedge rst_n) begin
+    if (!rst_n) begin
       writeback_entry_q <= '0;
       writeback_part_q  <= '0;
     end else begin
-      evict_request_q <= do_evict;
-      if (do_evict) begin
-        evict_slot_q <= victim;
-        evict_bank_q <= bank;
-      end
-      writeback_q      <= do_replace | (evict_request_q & ~evict_abort);
-      writeback_last_q <= writeback_q;
-      if (do_replace | evict_request_q) begin
-        writeback_entry_q <= victim_entry;
-        writeback_part_q  <= victim_entry[43:41];
-      end
+      writeback_entry_q <= victim_entry;
+      writeback_part_q  <= victim_entry[43:41];
     end
   end
 
@@ -473,18 +498,46 @@ module mcs_chan_queue_read
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [7:0] wake;
+  logic [7:0] sleep;
+  logic       wait_bank_clk;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      wake[index]  = window_change | bank_freed[wait_bank_q[index]] | (writeback_q & (writeback_part_q == 3'(index)));
+      sleep[index] = ~wake[index] & do_wait & ~freed_in_bank & (part == 3'(index));
+    end
+  end
+
+  mcs_clock_gate u_wait_bank_gate (
+    .clk       (clk),
+    .enable    (do_wait | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (wait_bank_clk)
+  );
+
+  always_ff @(posedge wait_bank_clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_q      <= '0;
       wait_bank_q <= '0;
-      reserve_q   <= '0;
     end else begin
       for (int index = 0; index < 8; index++) begin
-        if (window_change | bank_freed[wait_bank_q[index]] | (writeback_q & (writeback_part_q == 3'(index)))) begin
-          wait_q[index] <= 1'b0;
-        end else if (do_wait & ~freed_in_bank & (part == 3'(index))) begin
-          wait_q[index]      <= 1'b1;
+        if (sleep[index]) begin
           wait_bank_q[index] <= bank;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_q    <= '0;
+      reserve_q <= '0;
+    end else begin
+      for (int index = 0; index < 8; index++) begin
+        if (wake[index]) begin
+          wait_q[index] <= 1'b0;
+        end else if (sleep[index]) begin
+          wait_q[index] <= 1'b1;
         end
       end
       for (int index = 0; index < 8; index++) begin
@@ -501,7 +554,16 @@ module mcs_chan_queue_read
   // Dropped entry
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic drop_clk;
+
+  mcs_clock_gate u_drop_gate (
+    .clk       (clk),
+    .enable    (do_drop | drop_taken | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_valid <= 1'b0;
       drop_part  <= '0;

@@ -8,6 +8,7 @@ module mcs_chan_queue_write
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Partition input register
   input  logic                  request_valid,
@@ -60,7 +61,19 @@ module mcs_chan_queue_write
   assign inject_done  = request_valid & (inject_single | inject_double);
 
   // Tail pointers
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic resetting;
+  logic tail_clk;
+
+  assign resetting = ~rst_n;
+
+  mcs_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (request_valid | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail <= '0;
     end else if (request_valid) begin

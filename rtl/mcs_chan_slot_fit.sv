@@ -8,6 +8,7 @@ module mcs_chan_slot_fit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Timing registers, DRAM clocks
   input  logic [7:0]  t_rcd,
@@ -80,25 +81,104 @@ module mcs_chan_slot_fit
   logic [W-1:0]      limit_precharge_q;
   logic [W-1:0]      limit_refresh_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic [5:0][W-1:0] limit_none_next;
+  logic [5:0][W-1:0] limit_hit_next;
+  logic [5:0][W-1:0] limit_row_next;
+  logic [W-1:0]      charge_row_next;
+  logic [W-1:0]      charge_first_next;
+  logic [W-1:0]      limit_precharge_next;
+  logic [W-1:0]      limit_refresh_next;
+
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      limit_none_next[index] = threshold[index];
+      limit_hit_next[index]  = threshold[index] + W'(4);
+      limit_row_next[index]  = threshold[index] + W'(8) + turnaround;
+    end
+  end
+
+  assign charge_row_next      = W'(8) + turnaround;
+  assign charge_first_next    = W'(4) + turnaround;
+  assign limit_precharge_next = W'(t_rp) + W'(1) + W'(t_rfc) + W'(1);
+  assign limit_refresh_next   = W'(t_rfc) + W'(1);
+
+  // Each gate opens wherever its copies differ from what the timing
+  // registers give, so a copy left wrong by scan or by any write is reloaded
+  // in the next cycle, as an ungated copy would be.
+  logic resetting;
+  logic limit_none_clk;
+  logic limit_hit_clk;
+  logic limit_row_clk;
+  logic charge_clk;
+  logic charge_changed;
+
+  assign resetting      = ~rst_n;
+  assign charge_changed = (charge_row_next != charge_row_q) | (charge_first_next != charge_first_q) |
+                          (limit_precharge_next != limit_precharge_q) | (limit_refresh_next != limit_refresh_q);
+
+  mcs_clock_gate u_limit_none_gate (
+    .clk       (clk),
+    .enable    ((limit_none_next != limit_none_q) | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (limit_none_clk)
+  );
+
+  mcs_clock_gate u_limit_hit_gate (
+    .clk       (clk),
+    .enable    ((limit_hit_next != limit_hit_q) | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (limit_hit_clk)
+  );
+
+  mcs_clock_gate u_limit_row_gate (
+    .clk       (clk),
+    .enable    ((limit_row_next != limit_row_q) | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (limit_row_clk)
+  );
+
+  mcs_clock_gate u_charge_gate (
+    .clk       (clk),
+    .enable    (charge_changed | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (charge_clk)
+  );
+
+  always_ff @(posedge limit_none_clk or negedge rst_n) begin
     if (!rst_n) begin
-      limit_none_q      <= '0;
-      limit_hit_q       <= '0;
-      limit_row_q       <= '0;
+      limit_none_q <= '0;
+    end else begin
+      limit_none_q <= limit_none_next;
+    end
+  end
+
+  always_ff @(posedge limit_hit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_hit_q <= '0;
+    end else begin
+      limit_hit_q <= limit_hit_next;
+    end
+  end
+
+  always_ff @(posedge limit_row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_row_q <= '0;
+    end else begin
+      limit_row_q <= limit_row_next;
+    end
+  end
+
+  always_ff @(posedge charge_clk or negedge rst_n) begin
+    if (!rst_n) begin
       charge_row_q      <= '0;
       charge_first_q    <= '0;
       limit_precharge_q <= '0;
       limit_refresh_q   <= '0;
     end else begin
-      for (int index = 0; index < 6; index++) begin
-        limit_none_q[index] <= threshold[index];
-        limit_hit_q[index]  <= threshold[index] + W'(4);
-        limit_row_q[index]  <= threshold[index] + W'(8) + turnaround;
-      end
-      charge_row_q      <= W'(8) + turnaround;
-      charge_first_q    <= W'(4) + turnaround;
-      limit_precharge_q <= W'(t_rp) + W'(1) + W'(t_rfc) + W'(1);
-      limit_refresh_q   <= W'(t_rfc) + W'(1);
+      charge_row_q      <= charge_row_next;
+      charge_first_q    <= charge_first_next;
+      limit_precharge_q <= limit_precharge_next;
+      limit_refresh_q   <= limit_refresh_next;
     end
   end
 
