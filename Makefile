@@ -523,3 +523,82 @@ power-analysis-test:
 	@grep -q 'cannot be parsed' $(POWER_TESTS)/cut.log && grep -q 'instances add up to' $(POWER_TESTS)/lines_lost.log || \
 	    { echo "the power analysis failed for another reason"; exit 1; }
 	@echo "check: the power analysis fails on both damaged copies of instances.tsv, as it must"
+
+# ---------------------------------------------------------------------------
+# Trial synthesis with clock-gate inference
+# ---------------------------------------------------------------------------
+# Each level is synthesized in every variant of tools/power_trial.mk into
+# build/power_trial, apart from the flow's own netlists.
+include tools/power_trial.mk
+
+TRIAL_BUILD := build/power_trial
+
+$(TRIAL_BUILD)/$(CHAN)/%/$(CHAN).v: $(CHAN_RTL_LIST) $(CHAN_RTL) $(CHAN_SDC) $(SYNTH_SCRIPT) $(TRIAL_SCRIPT) tools/power_trial.mk
+	@echo "trial synthesis of $(CHAN), variant $*"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call run_logged,$(@D)/synth.log,$(call synthesize_trial,$*,$(CHAN),$(CHAN_RTL_LIST),$(CHAN_SDC),$(@D),\
+	    $(CHAN_LIBS_slow) $(call ram_lib,$(TABLE_RAM),slow),$(CHAN_LEFS),rst_n))
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt
+
+$(TRIAL_BUILD)/$(TOP)/%/$(TOP).v: $(TOP_RTL_LIST) $(TOP_RTL) $(TOP_SDC) $(TOP_CHAN_LEF) $(TOP_CHAN_LIB) $(SYNTH_SCRIPT) \
+                                  $(TRIAL_SCRIPT) tools/power_trial.mk
+	@echo "trial synthesis of $(TOP), variant $*"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call run_logged,$(@D)/synth.log,$(call synthesize_trial,$*,$(TOP),$(TOP_RTL_LIST),$(TOP_SDC),$(@D),\
+	    $(TOP_LIBS),$(TOP_LEFS),$(TOP_RESETS)))
+	@grep -E '^(cells|registers|area|worst slack)' $(@D)/results.rpt
+
+TRIAL_NETLISTS := $(foreach level,$(CHAN) $(TOP),$(foreach variant,$(TRIAL_VARIANTS),\
+                      $(TRIAL_BUILD)/$(level)/$(variant)/$(level).v))
+
+TRIAL_SLACK_LIBS_$(CHAN) := $(CHAN_LIBS_slow)
+TRIAL_SLACK_LIBS_$(TOP)  := $(CELL_LIB_slow) $(call ram_lib,$(TABLE_RAM),slow) $(TOP_CHAN_LIB)
+TRIAL_SDC_$(CHAN)        := $(CHAN_SDC)
+TRIAL_SDC_$(TOP)         := $(TOP_SDC)
+
+# Gated bits by register and variant, and the slack of every gate's enable
+# in the variant with the flow's register policy
+.PHONY: power-trial
+power-trial: $(TRIAL_NETLISTS)
+	@$(PYTHON_EXE) tools/power_trial_summary.py $(TRIAL_BUILD) $(TRIAL_BUILD)/summary.txt $(CHAN) $(TOP) \
+	    --variants "$(TRIAL_VARIANTS)"
+	@$(foreach level,$(CHAN) $(TOP),\
+	    SLACK_LIBS="$(TRIAL_SLACK_LIBS_$(level))" SLACK_NETLIST=$(TRIAL_BUILD)/$(level)/keep/$(level).v \
+	    SLACK_RECORD=$(TRIAL_BUILD)/$(level)/keep/registers.tsv SLACK_TOP=$(level) SLACK_SDC=$(TRIAL_SDC_$(level)) \
+	    SLACK_OUT=$(TRIAL_BUILD)/$(level)/keep/enable_slack.tsv sta -no_init -exit tools/enable_slack.tcl \
+	    > $(TRIAL_BUILD)/$(level)/keep/enable_slack.log 2>&1 && grep 'enable slack:' $(TRIAL_BUILD)/$(level)/keep/enable_slack.log &&) true
+	@! grep -h 'enable slack: FAIL' $(TRIAL_BUILD)/*/keep/enable_slack.log
+
+# Fan-in of every load enable in the flat RTL, named as in the base netlists
+TRIAL_FANIN     := $(TRIAL_BUILD)/fanin
+TRIAL_RTL_LIBS  := $(CELL_LIB_typ) $(call ram_lib,$(QUEUE_RAM),typ) $(call ram_lib,$(TABLE_RAM),typ)
+
+.PHONY: power-fanin
+power-fanin: $(TRIAL_BUILD)/$(CHAN)/base/$(CHAN).v $(TRIAL_BUILD)/$(TOP)/base/$(TOP).v
+	@$(foreach level,$(CHAN) $(TOP),\
+	    $(PYTHON_EXE) scripts/enable_fanin.py $(level) $(TRIAL_FANIN) rtl/$(level).f $(foreach lib,$(TRIAL_RTL_LIBS),--lib $(lib)) \
+	        --netlist $(TRIAL_BUILD)/$(level)/base/$(level).v &&) true
+
+# Both scripts must fail on a damaged input: a design without flip-flops and
+# a register record cut within a line
+TRIAL_TESTS := $(TRIAL_BUILD)/tests
+
+.PHONY: power-trial-test
+power-trial-test:
+	@test -s $(TRIAL_FANIN)/$(CHAN)_design.json || { echo "run make power-fanin first"; exit 1; }
+	@rm -rf $(TRIAL_TESTS) && mkdir -p $(TRIAL_TESTS)/trial/$(CHAN)/base
+	@$(PYTHON_EXE) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    cells = design["modules"]["$(CHAN)"]["cells"]; \
+	    [cells.pop(name) for name in [name for name, cell in cells.items() if cell["type"].startswith("$$_DFF")]]; \
+	    json.dump(design, open(sys.argv[2], "w"))' $(TRIAL_FANIN)/$(CHAN)_design.json $(TRIAL_TESTS)/no_flops.json
+	@if $(PYTHON_EXE) scripts/enable_fanin.py $(CHAN) $(TRIAL_TESTS) rtl/$(CHAN).f --design $(TRIAL_TESTS)/no_flops.json \
+	    > $(TRIAL_TESTS)/no_flops.log 2>&1; then echo "the fan-in trace passed a design without flip-flops"; exit 1; fi
+	@grep -q 'enable fanin: FAIL .* holds no flip-flop' $(TRIAL_TESTS)/no_flops.log || \
+	    { echo "the fan-in trace failed for another reason"; cat $(TRIAL_TESTS)/no_flops.log; exit 1; }
+	@cp $(TRIAL_BUILD)/$(CHAN)/base/results.rpt $(TRIAL_BUILD)/$(CHAN)/base/synth.log $(TRIAL_TESTS)/trial/$(CHAN)/base/
+	@head -c 5000 $(TRIAL_BUILD)/$(CHAN)/base/registers.tsv > $(TRIAL_TESTS)/trial/$(CHAN)/base/registers.tsv
+	@if $(PYTHON_EXE) tools/power_trial_summary.py $(TRIAL_TESTS)/trial $(TRIAL_TESTS)/summary.txt $(CHAN) --variants base \
+	    > $(TRIAL_TESTS)/cut.log 2>&1; then echo "the trial summary passed a cut register record"; exit 1; fi
+	@grep -q 'power trial: FAIL .*line cannot be parsed' $(TRIAL_TESTS)/cut.log || \
+	    { echo "the trial summary failed for another reason"; cat $(TRIAL_TESTS)/cut.log; exit 1; }
+	@echo "check: the fan-in trace and the trial summary fail on their damaged inputs, as they must"
