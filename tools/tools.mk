@@ -41,6 +41,9 @@ prove_equal = TMPDIR=/tmp tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6)
 # $(call prove_mutant,WORK_DIR,NAME,FILE_LIST,CELL_LIB,RAM_LIB)
 prove_mutant = TMPDIR=/tmp tools/prove_mutant.sh $(1) $(2) $(3) $(4) $(5)
 
+# $(call prove_release,WORK_DIR,NAME,TOP,GOLDEN_LIST,CANDIDATE_LIST,BOX,LIBS)
+prove_release = TMPDIR=/tmp nice -n 10 tools/prove_release_equal.sh $(1) $(2) $(3) $(4) $(5) $(6) $(7)
+
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
