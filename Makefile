@@ -414,6 +414,49 @@ prove-mutants-test:
 	    echo "check: the induction did not fail on $(PROOF_BAD) with a trace from reset"; exit 1; fi
 	@echo "check: both mutant proofs fail on $(PROOF_BAD), as they must"
 
+# ---------------------------------------------------------------------------
+# Equality with release 1.1.1
+# ---------------------------------------------------------------------------
+# Each level's RTL in the checkout is proved equal to that of release 1.1.1,
+# taken from git at run time, at every port and every register of the
+# release from reset, with scan_en low. The ECO levels are each side's RTL
+# with the patches of its own eco/. The top is proved flat, and
+# EQUAL_TOP_BOX=mcs_chan reads the partition as a black box in both tops.
+EQUAL_RELEASE := e4385c1
+EQUAL_BUILD   := build/equal
+EQUAL_SOURCES := $(EQUAL_BUILD)/sources
+EQUAL_TOP_BOX ?= -
+EQUAL_LIBS    := $(CELL_LIB_slow) $(call ram_lib,$(QUEUE_RAM),slow) $(call ram_lib,$(TABLE_RAM),slow)
+
+# name:top:side of the file lists:box
+EQUAL_PROOFS  := $(CHAN):$(CHAN)::- $(TOP):$(TOP)::$(EQUAL_TOP_BOX) \
+                 $(CHAN)_eco:$(CHAN):_eco:- $(TOP)_eco:$(TOP):_eco:$(EQUAL_TOP_BOX)
+
+# The faulty copy's gate enable misses one source, and the partition's proof
+# must find a difference from reset
+EQUAL_FAULT   ?= tests/cases/equal_gate_enable_short.patch
+EQUAL_CASE    := $(EQUAL_BUILD)/fault
+
+.PHONY: prove-equal prove-equal-test
+prove-equal:
+	@nice -n 10 tests/equal/sources.sh $(EQUAL_RELEASE) $(EQUAL_SOURCES)
+	@failed=0; \
+	for proof in $(EQUAL_PROOFS); do \
+	    IFS=: read -r name top side box <<< "$$proof"; \
+	    $(call prove_release,$(EQUAL_BUILD)/$$name,$$name,$$top,$(EQUAL_SOURCES)/release$$side/$$top.f,\
+	        $(EQUAL_SOURCES)/present$$side/$$top.f,$$box,$(EQUAL_LIBS)) > $(EQUAL_BUILD)/$$name.log 2>&1 || failed=1; \
+	    grep '^prove-equal:' $(EQUAL_BUILD)/$$name.log || { tail -20 $(EQUAL_BUILD)/$$name.log; failed=1; }; \
+	done; exit $$failed
+
+prove-equal-test:
+	@nice -n 10 tests/equal/sources.sh $(EQUAL_RELEASE) $(EQUAL_CASE)/sources $(EQUAL_FAULT)
+	@status=0; $(call prove_release,$(EQUAL_CASE)/$(CHAN),$(CHAN)_fault,$(CHAN),$(EQUAL_CASE)/sources/release/$(CHAN).f,\
+	    $(EQUAL_CASE)/sources/present/$(CHAN).f,-,$(EQUAL_LIBS)) > $(EQUAL_CASE)/$(CHAN).log 2>&1 || status=$$?; \
+	grep '^prove-equal:' $(EQUAL_CASE)/$(CHAN).log || tail -20 $(EQUAL_CASE)/$(CHAN).log; \
+	if [ $$status -ne 1 ] || [ ! -s $(EQUAL_CASE)/$(CHAN)/difference.vcd ]; then \
+	    echo "check: the equality proof ended with $$status on $(EQUAL_FAULT), a difference was expected"; exit 1; fi
+	@echo "check: the equality proof fails on the copy with $(EQUAL_FAULT), as it must"
+
 # Spare cells of both levels with their positions. The partition's list is
 # read from the ECO database once it exists.
 SPARES_CHAN ?= $(or $(wildcard build/$(CHAN)_eco/final/$(CHAN).odb),$(CHAN_FINAL)/$(CHAN).odb)
