@@ -133,7 +133,7 @@ CHAN_CORNER_INPUTS := $(CHAN_SHIFT_SDC) $(CHAN_LIBS_fast)
 CHAN_FINAL      := $(CHAN_BUILD)/final
 
 $(eval $(call chan_stage,4_1_cts,$(CHAN_FLOW)/clock_tree.tcl,$(CHAN_BUILD)/3_3_detail.odb,$(CHAN_BUILD)/4_1_cts.odb,\
-    flow/common/fanout_tree.tcl $(CHAN_CORNER_INPUTS),$(CHAN_CORNER_ENV)))
+    flow/common/fanout_tree.tcl flow/common/clock_gates.tcl $(CHAN_CORNER_INPUTS),$(CHAN_CORNER_ENV)))
 $(eval $(call chan_stage,5_1_grt,$(CHAN_FLOW)/global_route.tcl,$(CHAN_BUILD)/4_1_cts.odb,$(CHAN_BUILD)/5_1_grt.odb,\
     $(CHAN_CORNER_INPUTS),$(CHAN_CORNER_ENV)))
 $(eval $(call chan_stage,5_2_drt,$(CHAN_FLOW)/detail_route.tcl,$(CHAN_BUILD)/5_1_grt.odb,$(CHAN_BUILD)/5_2_drt.odb,\
@@ -464,11 +464,23 @@ SPARES_TOP  ?= $(TOP_FINAL)/$(TOP).odb
 
 .PHONY: spares
 spares: $(SPARES_CHAN) $(SPARES_TOP)
-	@$(call run_logged,$(CHAN_LOGS)/spares.log,LIST_INPUT=$(SPARES_CHAN) LIST_OUTPUT=$(CHAN_REPORTS)/spares.txt \
-	    $(call layout,scripts/list_spares.tcl))
-	@$(call run_logged,$(TOP_LOGS)/spares.log,LIST_INPUT=$(SPARES_TOP) LIST_OUTPUT=$(TOP_REPORTS)/spares.txt \
-	    $(call layout,scripts/list_spares.tcl))
+	@$(call run_logged,$(CHAN_LOGS)/spares.log,KIT_LIBS="$(CHAN_LIBS_slow)" LIST_INPUT=$(SPARES_CHAN) \
+	    LIST_OUTPUT=$(CHAN_REPORTS)/spares.txt $(call layout,scripts/list_spares.tcl))
+	@$(call run_logged,$(TOP_LOGS)/spares.log,KIT_LIBS="$(TOP_LIBS)" LIST_INPUT=$(SPARES_TOP) \
+	    LIST_OUTPUT=$(TOP_REPORTS)/spares.txt $(call layout,scripts/list_spares.tcl))
 	@grep -h '^spares:' $(CHAN_LOGS)/spares.log $(TOP_LOGS)/spares.log
+
+# Clock gates of both levels with their sinks and the distances to them
+GATES_CHAN ?= $(CHAN_FINAL)/$(CHAN).odb
+GATES_TOP  ?= $(TOP_FINAL)/$(TOP).odb
+
+.PHONY: clock-gates
+clock-gates: $(GATES_CHAN) $(GATES_TOP)
+	@$(call run_logged,$(CHAN_LOGS)/clock_gates.log,KIT_LIBS="$(CHAN_LIBS_slow)" GATE_INPUT=$(GATES_CHAN) \
+	    GATE_OUTPUT=$(CHAN_REPORTS)/clock_gates.txt $(call layout,scripts/list_clock_gates.tcl))
+	@$(call run_logged,$(TOP_LOGS)/clock_gates.log,KIT_LIBS="$(TOP_LIBS)" GATE_INPUT=$(GATES_TOP) \
+	    GATE_OUTPUT=$(TOP_REPORTS)/clock_gates.txt $(call layout,scripts/list_clock_gates.tcl))
+	@grep -h '^gate:' $(CHAN_LOGS)/clock_gates.log $(TOP_LOGS)/clock_gates.log
 
 # ---------------------------------------------------------------------------
 # Documents

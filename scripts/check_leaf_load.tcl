@@ -103,10 +103,10 @@ set added_c [expr {$pin_c + $wire_total_c}]
 # ---------------------------------------------------------------------------
 # Leaf nets
 # ---------------------------------------------------------------------------
-# A leaf is driven by a tree buffer or inverter, and every load is a
-# register or SRAM clock pin. Antenna diodes have no output and are allowed.
-# A partition's clock pin counts as a register clock in its timing view, so
-# macros are ruled out.
+# A leaf is driven by a tree buffer or inverter, or by a clock gate, and
+# every load is a register, SRAM or clock-gate clock pin. Antenna diodes
+# have no output and are allowed. A partition's clock pin counts as a
+# register clock in its timing view, so macros are ruled out.
 proc cell_kind {lib_cell} {
     if {[dict exists $::kinds $lib_cell]} {
         return [dict get $::kinds $lib_cell]
@@ -118,6 +118,8 @@ proc cell_kind {lib_cell} {
         set kind macro
     } elseif {![llength $outputs]} {
         set kind passive
+    } elseif {[get_property $lib_cell is_clock_gate]} {
+        set kind gate
     } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
         set kind buffer
     } else {
@@ -133,7 +135,40 @@ proc pin_cell {pin} {
 }
 
 proc is_sink {pin kind} {
+    if {$kind eq "gate"} {
+        return [get_property [get_property $pin liberty_port] is_clock]
+    }
     return [expr {$kind eq "memory" || ($kind ne "macro" && [get_property $pin is_register_clock])}]
+}
+
+# The clock gate above a net, through buffers and inverters, or none where
+# the tree reaches a port or other logic first
+proc gate_above {name} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach pin [get_pins -of_objects [get_nets $name]] {
+            if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set kind [cell_kind [pin_cell $driver]]
+        if {$kind eq "gate"} {
+            return [get_full_name $cell]
+        }
+        if {$kind ne "buffer"} {
+            return ""
+        }
+        set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+        if {$input eq "" || [get_nets -quiet -of_objects $input] eq ""} {
+            return ""
+        }
+        set name [get_full_name [get_nets -of_objects $input]]
+    }
+    fail "no end above $name after 64 levels"
 }
 
 set candidates {}
@@ -149,7 +184,10 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 
+# A spare flip-flop takes its clock from an ungated leaf only, so gated
+# leaves are not loaded and keep the plain limit.
 set leaves {}
+set gated {}
 set skipped {}
 foreach name [dict keys $candidates] {
     set driver ""
@@ -158,7 +196,7 @@ foreach name [dict keys $candidates] {
         set kind [cell_kind [pin_cell $pin]]
         if {[get_property $pin direction] eq "output"} {
             set driver $pin
-            set leaf [expr {$leaf && $kind eq "buffer"}]
+            set leaf [expr {$leaf && $kind in {buffer gate}}]
         } elseif {$kind ne "passive" && ![is_sink $pin $kind]} {
             set leaf 0
         }
@@ -167,10 +205,15 @@ foreach name [dict keys $candidates] {
         lappend skipped $name
         continue
     }
+    set gate [gate_above $name]
+    if {$gate ne ""} {
+        dict set gated $name [list [get_full_name $driver] $gate]
+        continue
+    }
     dict set leaves $name [get_full_name $driver]
 }
 if {![dict size $leaves]} {
-    fail "no leaf net found"
+    fail "no ungated leaf net found"
 }
 
 # ---------------------------------------------------------------------------
@@ -200,6 +243,14 @@ foreach name [dict keys $leaves] {
     dict set before $name [lindex [worst_slew $name] 0]
     dict set attach $name [lindex [worst_slew $name input] 1]
 }
+
+set gated_rows {}
+dict for {name items} $gated {
+    lassign $items driver gate
+    lassign [worst_slew $name] slew pin
+    lappend gated_rows [list $slew $name [get_name [pin_cell [get_pins $driver]]] $pin $gate]
+}
+set gated_rows [lsort -real -decreasing -index 0 $gated_rows]
 
 # ---------------------------------------------------------------------------
 # Parasitics of the loaded leaves
@@ -369,6 +420,10 @@ foreach row $rows {
     lassign $row after name slew_before after_pin driver
     puts $report [format "%-32s  %-16s  %8.3f  %8.3f  %s" $name $driver $slew_before $after $after_pin]
 }
+foreach row $gated_rows {
+    lassign $row slew name driver pin gate
+    puts $report [format "%-32s  %-16s  %8.3f  %8s  %s, gated by %s" $name $driver $slew "" $pin $gate]
+}
 foreach name [lsort $skipped] {
     puts $report [format "%-32s  not a leaf, not loaded" $name]
 }
@@ -382,19 +437,35 @@ lassign [lindex $rows 0] worst name slew_before worst_pin driver
 
 puts [format "leaf:       %s  added %.1f fF: %s CLK %.2f fF and %g um of wire at %.3f ohm and %.4f fF per um" \
           $tag [expr {$added_c * 1000}] $cell [expr {$pin_c * 1000}] $wire $ohm_per_um [expr {$pf_per_um * 1000}]]
-puts [format "leaf:       %s  %d leaf nets, %d other clock nets with register pins not loaded" \
-          $tag [dict size $leaves] [llength $skipped]]
-puts [format "leaf:       %s  worst leaf %.3f ns extracted, %.3f ns loaded, on %s (%s) at %s" \
+puts [format "leaf:       %s  %d ungated leaf nets loaded, %d gated leaf nets not loaded, %d other clock nets with clock pins of registers or gates not loaded" \
+          $tag [dict size $leaves] [dict size $gated] [llength $skipped]]
+puts [format "leaf:       %s  worst ungated leaf %.3f ns extracted, %.3f ns loaded, on %s (%s) at %s" \
           $tag $worst_before $worst $name $driver $worst_pin]
-set summary [format "worst loaded leaf %.3f ns, limit %.3f ns" $worst $limit]
-if {$worst >= $limit} {
-    set over 0
-    foreach row $rows {
-        lassign $row after name slew_before after_pin driver
-        if {$after >= $limit && [incr over] <= 5} {
-            puts [format "leaf:       %s  %.3f ns at or over the limit on %s (%s) at %s" $tag $after $name $driver $after_pin]
-        }
+set summary [format "worst loaded ungated leaf %.3f ns" $worst]
+set gated_worst 0.0
+if {[llength $gated_rows]} {
+    lassign [lindex $gated_rows 0] gated_worst gated_name gated_driver gated_pin gate
+    puts [format "leaf:       %s  worst gated leaf %.3f ns extracted, on %s (%s) at %s, gated by %s" \
+              $tag $gated_worst $gated_name $gated_driver $gated_pin $gate]
+    append summary [format ", worst gated leaf %.3f ns" $gated_worst]
+}
+append summary [format ", limit %.3f ns" $limit]
+
+set over 0
+foreach row $rows {
+    lassign $row after name slew_before after_pin driver
+    if {$after >= $limit && [incr over] <= 5} {
+        puts [format "leaf:       %s  %.3f ns at or over the limit on %s (%s) at %s" $tag $after $name $driver $after_pin]
     }
-    fail "$summary, $over leaf nets at or over it"
+}
+set gated_over 0
+foreach row $gated_rows {
+    lassign $row slew name driver pin gate
+    if {$slew >= $limit && [incr gated_over] <= 5} {
+        puts [format "leaf:       %s  %.3f ns at or over the limit on gated %s (%s) at %s" $tag $slew $name $driver $pin]
+    }
+}
+if {$over || $gated_over} {
+    fail "$summary, $over ungated leaf nets loaded and $gated_over gated leaf nets at or over it"
 }
 puts "leaf: pass  $tag  $summary"

@@ -147,9 +147,10 @@ check-clock-slew-test:
 # ---------------------------------------------------------------------------
 # Leaf load
 # ---------------------------------------------------------------------------
-# Slew of every clock leaf at the slow corner with one more flip-flop, the
-# spares' own, hung at the end of a clock wire. Each level is read alone, as
-# in the slew check, in the functional mode.
+# Slew of every ungated clock leaf at the slow corner with one more
+# flip-flop, the spares' own, hung at the end of a clock wire, and of every
+# gated leaf as extracted. Each level is read alone, as in the slew check, in
+# the functional mode.
 LEAF_CELL := sg13g2_dfrbp_1
 LEAF_WIRE ?= 200
 
@@ -173,24 +174,31 @@ check-leaf-load:
 	    fi;) \
 	exit $$failed
 
-# The check must fail on a limit that the extracted leaves meet and the
-# loaded ones do not, and on constraints that are missing
+# The check must fail on a limit that the extracted leaves, gated or not,
+# meet and the loaded ones do not, on a limit below the extracted gated
+# leaves, and on constraints that are missing
 LEAF_TIGHT_CASE   := tests/cases/leaf_load_tight.sdc
+LEAF_GATED_CASE   := $(SLEW_TIGHT_CASE)
 LEAF_MISSING_CASE := $(CHECKS)/leaf_load_test/missing.sdc
 
 check-leaf-load-test:
-	@echo "leaf load on $(LEAF_TIGHT_CASE) and the missing $(LEAF_MISSING_CASE)"
+	@echo "leaf load on $(LEAF_TIGHT_CASE), $(LEAF_GATED_CASE) and the missing $(LEAF_MISSING_CASE)"
 	@mkdir -p $(CHECKS)/leaf_load_test && rm -f $(LEAF_MISSING_CASE)
 	@if $(call leaf_load,$(CHAN),$(LEAF_TIGHT_CASE),$(CHECKS)/leaf_load_test) > $(CHECKS)/leaf_load_tight.log 2>&1; then \
 	    echo "the leaf-load check passed a limit of 0.200 ns"; exit 1; fi
-	@grep '^leaf: FAIL .*limit 0.200 ns, [0-9]* leaf nets at or over it' $(CHECKS)/leaf_load_tight.log
-	@awk '/worst leaf .* extracted/ { found = 1; if ($$6 + 0 >= 0.200) bad = 1 } \
+	@grep '^leaf: FAIL .*limit 0.200 ns, [1-9][0-9]* ungated leaf nets loaded and 0 gated leaf nets at or over it' \
+	    $(CHECKS)/leaf_load_tight.log
+	@awk '/worst ungated leaf .* extracted/ { found = 1 } /worst (un)?gated leaf .* extracted/ { if ($$7 + 0 >= 0.200) bad = 1 } \
 	     END { if (!found || bad) { print "the extracted leaves already miss 0.200 ns"; exit 1 } }' \
 	    $(CHECKS)/leaf_load_tight.log
+	@if $(call leaf_load,$(CHAN),$(LEAF_GATED_CASE),$(CHECKS)/leaf_load_test) > $(CHECKS)/leaf_load_gated.log 2>&1; then \
+	    echo "the leaf-load check passed a limit of 0.100 ns"; exit 1; fi
+	@grep '^leaf: FAIL .*limit 0.100 ns, [0-9]* ungated leaf nets loaded and [1-9][0-9]* gated leaf nets at or over it' \
+	    $(CHECKS)/leaf_load_gated.log
 	@if $(call leaf_load,$(CHAN),$(LEAF_MISSING_CASE),$(CHECKS)/leaf_load_test) > $(CHECKS)/leaf_load_missing.log 2>&1; then \
 	    echo "the leaf-load check passed without constraints"; exit 1; fi
 	@grep '^leaf: FAIL .*cannot read $(LEAF_MISSING_CASE)' $(CHECKS)/leaf_load_missing.log
-	@echo "check: the leaf-load check fails on the tight limit and on the missing constraints, as it must"
+	@echo "check: the leaf-load check fails on both tight limits and on the missing constraints, as it must"
 
 # ---------------------------------------------------------------------------
 # Simulations

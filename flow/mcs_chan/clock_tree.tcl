@@ -5,6 +5,7 @@
 
 source flow/common/open.tcl
 source flow/common/fanout_tree.tcl
+source flow/common/clock_gates.tcl
 source flow/mcs_chan/settings.tcl
 set_thread_count $threads
 
@@ -20,6 +21,11 @@ set reports [file dirname $env(STAGE_RECORD)]
 foreach port $fanout_tree_ports {
     build_fanout_tree $port $fanout_tree_buffers $fanout_tree_size
 }
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+place_clock_gates
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -28,6 +34,7 @@ detailed_placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
     -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts -out_file $reports/4_1_cts.rpt
+resize_ungated_leaves $clock_leaf_resize
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival once the tree
@@ -55,6 +62,7 @@ report_corner_timing clock_tree $env(STAGE_RECORD)
 report_cell_area clock_tree $env(STAGE_RECORD)
 report_clock_skew -digits 3 > $reports/4_1_skew.rpt
 report_clock_latency_summary clock_tree $env(STAGE_RECORD)
+report_clock_gates $reports/4_1_clock_gates.rpt
 report_checks -path_delay max -group_path_count 20 -format end -corner slow > $reports/4_1_setup_endpoints.rpt
 report_checks -path_delay min -group_path_count 20 -format end -corner fast > $reports/4_1_hold_endpoints.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 -corner slow > $reports/4_1_worst_path.rpt

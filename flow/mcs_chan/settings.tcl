@@ -136,6 +136,12 @@ set clock_cluster_size      8
 set clock_max_slew          0.150
 set clock_max_skew          0.150
 
+# A spare flip-flop at the end of 200 um of clock wire takes an ungated leaf
+# of the smallest buffer past the clock-path limit at slow, and one of the
+# smallest inverter to within 0.015 ns of it, so those leaf drivers are
+# resized after the tree.
+set clock_leaf_resize       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
+
 # Scan enable and the synchronized reset reach every flip-flop. The upper
 # levels of their trees span the core and take stronger buffers.
 set fanout_tree_ports       {scan_en rst_n}

@@ -5,6 +5,7 @@
 
 source flow/common/open.tcl
 source flow/common/fanout_tree.tcl
+source flow/common/clock_gates.tcl
 source flow/mcs_top/latency.tcl
 source flow/mcs_top/settings.tcl
 set_thread_count $threads
@@ -129,6 +130,11 @@ proc build_reset_tree {synchronizer buffer_cells size inverter_cell} {
 foreach synchronizer $reset_synchronizers {
     build_reset_tree $synchronizer $fanout_tree_buffers $fanout_tree_size $reset_inverter
 }
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+place_clock_gates
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -165,6 +171,7 @@ foreach clock [all_clocks] {
         }
     }
 }
+resize_ungated_leaves $clock_leaf_resize
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival once the tree
@@ -191,6 +198,7 @@ estimate_parasitics -placement
 report_corner_timing clock_tree $env(STAGE_RECORD)
 report_cell_area clock_tree $env(STAGE_RECORD)
 report_top_latency clock_tree $env(STAGE_RECORD)
+report_clock_gates $reports/clock_tree.clock_gates.rpt
 report_clock_skew -digits 3 > $reports/clock_tree.skew.rpt
 report_clock_latency -include_internal_latency -digits 3 > $reports/clock_tree.latency.rpt
 report_checks -path_delay max -group_path_count 20 -format end -corner slow > $reports/clock_tree.setup_endpoints.rpt

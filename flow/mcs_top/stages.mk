@@ -40,7 +40,8 @@ TOP_SHIFT_SDC     := constraints/$(TOP).shift.sdc
 top_corner_libs    = $(CELL_LIB_$(1)) $(call ram_lib,$(TABLE_RAM),$(1)) $(call top_chan_lib,$(1))
 TOP_CORNER_ENV    := TIMING_CORNERS="slow fast" KIT_LIBS_slow="$(call top_corner_libs,slow)" \
                      KIT_LIBS_fast="$(call top_corner_libs,fast)" SHIFT_SDC=$(TOP_SHIFT_SDC)
-TOP_CORNER_INPUTS := $(TOP_SHIFT_SDC) $(call top_corner_libs,fast) flow/common/fanout_tree.tcl $(TOP_FLOW)/latency.tcl
+TOP_CORNER_INPUTS := $(TOP_SHIFT_SDC) $(call top_corner_libs,fast) flow/common/fanout_tree.tcl flow/common/clock_gates.tcl \
+                     $(TOP_FLOW)/latency.tcl
 
 # A log that holds a constraint matching nothing fails its stage.
 # $(call top_constraints_clean,LOG)
