@@ -380,9 +380,9 @@ check-supply:
 # Own checks together
 # ---------------------------------------------------------------------------
 .PHONY: signoff-checks signoff-checks-test signoff-checks-eco
-signoff-checks: check-flat-timing check-clock-slew check-scan check-reset check-layout check-tm2 check-supply
-signoff-checks-test: check-flat-timing-test check-clock-slew-test check-scan-test check-reset-test check-layout-test \
-                     check-tm2-test check-handoff-test
+signoff-checks: check-flat-timing check-clock-slew check-leaf-load check-scan check-reset check-layout check-tm2 check-supply
+signoff-checks-test: check-flat-timing-test check-clock-slew-test check-leaf-load-test check-scan-test check-reset-test \
+                     check-layout-test check-tm2-test check-handoff-test
 
 # The same checks with the ECO partition in all four places: its netlist and
 # parasitics in flat timing, clock slew and scan, its database in the layout
