@@ -150,6 +150,7 @@ module mcs_top (
   logic [7:0]   budget_zero;
   logic [31:0]  credit_zero;
   logic         pass_start;
+  logic         intake_valid;
   logic         take_valid;
   logic [2:0]   take_part;
   logic [1:0]   take_channel;
@@ -161,6 +162,7 @@ module mcs_top (
   mcs_top_intake u_intake (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .req_valid      (req_valid),
     .req_desc       (req_desc),
     .req_ready      (req_ready),
@@ -170,6 +172,7 @@ module mcs_top (
     .dram_window    (dram_window),
     .budget_zero    (budget_zero),
     .credit_zero    (credit_zero),
+    .intake_valid   (intake_valid),
     .take_valid     (take_valid),
     .take_part      (take_part),
     .take_channel   (take_channel),
@@ -178,19 +181,23 @@ module mcs_top (
   );
 
   mcs_top_budget u_budget (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .budget      (budget),
-    .pass_start  (pass_start),
-    .take_valid  (take_valid),
-    .take_part   (take_part),
-    .budget_left (budget_left),
-    .budget_zero (budget_zero)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .budget       (budget),
+    .pass_start   (pass_start),
+    .intake_valid (intake_valid),
+    .take_valid   (take_valid),
+    .take_part    (take_part),
+    .budget_left  (budget_left),
+    .budget_zero  (budget_zero)
   );
 
   mcs_top_credit u_credit (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .intake_valid (intake_valid),
     .take_valid   (take_valid),
     .take_part    (take_part),
     .take_channel (take_channel),
@@ -284,6 +291,7 @@ module mcs_top (
   mcs_top_sequencer u_sequencer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .run              (run),
     .arm_set          (arm_set),
     .crit             (crit),

@@ -6,10 +6,12 @@
 module mcs_top_budget (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [127:0] budget,
   input  logic         pass_start,
 
+  input  logic         intake_valid,
   input  logic         take_valid,
   input  logic [2:0]   take_part,
 
@@ -17,14 +19,29 @@ module mcs_top_budget (
   output logic [7:0]   budget_zero
 );
 
+  // Each gate opens at a pass start or for a request of its partition in the
+  // intake register, a superset of the load condition. The refusal checks
+  // behind take_valid arrive too late in the cycle for the gate.
+  logic resetting;
+
+  assign resetting = ~rst_n;
+
   // Partition q sits in bits 16q+15:16q of both buses
   for (genvar q = 0; q < 8; q++) begin : g_part
     logic [15:0] left;
     logic        take;
+    logic        left_clk;
 
     assign take = take_valid & (take_part == q);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    mcs_clock_gate u_left_gate (
+      .clk       (clk),
+      .enable    (pass_start | (intake_valid & (take_part == q)) | resetting),
+      .scan_en   (scan_en),
+      .gated_clk (left_clk)
+    );
+
+    always_ff @(posedge left_clk or negedge rst_n) begin
       if (!rst_n) begin
         left <= 16'hFFFF;
       end else if (pass_start) begin

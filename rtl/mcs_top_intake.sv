@@ -6,6 +6,7 @@
 module mcs_top_intake (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        req_valid,
   input  logic [55:0] req_desc,
@@ -18,6 +19,7 @@ module mcs_top_intake (
   input  logic [7:0]  budget_zero,
   input  logic [31:0] credit_zero,
 
+  output logic        intake_valid,
   output logic        take_valid,
   output logic [2:0]  take_part,
   output logic [1:0]  take_channel,
@@ -35,7 +37,6 @@ module mcs_top_intake (
   // Intake register
   // ---------------------------------------------------------------------------
 
-  logic        intake_valid;
   logic [55:0] intake_desc;
   logic        accept;
 
@@ -45,13 +46,31 @@ module mcs_top_intake (
     if (!rst_n) begin
       req_ready    <= 1'b0;
       intake_valid <= 1'b0;
-      intake_desc  <= 56'd0;
     end else begin
       req_ready    <= 1'b1;
       intake_valid <= accept;
-      if (accept) begin
-        intake_desc <= req_desc;
-      end
+    end
+  end
+
+  // The gates stay open while the reset is low, so a simulation whose reset
+  // is low from time zero still resets the gated registers
+  logic resetting;
+  logic desc_clk;
+
+  assign resetting = ~rst_n;
+
+  mcs_clock_gate u_desc_gate (
+    .clk       (clk),
+    .enable    (accept | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (desc_clk)
+  );
+
+  always_ff @(posedge desc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intake_desc <= 56'd0;
+    end else begin
+      intake_desc <= req_desc;
     end
   end
 
@@ -115,8 +134,21 @@ module mcs_top_intake (
 
   assign in_order = intake_valid & ~address_bad & ~order_bad;
 
+  // Each gate opens for any request of its partition in the intake register,
+  // a superset of the load condition. The checks and the budget and credit
+  // flags arrive too late in the cycle for the gate, so they stay on the
+  // registers' own inputs.
   for (genvar p = 0; p < 8; p++) begin : g_refusal
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic refusal_clk;
+
+    mcs_clock_gate u_refusal_gate (
+      .clk       (clk),
+      .enable    ((intake_valid & (part == p)) | resetting),
+      .scan_en   (scan_en),
+      .gated_clk (refusal_clk)
+    );
+
+    always_ff @(posedge refusal_clk or negedge rst_n) begin
       if (!rst_n) begin
         refusing[p]   <= 1'b0;
         stored_tag[p] <= 12'd0;
@@ -136,17 +168,34 @@ module mcs_top_intake (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_nack_valid <= 1'b0;
-      req_nack_tag   <= 12'd0;
-      req_nack_cause <= 2'd0;
       rq_valid       <= 4'd0;
-      rq_entry       <= 44'd0;
     end else begin
       req_nack_valid <= intake_valid & refuse;
+      rq_valid       <= {4{take_valid}} & (4'b0001 << channel);
+    end
+  end
+
+  // Opened by the intake register's valid, a superset of both load
+  // conditions, for the same reason as the refusal gates
+  logic steer_clk;
+
+  mcs_clock_gate u_steer_gate (
+    .clk       (clk),
+    .enable    (intake_valid | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (steer_clk)
+  );
+
+  always_ff @(posedge steer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_nack_tag   <= 12'd0;
+      req_nack_cause <= 2'd0;
+      rq_entry       <= 44'd0;
+    end else begin
       if (intake_valid & refuse) begin
         req_nack_tag   <= tag;
         req_nack_cause <= cause;
       end
-      rq_valid <= {4{take_valid}} & (4'b0001 << channel);
       if (take_valid) begin
         rq_entry <= {part, write, tag, address[15:13], address[30:16], address[10:1]};
       end

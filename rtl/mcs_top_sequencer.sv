@@ -6,6 +6,7 @@
 module mcs_top_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        run,
   input  logic        arm_set,
@@ -267,12 +268,26 @@ module mcs_top_sequencer (
   logic [11:0] entry_length;
   logic        entry_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates stay open while the reset is low, so a simulation whose reset
+  // is low from time zero still resets the gated registers
+  logic resetting;
+  logic fetch_clk;
+
+  assign resetting = ~rst_n;
+
+  mcs_clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (seq_fetch | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_select <= 1'b0;
       fetch_index  <= 8'd0;
       fetch_swap   <= 1'b0;
-    end else if (seq_fetch) begin
+    end else begin
       fetch_select <= seq_table;
       fetch_index  <= seq_address;
       fetch_swap   <= take_arm;
@@ -344,34 +359,66 @@ module mcs_top_sequencer (
     end
   end
 
-  // Masks follow CRIT in every cycle
+  // Masks follow CRIT in every cycle, and the count runs in every window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_owner     <= 3'd0;
-      slot_kind      <= KIND_MAINTENANCE;
       slot_mask      <= 8'h00;
       slot_left      <= LEFT_ENDLESS;
-      window_index   <= 8'd0;
-      next_owner     <= 3'd0;
-      next_kind      <= KIND_MAINTENANCE;
       slot_next_mask <= 8'h00;
-      next_length    <= LENGTH_MIN;
-      next_last      <= 1'b0;
-      next_index     <= 8'd0;
-      next_swap      <= 1'b0;
     end else begin
-      slot_owner     <= owner_d;
-      slot_kind      <= kind_d;
       slot_mask      <= backfill_mask(owner_d, kind_d, crit);
       slot_left      <= left_d;
-      window_index   <= index_d;
-      next_owner     <= next_owner_d;
-      next_kind      <= next_kind_d;
       slot_next_mask <= backfill_mask(next_owner_d, next_kind_d, crit);
-      next_length    <= next_length_d;
-      next_last      <= next_last_d;
-      next_index     <= next_index_d;
-      next_swap      <= next_swap_d;
+    end
+  end
+
+  // Current window, loaded on a change or a stop
+  logic window_clk;
+
+  mcs_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (stop | change | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_owner   <= 3'd0;
+      slot_kind    <= KIND_MAINTENANCE;
+      window_index <= 8'd0;
+    end else begin
+      slot_owner   <= owner_d;
+      slot_kind    <= kind_d;
+      window_index <= index_d;
+    end
+  end
+
+  // Next window, loaded on a change, the priming load or a stop
+  logic next_clk;
+
+  mcs_clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (stop | change | prime_load | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_owner  <= 3'd0;
+      next_kind   <= KIND_MAINTENANCE;
+      next_length <= LENGTH_MIN;
+      next_last   <= 1'b0;
+      next_index  <= 8'd0;
+      next_swap   <= 1'b0;
+    end else begin
+      next_owner  <= next_owner_d;
+      next_kind   <= next_kind_d;
+      next_length <= next_length_d;
+      next_last   <= next_last_d;
+      next_index  <= next_index_d;
+      next_swap   <= next_swap_d;
     end
   end
 
