@@ -244,3 +244,51 @@ proc report_clock_gates {file} {
     close $channel
     puts "gate: [llength [clock_gates]] clock gates with $total_sinks sinks, listed in $file"
 }
+
+# ---------------------------------------------------------------------------
+# Branch drivers
+# ---------------------------------------------------------------------------
+# The tree builder sizes its cells at the typical wire load, and a long
+# branch across the top strip can leave an inverter of size 2 driving a
+# leaf of size 16 some 400 um away. Every tree cell whose sinks see more
+# than the given slew at the stage's corner is taken one size up, and the
+# tree is timed again, until none is over or no larger size is left.
+proc resize_slow_branches {ladder limit} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set_propagated_clock [all_clocks]
+    for {set round 1} {$round <= 4} {incr round} {
+        estimate_parasitics -placement
+        set resized 0
+        foreach inst [$block getInsts] {
+            if {[clock_cell_kind [$inst getMaster]] ne "buffer"} {
+                continue
+            }
+            set net [output_net $inst]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set worst 0.0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set pin [get_pins -quiet $name]
+                if {$pin ne ""} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+            set cell [[$inst getMaster] getName]
+            if {$worst > $limit && [dict exists $ladder $cell]} {
+                $inst swapMaster [$db findMaster [dict get $ladder $cell]]
+                puts [format "tree: %s from %s to %s, %.3f ns at its sinks" [$inst getName] $cell [dict get $ladder $cell] $worst]
+                incr resized
+            }
+        }
+        if {!$resized} {
+            break
+        }
+    }
+    puts "tree: branch drivers resized in [expr {$round - 1}] rounds, none over $limit ns at its sinks or no larger size"
+}

@@ -172,6 +172,7 @@ foreach clock [all_clocks] {
     }
 }
 resize_ungated_leaves $clock_leaf_resize
+resize_slow_branches $clock_branch_resize $clock_branch_slew
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival once the tree

@@ -140,6 +140,15 @@ set clock_root_buffer       sg13g2_buf_8
 # resized after the tree.
 set clock_leaf_resize       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
 
+# Branches of the top's tree run up to 400 um along the strip. A tree cell
+# whose sinks see more than 0.220 ns at the slow corner with placement
+# estimates is taken one size up, which leaves room below the clock-path
+# limit of 0.350 ns for the routed wires.
+set clock_branch_resize     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+                             sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4
+                             sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+set clock_branch_slew       0.220
+
 # Scan enable and the two synchronized resets span the die
 set fanout_tree_ports       {scan_en}
 set reset_synchronizers     {u_core_reset_sync u_ring_reset_sync}
