@@ -137,6 +137,7 @@ module mcs_chan
   logic [7:0]  t_wl;
   logic [7:0]  t_rfc;
   logic [15:0] t_refi;
+  logic        timing_reload;
   logic        manual_write;
   logic [20:0] manual_value;
   logic        inject_single;
@@ -178,6 +179,7 @@ module mcs_chan
     .t_wl                (t_wl),
     .t_rfc               (t_rfc),
     .t_refi              (t_refi),
+    .timing_reload       (timing_reload),
     .manual_write        (manual_write),
     .manual_value        (manual_value),
     .inject_single       (inject_single),
@@ -539,6 +541,7 @@ module mcs_chan
     .clk                    (clk),
     .rst_n                  (rst_n),
     .scan_en                (scan_en),
+    .reload                 (timing_reload),
     .t_rcd                  (t_rcd),
     .t_rp                   (t_rp),
     .t_ras                  (t_ras),
@@ -585,6 +588,7 @@ module mcs_chan
     .clk                       (clk),
     .rst_n                     (rst_n),
     .scan_en                   (scan_en),
+    .reload                    (timing_reload),
     .t_rcd                     (t_rcd),
     .t_rp                      (t_rp),
     .t_ras                     (t_ras),

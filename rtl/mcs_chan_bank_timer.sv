@@ -7,6 +7,7 @@ module mcs_chan_bank_timer (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             reload,
 
   // Timing registers, DRAM clocks
   input  logic [7:0]       t_rcd,
@@ -109,38 +110,21 @@ module mcs_chan_bank_timer (
     end
   end
 
-  // Configuration copies. Each gate opens wherever a copy differs from what
-  // its timing registers give, so a copy left wrong by scan or by any write
-  // is reloaded in the next cycle, as an ungated copy would be.
+  // Configuration copies, reloaded only where their timing registers can
+  // have changed
   logic resetting;
-  logic distance_p0_clk;
-  logic distance_p1_clk;
-  logic precharge_to_act_clk;
+  logic copies_clk;
 
   assign resetting = ~rst_n;
 
-  mcs_clock_gate u_distance_p0_gate (
+  mcs_clock_gate u_copies_gate (
     .clk       (clk),
-    .enable    ((distance_p0_next != distance_p0) | resetting),
+    .enable    (reload | resetting),
     .scan_en   (scan_en),
-    .gated_clk (distance_p0_clk)
+    .gated_clk (copies_clk)
   );
 
-  mcs_clock_gate u_distance_p1_gate (
-    .clk       (clk),
-    .enable    ((distance_p1_next != distance_p1) | resetting),
-    .scan_en   (scan_en),
-    .gated_clk (distance_p1_clk)
-  );
-
-  mcs_clock_gate u_precharge_to_act_gate (
-    .clk       (clk),
-    .enable    ((precharge_to_act != precharge_to_act_q) | resetting),
-    .scan_en   (scan_en),
-    .gated_clk (precharge_to_act_clk)
-  );
-
-  always_ff @(posedge distance_p0_clk or negedge rst_n) begin
+  always_ff @(posedge copies_clk or negedge rst_n) begin
     if (!rst_n) begin
       distance_p0 <= '0;
     end else begin
@@ -148,7 +132,7 @@ module mcs_chan_bank_timer (
     end
   end
 
-  always_ff @(posedge distance_p1_clk or negedge rst_n) begin
+  always_ff @(posedge copies_clk or negedge rst_n) begin
     if (!rst_n) begin
       distance_p1 <= '0;
     end else begin
@@ -156,7 +140,7 @@ module mcs_chan_bank_timer (
     end
   end
 
-  always_ff @(posedge precharge_to_act_clk or negedge rst_n) begin
+  always_ff @(posedge copies_clk or negedge rst_n) begin
     if (!rst_n) begin
       precharge_to_act_q <= '0;
     end else begin
@@ -186,7 +170,6 @@ module mcs_chan_bank_timer (
     mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(3)) u_act (
       .clk         (clk),
       .rst_n       (rst_n),
-      .scan_en     (scan_en),
       .start       ({cmd_pre_all, bank_pre_one[bank], bank_act[bank]}),
       .phase       (cmd_phase),
       .distance_p0 ({distance_p0[D_RPA], distance_p0[D_RP], distance_p0[D_RC]}),
@@ -200,7 +183,6 @@ module mcs_chan_bank_timer (
     mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(3)) u_pre (
       .clk         (clk),
       .rst_n       (rst_n),
-      .scan_en     (scan_en),
       .start       ({bank_write[bank], bank_read[bank], bank_act[bank]}),
       .phase       (cmd_phase),
       .distance_p0 ({distance_p0[D_WTP], distance_p0[D_RTP], distance_p0[D_RAS]}),
@@ -214,7 +196,6 @@ module mcs_chan_bank_timer (
     mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(1)) u_col (
       .clk         (clk),
       .rst_n       (rst_n),
-      .scan_en     (scan_en),
       .start       (bank_act[bank]),
       .phase       (cmd_phase),
       .distance_p0 (distance_p0[D_RCD]),
@@ -237,7 +218,6 @@ module mcs_chan_bank_timer (
   mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(1)) u_rrd (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .start       (cmd_act),
     .phase       (cmd_phase),
     .distance_p0 (distance_p0[D_RRD]),
@@ -250,7 +230,6 @@ module mcs_chan_bank_timer (
   mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(2)) u_read (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .start       ({cmd_write, cmd_read}),
     .phase       (cmd_phase),
     .distance_p0 ({distance_p0[D_WTR], distance_p0[D_CCD]}),
@@ -263,7 +242,6 @@ module mcs_chan_bank_timer (
   mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(2)) u_write (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .start       ({cmd_read, cmd_write}),
     .phase       (cmd_phase),
     .distance_p0 ({distance_p0[D_RTW], distance_p0[D_CCD]}),
@@ -276,7 +254,6 @@ module mcs_chan_bank_timer (
   mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(2)) u_any (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .start       ({cmd_mode, cmd_refresh}),
     .phase       (cmd_phase),
     .distance_p0 ({distance_p0[D_MRD], distance_p0[D_RFC]}),
@@ -308,17 +285,7 @@ module mcs_chan_bank_timer (
     end
   end
 
-  // The window holds still once every count is out and both flags are set
-  logic faw_clk;
-
-  mcs_clock_gate u_faw_gate (
-    .clk       (clk),
-    .enable    (cmd_act | (|faw_count) | ~faw_ready_p0 | ~faw_ready_p1 | resetting),
-    .scan_en   (scan_en),
-    .gated_clk (faw_clk)
-  );
-
-  always_ff @(posedge faw_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       faw_count    <= '0;
       faw_ready_p0 <= 1'b1;

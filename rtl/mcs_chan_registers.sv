@@ -36,6 +36,7 @@ module mcs_chan_registers (
   output logic [7:0]  t_wl,
   output logic [7:0]  t_rfc,
   output logic [15:0] t_refi,
+  output logic        timing_reload,
 
   // Manual command
   output logic        manual_write,
@@ -180,6 +181,24 @@ module mcs_chan_registers (
   assign t_wl   = bank_value[3][23:16];
   assign t_rfc  = bank_value[4][7:0];
   assign t_refi = bank_value[4][23:8];
+
+  // The configuration copies of the bank timer and the slot fit load in the
+  // first cycle after the reset and in the cycle after a timing register is
+  // written, the only cycles in which their sources can have changed.
+  logic timing_written_q;
+  logic timing_loaded_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timing_written_q <= 1'b0;
+      timing_loaded_q  <= 1'b0;
+    end else begin
+      timing_written_q <= |bank_write[4:1];
+      timing_loaded_q  <= 1'b1;
+    end
+  end
+
+  assign timing_reload = timing_written_q | ~timing_loaded_q;
 
   assign manual_write = bank_write[5];
   assign manual_value = cfg_wdata[20:0];

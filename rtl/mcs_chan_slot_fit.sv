@@ -9,6 +9,7 @@ module mcs_chan_slot_fit
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        reload,
 
   // Timing registers, DRAM clocks
   input  logic [7:0]  t_rcd,
@@ -102,49 +103,21 @@ module mcs_chan_slot_fit
   assign limit_precharge_next = W'(t_rp) + W'(1) + W'(t_rfc) + W'(1);
   assign limit_refresh_next   = W'(t_rfc) + W'(1);
 
-  // Each gate opens wherever its copies differ from what the timing
-  // registers give, so a copy left wrong by scan or by any write is reloaded
-  // in the next cycle, as an ungated copy would be.
+  // Configuration copies, reloaded only where their timing registers can
+  // have changed
   logic resetting;
-  logic limit_none_clk;
-  logic limit_hit_clk;
-  logic limit_row_clk;
-  logic charge_clk;
-  logic charge_changed;
+  logic copies_clk;
 
-  assign resetting      = ~rst_n;
-  assign charge_changed = (charge_row_next != charge_row_q) | (charge_first_next != charge_first_q) |
-                          (limit_precharge_next != limit_precharge_q) | (limit_refresh_next != limit_refresh_q);
+  assign resetting = ~rst_n;
 
-  mcs_clock_gate u_limit_none_gate (
+  mcs_clock_gate u_copies_gate (
     .clk       (clk),
-    .enable    ((limit_none_next != limit_none_q) | resetting),
+    .enable    (reload | resetting),
     .scan_en   (scan_en),
-    .gated_clk (limit_none_clk)
+    .gated_clk (copies_clk)
   );
 
-  mcs_clock_gate u_limit_hit_gate (
-    .clk       (clk),
-    .enable    ((limit_hit_next != limit_hit_q) | resetting),
-    .scan_en   (scan_en),
-    .gated_clk (limit_hit_clk)
-  );
-
-  mcs_clock_gate u_limit_row_gate (
-    .clk       (clk),
-    .enable    ((limit_row_next != limit_row_q) | resetting),
-    .scan_en   (scan_en),
-    .gated_clk (limit_row_clk)
-  );
-
-  mcs_clock_gate u_charge_gate (
-    .clk       (clk),
-    .enable    (charge_changed | resetting),
-    .scan_en   (scan_en),
-    .gated_clk (charge_clk)
-  );
-
-  always_ff @(posedge limit_none_clk or negedge rst_n) begin
+  always_ff @(posedge copies_clk or negedge rst_n) begin
     if (!rst_n) begin
       limit_none_q <= '0;
     end else begin
@@ -152,7 +125,7 @@ module mcs_chan_slot_fit
     end
   end
 
-  always_ff @(posedge limit_hit_clk or negedge rst_n) begin
+  always_ff @(posedge copies_clk or negedge rst_n) begin
     if (!rst_n) begin
       limit_hit_q <= '0;
     end else begin
@@ -160,7 +133,7 @@ module mcs_chan_slot_fit
     end
   end
 
-  always_ff @(posedge limit_row_clk or negedge rst_n) begin
+  always_ff @(posedge copies_clk or negedge rst_n) begin
     if (!rst_n) begin
       limit_row_q <= '0;
     end else begin
@@ -168,7 +141,7 @@ module mcs_chan_slot_fit
     end
   end
 
-  always_ff @(posedge charge_clk or negedge rst_n) begin
+  always_ff @(posedge copies_clk or negedge rst_n) begin
     if (!rst_n) begin
       charge_row_q      <= '0;
       charge_first_q    <= '0;

@@ -9,7 +9,6 @@ module mcs_chan_timing_counter #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         scan_en,
 
   input  logic [EVENTS-1:0]            start,
   input  logic                         phase,
@@ -73,21 +72,7 @@ module mcs_chan_timing_counter #(
     end
   end
 
-  // The counter holds still at zero with both flags set. Any start opens the
-  // gate, so the gate's enable is timed from the decision like the count.
-  logic resetting;
-  logic counter_clk;
-
-  assign resetting = ~rst_n;
-
-  mcs_clock_gate u_gate (
-    .clk       (clk),
-    .enable    ((|start) | (count != '0) | ~ready_p0 | ~ready_p1 | resetting),
-    .scan_en   (scan_en),
-    .gated_clk (counter_clk)
-  );
-
-  always_ff @(posedge counter_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count    <= '0;
       ready_p0 <= 1'b1;

@@ -71,6 +71,13 @@ if {$core_width * $core_height > $core_area} {
 puts [format "outline: cells with scan %.0f um2, macros %.0f um2, core %.0f um2, %.2f x %.2f um" \
           $cell_area $macro_area $core_area $core_width $core_height]
 
+# The outline was frozen with the RTL of release 1.1, and the top's
+# floorplan and the die-area goal rest on it. The core keeps that size, and
+# the utilization follows from the cells.
+lassign $frozen_core core_width core_height
+puts [format "outline: frozen core %.2f x %.2f um, %.1f%% of it for the derived core" \
+          $core_width $core_height [expr {100.0 * $core_area / ($core_width * $core_height)}]]
+
 lassign $core_margin margin_x margin_y
 set core_lx $margin_x
 set core_ly $margin_y

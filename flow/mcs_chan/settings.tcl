@@ -22,14 +22,16 @@ set dont_use_cells          {sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_d
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# The core is sized from the synthesized cells with room for the tree,
-# repair and hold buffers. Its height is held at most and its width
-# follows, down to the width of the SRAMs and their side channels. The
-# growth from the scan netlist to the routed cells was measured at 1.127 on
-# the first routed partition at depth 2, against the plan's 1.2 estimate.
+# The core was sized from the synthesized cells with room for the tree,
+# repair and hold buffers, its height held at most and its width down to
+# the SRAMs and their side channels. The growth from the scan netlist to
+# the routed cells was measured at 1.127 on the first routed partition at
+# depth 2, against the plan's 1.2 estimate. The derivation is still
+# printed, but the core stays at the frozen size of release 1.1.
 set utilization             0.52
 set growth                  1.13
 set core_height             1198.26
+set frozen_core             {962.88 1168.02}
 set core_margin             {10.08 11.34}
 
 # Queue memories, stacked at the south with their pins to the north
