@@ -28,18 +28,22 @@ foreach port $fanout_tree_ports {
 # ---------------------------------------------------------------------------
 # The synchronized reset is the output of the test-mode mux behind the
 # synchronizer's last stage. Synthesis may put the stage on either data
-# input of the mux and invert the select to match.
+# input of the mux and invert the select to match, and may build the mux on
+# the inverted reset, whose loads then count as inverted.
 proc reset_root {synchronizer} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match "$synchronizer.held*" [$inst getName]]} {
-            continue
-        }
-        lassign [fanout_cone [[$inst findITerm Q] getNet]] cells loads
-        foreach load $loads {
-            lassign $load iterm inverted
-            set master [[$iterm getInst] getMaster]
-            if {!$inverted && [string match sg13g2_mux2* [$master getName]] && [[$iterm getMTerm] getName] in {A0 A1}} {
-                return [[[$iterm getInst] findITerm X] getNet]
+    foreach polarity {0 1} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match "$synchronizer.held*" [$inst getName]]} {
+                continue
+            }
+            lassign [fanout_cone [[$inst findITerm Q] getNet]] cells loads
+            foreach load $loads {
+                lassign $load iterm inverted
+                set master [[$iterm getInst] getMaster]
+                if {$inverted == $polarity && [string match sg13g2_mux2* [$master getName]] &&
+                    [[$iterm getMTerm] getName] in {A0 A1}} {
+                    return [[[$iterm getInst] findITerm X] getNet]
+                }
             }
         }
     }
