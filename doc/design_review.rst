@@ -478,3 +478,85 @@ names the run or check that covers each case.
        global route gives a diode to every gate that repair adds behind a
        partition output.
      - runs T9 and T10, diodes at the gates behind partition outputs
+
+4 Review of the workload power plan (release 1.2)
+=================================================
+
+The workload power plan of release 1.2 (specification, sections 9.1 and
+9.2) was worked through the cases in the following table before any
+layout. The last column names the run or check that covers each case.
+
+.. list-table:: Findings on the workload power plan
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - ``bank_row`` (120 bits), ``cmd_count_q`` and ``from_bank_q`` load
+       on the selector's decision in the same cycle. Inference moves that
+       enable to a gate whose clock arrives 0.2 to 0.5 ns before its
+       leaves, against about +0.31 ns of loop slack, and the miss would
+       show only after a new layout of both levels.
+     - high
+     - The fan-in of every load enable is traced from the selector's
+       decision, and no gate is inferred: every gate stands in the RTL.
+       ``bank_row``, ``bank_open``, ``cmd_count_q``, ``from_bank_q``, the
+       pending-window flags, the bank-timer counters and the four-activate
+       window stay on the free clock. Of the registers that the trace finds
+       loaded on the decision, only ``wait_bank_q`` is gated, and its
+       gating check closes in the placed timing.
+     - trial synthesis and fan-in trace, run G1 (``make power-trial``,
+       ``make power-fanin``); placed slow-corner timing with the gates,
+       runs C13 and F14
+   * - W2
+     - The command prices each queue SRAM at 0.151 mW where counted
+       accesses give 1.055 mW, so a partition at 12.0 mW is about 13.8 mW
+       by the same record.
+     - high
+     - The goals stay a cut of about 30% in the command's own figure, like
+       for like with runs S25 and S26, because no change touches the
+       SRAMs' share. The corrected estimate is given beside every power
+       figure.
+     - power analysis of the new runs beside run Q1, run Q2
+   * - W3
+     - The REF counter starts only on the maintenance unit's REF and MRS,
+       so an enable of "count not zero or the selector's decision" never
+       loads tRFC, and an ACT can follow a REF at once. PRE-all loses
+       tRP + 1 the same way.
+     - medium
+     - The counters are left ungated, because their enable would run the
+       selector loop into an early clock and the power goal is met without
+       them. A counter gate that opened on every term of its own start
+       vector was proved equal from reset on the way (run V26). The copies'
+       gate opens on a write of any of the four timing registers, and the
+       proof fails on a copy whose reload misses one of them.
+     - equality proof against release 1.1.1 from reset, run V27
+       (``make prove-equal``, ``make prove-equal-test``); the bench's
+       refresh and initialization runs
+   * - W4
+     - A gate drives its leaf with strength 1, about 0.30 ns with 12
+       flip-flops and 0.52 ns with the derivation's extra flip-flop on
+       200 um. Spares take their clock from ungated leaves only, and free
+       leaf places within 60 um exist for only a few clusters.
+     - medium
+     - Gated leaves keep the plain 0.350 ns limit, and the 200 um margin
+       applies to ungated leaves, whose drivers of the smallest size are
+       resized after the tree. Every gate has a buffer below it, which
+       counts in its enable timing. The spare clock rule and its free
+       places are restated for the new tree (specification, section 9).
+     - leaf-load and clock-slew checks on the new layouts, run F14
+       (``make check-leaf-load``, ``make check-clock-slew``), and ``make
+       spares``
+   * - W5
+     - A skipped port B read changes which queue the loader reads in that
+       cycle, so insert order and DFI command order differ from release
+       1.1.1 and the equality proof fails by construction. The command
+       also credits only about a third of the saving.
+     - medium
+     - The waiting reads are left out of this release, and every change
+       keeps the value of every register in every cycle.
+     - equality proof against release 1.1.1 from reset, run V27

@@ -53,6 +53,10 @@ reset and in the first cycle after the synchronized release.
 Modes. In the functional mode ``scan_en`` and ``test_mode`` are 0. In scan
 shift both are 1 and both clocks run at 25 MHz. ``test_mode`` bypasses the
 reset synchronizers, so the resets are then driven from their pins.
+Functional use after a scan test starts with a core reset. The copies of
+the timing registers that the partition keeps for its timers load after a
+reset and after a write of TIMING0 to TIMING3, so after a scan shift
+without a reset they can hold shifted values until the next such write.
 
 2.1 Core reset alone
 --------------------

@@ -504,7 +504,12 @@ than three quarters of the die height would reach into the fuse keep-out
 The measured growth from the scan netlist to the routed layout was 1.127 in
 run C5, so the outline has been sized with a growth of 1.13 since run C6. Run
 C6 gave a partition die of 983.04 x 1,220.94 um at 50.8% utilization (D = 2).
-The floorplan stage prints the derivation for every synthesis.
+The floorplan stage prints the derivation for every synthesis. The outline
+was frozen with the RTL of release 1.1, a core of 962.88 x 1,168.02 um and a
+die of 983.04 x 1,190.70 um, and the core keeps that size from release 1.2
+on, whatever the derivation gives. The gated RTL of release 1.2 derives a
+core 26.5 um taller (run C10), and held to the frozen core it routes at
+53.1% (run C13).
 
 8.2 Die, keep-out and corridor
 ------------------------------
@@ -605,20 +610,22 @@ limit                                       0.350 ns
 
 At the fast corner the worst pin of release 1.0.1 is 0.103 ns.
 
-With 200 um of wire, release 1.1 misses the limit by this estimate. In run
-F12 the added flip-flop takes six leaves to or over 0.350 ns, all driven by
+With 200 um of wire, release 1.1 missed the limit by this estimate. In run
+F12 the added flip-flop took six leaves to or over 0.350 ns, all driven by
 ``sg13g2_buf_1``: the leaves of the partition's two queue SRAMs (up to
 0.424 ns), those of the two table SRAMs (up to 0.388 ns), and one register
-leaf at each level (0.354 and 0.364 ns). Every other leaf stays below the
-limit, the worst at 0.345 ns on an ``sg13g2_inv_1``. A used spare
-flip-flop hangs on a leaf only within 60 um of its cluster, by the rule
-given below, and with 60 um of wire every leaf stays at or below 0.230 ns
-in the partition and 0.217 ns at the top (run F13). The limit therefore
-holds for a change that keeps to the rule, and it is unchanged. The margin
-for 200 um that this derivation set out to give is open, and a later
-layout can give those six leaves a larger driver. A flip-flop clocked
-through its cluster's buffer from a branch net is not estimated, and the
-clock-path slew check of the changed layout reads it.
+leaf at each level. From release 1.2 the clock-tree stage of both levels
+resizes every ``sg13g2_buf_1`` and ``sg13g2_inv_1`` that the tree builder
+leaves on an ungated leaf to the next size, and leaves the gated subtrees as
+built. With the added flip-flop at the end of 200 um of wire, the worst
+ungated leaf is then 0.261 ns in the partition and 0.246 ns at the top (run
+F14, ``make check-leaf-load``), so the margin of this derivation holds on
+every ungated leaf. Gated leaves take no spare flip-flop and are held to the
+limit as extracted, at most 0.144 ns in the partition and 0.129 ns at the
+top. The top's tree also takes one size up every tree cell whose sinks see
+more than 0.220 ns at the slow corner with placement estimates, because a
+branch along the strip left an ``sg13g2_inv_2`` driving a leaf 400 um away
+(0.391 ns in run T12, 0.258 ns in run T13).
 
 Every flip-flop of the logic is a scan flip-flop, and only the spare
 flip-flops of section 13 are plain ones. The design has the 19 chains listed
@@ -637,8 +644,11 @@ clocks and never end on the first stage of a synchronizer. The chains of a
 level are balanced in length.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind a wrapper, with the test enable
-on ``scan_en``. They gate the pending-window entries, the FIFO head registers
-and the register banks.
+on ``scan_en``, so every gated flip-flop shifts in mode ``shift``. The
+registers behind them are listed in section 9.1. Before the tree is built,
+each gate is placed at the median of its registers in x and y, and the tree
+builder puts a buffer below every gate, whose delay counts in the gate's
+enable timing.
 
 The tree builder routes the nets near the root of the partition's tree with
 the non-default rule ``CTS_NDR_0``. In run E9 these are 25 nets of the
@@ -662,23 +672,130 @@ Metal5     0.20 um   0.44 um       0.21 um
 =========  ========  ============  ============
 
 The spare flip-flops of section 13 load no clock net until a change uses
-one. A used spare flip-flop is clocked from an ungated leaf net of the tree
-that has a free place under the fanout limit of 8 and lies within 60 um of
-its cluster. Where there is none, its cluster's ``sg13g2_buf_8`` serves as a
-spare clock buffer, driven from the nearest ungated branch net with a free
-place. The tree is built with sink clusters of 8, so such leaves are few. In
-run C9, 23 ungated leaves have a free place, within 60 um of 5 of the 40
-clusters, while 50 ungated branch nets have one, from 20 to 165 um from
-every cluster (``make spares``). The tree's clustering is therefore left as
-it is. The flip-flop's ``RESET_B`` joins the ``rst_n`` tree by the same
-rule. That tree has one leaf with a free place in the partition of run C9,
-so a second used flip-flop takes its reset through a spare buffer or a pair
-of the cluster's spare inverters from a branch of the tree. A used spare
-flip-flop has no scan pins, so it stands outside the chains, unscanned, and
-the change that uses it lists it in its record. Every clock net that a
-metal-only change connects or rewires is routed with ``CTS_NDR_0``, at
-whatever level of the tree it lies, and keeps the rule's spacing from every
-other net, as does any changed net beside a tree net that carries the rule.
+one. A used spare flip-flop is clocked from an ungated leaf net of its clock
+that drives register or SRAM clock pins, has a free place under the fanout
+limit of 8, and has a pin within 150 um (Manhattan) of the flip-flop, which
+leaves a quarter of the derivation's 200 um for the route. Gated nets are no
+places, nor are the nets into clock gates, because the tree taps them early
+to make up for the subtree behind each gate. Where there is no such leaf,
+the cluster's ``sg13g2_buf_8`` serves as a spare clock buffer, driven from
+the nearest ungated branch net with a free place. The tree is built with
+sink clusters of 8, so such leaves are few, as the following table gives
+for the layouts of release 1.2 (runs E12 and T14, ``make spares``).
+
+============  ===============  ================  ================  ================
+Level         Ungated leaves   Clusters within   Clusters within   Ungated branches
+              with a place     60 um of one      150 um of one     with a place
+============  ===============  ================  ================  ================
+``mcs_chan``  15               3 of 41           14 of 41          28
+``mcs_top``   24               6 of 13 (clk)     10 of 13 (clk)    26
+============  ===============  ================  ================  ================
+
+The flip-flop's ``RESET_B`` joins the ``rst_n`` tree by the same rule. That
+tree has one leaf with a free place in the partition of run C9, so a second
+used flip-flop takes its reset through a spare buffer or a pair of the
+cluster's spare inverters from a branch of the tree. A used spare flip-flop
+has no scan pins, so it stands outside the chains, unscanned, and the change
+that uses it lists it in its record. Every clock net that a metal-only
+change connects or rewires is routed with ``CTS_NDR_0``, at whatever level
+of the tree it lies, and keeps the rule's spacing from every other net, as
+does any changed net beside a tree net that carries the rule.
+
+9.1 Clock gates
+---------------
+
+Release 1.2 gates the registers that hold their value in most cycles of the
+workload run, so that they take no clock edge while they hold. Every gate
+opens on the register's own load condition or on a condition that is true
+whenever that one is, and the register's input keeps the load condition of
+release 1.1.1. Every register therefore holds the value of release 1.1.1 in
+every cycle from reset with ``scan_en`` low, which ``make prove-equal``
+proves (section 15). Every enable also takes ``~rst_n``, so that a
+simulation whose reset is low from time zero still resets the gated
+registers. The partition's gates are given in the following table.
+
+============  ========================================  =====  ========================================
+Unit          Registers                                 Bits   Gate opens on
+============  ========================================  =====  ========================================
+bank timer    ``distance_p0``, ``distance_p1``,         290    ``timing_reload``
+              ``precharge_to_act_q``
+slot fit      ``limit_none_q``, ``limit_hit_q``,        396    ``timing_reload``
+              ``limit_row_q``, ``charge_row_q``,
+              ``charge_first_q``, ``limit_refresh_q``,
+              ``limit_precharge_q``
+queue write   ``tail``                                  48     an accepted request (``request_valid``)
+queue read    ``evict_slot_q``, ``evict_bank_q``        19     an eviction (``do_evict``)
+queue read    ``writeback_entry_q``,                    47     a replacement or an eviction request
+              ``writeback_part_q``
+queue read    ``wait_bank_q``                           24     a decode that waits (``do_wait``)
+queue read    ``drop_valid``, ``drop_part``,            17     a drop or a taken drop
+              ``drop_write``, ``drop_tag``
+============  ========================================  =====  ========================================
+
+The configuration copies are functions of the timing registers TIMING0 to
+TIMING3. ``timing_reload`` is set in the first cycle after the reset and in
+the cycle after a write of a timing register, the only cycles in which a
+source can have changed. After a scan shift that is not followed by a
+reset, the copies keep the shifted values until the next write of a timing
+register, whereas those of release 1.1.1 reloaded in the next cycle. A gate
+that opens wherever a copy differs from its sources reloads them in the
+next cycle, but its compare of 686 bits took the partition to 54.7% of the
+frozen outline (run C12), above the range of section 8.1, so functional
+use after a scan test starts with a reset (interface specification,
+section 2).
+
+The bank-timer counters and the four-activate window stay on the free
+clock. Each counter's gate would open on every term of its start vector,
+the selector's decision among them, so its enable would run the selector
+loop (section 6.1) into a clock that arrives early by the gate and its
+buffer. The power goal is met without them (section 9.2). Registers loaded
+on the selector's decision (``bank_row``, ``bank_open``, ``cmd_count_q``,
+``from_bank_q``, the pending-window flags) are left ungated for the same
+reason. Of the registers that a decision loads, only ``wait_bank_q`` is
+gated, and its gating check closes in the placed timing with the rest.
+
+The top's gates are given in the following table. Where a load condition
+runs through the intake's refusal checks, which settle late in the cycle,
+the gate opens on the intake register's valid and partition, and the exact
+condition stays at the register's input.
+
+=============  ========================================  ====  ===============================================
+Unit           Registers                                 Bits  Gate opens on
+=============  ========================================  ====  ===============================================
+intake         ``intake_desc``                           56    an accepted request (``accept``)
+intake         ``req_nack_tag``, ``req_nack_cause``,     58    a request in the intake register
+               ``rq_entry``
+intake         ``refusing[p]``, ``stored_tag[p]``,       104   a request of partition p in the intake
+               eight gates                                     register
+credit         four credit counters of partition q,      192   a take for q or a return for q
+               eight gates
+budget         ``left`` of partition q, eight gates      128   a pass start or a request of q in the intake
+                                                               register
+sequencer      ``slot_owner``, ``slot_kind``,            13    a window change or a stop
+               ``window_index``
+sequencer      ``next_owner``, ``next_kind``,            27    a window change, the priming load or a stop
+               ``next_length``, ``next_last``,
+               ``next_index``, ``next_swap``
+sequencer      ``fetch_select``, ``fetch_index``,        10    a table fetch
+               ``fetch_swap``
+=============  ========================================  ====  ===============================================
+
+9.2 Workload power
+------------------
+
+The power figure is the sign-off command's ``power_mw``: typical corner,
+mode ``func``, ``clk`` at 137.5 MHz, the bench's workload run on the final
+netlist with extracted parasitics, without glitch power. The top counts each
+partition with the partition's own figure. The goals are at most 12.0 mW for
+the partition and 54.0 mW for the top with its partitions, about 30% below
+the 17.18 and 75.91 mW of release 1.1 (runs S25 and S26). The command
+prices the queue SRAMs low, because it multiplies the duties of their
+enables, so the estimate corrected for counted accesses is given beside
+each figure (run Q1). No change of release 1.2 touches the SRAMs' share, so
+the goals compare like with like. The figures are given in the following
+table.
+
+FIGURES_TABLE
 
 10 Power grid
 =============
