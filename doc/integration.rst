@@ -318,7 +318,11 @@ every port in ``shift``         both at 40 ns   10 ns    10 ns    40 - 10 - 0.22
 ==============================  ==============  =======  =======  ====================
 
 Inputs are taken as driven by an ``sg13g2_buf_4``. Outputs are loaded with
-20 fF, and the DFI outputs, which abut the PHYs, with 10 fF. The notice is
+20 fF, and the DFI outputs, which abut the PHYs, with 10 fF. From release
+1.2 ``req_valid`` also opens the clock gate of the intake's descriptor
+register (specification, section 9.1), whose clock arrives ahead of the
+registers' clock by the gate and its buffer, so that lead counts within the
+3.45 ns of the request ports. The notice is
 launched inside a partition and crosses the top without a register, so its
 3.75 ns covers the partition's clock-to-output and the route through the top.
 
