@@ -347,24 +347,9 @@ bench:
 check-bench-faults:
 	bash tests/bench_faults.sh
 
-.PHONY: check-proofs check-mutant-proofs check-mutant-proofs-test
+.PHONY: check-proofs
 check-proofs:
 	bash tests/formal/run_proofs.sh
-
-# Draw mutants of the partition proved to change no port (tests/proofs)
-check-mutant-proofs:
-	bash tests/proofs/mutant_proofs.sh
-
-# The same proof must fail on the copy of draw mutant 93, which the owner
-# run sees at the ports
-check-mutant-proofs-test:
-	@mkdir -p build/mutant_proofs_test
-	@if PROOF_LIST=tests/proofs/proofs_bad.txt PROOF_BUILD=build/mutant_proofs_test \
-	    bash tests/proofs/mutant_proofs.sh > build/mutant_proofs_test.log 2>&1; then \
-	    cat build/mutant_proofs_test.log; echo "the mutant proof passed the copy of mutant 93"; exit 1; fi
-	@grep -E 'mutant-proof: FAIL wait_mark_part4 \((FAIL|UNKNOWN),' build/mutant_proofs_test.log || \
-	    { echo "the mutant proof failed for another reason"; cat build/mutant_proofs_test.log; exit 1; }
-	@echo "check: the mutant proof fails on the copy of mutant 93, as it must"
 
 model:
 	$(MAKE) -f model/murphi/murphi.mk
@@ -372,47 +357,29 @@ model:
 # ---------------------------------------------------------------------------
 # Mutant proofs
 # ---------------------------------------------------------------------------
-# Survivors of the partition's sign-off draw that no port shows, proved equal
-# to the RTL from reset: m16 by the equivalence checker, m0 by invariants
-# where the checker gave no answer. The draw caught m25, so both proofs must
-# fail on it. Each proof may take up to 30 minutes.
-PROOF_EQUIV     := m16
-PROOF_INDUCTION := m0
-PROOF_BAD       := m25
-PROOF_BUILD     := build/proofs
-PROOF_LIBS      := $(CELL_LIB_slow) $(call ram_lib,$(QUEUE_RAM),slow)
+# Survivors of the sign-off draws that no port of the partition shows, proved
+# equal to the RTL from reset (tests/proofs/proofs.txt). The failing cases
+# must each fail for the proof's own reason. A proof may take 30 minutes,
+# and PROOF_JOBS of them run at a time.
+PROOF_JOBS ?= 2
+PROOF_ENV  := PROOF_JOBS=$(PROOF_JOBS) PROOF_RTL_LIST=$(CHAN_RTL_LIST) \
+              PROOF_EQUIVALENCE="$(call prove_mutant)" PROOF_CELL_LIB=$(CELL_LIB_slow) \
+              PROOF_RAM_LIB=$(call ram_lib,$(QUEUE_RAM),slow)
 
 .PHONY: prove-mutants prove-mutants-test
 prove-mutants:
-	@mkdir -p $(PROOF_BUILD)
-	@failed=0; \
-	for name in $(PROOF_EQUIV); do \
-	    $(call prove_mutant,$(PROOF_BUILD)/$$name,$$name,$(CHAN_RTL_LIST),$(PROOF_LIBS)) \
-	        > $(PROOF_BUILD)/$$name.log 2>&1 || failed=1; \
-	    grep '^proof:' $(PROOF_BUILD)/$$name.log || { tail -20 $(PROOF_BUILD)/$$name.log; failed=1; }; \
-	done; \
-	for name in $(PROOF_INDUCTION); do \
-	    bash tests/proofs/induction.sh $$name $$name $(CHAN_RTL_LIST) $(PROOF_BUILD)/$$name \
-	        > $(PROOF_BUILD)/$$name.log 2>&1 || failed=1; \
-	    grep '^induction: ' $(PROOF_BUILD)/$$name.log || { tail -20 $(PROOF_BUILD)/$$name.log; failed=1; }; \
-	done; exit $$failed
+	$(PROOF_ENV) bash tests/proofs/prove_mutants.sh tests/proofs/proofs.txt build/proofs
 
-# The equivalence checker must find a difference, and the induction must
-# fail and find the first cycle from reset where m25 sets its state apart
 prove-mutants-test:
-	@mkdir -p $(PROOF_BUILD)
-	@status=0; $(call prove_mutant,$(PROOF_BUILD)/$(PROOF_BAD),$(PROOF_BAD),$(CHAN_RTL_LIST),$(PROOF_LIBS)) \
-	    > $(PROOF_BUILD)/$(PROOF_BAD).log 2>&1 || status=$$?; \
-	grep '^proof:' $(PROOF_BUILD)/$(PROOF_BAD).log || tail -20 $(PROOF_BUILD)/$(PROOF_BAD).log; \
-	if [ $$status -ne 1 ] || [ ! -s $(PROOF_BUILD)/$(PROOF_BAD)/difference.vcd ]; then \
-	    echo "check: the equivalence proof ended with $$status on $(PROOF_BAD), a difference was expected"; exit 1; fi
-	@status=0; bash tests/proofs/induction.sh $(PROOF_BAD) $(PROOF_INDUCTION) $(CHAN_RTL_LIST) \
-	    $(PROOF_BUILD)/$(PROOF_BAD)_induction > $(PROOF_BUILD)/$(PROOF_BAD)_induction.log 2>&1 || status=$$?; \
-	grep '^induction: \|^first difference\|^  ' $(PROOF_BUILD)/$(PROOF_BAD)_induction.log; \
-	if [ $$status -eq 0 ] || ! grep -q '^induction: search/engine_0/trace.vcd' $(PROOF_BUILD)/$(PROOF_BAD)_induction.log \
-	    || ! grep -q '^first difference' $(PROOF_BUILD)/$(PROOF_BAD)_induction.log; then \
-	    echo "check: the induction did not fail on $(PROOF_BAD) with a trace from reset"; exit 1; fi
-	@echo "check: both mutant proofs fail on $(PROOF_BAD), as they must"
+	$(PROOF_ENV) bash tests/proofs/prove_mutants.sh tests/proofs/proofs_bad.txt build/proofs_test
+
+# The top's slot broadcast, which the timer proofs assume, on the sequencer
+.PHONY: prove-slot-rule prove-slot-rule-test
+prove-slot-rule:
+	bash tests/proofs/slot_rule.sh build/slot_rule
+
+prove-slot-rule-test:
+	bash tests/proofs/slot_rule.sh build/slot_rule_test tests/cases/proof_fault_slot_owner_early.patch
 
 # ---------------------------------------------------------------------------
 # Equality with release 1.1.1

@@ -1,8 +1,11 @@
 // ===========================================================================
 // cells.v
-// Kit cells of the partition as black boxes
+// Kit cells kept as boxes in the proofs
 // ===========================================================================
 
+// ---------------------------------------------------------------------------
+// Queue memory macro
+// ---------------------------------------------------------------------------
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,
@@ -41,6 +44,34 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 );
 endmodule
 
+// ---------------------------------------------------------------------------
+// Slot table macro
+// ---------------------------------------------------------------------------
+module RM_IHPSG13_1P_256x32_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [7:0]  A_ADDR,
+  input  [31:0] A_DIN,
+  input         A_DLY,
+  output [31:0] A_DOUT,
+  input  [31:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [7:0]  A_BIST_ADDR,
+  input  [31:0] A_BIST_DIN,
+  input  [31:0] A_BIST_BM
+);
+endmodule
+
+// ---------------------------------------------------------------------------
+// Clock gate
+// ---------------------------------------------------------------------------
+// formal_netlist.py turns every instance into register enables
 module sg13g2_slgcp_1 (
   output GCLK,
   input  GATE,

@@ -1,11 +1,10 @@
   // -------------------------------------------------------------------------
   // Environment: the slot broadcast as the top's sequencer drives it
   // -------------------------------------------------------------------------
-  // When two consecutive cycles both fall in partition windows, the owner
-  // of the second is the one the first announced: its own owner, or in a
-  // window's last cycle (slot_left 1) the next owner. The owner changes
-  // otherwise only into a maintenance window (the table stopped) or out of
-  // one (the first window of a run), as in rtl/mcs_top_sequencer.sv.
+  // Where the fields of a cycle name a partition window and the cycle after
+  // is in a partition window, its owner is the one named: the current
+  // owner, or in a window's last cycle (slot_left 1) the next owner. The
+  // owner rule of slot_rule.sv proves this on the top's sequencer.
   reg [2:0]  slot_owner_last      = 3'd0;
   reg [1:0]  slot_kind_last       = 2'd1;
   reg [11:0] slot_left_last       = 12'd0;

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # ===========================================================================
 # induction.sh
-# Proves a mutant unseen from reset by stated invariants
+# Netlist mutant proved unseen from reset by invariants
 # ===========================================================================
 # Usage: induction.sh NAME CHECK FILE_LIST WORK_DIR
-# CHECK names tests/proofs/CHECK.sv, whose module proof states the invariants.
+# CHECK.sv beside this script holds the module proof with the invariants.
 set -uo pipefail
 
 name=$1
@@ -19,21 +19,22 @@ mkdir -p "$work"
 cd "$work"
 [ -f "$source_file" ] || { echo "induction: FAIL  no $source_file"; exit 1; }
 
-# Netlists: registers behind clock gates take enables, memories are cut
+# Original and mutant netlists, memory macros cut
 "$here/read_rtl.sh" "$file_list" rtl.json || exit 1
 python3 "$here/formal_netlist.py" rtl.json formal.json || exit 1
 yosys -q -l gold.log -p "
   read_json formal.json
   hierarchy -top mcs_chan
   expose -evert t:RM_IHPSG13_2P_256x32_c2_bm_bist
-  delete =RM_IHPSG13_2P_256x32_c2_bm_bist =sg13g2_slgcp_1
+  delete =RM_IHPSG13_* =sg13g2_slgcp_1
   opt_clean
   write_json gold.json" || exit 1
 python3 "$here/mutate.py" "$here/mutants.txt" "$name" gold.json gate.json || exit 1
 
 # The original shows its registers and the nets that the check reads. The
-# mutant's registers are cut, so that its logic reads the original's; an
-# enable is unmapped first, or the register would hold its own value.
+# mutant's registers are cut so that its logic reads the original's state.
+# Enables are unmapped first, because a cut register with an enable would
+# hold its own value.
 nets=$(grep -o '\.\\gold_[^ ]*' "$source_file" | sed 's/^\.\\gold_//' | sort -u)
 yosys -q -l ports.log -p "
   read_json gold.json
@@ -61,7 +62,7 @@ yosys -q -l proof.log -p "
   opt -full
   write_rtlil proof.il" || exit 1
 
-# $(sby_run TASK MODE DEPTH ENGINE): runs TASK.sby on proof.il, 30 minutes at most
+# sby_run TASK MODE DEPTH ENGINE, 30 minutes at most
 sby_run() {
   cat > "$1.sby" <<SBY
 [options]
@@ -87,7 +88,7 @@ SBY
 sby_run proof prove 2 "smtbmc z3"
 if grep -q 'DONE (PASS, rc=0)' proof.out; then
 
-  # Each cover of the check must be reached from reset
+  # Every cover reached from reset
   sby_run cover cover 24 "smtbmc yices"
   if ! grep -q 'DONE (PASS, rc=0)' cover.out; then
     echo "induction: $name proved, but a cover of $check was not reached, so the proof may say nothing"
@@ -98,7 +99,7 @@ if grep -q 'DONE (PASS, rc=0)' proof.out; then
   exit 0
 fi
 
-# Not proved: search from reset for the first cycle where the mutant's
+# Unproved, so search from reset for the first cycle in which the mutant's
 # logic makes another state or output of the original's state
 sby_run search bmc 24 "smtbmc yices"
 for trace in search/engine_0/trace.vcd proof/engine_0/trace_induct.vcd; do

@@ -1,21 +1,17 @@
 #!/usr/bin/env python3
 # ===========================================================================
 # wrapper.py
-# Proof top over a gold/gate miter of the partition
+# Proof top over a miter of two partitions
 # ===========================================================================
-#
-# The miter (yosys miter -equiv -make_outputs) has both partitions' inputs
-# joined and every output of each as gold_NAME and gate_NAME. The outputs
-# are the partition's ports, the queue memory's inputs and every register.
-# The proof top asserts each pair equal in every step, except the names
-# that the regular expression --apart leaves to the mutant's own
-# properties, and adds the environment and those properties from files.
-#
-# Usage: wrapper.py MITER.il OUT.sv [--apart REGEX] [--add FILE ...]
+"""Usage: wrapper.py MITER.il OUT.sv [--apart REGEX] [--add FILE ...]
+
+The proof top asserts every gold_NAME and gate_NAME pair of the miter equal
+in every step, except the names that --apart matches, and adds the files
+of the environment and of the mutant's own properties.
+"""
 
 import argparse
 import re
-import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument('miter')
