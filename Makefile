@@ -424,6 +424,46 @@ prove-equal-test:
 	    echo "check: the equality proof ended with $$status on $(EQUAL_FAULT), a difference was expected"; exit 1; fi
 	@echo "check: the equality proof fails on the copy with $(EQUAL_FAULT), as it must"
 
+# ---------------------------------------------------------------------------
+# Equality with release 1.1.1 by k-induction
+# ---------------------------------------------------------------------------
+# The partition and its ECO level, proved as above by k-induction on one
+# state: the present RTL reads the release's registers and must give the
+# release's outputs, SRAM inputs and next register values. The proof needs
+# two cycles, and the faulty copy's first difference is in the fifth.
+EQUAL_INDUCTION_BUILD   := build/equal_induction
+EQUAL_INDUCTION_SOURCES := $(EQUAL_INDUCTION_BUILD)/sources
+EQUAL_INDUCTION_DEPTH   := 6
+EQUAL_INDUCTION_TIMEOUT := 3600
+EQUAL_INDUCTION_CASE    := $(EQUAL_INDUCTION_BUILD)/fault
+
+# name:side of the file lists
+EQUAL_INDUCTION_PROOFS  := $(CHAN): $(CHAN)_eco:_eco
+
+.PHONY: prove-equal-induction prove-equal-induction-test
+prove-equal-induction:
+	@nice -n 10 tests/equal/sources.sh $(EQUAL_RELEASE) $(EQUAL_INDUCTION_SOURCES)
+	@failed=0; \
+	for proof in $(EQUAL_INDUCTION_PROOFS); do \
+	    IFS=: read -r name side <<< "$$proof"; \
+	    nice -n 10 tests/equal/induction.sh $(EQUAL_INDUCTION_BUILD)/$$name $$name \
+	        $(EQUAL_INDUCTION_SOURCES)/release$$side/$(CHAN).f $(EQUAL_INDUCTION_SOURCES)/present$$side/$(CHAN).f \
+	        $(EQUAL_INDUCTION_DEPTH) $(EQUAL_INDUCTION_TIMEOUT) > $(EQUAL_INDUCTION_BUILD)/$$name.log 2>&1 || failed=1; \
+	    grep '^prove-equal-induction:' $(EQUAL_INDUCTION_BUILD)/$$name.log || \
+	        { tail -20 $(EQUAL_INDUCTION_BUILD)/$$name.log; failed=1; }; \
+	done; exit $$failed
+
+# The difference must come from the base case, a trace from reset
+prove-equal-induction-test:
+	@nice -n 10 tests/equal/sources.sh $(EQUAL_RELEASE) $(EQUAL_INDUCTION_CASE)/sources $(EQUAL_FAULT)
+	@status=0; nice -n 10 tests/equal/induction.sh $(EQUAL_INDUCTION_CASE)/$(CHAN) $(CHAN)_fault \
+	    $(EQUAL_INDUCTION_CASE)/sources/release/$(CHAN).f $(EQUAL_INDUCTION_CASE)/sources/present/$(CHAN).f \
+	    $(EQUAL_INDUCTION_DEPTH) $(EQUAL_INDUCTION_TIMEOUT) > $(EQUAL_INDUCTION_CASE)/$(CHAN).log 2>&1 || status=$$?; \
+	grep '^sby: \|^prove-equal-induction:' $(EQUAL_INDUCTION_CASE)/$(CHAN).log || tail -20 $(EQUAL_INDUCTION_CASE)/$(CHAN).log; \
+	if [ $$status -ne 1 ] || [ ! -s $(EQUAL_INDUCTION_CASE)/$(CHAN)/proof/engine_0/trace.vcd ]; then \
+	    echo "check: the induction proof ended with $$status on $(EQUAL_FAULT), a difference from reset was expected"; exit 1; fi
+	@echo "check: the induction proof fails from reset on the copy with $(EQUAL_FAULT), as it must"
+
 # Spare cells of both levels with their positions. The partition's list is
 # read from the ECO database once it exists.
 SPARES_CHAN ?= $(or $(wildcard build/$(CHAN)_eco/final/$(CHAN).odb),$(CHAN_FINAL)/$(CHAN).odb)
