@@ -387,17 +387,19 @@ prove-slot-rule-test:
 # Each level's RTL in the checkout is proved equal to that of release 1.1.1,
 # taken from git at run time, at every port and every register of the
 # release from reset, with scan_en low. The ECO levels are each side's RTL
-# with the patches of its own eco/. The top is proved flat, and
-# EQUAL_TOP_BOX=mcs_chan reads the partition as a black box in both tops.
+# with the patches of its own eco/. The partition's copies reload only after
+# a timing write, which the equivalence checker could not relate to the
+# release's copies (no answer after 2,640 s), so the partition levels are
+# proved by k-induction (prove-equal-induction, below) and the tops by the
+# checker with the partition as a black box on both sides.
 EQUAL_RELEASE := e4385c1
 EQUAL_BUILD   := build/equal
 EQUAL_SOURCES := $(EQUAL_BUILD)/sources
-EQUAL_TOP_BOX ?= -
+EQUAL_TOP_BOX ?= $(CHAN)
 EQUAL_LIBS    := $(CELL_LIB_slow) $(call ram_lib,$(QUEUE_RAM),slow) $(call ram_lib,$(TABLE_RAM),slow)
 
 # name:top:side of the file lists:box
-EQUAL_PROOFS  := $(CHAN):$(CHAN)::- $(TOP):$(TOP)::$(EQUAL_TOP_BOX) \
-                 $(CHAN)_eco:$(CHAN):_eco:- $(TOP)_eco:$(TOP):_eco:$(EQUAL_TOP_BOX)
+EQUAL_PROOFS  := $(TOP):$(TOP)::$(EQUAL_TOP_BOX) $(TOP)_eco:$(TOP):_eco:$(EQUAL_TOP_BOX)
 
 # The faulty copy's gate enable misses one source, and the partition's proof
 # must find a difference from reset
@@ -405,7 +407,7 @@ EQUAL_FAULT   ?= tests/cases/equal_gate_enable_short.patch
 EQUAL_CASE    := $(EQUAL_BUILD)/fault
 
 .PHONY: prove-equal prove-equal-test
-prove-equal:
+prove-equal: prove-equal-induction
 	@nice -n 10 tests/equal/sources.sh $(EQUAL_RELEASE) $(EQUAL_SOURCES)
 	@failed=0; \
 	for proof in $(EQUAL_PROOFS); do \

@@ -47,6 +47,15 @@ E9     mcs_chan  2      ECO, GDS       +0.220   0        +0.056   0         0   
 T10    mcs_top   2      GDS            +0.665   0        +0.060   0         0     133,961      spares.rst
 E10    mcs_chan  2      metal, GDS     +0.220   0        +0.056   --        0     408,848      metal_trial.rst
 E11    mcs_chan  2      metal, GDS     +0.220   0        +0.056   --        0     408,848      metal_trial.rst
+C10    mcs_chan  2      GDS            +0.348   0        +0.105   0         0     423,252      gating.rst
+C11    mcs_chan  2      GDS            +0.162   0        +0.095   0         0     419,868      gating.rst
+C12    mcs_chan  2      GDS            +0.203   0        +0.098   0         0     422,414      gating.rst
+C13    mcs_chan  2      GDS            +0.206   0        +0.101   0         0     404,531      gating.rst
+E12    mcs_chan  2      ECO, GDS       +0.121   0        +0.102   0         0     405,517      gating.rst
+T11    mcs_top   2      GDS            +0.773   0        +0.024   0         0     134,164      gating.rst
+T12    mcs_top   2      GDS            +0.927   0        +0.035   0         0     135,115      gating.rst
+T13    mcs_top   2      GDS            +1.125   0        +0.054   0         0     134,088      gating.rst
+T14    mcs_top   2      GDS            +0.581   0        +0.028   0         0     135,017      gating.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1

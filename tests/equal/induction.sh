@@ -29,6 +29,7 @@ cd "$work"
 # Netlists of both sides
 # Gated registers take enables, and each SRAM macro is cut: its inputs
 # become outputs to compare, its read data an input that both sides share.
+# The table macro's box, which the cell stubs carry, goes as well.
 # The release shows its registers as outputs. Start values are dropped,
 # because the reset in the first cycle sets every register.
 for side in release present; do
@@ -41,7 +42,7 @@ for side in release present; do
       read_json ${side}_formal.json
       hierarchy -top mcs_chan
       expose -evert t:RM_IHPSG13_2P_256x32_c2_bm_bist
-      delete =RM_IHPSG13_2P_256x32_c2_bm_bist =sg13g2_slgcp_1
+      delete =RM_IHPSG13_2P_256x32_c2_bm_bist =RM_IHPSG13_1P_256x32_c2_bm_bist =sg13g2_slgcp_1
       setattr -unset init w:*
       $expose
       opt_clean
