@@ -455,6 +455,24 @@ prove-equal-induction:
 	        { tail -20 $(EQUAL_INDUCTION_BUILD)/$$name.log; failed=1; }; \
 	done; exit $$failed
 
+# Draw mutants that only open a gate more often are proved equal to the
+# release in the same way, each on a copy with its patch
+EQUAL_MUTANTS       := tests/cases/mutant_copies_gate_open.patch
+EQUAL_MUTANTS_BUILD := build/equal_mutants
+
+.PHONY: prove-equal-mutants
+prove-equal-mutants:
+	@failed=0; \
+	for patch in $(EQUAL_MUTANTS); do \
+	    name=$$(basename $$patch .patch); \
+	    nice -n 10 tests/equal/sources.sh $(EQUAL_RELEASE) $(EQUAL_MUTANTS_BUILD)/$$name/sources $$patch > /dev/null && \
+	    nice -n 10 tests/equal/induction.sh $(EQUAL_MUTANTS_BUILD)/$$name/proof $$name \
+	        $(EQUAL_MUTANTS_BUILD)/$$name/sources/release/$(CHAN).f $(EQUAL_MUTANTS_BUILD)/$$name/sources/present/$(CHAN).f \
+	        $(EQUAL_INDUCTION_DEPTH) $(EQUAL_INDUCTION_TIMEOUT) > $(EQUAL_MUTANTS_BUILD)/$$name.log 2>&1 || failed=1; \
+	    grep '^prove-equal-induction:' $(EQUAL_MUTANTS_BUILD)/$$name.log || \
+	        { tail -20 $(EQUAL_MUTANTS_BUILD)/$$name.log; failed=1; }; \
+	done; exit $$failed
+
 # The difference must come from the base case, a trace from reset
 prove-equal-induction-test:
 	@nice -n 10 tests/equal/sources.sh $(EQUAL_RELEASE) $(EQUAL_INDUCTION_CASE)/sources $(EQUAL_FAULT)
