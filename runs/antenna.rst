@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. antenna.rst
-.. Run of the stricter antenna deck on the top
+.. Runs of the stricter antenna deck on the top
 .. ===========================================================================
 
-==========================================
-Run K1: stricter antenna deck on the top
-==========================================
+=================================================
+Runs K1 and K2: stricter antenna deck on the top
+=================================================
 
 Run K1 read the GDS of release 1.1's top with the ECO partition in all four
 places (``build/mcs_top_eco/mcs_top.gds`` of the clean-checkout build, top
@@ -79,3 +79,43 @@ The frozen top (``build/mcs_top/final/mcs_top.gds``), which holds the
 frozen partition, was not read with the stricter deck. The partition's GDS
 alone was not read either, so a gate inside the partition is judged only
 where the top holds it. The check is not part of ``make signoff-checks``.
+
+4 Run K2 on the gated top
+=========================
+
+Release 1.2 laid both levels out again with clock gates (runs C13, E12 and
+T14). Run K2 read the GDS of that top with the ECO partition of run E12 in
+all four places with the same deck and check, ``make check-antenna-strict``
+at the default ``ANTENNA_GDS`` (``build/mcs_top_eco/mcs_top.gds``, top cell
+``mcs_top``). The GDS was built from commit bbb0ab9 in a build folder of its
+own, and its final slack equals that of run T14. The deck ran beside a
+whole sign-off run and a scratch sign-off, at low priority. It found no
+violation, as in run K1.
+
+::
+
+  antenna: deck ran for 1478 s on build/mcs_top_eco/mcs_top.gds
+  antenna: report build/checks/antenna_strict/antenna.lyrdb, top cell mcs_top
+  antenna: rule                limit  failures  notes    worst
+  antenna: pass  0 violations over 1.1 times the limit on 0 gates, 0 notes within it on 0 gates
+
+The two runs are compared in the following table.
+
+==================================  ===============  ===============
+Figure                              K1               K2
+==================================  ===============  ===============
+top                                 release 1.1      release 1.2
+                                                     (T14, E12)
+polygons read                       62,222,749       61,900,947
+deck time                           1,536 s          1,478 s
+memory at the last step             2.7 GB           2.6 GB
+rules in the report                 31               31
+items, violations and notes         0, 0, 0          0, 0, 0
+==================================  ===============  ===============
+
+KLayout's log holds no error. ``make check-antenna-strict-test`` was run
+again beside it and failed the long-wire case and the missing report with
+the lines of run K1-test. As in run K1, the frozen top and the partition's
+GDS alone were not read, and the gates that a partition output drives were
+not tried without their diodes. The trial partition of the metal-only stage
+is not part of this top.

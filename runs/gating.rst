@@ -134,5 +134,7 @@ partition and 42 gates with 831 at the top.
 
 The power of C13 and T14 and the sign-off of every level come from the
 whole sign-off run of release 1.2 (runs/signoff.rst, section 9). The
-metal-only trial was not replayed on E12, and the stricter antenna deck
-was not run on T14.
+metal-only trial replayed on E12 with cluster 11 (run E13, with its scratch
+sign-off S48, runs/metal_trial.rst, section 7), and the stricter antenna
+deck found no violation on T14 with E12 (run K2, runs/antenna.rst, section
+4).

@@ -3,9 +3,9 @@
 .. Runs of the metal-only trial change on spares
 .. ===========================================================================
 
-===================================================================
-Runs E7, E10, E11, S21, S22 and S32: metal-only trial change
-===================================================================
+==============================================================================
+Runs E7, E10, E11, E13, S21, S22, S32 and S48: metal-only trial change
+==============================================================================
 
 Run E7 applied a small trial change to a copy of the ECO partition with
 spare cells, with the metal-only stage (``make metal-trial``, integration
@@ -378,3 +378,150 @@ held nets. A changed net without a rule that it brings too close to a held
 net with the rule now stops the stage, but the stage has no means to route
 it around that net. The function, bench and mutant groups were not run on
 the trial, and the trial database is not released.
+
+7 Trial on the gated layout
+===========================
+
+Release 1.2 laid both levels out again with clock gates (runs C13, E12 and
+T14). Run E13 applied the trial to a copy of the ECO partition of run E12,
+built again from commit bbb0ab9 with that run's final figures, and run S48
+signed it off under the same scratch configuration. The new layout has
+other names, and cluster 39 no longer meets the spare clock rule of the
+specification, section 9, which asks for an ungated leaf with a free place
+and a pin within 150 um of the flip-flop. ``make spares`` on E12 finds such
+a leaf for 14 of the 41 clusters, and the nearest one to cluster 39 is
+444 um away.
+
+The change therefore moves to cluster 11. ``make metal-trial-leaves
+SPARE=spare_11_dff_0`` gives the leaf ``clknet_leaf_142_clk`` (5 loads,
+47 um away). The ``rst_n`` tree of E12 has no leaf with a free place, so
+the cluster's spare buffer, which the clock no longer needs, takes the
+reset from the branch ``rst_n_tree_3_07195`` (6 loads, 54 um away). The
+inverter pair goes on ``_09560_``, a net with one load beside the cluster
+and 1.06 ns of setup slack at the slow corner, found by a query of the
+start database with its SPEF. The connections are given in the following
+table.
+
+======================  ===============================================================
+Spare                   Connection
+======================  ===============================================================
+``spare_11_inv_0``      input from ``_09560_`` (``_25790_/Y``), output to ``trial_inverted``
+``spare_11_inv_2``      input from ``trial_inverted``, output to ``trial_restored``, which
+                        takes the net's one load ``_25793_/A``
+``spare_11_buf_0``      input from ``rst_n_tree_3_07195``, output to ``trial_reset``
+``spare_11_dff_0``      D from ``trial_restored``, CLK from ``clknet_leaf_142_clk``,
+                        RESET_B from ``trial_reset``, Q and Q_N open
+======================  ===============================================================
+
+A first start with ``spare_11_inv_1`` as the second inverter stopped in
+``metal_2_route``, because the router found no access point on that
+inverter's output between the held wires. The sign-off configuration
+excepts the nine nets that the stage changed, the three tie nets
+``spare_11_low_0``, ``spare_11_low_2`` and ``spare_11_low_3`` among them.
+The whole ``make metal-trial`` took 81 s, and its records give the
+following lines.
+
+.. code-block:: text
+
+   metal_patch      edits 13  nets changed 9  cells 62612 before, 62612 after  1.7 s
+   clock_rule       clock nets 1  rule CTS_NDR_0
+   metal_route      nets 9 routed  24561 held  violations 0  6.9 s
+   metal_splice     nets 24561 held  9 rerouted  9 changed  failures 0  4.9 s
+   rule_spacing     rule of the net      closest 0.440 um, need 0.440 um, on Metal5 between
+                    clknet_leaf_142_clk and _04973_  under 0
+   rule_spacing     rule of a neighbour  closest 0.908 um, need 0.560 um, on Metal4 between
+                    rst_n_tree_3_07195 and clknet_leaf_3_clk  under 0
+   clock_rule       clock nets 1  rule CTS_NDR_0  without it 0
+   antennas         violations 0
+   final            setup slow  wns   0.122 tns     0.000  hold slow    0.393 tns    0.000
+                    hold fast    0.102 tns    0.000
+
+The leaf carried the default rule in the start DEF and now has ``+ USE
+CLOCK + NONDEFAULTRULE CTS_NDR_0``. The comment of the change file was
+edited after the run. ``make metal-trial`` then ran the patch step again,
+whose DEF came out equal, so the later steps were kept and the final DEF
+is the one that run S48 read.
+
+The first start of ``make metal-checks-test`` failed at its fifth case,
+because the power trial's part of the Makefile sets ``TRIAL_BUILD`` to
+``build/power_trial`` after the stage's rules are read, and the cases'
+commands expand it late. The stage's variables are now named
+``METAL_TRIAL_*``. Every one of the seven cases then failed for its own
+reason in 45 s. In the spacing case, with the rule taken off the leaf, the
+router brought the reset branch ``rst_n_tree_3_07195`` to 0.515 um of the
+held trunk ``clknet_1_0__f_clk`` on Metal4 (5 gaps), where the trunk's rule
+asks for 0.56 um. In the trial's own route the same branch keeps 0.908 um
+from the nearest net with the rule, so whether a changed net passes a
+trunk depends on the other nets that the router routes beside it.
+
+Timing was read in a session of its own at the slow and fast corners from
+the SPEF of each database, with the functional constraints and propagated
+clocks, as the following table gives.
+
+=========================================  ===========  ===========
+Figure                                     Start        Run E13
+=========================================  ===========  ===========
+setup WNS, slow                            +0.121 ns    +0.122 ns
+hold WNS, fast                             +0.102 ns    +0.102 ns
+setup slack through ``_25793_/A``, slow    +1.06 ns     +0.94 ns
+setup and hold at ``spare_11_dff_0/D``     --           +1.63 ns, +0.27 ns
+recovery and removal at its RESET_B        --           +2.43 ns, +0.25 ns
+``clknet_leaf_142_clk`` total capacitance  42.3 fF      54.4 fF
+slew at its loads, slow                    0.090 ns     0.111 ns
+``rst_n_tree_3_07195`` total capacitance   330.7 fF     384.5 fF
+worst slew at its loads, slow              0.227 ns     0.252 ns
+worst recovery slack, slow                 +1.59 ns     +1.58 ns
+=========================================  ===========  ===========
+
+The reset branch was routed again as a whole, from its driver to its six
+buffers, and took 46 fF more wire, which the reset tree absorbs.
+
+Run S48 ran ``signoff run tests/cases/mcs_chan_trial.toml --only
+logic,timing,layout,decks -j 2 --out build/signoff/mcs_chan_trial`` at low
+priority beside a whole sign-off run, in 2,902 s. All 23 checks passed,
+and the verdict is partial because the other groups were left out. The
+frozen check found no change on the base layers and no change outside the
+excepted nets, and its notes give the excepted nets changed on nine of them
+on Metal1, Via1 and Metal2, on eight on Via2 and Metal3, on seven on Via3
+and Metal4 and on five on Via4 and Metal5. The closing lines are the
+following.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 121 s
+           note: layer/Metal1: frozen.except allows 9 changes
+   PASS  lvs          10 of 10 items passed, 593 s
+   PASS  routing      6 of 6 items passed, 2421 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  rtl          6 of 6 items passed, 2646 s
+   PASS  drc          3 of 3 items passed, 2818 s
+   PASS  ir           2 of 2 items passed, 2902 s
+   SIGNOFF PARTIAL mcs_chan_trial (not signed off): 23 passed; not run: lock, design, bench,
+   coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+The sign-off figures of runs S32 and S48 are compared in the following
+table. The lower setup slack follows the gated layout of run E12, since the
+stage moved the worst slack by 0.001 ns.
+
+=========================================================  ===============  ===============
+Figure                                                     S32              S48
+=========================================================  ===============  ===============
+start layout                                               E9               E12
+``nets_rerouted``, cells added, removed, resized, moved    9, 0             9, 0
+setup slack, slow                                          +0.306 ns        +0.176 ns
+hold slack, fast                                           +0.048 ns        +0.104 ns
+clock slew                                                 91.7 ps          93.7 ps
+DRC and router violations                                  0                0
+IR drop                                                    --               0.042%
+timed endpoints                                            --               17,480
+time                                                       2,163 s, -j 4    2,902 s, -j 2
+=========================================================  ===============  ===============
+
+The spare design needed no change. Flat timing and the clock-path slew
+check were not run on the trial with the top of run T14, the function,
+bench and mutant groups were not run, and the trial database is not
+released. The stage does not itself hold a leaf to the 150 um of the rule,
+and ``make metal-trial-leaves`` lists nets into clock gates among the nets
+for a spare buffer (``clknet_leaf_3_clk`` drives the clock gate
+``u_window.g_entry[8].u_gate``), which the rule excludes. The trial uses
+neither.

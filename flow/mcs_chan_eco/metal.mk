@@ -74,17 +74,17 @@ endef
 # ---------------------------------------------------------------------------
 # The copy is taken without a rule on the ECO database, so that no ECO
 # stage runs again for it.
-TRIAL_SOURCE := $(ECO_FINAL_DEF)
-TRIAL_BUILD  := build/$(CHAN)_trial
-TRIAL_START  := $(TRIAL_BUILD)/start/$(CHAN).def
-TRIAL_CHANGE := tests/cases/spare_trial.tcl
+METAL_TRIAL_SOURCE := $(ECO_FINAL_DEF)
+METAL_TRIAL_BUILD  := build/$(CHAN)_trial
+METAL_TRIAL_START  := $(METAL_TRIAL_BUILD)/start/$(CHAN).def
+METAL_TRIAL_CHANGE := tests/cases/spare_trial.tcl
 
-$(TRIAL_START): FORCE
-	@test -f $(TRIAL_SOURCE) || { echo "$(TRIAL_SOURCE) is missing: build the ECO partition first"; exit 1; }
+$(METAL_TRIAL_START): FORCE
+	@test -f $(METAL_TRIAL_SOURCE) || { echo "$(METAL_TRIAL_SOURCE) is missing: build the ECO partition first"; exit 1; }
 	@mkdir -p $(@D)
-	@cmp -s $(TRIAL_SOURCE) $@ || cp $(TRIAL_SOURCE) $@
+	@cmp -s $(METAL_TRIAL_SOURCE) $@ || cp $(METAL_TRIAL_SOURCE) $@
 
-$(eval $(call metal_change,trial,$(TRIAL_BUILD),$(TRIAL_START),$(TRIAL_CHANGE)))
+$(eval $(call metal_change,trial,$(METAL_TRIAL_BUILD),$(METAL_TRIAL_START),$(METAL_TRIAL_CHANGE)))
 
 # ---------------------------------------------------------------------------
 # Failing cases of the stage's checks
@@ -94,18 +94,19 @@ $(eval $(call metal_change,trial,$(TRIAL_BUILD),$(TRIAL_START),$(TRIAL_CHANGE)))
 # router cannot route clean), a held net that lost its wire, a spare
 # flip-flop clocked behind a clock gate, a changed net cut open in the
 # final DEF, a changed clock net that lost the tree's rule in the final
-# DEF, and the changed clock nets routed without that rule, which brings
-# one of them too close to a held tree net that carries it.
+# DEF, and the changed nets routed again with the clock nets' rule taken
+# off, which brings one of them too close to a held tree net that carries
+# the rule.
 METAL_TESTS := build/metal_tests
 
 # $(call metal_case,CASE): patch, route and splice with a change file of tests/cases
-metal_case = $(METAL_ENV) STAGE_INPUT=$(TRIAL_START) METAL_CHANGE=tests/cases/$(1).tcl \
+metal_case = $(METAL_ENV) STAGE_INPUT=$(METAL_TRIAL_START) METAL_CHANGE=tests/cases/$(1).tcl \
                  STAGE_OUTPUT=$(METAL_TESTS)/$(1)/metal_1_patch.def METAL_NETS=$(METAL_TESTS)/$(1)/nets.txt \
                  STAGE_RECORD=$(METAL_TESTS)/$(1)/metal_1_patch.txt $(call layout,flow/common/metal_patch.tcl) && \
              $(METAL_ENV) STAGE_INPUT=$(METAL_TESTS)/$(1)/metal_1_patch.def METAL_NETS=$(METAL_TESTS)/$(1)/nets.txt \
                  STAGE_OUTPUT=$(METAL_TESTS)/$(1)/metal_2_route.def STAGE_RECORD=$(METAL_TESTS)/$(1)/metal_2_route.txt \
                  $(call layout,flow/common/metal_route.tcl) && \
-             METAL_START=$(TRIAL_START) STAGE_INPUT=$(METAL_TESTS)/$(1)/metal_1_patch.def \
+             METAL_START=$(METAL_TRIAL_START) STAGE_INPUT=$(METAL_TESTS)/$(1)/metal_1_patch.def \
                  METAL_ROUTED=$(METAL_TESTS)/$(1)/metal_2_route.def METAL_NETS=$(METAL_TESTS)/$(1)/nets.txt \
                  STAGE_OUTPUT=$(METAL_TESTS)/$(1)/final.def STAGE_RECORD=$(METAL_TESTS)/$(1)/metal_3_splice.txt \
                  tclsh flow/common/metal_splice.tcl
@@ -118,16 +119,16 @@ metal_expect_failure = mkdir -p $(METAL_TESTS)/$(1) && \
 
 # $(call metal_reroute,CASE): route, splice and final views from the case's patched DEF
 metal_reroute = $(METAL_ENV) STAGE_INPUT=$(METAL_TESTS)/$(1)/metal_1_patch.def \
-                    METAL_NETS=$(TRIAL_BUILD)/metal_1_changed_nets.txt STAGE_OUTPUT=$(METAL_TESTS)/$(1)/metal_2_route.def \
+                    METAL_NETS=$(METAL_TRIAL_BUILD)/metal_1_changed_nets.txt STAGE_OUTPUT=$(METAL_TESTS)/$(1)/metal_2_route.def \
                     STAGE_RECORD=$(METAL_TESTS)/$(1)/metal_2_route.txt $(call layout,flow/common/metal_route.tcl) && \
-                METAL_START=$(TRIAL_START) STAGE_INPUT=$(METAL_TESTS)/$(1)/metal_1_patch.def \
-                    METAL_ROUTED=$(METAL_TESTS)/$(1)/metal_2_route.def METAL_NETS=$(TRIAL_BUILD)/metal_1_changed_nets.txt \
+                METAL_START=$(METAL_TRIAL_START) STAGE_INPUT=$(METAL_TESTS)/$(1)/metal_1_patch.def \
+                    METAL_ROUTED=$(METAL_TESTS)/$(1)/metal_2_route.def METAL_NETS=$(METAL_TRIAL_BUILD)/metal_1_changed_nets.txt \
                     STAGE_OUTPUT=$(METAL_TESTS)/$(1)/final/$(CHAN).def STAGE_RECORD=$(METAL_TESTS)/$(1)/metal_3_splice.txt \
                     tclsh flow/common/metal_splice.tcl && \
                 $(call metal_final_case,$(1))
 
 # $(call metal_final_case,CASE): final views of the case's final DEF
-metal_final_case = $(METAL_ENV) $(RCX_ENV) METAL_NETS=$(TRIAL_BUILD)/metal_1_changed_nets.txt \
+metal_final_case = $(METAL_ENV) $(RCX_ENV) METAL_NETS=$(METAL_TRIAL_BUILD)/metal_1_changed_nets.txt \
                        STAGE_OUTPUT=$(METAL_TESTS)/$(1)/final/$(CHAN).odb STAGE_RECORD=$(METAL_TESTS)/$(1)/metal_4_final.txt \
                        $(call layout,flow/common/metal_final.tcl)
 
@@ -136,7 +137,7 @@ METAL_RULE_CASE    := $(METAL_TESTS)/metal_clock_rule
 METAL_SPACING_CASE := $(METAL_TESTS)/metal_rule_spacing
 
 .PHONY: metal-checks-test
-metal-checks-test: $(TRIAL_BUILD)/final/$(CHAN).def
+metal-checks-test: $(METAL_TRIAL_BUILD)/final/$(CHAN).def
 	@rm -rf $(METAL_TESTS)
 	@echo "metal-only change that removes a fill cell"
 	@$(call metal_expect_failure,metal_removed_fill,$(call metal_case,metal_removed_fill),FAIL  the patched DEF differs)
@@ -149,7 +150,7 @@ metal-checks-test: $(TRIAL_BUILD)/final/$(CHAN).def
 	@echo "final views of a changed net cut open"
 	@mkdir -p $(METAL_OPEN_CASE)/final
 	@net=$$(awk 'NR == FNR {changed[$$1] = 1; next} $$1 == "-" {net = $$2} $$1 == "NEW" && (net in changed) {print net; exit}' \
-	    $(TRIAL_BUILD)/metal_1_changed_nets.txt $<); \
+	    $(METAL_TRIAL_BUILD)/metal_1_changed_nets.txt $<); \
 	echo "$$net is cut to its first segment"; \
 	awk -v net="$$net" '$$1 == "-" {inside = ($$2 == net)} inside && $$1 == "NEW" {if ($$NF == ";") print "      ;"; next} {print}' \
 	    $< > $(METAL_OPEN_CASE)/final/$(CHAN).def
@@ -157,7 +158,7 @@ metal-checks-test: $(TRIAL_BUILD)/final/$(CHAN).def
 	@echo "final views of a changed clock net without the tree's rule"
 	@mkdir -p $(METAL_RULE_CASE)/final
 	@net=$$(awk 'NR == FNR {changed[$$1] = 1; next} $$1 == "-" {net = $$2} / NONDEFAULTRULE / && (net in changed) {print net; exit}' \
-	    $(TRIAL_BUILD)/metal_1_changed_nets.txt $<); \
+	    $(METAL_TRIAL_BUILD)/metal_1_changed_nets.txt $<); \
 	echo "$$net loses its rule"; \
 	awk -v net="$$net" '$$1 == "-" {inside = ($$2 == net)} inside {sub(/ [+] NONDEFAULTRULE [^ ]+/, "")} {print}' \
 	    $< > $(METAL_RULE_CASE)/final/$(CHAN).def
@@ -165,6 +166,6 @@ metal-checks-test: $(TRIAL_BUILD)/final/$(CHAN).def
 	@echo "changed clock nets routed without the tree's rule"
 	@mkdir -p $(METAL_SPACING_CASE)
 	@awk 'NR == FNR {changed[$$1] = 1; next} $$1 == "-" {inside = ($$2 in changed)} inside {sub(/ [+] NONDEFAULTRULE [^ ]+/, "")} {print}' \
-	    $(TRIAL_BUILD)/metal_1_changed_nets.txt $(TRIAL_BUILD)/metal_1_patch.def > $(METAL_SPACING_CASE)/metal_1_patch.def
+	    $(METAL_TRIAL_BUILD)/metal_1_changed_nets.txt $(METAL_TRIAL_BUILD)/metal_1_patch.def > $(METAL_SPACING_CASE)/metal_1_patch.def
 	@$(call metal_expect_failure,metal_rule_spacing,$(call metal_reroute,metal_rule_spacing),gaps under a non-default rule)
 	@echo "check: the metal-only stage fails on all seven cases, as it must"

@@ -6,24 +6,26 @@
 # ---------------------------------------------------------------------------
 # Inverter pair
 # ---------------------------------------------------------------------------
-# The pair goes between the nand of _12109_ and its one load, so the logic
-# stays the same. The net has 1.06 ns of setup slack at the slow corner.
+# The pair goes between the gate that drives _09560_ and its one load, so
+# the logic stays the same. The net has 1.06 ns of setup slack at the slow
+# corner.
 new_net trial_inverted
 new_net trial_restored
-join_spare spare_39_inv_0 A _12109_
-join_spare spare_39_inv_0 Y trial_inverted
-join_spare spare_39_inv_1 A trial_inverted
-join_spare spare_39_inv_1 Y trial_restored
-move_pin _28631_ B1 trial_restored
+join_spare spare_11_inv_0 A _09560_
+join_spare spare_11_inv_0 Y trial_inverted
+join_spare spare_11_inv_2 A trial_inverted
+join_spare spare_11_inv_2 Y trial_restored
+move_pin _25793_ A trial_restored
 
 # ---------------------------------------------------------------------------
 # Flip-flop
 # ---------------------------------------------------------------------------
-# The nearest ungated leaf with a free place is 503 um away, so the
-# cluster's spare buffer takes the clock from a tree net 23 um away.
-new_net trial_clock
-join_spare spare_39_buf_0 A clknet_5_7__f_clk
-join_spare spare_39_buf_0 X trial_clock
-join_spare spare_39_dff_0 CLK trial_clock
-join_spare spare_39_dff_0 RESET_B rst_n_tree_0_3678256
-join_spare spare_39_dff_0 D trial_restored
+# The clock comes straight from an ungated leaf 47 um away. The rst_n tree
+# has no leaf with a free place, so the cluster's spare buffer takes the
+# reset from a branch 54 um away.
+new_net trial_reset
+join_spare spare_11_buf_0 A rst_n_tree_3_07195
+join_spare spare_11_buf_0 X trial_reset
+join_spare spare_11_dff_0 CLK clknet_leaf_142_clk
+join_spare spare_11_dff_0 RESET_B trial_reset
+join_spare spare_11_dff_0 D trial_restored
