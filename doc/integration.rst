@@ -533,8 +533,8 @@ so only the masks from Metal1 to Metal5 and their vias change. The stage
 starts from a routed DEF with spares and a change file, and it is built by
 the ``metal_change`` template of ``flow/mcs_chan_eco/metal.mk``, which gives
 each change its own build folder and the target ``make metal-<name>``. The
-trial change is ``make metal-trial`` (runs E7, E10 and E11 of the run
-records), which works on a copy of the ECO partition in
+trial change is ``make metal-trial`` (runs E7, E10, E11 and E13 of the
+run records), which works on a copy of the ECO partition in
 ``build/mcs_chan_trial``.
 
 The change file is a Tcl file of the edits in the following table, one a
@@ -557,6 +557,8 @@ tree, with an even count of inverters from ``clk``. Its ``RESET_B`` pin
 follows the same rule on the ``rst_n`` tree. ``make metal-trial-leaves
 SPARE=INSTANCE`` lists the nearest nets of both kinds with their loads, so
 that the change file can name one, and ``join_spare`` refuses any other net.
+The stage does not check the rule's reach of 150 um, nor that a branch net
+feeds no clock gate, so the change file must keep to both.
 
 The stage runs in the four steps and the stream of the following table,
 and each step writes its record in ``reports/``.
