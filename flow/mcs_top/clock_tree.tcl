@@ -52,7 +52,9 @@ proc reset_root {synchronizer} {
 
 # Repair left the reset as chains of buffers and inverter pairs. Loads that
 # take it inverted get one inverter of their own, which joins the tree as a
-# load. The chains then go and the tree is built as for a port.
+# load. The chains then go and the tree is built as for a port. Where the
+# mux gives the inverted reset, most loads take it inverted, so their
+# inverter stands at the mux and the tree is built behind it.
 proc build_reset_tree {synchronizer buffer_cells size inverter_cell} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -60,6 +62,7 @@ proc build_reset_tree {synchronizer buffer_cells size inverter_cell} {
     set name  [string map {u_ "" _sync ""} $synchronizer]
 
     lassign [fanout_cone $net] cells loads
+    set tree_net $net
     set inverted_loads [lmap load $loads {expr {[lindex $load 1] ? [lindex $load 0] : [continue]}}]
     if {[llength $inverted_loads]} {
         set inverted_net [odb::dbNet_create $block ${name}_inverted]
@@ -70,6 +73,15 @@ proc build_reset_tree {synchronizer buffer_cells size inverter_cell} {
             lassign [$iterm getAvgXY] valid x y
             list $x $y
         }]]
+        if {2 * [llength $inverted_loads] > [llength $loads]} {
+            set centre [lmap value [[[lindex [$net getITerms] 0] getInst] getLocation] {expr {double($value)}}]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set centre [lmap value [[$iterm getInst] getLocation] {expr {double($value)}}]
+                }
+            }
+            set tree_net $inverted_net
+        }
         $inverter setLocation {*}[lmap value $centre {expr {round($value)}}]
         $inverter setPlacementStatus PLACED
         foreach iterm $inverted_loads {
@@ -98,7 +110,7 @@ proc build_reset_tree {synchronizer buffer_cells size inverter_cell} {
     }
 
     set tree_loads {}
-    foreach iterm [$net getITerms] {
+    foreach iterm [$tree_net getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] valid x y
             lappend tree_loads [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$iterm getName]]
@@ -192,6 +204,32 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $env(SHIFT_SDC) $env(FUNC_SDC) $hold_margin
+
+# Setup repair may take a port's buffer off to gain slack, which leaves the
+# port on logic. Every input that is neither a clock nor held by case
+# analysis gets a buffer again, and keeps it.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports || $name in {scan_en test_mode}} {
+        continue
+    }
+    set net [[$block findBTerm $name] getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set cell [lindex [get_lib_cells [[[$iterm getInst] getMaster] getName]] 0]
+        if {$cell eq "" || ![get_property $cell is_buffer]} {
+            set bare 1
+        }
+    }
+    if {$bare || [llength [$net getITerms]] > 1} {
+        set label [string map {[ _ ] _} $name]_port
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+                        -buffer_name $label -net_name $label]
+        [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+        puts "tree: $name got a port buffer again"
+    }
+}
 
 detailed_placement
 check_placement

@@ -112,6 +112,15 @@ remove_dead_drivers $orphans
 # Port buffers come after the stitch, so that the scan outputs get theirs.
 estimate_parasitics -placement
 buffer_ports
+
+# Later repair may remove a port buffer to gain slack, and a bare port
+# fails sign-off's port-buffer check (rst_n lost its buffer that way), so
+# the port buffers are held.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 foreach tie_port $tie_ports {
     repair_tie_fanout $tie_port
 }
