@@ -52,6 +52,11 @@ T12    0ec7c63  top gates, partition C11, leaf       +0.927   +0.035   0.391 ns,
 T13    aa48a68  branch drivers resized               +1.125   +0.054   0.258 ns
 T14    392e000  partition C13, reset root found      +0.581   +0.028   0.326 ns
                 behind an inverted mux
+T15    --       reset tree built behind the          +0.591   +0.046   not read
+                inverter at the mux
+T16    --       port buffers held                    +0.825   +0.049   not read
+T17    ae0d18e  ``rst_n`` buffered again after       +0.695   +0.010   0.342 ns
+                repair
 =====  =======  ===================================  =======  =======  ==========================
 
 2 Gates on the configuration copies
@@ -101,28 +106,41 @@ synchronizer's test-mode mux on the inverted reset, and the tree stage
 stopped, because it looked for the mux on the true polarity only. It now
 looks on both (T14).
 
+The sign-off run of T14 failed the electrical check: ``rst_n`` met logic
+with no buffer between. The reset root behind the inverted mux had made
+the tree stage hang all 1,019 reset loads on one inverter, and setup repair
+then took the port's buffer off to gain slack on the reset into the
+partitions (-0.61 ns at the start of repair). The tree is now built behind
+an inverter that stands at the mux (147 buffers in 4 levels, T15), the port
+buffers are held against repair (T16), and an input that repair still
+leaves on logic gets a buffer of its own after repair, which only
+``rst_n`` needed (T17). T17 holds the fast corner by +0.010 ns in flat
+timing, at the write data of the table SRAM ``u_sequencer.u_table_1`` from
+the ring port, the thinnest margin of the release.
+
 4 Checks
 ========
 
 Run F14 is ``make signoff-checks`` on C13, E12 and T14. Every check
 passes but the supply feed points, which were written again from the final
-layouts (both ``signoff/*.supply.toml``) and then pass. The figures are
-given in the following table.
+layouts (both ``signoff/*.supply.toml``) and then pass. Run F15 is the same
+on T17, with every check passing. The figures are given in the following
+table.
 
-==================================  ======================================
-Check                               Result, run F14
-==================================  ======================================
-flat timing, func, slow             setup +0.206 ns, hold +0.248 ns
-flat timing, func, fast             setup +2.323 ns, hold +0.028 ns
-clock-path slew, slow               0.287 ns partition, 0.326 ns top
-leaf load at 200 um, ungated        0.261 ns partition, 0.246 ns top
-gated leaves, extracted             0.144 ns partition, 0.129 ns top
-scan shift                          19 chains pass
-four-state reset                    18 control outputs known
-layout                              53.09%, channels 30.24 um, keep-out
-                                    clean
-TopMetal2 spacing                   pass
-==================================  ======================================
+==============================  ============================  ============================
+Check                           Run F14                       Run F15
+==============================  ============================  ============================
+flat timing, func, slow         setup +0.206, hold +0.248 ns  setup +0.206, hold +0.191 ns
+flat timing, func, fast         setup +2.323, hold +0.028 ns  setup +2.318, hold +0.010 ns
+clock-path slew, slow           0.287 ns partition,           0.287 ns partition,
+                                0.326 ns top                  0.342 ns top
+leaf load at 200 um, ungated    0.261 and 0.246 ns            0.261 and 0.248 ns
+gated leaves, extracted         0.144 and 0.129 ns            0.144 and 0.132 ns
+scan shift                      19 chains pass                19 chains pass
+four-state reset                18 control outputs known      18 control outputs known
+layout                          53.09%, channels 30.24 um     53.09%, channels 30.24 um
+TopMetal2 spacing               pass                          pass
+==============================  ============================  ============================
 
 ``make spares`` on E12 and T14 finds 15 ungated leaves with a free place
 in the partition and 24 at the top (specification, section 9). ``make

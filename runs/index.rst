@@ -56,6 +56,7 @@ T11    mcs_top   2      GDS            +0.773   0        +0.024   0         0   
 T12    mcs_top   2      GDS            +0.927   0        +0.035   0         0     135,115      gating.rst
 T13    mcs_top   2      GDS            +1.125   0        +0.054   0         0     134,088      gating.rst
 T14    mcs_top   2      GDS            +0.581   0        +0.028   0         0     135,017      gating.rst
+T17    mcs_top   2      GDS            +0.695   0        +0.010   0         0     133,206      gating.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
