@@ -104,6 +104,17 @@ hand-off views from clean checkouts of commits 1b59310 and e4385c1, in 11.5
 and 12.6 minutes, and ``make compare-builds`` found each of the 60 files of
 both equal to the build of release 1.1 but for the dates in the GDS and SPEF
 files (signoff.rst, section 8).
+Run G1, the trial synthesis with inferred clock gates and the fan-in of
+every load enable, is in power_trial.rst. Runs C10 to C13, E12 and T11 to
+T17 laid both levels out with the clock gates of release 1.2, and runs F14
+and F15 are their own checks (gating.rst). Runs V23 to V29, the merged
+proof toolchain, the slot broadcast on the sequencer, the equality with
+release 1.1.1 and the bench on the gated RTL, are in verification.rst,
+section 2. Run E13 replayed the metal-only trial on run E12 and run S48
+signed it off (metal_trial.rst, section 7), and run K2 read the gated top
+with the stricter antenna deck (antenna.rst). The sign-off runs S41 to S50
+of release 1.2 are in signoff.rst, section 9, and run Q2, the power of
+release 1.2 by unit beside run Q1, in power.rst.
 
 2 Continuous integration
 ========================
@@ -130,6 +141,8 @@ CI4    7fd31d3  15 of 15  two top sign-off runs in their DRC and      2,039 s, a
 CI5    bb4437b  15 of 15  the top's release run in its DRC, two       3,922 s, at the lowest
                 passed    function records, the bench-fault run and   priority
                           proofs
+CI7    ae0d18e  15 of 15  the top's sign-off runs S49 and S50 and     4,422 s, at the lowest
+                passed    the mutant proofs                           priority
 =====  =======  ========  ==========================================  =========================
 
 Between the two runs the partition's bench steps before and after the ECO
