@@ -334,14 +334,15 @@ mode and corner, because the register is chosen again at each corner. An
 input delay of 3.6 ns at the slow corner therefore means data valid 3.6 ns
 after the clock edge reaches that register, which is about 3.6 ns plus the
 mean arrival after the edge at the ``clk`` port. The mean arrivals of the
-release are given in the following table, from ``make handoff``.
+release are given in the following table, from ``make handoff`` of release
+1.2.
 
 ===========  ============  =========  =========  =========
 Level        Clock         Slow       Typical    Fast
 ===========  ============  =========  =========  =========
-``mcs_top``  ``clk``       1.698 ns   1.048 ns   0.677 ns
-``mcs_top``  ``ring_clk``  0.796 ns   0.497 ns   0.326 ns
-partition    ``clk``       0.980 ns   0.607 ns   0.393 ns
+``mcs_top``  ``clk``       1.788 ns   1.094 ns   0.702 ns
+``mcs_top``  ``ring_clk``  0.690 ns   0.438 ns   0.289 ns
+partition    ``clk``       1.122 ns   0.685 ns   0.438 ns
 ===========  ============  =========  =========  =========
 
 An integrator who needs plain numbers adds the mean arrival of the corner to

@@ -795,7 +795,21 @@ each figure (run Q1). No change of release 1.2 touches the SRAMs' share, so
 the goals compare like with like. The figures are given in the following
 table.
 
-FIGURES_TABLE
+=========================  ============  ============  ============  ============  ====
+Level, mW                  Release 1.1,  Release 1.1,  Release 1.2,  Release 1.2,  Goal
+                           command       corrected     command       corrected
+=========================  ============  ============  ============  ============  ====
+partition, before the ECO  17.17 (S23)   --            11.00 (S44)   --            12.0
+partition, after the ECO   17.18 (S25)   18.99 (Q1)    11.02 (S46)   12.83 (Q2)    12.0
+top with its partitions,   75.91 (S26)   83.1 (Q1)     47.82 (S50)   55.05 (Q2)    54.0
+after the ECO
+=========================  ============  ============  ============  ============  ====
+
+Both goals are met in the command's figure, by 1.0 mW in the partition and
+6.2 mW at the top. The corrected estimates lie about 1.8 mW a partition
+above it, as for release 1.1. The clock gates take the partition's
+flip-flops from 11.69 to 6.97 mW and its clock tree from 3.93 to 2.53 mW,
+and the top's own logic from 7.10 to 3.75 mW (run Q2).
 
 10 Power grid
 =============

@@ -380,3 +380,124 @@ The run took 14 minutes for the probe's Verilator build, 3 s for the
 workload run and 5 s for the analysis. ``make power-analysis-test`` shows
 the script failing on a copy of instances.tsv cut within a line and on one
 that lost its last 2,000 lines.
+
+7 Run Q2: release 1.2
+=====================
+
+Run Q2 is the same analysis on the release runs S46 (``mcs_chan_eco``) and
+S50 (``mcs_top_eco``) of release 1.2, with the probe of ``make
+power-probe`` built again on the gated RTL (BENCH PASS, 9,227 cycles, 38
+minutes to build beside the sign-off runs). The command for this record is
+the following, and the tables of this section are the script's output,
+copied unchanged.
+
+.. code-block:: text
+
+   make power-analysis POWER_RUNS="S46 S50 Q2" \
+       POWER_CHAN=<release build>/signoff/mcs_chan_eco/power \
+       POWER_TOP=<release build>/signoff/mcs_top_eco/power
+
+The partition takes 11.018 mW and the top with its partitions 47.822 mW,
+against 17.177 and 75.911 mW in runs S25 and S26, 35.9% and 37.0% less.
+The top's own logic takes 3.75 mW against 7.10 mW. The queue memories are
+read and written exactly as in run Q1, so the correction for their counted
+accesses is the same, 1.81 mW a partition, and the estimates are about
+12.83 mW for the partition and 55.05 mW for the top (runs S46, S50 and
+Q2), against 18.99 and 83.1 mW.
+
+The saving of each set, summed from instances.tsv of runs S25 and S46 (or
+S26 and S50) by register name, is given in the following table beside the
+estimate of section 5. The clock trees are counted apart, and the new clock
+gates cost 0.016 mW in the partition.
+
+==========================  =================  ========  ===========  ===========
+Set                         Level              Bits      Estimate mW  Measured mW
+==========================  =================  ========  ===========  ===========
+configuration copies        mcs_chan           686       3.959 *      3.929
+queue-read and tail         mcs_chan           155       --           0.807
+registers
+clock tree, clk             mcs_chan           --        --           1.419
+bank-timer counters         mcs_chan           280       1.849        not gated
+gated units (intake,        mcs_top own        588       3.418 **     2.670
+credit, budget, sequencer)
+clock tree, clk             mcs_top own        --        --           0.753
+==========================  =================  ========  ===========  ===========
+
+``*`` The flip-flops alone, without the tree's share of section 5 (5.131 mW
+with it). ``**`` The estimate of section 5 for every enable flip-flop of
+the top, with the tree's share. The partition's flip-flop power fell from
+11.69 to 6.97 mW and its clock tree's from 3.93 to 2.53 mW (the command's
+split). The split and the classes of run S46 are given in the following
+tables.
+
+Split of mcs_chan as the command reports it (run S46), beside the same groups summed from instances.tsv by the classes of the next table (clock: clock tree and clock gates; sequential: flip-flops; macro: SRAMs and partitions).
+
+=============  ======  =========  ==========
+Part           S46 mW  Summed mW  % of total
+=============  ======  =========  ==========
+internal       8.524   8.524
+switching      2.489   2.489
+leakage        0.006   0.006
+clock          2.531   2.531      23.0
+sequential     6.970   6.970      63.3
+combinational  1.147   1.147      10.4
+macro          0.369   0.369      3.4
+total          11.018  11.018     100.0
+=============  ======  =========  ==========
+
+Power of mcs_chan by class (run S46), largest first. (e) marks a figure that rests on the SRAMs' typical-only Liberty.
+
+==================================  ======  ===========  ============  ==========  ========  ====
+Class                               Cells   Internal mW  Switching mW  Leakage mW  Total mW  %
+==================================  ======  ===========  ============  ==========  ========  ====
+bank timer                          806     2.976        0.011         0.001       2.987     27.1
+clock tree, clk                     190     0.850        1.558         0.000       2.408     21.9
+window                              923     1.128        0.012         0.001       1.140     10.3
+mcs_chan port registers             124     0.676        0.030         0.000       0.706     6.4
+registers                           294     0.590        0.001         0.000       0.591     5.4
+unclassed, synthesis names          14,870  0.189        0.367         0.002       0.558     5.1
+queue read                          236     0.463        0.009         0.000       0.472     4.3
+DFI                                 70      0.440        0.024         0.000       0.465     4.2
+repair buffers                      2,431   0.085        0.318         0.000       0.403     3.7
+slot fit                            438     0.287        0.006         0.000       0.294     2.7
+maintenance                         45      0.253        0.004         0.000       0.258     2.3
+SRAM u_queue.g_half[0].u_macro (e)  1       0.186        0.001         0.000       0.187     1.7
+SRAM u_queue.g_half[1].u_macro (e)  1       0.181        0.001         0.000       0.182     1.7
+logic rebuilt by the setup repair   1,001   0.041        0.077         0.000       0.118     1.1
+clock gates                         37      0.079        0.001         0.000       0.080     0.7
+port buffers                        235     0.015        0.032         0.000       0.047     0.4
+clock tree, gated branches          336     0.009        0.033         0.000       0.043     0.4
+selector                            8       0.039        0.000         0.000       0.039     0.4
+queue write                         48      0.032        0.001         0.000       0.032     0.3
+hold buffers                        236     0.003        0.003         0.000       0.005     0.0
+reset and scan_en fanout trees      848     0.000        0.000         0.000       0.001     0.0
+spares                              779     0.000        0.000         0.000       0.000     0.0
+fill, diodes and ties               38,655  0.000        0.000         0.000       0.000     0.0
+==================================  ======  ===========  ============  ==========  ========  ====
+
+Registers on the free-running clock that a clock gate of their own could stop (runs S46 and S50). A register of four bits or more is counted when gating saves; it is taken as clocked in the cycles in which it loads, at most the sum of its bits' changes per cycle. After gating, an idle bit costs the median gated flip-flop (0.04 uW in mcs_chan), each register one clock gate (2.11 uW), and the free-running tree loses 1.97 uW for each sink taken off it (2.408 mW over 1,223 sinks; 4.43 uW in mcs_top).
+
+===================  =========  ==============  =========  ====  ======  ========  =======  ========
+Set                  Change     Level           Registers  Bits  Now mW  After mW  Tree mW  Saved mW
+===================  =========  ==============  =========  ====  ======  ========  =======  ========
+bank timer counters  RTL        mcs_chan (S46)  28         280   1.629   0.201     0.458    1.886
+enable flip-flops    synthesis  mcs_chan (S46)  19         349   1.920   0.204     0.595    2.311
+enable flip-flops    synthesis  mcs_top (S50)   1          4     0.023   0.002     0.013    0.034
+===================  =========  ==============  =========  ====  ======  ========  =======  ========
+
+Reducible items, largest first: the saving in one mcs_chan (run S46), in mcs_top's own logic (run S50), and in mcs_top with its 4 partitions, against its 47.822 mW. The capture flip-flops hold a returned read in 15.8 % of the cycles and 451 of 1,462 reads wait (run Q2).
+
+=========================  =========  ===========  ==============  ==========  ========
+Item                       Change     mcs_chan mW  mcs_top own mW  mcs_top mW  % of top
+=========================  =========  ===========  ==============  ==========  ========
+enable flip-flops          synthesis  2.311        0.034           9.277       19.4
+bank timer counters        RTL        1.886        0.000           7.543       15.8
+queue reads that wait (e)  RTL        0.345        0.000           1.380       2.9
+capture flip-flops         RTL        0.313        0.000           1.251       2.6
+=========================  =========  ===========  ==============  ==========  ========
+
+The two largest items left are the enable flip-flops that the selector's
+decision loads (``bank_row``, ``cmd_count_q``, the window flags) and the
+bank-timer counters, both left ungated for the selector loop (specification,
+section 9.1). Glitch power is not counted, and the activity is that of
+``u_chan0`` alone, as in run Q1.

@@ -15,18 +15,18 @@ mcs_chan,bench_sustained_bound_mbps,923.2
 mcs_chan,bench_sustained_mbps,898.7
 mcs_chan,bench_windows_cycles,22158
 mcs_chan,bench_workload_cycles,9226
-mcs_chan,cell_area_um2,408004
+mcs_chan,cell_area_um2,404531
 mcs_chan,core_area_um2,1.12466e+06
 mcs_chan,die_area_um2,1.17051e+06
 mcs_chan,excepted_endpoints,0
 mcs_chan,exceptions,2
-mcs_chan,hold_slack_ns,0.047695
+mcs_chan,hold_slack_ns,0.102409
 mcs_chan,period_ns,7.2727
-mcs_chan,power_mw,17.1662
-mcs_chan,setup_slack_ns,0.356513
-mcs_chan,synth_cells,19470
-mcs_chan,timed_endpoints,17452
-mcs_chan,wire_length_um,1.33548e+06
+mcs_chan,power_mw,10.9976
+mcs_chan,setup_slack_ns,0.248527
+mcs_chan,synth_cells,19188
+mcs_chan,timed_endpoints,17476
+mcs_chan,wire_length_um,1.32894e+06
 mcs_chan_eco,bench_fit_cycles,26345
 mcs_chan_eco,bench_init_cycles,39446
 mcs_chan_eco,bench_latency_cycles,31167
@@ -43,19 +43,19 @@ mcs_chan_eco,bench_sustained_bound_mbps,923.2
 mcs_chan_eco,bench_sustained_mbps,898.7
 mcs_chan_eco,bench_windows_cycles,32181
 mcs_chan_eco,bench_workload_cycles,9226
-mcs_chan_eco,cell_area_um2,408848
-mcs_chan_eco,changed_cells,69
+mcs_chan_eco,cell_area_um2,405517
+mcs_chan_eco,changed_cells,75
 mcs_chan_eco,core_area_um2,1.12466e+06
 mcs_chan_eco,die_area_um2,1.17051e+06
 mcs_chan_eco,excepted_endpoints,0
 mcs_chan_eco,exceptions,2
-mcs_chan_eco,hold_slack_ns,0.047727
+mcs_chan_eco,hold_slack_ns,0.10356
 mcs_chan_eco,period_ns,7.2727
-mcs_chan_eco,power_mw,17.1774
-mcs_chan_eco,setup_slack_ns,0.306104
-mcs_chan_eco,synth_cells,19552
-mcs_chan_eco,timed_endpoints,17452
-mcs_chan_eco,wire_length_um,1.33957e+06
+mcs_chan_eco,power_mw,11.0178
+mcs_chan_eco,setup_slack_ns,0.175785
+mcs_chan_eco,synth_cells,19350
+mcs_chan_eco,timed_endpoints,17476
+mcs_chan_eco,wire_length_um,1.33873e+06
 mcs_top,bench_fit_cycles,26345
 mcs_top,bench_init_cycles,39446
 mcs_top,bench_latency_cycles,31167
@@ -72,19 +72,19 @@ mcs_top,bench_sustained_bound_mbps,923.2
 mcs_top,bench_sustained_mbps,898.7
 mcs_top,bench_windows_cycles,22158
 mcs_top,bench_workload_cycles,9226
-mcs_top,cell_area_um2,133961
+mcs_top,cell_area_um2,133206
 mcs_top,core_area_um2,8.3568e+06
 mcs_top,die_area_um2,8.5857e+06
-mcs_top,excepted_endpoints,2528
+mcs_top,excepted_endpoints,2586
 mcs_top,exceptions,20
-mcs_top,hold_slack_ns,0.064364
+mcs_top,hold_slack_ns,0.016739
 mcs_top,max_delays_ns,37
 mcs_top,period_ns,7.2727
-mcs_top,power_mw,75.8658
-mcs_top,setup_slack_ns,0.700242
-mcs_top,synth_cells,5081
-mcs_top,timed_endpoints,8307
-mcs_top,wire_length_um,1.21705e+06
+mcs_top,power_mw,47.7407
+mcs_top,setup_slack_ns,0.752127
+mcs_top,synth_cells,4907
+mcs_top,timed_endpoints,8365
+mcs_top,wire_length_um,1.2137e+06
 mcs_top_eco,bench_fit_cycles,26345
 mcs_top_eco,bench_init_cycles,39446
 mcs_top_eco,bench_latency_cycles,31167
@@ -101,16 +101,16 @@ mcs_top_eco,bench_sustained_bound_mbps,923.2
 mcs_top_eco,bench_sustained_mbps,898.7
 mcs_top_eco,bench_windows_cycles,32181
 mcs_top_eco,bench_workload_cycles,9226
-mcs_top_eco,cell_area_um2,133961
+mcs_top_eco,cell_area_um2,133206
 mcs_top_eco,core_area_um2,8.3568e+06
 mcs_top_eco,die_area_um2,8.5857e+06
-mcs_top_eco,excepted_endpoints,2528
+mcs_top_eco,excepted_endpoints,2586
 mcs_top_eco,exceptions,20
-mcs_top_eco,hold_slack_ns,0.064364
+mcs_top_eco,hold_slack_ns,0.016739
 mcs_top_eco,max_delays_ns,37
 mcs_top_eco,period_ns,7.2727
-mcs_top_eco,power_mw,75.9107
-mcs_top_eco,setup_slack_ns,0.700335
-mcs_top_eco,synth_cells,5081
-mcs_top_eco,timed_endpoints,8307
-mcs_top_eco,wire_length_um,1.21705e+06
+mcs_top_eco,power_mw,47.8217
+mcs_top_eco,setup_slack_ns,0.752127
+mcs_top_eco,synth_cells,4907
+mcs_top_eco,timed_endpoints,8365
+mcs_top_eco,wire_length_um,1.2137e+06

@@ -512,3 +512,97 @@ the ECO partition and every hand-off view, were equal byte for byte but for
 the dates that the tools write into a GDS library and a SPEF header. The
 comparison fails on a GDS with one shape moved by one database unit (``make
 compare-builds-test``).
+
+9 Release 1.2
+=============
+
+Release 1.2 adds the clock gates of the specification, section 9.1, and
+lays both levels out again (runs C13, E12 and T17, gating.rst). Run S41 is
+``signoff run signoff/mcs_chan.toml --only power`` on the first gated
+partition C10 (8.84 mW, 1,193 s), run S42 ``--only mutants,coverage`` on
+its RTL (28 of 30 and 15 of 20, coverage passed), and run S43 ``--only
+power`` on C13 (11.00 mW). Those runs guided the design and are not
+recorded.
+
+One ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of
+commit 59258ab with an empty build folder. It built every layout, the ECO
+and the hand-off views, and signed off the partition before and after the
+ECO, with the lock check passing. Its two top runs were stopped when the
+electrical check of the top failed on a bare ``rst_n`` port (T14,
+gating.rst, section 3). The top flow was mended in commit ae0d18e, which
+changes only the top's global placement and clock-tree stages, and in the
+same checkout, pulled to that commit, the top was laid out again (T17, the
+same DEF as in the project's build), the ECO top and the hand-off views
+were made, and the two top runs ran with ``--record`` beside each other.
+The partition runs and their reports stayed in place, and the top runs
+read them. The runs are given in the following table.
+
+===  ================  =======  ===============  =======  ========  =========  =========
+Run  Level             Commit   Verdict          Time     Power     Setup      Hold
+===  ================  =======  ===============  =======  ========  =========  =========
+S44  ``mcs_chan``      59258ab  PASS, 29 passed  3,101 s  11.00 mW  +0.249 ns  +0.102 ns
+S46  ``mcs_chan_eco``  59258ab  PASS, 30 passed  3,360 s  11.02 mW  +0.176 ns  +0.104 ns
+S49  ``mcs_top``       ae0d18e  PASS, 30 passed  7,400 s  47.74 mW  +0.752 ns  +0.017 ns
+S50  ``mcs_top_eco``   ae0d18e  PASS, 30 passed  6,679 s  47.82 mW  +0.752 ns  +0.017 ns
+===  ================  =======  ===============  =======  ========  =========  =========
+
+Each run also recorded its figures with ``--record`` (runs/signoff.csv).
+Both top runs caught 30 of 30 mutants over all modules and 17 of 20 in
+control logic (85.0%), with coverage of 98.51% of lines and 98.08% of
+branches, and found no DRC violation in 6,670 to 7,391 s of DRC. Their
+surviving control mutants are a ``writeback_q`` that is never reset (the
+top's mutant 94 of release 1.1, proved by run V18), a timer mutant of the
+class of run V17 and ``~settle[bank]`` stuck at 1 in the selector, which
+are listed. The static IR drop is 0.04% in the partition and 0.21% at the
+top. Run F16 is ``make signoff-checks signoff-checks-eco`` in the same
+checkout, every check passing (flat setup +0.206 and +0.121 ns, flat hold
++0.010 ns, clock-path slew 0.342 ns, ungated leaf at 200 um 0.261 ns,
+utilization 53.09% and 53.18%), and run H3 is ``make check-handoff``, 24 of
+24 passing.
+
+The partition signs off at 11.00 mW before and 11.02 mW after the ECO,
+against the goal of 12.0 mW, and the top at 47.74 and 47.82
+mW against 54.0 mW. Each top counts every partition with its own run's
+figure, and its own logic takes 3.75 mW, against 7.10 mW in run S26. The
+partition's hold slack after the ECO is +0.104 ns, against +0.048 ns in
+run S25. Every check of the partition's runs passed. The lines of the
+partition's ECO run end as follows.
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       28 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mcs_chan_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The partition's draws caught 26 of 30 mutants over all modules (86.7%) and
+16 of 20 in control logic (80.0%), in both runs. The survivors of run S46
+are the following.
+
+======  =======================================================  =================================
+Mutant  Change                                                   Answer
+======  =======================================================  =================================
+0       ``eligible[23]`` stuck at 0 in the selector's age order  mutant 0 of run S23, proved
+                                                                 by runs V21 and V30
+4       bit 14 of ``limit_hit_q`` word 4 read inverted           none: it raises the limit of a
+                                                                 row-conflict read behind an
+                                                                 opened hit by 16,384 clocks, so
+                                                                 such a read waits, which the
+                                                                 locked bench does not see; listed
+17      ``entry_closed[11]`` stuck at 0 in the fit select        mutant 16 of run S23, proved by
+                                                                 runs V22 and V30
+26      the slot fit's copies gate held open                     proved equal, run V29
+91      ``u_window.entry_closed`` never reset                    mutant 91 of run S23, proved by
+                                                                 runs V17 and V30
+93      ``one_p0`` stuck at 0 in bank 2's PRE counter            none: a timer mutant of the
+                                                                 class of run V17, not proved on
+                                                                 this draw; listed
+101     ``phase`` stuck at 0 in bank 0's ACT counter             none, the same class; listed
+102     ``younger_same`` stuck at 0 in the queue read            the line of mutant 103 of run
+                                                                 S23, proved for entry 1 (run
+                                                                 V30); the draw names no entry
+======  =======================================================  =================================
+
+The proofs of runs V17, V21 and V22 were made on the RTL of release 1.1.1,
+and ``make prove-mutants`` ran them again on the RTL of release 1.2 (run
+V30, 7 of 7 pass in 8,800 s, verification.rst, section 2.2).
