@@ -74,12 +74,7 @@ proc build_reset_tree {synchronizer buffer_cells size inverter_cell} {
             list $x $y
         }]]
         if {2 * [llength $inverted_loads] > [llength $loads]} {
-            set centre [lmap value [[[lindex [$net getITerms] 0] getInst] getLocation] {expr {double($value)}}]
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set centre [lmap value [[$iterm getInst] getLocation] {expr {double($value)}}]
-                }
-            }
+            set centre [[[$net getFirstOutput] getInst] getLocation]
             set tree_net $inverted_net
         }
         $inverter setLocation {*}[lmap value $centre {expr {round($value)}}]

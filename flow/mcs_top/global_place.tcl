@@ -114,8 +114,8 @@ estimate_parasitics -placement
 buffer_ports
 
 # Later repair may remove a port buffer to gain slack, and a bare port
-# fails sign-off's port-buffer check (rst_n lost its buffer that way), so
-# the port buffers are held.
+# fails sign-off's port-buffer check, so the port buffers are held. The
+# clock-tree stage buffers again an input that repair still leaves bare.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
         $inst setDoNotTouch 1
