@@ -442,15 +442,18 @@ EQUAL_INDUCTION_CASE    := $(EQUAL_INDUCTION_BUILD)/fault
 # name:side of the file lists
 EQUAL_INDUCTION_PROOFS  := $(CHAN): $(CHAN)_eco:_eco
 
+# $(call equal_induction,WORK,NAME,SOURCES,SIDE)
+equal_induction = nice -n 10 tests/equal/induction.sh $(1) $(2) $(3)/release$(4)/$(CHAN).f $(3)/present$(4)/$(CHAN).f \
+                  $(EQUAL_INDUCTION_DEPTH) $(EQUAL_INDUCTION_TIMEOUT)
+
 .PHONY: prove-equal-induction prove-equal-induction-test
 prove-equal-induction:
 	@nice -n 10 tests/equal/sources.sh $(EQUAL_RELEASE) $(EQUAL_INDUCTION_SOURCES)
 	@failed=0; \
 	for proof in $(EQUAL_INDUCTION_PROOFS); do \
 	    IFS=: read -r name side <<< "$$proof"; \
-	    nice -n 10 tests/equal/induction.sh $(EQUAL_INDUCTION_BUILD)/$$name $$name \
-	        $(EQUAL_INDUCTION_SOURCES)/release$$side/$(CHAN).f $(EQUAL_INDUCTION_SOURCES)/present$$side/$(CHAN).f \
-	        $(EQUAL_INDUCTION_DEPTH) $(EQUAL_INDUCTION_TIMEOUT) > $(EQUAL_INDUCTION_BUILD)/$$name.log 2>&1 || failed=1; \
+	    $(call equal_induction,$(EQUAL_INDUCTION_BUILD)/$$name,$$name,$(EQUAL_INDUCTION_SOURCES),$$side) \
+	        > $(EQUAL_INDUCTION_BUILD)/$$name.log 2>&1 || failed=1; \
 	    grep '^prove-equal-induction:' $(EQUAL_INDUCTION_BUILD)/$$name.log || \
 	        { tail -20 $(EQUAL_INDUCTION_BUILD)/$$name.log; failed=1; }; \
 	done; exit $$failed
@@ -466,9 +469,8 @@ prove-equal-mutants:
 	for patch in $(EQUAL_MUTANTS); do \
 	    name=$$(basename $$patch .patch); \
 	    nice -n 10 tests/equal/sources.sh $(EQUAL_RELEASE) $(EQUAL_MUTANTS_BUILD)/$$name/sources $$patch > /dev/null && \
-	    nice -n 10 tests/equal/induction.sh $(EQUAL_MUTANTS_BUILD)/$$name/proof $$name \
-	        $(EQUAL_MUTANTS_BUILD)/$$name/sources/release/$(CHAN).f $(EQUAL_MUTANTS_BUILD)/$$name/sources/present/$(CHAN).f \
-	        $(EQUAL_INDUCTION_DEPTH) $(EQUAL_INDUCTION_TIMEOUT) > $(EQUAL_MUTANTS_BUILD)/$$name.log 2>&1 || failed=1; \
+	    $(call equal_induction,$(EQUAL_MUTANTS_BUILD)/$$name/proof,$$name,$(EQUAL_MUTANTS_BUILD)/$$name/sources,) \
+	        > $(EQUAL_MUTANTS_BUILD)/$$name.log 2>&1 || failed=1; \
 	    grep '^prove-equal-induction:' $(EQUAL_MUTANTS_BUILD)/$$name.log || \
 	        { tail -20 $(EQUAL_MUTANTS_BUILD)/$$name.log; failed=1; }; \
 	done; exit $$failed
@@ -476,9 +478,8 @@ prove-equal-mutants:
 # The difference must come from the base case, a trace from reset
 prove-equal-induction-test:
 	@nice -n 10 tests/equal/sources.sh $(EQUAL_RELEASE) $(EQUAL_INDUCTION_CASE)/sources $(EQUAL_FAULT)
-	@status=0; nice -n 10 tests/equal/induction.sh $(EQUAL_INDUCTION_CASE)/$(CHAN) $(CHAN)_fault \
-	    $(EQUAL_INDUCTION_CASE)/sources/release/$(CHAN).f $(EQUAL_INDUCTION_CASE)/sources/present/$(CHAN).f \
-	    $(EQUAL_INDUCTION_DEPTH) $(EQUAL_INDUCTION_TIMEOUT) > $(EQUAL_INDUCTION_CASE)/$(CHAN).log 2>&1 || status=$$?; \
+	@status=0; $(call equal_induction,$(EQUAL_INDUCTION_CASE)/$(CHAN),$(CHAN)_fault,$(EQUAL_INDUCTION_CASE)/sources,) \
+	    > $(EQUAL_INDUCTION_CASE)/$(CHAN).log 2>&1 || status=$$?; \
 	grep '^sby: \|^prove-equal-induction:' $(EQUAL_INDUCTION_CASE)/$(CHAN).log || tail -20 $(EQUAL_INDUCTION_CASE)/$(CHAN).log; \
 	if [ $$status -ne 1 ] || [ ! -s $(EQUAL_INDUCTION_CASE)/$(CHAN)/proof/engine_0/trace.vcd ]; then \
 	    echo "check: the induction proof ended with $$status on $(EQUAL_FAULT), a difference from reset was expected"; exit 1; fi
