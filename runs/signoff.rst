@@ -587,17 +587,18 @@ Mutant  Change                                                   Answer
 4       bit 14 of ``limit_hit_q`` word 4 read inverted           none: it raises the limit of a
                                                                  row-conflict read behind an
                                                                  opened hit by 16,384 clocks, so
-                                                                 such a read waits, which the
-                                                                 locked bench does not see; listed
+                                                                 its PRE waits a cycle, which the
+                                                                 locked bench does not see (case
+                                                                 in run V31); listed
 17      ``entry_closed[11]`` stuck at 0 in the fit select        mutant 16 of run S23, proved by
                                                                  runs V22 and V30
 26      the slot fit's copies gate held open                     proved equal, run V29
 91      ``u_window.entry_closed`` never reset                    mutant 91 of run S23, proved by
                                                                  runs V17 and V30
-93      ``one_p0`` stuck at 0 in bank 2's PRE counter            none: a timer mutant of the
-                                                                 class of run V17, not proved on
-                                                                 this draw; listed
-101     ``phase`` stuck at 0 in bank 0's ACT counter             none, the same class; listed
+93      ``one_p0`` stuck at 0 in bank 2's PRE counter            the cell of mutant 94 of run
+                                                                 S23, proved by runs V30 and V31
+101     the PRE phase select of bank 1's ACT counter             the cell of mutant 102 of run
+                                                                 S23, proved by runs V30 and V31
 102     ``younger_same`` stuck at 0 in the queue read            the line of mutant 103 of run
                                                                  S23, proved for entry 1 (run
                                                                  V30); the draw names no entry
