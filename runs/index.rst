@@ -115,6 +115,13 @@ signed it off (metal_trial.rst, section 7), and run K2 read the gated top
 with the stricter antenna deck (antenna.rst). The sign-off runs S41 to S50
 of release 1.2 are in signoff.rst, section 9, and run Q2, the power of
 release 1.2 by unit beside run Q1, in power.rst.
+Runs S51 to S56 are the sign-off of commit abefc1f: a ``make signoff`` from
+a clean checkout whose partition runs passed and whose top runs were
+stopped, and the two release runs, with the own checks F17 and the clean
+rebuilds R3 and R4 (signoff.rst, section 10). Run V31 answers the
+partition's survivors 4, 93 and 101, and run V32 brings the faulty RTL
+copies of the bench and proof checks to the RTL of release 1.2
+(verification.rst, section 2.2).
 
 2 Continuous integration
 ========================
@@ -143,6 +150,8 @@ CI5    bb4437b  15 of 15  the top's release run in its DRC, two       3,922 s, a
                           proofs
 CI7    ae0d18e  15 of 15  the top's sign-off runs S49 and S50 and     4,422 s, at the lowest
                 passed    the mutant proofs                           priority
+CI8    abefc1f  15 of 15  the release run S56 in its DRC and          2,492 s, at the lowest
+                passed    mutant draw, the proofs of run V32          priority
 =====  =======  ========  ==========================================  =========================
 
 Between the two runs the partition's bench steps before and after the ECO
@@ -162,3 +171,9 @@ Run CI5 ran on the commit of release 1.1.1's proofs, at the lowest priority
 beside the runs of that release, and its longest step was the top's mutant
 draw. The later commits change a proof script's verdict reading, which CI
 does not run, and documents and run records only.
+
+Run CI8 ran on commit abefc1f, the commit of release 1.2, from a clean
+clone with an empty HOME, after three earlier starts on the same commit
+were stopped: one by a restart of the shell, one that had been started
+twice in the same clone, and one to free memory for the release runs. The later commits change faulty RTL copies that CI does not apply,
+documents and run records.

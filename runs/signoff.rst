@@ -607,3 +607,88 @@ Mutant  Change                                                   Answer
 The proofs of runs V17, V21 and V22 were made on the RTL of release 1.1.1,
 and ``make prove-mutants`` ran them again on the RTL of release 1.2 (run
 V30, 7 of 7 pass in 8,800 s, verification.rst, section 2.2).
+
+10 Release 1.2 of commit abefc1f
+================================
+
+Commit abefc1f is the design of commit ae0d18e with the reset tree's
+inverter placed from the root net's driver and one make call for the three
+k-induction recipes (runs/gating.rst and verification.rst, section 2.2).
+One ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of
+commit abefc1f with an empty build folder, in a clone beside the project.
+It built both levels, the ECO, the top with the ECO partition and the
+hand-off views in about eight minutes, proved the ECO netlist equal to the
+patched RTL, and passed the partition before and after the ECO (runs S51
+and S52). The runs of the top, S53 and S54, were in their gate-level
+simulation after about two hours when the shell that had started the make
+was restarted and stopped every job below it. They were not started again,
+because the top's release run needed the machine and its layouts are those
+of runs S49 and S50, as run R4 below shows. The own checks and the release
+runs were then started on their own. The runs are given in the following
+table.
+
+===  ================  =======  =====================  =======  ========  =========  =========
+Run  Level             Commit   Verdict                Time     Power     Setup      Hold
+===  ================  =======  =====================  =======  ========  =========  =========
+S51  ``mcs_chan``      abefc1f  PASS, 29 passed        3,825 s  11.00 mW  +0.249 ns  +0.102 ns
+S52  ``mcs_chan_eco``  abefc1f  PASS, 30 passed        3,980 s  11.02 mW  +0.176 ns  +0.104 ns
+S53  ``mcs_top``       abefc1f  stopped, no verdict    --       --        --         --
+S54  ``mcs_top_eco``   abefc1f  stopped, no verdict    --       --        --         --
+S55  ``mcs_chan_eco``  abefc1f  PASS, 31 passed        3,717 s  11.02 mW  +0.176 ns  +0.104 ns
+S56  ``mcs_top_eco``   abefc1f  not ended             --       --        --         --
+===  ================  =======  =====================  =======  ========  =========  =========
+
+Runs S51 and S52 recorded their figures with ``--record``, and
+runs/signoff.csv came out unchanged, so every recorded figure of the
+partition is that of runs S44 and S46. Their draws and coverage equal those
+of runs S44 and S46 as well. Run F17 is ``make signoff-checks
+signoff-checks-eco`` in the same checkout, and every check passed with the
+figures of run F16 (flat setup +0.206 and +0.121 ns, flat hold +0.010 ns,
+clock-path slew 0.342 ns, ungated leaf at 200 um 0.261 and 0.248 ns,
+utilization 53.09%, 19 chains, four-state reset, channels, keep-out,
+TopMetal2 and feed points). The hand-off check reads the top runs' reports,
+so it did not run in that checkout; run H3 stands for it.
+
+The partition's timing views are written one corner a session, so the fast
+view holds the fast delays (the first clock-to-output arc reads 0.639 ns at
+fast against 1.614 ns at slow). With several corners in one session the
+fast view would take the slow delays and hide hold misses at the top.
+
+Run R3 built the layouts, the ECO, the top with the ECO partition and the
+hand-off views again from a second clean checkout of commit abefc1f (``make
+layout-mcs_chan layout-mcs_top eco-layout eco-top handoff``, 652 s), and
+``make compare-builds`` found all 60 files equal to those of runs S51 and
+S52's checkout, but for the dates in the GDS and SPEF files. Run R4 held
+the same build to the checkout of runs S44 to S50 and found the 60 files
+equal as well, so the layouts that runs S49 and S50 signed off are those of
+commit abefc1f. ``make compare-builds-test`` failed on the moved shape, as
+it must.
+
+Runs S55 and S56 are the release runs (``signoff run
+signoff/mcs_chan_eco.toml --release`` and ``signoff run
+signoff/mcs_top_eco.toml --release``, seven cores each, each with its own
+output folder). They ran side by side in the checkout of runs S44 to S50,
+pulled to commit abefc1f, whose layouts run R4 found equal to those of the
+clean checkout. The top's run read the partition's report of run S46 in
+build/signoff/mcs_chan_eco. A first start of both, three hours earlier,
+was stopped by the same restart of the shell. Run S55 ends as follows.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1988 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  gatesim      24 of 24 items passed, 3260 s
+   PASS  mutants      2 of 2 items passed, 3709 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mcs_chan_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its draw and coverage equal those of run S46 (26 of 30 and 16 of 20
+mutants, 99.76% of lines and 99.10% of branches), and every recorded
+figure lies within 2% of runs/signoff.csv. A release run of over 10,000
+cells leaves the kit's extra DRC rules out, so for the partition they stand
+on the record runs S52 and S46, in which all six extra decks ran and
+passed.
+
+Run S56 had passed every check but the DRC after 5,268 s, and its DRC
+with the kit's extra rules had not ended when this was written.
