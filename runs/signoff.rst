@@ -635,7 +635,7 @@ S52  ``mcs_chan_eco``  abefc1f  PASS, 30 passed        3,980 s  11.02 mW  +0.176
 S53  ``mcs_top``       abefc1f  stopped, no verdict    --       --        --         --
 S54  ``mcs_top_eco``   abefc1f  stopped, no verdict    --       --        --         --
 S55  ``mcs_chan_eco``  abefc1f  PASS, 31 passed        3,717 s  11.02 mW  +0.176 ns  +0.104 ns
-S56  ``mcs_top_eco``   abefc1f  not ended             --       --        --         --
+S56  ``mcs_top_eco``   abefc1f  not ended              --       --        --         --
 ===  ================  =======  =====================  =======  ========  =========  =========
 
 Runs S51 and S52 recorded their figures with ``--record``, and
