@@ -627,16 +627,16 @@ of runs S49 and S50, as run R4 below shows. The own checks and the release
 runs were then started on their own. The runs are given in the following
 table.
 
-===  ================  =======  =====================  =======  ========  =========  =========
-Run  Level             Commit   Verdict                Time     Power     Setup      Hold
-===  ================  =======  =====================  =======  ========  =========  =========
-S51  ``mcs_chan``      abefc1f  PASS, 29 passed        3,825 s  11.00 mW  +0.249 ns  +0.102 ns
-S52  ``mcs_chan_eco``  abefc1f  PASS, 30 passed        3,980 s  11.02 mW  +0.176 ns  +0.104 ns
-S53  ``mcs_top``       abefc1f  stopped, no verdict    --       --        --         --
-S54  ``mcs_top_eco``   abefc1f  stopped, no verdict    --       --        --         --
-S55  ``mcs_chan_eco``  abefc1f  PASS, 31 passed        3,717 s  11.02 mW  +0.176 ns  +0.104 ns
-S56  ``mcs_top_eco``   abefc1f  not ended              --       --        --         --
-===  ================  =======  =====================  =======  ========  =========  =========
+===  ================  =======  ===================  ========  ========  =========  =========
+Run  Level             Commit   Verdict              Time      Power     Setup      Hold
+===  ================  =======  ===================  ========  ========  =========  =========
+S51  ``mcs_chan``      abefc1f  PASS, 29 passed      3,825 s   11.00 mW  +0.249 ns  +0.102 ns
+S52  ``mcs_chan_eco``  abefc1f  PASS, 30 passed      3,980 s   11.02 mW  +0.176 ns  +0.104 ns
+S53  ``mcs_top``       abefc1f  stopped, no verdict  --        --        --         --
+S54  ``mcs_top_eco``   abefc1f  stopped, no verdict  --        --        --         --
+S55  ``mcs_chan_eco``  abefc1f  PASS, 31 passed      3,717 s   11.02 mW  +0.176 ns  +0.104 ns
+S56  ``mcs_top_eco``   abefc1f  PASS, 31 passed      10,446 s  47.82 mW  +0.752 ns  +0.017 ns
+===  ================  =======  ===================  ========  ========  =========  =========
 
 Runs S51 and S52 recorded their figures with ``--record``, and
 runs/signoff.csv came out unchanged, so every recorded figure of the
@@ -690,5 +690,27 @@ cells leaves the kit's extra DRC rules out, so for the partition they stand
 on the record runs S52 and S46, in which all six extra decks ran and
 passed.
 
-Run S56 had passed every check but the DRC after 5,268 s, and its DRC
-with the kit's extra rules had not ended when this was written.
+Run S56 took 10,446 s, most of it in the kit's extra DRC rules, one deck
+of which ran for 7,739 s on one core. Its DRC processes were given a
+higher scheduling priority than the other jobs on the machine once the
+partition's release run had ended. It ends as follows.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 5268 s
+   PASS  drc          3 of 3 items passed, 10440 s
+           note: decks.extra_rules = false holds only over 10,000 cells, and this design has 8,333: the extra rules were run
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS mcs_top_eco: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its draw caught 30 of 30 mutants over all modules and 17 of 20 in control
+logic (85.0%), and its coverage (98.51% of lines, 98.08% of branches),
+setup (+0.752 ns), hold (+0.017 ns), power (47.82 mW) and IR drop (0.21%)
+equal those of run S50. The surviving control mutants are those of run
+S50. Mutant 94 is the ``writeback_q`` that is never reset, proved by run
+V18. Mutant 109 names the line, bank and phase of the proof
+``pre_ready_bank7_act_phase1`` (runs V17 and V30) in partition 3, but its
+cell was not compared with that proof's copy. Mutant 110, ``~settle[bank]``
+stuck at 1 in the selector, stays listed.
