@@ -119,9 +119,9 @@ Runs S51 to S56 are the sign-off of commit abefc1f: a ``make signoff`` from
 a clean checkout whose partition runs passed and whose top runs were
 stopped, and the two release runs, with the own checks F17 and the clean
 rebuilds R3 and R4 (signoff.rst, section 10). Run V31 answers the
-partition's survivors 4, 93 and 101, and run V32 brings the faulty RTL
-copies of the bench and proof checks to the RTL of release 1.2
-(verification.rst, section 2.2).
+partition's survivors 4, 93 and 101, run V32 brings the faulty RTL copies
+of the bench and proof checks to the RTL of release 1.2, and run V33 is one
+whole bench-fault run on it (verification.rst, section 2.2).
 
 2 Continuous integration
 ========================
