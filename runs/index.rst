@@ -172,8 +172,9 @@ beside the runs of that release, and its longest step was the top's mutant
 draw. The later commits change a proof script's verdict reading, which CI
 does not run, and documents and run records only.
 
-Run CI8 ran on commit abefc1f, the commit of release 1.2, from a clean
-clone with an empty HOME, after three earlier starts on the same commit
-were stopped: one by a restart of the shell, one that had been started
-twice in the same clone, and one to free memory for the release runs. The later commits change faulty RTL copies that CI does not apply,
-documents and run records.
+Run CI8 ran on commit abefc1f, the commit of release 1.2, from a clean clone
+with an empty HOME, after three earlier starts on the same commit were
+stopped: one by a restart of the shell, one that had been started twice in
+the same clone, and one to free memory for the release runs. The later
+commits change faulty RTL copies that CI does not apply, documents and run
+records.
