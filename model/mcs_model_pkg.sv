@@ -329,8 +329,10 @@ package mcs_model_pkg;
               later(at, last_wr[b] + timing.wr_to_pre());
             end
         CMD_REF, CMD_MRS:
-          for (int b = 0; b < 8; b++)
+          for (int b = 0; b < 8; b++) begin
             later(at, last_pre[b] + timing.trp + pre_gap[b]);
+            later(at, last_act[b] + timing.trc);
+          end
         default: ;
       endcase
       return at;
@@ -397,8 +399,10 @@ package mcs_model_pkg;
         CMD_REF: begin
           if (!all_closed())
             errors = {errors, " [REF with a bank open]"};
-          for (int b = 0; b < 8; b++)
+          for (int b = 0; b < 8; b++) begin
             need(errors, t - last_pre[b], timing.trp + pre_gap[b], "PRE to REF tRP");
+            need(errors, t - last_act[b], timing.trc, "ACT to REF tRC");
+          end
           last_ref = t;
         end
         CMD_MRS: begin

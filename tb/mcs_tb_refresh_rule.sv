@@ -75,7 +75,11 @@ module mcs_tb_refresh_rule #(
     if (due_from == NEVER)
       due_from = cycle;
     open      = !dram.all_closed();
-    threshold = open ? (timing.trp + 1) + timing.trfc + 1 : timing.trfc + 1;
+    // The REF waits for tRC after the last ACT as well as tRP + 1 after the
+    // PRE all, which comes at least tRAS after that ACT
+    threshold = open ? ((timing.trc - timing.tras > timing.trp + 1) ? timing.trc - timing.tras : timing.trp + 1)
+                       + timing.trfc + 1
+                     : timing.trfc + 1;
     legal     = dram.earliest(open ? CMD_PRE : CMD_REF, 0, open ? 15'h0400 : 15'h0000) - 2 * sb.base;
     start     = due_from + LATENCY;
     if ((legal + 1) / 2 > start)

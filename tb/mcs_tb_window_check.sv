@@ -207,7 +207,10 @@ module mcs_tb_window_check #(
       if (last_ref_clock != NEVER && last_ref_clock + timing.trfc + 2 > free_at)
         free_at = last_ref_clock + timing.trfc + 2;
       sb.debt_bounds(CHANNEL, free_at + 2 * sb.base, lo, hi);
-      if (lo > 0 && free_at + timing.trp + timing.trfc + 4 <= finish)
+      // The REF also waits for tRC after the last ACT, which lies before the
+      // window start
+      if (lo > 0 && free_at + timing.trp + timing.trfc + 4 <= finish &&
+          2 * w.start + timing.trc + timing.trfc + 4 <= finish)
         sb.fail(name, $sformatf("refresh debt of at least %0d left at DRAM clock %0d although a refresh fitted in %s",
                                 lo, free_at, w.describe()));
     end
