@@ -384,9 +384,11 @@ prove-slot-rule-test:
 # ---------------------------------------------------------------------------
 # Equality with release 1.1.1
 # ---------------------------------------------------------------------------
-# Each level's RTL in the checkout is proved equal to that of release 1.1.1,
+# Each level's RTL in the checkout is compared with that of release 1.1.1,
 # taken from git at run time, at every port and every register of the
-# release from reset, with scan_en low. The ECO levels are each side's RTL
+# release from reset, with scan_en low. The proofs pass at commit abefc1f
+# (release 1.2), whose clock gates kept the function. The later RTL changes
+# the function in three places, so the proofs do not apply to it. The ECO levels are each side's RTL
 # with the patches of its own eco/. The partition's copies reload only after
 # a timing write, which the equivalence checker could not relate to the
 # release's copies (no answer after 2,640 s), so the partition levels are

@@ -18,8 +18,10 @@ module mcs_chan_queue_read
   input  logic [7:0][5:0]      tail,
 
   // Window fields
+  input  logic                 channel_enable,
   input  logic [2:0]           slot_owner,
   input  logic [1:0]           slot_kind,
+  input  logic [7:0]           slot_mask,
   input  logic [11:0]          slot_left,
   input  logic [2:0]           slot_next_owner,
   input  logic [1:0]           slot_next_kind,
@@ -207,6 +209,7 @@ module mcs_chan_queue_read
   logic         two_free;
   logic         is_owner;
   logic         is_next;
+  logic         is_fill;
   logic [7:0]   reserve_q;
   logic         room;
 
@@ -238,6 +241,8 @@ module mcs_chan_queue_read
   assign one_free = |bank_free;
   assign is_owner = (slot_kind == KIND_PARTITION) & (part == slot_owner);
   assign is_next  = (slot_next_kind == KIND_PARTITION) & (part == slot_next_owner);
+  assign is_fill  = channel_enable & ((slot_kind == KIND_PARTITION) & slot_mask[part] & (part != slot_owner)
+                                    | slot_kind[1]);
 
   // The last free entry goes only to the current or next owner, and an entry
   // freed by an eviction is kept for the owner.
@@ -250,6 +255,7 @@ module mcs_chan_queue_read
   logic [N-1:0]  same_address;
   logic [N-1:0]  youngest_same;
   logic [N-1:0]  victim_candidate;
+  logic [N-1:0]  parked;
   logic [N-1:0]  victim;
   logic [PW-1:0] pointer;
 
@@ -260,8 +266,12 @@ module mcs_chan_queue_read
       same_address[entry] = in_bank & entry_valid[entry] & ~entry_free[entry]
                           & (entry_part[entry] == part) & (entry_row[entry] == row)
                           & (entry_column[entry][9:4] == column[9:4]);
+      parked[entry] = ~entry_fill[entry]
+                    & ~((slot_kind == KIND_PARTITION) & (entry_part[entry] == slot_owner))
+                    & ~((slot_next_kind == KIND_PARTITION) & (entry_part[entry] == slot_next_owner));
       victim_candidate[entry] = in_bank & entry_valid[entry] & ~entry_started[entry]
-                              & ~entry_dependent[entry] & (entry_part[entry] != part);
+                              & ~entry_dependent[entry] & (entry_part[entry] != part)
+                              & (is_owner | parked[entry]);
     end
   end
 
@@ -299,7 +309,10 @@ module mcs_chan_queue_read
   // An owner entry takes the victim's place at once when the victim cannot
   // be opened in this window, so no command of this cycle can start it. A
   // victim that may backfill is taken out a cycle later, after the check that
-  // it has not started.
+  // it has not started. A backfill entry may take the place of a parked
+  // entry, one that neither this nor the next window can issue, because a
+  // parked entry that fits no window of its partition would otherwise hold
+  // the bank's shared entries for good.
   logic do_insert;
   logic do_replace;
   logic do_drop;
@@ -311,10 +324,9 @@ module mcs_chan_queue_read
   assign victim_fill = |(victim & entry_fill);
   assign do_drop     = present & uncorrectable & ~drop_valid;
   assign do_insert   = present & ~uncorrectable & room;
-  assign do_replace  = present & ~uncorrectable & ~room & is_owner & (|victim) & ~victim_fill;
+  assign do_replace  = present & ~uncorrectable & ~room & (is_owner | is_fill) & (|victim) & ~victim_fill;
   assign do_evict    = present & ~uncorrectable & ~room & is_owner & (|victim) & victim_fill;
-  assign do_wait     = present & ~uncorrectable & ~room & ~is_owner
-                     | present & ~uncorrectable & ~room & is_owner & ~(|victim);
+  assign do_wait     = present & ~uncorrectable & ~room & ~((is_owner | is_fill) & (|victim));
 
   always_comb begin
     freed_in_bank = 1'b0;

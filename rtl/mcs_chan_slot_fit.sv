@@ -52,6 +52,7 @@ module mcs_chan_slot_fit
   logic signed [W-1:0] precharge_to_act;
   logic signed [W-1:0] closed_lead;
   logic signed [W-1:0] conflict_lead;
+  logic signed [W-1:0] refresh_lead;
   logic signed [W-1:0] read_turn;
   logic signed [W-1:0] write_turn;
   logic [5:0][W-1:0]   threshold;
@@ -64,6 +65,7 @@ module mcs_chan_slot_fit
   assign precharge_to_act = (W'(t_rc) > W'(t_ras) + W'(t_rp)) ? W'(t_rc) - W'(t_ras) : W'(t_rp);
   assign closed_lead      = W'(t_rcd) + W'(2);
   assign conflict_lead    = precharge_to_act + W'(2) + closed_lead;
+  assign refresh_lead     = (W'(t_rc) > W'(t_ras) + W'(t_rp) + W'(1)) ? W'(t_rc) - W'(t_ras) : W'(t_rp) + W'(1);
 
   assign threshold[FIT_HIT_READ]       = read_end;
   assign threshold[FIT_HIT_WRITE]      = write_end;
@@ -100,7 +102,9 @@ module mcs_chan_slot_fit
 
   assign charge_row_next      = W'(8) + turnaround;
   assign charge_first_next    = W'(4) + turnaround;
-  assign limit_precharge_next = W'(t_rp) + W'(1) + W'(t_rfc) + W'(1);
+  // The REF after a PRE all waits for tRP + 1 and for tRC after the last
+  // ACT, which lies at least tRAS before the PRE all
+  assign limit_precharge_next = refresh_lead + W'(t_rfc) + W'(1);
   assign limit_refresh_next   = W'(t_rfc) + W'(1);
 
   // Configuration copies, reloaded only where their timing registers can

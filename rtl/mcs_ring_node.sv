@@ -117,39 +117,29 @@ module mcs_ring_node (
   // the core reset flag one cycle later.
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state           <= IDLE;
-      flit_count      <= 2'd0;
-      write           <= 1'b0;
-      header_target   <= 4'd0;
-      register_number <= 6'd0;
-      refused         <= 1'b0;
-      data            <= 32'd0;
-      error           <= 1'b0;
-      request         <= 1'b0;
+      state      <= IDLE;
+      flit_count <= 2'd0;
+      refused    <= 1'b0;
+      error      <= 1'b0;
+      request    <= 1'b0;
     end else if (take_header) begin
-      state           <= RECEIVE;
-      flit_count      <= 2'd1;
-      write           <= ring_in_data[14];
-      header_target   <= ring_in_data[9:6];
-      register_number <= ring_in_data[5:0];
-      refused         <= (ring_in_data[9:6] > TARGET_LAST) | ~core_seen;
+      state      <= RECEIVE;
+      flit_count <= 2'd1;
+      refused    <= (ring_in_data[9:6] > TARGET_LAST) | ~core_seen;
     end else begin
       case (state)
         RECEIVE: begin
           if (header) begin
             state <= IDLE;
           end else if (take_data & !frame_end) begin
-            flit_count  <= 2'd2;
-            data[31:16] <= ring_in_data;
+            flit_count <= 2'd2;
           end else if (frame_end & refused) begin
             state      <= SEND;
             flit_count <= 2'd0;
-            data       <= 32'd0;
             error      <= 1'b1;
           end else if (frame_end) begin
             state      <= ACCESS;
             flit_count <= 2'd0;
-            data[15:0] <= ring_in_data;
             error      <= 1'b0;
           end
         end
@@ -157,12 +147,10 @@ module mcs_ring_node (
           if (!core_seen) begin
             state   <= SEND;
             request <= 1'b0;
-            data    <= 32'd0;
             error   <= 1'b1;
           end else if (request & acknowledge_seen) begin
             state   <= VERIFY;
             request <= 1'b0;
-            data    <= read_data;
           end else if (!request & !acknowledge_seen & !busy_seen) begin
             request <= 1'b1;
           end
@@ -170,7 +158,6 @@ module mcs_ring_node (
         VERIFY: begin
           state <= SEND;
           if (!core_seen) begin
-            data  <= 32'd0;
             error <= 1'b1;
           end
         end
@@ -185,6 +172,27 @@ module mcs_ring_node (
         default: begin
         end
       endcase
+    end
+  end
+
+  // Access fields, loaded only before the request rises. They have no ring
+  // reset, so a ring reset never changes them under a request that the core
+  // has already synchronized.
+  always_ff @(posedge ring_clk) begin
+    if (take_header) begin
+      write           <= ring_in_data[14];
+      header_target   <= ring_in_data[9:6];
+      register_number <= ring_in_data[5:0];
+    end else if ((state == RECEIVE) & take_data & !frame_end) begin
+      data[31:16] <= ring_in_data;
+    end else if ((state == RECEIVE) & frame_end & refused) begin
+      data <= 32'd0;
+    end else if ((state == RECEIVE) & frame_end) begin
+      data[15:0] <= ring_in_data;
+    end else if ((state == ACCESS) & core_seen & request & acknowledge_seen) begin
+      data <= read_data;
+    end else if (((state == ACCESS) | (state == VERIFY)) & !core_seen) begin
+      data <= 32'd0;
     end
   end
 
