@@ -195,8 +195,9 @@ A window shorter than the owner's largest fit threshold (18 cycles at the reset
 values, specification, section 6.2) cannot start every kind of request.
 
 To start the table, software writes the shadow, sets ARM and then sets RUN. The
-sequencer starts on the next multiple of 4,096 cycles and swaps the tables at
-that first epoch. To change a running table, software writes the shadow and
+sequencer samples both six cycles before each multiple of 4,096 cycles, starts
+on the first such epoch at which it sees RUN and swaps the tables there
+(interface specification, section 7.2). To change a running table, software writes the shadow and
 sets ARM. The swap takes place at the end of the pass if ARM is set when the
 last entry's window starts, and one pass later otherwise. ARM reads 1 until the
 swap, and TABLE_CTRL.ACTIVE then changes. The shadow must not be written while
@@ -212,22 +213,22 @@ end.
 
 Once a channel is enabled it owes one refresh every tREFI (2,145 DRAM clocks,
 or 1,072.5 cycles at the reset value). Refreshes are issued only in
-maintenance windows and only where the PRE of all banks, its recovery of
-tRP + 1 and tRFC end inside the window, by the fit check of the specification,
-section 6.4. A maintenance window that follows a partition window first waits
-for the write recovery of the last write, so the length needed for k
-refreshes is
+maintenance windows and only where the PRE of all banks, the REF's wait after
+it and tRFC end inside the window, by the fit check of the specification,
+section 6.4. The REF waits max(tRP + 1, tRC - tRAS) after the PRE all. A
+maintenance window that follows a partition window first waits for the write
+recovery of the last write, so the length needed for k refreshes is
 
-    M(k) = ceil((tWR + tRP + k x tRFC + 3) / 2) cycles
+    M(k) = ceil((tWR + max(tRP + 1, tRC - tRAS) + k x tRFC + 2) / 2) cycles
 
 The length is derived from the fit check and has not been measured. The
 following table gives M(k) at the reset values of the timing registers.
 
-=====================  ====  ====  =====  =======  =======
-Timing                 tWR   tRP   tRFC   M(1)     M(2)
-=====================  ====  ====  =====  =======  =======
-reset values           5     5     91     52       98
-=====================  ====  ====  =====  =======  =======
+=====================  ====  ====  ====  =====  =====  =======  =======
+Timing                 tWR   tRP   tRAS  tRC    tRFC   M(1)     M(2)
+=====================  ====  ====  ====  =====  =====  =======  =======
+reset values           5     5     13    18     91     52       98
+=====================  ====  ====  ====  =====  =====  =======  =======
 
 A table never reaches a refresh debt of 8 if no stretch between maintenance
 windows is longer than 6 tREFI (6,435 cycles at the reset value) and each

@@ -80,7 +80,7 @@ While ``rst_n`` is low and in the cycle after its synchronized release:
 
 While ``ring_rst_n`` is low, ``ring_out_valid`` is 0 and ring input flits
 are ignored. A ring access whose core half is in progress completes in the
-core domain, and its response is discarded. The core domain continues
+core domain with the fields of its frame, and its response is discarded. The core domain continues
 without interruption, and the handshake between the domains returns to
 idle, so no access is repeated or left hanging. Because the release is
 synchronized, flits sampled on the first two rising edges of ``ring_clk``
@@ -327,7 +327,8 @@ flag has cleared by that edge.
 ----------------------------
 
 The top registers are listed in the following table. Fields not listed
-are reserved, read 0 and ignore writes.
+are reserved, read 0 and ignore writes. Register numbers that the tables of
+this section do not list read 0 and ignore writes, at every target.
 
 ======  ===========  ========  ==========  ========================================
 Number  Name         Bits      Reset       Description
@@ -380,11 +381,11 @@ Number  Name        Bits     Reset    Description
                     [23:16]  4        WL
 0x04    TIMING3     [7:0]    91       tRFC
                     [23:8]   2145     tREFI
-0x05    MANUAL      [0]               write: we_n of the manual command
-                    [1]               cas_n
-                    [2]               ras_n
-                    [5:3]             bank
-                    [20:6]            address
+0x05    MANUAL      [0]      0        we_n of the manual command
+                    [1]      0        cas_n
+                    [2]      0        ras_n
+                    [5:3]    0        bank
+                    [20:6]   0        address
 0x06    STATUS      [0]      pin      read only: ``dfi_init_complete``
                     [1]      0        read only: a manual command is pending
                     [2]      0        forced refresh occurred; write 1 clears
@@ -396,17 +397,20 @@ Number  Name        Bits     Reset    Description
 0x07    ECC_COUNT   [15:0]   0        read only: corrected single-bit errors,
                                       saturating
 0x08    ECC_INJECT  [0]      0        arm a single-bit error on the next
-                                      queue write
+                                      request written to the queue
                     [1]      0        arm a double-bit error on the next
-                                      queue write
+                                      request written to the queue
                     [7:2]    0        bit i of the 64-bit queue word to flip;
                                       a double error flips bits i and i+1
                                       (mod 64)
 0x09    CMD_COUNT   [31:0]   0        read only: column commands issued
 ======  ==========  =======  =======  ==========================================
 
-Timing registers take effect for commands decided two or more cycles after
-the write. They must be written only while the channel is disabled.
+MANUAL reads the last value written to it, bits 20 to 0. Timing registers
+take effect for commands decided two or more cycles after the write. They must
+be written only while the channel is disabled. If a write that clears ENABLE
+takes effect in cycle e, a request decided in cycle e can still open at the
+DFI port in cycle e + 1, and none opens later.
 
 7 Slot table
 ============
@@ -435,14 +439,18 @@ refresh and manual commands are.
 7.2 Sequencing
 --------------
 
-RUN starts the sequencer on an epoch: the first cycle n after RUN is set
-with n a multiple of 4,096 (cycle numbering of section 2). Windows then
-follow without gaps, each for its length. At the DFI port, window k of a
+RUN starts the sequencer on an epoch n, a cycle that is a multiple of 4,096
+(cycle numbering of section 2). While it is stopped, the sequencer samples RUN
+and ARM in cycle n - 6 of each epoch n. RUN set by then starts it on epoch n,
+and RUN set in cycles n - 5 to n - 1 starts it on epoch n + 4,096. Windows
+then follow without gaps, each for its length. At the DFI port, window k of a
 pass occupies cycles [S_k, S_k + L_k), where S_0 = n_epoch + 4 and
 S_(k+1) = S_k + L_k. A command belongs to the window that contains its DFI
 cycle. While the sequencer is stopped (RUN 0, before the first epoch, and
 from the cycle after RUN is cleared) the channels see a maintenance window
-with no end.
+with no end, and refresh and manual commands are fitted against it. A REF
+issued up to tRFC / 2 cycles before S_0 therefore runs its tRFC into window 0,
+so a table whose window 0 must be whole starts with a maintenance window.
 
 Table swap. Software writes the shadow table and sets ARM. The arm is
 sampled when the successor of the last entry is fetched, in cycle
@@ -450,8 +458,9 @@ S_last - 6, where S_last is the first DFI cycle of the last entry's window.
 An ARM write that takes effect in the core in cycle S_last - 7 or earlier is
 seen there. The shadow then becomes active at the end of the last entry and
 the next pass starts at its entry 0; ARM then clears. An arm that arrives later takes effect one
-pass later. If RUN is set while ARM is set, the swap happens at the first
-epoch. The next-window fields seen by the partitions are therefore always
+pass later. An ARM set by cycle n - 6 of the first epoch n swaps the tables
+at that epoch, and an ARM set later, after RUN, is sampled as in a running
+table. The next-window fields seen by the partitions are therefore always
 those of the window that follows.
 
 Budgets reload at the start of each pass, including the first.
@@ -478,6 +487,7 @@ From, to                         Minimum distance
 ACT to RD or WR, same bank       tRCD
 ACT to PRE, same bank            tRAS
 ACT to ACT, same bank            tRC
+ACT to REF or MRS, every bank    tRC
 ACT to ACT, other bank           tRRD
 any five ACT                     the fifth at least tFAW after the first
 PRE to ACT, REF or MRS           tRP (tRP + 1 for every bank after a
@@ -492,11 +502,14 @@ MRS to any command               2
 ===============================  ==========================================
 
 A PRE all keeps the PRE distances of every open bank. A REF or MRS is
-issued only with every bank precharged. A bank takes no command in the
+issued only with every bank precharged. The REF or MRS of a refresh or manual
+command follows its own PRE all at the first DRAM clock at which tRP + 1 after
+the PRE all and tRC after every bank's last ACT have both passed, which can be
+in the next controller cycle. A bank takes no request command in the
 controller cycle after an ACT or PRE to it (every bank after a PRE all),
 whatever the distances in the table, because its ready flags for that cycle
 are taken before the command is known. Where tRCD or tRP is 3 DRAM clocks or
-less, this delays the next command to the bank by one cycle.
+less, this delays the next request command to the bank by one cycle.
 
 8.2 Windows and fit
 -------------------
@@ -514,7 +527,10 @@ oldest request of a bank goes first, and the order between banks is free.
 
 No PRE or ACT is issued to a bank while a started request in it still owes a
 column command. While a started request waits for its ACT after its PRE, no
-other request is opened with a PRE or an ACT. A backfill request is not
+other request is opened with a PRE or an ACT. An opening PRE is issued only
+where the ACT that follows it tRP' later meets tRRD and tFAW, judged from the
+state of the cycle before, so it is never issued in the controller cycle after
+an ACT to any bank. A backfill request is not
 started in a bank in which an owner entry waits for its PRE or ACT, because
 backfill row hits would otherwise keep pushing the owner's PRE out by the
 RD-to-PRE distance. An owner request that is in its bank window when the
@@ -550,7 +566,13 @@ bank window full of entries of other partitions, the loader evicts the
 youngest unstarted entry of another partition on which no entry depends,
 and returns it to the head of its partition's queue, so it is loaded
 again later in order. Entries of that partition already read from the
-queue behind it are read again after it.
+queue behind it are read again after it. When the oldest queued request of
+a partition that may backfill in the window finds no room, the loader evicts
+in the same way the youngest unstarted parked entry on which no entry depends
+and inserts the request in its place. A parked entry belongs to a partition
+that neither owns the window nor may backfill in it and does not own the next
+window. A request that fits no window that its partition may use therefore
+waits alone and never holds the entries that other partitions may take.
 
 8.3 Backfill ACTs and the next owner's tFAW
 -------------------------------------------
@@ -678,12 +700,19 @@ closed past tRP and tRFC, the REF of that refresh is issued in DFI cycle
 e + 2 + ceil((k x tREFI - c) / 2).
 
 In a maintenance window the channel precharges all banks if any is open
-and issues REF while the debt is above 0, provided that the PRE, tRP and
-tRFC end inside the window (specification, section 6.4). A refresh owed
-when a maintenance window starts in cycle S issues its first command in
-cycle S + 1, or as soon after as the banks' timing allows. If the debt
-reaches 8, a refresh is forced in whatever window runs, and STATUS bit 2 is
-set. The debt saturates at 15.
+and issues REF while the debt is above 0, provided that the PRE, the REF's
+wait after it (section 8.1) and tRFC end inside the window (specification,
+section 6.4). A refresh owed when a maintenance window starts in cycle S
+issues its first command in cycle S + 1, or as soon after as the banks'
+timing and its fit allow. A pending manual command issues before an owed
+refresh, by the same rule. The refresh and manual unit issues its commands
+at least two cycles apart, except the REF or MRS behind its own PRE all. A
+manual MRS in cycle S + 1 is therefore followed by a REF in cycle S + 3 at
+the earliest, and with tRFC of 3 or less REFs are 4 DRAM clocks apart. If
+the debt reaches 8, a refresh is forced in whatever window runs, and STATUS
+bit 2 is set. A manual REF lowers the debt like a refresh. The debt
+saturates at 15, and a refresh that falls due in the cycle of a REF leaves
+it unchanged, also at 15.
 
 The channel counts the time towards the next refresh in DRAM clocks, two
 in every cycle in which ENABLE is 1, and adds one to the debt in every
@@ -753,17 +782,23 @@ Port                     Dir  Width  Description
 ``rq_valid``             in   1      steered request valid
 ``rq_entry``             in   44     {part[2:0], write, tag[11:0], bank[2:0],
                                      row[14:0], column[9:0]}, MSB first
-``cr_valid``             out  1      one queue entry freed
+``cr_valid``             out  1      one queue entry freed, 1 in the DFI
+                                     cycle N of section 4.2 (the second
+                                     burst's column command or the dropped
+                                     notice)
 ``cr_part``              out  3      its partition
 ``slot_owner``           in   3      owner of the current window
 ``slot_kind``            in   2      kind of the current window
 ``slot_mask``            in   8      backfill mask of the current window
 ``slot_left``            in   12     cycles left in the current window,
-                                     including this one
+                                     including this one; 4,095 while the
+                                     sequencer is stopped
 ``slot_next_owner``      in   3      owner of the next window
 ``slot_next_kind``       in   2      kind of the next window
 ``slot_next_mask``       in   8      backfill mask of the next window
-``cfg_req``              in   1      register access request, held until ack
+``cfg_req``              in   1      register access request, held until
+                                     ack, then low for at least one cycle
+                                     before the next access
 ``cfg_write``            in   1      1 for a write
 ``cfg_addr``             in   6      register number
 ``cfg_wdata``            in   32     write data
@@ -780,7 +815,9 @@ is registered at the top and again at the partition input, so all four
 partitions see a window change in the same cycle.
 
 The slot fields of a cycle name the window of the cycle after: the next
-window's fields where ``slot_left`` is 1, the current ones otherwise. Where
+window's fields where ``slot_left`` is 1, the current ones otherwise. A window
+whose fields first appear at the slot ports in cycle P occupies DFI cycles
+P + 2 to P + L + 1 at the partition's DFI port. Where
 they name a partition window and the cycle after is in a partition window,
 its ``slot_owner`` is the owner they named. The partitions take their
 entries' owner flags from these fields a cycle ahead, so the flags agree with

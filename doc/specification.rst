@@ -85,8 +85,9 @@ Refresh debt is not counted until the channel is enabled again.
 --------------
 
 ``ring_rst_n`` is asserted asynchronously and released through the ring
-node's own synchronizer. It resets the ring node alone. While it is low the
-node ignores input flits and sends none. The core domain runs on, and an
+node's own synchronizer. It resets the ring node's state and request, and
+not its access fields, which are loaded only from flits before the request
+rises. While it is low the node ignores input flits and sends none. The core domain runs on, and an
 access that has already entered it completes there, with its response
 discarded. Because the release passes the synchronizer, the node ignores flits
 in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises and serves a
@@ -96,7 +97,9 @@ frame that starts on the third (interface specification, section 2.2).
 --------------------------
 
 A register access crosses between the domains on a four-phase handshake. The
-ring side raises a request level and holds the access fields stable. The core
+ring side raises a request level and holds the access fields stable, also
+through a ring reset, because the core may capture them at any point until it
+has seen the request fall. The core
 side sees the request through a two-stage synchronizer, makes the access and
 raises an acknowledge level, which returns through a second synchronizer. The
 request falls, then the acknowledge falls. A reset of either side drives its
@@ -388,22 +391,26 @@ Refresh and manual commands are issued only in maintenance windows, after
 every started request has finished. They pass a fit check of their own, made
 in the same way as for requests, with the first command counted on the later
 phase of its cycle. A refresh, or a manual REF or MRS, that finds a bank open
-first precharges all banks. Its REF follows the PRE all after tRP + 1
-(interface specification, section 8.1), and no command follows the REF for
-tRFC. The REF is also counted on the later phase of its cycle, which adds up
-to one DRAM clock, so the threshold with a bank open is (tRP + 1) + tRFC + 1.
+first precharges all banks. Its REF follows the PRE all once tRP + 1 and tRC
+after every bank's last ACT have passed (interface specification, section
+8.1). That ACT lies at least tRAS before the PRE all, so the REF follows it by
+at most max(tRP + 1, tRC - tRAS), and no command follows the REF for tRFC. The
+REF is also counted on the later phase of its cycle, which adds up to one DRAM
+clock, so the threshold with a bank open is max(tRP + 1, tRC - tRAS) + tRFC +
+1.
 With every bank closed the REF is the first command. Its threshold keeps the
 same clock as a margin, so a REF whose tRFC would end exactly at the window end
 waits for the next maintenance window. The thresholds are given in the
 following table.
 
-=================================================  ======================  ========  ======
-Command                                            T (DRAM clocks)         At reset  Cycles
-=================================================  ======================  ========  ======
-refresh, manual REF or MRS, with a bank open       (tRP + 1) + tRFC + 1    98        50
-refresh or manual command, every bank closed, and  tRFC + 1                92        47
+=================================================  ==================================  ========  ======
+Command                                            T (DRAM clocks)                     At reset  Cycles
+=================================================  ==================================  ========  ======
+refresh, manual REF or MRS, with a bank open       max(tRP + 1, tRC - tRAS) + tRFC +   98        50
+                                                   1
+refresh or manual command, every bank closed, and  tRFC + 1                            92        47
 manual PRE
-=================================================  ======================  ========  ======
+=================================================  ==================================  ========  ======
 
 A due refresh issues its first command in the second cycle of the
 maintenance window, so a window that is to serve one refresh must be one
@@ -412,8 +419,8 @@ every bank closed at the reset values. The fit run shows both lengths, and one
 cycle less, in simulation.
 
 Before a PRE all the channel waits until the tRAS, RD-to-PRE and WR-to-PRE
-distances of every open bank have expired, and the REF or MRS follows tRP + 1
-after it (interface specification, section 8.1). The check is made when the
+distances of every open bank have expired, and the REF or MRS follows as
+section 8.1 of the interface specification gives. The check is made when the
 PRE all is decided. A refresh that does not fit waits for the next maintenance
 window. Once the debt reaches 8 the refresh is forced in whatever window runs
 and STATUS bit 2 is set (interface specification, section 8.5). This is the
@@ -441,6 +448,15 @@ port B before the head of its FIFO, where it is loaded again in order. Reads of
 that partition already in the queue-read pipeline behind it are discarded and
 made again after it. The victim is chosen after the command of the same cycle,
 so an entry started in that cycle is not evicted.
+
+A request of a partition that may backfill and finds no room takes the place
+of the youngest unstarted parked entry on which no entry depends, an entry of
+a partition that neither owns nor may backfill in the current window and does
+not own the next. The parked entry is written back as an eviction victim is,
+in the cycle of the insertion. Without this, a request that fits no window of
+its own partition, such as a conflict of a partition that may issue only in
+16-cycle idle windows, would hold the shared entries of its bank for good and
+stop the backfill of every other partition there.
 
 An entry is inserted with a blocked mark that points at the youngest older
 entry of its partition to the same address in the same bank window. The mark
