@@ -266,6 +266,36 @@ check-reset-test: $(RESET_CASE)
 	@grep -m 3 'reset: FAIL  ring_out_first' $(CHECKS)/reset_bad.log
 	@echo "check: the reset check fails on the register without reset, as it must"
 
+# The ring node and port alone, with the behavioural model of the clock-gate cell
+# $(call ring_reset_files,RTL_ROOT,DIR)
+RING_RESET_RTL   := mcs_sync mcs_reset_sync mcs_clock_gate mcs_ring_node mcs_ring_port
+ring_reset_files  = mkdir -p $(2) && \
+                    printf '%s\n' $(foreach module,$(RING_RESET_RTL),$(1)/rtl/$(module).sv) \
+                        tb/models/sg13g2_slgcp_1.v tests/reset/ring_reset_fields_tb.sv > $(2)/files.f
+
+RING_RESET_CASE  := tests/cases/ring_fields_with_reset.patch
+
+.PHONY: check-ring-reset check-ring-reset-test
+check-ring-reset:
+	@echo "ring reset alone around the core's capture of a ring access, four-state"
+	@$(call ring_reset_files,$(CHECK_RTL),$(CHECKS)/ring_reset)
+	@$(call run_bench,$(CHECKS)/ring_reset,ring_reset_fields_tb,ring_reset)
+
+# The ring reset check must fail on an RTL copy whose access fields clear on
+# the ring reset
+check-ring-reset-test: $(RING_RESET_CASE)
+	@echo "ring reset check on $(RING_RESET_CASE)"
+	@rm -rf $(CHECKS)/ring_reset_bad && mkdir -p $(CHECKS)/ring_reset_bad
+	@cp -r rtl $(CHECKS)/ring_reset_bad/
+	@patch -p1 -s -d $(CHECKS)/ring_reset_bad < $(RING_RESET_CASE) || \
+	    { echo "$(RING_RESET_CASE) no longer applies to rtl/"; exit 1; }
+	@$(call ring_reset_files,$(CHECKS)/ring_reset_bad,$(CHECKS)/ring_reset_bad)
+	@if ($(call run_bench,$(CHECKS)/ring_reset_bad,ring_reset_fields_tb,ring_reset)) \
+	    > $(CHECKS)/ring_reset_bad.log 2>&1; then \
+	    echo "the ring reset check passed access fields that clear on the ring reset"; exit 1; fi
+	@grep -m 3 'ring_reset: FAIL  .*ring reset 1.50 ns before C3: access write' $(CHECKS)/ring_reset_bad.log
+	@echo "check: the ring reset check fails on the access fields with a ring reset, as it must"
+
 # ---------------------------------------------------------------------------
 # Layout checks
 # ---------------------------------------------------------------------------
@@ -380,13 +410,14 @@ check-supply:
 # Own checks together
 # ---------------------------------------------------------------------------
 .PHONY: signoff-checks signoff-checks-test signoff-checks-eco
-signoff-checks: check-flat-timing check-clock-slew check-leaf-load check-scan check-reset check-layout check-tm2 check-supply
+signoff-checks: check-flat-timing check-clock-slew check-leaf-load check-scan check-reset check-ring-reset check-layout \
+                check-tm2 check-supply
 signoff-checks-test: check-flat-timing-test check-clock-slew-test check-leaf-load-test check-scan-test check-reset-test \
-                     check-layout-test check-tm2-test check-handoff-test
+                     check-ring-reset-test check-layout-test check-tm2-test check-handoff-test
 
 # The same checks with the ECO partition in all four places: its netlist and
 # parasitics in flat timing, clock slew and scan, its database in the layout
-# check, the patched RTL in the reset check and the top's GDS merged with its
+# check, the patched RTL in the reset checks and the top's GDS merged with its
 # layout
 signoff-checks-eco:
 	@$(MAKE) --no-print-directory -k signoff-checks CHECKS=build/checks_eco CHECK_CHAN=$(ECO_FINAL) \
