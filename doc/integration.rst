@@ -215,9 +215,9 @@ Once a channel is enabled it owes one refresh every tREFI (2,145 DRAM clocks,
 or 1,072.5 cycles at the reset value). Refreshes are issued only in
 maintenance windows and only where the PRE of all banks, the REF's wait after
 it and tRFC end inside the window, by the fit check of the specification,
-section 6.4. The REF waits max(tRP + 1, tRC - tRAS) after the PRE all. A
-maintenance window that follows a partition window first waits for the write
-recovery of the last write, so the length needed for k refreshes is
+section 6.4. The REF waits at most max(tRP + 1, tRC - tRAS) after the PRE
+all. A maintenance window that follows a partition window first waits for the
+write recovery of the last write, so the length needed for k refreshes is
 
     M(k) = ceil((tWR + max(tRP + 1, tRC - tRAS) + k x tRFC + 2) / 2) cycles
 

@@ -566,13 +566,13 @@ bank window full of entries of other partitions, the loader evicts the
 youngest unstarted entry of another partition on which no entry depends,
 and returns it to the head of its partition's queue, so it is loaded
 again later in order. Entries of that partition already read from the
-queue behind it are read again after it. When the oldest queued request of
-a partition that may backfill in the window finds no room, the loader evicts
-in the same way the youngest unstarted parked entry on which no entry depends
-and inserts the request in its place. A parked entry belongs to a partition
-that neither owns the window nor may backfill in it and does not own the next
-window. A request that fits no window that its partition may use therefore
-waits alone and never holds the entries that other partitions may take.
+queue behind it are read again after it. A parked entry is an unstarted
+entry on which no entry depends, of a partition that neither owns the window
+nor may backfill in it and does not own the next window. While a bank window
+holds a parked entry, its last free entry can also be taken by a partition
+that may backfill in the window. A request that fits no window that its
+partition may use therefore waits alone and never keeps other partitions'
+backfill out of its bank.
 
 8.3 Backfill ACTs and the next owner's tFAW
 -------------------------------------------

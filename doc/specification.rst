@@ -393,24 +393,25 @@ in the same way as for requests, with the first command counted on the later
 phase of its cycle. A refresh, or a manual REF or MRS, that finds a bank open
 first precharges all banks. Its REF follows the PRE all once tRP + 1 and tRC
 after every bank's last ACT have passed (interface specification, section
-8.1). That ACT lies at least tRAS before the PRE all, so the REF follows it by
-at most max(tRP + 1, tRC - tRAS), and no command follows the REF for tRFC. The
-REF is also counted on the later phase of its cycle, which adds up to one DRAM
-clock, so the threshold with a bank open is max(tRP + 1, tRC - tRAS) + tRFC +
-1.
-With every bank closed the REF is the first command. Its threshold keeps the
+8.1), and no command follows the REF for tRFC. The REF is also counted on the
+later phase of its cycle, which adds up to one DRAM clock, so the threshold
+with a bank open is max(tRP + 1, w) + tRFC + 1, where w is the wait from the
+PRE all until tRC after every bank's last ACT has passed. The check takes w
+from the bank timers' ACT counters. That ACT lies at least tRAS before the PRE
+all, so w is at most tRC - tRAS, and where tRC <= tRAS + tRP + 1, as at the
+reset values, the threshold is (tRP + 1) + tRFC + 1. With every bank closed the REF is the first command. Its threshold keeps the
 same clock as a margin, so a REF whose tRFC would end exactly at the window end
 waits for the next maintenance window. The thresholds are given in the
 following table.
 
-=================================================  ==================================  ========  ======
-Command                                            T (DRAM clocks)                     At reset  Cycles
-=================================================  ==================================  ========  ======
-refresh, manual REF or MRS, with a bank open       max(tRP + 1, tRC - tRAS) + tRFC +   98        50
+=================================================  =========================  ========  ======
+Command                                            T (DRAM clocks)            At reset  Cycles
+=================================================  =========================  ========  ======
+refresh, manual REF or MRS, with a bank open       max(tRP + 1, w) + tRFC +   98        50
                                                    1
-refresh or manual command, every bank closed, and  tRFC + 1                            92        47
+refresh or manual command, every bank closed, and  tRFC + 1                   92        47
 manual PRE
-=================================================  ==================================  ========  ======
+=================================================  =========================  ========  ======
 
 A due refresh issues its first command in the second cycle of the
 maintenance window, so a window that is to serve one refresh must be one
@@ -449,14 +450,16 @@ that partition already in the queue-read pipeline behind it are discarded and
 made again after it. The victim is chosen after the command of the same cycle,
 so an entry started in that cycle is not evicted.
 
-A request of a partition that may backfill and finds no room takes the place
-of the youngest unstarted parked entry on which no entry depends, an entry of
-a partition that neither owns nor may backfill in the current window and does
-not own the next. The parked entry is written back as an eviction victim is,
-in the cycle of the insertion. Without this, a request that fits no window of
-its own partition, such as a conflict of a partition that may issue only in
-16-cycle idle windows, would hold the shared entries of its bank for good and
-stop the backfill of every other partition there.
+A parked entry is an unstarted entry on which no entry depends, of a partition
+that neither owns nor may backfill in the current window and does not own the
+next. The owner may evict it, so while a bank window holds one, its last free
+entry can also be taken by a partition that may backfill. Without this, a
+request that fits no window of its own partition, such as a conflict of a
+partition that may issue only in 16-cycle idle windows, would keep the backfill
+of every other partition out of its bank for good. Parked entries are not
+evicted for a backfill request, because their write-back would cost the owner
+loader cycles in every window in which a higher-criticality partition has
+requests queued.
 
 An entry is inserted with a blocked mark that points at the youngest older
 entry of its partition to the same address in the same bank window. The mark

@@ -398,6 +398,7 @@ module mcs_chan
 
   logic [7:0] bank_act_ready_p0;
   logic [7:0] bank_act_ready_p1;
+  logic [7:0][9:0] bank_act_count;
   logic [7:0] bank_pre_ready_p0;
   logic [7:0] bank_pre_ready_p1;
   logic [7:0] bank_col_ready_p0;
@@ -568,6 +569,7 @@ module mcs_chan
     .act_row                (selected_row),
     .bank_act_ready_p0      (bank_act_ready_p0),
     .bank_act_ready_p1      (bank_act_ready_p1),
+    .bank_act_count         (bank_act_count),
     .bank_pre_ready_p0      (bank_pre_ready_p0),
     .bank_pre_ready_p1      (bank_pre_ready_p1),
     .bank_col_ready_p0      (bank_col_ready_p0),
@@ -601,6 +603,7 @@ module mcs_chan
     .t_rfc                     (t_rfc),
     .slot_kind                 (slot_kind_q),
     .slot_left                 (slot_left_q),
+    .bank_act_count            (bank_act_count),
     .open_hit                  (select_open_hit),
     .open_row                  (select_open_row),
     .started_first             (select_started_first),

@@ -38,6 +38,7 @@ module mcs_chan_bank_timer (
   // Ready flags for the next decision
   output logic [7:0]       bank_act_ready_p0,
   output logic [7:0]       bank_act_ready_p1,
+  output logic [7:0][9:0]  bank_act_count,
   output logic [7:0]       bank_pre_ready_p0,
   output logic [7:0]       bank_pre_ready_p1,
   output logic [7:0]       bank_col_ready_p0,
@@ -176,7 +177,7 @@ module mcs_chan_bank_timer (
       .distance_p1 ({distance_p1[D_RPA], distance_p1[D_RP], distance_p1[D_RC]}),
       .ready_p0    (bank_act_ready_p0[bank]),
       .ready_p1    (bank_act_ready_p1[bank]),
-      .count       ()
+      .count       (bank_act_count[bank])
     );
 
     // PRE: tRAS after ACT, read and write recovery

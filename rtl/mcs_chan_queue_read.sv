@@ -210,6 +210,7 @@ module mcs_chan_queue_read
   logic         is_owner;
   logic         is_next;
   logic         is_fill;
+  logic         parked;
   logic [7:0]   reserve_q;
   logic         room;
 
@@ -244,9 +245,26 @@ module mcs_chan_queue_read
   assign is_fill  = channel_enable & ((slot_kind == KIND_PARTITION) & slot_mask[part] & (part != slot_owner)
                                     | slot_kind[1]);
 
-  // The last free entry goes only to the current or next owner, and an entry
-  // freed by an eviction is kept for the owner.
-  assign room = one_free & (is_owner | (~reserve_q[bank] & (is_next | two_free)));
+  // A parked entry belongs to a partition that may not issue in this window
+  // and does not own the next one, and the owner may evict it. While the
+  // bank holds one, the last free entry also goes to a backfill partition,
+  // because a parked request that fits no window of its partition would
+  // otherwise keep every other partition's backfill out of the bank.
+  always_comb begin
+    parked = 1'b0;
+    for (int entry = 0; entry < N; entry++) begin
+      if ((entry / D) == int'(bank)) begin
+        parked = parked | entry_valid[entry] & ~entry_started[entry] & ~entry_dependent[entry] & ~entry_fill[entry]
+                        & ~((slot_kind == KIND_PARTITION) & (entry_part[entry] == slot_owner))
+                        & ~((slot_next_kind == KIND_PARTITION) & (entry_part[entry] == slot_next_owner));
+      end
+    end
+  end
+
+  // The last free entry goes only to the current or next owner, or to a
+  // backfill partition beside a parked entry, and an entry freed by an
+  // eviction is kept for the owner.
+  assign room = one_free & (is_owner | (~reserve_q[bank] & (is_next | two_free | is_fill & parked)));
 
   // ==========================================================================
   // Same-address order and eviction victim
@@ -255,7 +273,6 @@ module mcs_chan_queue_read
   logic [N-1:0]  same_address;
   logic [N-1:0]  youngest_same;
   logic [N-1:0]  victim_candidate;
-  logic [N-1:0]  parked;
   logic [N-1:0]  victim;
   logic [PW-1:0] pointer;
 
@@ -266,12 +283,8 @@ module mcs_chan_queue_read
       same_address[entry] = in_bank & entry_valid[entry] & ~entry_free[entry]
                           & (entry_part[entry] == part) & (entry_row[entry] == row)
                           & (entry_column[entry][9:4] == column[9:4]);
-      parked[entry] = ~entry_fill[entry]
-                    & ~((slot_kind == KIND_PARTITION) & (entry_part[entry] == slot_owner))
-                    & ~((slot_next_kind == KIND_PARTITION) & (entry_part[entry] == slot_next_owner));
       victim_candidate[entry] = in_bank & entry_valid[entry] & ~entry_started[entry]
-                              & ~entry_dependent[entry] & (entry_part[entry] != part)
-                              & (is_owner | parked[entry]);
+                              & ~entry_dependent[entry] & (entry_part[entry] != part);
     end
   end
 
@@ -309,10 +322,7 @@ module mcs_chan_queue_read
   // An owner entry takes the victim's place at once when the victim cannot
   // be opened in this window, so no command of this cycle can start it. A
   // victim that may backfill is taken out a cycle later, after the check that
-  // it has not started. A backfill entry may take the place of a parked
-  // entry, one that neither this nor the next window can issue, because a
-  // parked entry that fits no window of its partition would otherwise hold
-  // the bank's shared entries for good.
+  // it has not started.
   logic do_insert;
   logic do_replace;
   logic do_drop;
@@ -324,9 +334,10 @@ module mcs_chan_queue_read
   assign victim_fill = |(victim & entry_fill);
   assign do_drop     = present & uncorrectable & ~drop_valid;
   assign do_insert   = present & ~uncorrectable & room;
-  assign do_replace  = present & ~uncorrectable & ~room & (is_owner | is_fill) & (|victim) & ~victim_fill;
+  assign do_replace  = present & ~uncorrectable & ~room & is_owner & (|victim) & ~victim_fill;
   assign do_evict    = present & ~uncorrectable & ~room & is_owner & (|victim) & victim_fill;
-  assign do_wait     = present & ~uncorrectable & ~room & ~((is_owner | is_fill) & (|victim));
+  assign do_wait     = present & ~uncorrectable & ~room & ~is_owner
+                     | present & ~uncorrectable & ~room & is_owner & ~(|victim);
 
   always_comb begin
     freed_in_bank = 1'b0;

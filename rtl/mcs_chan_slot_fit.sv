@@ -25,6 +25,9 @@ module mcs_chan_slot_fit
   input  logic [1:0]  slot_kind,
   input  logic [11:0] slot_left,
 
+  // DRAM clocks until each bank may take an ACT, REF or MRS
+  input  logic [7:0][9:0] bank_act_count,
+
   // Command decided this cycle
   input  logic        open_hit,
   input  logic        open_row,
@@ -52,7 +55,6 @@ module mcs_chan_slot_fit
   logic signed [W-1:0] precharge_to_act;
   logic signed [W-1:0] closed_lead;
   logic signed [W-1:0] conflict_lead;
-  logic signed [W-1:0] refresh_lead;
   logic signed [W-1:0] read_turn;
   logic signed [W-1:0] write_turn;
   logic [5:0][W-1:0]   threshold;
@@ -65,7 +67,6 @@ module mcs_chan_slot_fit
   assign precharge_to_act = (W'(t_rc) > W'(t_ras) + W'(t_rp)) ? W'(t_rc) - W'(t_ras) : W'(t_rp);
   assign closed_lead      = W'(t_rcd) + W'(2);
   assign conflict_lead    = precharge_to_act + W'(2) + closed_lead;
-  assign refresh_lead     = (W'(t_rc) > W'(t_ras) + W'(t_rp) + W'(1)) ? W'(t_rc) - W'(t_ras) : W'(t_rp) + W'(1);
 
   assign threshold[FIT_HIT_READ]       = read_end;
   assign threshold[FIT_HIT_WRITE]      = write_end;
@@ -102,9 +103,7 @@ module mcs_chan_slot_fit
 
   assign charge_row_next      = W'(8) + turnaround;
   assign charge_first_next    = W'(4) + turnaround;
-  // The REF after a PRE all waits for tRP + 1 and for tRC after the last
-  // ACT, which lies at least tRAS before the PRE all
-  assign limit_precharge_next = refresh_lead + W'(t_rfc) + W'(1);
+  assign limit_precharge_next = W'(t_rp) + W'(1) + W'(t_rfc) + W'(1);
   assign limit_refresh_next   = W'(t_rfc) + W'(1);
 
   // Configuration copies, reloaded only where their timing registers can
@@ -232,16 +231,31 @@ module mcs_chan_slot_fit
   // length 0 is the endless one of a stopped table.
   logic                maintenance;
   logic signed [W-1:0] maintenance_room;
+  logic signed [W-1:0] rested_room;
+  logic [7:0]          rested_fits;
 
   assign maintenance      = (slot_kind == KIND_MAINTENANCE);
   assign maintenance_room = {5'b0, slot_left, 1'b0} - W'(3);
+
+  // The REF behind a PRE all also waits until tRC after every bank's last
+  // ACT has passed. A bank's count is taken a cycle before the decision and
+  // the PRE all counted on the later phase, so the REF comes at most
+  // count - 3 DRAM clocks after the PRE all.
+  assign rested_room = maintenance_room - $signed(limit_refresh_q) + W'(3);
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      rested_fits[bank] = (rested_room >= $signed(W'(bank_act_count[bank])));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       maintenance_fit_precharge <= 1'b0;
       maintenance_fit_refresh   <= 1'b0;
     end else begin
-      maintenance_fit_precharge <= maintenance & ((slot_left == '0) | (maintenance_room >= $signed(limit_precharge_q)));
+      maintenance_fit_precharge <= maintenance & ((slot_left == '0) | (maintenance_room >= $signed(limit_precharge_q))
+                                                   & (&rested_fits));
       maintenance_fit_refresh   <= maintenance & ((slot_left == '0) | (maintenance_room >= $signed(limit_refresh_q)));
     end
   end
