@@ -196,9 +196,10 @@ The findings are listed in the following table.
      - high
      - Refresh and manual commands have fit thresholds. A refresh that does
        not fit waits for the next maintenance window, and only a debt of 8
-       forces one.
+       forces one. The threshold with a bank open also counts the REF's wait
+       for tRC after the last ACT (row D2).
      - fit run (refresh windows of the needed length and one cycle
-       shorter, with banks open and closed)
+       shorter, with banks open and closed), windows run (row D2)
    * - F1
      - After a PRE of all banks the channel allowed REF tRP later, at clock 5
        with the reset values. An 8-bank DDR2 part, which the 3-bit bank
@@ -560,3 +561,62 @@ layout. The last column names the run or check that covers each case.
      - The waiting reads are left out of this release, and every change
        keeps the value of every register in every cycle.
      - equality proof against release 1.1.1 from reset, run V27
+
+5 Faults of release 1.2
+=======================
+
+Three faults were found in the RTL of release 1.2 by working cases through
+the interface specification after the release. The repair of each was
+worked through the same cases and through the testbench's workload and fit
+runs before any layout, which showed that a first form of rows D1 and D2
+cost the workload's row-hit rate and refused refreshes that fit. The last
+column names the test that fails on release 1.2 and passes on the repaired
+RTL.
+
+.. list-table:: Faults of release 1.2
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - At depth 2, a read of partition 7 (criticality 7) that conflicts
+       with the row that owner 0 (criticality 6) keeps open can issue only
+       in a 16-cycle idle window, where it never fits. It holds one entry
+       of its bank window, the other is kept for the current and next
+       owner, and only the owner evicts, so partition 1's row hits
+       (criticality 5) wait in every later pass of owner 0's windows.
+     - high
+     - While a bank window holds a parked entry, its last free entry can
+       also be taken by a partition that may backfill (interface
+       specification, section 8.2). Replacing the parked entry instead cost
+       the workload run one column slot in a window.
+     - refusals run (directed case of partition 1's hits beside partition
+       7's conflict)
+   * - D2
+     - tRC 69, tRAS 10, tRP 4 and tRFC 91, a closed-bank read whose ACT is
+       14 cycles before a 50-cycle maintenance window, and a refresh owed.
+       The PRE all passes the threshold (tRP + 1) + tRFC + 1, the REF waits
+       for tRC after the ACT, and its tRFC ends 32 DRAM clocks into the next
+       owner's window.
+     - high
+     - The PRE all is decided only where the REF also fits after the
+       remaining tRC of the last ACT (specification, section 6.4). The
+       worst-case threshold max(tRP + 1, tRC - tRAS) + tRFC + 1 was not
+       used, because it refuses refreshes in the fit run whose rows opened
+       long before.
+     - windows run (directed case of the late ACT), fit run
+   * - D3
+     - A ring reset that falls 1.5 ns before the core's capture edge
+       clears the access fields under a request that the core has already
+       synchronized. The core starts a read of target 0, register 0, or
+       with unequal field delays a write of channel 1's CTRL, that no frame
+       asked for.
+     - high
+     - The field registers of the ring node have no ring reset. They load
+       only from flits before the request rises (specification, section
+       3.2).
+     - ``make check-ring-reset`` and ``make check-ring-reset-test``

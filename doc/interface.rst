@@ -567,8 +567,10 @@ youngest unstarted entry of another partition on which no entry depends,
 and returns it to the head of its partition's queue, so it is loaded
 again later in order. Entries of that partition already read from the
 queue behind it are read again after it. A parked entry is an unstarted
-entry on which no entry depends, of a partition that neither owns the window
-nor may backfill in it and does not own the next window. While a bank window
+entry on which no entry depends and which may not be issued in the window,
+because its partition neither owns the window nor may backfill in it (or, in
+the ECO release, because section 8.3 holds it back), and whose partition does
+not own the next window. While a bank window
 holds a parked entry, its last free entry can also be taken by a partition
 that may backfill in the window. A request that fits no window that its
 partition may use therefore waits alone and never keeps other partitions'

@@ -397,7 +397,7 @@ after every bank's last ACT have passed (interface specification, section
 later phase of its cycle, which adds up to one DRAM clock, so the threshold
 with a bank open is max(tRP + 1, w) + tRFC + 1, where w is the wait from the
 PRE all until tRC after every bank's last ACT has passed. The check takes w
-from the bank timers' ACT counters. That ACT lies at least tRAS before the PRE
+from a counter of tRC after the last ACT to any bank. That ACT lies at least tRAS before the PRE
 all, so w is at most tRC - tRAS, and where tRC <= tRAS + tRP + 1, as at the
 reset values, the threshold is (tRP + 1) + tRFC + 1. With every bank closed the REF is the first command. Its threshold keeps the
 same clock as a margin, so a REF whose tRFC would end exactly at the window end
@@ -450,16 +450,18 @@ that partition already in the queue-read pipeline behind it are discarded and
 made again after it. The victim is chosen after the command of the same cycle,
 so an entry started in that cycle is not evicted.
 
-A parked entry is an unstarted entry on which no entry depends, of a partition
-that neither owns nor may backfill in the current window and does not own the
-next. The owner may evict it, so while a bank window holds one, its last free
-entry can also be taken by a partition that may backfill. Without this, a
-request that fits no window of its own partition, such as a conflict of a
-partition that may issue only in 16-cycle idle windows, would keep the backfill
-of every other partition out of its bank for good. Parked entries are not
-evicted for a backfill request, because their write-back would cost the owner
-loader cycles in every window in which a higher-criticality partition has
-requests queued.
+A parked entry is an unstarted entry on which no entry depends, whose owner
+and backfill flags are both clear in the current window, and whose partition
+does not own the next. The owner may evict it, so while a bank window holds
+one, its last free entry can also be taken by a partition that may backfill.
+Without this, a request that fits no window of its own partition, such as a
+conflict of a partition that may issue only in 16-cycle idle windows, would
+keep the backfill of every other partition out of its bank for good. Parked
+entries are not evicted for a backfill request, because their write-back would
+cost the owner loader cycles in every window in which a higher-criticality
+partition has requests queued. In the ECO release the backfill flag also
+carries the tFAW rule (section 14), so an entry that the rule holds back counts
+as parked.
 
 An entry is inserted with a blocked mark that points at the youngest older
 entry of its partition to the same address in the same bank window. The mark

@@ -291,6 +291,7 @@ module mcs_chan
     .slot_next_kind    (slot_next_kind_q),
     .entry_valid       (entry_valid),
     .entry_started     (entry_started),
+    .entry_own         (entry_own),
     .entry_fill        (entry_fill),
     .entry_dependent   (entry_dependent),
     .entry_free        (entry_free),
@@ -398,7 +399,6 @@ module mcs_chan
 
   logic [7:0] bank_act_ready_p0;
   logic [7:0] bank_act_ready_p1;
-  logic [7:0][9:0] bank_act_count;
   logic [7:0] bank_pre_ready_p0;
   logic [7:0] bank_pre_ready_p1;
   logic [7:0] bank_col_ready_p0;
@@ -413,6 +413,7 @@ module mcs_chan
   logic       any_ready_p0;
   logic       any_ready_p1;
   logic       act_after_precharge_ok;
+  logic [9:0] rc_wait;
   logic [5:0] fit;
   logic       fit_precharge;
   logic       fit_refresh;
@@ -569,7 +570,6 @@ module mcs_chan
     .act_row                (selected_row),
     .bank_act_ready_p0      (bank_act_ready_p0),
     .bank_act_ready_p1      (bank_act_ready_p1),
-    .bank_act_count         (bank_act_count),
     .bank_pre_ready_p0      (bank_pre_ready_p0),
     .bank_pre_ready_p1      (bank_pre_ready_p1),
     .bank_col_ready_p0      (bank_col_ready_p0),
@@ -580,6 +580,7 @@ module mcs_chan
     .read_ready_p1          (read_ready_p1),
     .write_ready_p0         (write_ready_p0),
     .write_ready_p1         (write_ready_p1),
+    .rc_wait                (rc_wait),
     .any_ready_p0           (any_ready_p0),
     .any_ready_p1           (any_ready_p1),
     .act_after_precharge_ok (act_after_precharge_ok),
@@ -603,7 +604,7 @@ module mcs_chan
     .t_rfc                     (t_rfc),
     .slot_kind                 (slot_kind_q),
     .slot_left                 (slot_left_q),
-    .bank_act_count            (bank_act_count),
+    .rc_wait                   (rc_wait),
     .open_hit                  (select_open_hit),
     .open_row                  (select_open_row),
     .started_first             (select_started_first),

@@ -38,7 +38,6 @@ module mcs_chan_bank_timer (
   // Ready flags for the next decision
   output logic [7:0]       bank_act_ready_p0,
   output logic [7:0]       bank_act_ready_p1,
-  output logic [7:0][9:0]  bank_act_count,
   output logic [7:0]       bank_pre_ready_p0,
   output logic [7:0]       bank_pre_ready_p1,
   output logic [7:0]       bank_col_ready_p0,
@@ -49,6 +48,7 @@ module mcs_chan_bank_timer (
   output logic             read_ready_p1,
   output logic             write_ready_p0,
   output logic             write_ready_p1,
+  output logic [9:0]       rc_wait,
   output logic             any_ready_p0,
   output logic             any_ready_p1,
   output logic             act_after_precharge_ok,
@@ -177,7 +177,7 @@ module mcs_chan_bank_timer (
       .distance_p1 ({distance_p1[D_RPA], distance_p1[D_RP], distance_p1[D_RC]}),
       .ready_p0    (bank_act_ready_p0[bank]),
       .ready_p1    (bank_act_ready_p1[bank]),
-      .count       (bank_act_count[bank])
+      .count       ()
     );
 
     // PRE: tRAS after ACT, read and write recovery
@@ -226,6 +226,19 @@ module mcs_chan_bank_timer (
     .ready_p0    (rrd_ready_p0),
     .ready_p1    (rrd_ready_p1),
     .count       (rrd_count)
+  );
+
+  // tRC after the last ACT to any bank, which a REF must also wait for
+  mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(1)) u_rc (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (cmd_act),
+    .phase       (cmd_phase),
+    .distance_p0 (distance_p0[D_RC]),
+    .distance_p1 (distance_p1[D_RC]),
+    .ready_p0    (),
+    .ready_p1    (),
+    .count       (rc_wait)
   );
 
   mcs_chan_timing_counter #(.WIDTH(W), .EVENTS(2)) u_read (

@@ -29,6 +29,7 @@ module mcs_chan_queue_read
   // Pending windows
   input  logic [N-1:0]         entry_valid,
   input  logic [N-1:0]         entry_started,
+  input  logic [N-1:0]         entry_own,
   input  logic [N-1:0]         entry_fill,
   input  logic [N-1:0]         entry_dependent,
   input  logic [N-1:0]         entry_free,
@@ -210,7 +211,11 @@ module mcs_chan_queue_read
   logic         is_owner;
   logic         is_next;
   logic         is_fill;
-  logic         parked;
+  logic [N-1:0] parked;
+  logic [7:0]   bank_parked;
+  logic [7:0]   shared;
+  logic         shared_room;
+  logic         reserved;
   logic [7:0]   reserve_q;
   logic         room;
 
@@ -249,14 +254,27 @@ module mcs_chan_queue_read
   // and does not own the next one, and the owner may evict it. While the
   // bank holds one, the last free entry also goes to a backfill partition,
   // because a parked request that fits no window of its partition would
-  // otherwise keep every other partition's backfill out of the bank.
+  // otherwise keep every other partition's backfill out of the bank. The
+  // terms are formed per bank from registers, ahead of the decode.
   always_comb begin
-    parked = 1'b0;
     for (int entry = 0; entry < N; entry++) begin
-      if ((entry / D) == int'(bank)) begin
-        parked = parked | entry_valid[entry] & ~entry_started[entry] & ~entry_dependent[entry] & ~entry_fill[entry]
-                        & ~((slot_kind == KIND_PARTITION) & (entry_part[entry] == slot_owner))
-                        & ~((slot_next_kind == KIND_PARTITION) & (entry_part[entry] == slot_next_owner));
+      parked[entry] = entry_valid[entry] & ~entry_started[entry] & ~entry_dependent[entry]
+                    & ~entry_fill[entry] & ~entry_own[entry]
+                    & ~((slot_next_kind == KIND_PARTITION) & (entry_part[entry] == slot_next_owner));
+    end
+    for (int index = 0; index < 8; index++) begin
+      bank_parked[index] = |parked[index*D +: D];
+      shared[index]      = ~reserve_q[index] & (is_next | is_fill & bank_parked[index]);
+    end
+  end
+
+  always_comb begin
+    shared_room = 1'b0;
+    reserved    = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      if (bank == 3'(index)) begin
+        shared_room = shared[index];
+        reserved    = reserve_q[index];
       end
     end
   end
@@ -264,7 +282,7 @@ module mcs_chan_queue_read
   // The last free entry goes only to the current or next owner, or to a
   // backfill partition beside a parked entry, and an entry freed by an
   // eviction is kept for the owner.
-  assign room = one_free & (is_owner | (~reserve_q[bank] & (is_next | two_free | is_fill & parked)));
+  assign room = one_free & (is_owner | shared_room | ~reserved & two_free);
 
   // ==========================================================================
   // Same-address order and eviction victim

@@ -25,8 +25,8 @@ module mcs_chan_slot_fit
   input  logic [1:0]  slot_kind,
   input  logic [11:0] slot_left,
 
-  // DRAM clocks until each bank may take an ACT, REF or MRS
-  input  logic [7:0][9:0] bank_act_count,
+  // DRAM clocks until tRC after the last ACT has passed
+  input  logic [9:0]  rc_wait,
 
   // Command decided this cycle
   input  logic        open_hit,
@@ -232,22 +232,15 @@ module mcs_chan_slot_fit
   logic                maintenance;
   logic signed [W-1:0] maintenance_room;
   logic signed [W-1:0] rested_room;
-  logic [7:0]          rested_fits;
 
   assign maintenance      = (slot_kind == KIND_MAINTENANCE);
   assign maintenance_room = {5'b0, slot_left, 1'b0} - W'(3);
 
-  // The REF behind a PRE all also waits until tRC after every bank's last
-  // ACT has passed. A bank's count is taken a cycle before the decision and
-  // the PRE all counted on the later phase, so the REF comes at most
-  // count - 3 DRAM clocks after the PRE all.
+  // The REF behind a PRE all also waits until tRC after the last ACT has
+  // passed. The wait is taken a cycle before the decision and the PRE all
+  // counted on the later phase, so the REF comes at most rc_wait - 3 DRAM
+  // clocks after the PRE all.
   assign rested_room = maintenance_room - $signed(limit_refresh_q) + W'(3);
-
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      rested_fits[bank] = (rested_room >= $signed(W'(bank_act_count[bank])));
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,7 +248,7 @@ module mcs_chan_slot_fit
       maintenance_fit_refresh   <= 1'b0;
     end else begin
       maintenance_fit_precharge <= maintenance & ((slot_left == '0) | (maintenance_room >= $signed(limit_precharge_q))
-                                                   & (&rested_fits));
+                                                   & (rested_room >= $signed(W'(rc_wait))));
       maintenance_fit_refresh   <= maintenance & ((slot_left == '0) | (maintenance_room >= $signed(limit_refresh_q)));
     end
   end

@@ -167,6 +167,197 @@
   endtask
 
   // =========================================================================
+  // Fit: a request that fits no window holds no backfill back
+  // =========================================================================
+
+  // P7 may issue only in the 16-cycle idle window, where its conflict never
+  // fits while the owner keeps the row open. Its reads take the entries of
+  // the bank window that backfill may use, D - 1 of them at the channel's
+  // depth D of 2. P1's row hits to the open row may backfill in P0's windows
+  // and must issue there.
+  localparam int BANK_DEPTH = 2;
+
+  task automatic backfill_beside_stuck_request();
+    int         channel     = 2;
+    int         bank        = 5;
+    int         pass_length = 1000 + 16 + 1000 + 120;
+    int         reopened    = 0;
+    longint     deadline;
+    mcs_request opener;
+    mcs_request stuck [$];
+    mcs_request hits [4];
+    mcs_window  drained;
+    fresh_start();
+    bring_up(4'(1 << channel));
+    write_register(0, TOP_CRIT, crit_value('{6, 5, 0, 0, 0, 0, 0, 7}));
+    run_table('{make_entry(0, KIND_PARTITION, 1000, 0), make_entry(0, KIND_IDLE, 16, 0),
+                make_entry(0, KIND_PARTITION, 1000, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
+
+    // Row opened by the owner, then P7's conflicts and P1's row hits
+    opener = send(0, 0, channel, bank, 16'h0F10, 0);
+    finish_request(opener, 300);
+    for (int i = 0; i < BANK_DEPTH - 1; i++)
+      stuck.push_back(send(7, 0, channel, bank, 16'h0F20 + i, 0));
+    cycles(20);
+    for (int k = 0; k < 4; k++)
+      hits[k] = send(1, 0, channel, bank, 16'h0F10, 16 * (k + 1));
+    while (hits[3].accept_raw == 0)
+      @(posedge clk);
+
+    // Row hits within a pass of their acceptance. The owner reopens the row
+    // early in each pass, because the refresh closes it and a closed bank
+    // would let P7's read fit the idle window.
+    deadline = sb.rel(hits[3].accept_raw) + pass_length;
+    while (sb.now() < deadline &&
+           !(hits[0].complete && hits[1].complete && hits[2].complete && hits[3].complete)) begin
+      mcs_window w = window_now();
+      if (w != null && w.index == 0 && w.pass > reopened && sb.now() == w.start + 1) begin
+        void'(send(0, 0, channel, bank, 16'h0F10, 16 * (8 + w.pass)));
+        reopened = w.pass;
+      end
+      @(posedge clk);
+    end
+    foreach (hits[k]) begin
+      mcs_window issued;
+      if (!hits[k].complete) begin
+        sb.fail("fit", $sformatf("channel %0d: %s accepted in cycle %0d not issued in %0d cycles, a pass, beside %0d stuck P7 conflicts",
+                                 channel, hits[k].describe(), sb.rel(hits[k].accept_raw), pass_length, stuck.size()));
+        continue;
+      end
+      issued = sb.schedule.find(sb.rel(hits[k].burst0_raw), sb.now());
+      if (issued == null || issued.kind != KIND_PARTITION || issued.owner != 0)
+        sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, outside P0's windows", channel,
+                                 hits[k].describe(), sb.rel(hits[k].burst0_raw)));
+    end
+    $display("fit: P1 row hits beside %0d stuck P7 conflicts, first bursts a+%0d a+%0d a+%0d a+%0d", stuck.size(),
+             hits[0].complete ? hits[0].burst0_raw - hits[0].accept_raw : -1,
+             hits[1].complete ? hits[1].burst0_raw - hits[1].accept_raw : -1,
+             hits[2].complete ? hits[2].burst0_raw - hits[2].accept_raw : -1,
+             hits[3].complete ? hits[3].burst0_raw - hits[3].accept_raw : -1);
+
+    // An idle window that fits the conflicts lets them drain
+    swap_table('{make_entry(0, KIND_IDLE, 200, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
+    drained = window_now();
+    foreach (stuck[i])
+      if (stuck[i].burst0_done && sb.rel(stuck[i].burst0_raw) < drained.start)
+        sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, before a window where it fits",
+                                 channel, stuck[i].describe(), sb.rel(stuck[i].burst0_raw)));
+    foreach (stuck[i])
+      finish_request(stuck[i], 600);
+    foreach (hits[k])
+      finish_request(hits[k], 600);
+    settle(3000);
+    write_register(0, TOP_CRIT, 0);
+  endtask
+
+  // =========================================================================
+  // Refresh: the REF waits for tRC and still ends in its window
+  // =========================================================================
+
+  // A tRC of 69 DRAM clocks with a tRAS of 10 and a tRP of 4 holds the REF
+  // 59 clocks after a PRE all that closes a freshly opened bank, against 5
+  // where tRP binds. A read of P3 to a closed bank opens with the last ACT
+  // that fits its window, in cycle S - 14 of the 50-cycle maintenance window
+  // starting in cycle S. The REF could then come no earlier than DRAM clock
+  // 2S + 41, and its tRFC of 91 would end 32 clocks after that window, so the
+  // refresh owed must wait for the 90-cycle window that follows.
+  task automatic refresh_after_late_act();
+    int         channel = 1;
+    int         bank    = 6;
+    int         act;
+    int         first;
+    int         refresh;
+    int         owed;
+    longint     act_clock;
+    longint     start;
+    mcs_timing  t;
+    mcs_window  owned;
+    mcs_window  short_window;
+    mcs_window  long_window;
+    mcs_request late;
+    fresh_start();
+    write_register(channel + 1, CH_TIMING0, {8'd69, 8'd10, 8'd4, 8'd5});
+    write_register(channel + 1, CH_TIMING3, {8'h00, 16'd400, 8'd91});
+    bring_up(4'(1 << channel));
+    run_table('{make_entry(3, KIND_PARTITION, 200, 0), make_entry(0, KIND_MAINTENANCE, 50, 0),
+                make_entry(3, KIND_PARTITION, 200, 0), make_entry(0, KIND_MAINTENANCE, 90, 1)});
+    t = sb.timing[channel];
+
+    // First window of a pass that surely owes a refresh by its end
+    forever begin
+      int low;
+      int high;
+      await_window(KIND_PARTITION, 3, 100);
+      owned = window_now();
+      start = owned.finish();
+      sb.debt_bounds(channel, 2 * (start + sb.base), low, high);
+      if (owned.index == 0 && low >= 1)
+        break;
+      cycles(100);
+    end
+
+    // Last closed-bank read that fits before the short maintenance window
+    late  = request(3, 0, channel, bank, 16'h0F30, 0);
+    send_at(start - 8 - cycles_needed(request_threshold(t, OPEN_CLOSED, 0)), late);
+    finish_request(late, 300);
+    short_window = sb.schedule.find(start, sb.now());
+    wait_cycle(short_window.finish());
+    await_window(KIND_MAINTENANCE, 0, 1);
+    long_window = window_now();
+    wait_cycle(long_window.finish());
+
+    act = find_command(channel, CMD_ACT, bank, sb.rel(late.accept_raw) + 1);
+    if (act < 0 || command_log[channel][act].cycle != start - 14) begin
+      sb.fail("bench", $sformatf("channel %0d: ACT of %s %0d cycles before S, 14 planned", channel, late.describe(),
+                                 (act < 0) ? 0 : start - command_log[channel][act].cycle));
+      return;
+    end
+    act_clock = clock_of(command_log[channel][act]);
+    owed      = sb.sure_debt_at(channel, start + sb.base);
+    if (owed < 1)
+      sb.fail("bench", $sformatf("channel %0d: no refresh owed at the start of %s", channel, short_window.describe()));
+
+    // Every REF of a maintenance window ends its tRFC inside it
+    foreach (command_log[channel][i]) begin
+      logged_command_t e = command_log[channel][i];
+      mcs_window       w;
+      if (e.cmd != CMD_REF || e.cycle < start)
+        continue;
+      w = sb.schedule.find(e.cycle, sb.now());
+      if (w.kind == KIND_MAINTENANCE && clock_of(e) + t.trfc > 2 * w.finish())
+        sb.fail("refresh", $sformatf("channel %0d: REF at DRAM clock 2S + %0d, %0d after the ACT: tRFC ends %0d clocks after %s",
+                                     channel, clock_of(e) - 2 * start, clock_of(e) - act_clock,
+                                     clock_of(e) + t.trfc - 2 * w.finish(), w.describe()));
+    end
+
+    // Held by tRC in the short window, or served in the long one
+    first   = find_refresh(channel, start, FOREVER);
+    refresh = find_command(channel, CMD_REF, -1, start);
+    if (first < 0 || command_log[channel][first].cycle >= long_window.finish() ||
+        command_log[channel][first].cycle >= short_window.finish() && command_log[channel][first].cycle < long_window.start)
+      sb.fail("refresh", $sformatf("channel %0d: refresh owed since cycle S served in neither %s nor %s", channel,
+                                   short_window.describe(), long_window.describe()));
+    else if (!is_pre_all(command_log[channel][first]))
+      sb.fail("bench", $sformatf("channel %0d: refresh from cycle S + %0d starts with a REF, no bank open", channel,
+                                 command_log[channel][first].cycle - start));
+    else if (command_log[channel][first].cycle < short_window.finish() &&
+             act_clock + t.trc <= clock_of(command_log[channel][first]) + t.trp + 1)
+      sb.fail("bench", $sformatf("channel %0d: PRE all at DRAM clock 2S + %0d, tRC does not hold its REF", channel,
+                                 clock_of(command_log[channel][first]) - 2 * start));
+    $display("refresh: channel %0d ACT at DRAM clock 2S - %0d, tRC %0d, %0d owed at S, PRE all at 2S + %0d, REF at 2S + %0d",
+             channel, 2 * start - act_clock, t.trc, owed,
+             (first < 0) ? -1 : clock_of(command_log[channel][first]) - 2 * start,
+             (refresh < 0) ? -1 : clock_of(command_log[channel][refresh]) - 2 * start);
+
+    // Timing back to the reset values
+    settle(3000);
+    write_register(channel + 1, CH_CTRL, 32'h2);
+    write_register(channel + 1, CH_TIMING0, 32'h120D_0505);
+    write_register(channel + 1, CH_TIMING3, {8'h00, 16'd2145, 8'd91});
+    write_register(channel + 1, CH_CTRL, 32'h3);
+  endtask
+
+  // =========================================================================
   // Dispatch
   // =========================================================================
 
@@ -175,7 +366,12 @@
       "refusals": begin
         owner_waits_no_turn();
         refusal_partners();
+        backfill_beside_stuck_request();
         finish_cases("refusals");
+      end
+      "windows": begin
+        refresh_after_late_act();
+        finish_cases("windows");
       end
       default: ;
     endcase

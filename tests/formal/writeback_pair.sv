@@ -19,6 +19,7 @@ module writeback_pair
   input  logic [1:0]            slot_next_kind,
   input  logic [15:0]           entry_valid,
   input  logic [15:0]           entry_started,
+  input  logic [15:0]           entry_own,
   input  logic [15:0]           entry_fill,
   input  logic [15:0]           entry_dependent,
   input  logic [15:0]           entry_free,
