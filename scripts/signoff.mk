@@ -461,7 +461,9 @@ signoff-eco:
 	@$(MAKE) --no-print-directory equiv-$(ECO)
 
 # The top's run reads its partition's run, so each level runs after its
-# partition: the frozen chain and the ECO chain go side by side.
+# partition: the frozen chain and the ECO chain go side by side. A failed
+# partition run does not stop its chain, because the verdicts are read from
+# the logs.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. Each chain gets half the
 # machine's cores.
 SIGNOFF_FLAGS ?=
@@ -473,12 +475,15 @@ signoff-levels:
 	@for chain in $(SIGNOFF_CHAINS); do \
 	    ( for level in $$chain; do \
 	          start=$$SECONDS; \
-	          signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_$$level.log 2>&1; \
+	          signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_$$level.log 2>&1 || true; \
 	          echo "signoff: $$level: $$(tail -n 1 $(CHECKS)/signoff_$$level.log) in $$((SECONDS - start)) s"; \
 	      done ) & \
 	done; \
 	wait
-	@for level in $(SIGNOFF_CONFIGS); do tail -n 1 $(CHECKS)/signoff_$$level.log >> $(CHECKS)/verdicts.txt; done
+	@for level in $(SIGNOFF_CONFIGS); do \
+	    tail -n 1 $(CHECKS)/signoff_$$level.log >> $(CHECKS)/verdicts.txt 2> /dev/null || \
+	        echo "no verdict of $$level" >> $(CHECKS)/verdicts.txt; \
+	done
 	@passed=$$(grep -c '^SIGNOFF PASS ' $(CHECKS)/verdicts.txt); \
 	if [ $$passed -ne $(words $(SIGNOFF_CONFIGS)) ]; then \
 	    echo "signoff: $$passed of $(words $(SIGNOFF_CONFIGS)) levels pass"; exit 1; fi
