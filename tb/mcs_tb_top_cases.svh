@@ -1,6 +1,6 @@
 // ===========================================================================
 // mcs_tb_top_cases.svh
-// Directed cases on refusal partners and a waiting owner
+// Directed cases of the top-level testbench runs
 // ===========================================================================
 
   // =========================================================================
@@ -349,12 +349,170 @@
              (first < 0) ? -1 : clock_of(command_log[channel][first]) - 2 * start,
              (refresh < 0) ? -1 : clock_of(command_log[channel][refresh]) - 2 * start);
 
-    // Timing back to the reset values
+    restore_timing(channel);
+  endtask
+
+  // Timing back to the reset values
+  task automatic restore_timing(int channel);
     settle(3000);
     write_register(channel + 1, CH_CTRL, 32'h2);
     write_register(channel + 1, CH_TIMING0, 32'h120D_0505);
     write_register(channel + 1, CH_TIMING3, {8'h00, 16'd2145, 8'd91});
     write_register(channel + 1, CH_CTRL, 32'h3);
+  endtask
+
+  // =========================================================================
+  // Refresh: tRC after the last ACT sets the room a refresh needs
+  // =========================================================================
+
+  // DRAM clock against the end 2(S + M) of a window
+  function automatic string window_clock(longint offset);
+    return $sformatf("2(S + M) %s %0d", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
+  endfunction
+
+  function automatic string refresh_name(logged_command_t e);
+    return is_pre_all(e) ? "PRE all" : command_name(e.cmd);
+  endfunction
+
+  // Each maintenance window, starting in cycle S, follows a P3 window that
+  // ends with the last closed-bank read that fits it, so the last ACT comes
+  // n cycles before S, n being the cycles of that read's threshold. The REF
+  // then waits for tRC after that ACT, and a window of M cycles fits the
+  // refresh exactly when ACT + tRC + tRFC <= 2(S + M) - 1. The windows are
+  // two cycles short, one cycle short and with zero cycles to spare, so the
+  // refresh owed in the first is served in the third.
+  task automatic refresh_rc_windows(int channel, bit load);
+    int         lead;
+    int         needed;
+    int         lengths [3];
+    longint     starts [3];
+    longint     act_clocks [3];
+    longint     ref_clock = -1;
+    mcs_timing  t = sb.timing[channel];
+    mcs_window  served;
+    mcs_request late [3];
+    bit [31:0]  entries [$];
+
+    // Window lengths from the ACT's lead on S
+    lead    = 2 * cycles_needed(request_threshold(t, OPEN_CLOSED, 0));
+    needed  = cycles_needed(t.trc + t.trfc - lead);
+    lengths = '{needed - 2, needed - 1, needed};
+    if (lengths[0] <= 1 + cycles_needed(refresh_threshold(t, 1)))
+      sb.fail("bench", $sformatf("channel %0d: tRC %0d does not hold the REF in a window of %0d cycles", channel,
+                                 t.trc, lengths[0]));
+
+    // A tREFI of 400 DRAM clocks owes a refresh by the end of the 250-cycle
+    // window, and the 300-cycle window clears the debt
+    entries = '{make_entry(3, KIND_PARTITION, 250, 0), make_entry(0, KIND_MAINTENANCE, lengths[0], 0),
+                make_entry(3, KIND_PARTITION, 100, 0), make_entry(0, KIND_MAINTENANCE, lengths[1], 0),
+                make_entry(3, KIND_PARTITION, 100, 0), make_entry(0, KIND_MAINTENANCE, lengths[2], 0),
+                make_entry(0, KIND_MAINTENANCE, 300, 1)};
+    if (load)
+      run_table(entries);
+
+    // Last closed-bank read before each maintenance window
+    await_window(KIND_PARTITION, 3, 200);
+    for (int k = 0; k < 3; k++) begin
+      mcs_window owned = window_now();
+      int        low;
+      int        high;
+      int        unused;
+      starts[k] = owned.finish();
+      sb.debt_bounds(channel, 2 * (starts[k] + sb.base), low, unused);
+      sb.debt_bounds(channel, 2 * (starts[k] + lengths[k] + sb.base), unused, high);
+      if (low < 1 || high > 7)
+        sb.fail("bench", $sformatf("channel %0d: refresh debt of %0d to %0d in the window from cycle %0d, 1 to 7 needed",
+                                   channel, low, high, starts[k]));
+      late[k] = request(3, 0, channel, 5 + k, 16'h0F40 + k, 0);
+      send_at(starts[k] - 8 - lead / 2, late[k]);
+      finish_request(late[k], 300);
+      wait_cycle(starts[k]);
+      if (k < 2)
+        await_window(KIND_PARTITION, 3, 90);
+    end
+    wait_cycle(starts[2] + lengths[2]);
+    served = sb.schedule.find(starts[2], sb.now());
+
+    for (int k = 0; k < 3; k++) begin
+      mcs_window w             = sb.schedule.find(starts[k], sb.now());
+      string     shortfall [3] = '{"two cycles", "one cycle", "no cycle"};
+      int        act           = -1;
+      int        first;
+      int        refresh;
+      longint    overrun;
+      foreach (command_log[channel][i])
+        if (command_log[channel][i].cmd == CMD_ACT && command_log[channel][i].cycle < w.start)
+          act = i;
+      if (w.length != lengths[k]) begin
+        sb.fail("bench", $sformatf("channel %0d: %s for tRC %0d, %0d cycles planned", channel, w.describe(), t.trc,
+                                   lengths[k]));
+        continue;
+      end
+      if (act < 0 || command_log[channel][act].bank != 5 + k ||
+          clock_of(command_log[channel][act]) != 2 * w.start - lead) begin
+        sb.fail("bench", $sformatf("channel %0d: last ACT before %s at DRAM clock 2S - %0d, 2S - %0d to bank %0d planned",
+                                   channel, w.describe(), (act < 0) ? 0 : 2 * w.start - clock_of(command_log[channel][act]),
+                                   lead, 5 + k));
+        continue;
+      end
+      act_clocks[k] = clock_of(command_log[channel][act]);
+      overrun       = act_clocks[k] + t.trc + t.trfc - 2 * w.finish();
+      first         = find_refresh(channel, w.start, FOREVER);
+
+      // Short windows: the refresh waits for the zero-spare window
+      if (k < 2) begin
+        if (first >= 0 && command_log[channel][first].cycle < w.finish())
+          sb.fail("refresh", $sformatf("channel %0d, tRC %0d: %s in cycle S + %0d of %s, %s short: ACT at DRAM clock 2S - %0d, tRFC after ACT + tRC ends at %s",
+                                       channel, t.trc, refresh_name(command_log[channel][first]),
+                                       command_log[channel][first].cycle - w.start, w.describe(),
+                                       shortfall[k], 2 * w.start - act_clocks[k], window_clock(overrun)));
+        else if (first < 0 || command_log[channel][first].cycle >= served.finish())
+          sb.fail("refresh", $sformatf("channel %0d, tRC %0d: refresh owed in %s not served by the end of %s",
+                                       channel, t.trc, w.describe(), served.describe()));
+        continue;
+      end
+
+      // Zero cycles to spare: PRE all in S + 1, REF at ACT + tRC
+      refresh = (first < 0) ? -1 : find_command(channel, CMD_REF, -1, command_log[channel][first].cycle, w.finish());
+      if (refresh >= 0)
+        ref_clock = clock_of(command_log[channel][refresh]);
+      if (first < 0 || command_log[channel][first].cycle >= w.finish())
+        sb.fail("refresh", $sformatf("channel %0d, tRC %0d: no refresh in %s with zero cycles to spare: ACT at DRAM clock 2S - %0d, tRFC after ACT + tRC ends at %s",
+                                     channel, t.trc, w.describe(), 2 * w.start - act_clocks[k], window_clock(overrun)));
+      else if (!is_pre_all(command_log[channel][first]) || command_log[channel][first].cycle != w.start + 1)
+        sb.fail("refresh", $sformatf("channel %0d, tRC %0d: refresh of %s starts with %s in cycle S + %0d, PRE all in S + 1 expected",
+                                     channel, t.trc, w.describe(), refresh_name(command_log[channel][first]),
+                                     command_log[channel][first].cycle - w.start));
+      else if (refresh < 0 || ref_clock != act_clocks[k] + t.trc)
+        sb.fail("refresh", $sformatf("channel %0d, tRC %0d: REF of %s at DRAM clock ACT + %0d, ACT + %0d expected",
+                                     channel, t.trc, w.describe(), (refresh < 0) ? -1 : ref_clock - act_clocks[k], t.trc));
+      else if (ref_clock + t.trfc >= 2 * w.finish())
+        sb.fail("refresh", $sformatf("channel %0d, tRC %0d: REF at DRAM clock 2S + %0d, tRFC ends at %s, not inside %s",
+                                     channel, t.trc, ref_clock - 2 * w.start,
+                                     window_clock(ref_clock + t.trfc - 2 * w.finish()), w.describe()));
+    end
+    $display("refresh: channel %0d tRC %0d, ACT at DRAM clock 2S - %0d, windows of %0d %0d %0d cycles, REF at ACT + %0d",
+             channel, t.trc, lead, lengths[0], lengths[1], lengths[2], (ref_clock < 0) ? -1 : ref_clock - act_clocks[2]);
+  endtask
+
+  // The ACT is on phase 0, so a tRC of 69 ends the tRFC of the one-short
+  // window exactly at its end, and a tRC of 70 ends that of the zero-spare
+  // window one clock before its end. Both need windows of 65, 66 and 67
+  // cycles, so the table runs on through the retiming.
+  task automatic refresh_rc_fit();
+    int channel = 1;
+    fresh_start();
+    write_register(channel + 1, CH_TIMING0, {8'd69, 8'd10, 8'd4, 8'd5});
+    write_register(channel + 1, CH_TIMING3, {8'h00, 16'd400, 8'd91});
+    bring_up(4'(1 << channel));
+    refresh_rc_windows(channel, 1);
+
+    // Retimed while the last window clears the debt
+    write_register(channel + 1, CH_CTRL, 32'h2);
+    write_register(channel + 1, CH_TIMING0, {8'd70, 8'd10, 8'd4, 8'd5});
+    write_register(channel + 1, CH_CTRL, 32'h3);
+    refresh_rc_windows(channel, 0);
+    restore_timing(channel);
   endtask
 
   // =========================================================================
@@ -371,6 +529,7 @@
       end
       "windows": begin
         refresh_after_late_act();
+        refresh_rc_fit();
         finish_cases("windows");
       end
       default: ;
