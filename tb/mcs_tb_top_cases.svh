@@ -174,78 +174,95 @@
   // fits while the owner keeps the row open. Its reads take the entries of
   // the bank window that backfill may use, D - 1 of them at the channel's
   // depth D of 2. P1's row hits to the open row may backfill in P0's windows
-  // and must issue there.
+  // and must issue there. Every channel runs the case at the same time.
   localparam int BANK_DEPTH = 2;
 
   task automatic backfill_beside_stuck_request();
-    int         channel     = 2;
     int         bank        = 5;
     int         pass_length = 1000 + 16 + 1000 + 120;
     int         reopened    = 0;
+    longint     last_accept = 0;
     longint     deadline;
-    mcs_request opener;
-    mcs_request stuck [$];
-    mcs_request hits [4];
+    mcs_request opener [4];
+    mcs_request stuck [4][$];
+    mcs_request hits [4][4];
     mcs_window  drained;
     fresh_start();
-    bring_up(4'(1 << channel));
+    bring_up(4'hF);
     write_register(0, TOP_CRIT, crit_value('{6, 5, 0, 0, 0, 0, 0, 7}));
     run_table('{make_entry(0, KIND_PARTITION, 1000, 0), make_entry(0, KIND_IDLE, 16, 0),
                 make_entry(0, KIND_PARTITION, 1000, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
 
     // Row opened by the owner, then P7's conflicts and P1's row hits
-    opener = send(0, 0, channel, bank, 16'h0F10, 0);
-    finish_request(opener, 300);
-    for (int i = 0; i < BANK_DEPTH - 1; i++)
-      stuck.push_back(send(7, 0, channel, bank, 16'h0F20 + i, 0));
+    for (int c = 0; c < 4; c++)
+      opener[c] = send(0, 0, c, bank, 16'h0F10, 0);
+    foreach (opener[c])
+      finish_request(opener[c], 300);
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < BANK_DEPTH - 1; i++)
+        stuck[c].push_back(send(7, 0, c, bank, 16'h0F20 + i, 0));
     cycles(20);
     for (int k = 0; k < 4; k++)
-      hits[k] = send(1, 0, channel, bank, 16'h0F10, 16 * (k + 1));
-    while (hits[3].accept_raw == 0)
-      @(posedge clk);
+      for (int c = 0; c < 4; c++)
+        hits[c][k] = send(1, 0, c, bank, 16'h0F10, 16 * (k + 1));
+    foreach (hits[c, k]) begin
+      while (hits[c][k].accept_raw == 0)
+        @(posedge clk);
+      if (sb.rel(hits[c][k].accept_raw) > last_accept)
+        last_accept = sb.rel(hits[c][k].accept_raw);
+    end
 
     // Row hits within a pass of their acceptance. The owner reopens the row
     // early in each pass, because the refresh closes it and a closed bank
     // would let P7's read fit the idle window.
-    deadline = sb.rel(hits[3].accept_raw) + pass_length;
-    while (sb.now() < deadline &&
-           !(hits[0].complete && hits[1].complete && hits[2].complete && hits[3].complete)) begin
+    deadline = last_accept + pass_length;
+    forever begin
       mcs_window w = window_now();
+      int        waiting = 0;
+      foreach (hits[c, k])
+        waiting += !hits[c][k].complete;
+      if (sb.now() >= deadline || waiting == 0)
+        break;
       if (w != null && w.index == 0 && w.pass > reopened && sb.now() == w.start + 1) begin
-        void'(send(0, 0, channel, bank, 16'h0F10, 16 * (8 + w.pass)));
+        for (int c = 0; c < 4; c++)
+          void'(send(0, 0, c, bank, 16'h0F10, 16 * (8 + w.pass)));
         reopened = w.pass;
       end
       @(posedge clk);
     end
-    foreach (hits[k]) begin
+    foreach (hits[c, k]) begin
       mcs_window issued;
-      if (!hits[k].complete) begin
+      if (!hits[c][k].complete) begin
         sb.fail("fit", $sformatf("channel %0d: %s accepted in cycle %0d not issued in %0d cycles, a pass, beside %0d stuck P7 conflicts",
-                                 channel, hits[k].describe(), sb.rel(hits[k].accept_raw), pass_length, stuck.size()));
+                                 c, hits[c][k].describe(), sb.rel(hits[c][k].accept_raw), pass_length, stuck[c].size()));
         continue;
       end
-      issued = sb.schedule.find(sb.rel(hits[k].burst0_raw), sb.now());
+      issued = sb.schedule.find(sb.rel(hits[c][k].burst0_raw), sb.now());
       if (issued == null || issued.kind != KIND_PARTITION || issued.owner != 0)
-        sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, outside P0's windows", channel,
-                                 hits[k].describe(), sb.rel(hits[k].burst0_raw)));
+        sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, outside P0's windows", c,
+                                 hits[c][k].describe(), sb.rel(hits[c][k].burst0_raw)));
     end
-    $display("fit: P1 row hits beside %0d stuck P7 conflicts, first bursts a+%0d a+%0d a+%0d a+%0d", stuck.size(),
-             hits[0].complete ? hits[0].burst0_raw - hits[0].accept_raw : -1,
-             hits[1].complete ? hits[1].burst0_raw - hits[1].accept_raw : -1,
-             hits[2].complete ? hits[2].burst0_raw - hits[2].accept_raw : -1,
-             hits[3].complete ? hits[3].burst0_raw - hits[3].accept_raw : -1);
+    for (int c = 0; c < 4; c++)
+      $display("fit: channel %0d: P1 row hits beside %0d stuck P7 conflicts, first bursts a+%0d a+%0d a+%0d a+%0d", c,
+               stuck[c].size(),
+               hits[c][0].complete ? hits[c][0].burst0_raw - hits[c][0].accept_raw : -1,
+               hits[c][1].complete ? hits[c][1].burst0_raw - hits[c][1].accept_raw : -1,
+               hits[c][2].complete ? hits[c][2].burst0_raw - hits[c][2].accept_raw : -1,
+               hits[c][3].complete ? hits[c][3].burst0_raw - hits[c][3].accept_raw : -1);
 
     // An idle window that fits the conflicts lets them drain
     swap_table('{make_entry(0, KIND_IDLE, 200, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
     drained = window_now();
-    foreach (stuck[i])
-      if (stuck[i].burst0_done && sb.rel(stuck[i].burst0_raw) < drained.start)
-        sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, before a window where it fits",
-                                 channel, stuck[i].describe(), sb.rel(stuck[i].burst0_raw)));
-    foreach (stuck[i])
-      finish_request(stuck[i], 600);
-    foreach (hits[k])
-      finish_request(hits[k], 600);
+    for (int c = 0; c < 4; c++)
+      foreach (stuck[c][i])
+        if (stuck[c][i].burst0_done && sb.rel(stuck[c][i].burst0_raw) < drained.start)
+          sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, before a window where it fits",
+                                   c, stuck[c][i].describe(), sb.rel(stuck[c][i].burst0_raw)));
+    for (int c = 0; c < 4; c++)
+      foreach (stuck[c][i])
+        finish_request(stuck[c][i], 600);
+    foreach (hits[c, k])
+      finish_request(hits[c][k], 600);
     settle(3000);
     write_register(0, TOP_CRIT, 0);
   endtask
