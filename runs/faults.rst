@@ -4,7 +4,7 @@
 .. ===========================================================================
 
 ===========================================================
-Runs C14 to C16, E13, E14, T18 and T19: three RTL faults
+Runs C14 to C16, E14, E15, T18 and T19: three RTL faults
 ===========================================================
 
 Release 1.2 has three faults in its RTL, two in the partition and one in the
@@ -107,11 +107,11 @@ Run    Level     Commit   WNS ns   Hold ns  Cells   Cell area    Utilization
                                                     um2
 =====  ========  =======  =======  =======  ======  ===========  ===========
 C14    mcs_chan  407f7c7  +0.285   +0.060   24,929  411,700      53.7%
-E13    mcs_chan  407f7c7  +0.282   +0.060   24,999  412,567      53.8%
+E14    mcs_chan  407f7c7  +0.282   +0.060   24,999  412,567      53.8%
 T18    mcs_top   407f7c7  +0.404   +0.037   8,936   138,769      --
 C15    mcs_chan  32ce14e  +0.338   +0.099   25,754  415,336      54.0%
 C16    mcs_chan  48b8a8d  +0.188   +0.092   24,947  408,481      53.4%
-E14    mcs_chan  48b8a8d  +0.188   +0.093   25,022  409,467      53.5%
+E15    mcs_chan  48b8a8d  +0.188   +0.093   25,022  409,467      53.5%
 T19    mcs_top   48b8a8d  +0.742   +0.059   9,007   139,587      --
 =====  ========  =======  =======  =======  ======  ===========  ===========
 
@@ -125,4 +125,6 @@ when form 3 was written, so it has no run.
 =======
 
 Each repair has a test that fails on the RTL of release 1.2 and passes on
-form 3 (runs V34 and V35 of runs/verification.rst, section 2.3).
+form 3 (runs V34 and V35 of runs/verification.rst, section 2.3), and run
+V36 checks the refresh's tRC wait at its boundary. The sign-off of release
+1.3 is recorded in runs/signoff.rst, section 11.

@@ -57,6 +57,13 @@ T12    mcs_top   2      GDS            +0.927   0        +0.035   0         0   
 T13    mcs_top   2      GDS            +1.125   0        +0.054   0         0     134,088      gating.rst
 T14    mcs_top   2      GDS            +0.581   0        +0.028   0         0     135,017      gating.rst
 T17    mcs_top   2      GDS            +0.695   0        +0.010   0         0     133,206      gating.rst
+C14    mcs_chan  2      GDS            +0.285   0        +0.060   0         0     411,700      faults.rst
+E14    mcs_chan  2      ECO, GDS       +0.282   0        +0.060   0         0     412,567      faults.rst
+T18    mcs_top   2      GDS            +0.404   0        +0.037   0         0     138,769      faults.rst
+C15    mcs_chan  2      GDS            +0.338   0        +0.099   0         0     415,336      faults.rst
+C16    mcs_chan  2      GDS            +0.188   0        +0.092   0         0     408,481      faults.rst
+E15    mcs_chan  2      ECO, GDS       +0.188   0        +0.093   0         0     409,467      faults.rst
+T19    mcs_top   2      GDS            +0.742   0        +0.059   0         0     139,587      faults.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
@@ -122,6 +129,11 @@ rebuilds R3 and R4 (signoff.rst, section 10). Run V31 answers the
 partition's survivors 4, 93 and 101, run V32 brings the faulty RTL copies
 of the bench and proof checks to the RTL of release 1.2, and run V33 is one
 whole bench-fault run on it (verification.rst, section 2.2).
+Runs C14 to C16, E14, E15, T18 and T19 lay out the three forms of the
+repair of release 1.2's RTL faults, and run S57 is the trial sign-off of
+the first form (faults.rst). Runs V34 to V38 are the tests of the repair
+(verification.rst, section 2.3), and runs S58 to S65, F18 and H4 the
+sign-off of release 1.3 (signoff.rst, section 11).
 
 2 Continuous integration
 ========================
@@ -152,6 +164,8 @@ CI7    ae0d18e  15 of 15  the top's sign-off runs S49 and S50 and     4,422 s, a
                 passed    the mutant proofs                           priority
 CI8    abefc1f  15 of 15  the release run S56 in its DRC and          2,492 s, at the lowest
                 passed    mutant draw, the proofs of run V32          priority
+CI9    42db5af  15 of 15  the partition runs S62 and S63 and two      1,359 s, at the lowest
+                passed    bench builds                                priority
 =====  =======  ========  ==========================================  =========================
 
 Between the two runs the partition's bench steps before and after the ECO
@@ -178,3 +192,8 @@ stopped: one by a restart of the shell, one that had been started twice in
 the same clone, and one to free memory for the release runs. The later
 commits change faulty RTL copies that CI does not apply, documents and run
 records.
+
+Run CI9 ran on commit 42db5af of release 1.3, from a clean clone with an
+empty HOME, and its longest step was the top's mutant draw (1,357 s), which
+kept mutant 4 (signoff.rst, section 11). The later commits change documents
+and run records only.

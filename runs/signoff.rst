@@ -714,3 +714,98 @@ V18. Mutant 109 names the line, bank and phase of the proof
 ``pre_ready_bank7_act_phase1`` (runs V17 and V30) in partition 3, but its
 cell was not compared with that proof's copy. Mutant 110, ``~settle[bank]``
 stuck at 1 in the selector, stays listed.
+
+11 Release 1.3
+==============
+
+Release 1.3 repairs three faults of release 1.2 in the RTL
+(runs/faults.rst). The first ``make signoff SIGNOFF_FLAGS=--record`` of
+the repaired RTL ran from a clean checkout of commit 48b8a8d. Both
+partition runs failed their draws alone (runs S58 and S59), and a fault
+of the make recipe then ended both chains before the tops: the sign-off
+command exits non-zero on a failed run, and the recipe runs under ``-e``.
+The recipe now ignores that status and reads every verdict from its log
+(commit ae77407). The tops of that checkout were then started by hand
+(runs S60 and S61) and stopped in DRC once their draws had ended. Every
+other item of runs S58 to S61 passed. The runs are given in the following
+table.
+
+===  ================  =======  ======================  ========  ========  =========  =========
+Run  Level             Commit   Verdict                 Time      Power     Setup      Hold
+===  ================  =======  ======================  ========  ========  =========  =========
+S58  ``mcs_chan``      48b8a8d  FAIL, mutants           2,148 s   --        --         --
+S59  ``mcs_chan_eco``  48b8a8d  FAIL, mutants           2,238 s   --        --         --
+S60  ``mcs_top``       48b8a8d  stopped after mutants   2,810 s   --        --         --
+S61  ``mcs_top_eco``   48b8a8d  stopped after mutants   3,252 s   --        --         --
+S62  ``mcs_chan``      37c7272  PASS, 29 passed         2,817 s   11.29 mW  +0.244 ns  +0.105 ns
+S63  ``mcs_chan_eco``  37c7272  PASS, 30 passed         3,074 s   11.30 mW  +0.243 ns  +0.105 ns
+S64  ``mcs_top``       37c7272  PASS, 30 passed         4,861 s   49.13 mW  +0.778 ns  +0.063 ns
+S65  ``mcs_top_eco``   37c7272  PASS, 30 passed         4,488 s   49.20 mW  +0.778 ns  +0.063 ns
+===  ================  =======  ======================  ========  ========  =========  =========
+
+Runs S58 and S59 caught 25 of 30 mutants over all modules (83.3%, bar 85%).
+The new survivor, mutant 24 of run S58 and 25 of run S59, loosens the tRC
+term of the refresh fit by 4 DRAM clocks.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2148 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+           note: survivor 24 (all): rtl/mcs_chan_slot_fit.sv:243: bit 2 of a constant inverted in
+                 'maintenance_room - $signed(limit_refresh_q) + W'(3)', in the logic of u_slot_fit.rested_room
+
+The windows run's case of run V36 kills it, and runs S62 and S63 caught
+26 of 30 (86.7%) and 16 of 20 in control logic (80.0%), with the survivors
+of release 1.2. The tops' draws in runs S60 and S61 passed (29 of 30 over
+all modules, 96.7%, and 17 of 20 in control logic) but kept mutant 4, which makes
+channel 3 park started entries instead of unstarted ones. The backfill case
+of the refusals run checked channel 2 alone, and now checks all four
+channels (commit 42db5af).
+The draw's own mutant 4 changes one entry only and survived that case as
+well (runs S64, S65 and CI9, runs/verification.rst, section 2.3).
+
+Runs S62 to S65 are the ``make signoff SIGNOFF_FLAGS=--record`` of a
+clean checkout of commit 37c7272 with an empty build folder, which built
+both levels, the ECO, the top with the ECO partition and the hand-off views
+and proved the ECO netlist equal to the patched RTL before the runs.
+Every level ended in SIGNOFF PASS, the own checks before and after the ECO
+passed (run F18) and the hand-off constraints of both levels timed within
+their bounds of the sign-off runs (run H4, 24 rows), so the make ended with
+"every level passes before and after the ECO, and every own check passes"
+after 8,023 s. The top's runs end as follows.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3271 s
+           note: survivor 4 (all): rtl/mcs_chan_queue_read.sv:261: '~entry_started[entry]' inverted,
+                 in the logic of u_chan3.u_queue_read.parked
+   PASS  drc          3 of 3 items passed, 4857 s
+           note: decks.extra_rules = false holds only over 10,000 cells, and this design has 9,013:
+                 the extra rules were run
+   SIGNOFF PASS mcs_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The figures of run F18 are given in the following table.
+
+==========================================  ========================  ========================
+Check                                       before the ECO            after the ECO
+==========================================  ========================  ========================
+flat timing, ``func``, slow, setup, hold    +0.188, +0.296 ns         +0.188, +0.296 ns
+flat timing, ``func``, fast, setup, hold    +2.352, +0.059 ns         +2.351, +0.059 ns
+flat timing, ``shift``, slow and fast       +5.562, +0.059 ns         +5.562, +0.059 ns
+clock-path slew, flat, slow and fast        0.289, 0.147 ns           0.289, 0.147 ns
+ungated leaf at 200 um, partition and top   0.269, 0.263 ns           0.269, 0.263 ns
+scan shift                                  19 chains, 12,786         19 chains, 12,786
+                                            flip-flops                flip-flops
+four-state reset, ring reset bench          pass                      pass
+partition utilization                       53.44%                    53.53%
+channels, keep-out, TopMetal2, feed points  pass                      pass
+==========================================  ========================  ========================
+
+Against release 1.2 the partition's setup slack at sign-off fell from
++0.249 to +0.244 ns before the ECO and rose from +0.176 to +0.243 ns after
+it, and its workload power rose from 11.02 to 11.30 mW after the ECO. The
+top's hold slack rose from +0.017 to +0.063 ns and its workload power from
+47.82 to 49.20 mW. The top has 9,007 placed cells against 8,327, which was
+not analysed further. runs/signoff.csv holds the figures of runs S62 to
+S65. CI ran on commit 42db5af (run CI9, runs/index.rst). No release run
+with ``--release`` was made for release 1.3.
