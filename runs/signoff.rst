@@ -807,5 +807,7 @@ it, and its workload power rose from 11.02 to 11.30 mW after the ECO. The
 top's hold slack rose from +0.017 to +0.063 ns and its workload power from
 47.82 to 49.20 mW. The top has 9,007 placed cells against 8,327, which was
 not analysed further. runs/signoff.csv holds the figures of runs S62 to
-S65. CI ran on commit 42db5af (run CI9, runs/index.rst). No release run
-with ``--release`` was made for release 1.3.
+S65. ``make signoff-checks-test`` in the same checkout saw each of the nine
+own checks, the ring reset bench among them, fail on its bad input. CI ran
+on commit 42db5af (run CI9, runs/index.rst). No release run with
+``--release`` was made for release 1.3.
