@@ -211,8 +211,12 @@ module mcs_chan_queue_read
   logic         is_owner;
   logic         is_next;
   logic         is_fill;
+  logic [7:0]   part_fill;
+  logic [N-1:0] stalled;
   logic [N-1:0] parked;
   logic [7:0]   bank_parked;
+  logic [7:0]   bank_held;
+  logic         held;
   logic [7:0]   shared;
   logic         shared_room;
   logic         reserved;
@@ -247,23 +251,34 @@ module mcs_chan_queue_read
   assign one_free = |bank_free;
   assign is_owner = (slot_kind == KIND_PARTITION) & (part == slot_owner);
   assign is_next  = (slot_next_kind == KIND_PARTITION) & (part == slot_next_owner);
-  assign is_fill  = channel_enable & ((slot_kind == KIND_PARTITION) & slot_mask[part] & (part != slot_owner)
-                                    | slot_kind[1]);
 
-  // A parked entry belongs to a partition that may not issue in this window
-  // and does not own the next one, and the owner may evict it. While the
-  // bank holds one, the last free entry also goes to a backfill partition,
-  // because a parked request that fits no window of its partition would
-  // otherwise keep every other partition's backfill out of the bank. The
-  // terms are formed per bank from registers, ahead of the decode.
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      part_fill[index] = channel_enable & ((slot_kind == KIND_PARTITION) & slot_mask[index] & (slot_owner != 3'(index))
+                                         | slot_kind[1]);
+    end
+  end
+
+  assign is_fill = part_fill[part];
+
+  // A parked entry cannot issue in this window or the next, and no entry
+  // depends on it. While a bank holds one, its last free entry also goes to
+  // a backfill partition. While every entry of a bank is stalled, held for a
+  // partition that may not backfill in the window at all, a backfill
+  // partition takes the place of a parked one. Otherwise a request that fits
+  // no window of its partition keeps other partitions' backfill out of the
+  // bank. The terms are formed per bank from registers, ahead of the decode.
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
-      parked[entry] = entry_valid[entry] & ~entry_started[entry] & ~entry_dependent[entry]
-                    & ~entry_fill[entry] & ~entry_own[entry]
-                    & ~((slot_next_kind == KIND_PARTITION) & (entry_part[entry] == slot_next_owner));
+      logic waiting;
+      waiting = entry_valid[entry] & ~entry_started[entry] & ~entry_fill[entry] & ~entry_own[entry]
+              & ~((slot_next_kind == KIND_PARTITION) & (entry_part[entry] == slot_next_owner));
+      parked[entry]  = waiting & ~entry_dependent[entry];
+      stalled[entry] = waiting & ~part_fill[entry_part[entry]];
     end
     for (int index = 0; index < 8; index++) begin
       bank_parked[index] = |parked[index*D +: D];
+      bank_held[index]   = &stalled[index*D +: D];
       shared[index]      = ~reserve_q[index] & (is_next | is_fill & bank_parked[index]);
     end
   end
@@ -271,10 +286,12 @@ module mcs_chan_queue_read
   always_comb begin
     shared_room = 1'b0;
     reserved    = 1'b0;
+    held        = 1'b0;
     for (int index = 0; index < 8; index++) begin
       if (bank == 3'(index)) begin
         shared_room = shared[index];
         reserved    = reserve_q[index];
+        held        = bank_held[index];
       end
     end
   end
@@ -340,7 +357,9 @@ module mcs_chan_queue_read
   // An owner entry takes the victim's place at once when the victim cannot
   // be opened in this window, so no command of this cycle can start it. A
   // victim that may backfill is taken out a cycle later, after the check that
-  // it has not started.
+  // it has not started. A backfill entry takes a victim's place only in a
+  // bank whose every entry is stalled, where every victim is parked.
+  logic replacer;
   logic do_insert;
   logic do_replace;
   logic do_drop;
@@ -352,10 +371,11 @@ module mcs_chan_queue_read
   assign victim_fill = |(victim & entry_fill);
   assign do_drop     = present & uncorrectable & ~drop_valid;
   assign do_insert   = present & ~uncorrectable & room;
-  assign do_replace  = present & ~uncorrectable & ~room & is_owner & (|victim) & ~victim_fill;
+  assign replacer    = is_owner | is_fill & held;
+  assign do_replace  = present & ~uncorrectable & ~room & replacer & (|victim) & ~victim_fill;
   assign do_evict    = present & ~uncorrectable & ~room & is_owner & (|victim) & victim_fill;
-  assign do_wait     = present & ~uncorrectable & ~room & ~is_owner
-                     | present & ~uncorrectable & ~room & is_owner & ~(|victim);
+  assign do_wait     = present & ~uncorrectable & ~room & ~replacer
+                     | present & ~uncorrectable & ~room & replacer & ~(|victim);
 
   always_comb begin
     freed_in_bank = 1'b0;

@@ -100,9 +100,11 @@ module mcs_ring_node (
 
   // Read and write frames for this node are consumed, all else passes. An
   // unknown target, or a core in reset when the header arrives, is refused.
+  // While the synchronized ring reset is low every flit is ignored, so no
+  // header loads the access fields.
   assign header      = ring_in_valid & ring_in_first;
   assign for_node    = ~ring_in_data[15] & (ring_in_data[13:10] == NODE);
-  assign take_header = header & for_node & ((state == IDLE) | (state == RECEIVE));
+  assign take_header = header & for_node & rst_n & ((state == IDLE) | (state == RECEIVE));
   assign take_data   = ring_in_valid & ~ring_in_first & (state == RECEIVE);
   assign pass        = ring_in_valid & ~take_header & ~take_data;
   assign frame_end   = take_data & (flit_count == 2'd2);
@@ -175,9 +177,10 @@ module mcs_ring_node (
     end
   end
 
-  // Access fields, loaded only before the request rises. They have no ring
-  // reset, so a ring reset never changes them under a request that the core
-  // has already synchronized.
+  // Access fields, loaded only from flits that the node takes, before the
+  // request rises. They have no ring reset and no flit loads them while the
+  // reset is low, so a ring reset never changes them under a request that
+  // the core has already synchronized.
   always_ff @(posedge ring_clk) begin
     if (take_header) begin
       write           <= ring_in_data[14];
