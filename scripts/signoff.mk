@@ -274,6 +274,7 @@ ring_reset_files  = mkdir -p $(2) && \
                         tb/models/sg13g2_slgcp_1.v tests/reset/ring_reset_fields_tb.sv > $(2)/files.f
 
 RING_RESET_CASE  := tests/cases/ring_fields_with_reset.patch
+RING_HEADER_CASE := tests/cases/ring_header_during_reset.patch
 
 .PHONY: check-ring-reset check-ring-reset-test
 check-ring-reset:
@@ -282,8 +283,9 @@ check-ring-reset:
 	@$(call run_bench,$(CHECKS)/ring_reset,ring_reset_fields_tb,ring_reset)
 
 # The ring reset check must fail on an RTL copy whose access fields clear on
-# the ring reset
-check-ring-reset-test: $(RING_RESET_CASE)
+# the ring reset, and on one whose node takes a header while the ring reset
+# is low
+check-ring-reset-test: $(RING_RESET_CASE) $(RING_HEADER_CASE)
 	@echo "ring reset check on $(RING_RESET_CASE)"
 	@rm -rf $(CHECKS)/ring_reset_bad && mkdir -p $(CHECKS)/ring_reset_bad
 	@cp -r rtl $(CHECKS)/ring_reset_bad/
@@ -295,6 +297,18 @@ check-ring-reset-test: $(RING_RESET_CASE)
 	    echo "the ring reset check passed access fields that clear on the ring reset"; exit 1; fi
 	@grep -m 3 'ring_reset: FAIL  .*ring reset 1.50 ns before C3: access write' $(CHECKS)/ring_reset_bad.log
 	@echo "check: the ring reset check fails on the access fields with a ring reset, as it must"
+	@echo "ring reset check on $(RING_HEADER_CASE)"
+	@rm -rf $(CHECKS)/ring_header_bad && mkdir -p $(CHECKS)/ring_header_bad
+	@cp -r rtl $(CHECKS)/ring_header_bad/
+	@patch -p1 -s -d $(CHECKS)/ring_header_bad < $(RING_HEADER_CASE) || \
+	    { echo "$(RING_HEADER_CASE) no longer applies to rtl/"; exit 1; }
+	@$(call ring_reset_files,$(CHECKS)/ring_header_bad,$(CHECKS)/ring_header_bad)
+	@if ($(call run_bench,$(CHECKS)/ring_header_bad,ring_reset_fields_tb,ring_reset)) \
+	    > $(CHECKS)/ring_header_bad.log 2>&1; then \
+	    echo "the ring reset check passed a node that takes a header during the ring reset"; exit 1; fi
+	@grep -m 3 'ring_reset: FAIL  ignored header, .*header on R1, C3 [0-9.]* ns after R1, .*: access write 1 target 2 register 0x00 data 0x00000000 for frame write 0 target 1 register 0x06' \
+	    $(CHECKS)/ring_header_bad.log
+	@echo "check: the ring reset check fails on the header taken during the ring reset, as it must"
 
 # ---------------------------------------------------------------------------
 # Layout checks

@@ -28,7 +28,18 @@ module ring_reset_fields_tb;
   logic ring_rst_n = 1'b0;
 
   always #(CorePeriod / 2) clk = ~clk;
-  always #(RingPeriod / 2) ring_clk = ~ring_clk;
+
+  // The ring clock's low phase is stretched once by ring_stretch, which sets
+  // the phase of the following ring edges to the core clock
+  realtime ring_stretch = 0.0;
+
+  always begin
+    #(RingPeriod / 2) ring_clk = ~ring_clk;
+    if (!ring_clk && (ring_stretch > 0.0)) begin
+      #(ring_stretch);
+      ring_stretch = 0.0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Ring node and ring port as the top joins them
@@ -322,7 +333,6 @@ module ring_reset_fields_tb;
     realtime     request_time;
     realtime     fall_time;
     logic [31:0] following_data;
-    int          cycle;
 
     trial_name     = offset_text(offset);
     trial_failed   = 1'b0;
@@ -345,17 +355,28 @@ module ring_reset_fields_tb;
     ring_rst_n = 1'b0;
     #(ResetLength);
 
-    // The cut access has finished in the core domain by the release
-    if ((core_busy !== 1'b0) || (ring_acknowledge !== 1'b0) || (started != completed)) begin
-      report_failure($sformatf("core handshake not idle at the release (busy %b, acknowledge %b, %0d of %0d accesses done)",
-                               core_busy, ring_acknowledge, completed, started));
-    end
+    check_release();
     captured += frame_accesses;
     ring_rst_n = 1'b1;
 
     // Following frame
     @(posedge ring_clk);
     @(posedge ring_clk);
+    answer_following(following_data);
+  endtask
+
+  // The cut access has finished in the core domain by the release
+  task automatic check_release();
+    if ((core_busy !== 1'b0) || (ring_acknowledge !== 1'b0) || (started != completed)) begin
+      report_failure($sformatf("core handshake not idle at the release (busy %b, acknowledge %b, %0d of %0d accesses done)",
+                               core_busy, ring_acknowledge, completed, started));
+    end
+  endtask
+
+  // Following frame, answered with its own data
+  task automatic answer_following(input logic [31:0] following_data);
+    int cycle;
+
     frame_accesses = 0;
     first_frame    = 1'b0;
     send_frame(1'b1, FrameTarget, FrameRegister, following_data);
@@ -418,6 +439,133 @@ module ring_reset_fields_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Header during the ring reset
+  // ---------------------------------------------------------------------------
+  // A read frame for channel 0's STATUS raises the request on R0. The ring
+  // clock is stretched before it, so that C3 falls at the chosen distance
+  // from R1. The ring reset falls between C1 and R1, so the read is already
+  // in the core and must complete there with its own fields. A header for a
+  // write of channel 1's CTRL arrives on one ring edge from R1 to R12. R11 and
+  // R12 are the first two edges after the release, where the synchronized
+  // reset is still low. The node must ignore the header, so no access field
+  // may move before the following frame's header on R13.
+  localparam logic [3:0] ReadTarget     = 4'd1;
+  localparam logic [5:0] ReadRegister   = 6'h06;
+  localparam logic [3:0] HeaderTarget   = 4'd2;
+  localparam logic [5:0] HeaderRegister = 6'h00;
+  localparam int         LastHeaderEdge = int'(ResetLength / RingPeriod) + 2;
+  localparam int         StepsEarly     = 21;
+  localparam int         StepsLate      = 7;
+
+  function automatic string late_text(input real late);
+    if (late < 0.0) begin
+      return $sformatf("C3 %0.2f ns before R1", -late);
+    end
+    return $sformatf("C3 %0.2f ns after R1", late);
+  endfunction
+
+  task automatic run_header_trial(input int header_edge, input real late, input real offset);
+    realtime     request_time;
+    realtime     fall_time;
+    realtime     sample_time;
+    realtime     quiet_end;
+    realtime     phase;
+    logic [31:0] following_data;
+
+    trial_name     = $sformatf("header on R%0d, %s, %s", header_edge, late_text(late), offset_text(offset));
+    trial_failed   = 1'b0;
+    following_data = 32'h0005_0000 | 32'(trial_count);
+    trial_count++;
+    flits.delete();
+
+    // Ring phase. Unstretched, R0 would fall four ring periods after this
+    // edge, and C1 must follow R0 by the phase.
+    @(posedge ring_clk);
+    request_time = $realtime + 4 * RingPeriod;
+    phase        = late + RingPeriod - 2 * core_period;
+    sample_time  = core_edge + $ceil((request_time + phase - core_edge) / core_period) * core_period;
+    ring_stretch = sample_time - phase - request_time;
+
+    // Read frame
+    frame_accesses = 0;
+    first_frame    = 1'b1;
+    send_frame(1'b0, ReadTarget, ReadRegister, 32'd0);
+    change_time.delete();
+    change_field.delete();
+    request_time = $realtime + RingPeriod / 2;
+    capture_time = core_edge + $ceil((request_time - core_edge) / core_period) * core_period + 2 * core_period;
+    fall_time    = capture_time + offset;
+    quiet_end    = request_time + (LastHeaderEdge + 1) * RingPeriod;
+    if ($abs(capture_time - request_time - RingPeriod - late) > 0.001) begin
+      report_failure($sformatf("C3 fell %0.3f ns after R1", capture_time - request_time - RingPeriod));
+    end
+
+    // Ring reset, and the header on its edge
+    fork
+      begin
+        #(fall_time - $realtime);
+        ring_rst_n = 1'b0;
+        #(ResetLength);
+        check_release();
+        if (frame_accesses != 1) begin
+          report_failure($sformatf("the cut read made %0d accesses", frame_accesses));
+        end
+        captured += frame_accesses;
+        ring_rst_n = 1'b1;
+      end
+      begin
+        for (int ring_edge = 1; ring_edge <= LastHeaderEdge; ring_edge++) begin
+          @(negedge ring_clk);
+          ring_in_valid = (ring_edge == header_edge);
+          ring_in_first = (ring_edge == header_edge);
+          ring_in_data  = (ring_edge == header_edge) ? {1'b0, 1'b1, Node, HeaderTarget, HeaderRegister} : 16'd0;
+        end
+      end
+    join
+
+    answer_following(following_data);
+
+    // Access fields from R0 to the following header
+    foreach (change_time[index]) begin
+      if (change_time[index] < quiet_end) begin
+        report_failure($sformatf("%s field moved on R%0d while the node ignored flits", change_field[index],
+                                 int'((change_time[index] - request_time) / RingPeriod)));
+        break;
+      end
+    end
+  endtask
+
+  // Each case sweeps C3 from StepsEarly steps before to StepsLate steps after
+  // R1, and the ring reset's fall from R1 back to C1, for every header edge
+  task automatic run_header_case(input string name, input real register_wire, input real field_wire);
+    int trials;
+
+    case_name      = {"ignored header, ", name};
+    register_delay = register_wire;
+    field_delay    = field_wire;
+    case_failures  = 0;
+    shown          = 0;
+    captured       = 0;
+    trials         = 0;
+
+    for (int header_edge = 1; header_edge <= LastHeaderEdge; header_edge++) begin
+      for (int late = StepsLate; late >= -StepsEarly; late--) begin
+        for (int distance = late + 1; distance * Step < 2 * core_period; distance++) begin
+          run_header_trial(header_edge, late * Step, -distance * Step);
+          trials++;
+        end
+      end
+    end
+
+    if (case_failures != 0) begin
+      $display("ring_reset: FAIL  %s: %0d of %0d ring resets failed", case_name, case_failures, trials);
+    end else begin
+      $display("ring_reset: pass  %s: %0d ring resets between C1 and R1 with C3 from %0.2f ns before to %0.2f ns after R1 and a header on R1 to R%0d, %0d reads with their frame's fields",
+               case_name, trials, StepsEarly * Step, StepsLate * Step, LastHeaderEdge, captured);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Both resets, then the cases
   // ---------------------------------------------------------------------------
   realtime first_edge;
@@ -436,11 +584,14 @@ module ring_reset_fields_tb;
     run_case("zero delay", 0.0, 0.0);
     run_case("register wire 0.3 ns, other fields 3.0 ns", 0.3, 3.0);
     run_case("register wire 3.0 ns, other fields 0.3 ns", 3.0, 0.3);
+    run_header_case("zero delay", 0.0, 0.0);
+    run_header_case("register wire 0.3 ns, other fields 3.0 ns", 0.3, 3.0);
+    run_header_case("register wire 3.0 ns, other fields 0.3 ns", 3.0, 0.3);
 
     if (total_failures != 0) begin
       $error("BENCH FAIL %0d ring resets around the capture edge failed", total_failures);
     end else begin
-      $display("ring_reset: pass  every access carried its frame's fields and every following frame was answered");
+      $display("ring_reset: pass  every access carried its frame's fields, no ignored header moved them and every following frame was answered");
       $display("BENCH PASS");
     end
     $finish;
