@@ -620,3 +620,49 @@ RTL.
        only from flits before the request rises (specification, section
        3.2).
      - ``make check-ring-reset`` and ``make check-ring-reset-test``
+
+6 Faults of release 1.3
+=======================
+
+Two faults of release 1.2 were repaired in release 1.3 for one case each,
+and were later found in another form of the same cause. Each was worked
+through the interface specification and the testbench's workload and fit
+runs before the layout. The last column names the test that fails on
+release 1.3 and passes on the repaired RTL.
+
+.. list-table:: Faults of release 1.3
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D4
+     - At depth 2, partition 7 owns only a 16-cycle window and sends two
+       reads that conflict with the row that owner 0 keeps open. It takes
+       both entries of the bank window, the last as the next owner, and
+       neither fits its window. In owner 0's next window both entries are
+       parked and none is free, and only the owner evicts, so partition
+       1's row hits wait in every later pass.
+     - high
+     - While every entry of a bank window is held for partitions that may
+       not backfill in the window and do not own the next, a backfill
+       request takes the place of the youngest parked entry (interface
+       specification, section 8.2). A backfill entry that the ECO's tFAW
+       rule holds back for a few cycles is not replaced, so no replacement
+       repeats near a window's end.
+     - refusals run (directed case of a bank window full of partition 7's
+       parked conflicts)
+   * - D5
+     - A ring reset falls after the core's request synchronizer has taken
+       a read of channel 0's STATUS and before the core captures its
+       fields, and the next ring edge brings the header of a write of
+       channel 1's CTRL. The node, held idle by the reset, still loads the
+       header into the access fields, and the core writes 0 to CTRL.
+     - high
+     - The node takes no header while its synchronized reset is low, so
+       no flit that it ignores loads the access fields (specification,
+       section 3.2).
+     - ``make check-ring-reset`` and ``make check-ring-reset-test``

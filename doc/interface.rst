@@ -570,11 +570,16 @@ queue behind it are read again after it. A parked entry is an unstarted
 entry on which no entry depends and which may not be issued in the window,
 because its partition neither owns the window nor may backfill in it (or, in
 the ECO release, because section 8.3 holds it back), and whose partition does
-not own the next window. While a bank window
-holds a parked entry, its last free entry can also be taken by a partition
-that may backfill in the window. A request that fits no window that its
+not own the next window. While a bank window holds a parked entry, its last
+free entry can also be taken by a partition that may backfill in the window.
+While every entry of a bank window is unstarted and belongs to a partition
+that neither owns the window, nor may backfill in it, nor owns the next
+window, a request of a partition that may backfill takes the place of the
+youngest of them on which no entry depends, which returns to the head of its
+queue as an evicted entry does. A request that fits no window that its
 partition may use therefore waits alone and never keeps other partitions'
-backfill out of its bank.
+backfill out of its bank. An entry that section 8.3 alone holds back is not
+replaced.
 
 8.3 Backfill ACTs and the next owner's tFAW
 -------------------------------------------

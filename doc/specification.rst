@@ -85,11 +85,12 @@ Refresh debt is not counted until the channel is enabled again.
 --------------
 
 ``ring_rst_n`` is asserted asynchronously and released through the ring
-node's own synchronizer. It resets the ring node's state and request, and
-not its access fields, which are loaded only from flits before the request
-rises. While it is low the node ignores input flits and sends none. The core domain runs on, and an
-access that has already entered it completes there, with its response
-discarded. Because the release passes the synchronizer, the node ignores flits
+node's own synchronizer. It resets the ring node's state and request, but
+not its access fields. Those are loaded only from flits that the node takes,
+before the request rises. While the synchronized reset is low the node
+ignores input flits, which then load no access field, and sends none. The
+core domain runs on, and an access that has already entered it completes
+there with the fields of its frame, and its response is discarded. Because the release passes the synchronizer, the node ignores flits
 in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises and serves a
 frame that starts on the third (interface specification, section 2.2).
 
@@ -454,14 +455,23 @@ A parked entry is an unstarted entry on which no entry depends, whose owner
 and backfill flags are both clear in the current window, and whose partition
 does not own the next. The owner may evict it, so while a bank window holds
 one, its last free entry can also be taken by a partition that may backfill.
-Without this, a request that fits no window of its own partition, such as a
-conflict of a partition that may issue only in 16-cycle idle windows, would
-keep the backfill of every other partition out of its bank for good. Parked
-entries are not evicted for a backfill request, because their write-back would
-cost the owner loader cycles in every window in which a higher-criticality
-partition has requests queued. In the ECO release the backfill flag also
-carries the tFAW rule (section 14), so an entry that the rule holds back counts
-as parked.
+A bank window is held when every entry is unstarted, has both flags clear,
+belongs to a partition that may not backfill in the current window and whose
+partition does not own the next. A backfill request that finds its bank
+window held takes the place of the youngest entry on which no entry depends,
+by the owner's replacement path, since no command of the window can start
+that entry. Without these two rules, a request that fits no window of its own
+partition would keep the backfill of every other partition out of its bank
+for good. Such a request can hold every entry of its bank window, for example
+a conflict of a partition that owns only a 16-cycle window, which takes the
+last entry as the next owner. Parked entries are not replaced while the bank
+window has a free entry or an entry that may issue, because their write-back
+would cost the owner loader cycles in every window in which a
+higher-criticality partition has requests queued. In the ECO release the
+backfill flag also carries the tFAW rule (section 14), so an entry that the
+rule holds back counts as parked, but the bank window is held only by the
+partitions' right to backfill, and a backfill entry that the rule holds back
+for a few cycles is never replaced.
 
 An entry is inserted with a blocked mark that points at the youngest older
 entry of its partition to the same address in the same bank window. The mark

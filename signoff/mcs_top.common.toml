@@ -52,7 +52,7 @@ reason = "acknowledge and busy levels of the handshake back to the ring"
 scheme = "qualified"
 from   = ["u_ring_node.data", "u_ring_node.write", "u_ring_node.header_target", "u_ring_node.register_number"]
 to     = ["u_ring_port.access_write_data", "u_ring_port.access_write", "u_ring_port.access_target", "u_ring_port.access_register"]
-reason = "access fields loaded before the request rises and held until the core has captured them, and the ring reset does not reach them"
+reason = "access fields loaded only from flits that the node takes outside its ring reset, before the request rises, and held until the core has captured them"
 
 [[crossing]]
 scheme = "qualified"
