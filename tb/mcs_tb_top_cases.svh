@@ -267,6 +267,107 @@
     write_register(0, TOP_CRIT, 0);
   endtask
 
+  // P7 owns the 16-cycle window between P0's two, where its conflict never
+  // fits while the owner keeps the row open. Its D reads load as the next
+  // owner and take every entry of the bank. In P0's second window both are
+  // parked, and P1's row hits to the open row must issue there.
+  task automatic backfill_beside_parked_bank();
+    int         bank        = 3;
+    int         pass_length = 1000 + 16 + 1000 + 120;
+    int         reopened;
+    longint     last_accept = 0;
+    longint     deadline;
+    mcs_request opener [4];
+    mcs_request parked [4][$];
+    mcs_request hits [4][4];
+    mcs_window  first;
+    mcs_window  drained;
+    fresh_start();
+    bring_up(4'hF);
+    write_register(0, TOP_CRIT, crit_value('{6, 5, 0, 0, 0, 0, 0, 7}));
+    run_table('{make_entry(0, KIND_PARTITION, 1000, 0), make_entry(7, KIND_PARTITION, 16, 0),
+                make_entry(0, KIND_PARTITION, 1000, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
+
+    // Row opened by the owner two cycles into the pass
+    first    = window_now();
+    reopened = first.pass;
+    wait_cycle(first.start + 1);
+    for (int c = 0; c < 4; c++)
+      opener[c] = send(0, 0, c, bank, 16'h0F50, 0);
+    foreach (opener[c])
+      finish_request(opener[c], 300);
+
+    // P7's conflicts fill the bank, then P1's row hits
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < BANK_DEPTH; i++)
+        parked[c].push_back(send(7, 0, c, bank, 16'h0F60, 16 * i));
+    cycles(20);
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < 4; c++)
+        hits[c][k] = send(1, 0, c, bank, 16'h0F50, 16 * (k + 1));
+    foreach (hits[c, k]) begin
+      while (hits[c][k].accept_raw == 0)
+        @(posedge clk);
+      if (sb.rel(hits[c][k].accept_raw) > last_accept)
+        last_accept = sb.rel(hits[c][k].accept_raw);
+    end
+
+    // The hits are accepted early in P0's first window, and P0's second
+    // window, where both P7 entries are parked, ends inside the same pass. The
+    // owner reopens the row in every later pass, because the refresh closes
+    // it and a closed bank would let P7's read fit its own window.
+    deadline = last_accept + pass_length;
+    forever begin
+      mcs_window w = window_now();
+      int        waiting = 0;
+      foreach (hits[c, k])
+        waiting += !hits[c][k].complete;
+      if (sb.now() >= deadline || waiting == 0)
+        break;
+      if (w != null && w.index == 0 && w.pass > reopened && sb.now() == w.start + 1) begin
+        for (int c = 0; c < 4; c++)
+          void'(send(0, 0, c, bank, 16'h0F50, 16 * (8 + w.pass)));
+        reopened = w.pass;
+      end
+      @(posedge clk);
+    end
+    foreach (hits[c, k]) begin
+      mcs_window issued;
+      if (!hits[c][k].complete) begin
+        sb.fail("fit", $sformatf("channel %0d: %s accepted in cycle %0d not issued in %0d cycles, a pass, beside %0d parked P7 conflicts",
+                                 c, hits[c][k].describe(), sb.rel(hits[c][k].accept_raw), pass_length, parked[c].size()));
+        continue;
+      end
+      issued = sb.schedule.find(sb.rel(hits[c][k].burst0_raw), sb.now());
+      if (issued == null || issued.kind != KIND_PARTITION || issued.owner != 0)
+        sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, outside P0's windows", c,
+                                 hits[c][k].describe(), sb.rel(hits[c][k].burst0_raw)));
+    end
+    for (int c = 0; c < 4; c++)
+      $display("fit: channel %0d: P1 row hits beside %0d parked P7 conflicts, first bursts a+%0d a+%0d a+%0d a+%0d", c,
+               parked[c].size(),
+               hits[c][0].complete ? hits[c][0].burst0_raw - hits[c][0].accept_raw : -1,
+               hits[c][1].complete ? hits[c][1].burst0_raw - hits[c][1].accept_raw : -1,
+               hits[c][2].complete ? hits[c][2].burst0_raw - hits[c][2].accept_raw : -1,
+               hits[c][3].complete ? hits[c][3].burst0_raw - hits[c][3].accept_raw : -1);
+
+    // An idle window that fits the conflicts lets them drain
+    swap_table('{make_entry(0, KIND_IDLE, 200, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
+    drained = window_now();
+    for (int c = 0; c < 4; c++)
+      foreach (parked[c][i])
+        if (parked[c][i].burst0_done && sb.rel(parked[c][i].burst0_raw) < drained.start)
+          sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, before a window where it fits",
+                                   c, parked[c][i].describe(), sb.rel(parked[c][i].burst0_raw)));
+    for (int c = 0; c < 4; c++)
+      foreach (parked[c][i])
+        finish_request(parked[c][i], 600);
+    foreach (hits[c, k])
+      finish_request(hits[c][k], 600);
+    settle(3000);
+    write_register(0, TOP_CRIT, 0);
+  endtask
+
   // =========================================================================
   // Refresh: the REF waits for tRC and still ends in its window
   // =========================================================================
@@ -542,6 +643,7 @@
         owner_waits_no_turn();
         refusal_partners();
         backfill_beside_stuck_request();
+        backfill_beside_parked_bank();
         finish_cases("refusals");
       end
       "windows": begin
