@@ -455,9 +455,9 @@ A parked entry is an unstarted entry on which no entry depends, whose owner
 and backfill flags are both clear in the current window, and whose partition
 does not own the next. The owner may evict it, so while a bank window holds
 one, its last free entry can also be taken by a partition that may backfill.
-A bank window is held when every entry is unstarted, has both flags clear,
-belongs to a partition that may not backfill in the current window and whose
-partition does not own the next. A backfill request that finds its bank
+A bank window is held when every entry is unstarted and belongs to a
+partition that neither owns the current window, nor may backfill in it by
+its slot entry, nor owns the next. A backfill request that finds its bank
 window held takes the place of the youngest entry on which no entry depends,
 by the owner's replacement path, since no command of the window can start
 that entry. Without these two rules, a request that fits no window of its own

@@ -215,8 +215,8 @@ module mcs_chan_queue_read
   logic [N-1:0] stalled;
   logic [N-1:0] parked;
   logic [7:0]   bank_parked;
-  logic [7:0]   bank_held;
-  logic         held;
+  logic [7:0]   bank_replacer;
+  logic         replacer;
   logic [7:0]   shared;
   logic         shared_room;
   logic         reserved;
@@ -267,31 +267,34 @@ module mcs_chan_queue_read
   // partition that may not backfill in the window at all, a backfill
   // partition takes the place of a parked one. Otherwise a request that fits
   // no window of its partition keeps other partitions' backfill out of the
-  // bank. The terms are formed per bank from registers, ahead of the decode.
+  // bank. A stalled entry is read from the slot fields and not from its
+  // backfill flag, because the tFAW rule of the ECO release clears that
+  // flag for a few cycles. The terms are formed per bank from registers,
+  // ahead of the decode.
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
       logic waiting;
-      waiting = entry_valid[entry] & ~entry_started[entry] & ~entry_fill[entry] & ~entry_own[entry]
+      waiting = entry_valid[entry] & ~entry_started[entry] & ~entry_own[entry]
               & ~((slot_next_kind == KIND_PARTITION) & (entry_part[entry] == slot_next_owner));
-      parked[entry]  = waiting & ~entry_dependent[entry];
+      parked[entry]  = waiting & ~entry_dependent[entry] & ~entry_fill[entry];
       stalled[entry] = waiting & ~part_fill[entry_part[entry]];
     end
     for (int index = 0; index < 8; index++) begin
-      bank_parked[index] = |parked[index*D +: D];
-      bank_held[index]   = &stalled[index*D +: D];
-      shared[index]      = ~reserve_q[index] & (is_next | is_fill & bank_parked[index]);
+      bank_parked[index]   = |parked[index*D +: D];
+      bank_replacer[index] = is_owner | is_fill & (&stalled[index*D +: D]);
+      shared[index]        = ~reserve_q[index] & (is_next | is_fill & bank_parked[index]);
     end
   end
 
   always_comb begin
     shared_room = 1'b0;
     reserved    = 1'b0;
-    held        = 1'b0;
+    replacer    = 1'b0;
     for (int index = 0; index < 8; index++) begin
       if (bank == 3'(index)) begin
         shared_room = shared[index];
         reserved    = reserve_q[index];
-        held        = bank_held[index];
+        replacer    = bank_replacer[index];
       end
     end
   end
@@ -359,7 +362,6 @@ module mcs_chan_queue_read
   // victim that may backfill is taken out a cycle later, after the check that
   // it has not started. A backfill entry takes a victim's place only in a
   // bank whose every entry is stalled, where every victim is parked.
-  logic replacer;
   logic do_insert;
   logic do_replace;
   logic do_drop;
@@ -371,7 +373,6 @@ module mcs_chan_queue_read
   assign victim_fill = |(victim & entry_fill);
   assign do_drop     = present & uncorrectable & ~drop_valid;
   assign do_insert   = present & ~uncorrectable & room;
-  assign replacer    = is_owner | is_fill & held;
   assign do_replace  = present & ~uncorrectable & ~room & replacer & (|victim) & ~victim_fill;
   assign do_evict    = present & ~uncorrectable & ~room & is_owner & (|victim) & victim_fill;
   assign do_wait     = present & ~uncorrectable & ~room & ~replacer
