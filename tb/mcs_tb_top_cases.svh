@@ -272,7 +272,7 @@
   // owner and take every entry of the bank. In P0's second window both are
   // parked, and P1's row hits to the open row must issue there.
   task automatic backfill_beside_parked_bank();
-    int         bank        = 3;
+    int         bank        = 2;
     int         pass_length = 1000 + 16 + 1000 + 120;
     int         reopened;
     longint     last_accept = 0;
