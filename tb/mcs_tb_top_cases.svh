@@ -368,6 +368,89 @@
     write_register(0, TOP_CRIT, 0);
   endtask
 
+  // P7 owns the window after P0's and may not backfill in P0's. Its D reads
+  // load early in P0's window as the next owner's entries, so the full bank
+  // is not held, and P1's row hit to the open row waits for room. Room frees
+  // only when P7's reads issue in P7's window, and the hit then issues there.
+  task automatic backfill_behind_next_owner();
+    int         bank = 3;
+    longint     start;
+    mcs_request opener [4];
+    mcs_request next_reads [4][$];
+    mcs_request hit [4];
+    mcs_window  first;
+    mcs_window  following;
+    fresh_start();
+    bring_up(4'hF);
+    write_register(0, TOP_CRIT, crit_value('{6, 5, 0, 0, 0, 0, 0, 7}));
+    run_table('{make_entry(0, KIND_PARTITION, 1000, 0), make_entry(7, KIND_PARTITION, 1000, 0),
+                make_entry(0, KIND_MAINTENANCE, 120, 1)});
+
+    // Row opened by the owner two cycles into the pass
+    first = window_now();
+    if (first == null || first.kind != KIND_PARTITION || first.owner != 0)
+      sb.fail("bench", "the table does not start with P0's window");
+    wait_cycle(first.start + 1);
+    for (int c = 0; c < 4; c++)
+      opener[c] = send(0, 0, c, bank, 16'h0F80, 0);
+    foreach (opener[c])
+      finish_request(opener[c], 300);
+
+    // P7's conflicts fill the bank before P1's row hit is read
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < BANK_DEPTH; i++)
+        next_reads[c].push_back(send(7, 0, c, bank, 16'h0F90, 16 * i));
+    for (int c = 0; c < 4; c++)
+      foreach (next_reads[c][i])
+        while (next_reads[c][i].accept_raw == 0)
+          @(posedge clk);
+    cycles(20);
+    for (int c = 0; c < 4; c++)
+      hit[c] = send(1, 0, c, bank, 16'h0F80, 16);
+
+    foreach (hit[c])
+      finish_request(hit[c], 2500);
+    for (int c = 0; c < 4; c++)
+      foreach (next_reads[c][i])
+        finish_request(next_reads[c][i], 600);
+    following = sb.schedule.find(first.finish(), sb.now());
+    start     = following.start;
+
+    // P7's reads and then P1's hit, all in P7's window of the first pass
+    for (int c = 0; c < 4; c++) begin
+      mcs_window issued;
+      foreach (next_reads[c][i]) begin
+        if (!next_reads[c][i].complete)
+          continue;
+        issued = sb.schedule.find(sb.rel(next_reads[c][i].burst0_raw), sb.now());
+        if (issued == null || issued.start != start)
+          sb.fail("loader", $sformatf("channel %0d: %s of the next owner first burst in cycle %0d, outside %s",
+                                      c, next_reads[c][i].describe(), sb.rel(next_reads[c][i].burst0_raw),
+                                      following.describe()));
+      end
+      if (!hit[c].complete) begin
+        sb.fail("loader", $sformatf("channel %0d: %s not issued by the end of %s", c, hit[c].describe(),
+                                    following.describe()));
+        continue;
+      end
+      issued = sb.schedule.find(sb.rel(hit[c].burst0_raw), sb.now());
+      if (sb.rel(hit[c].burst0_raw) < start)
+        sb.fail("loader", $sformatf("channel %0d: %s first burst in cycle %0d, before P7's window from cycle %0d, beside %0d unstarted reads of the next owner P7",
+                                    c, hit[c].describe(), sb.rel(hit[c].burst0_raw), start, next_reads[c].size()));
+      else if (issued == null || issued.start != start)
+        sb.fail("loader", $sformatf("channel %0d: %s first burst in cycle %0d, outside %s", c, hit[c].describe(),
+                                    sb.rel(hit[c].burst0_raw), following.describe()));
+    end
+    for (int c = 0; c < 4; c++)
+      $display("loader: channel %0d: P1 row hit beside %0d reads of the next owner P7, P7's window from cycle %0d, first bursts in cycles %0d %0d (P7) and %0d (P1)",
+               c, next_reads[c].size(), start,
+               next_reads[c][0].complete ? sb.rel(next_reads[c][0].burst0_raw) : -1,
+               next_reads[c][1].complete ? sb.rel(next_reads[c][1].burst0_raw) : -1,
+               hit[c].complete ? sb.rel(hit[c].burst0_raw) : -1);
+    settle(3000);
+    write_register(0, TOP_CRIT, 0);
+  endtask
+
   // =========================================================================
   // Refresh: the REF waits for tRC and still ends in its window
   // =========================================================================
@@ -644,6 +727,7 @@
         refusal_partners();
         backfill_beside_stuck_request();
         backfill_beside_parked_bank();
+        backfill_behind_next_owner();
         finish_cases("refusals");
       end
       "windows": begin
