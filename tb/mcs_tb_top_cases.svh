@@ -368,85 +368,133 @@
     write_register(0, TOP_CRIT, 0);
   endtask
 
-  // P7 owns the window after P0's and may not backfill in P0's. Its D reads
-  // load early in P0's window as the next owner's entries, so the full bank
-  // is not held, and P1's row hit to the open row waits for room. Room frees
-  // only when P7's reads issue in P7's window, and the hit then issues there.
-  task automatic backfill_behind_next_owner();
-    int         bank = 3;
+  // P7 owns the window after P0's and may not backfill in P0's, while P1 to
+  // P4 may backfill in both. P7's reads load early in P0's window as the next
+  // owner's entries, so none is parked and the bank window is not held. A
+  // row hit of a backfill partition to the open row then waits for room until
+  // P7's reads issue in P7's window, and issues there. P7 fills both entries
+  // of the bank, or only slot 0 or slot 1, which leaves the hit the last free
+  // entry that it may not take. A pass serves four banks in every channel,
+  // each bank with its own backfill partition, whose queue the waiting hit
+  // blocks.
+  localparam int NEXT_SLOT0 = 0;
+  localparam int NEXT_SLOT1 = 1;
+  localparam int NEXT_FULL  = 2;
+
+  task automatic next_owner_round(int layout, int low_bank);
     longint     start;
-    mcs_request opener [4];
-    mcs_request next_reads [4][$];
-    mcs_request hit [4];
+    mcs_request opener [4][4];
+    mcs_request next_reads [4][4][$];
+    mcs_request hit [4][4];
     mcs_window  first;
     mcs_window  following;
+
+    // Rows opened by the owner two cycles into the pass
+    first = window_now();
+    if (first == null || first.kind != KIND_PARTITION || first.owner != 0)
+      sb.fail("bench", "the table does not start with P0's window");
+    wait_cycle(first.start + 1);
+    for (int k = 0; k < 4; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        opener[c][k] = send(0, 0, c, low_bank + k, 16'h0F80, 0);
+        if (layout != NEXT_SLOT1)
+          continue;
+
+        // The link takes partitions in turn, so P7's read is sent only
+        // after the opener is accepted, or it could take slot 0
+        while (opener[c][k].accept_raw == 0)
+          @(posedge clk);
+        next_reads[c][k].push_back(send(7, 0, c, low_bank + k, 16'h0F90, 0));
+        while (next_reads[c][k][0].accept_raw == 0)
+          @(posedge clk);
+      end
+      for (int c = 0; c < 4; c++)
+        finish_request(opener[c][k], 300);
+    end
+
+    // P7's read takes slot 1 only if it loads before the opener's last burst
+    if (layout == NEXT_SLOT1)
+      foreach (opener[c, k])
+        if (next_reads[c][k][0].accept_raw <= opener[c][k].accept_raw ||
+            sb.rel(next_reads[c][k][0].accept_raw) + 7 >= sb.rel(opener[c][k].burst0_raw))
+          sb.fail("bench", $sformatf("channel %0d: %s accepted in cycle %0d, not in slot 1 behind %s accepted in cycle %0d with its first burst in cycle %0d",
+                                     c, next_reads[c][k][0].describe(), sb.rel(next_reads[c][k][0].accept_raw),
+                                     opener[c][k].describe(), sb.rel(opener[c][k].accept_raw),
+                                     sb.rel(opener[c][k].burst0_raw)));
+
+    // P7's conflicts in the bank before the row hits are read
+    if (layout != NEXT_SLOT1)
+      for (int k = 0; k < 4; k++)
+        for (int c = 0; c < 4; c++)
+          for (int i = 0; i < ((layout == NEXT_FULL) ? BANK_DEPTH : 1); i++)
+            next_reads[c][k].push_back(send(7, 0, c, low_bank + k, 16'h0F90, 16 * i));
+    foreach (next_reads[c, k])
+      foreach (next_reads[c][k][i])
+        while (next_reads[c][k][i].accept_raw == 0)
+          @(posedge clk);
+    cycles(20);
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < 4; c++)
+        hit[c][k] = send(1 + k, 0, c, low_bank + k, 16'h0F80, 16);
+
+    foreach (hit[c, k])
+      finish_request(hit[c][k], 2500);
+    foreach (next_reads[c, k])
+      foreach (next_reads[c][k][i])
+        finish_request(next_reads[c][k][i], 600);
+    following = sb.schedule.find(first.finish(), sb.now());
+    start     = following.start;
+
+    // P7's reads and then the hit, all in P7's window of the same pass
+    foreach (hit[c, k]) begin
+      mcs_window issued;
+      foreach (next_reads[c][k][i]) begin
+        if (!next_reads[c][k][i].complete)
+          continue;
+        issued = sb.schedule.find(sb.rel(next_reads[c][k][i].burst0_raw), sb.now());
+        if (issued == null || issued.start != start)
+          sb.fail("loader", $sformatf("channel %0d: %s of the next owner first burst in cycle %0d, outside %s",
+                                      c, next_reads[c][k][i].describe(), sb.rel(next_reads[c][k][i].burst0_raw),
+                                      following.describe()));
+      end
+      if (!hit[c][k].complete) begin
+        sb.fail("loader", $sformatf("channel %0d: %s not issued by the end of %s", c, hit[c][k].describe(),
+                                    following.describe()));
+        continue;
+      end
+      issued = sb.schedule.find(sb.rel(hit[c][k].burst0_raw), sb.now());
+      if (sb.rel(hit[c][k].burst0_raw) < start)
+        sb.fail("loader", $sformatf("channel %0d: %s first burst in cycle %0d, before P7's window from cycle %0d, beside %0d unstarted reads of the next owner P7",
+                                    c, hit[c][k].describe(), sb.rel(hit[c][k].burst0_raw), start,
+                                    next_reads[c][k].size()));
+      else if (issued == null || issued.start != start)
+        sb.fail("loader", $sformatf("channel %0d: %s first burst in cycle %0d, outside %s", c, hit[c][k].describe(),
+                                    sb.rel(hit[c][k].burst0_raw), following.describe()));
+    end
+    for (int c = 0; c < 4; c++)
+      $display("loader: channel %0d: row hits of banks %0d to %0d beside %s of the next owner P7, P7's window from cycle %0d, first bursts in cycles %0d %0d %0d %0d",
+               c, low_bank, low_bank + 3, (layout == NEXT_FULL) ? "both reads" : $sformatf("a read in slot %0d", layout),
+               start,
+               hit[c][0].complete ? sb.rel(hit[c][0].burst0_raw) : -1,
+               hit[c][1].complete ? sb.rel(hit[c][1].burst0_raw) : -1,
+               hit[c][2].complete ? sb.rel(hit[c][2].burst0_raw) : -1,
+               hit[c][3].complete ? sb.rel(hit[c][3].burst0_raw) : -1);
+  endtask
+
+  task automatic backfill_behind_next_owner();
     fresh_start();
     bring_up(4'hF);
     write_register(0, TOP_CRIT, crit_value('{6, 5, 0, 0, 0, 0, 0, 7}));
     run_table('{make_entry(0, KIND_PARTITION, 1000, 0), make_entry(7, KIND_PARTITION, 1000, 0),
                 make_entry(0, KIND_MAINTENANCE, 120, 1)});
 
-    // Row opened by the owner two cycles into the pass
-    first = window_now();
-    if (first == null || first.kind != KIND_PARTITION || first.owner != 0)
-      sb.fail("bench", "the table does not start with P0's window");
-    wait_cycle(first.start + 1);
-    for (int c = 0; c < 4; c++)
-      opener[c] = send(0, 0, c, bank, 16'h0F80, 0);
-    foreach (opener[c])
-      finish_request(opener[c], 300);
-
-    // P7's conflicts fill the bank before P1's row hit is read
-    for (int c = 0; c < 4; c++)
-      for (int i = 0; i < BANK_DEPTH; i++)
-        next_reads[c].push_back(send(7, 0, c, bank, 16'h0F90, 16 * i));
-    for (int c = 0; c < 4; c++)
-      foreach (next_reads[c][i])
-        while (next_reads[c][i].accept_raw == 0)
-          @(posedge clk);
-    cycles(20);
-    for (int c = 0; c < 4; c++)
-      hit[c] = send(1, 0, c, bank, 16'h0F80, 16);
-
-    foreach (hit[c])
-      finish_request(hit[c], 2500);
-    for (int c = 0; c < 4; c++)
-      foreach (next_reads[c][i])
-        finish_request(next_reads[c][i], 600);
-    following = sb.schedule.find(first.finish(), sb.now());
-    start     = following.start;
-
-    // P7's reads and then P1's hit, all in P7's window of the first pass
-    for (int c = 0; c < 4; c++) begin
-      mcs_window issued;
-      foreach (next_reads[c][i]) begin
-        if (!next_reads[c][i].complete)
-          continue;
-        issued = sb.schedule.find(sb.rel(next_reads[c][i].burst0_raw), sb.now());
-        if (issued == null || issued.start != start)
-          sb.fail("loader", $sformatf("channel %0d: %s of the next owner first burst in cycle %0d, outside %s",
-                                      c, next_reads[c][i].describe(), sb.rel(next_reads[c][i].burst0_raw),
-                                      following.describe()));
+    // Every layout in banks 0 to 3, then in banks 4 to 7
+    for (int layout = NEXT_SLOT0; layout <= NEXT_FULL; layout++)
+      for (int low_bank = 0; low_bank < 8; low_bank += 4) begin
+        if (layout != NEXT_SLOT0 || low_bank != 0)
+          next_pass();
+        next_owner_round(layout, low_bank);
       end
-      if (!hit[c].complete) begin
-        sb.fail("loader", $sformatf("channel %0d: %s not issued by the end of %s", c, hit[c].describe(),
-                                    following.describe()));
-        continue;
-      end
-      issued = sb.schedule.find(sb.rel(hit[c].burst0_raw), sb.now());
-      if (sb.rel(hit[c].burst0_raw) < start)
-        sb.fail("loader", $sformatf("channel %0d: %s first burst in cycle %0d, before P7's window from cycle %0d, beside %0d unstarted reads of the next owner P7",
-                                    c, hit[c].describe(), sb.rel(hit[c].burst0_raw), start, next_reads[c].size()));
-      else if (issued == null || issued.start != start)
-        sb.fail("loader", $sformatf("channel %0d: %s first burst in cycle %0d, outside %s", c, hit[c].describe(),
-                                    sb.rel(hit[c].burst0_raw), following.describe()));
-    end
-    for (int c = 0; c < 4; c++)
-      $display("loader: channel %0d: P1 row hit beside %0d reads of the next owner P7, P7's window from cycle %0d, first bursts in cycles %0d %0d (P7) and %0d (P1)",
-               c, next_reads[c].size(), start,
-               next_reads[c][0].complete ? sb.rel(next_reads[c][0].burst0_raw) : -1,
-               next_reads[c][1].complete ? sb.rel(next_reads[c][1].burst0_raw) : -1,
-               hit[c].complete ? sb.rel(hit[c].burst0_raw) : -1);
     settle(3000);
     write_register(0, TOP_CRIT, 0);
   endtask
