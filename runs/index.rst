@@ -64,6 +64,16 @@ C15    mcs_chan  2      GDS            +0.338   0        +0.099   0         0   
 C16    mcs_chan  2      GDS            +0.188   0        +0.092   0         0     408,481      faults.rst
 E15    mcs_chan  2      ECO, GDS       +0.188   0        +0.093   0         0     409,467      faults.rst
 T19    mcs_top   2      GDS            +0.742   0        +0.059   0         0     139,587      faults.rst
+C17    mcs_chan  2      GDS            +0.108   0        +0.086   0         0     412,259      faults_13.rst
+E16    mcs_chan  2      ECO, GDS       +0.109   0        +0.086   0         0     413,244      faults_13.rst
+T20    mcs_top   2      GDS            +0.517   0        +0.039   0         0     143,641      faults_13.rst
+C18    mcs_chan  2      GDS            -0.022   -0.038   +0.105   0         0     414,122      faults_13.rst
+E17    mcs_chan  2      ECO, GDS       -0.223   -0.265   +0.106   0         0     415,084      faults_13.rst
+T21    mcs_top   2      GDS            +0.461   0        +0.058   0         0     137,150      faults_13.rst
+C19    mcs_chan  2      GDS            +0.309   0        +0.084   0         0     412,754      faults_13.rst
+E18    mcs_chan  2      ECO, GDS       +0.283   0        +0.084   0         0     413,787      faults_13.rst
+T22    mcs_top   2      GDS            +0.567   0        +0.020   0         0     140,001      faults_13.rst
+E19    mcs_chan  2      ECO, GDS       +0.121   0        +0.102   0         0     405,517      metal_trial.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
@@ -134,6 +144,13 @@ repair of release 1.2's RTL faults, and run S57 is the trial sign-off of
 the first form (faults.rst). Runs V34 to V38 are the tests of the repair
 (verification.rst, section 2.3), and runs S58 to S65, F18 and H4 the
 sign-off of release 1.3 (signoff.rst, section 11).
+Runs C17 to C19, E16 to E18 and T20 to T22 lay out the three forms of the
+repair of release 1.3's RTL faults, and runs S66 and S67 are the trial
+draws of the first form (faults_13.rst). Runs V39 to V44 are the tests of
+the repair (verification.rst, section 2.4), and runs S68 to S71, F19 and H5
+the sign-off of release 1.4 (signoff.rst, section 12). Run E19 built the
+ECO partition of release 1.2 again from commit abefc1f, where the metal-only
+trial change still applies (metal_trial.rst, section 8).
 
 2 Continuous integration
 ========================
@@ -166,6 +183,8 @@ CI8    abefc1f  15 of 15  the release run S56 in its DRC and          2,492 s, a
                 passed    mutant draw, the proofs of run V32          priority
 CI9    42db5af  15 of 15  the partition runs S62 and S63 and two      1,359 s, at the lowest
                 passed    bench builds                                priority
+CI10   cacd08b  15 of 15  the partition run S76 and the tops' DRC     1,193 s, at the lowest
+                passed    of runs S74 and S75                         priority
 =====  =======  ========  ==========================================  =========================
 
 Between the two runs the partition's bench steps before and after the ECO
@@ -197,3 +216,9 @@ Run CI9 ran on commit 42db5af of release 1.3, from a clean clone with an
 empty HOME, and its longest step was the top's mutant draw (1,357 s), which
 kept mutant 4 (signoff.rst, section 11). The later commits change documents
 and run records only.
+
+Run CI10 ran on commit cacd08b of release 1.4, from a clean clone with an
+empty HOME, and its longest step was the top's mutant draw (1,193 s). An
+earlier start on commit b920821 was stopped in its bench builds, because
+beside the sign-off runs it left the machine under 5 GB of free memory.
+The later commits change documents and run records only.

@@ -525,3 +525,27 @@ and ``make metal-trial-leaves`` lists nets into clock gates among the nets
 for a spare buffer (``clknet_leaf_3_clk`` drives the clock gate
 ``u_window.g_entry[8].u_gate``), which the rule excludes. The trial uses
 neither.
+
+8 Later layouts
+===============
+
+The change file names nets and instances of the ECO partition of run E12.
+Releases 1.3 and 1.4 laid the partition out again, so the file applies to
+neither. Its first step stopped on the release 1.3 layout of commit 37c7272
+with ``no instance _25793_``, and on the release 1.4 layout of commit
+097e0d4 (run E18) with ``no pin A on _25793_``. Run E19 built the partition
+and its ECO again from a clean checkout of commit abefc1f, the commit of
+release 1.2, and ran ``make metal-trial`` on it. The ECO gave run E12's
+final figures (75 changed cells, +0.121 ns, +0.102 ns, 405,517 um2), and
+the trial gave the lines of run E13 again.
+
+.. code-block:: text
+
+   metal_patch      edits 13  nets changed 9  cells 62612 before, 62612 after  0.8 s
+   metal_route      nets 9 routed  24561 held  violations 0  3.1 s
+   metal_splice     nets 24561 held  9 rerouted  9 changed  failures 0  2.2 s
+   final            setup slow  wns   0.122 tns     0.000  hold slow    0.393 tns    0.000
+                    hold fast    0.102 tns    0.000
+
+The trial therefore runs at commit abefc1f. The stage itself and its
+failing cases, which find their spares by query, serve every layout.
