@@ -666,3 +666,41 @@ release 1.3 and passes on the repaired RTL.
        no flit that it ignores loads the access fields (specification,
        section 3.2).
      - ``make check-ring-reset`` and ``make check-ring-reset-test``
+
+7 Faults of release 1.4
+=======================
+
+Release 1.4 repaired row D4 for bank windows held by partitions that
+neither own the window, nor may backfill in it, nor own the next. The same
+cause remained where the partition whose requests fit none of its windows
+owns the next window, may backfill in the window or owns it. The case was
+worked through the interface specification and the testbench's fit and
+refusals runs before the layout. The last column names the tests that fail
+on release 1.4 and pass on the repaired RTL.
+
+.. list-table:: Faults of release 1.4
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D6
+     - At depth 2, partition 7 owns the 16-cycle window after each of
+       owner 0's, and its reads conflict with the row that owner 0 keeps
+       open. Its entries are the next owner's in owner 0's windows and the
+       owner's in its own, so they are never parked and partition 1's row
+       hits wait for good. In a second case partition 3 may backfill only
+       in owner 4's 16-cycle windows, where its conflict never fits, and
+       partition 1, which may backfill there too, finds no room.
+     - high
+     - An entry counts for the window and for its partition's next one by
+       whether its request fitted, at its start, the window and the last
+       window that its partition owned (interface specification, section
+       8.2). An owner entry that did not fit the window keeps no backfill
+       out of its bank.
+     - refusals run (directed cases of the next owner, of a backfill
+       partition and of the owner whose conflicts fit none of their
+       windows)

@@ -533,10 +533,11 @@ state of the cycle before, so it is never issued in the controller cycle after
 an ACT to any bank. A backfill request is not
 started in a bank in which an owner entry waits for its PRE or ACT, because
 backfill row hits would otherwise keep pushing the owner's PRE out by the
-RD-to-PRE distance. An owner request that is in its bank window when the
-window starts is issued in that window if the window is at least twice the
-owner's conflict threshold long. Shorter windows are legal but carry no such
-guarantee.
+RD-to-PRE distance. An owner entry whose request did not fit the window at
+its start (see below) does not count. An owner request that is in its bank
+window when the window starts is issued in that window if the window is at
+least twice the owner's conflict threshold long. Shorter windows are legal
+but carry no such guarantee.
 
 The loader serves the current owner's queue first, then the next owner's,
 then the others in turn. An entry freed by a last burst can take a new
@@ -566,20 +567,37 @@ bank window full of entries of other partitions, the loader evicts the
 youngest unstarted entry of another partition on which no entry depends,
 and returns it to the head of its partition's queue, so it is loaded
 again later in order. Entries of that partition already read from the
-queue behind it are read again after it. A parked entry is an unstarted
-entry on which no entry depends and which may not be issued in the window,
-because its partition neither owns the window nor may backfill in it (or, in
-the ECO release, because section 8.3 holds it back), and whose partition does
-not own the next window. While a bank window holds a parked entry, its last
-free entry can also be taken by a partition that may backfill in the window.
-While every entry of a bank window is unstarted and belongs to a partition
-that neither owns the window, nor may backfill in it, nor owns the next
-window, a request of a partition that may backfill takes the place of the
-youngest of them on which no entry depends, which returns to the head of its
-queue as an evicted entry does. A request that fits no window that its
-partition may use therefore waits alone and never keeps other partitions'
-backfill out of its bank. An entry that section 8.3 alone holds back is not
-replaced.
+queue behind it are read again after it.
+
+A request fits a window at its start when its fit threshold, for the row
+state of its bank (hit, closed or conflict), is no more than 2L - 3 DRAM
+clocks in a window of L cycles. The channel takes this in the first cycle
+of every window, for the window and, in a partition window, for its owner,
+and uses it from the second cycle. In a window's first cycle every request
+counts as fitting, and so does every request of a partition that has owned
+no window since reset. An entry is held for the next window when its
+partition owns the next window and its request fitted the last window that
+its partition owned.
+
+A parked entry is an unstarted entry on which no entry depends, which is
+not held for the next window, and which may not be issued in the current
+window, because its partition neither owns the window nor may backfill in
+it, because its request did not fit the window at its start, or, in the ECO
+release, because section 8.3 holds it back. While a bank window holds a
+parked entry, its last free entry can also be taken by a partition that may
+backfill in the window. While every entry of a bank window is unstarted,
+not held for the next window, and unable to issue in the current one,
+because its partition neither owns the window nor may backfill in it or
+because its request did not fit the window at its start, a request of a
+partition that may backfill takes the place of the youngest of them on which
+no entry depends, which returns to the head of its queue as an evicted entry
+does. An entry that section 8.3 alone holds back is not replaced. A request
+that fits, in its bank's row state, no window that its partition may use
+therefore keeps other partitions' backfill out of its bank only as the next
+owner's entry before its partition has owned a window. Where a partition
+owns windows of different lengths, its entries are held for the next window
+by the last of them, so a request that fits only a longer one can lose its
+place and is loaded again later.
 
 8.3 Backfill ACTs and the next owner's tFAW
 -------------------------------------------

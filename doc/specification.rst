@@ -279,7 +279,9 @@ its row. It is also held back while a started request waits for its ACT,
 because that ACT must find the tRRD and tFAW room that was there when its PRE
 was issued. Backfill (classes 5 and 6) is kept out of a bank in which an
 unstarted owner entry waits for its PRE or ACT, because each backfill column
-would move the owner's PRE out again by the RD-to-PRE distance.
+would move the owner's PRE out again by the RD-to-PRE distance. An owner
+entry whose request did not fit the window at its start (section 6.5) cannot
+be opened in it and does not keep backfill out.
 
 Counters run in DRAM clocks, and a command that becomes legal on an odd DRAM
 clock goes on phase p1, so no timing is rounded up to a whole cycle. The owner
@@ -451,27 +453,43 @@ that partition already in the queue-read pipeline behind it are discarded and
 made again after it. The victim is chosen after the command of the same cycle,
 so an entry started in that cycle is not evicted.
 
-A parked entry is an unstarted entry on which no entry depends, whose owner
-and backfill flags are both clear in the current window, and whose partition
-does not own the next. The owner may evict it, so while a bank window holds
-one, its last free entry can also be taken by a partition that may backfill.
-A bank window is held when every entry is unstarted and belongs to a
-partition that neither owns the current window, nor may backfill in it by
-its slot entry, nor owns the next. A backfill request that finds its bank
-window held takes the place of the youngest entry on which no entry depends,
-by the owner's replacement path, since no command of the window can start
-that entry. Without these two rules, a request that fits no window of its own
-partition would keep the backfill of every other partition out of its bank
-for good. Such a request can hold every entry of its bank window, for example
-a conflict of a partition that owns only a 16-cycle window, which takes the
-last entry as the next owner. Parked entries are not replaced while the bank
-window has a free entry or an entry that may issue, because their write-back
-would cost the owner loader cycles in every window in which a
-higher-criticality partition has requests queued. In the ECO release the
-backfill flag also carries the tFAW rule (section 14), so an entry that the
-rule holds back counts as parked, but the bank window is held only by the
-partitions' right to backfill, and a backfill entry that the rule holds back
-for a few cycles is never replaced.
+A request fits a window at its start when its threshold (section 6.2) for
+the row state of its bank fits the whole window, with no owed charge. In the first cycle of
+every window the slot-fit check registers the six fit flags of that start
+for the window, and in a partition window also for its owner, in a table of
+six flags per partition. The entries read the window's flags and the next
+owner's by the kind of their request. An entry of the owner or of a
+backfill partition whose request did not fit the window counts as one that
+cannot issue in it, and an entry of the next owner is held for its window
+only while its request fitted the last window that its partition owned.
+Every request counts as fitting in a window's first cycle, and before its
+partition has owned a window.
+
+A parked entry is an unstarted entry on which no entry depends, which
+cannot issue in the current window and is not held for the next. The owner
+may evict it, so while a bank window holds one, its last free entry can
+also be taken by a partition that may backfill. A bank window is held when
+every entry is unstarted, not held for the next window, and belongs to a
+partition that neither owns the window nor may backfill in it by its slot
+entry, or did not fit the window. A backfill request that finds its bank
+window held takes the place of the youngest entry on which no entry
+depends, by the owner's replacement path, since no command of the window
+can start that entry. An owner entry that did not fit the window also does
+not keep backfill commands out of its bank (section 6.1). Without these
+rules, a request that fits no window of its own partition would keep the
+backfill of every other partition out of its bank for good: a conflict of
+a partition that owns only a 16-cycle window, which takes the last entry as
+the next owner, or one of a partition that may backfill only where its
+conflict never fits. Such a request now holds its bank only as the next
+owner's entry before its partition has owned a window. Parked entries are
+not replaced while the bank window has a free entry or an entry that may
+issue, because their write-back would cost the owner loader cycles in every
+window in which a higher-criticality partition has requests queued. In the
+ECO release the backfill flag also carries the tFAW rule (section 14), so an
+entry that the rule holds back counts as parked, but the bank window is
+held only by the partitions' right to backfill and the fit of their
+requests, and a backfill entry that the rule holds back for a few cycles is
+never replaced.
 
 An entry is inserted with a blocked mark that points at the youngest older
 entry of its partition to the same address in the same bank window. The mark

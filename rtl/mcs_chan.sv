@@ -277,6 +277,11 @@ module mcs_chan
   logic [11:0]          drop_tag;
   logic                 drop_taken;
 
+  logic [5:0]           window_fit;
+  logic [5:0]           next_fit;
+  logic [N-1:0]         entry_window_fit;
+  logic [N-1:0]         entry_next_fit;
+
   mcs_chan_queue_read #(.D(D)) u_queue_read (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -302,6 +307,8 @@ module mcs_chan
     .entry_row         (entry_row),
     .entry_column      (entry_column),
     .entry_tag         (entry_tag),
+    .entry_window_fit  (entry_window_fit),
+    .entry_next_fit    (entry_next_fit),
     .sram_read         (queue_read),
     .sram_write        (queue_return),
     .sram_address      (queue_read_address),
@@ -390,7 +397,11 @@ module mcs_chan
     .selected_column (selected_column),
     .selected_burst  (selected_burst),
     .entry_free      (entry_free),
-    .entry_closing   (entry_closing)
+    .entry_closing   (entry_closing),
+    .window_fit       (window_fit),
+    .next_fit         (next_fit),
+    .entry_window_fit (entry_window_fit),
+    .entry_next_fit   (entry_next_fit)
   );
 
   // ==========================================================================
@@ -449,6 +460,7 @@ module mcs_chan
     .entry_blocked          (entry_blocked),
     .entry_write            (entry_write),
     .entry_older            (entry_older),
+    .entry_window_fit       (entry_window_fit),
     .evict_mask             (evict_mask),
     .bank_act_ready_p0      (bank_act_ready_p0),
     .bank_act_ready_p1      (bank_act_ready_p1),
@@ -602,8 +614,10 @@ module mcs_chan
     .t_cl                      (t_cl),
     .t_wl                      (t_wl),
     .t_rfc                     (t_rfc),
+    .slot_owner                (slot_owner_q),
     .slot_kind                 (slot_kind_q),
     .slot_left                 (slot_left_q),
+    .slot_next_owner           (slot_next_owner_q),
     .rc_wait                   (rc_wait),
     .open_hit                  (select_open_hit),
     .open_row                  (select_open_row),
@@ -611,7 +625,9 @@ module mcs_chan
     .second_burst              (select_second_burst),
     .fit                       (fit),
     .maintenance_fit_precharge (fit_precharge),
-    .maintenance_fit_refresh   (fit_refresh)
+    .maintenance_fit_refresh   (fit_refresh),
+    .window_fit                (window_fit),
+    .next_fit                  (next_fit)
   );
 
   // ==========================================================================

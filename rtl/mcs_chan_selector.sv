@@ -24,6 +24,7 @@ module mcs_chan_selector
   input  logic [N-1:0]        entry_blocked,
   input  logic [N-1:0]        entry_write,
   input  logic [N-1:0][D-1:0] entry_older,
+  input  logic [N-1:0]        entry_window_fit,
   input  logic [N-1:0]        evict_mask,
 
   // Ready flags
@@ -100,9 +101,11 @@ module mcs_chan_selector
       bank_busy[bank]   = |(entry_valid[bank*D +: D] & entry_started[bank*D +: D]);
 
       // Backfill stays out of a bank where an owner request waits for its row,
-      // because backfill hits would keep pushing the owner's PRE out.
+      // because backfill hits would keep pushing the owner's PRE out. An
+      // owner request that did not fit the window at its start holds no one.
       owner_row_waits[bank] = |(entry_valid[bank*D +: D] & ~entry_started[bank*D +: D]
-                                & entry_own[bank*D +: D] & ~entry_hit[bank*D +: D]);
+                                & entry_own[bank*D +: D] & ~entry_hit[bank*D +: D]
+                                & entry_window_fit[bank*D +: D]);
     end
   end
 

@@ -22,8 +22,10 @@ module mcs_chan_slot_fit
   input  logic [7:0]  t_rfc,
 
   // Window
+  input  logic [2:0]  slot_owner,
   input  logic [1:0]  slot_kind,
   input  logic [11:0] slot_left,
+  input  logic [2:0]  slot_next_owner,
 
   // DRAM clocks until tRC after the last ACT has passed
   input  logic [9:0]  rc_wait,
@@ -37,7 +39,11 @@ module mcs_chan_slot_fit
   // Registered results for the next decision
   output logic [5:0]  fit,
   output logic        maintenance_fit_precharge,
-  output logic        maintenance_fit_refresh
+  output logic        maintenance_fit_refresh,
+
+  // Fit from the start of the current window and of the next owner's last
+  output logic [5:0]  window_fit,
+  output logic [5:0]  next_fit
 );
 
   localparam int W = 18;
@@ -226,6 +232,65 @@ module mcs_chan_slot_fit
       fit <= fits_none;
     end
   end
+
+  // ==========================================================================
+  // Fit from a window's start
+  // ==========================================================================
+
+  // A window starts in the cycle after a last cycle, or after the endless
+  // window of a stopped table. Its room then holds no owed slot, since every
+  // request of the window before has ended. The flags count as fitting in a
+  // window's first cycle and follow its start from the second.
+  logic after_last_q;
+  logic after_stop_q;
+  logic window_start;
+  logic start_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      after_last_q <= 1'b0;
+      after_stop_q <= 1'b0;
+    end else begin
+      after_last_q <= (slot_left == 12'd1);
+      after_stop_q <= (slot_left == 12'hFFF);
+    end
+  end
+
+  assign window_start = (after_last_q | after_stop_q) & (slot_left != 12'hFFF);
+
+  mcs_clock_gate u_start_gate (
+    .clk       (clk),
+    .enable    (window_start | window_end | resetting),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_fit <= '1;
+    end else if (window_start) begin
+      window_fit <= fits_none;
+    end else begin
+      window_fit <= '1;
+    end
+  end
+
+  // Before its first window every request of a partition counts as fitting
+  logic [7:0][5:0] owner_fit;
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner_fit <= '1;
+    end else begin
+      for (int part = 0; part < 8; part++) begin
+        if (window_start & (slot_kind == KIND_PARTITION) & (slot_owner == 3'(part))) begin
+          owner_fit[part] <= fits_none;
+        end
+      end
+    end
+  end
+
+  assign next_fit = owner_fit[slot_next_owner];
 
   // Refresh and manual commands, in maintenance windows only. A window of
   // length 0 is the endless one of a stopped table.
