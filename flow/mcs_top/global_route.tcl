@@ -120,7 +120,15 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+
+set table_cells [get_cells -filter "ref_name == $table_master" *]
+if {[llength $table_cells] != 2} {
+    error "found [llength $table_cells] table SRAMs, 2 expected"
+}
+set table_clocks [get_pins -of_objects $table_cells -filter "is_clock == 1"]
+set_clock_uncertainty -hold $table_hold_uncertainty $table_clocks
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $table_clocks
 repair_shift_hold $env(SHIFT_SDC) $env(FUNC_SDC) $hold_margin
 
 # Repair puts buffers behind some partition outputs, and each takes a diode

@@ -160,6 +160,15 @@ set fanout_tree_size        8
 # shows: their write data lost 0.10 ns of hold from the global-route
 # estimate to the extracted fast corner.
 set hold_margin             0.15
+
+# The global-route estimate gives the table SRAMs' write data longer wires
+# than the router does, and the SRAM's hold time rises as the slew at its pin
+# falls (0.24 ns at 0.12 ns, 0.34 ns at 0.03 ns, fast corner). One write data
+# pin lost 0.17 ns of hold from that estimate to the extracted layout, so
+# the route's hold repair gives the SRAM clock pins 0.10 ns more than the
+# specification's hold uncertainty of 0.05 ns. Other endpoints keep the
+# margin above.
+set table_hold_uncertainty  0.15
 set setup_margin            0.0
 
 # ---------------------------------------------------------------------------
