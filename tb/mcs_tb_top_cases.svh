@@ -269,8 +269,10 @@
 
   // P7 owns the 16-cycle window between P0's two, where its conflict never
   // fits while the owner keeps the row open. Its D reads load as the next
-  // owner and take every entry of the bank. In P0's second window both are
-  // parked, and P1's row hits to the open row must issue there.
+  // owner and take every entry of the bank. Not fitting, they hold neither
+  // their place nor the bank in P7's window, and in P0's second window both
+  // are parked. P1 may backfill in the windows of both owners, and its row
+  // hits to the open row must issue in one of them.
   task automatic backfill_beside_parked_bank();
     int         bank        = 2;
     int         pass_length = 1000 + 16 + 1000 + 120;
@@ -339,8 +341,8 @@
         continue;
       end
       issued = sb.schedule.find(sb.rel(hits[c][k].burst0_raw), sb.now());
-      if (issued == null || issued.kind != KIND_PARTITION || issued.owner != 0)
-        sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, outside P0's windows", c,
+      if (issued == null || issued.kind != KIND_PARTITION || !(issued.owner inside {0, 7}))
+        sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, outside the windows of P0 and P7", c,
                                  hits[c][k].describe(), sb.rel(hits[c][k].burst0_raw)));
     end
     for (int c = 0; c < 4; c++)
@@ -495,6 +497,318 @@
           next_pass();
         next_owner_round(layout, low_bank);
       end
+    settle(3000);
+    write_register(0, TOP_CRIT, 0);
+  endtask
+
+  // =========================================================================
+  // Fit: requests that fit none of their partition's windows
+  // =========================================================================
+
+  // The owner's read two cycles into a later pass opens the row again after
+  // the refresh, so a conflict to another row keeps its full threshold
+  task automatic reopen_row(mcs_window first, int later, int bank, int row);
+    mcs_window w;
+    do begin
+      @(posedge clk);
+      w = window_now();
+    end while (w == null || w.pass < first.pass + later);
+    wait_cycle(w.start + 1);
+    for (int c = 0; c < 4; c++)
+      void'(send(0, 0, c, bank, row, 16 * (8 + later)));
+  endtask
+
+  function automatic string first_bursts(mcs_request hits [$]);
+    string text = "";
+    foreach (hits[k])
+      text = {text, hits[k].burst0_done ? $sformatf(" a+%0d", hits[k].burst0_raw - hits[k].accept_raw) : " none"};
+    return text;
+  endfunction
+
+  // P7 owns the 16-cycle window after P0's and may backfill nowhere. Its D
+  // conflicts load as the next owner's and take every entry of the bank,
+  // though they never fit P7's window while P0 keeps the row open. Once
+  // P7's window has shown that, they are no longer kept for it, and P1's row
+  // hits to the open row must issue by the end of the pass after their own.
+  // Their own pass may be lost, because P7 has owned no window since the
+  // reset. P1 may backfill in the windows of P0 and of P7.
+  task automatic backfill_beside_unfit_next_owner();
+    int         bank        = 4;
+    int         pass_length = 1000 + 16 + 120;
+    longint     last_accept = 0;
+    mcs_request opener [4];
+    mcs_request next_reads [4][$];
+    mcs_request hits [4][$];
+    mcs_window  first;
+    mcs_window  drained;
+    fresh_start();
+    bring_up(4'hF);
+    write_register(0, TOP_CRIT, crit_value('{6, 5, 0, 0, 0, 0, 0, 7}));
+    run_table('{make_entry(0, KIND_PARTITION, 1000, 0), make_entry(7, KIND_PARTITION, 16, 0),
+                make_entry(0, KIND_MAINTENANCE, 120, 1)});
+
+    // Row opened by the owner two cycles into the pass
+    first = window_now();
+    wait_cycle(first.start + 1);
+    for (int c = 0; c < 4; c++)
+      opener[c] = send(0, 0, c, bank, 16'h0FA0, 0);
+    foreach (opener[c])
+      finish_request(opener[c], 300);
+
+    // P7's conflicts fill the bank, then P1's row hits
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < BANK_DEPTH; i++)
+        next_reads[c].push_back(send(7, 0, c, bank, 16'h0FB0, 16 * i));
+    cycles(20);
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < 4; c++)
+        hits[c].push_back(send(1, 0, c, bank, 16'h0FA0, 16 * (k + 1)));
+    foreach (hits[c, k]) begin
+      while (hits[c][k].accept_raw == 0)
+        @(posedge clk);
+      if (sb.rel(hits[c][k].accept_raw) > last_accept)
+        last_accept = sb.rel(hits[c][k].accept_raw);
+    end
+    if (last_accept >= first.finish())
+      sb.fail("bench", $sformatf("P1's row hits accepted by cycle %0d, after %s", last_accept, first.describe()));
+
+    // The drain table is armed early in the next pass, so it takes over at
+    // the end of that pass
+    reopen_row(first, 1, bank, 16'h0FA0);
+    swap_table('{make_entry(0, KIND_IDLE, 200, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
+    drained = window_now();
+    if (drained.start - last_accept > 2 * pass_length)
+      sb.fail("bench", $sformatf("drain table from cycle %0d, over two passes after cycle %0d", drained.start,
+                                 last_accept));
+
+    // Row hits in P0's or P7's windows before the drain
+    for (int c = 0; c < 4; c++) begin
+      int waiting = 0;
+      foreach (hits[c][k]) begin
+        mcs_window issued;
+        if (!hits[c][k].burst0_done || sb.rel(hits[c][k].burst0_raw) >= drained.start) begin
+          waiting++;
+          continue;
+        end
+        issued = sb.schedule.find(sb.rel(hits[c][k].burst0_raw), sb.now());
+        if (issued == null || issued.kind != KIND_PARTITION || !(issued.owner inside {0, 7}))
+          sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, outside the windows of P0 and P7", c,
+                                   hits[c][k].describe(), sb.rel(hits[c][k].burst0_raw)));
+      end
+      if (waiting > 0)
+        sb.fail("fit", $sformatf("channel %0d: %0d of P1's row hits accepted by cycle %0d not issued by cycle %0d, the end of the next pass, beside %0d conflicts of the next owner P7 that fit none of its windows",
+                                 c, waiting, last_accept, drained.start, next_reads[c].size()));
+    end
+    for (int c = 0; c < 4; c++)
+      $display("fit: channel %0d: P1 row hits beside %0d P7 conflicts that fit no P7 window, first bursts%s", c,
+               next_reads[c].size(), first_bursts(hits[c]));
+
+    // The idle window fits P7's conflicts
+    for (int c = 0; c < 4; c++)
+      foreach (next_reads[c][i])
+        if (next_reads[c][i].burst0_done && sb.rel(next_reads[c][i].burst0_raw) < drained.start)
+          sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, before a window where it fits",
+                                   c, next_reads[c][i].describe(), sb.rel(next_reads[c][i].burst0_raw)));
+    for (int c = 0; c < 4; c++)
+      foreach (next_reads[c][i])
+        finish_request(next_reads[c][i], 600);
+    foreach (hits[c, k])
+      finish_request(hits[c][k], 600);
+    settle(3000);
+    write_register(0, TOP_CRIT, 0);
+  endtask
+
+  // P3 may backfill only in P4's 16-cycle window, where its conflicts never
+  // fit while P0 keeps the row open, and no partition may backfill in P0's
+  // window. Its D - 1 reads leave the bank one free entry, which P1 may take
+  // only beside an entry that may not issue. In P4's window P3's entries do
+  // not fit, so P1's row hits to the open row must take that entry and
+  // issue there, one a pass. Both must issue by the end of the pass after
+  // their own.
+  task automatic backfill_beside_unfit_backfill();
+    int         bank        = 6;
+    int         pass_length = 1000 + 16 + 120;
+    longint     last_accept = 0;
+    mcs_request opener [4];
+    mcs_request stuck [4][$];
+    mcs_request hits [4][$];
+    mcs_window  first;
+    mcs_window  drained;
+    fresh_start();
+    bring_up(4'hF);
+    write_register(0, TOP_CRIT, crit_value('{0, 3, 0, 4, 7, 0, 0, 0}));
+    run_table('{make_entry(0, KIND_PARTITION, 1000, 0), make_entry(4, KIND_PARTITION, 16, 0),
+                make_entry(0, KIND_MAINTENANCE, 120, 1)});
+
+    // Row opened by the owner two cycles into the pass
+    first = window_now();
+    wait_cycle(first.start + 1);
+    for (int c = 0; c < 4; c++)
+      opener[c] = send(0, 0, c, bank, 16'h0FC0, 0);
+    foreach (opener[c])
+      finish_request(opener[c], 300);
+
+    // P3's conflicts, then P1's row hits
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < BANK_DEPTH - 1; i++)
+        stuck[c].push_back(send(3, 0, c, bank, 16'h0FD0, 16 * i));
+    cycles(20);
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 4; c++)
+        hits[c].push_back(send(1, 0, c, bank, 16'h0FC0, 16 * (k + 1)));
+    foreach (hits[c, k]) begin
+      while (hits[c][k].accept_raw == 0)
+        @(posedge clk);
+      if (sb.rel(hits[c][k].accept_raw) > last_accept)
+        last_accept = sb.rel(hits[c][k].accept_raw);
+    end
+    if (last_accept >= first.finish())
+      sb.fail("bench", $sformatf("P1's row hits accepted by cycle %0d, after %s", last_accept, first.describe()));
+
+    // Drain table armed early in the next pass
+    reopen_row(first, 1, bank, 16'h0FC0);
+    swap_table('{make_entry(0, KIND_IDLE, 200, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
+    drained = window_now();
+    if (drained.start - last_accept > 2 * pass_length)
+      sb.fail("bench", $sformatf("drain table from cycle %0d, over two passes after cycle %0d", drained.start,
+                                 last_accept));
+
+    // Row hits in P4's windows before the drain
+    for (int c = 0; c < 4; c++) begin
+      int waiting = 0;
+      foreach (hits[c][k]) begin
+        mcs_window issued;
+        if (!hits[c][k].burst0_done || sb.rel(hits[c][k].burst0_raw) >= drained.start) begin
+          waiting++;
+          continue;
+        end
+        issued = sb.schedule.find(sb.rel(hits[c][k].burst0_raw), sb.now());
+        if (issued == null || issued.kind != KIND_PARTITION || issued.owner != 4)
+          sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, outside P4's windows", c,
+                                   hits[c][k].describe(), sb.rel(hits[c][k].burst0_raw)));
+      end
+      if (waiting > 0)
+        sb.fail("fit", $sformatf("channel %0d: %0d of P1's row hits accepted by cycle %0d not issued by cycle %0d, the end of the next pass, beside %0d P3 conflicts that fit none of P3's windows",
+                                 c, waiting, last_accept, drained.start, stuck[c].size()));
+    end
+    for (int c = 0; c < 4; c++)
+      $display("fit: channel %0d: P1 row hits beside %0d P3 conflicts that fit no P4 window, first bursts%s", c,
+               stuck[c].size(), first_bursts(hits[c]));
+
+    // The idle window fits P3's conflicts
+    for (int c = 0; c < 4; c++)
+      foreach (stuck[c][i])
+        if (stuck[c][i].burst0_done && sb.rel(stuck[c][i].burst0_raw) < drained.start)
+          sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, before a window where it fits",
+                                   c, stuck[c][i].describe(), sb.rel(stuck[c][i].burst0_raw)));
+    for (int c = 0; c < 4; c++)
+      foreach (stuck[c][i])
+        finish_request(stuck[c][i], 600);
+    foreach (hits[c, k])
+      finish_request(hits[c][k], 600);
+    settle(3000);
+    write_register(0, TOP_CRIT, 0);
+  endtask
+
+  // P7 owns only the 16-cycle window after P0's, where its conflicts never
+  // fit while P0 keeps the row open, and P7 may backfill nowhere. Its D reads
+  // load as the next owner during P0's window and take every entry of the
+  // bank. P1 may backfill in P7's window alone, so its row hits to the open
+  // row must issue there, beside the owner's unstarted conflicts.
+  task automatic backfill_beside_unfit_owner();
+    int         bank        = 7;
+    int         pass_length = 1000 + 16 + 120;
+    int         passes      = 3;
+    int         reopened;
+    longint     last_accept = 0;
+    longint     deadline;
+    mcs_request opener [4];
+    mcs_request unfit [4][$];
+    mcs_request hits [4][2];
+    mcs_window  first;
+    mcs_window  drained;
+    fresh_start();
+    bring_up(4'hF);
+    write_register(0, TOP_CRIT, crit_value('{0, 5, 0, 0, 0, 0, 0, 7}));
+    run_table('{make_entry(0, KIND_PARTITION, 1000, 0), make_entry(7, KIND_PARTITION, 16, 0),
+                make_entry(0, KIND_MAINTENANCE, 120, 1)});
+
+    // Row opened by the owner two cycles into the pass
+    first    = window_now();
+    reopened = first.pass;
+    wait_cycle(first.start + 1);
+    for (int c = 0; c < 4; c++)
+      opener[c] = send(0, 0, c, bank, 16'h0FA0, 0);
+    foreach (opener[c])
+      finish_request(opener[c], 300);
+
+    // P7's conflicts fill the bank, then P1's row hits
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < BANK_DEPTH; i++)
+        unfit[c].push_back(send(7, 0, c, bank, 16'h0FB0, 16 * i));
+    cycles(20);
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < 4; c++)
+        hits[c][k] = send(1, 0, c, bank, 16'h0FA0, 16 * (k + 1));
+    foreach (hits[c, k]) begin
+      while (hits[c][k].accept_raw == 0)
+        @(posedge clk);
+      if (sb.rel(hits[c][k].accept_raw) > last_accept)
+        last_accept = sb.rel(hits[c][k].accept_raw);
+    end
+
+    // The owner reopens the row in every later pass, because the refresh
+    // closes it and a closed bank would let P7's read fit its own window. The
+    // case ends early in P0's window, after the row is reopened, so that the
+    // swap below takes effect at the end of the same pass.
+    deadline = last_accept + passes * pass_length;
+    forever begin
+      mcs_window w = window_now();
+      int        waiting = 0;
+      foreach (hits[c, k])
+        waiting += !hits[c][k].complete;
+      if ((sb.now() >= deadline || waiting == 0) && w != null && w.index == 0 && w.pass == reopened &&
+          w.finish() - sb.now() >= 500)
+        break;
+      if (w != null && w.index == 0 && w.pass > reopened && sb.now() == w.start + 1) begin
+        for (int c = 0; c < 4; c++)
+          void'(send(0, 0, c, bank, 16'h0FA0, 16 * (8 + w.pass)));
+        reopened = w.pass;
+      end
+      @(posedge clk);
+    end
+    foreach (hits[c, k]) begin
+      mcs_window issued;
+      if (!hits[c][k].complete || sb.rel(hits[c][k].burst0_raw) >= deadline) begin
+        sb.fail("fit", $sformatf("channel %0d: %s accepted in cycle %0d not issued in %0d cycles, %0d passes, beside %0d unstarted conflicts of the owner P7",
+                                 c, hits[c][k].describe(), sb.rel(hits[c][k].accept_raw), passes * pass_length, passes,
+                                 unfit[c].size()));
+        continue;
+      end
+      issued = sb.schedule.find(sb.rel(hits[c][k].burst0_raw), sb.now());
+      if (issued == null || issued.kind != KIND_PARTITION || issued.owner != 7)
+        sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, outside P7's windows", c,
+                                 hits[c][k].describe(), sb.rel(hits[c][k].burst0_raw)));
+    end
+    for (int c = 0; c < 4; c++)
+      $display("fit: channel %0d: P1 row hits beside %0d conflicts of the owner P7, first bursts a+%0d a+%0d", c,
+               unfit[c].size(),
+               hits[c][0].complete ? hits[c][0].burst0_raw - hits[c][0].accept_raw : -1,
+               hits[c][1].complete ? hits[c][1].burst0_raw - hits[c][1].accept_raw : -1);
+
+    // An idle window that fits the conflicts lets them drain
+    swap_table('{make_entry(0, KIND_IDLE, 200, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
+    drained = window_now();
+    for (int c = 0; c < 4; c++)
+      foreach (unfit[c][i])
+        if (unfit[c][i].burst0_done && sb.rel(unfit[c][i].burst0_raw) < drained.start)
+          sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, before a window where it fits",
+                                   c, unfit[c][i].describe(), sb.rel(unfit[c][i].burst0_raw)));
+    for (int c = 0; c < 4; c++)
+      foreach (unfit[c][i])
+        finish_request(unfit[c][i], 600);
+    foreach (hits[c, k])
+      finish_request(hits[c][k], 600);
     settle(3000);
     write_register(0, TOP_CRIT, 0);
   endtask
@@ -777,6 +1091,12 @@
         backfill_beside_parked_bank();
         backfill_behind_next_owner();
         finish_cases("refusals");
+      end
+      "fit": begin
+        backfill_beside_unfit_next_owner();
+        backfill_beside_unfit_backfill();
+        backfill_beside_unfit_owner();
+        finish_cases("fit");
       end
       "windows": begin
         refresh_after_late_act();
