@@ -696,11 +696,10 @@ on release 1.4 and pass on the repaired RTL.
        in owner 4's 16-cycle windows, where its conflict never fits, and
        partition 1, which may backfill there too, finds no room.
      - high
-     - An entry counts for the window and for its partition's next one by
-       whether its request fitted, at its start, the window and the last
-       window that its partition owned (interface specification, section
-       8.2). An owner entry that did not fit the window keeps no backfill
-       out of its bank.
-     - refusals run (directed cases of the next owner, of a backfill
-       partition and of the owner whose conflicts fit none of their
-       windows)
+     - An entry counts for the window only while its request fits what is
+       left of it, and for its partition's next window only where its
+       request fitted the last window that the partition owned (interface
+       specification, section 8.2). An owner entry that no longer fits the
+       window keeps no backfill out of its bank.
+     - fit run (directed cases of the next owner, of a backfill partition
+       and of the owner whose conflicts fit none of their windows)

@@ -280,8 +280,8 @@ because that ACT must find the tRRD and tFAW room that was there when its PRE
 was issued. Backfill (classes 5 and 6) is kept out of a bank in which an
 unstarted owner entry waits for its PRE or ACT, because each backfill column
 would move the owner's PRE out again by the RD-to-PRE distance. An owner
-entry whose request did not fit the window at its start (section 6.5) cannot
-be opened in it and does not keep backfill out.
+entry whose request no longer fits the window cannot be opened in it and
+does not keep backfill out.
 
 Counters run in DRAM clocks, and a command that becomes legal on an odd DRAM
 clock goes on phase p1, so no timing is rounded up to a whole cycle. The owner
@@ -453,17 +453,17 @@ that partition already in the queue-read pipeline behind it are discarded and
 made again after it. The victim is chosen after the command of the same cycle,
 so an entry started in that cycle is not evicted.
 
-A request fits a window at its start when its threshold (section 6.2) for
-the row state of its bank fits the whole window, with no owed charge. In the first cycle of
-every window the slot-fit check registers the six fit flags of that start
-for the window, and in a partition window also for its owner, in a table of
-six flags per partition. The entries read the window's flags and the next
-owner's by the kind of their request. An entry of the owner or of a
-backfill partition whose request did not fit the window counts as one that
-cannot issue in it, and an entry of the next owner is held for its window
-only while its request fitted the last window that its partition owned.
-Every request counts as fitting in a window's first cycle, and before its
-partition has owned a window.
+An entry counts for the current window only while its request fits what is
+left of it, by the selector's own fit flag for the entry (section 6.2). The
+fit flags are all clear in a window's first cycle, which therefore counts as
+fitting. For the next window, the slot-fit check registers in the first
+cycle of every partition window which kinds of request fit the whole window
+(row hit, closed bank and conflict, each for reads and writes alike), in a
+table of three flags per partition for the window's owner. The next owner's
+three flags are registered from the table, and an entry of the next owner
+is held for its window only while the flag of its request's kind is set.
+Every request of a partition counts as fitting before the partition has
+owned a window.
 
 A parked entry is an unstarted entry on which no entry depends, which
 cannot issue in the current window and is not held for the next. The owner
@@ -471,15 +471,15 @@ may evict it, so while a bank window holds one, its last free entry can
 also be taken by a partition that may backfill. A bank window is held when
 every entry is unstarted, not held for the next window, and belongs to a
 partition that neither owns the window nor may backfill in it by its slot
-entry, or did not fit the window. A backfill request that finds its bank
+entry, or no longer fits the window. A backfill request that finds its bank
 window held takes the place of the youngest entry on which no entry
 depends, by the owner's replacement path, since no command of the window
-can start that entry. An owner entry that did not fit the window also does
-not keep backfill commands out of its bank (section 6.1). Without these
-rules, a request that fits no window of its own partition would keep the
-backfill of every other partition out of its bank for good: a conflict of
-a partition that owns only a 16-cycle window, which takes the last entry as
-the next owner, or one of a partition that may backfill only where its
+can start that entry. An owner entry that no longer fits the window also
+does not keep backfill commands out of its bank (section 6.1). Without
+these rules, a request that fits no window of its own partition would keep
+the backfill of every other partition out of its bank for good: a conflict
+of a partition that owns only a 16-cycle window, which takes the last entry
+as the next owner, or one of a partition that may backfill only where its
 conflict never fits. Such a request now holds its bank only as the next
 owner's entry before its partition has owned a window. Parked entries are
 not replaced while the bank window has a free entry or an entry that may

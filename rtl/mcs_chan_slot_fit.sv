@@ -41,9 +41,9 @@ module mcs_chan_slot_fit
   output logic        maintenance_fit_precharge,
   output logic        maintenance_fit_refresh,
 
-  // Fit from the start of the current window and of the next owner's last
-  output logic [5:0]  window_fit,
-  output logic [5:0]  next_fit
+  // First cycle of a window, and the fit of the next owner's last window
+  output logic        window_first,
+  output logic [2:0]  next_fit
 );
 
   localparam int W = 18;
@@ -234,17 +234,14 @@ module mcs_chan_slot_fit
   end
 
   // ==========================================================================
-  // Fit from a window's start
+  // Fit of each partition's last window
   // ==========================================================================
 
   // A window starts in the cycle after a last cycle, or after the endless
   // window of a stopped table. Its room then holds no owed slot, since every
-  // request of the window before has ended. The flags count as fitting in a
-  // window's first cycle and follow its start from the second.
+  // request of the window before has ended.
   logic after_last_q;
   logic after_stop_q;
-  logic window_start;
-  logic start_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,41 +253,58 @@ module mcs_chan_slot_fit
     end
   end
 
-  assign window_start = (after_last_q | after_stop_q) & (slot_left != 12'hFFF);
+  assign window_first = (after_last_q | after_stop_q) & (slot_left != 12'hFFF);
+
+  // Row hit, closed bank and conflict, each for reads and writes alike
+  logic [2:0] start_fit;
+
+  assign start_fit[0] = fits_none[FIT_HIT_READ] & fits_none[FIT_HIT_WRITE];
+  assign start_fit[1] = fits_none[FIT_CLOSED_READ] & fits_none[FIT_CLOSED_WRITE];
+  assign start_fit[2] = fits_none[FIT_CONFLICT_READ] & fits_none[FIT_CONFLICT_WRITE];
+
+  // Before its first window every request of a partition counts as fitting
+  logic [7:0][2:0] owner_fit;
+  logic [7:0][2:0] owner_fit_next;
+  logic            owner_start;
+  logic            start_clk;
+
+  assign owner_start = window_first & (slot_kind == KIND_PARTITION);
+
+  always_comb begin
+    for (int part = 0; part < 8; part++) begin
+      owner_fit_next[part] = owner_fit[part];
+      if (owner_start & (slot_owner == 3'(part))) begin
+        owner_fit_next[part] = start_fit;
+      end
+    end
+  end
 
   mcs_clock_gate u_start_gate (
     .clk       (clk),
-    .enable    (window_start | window_end | resetting),
+    .enable    (owner_start | resetting),
     .scan_en   (scan_en),
     .gated_clk (start_clk)
   );
 
   always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_fit <= '1;
-    end else if (window_start) begin
-      window_fit <= fits_none;
-    end else begin
-      window_fit <= '1;
-    end
-  end
-
-  // Before its first window every request of a partition counts as fitting
-  logic [7:0][5:0] owner_fit;
-
-  always_ff @(posedge start_clk or negedge rst_n) begin
-    if (!rst_n) begin
       owner_fit <= '1;
     end else begin
-      for (int part = 0; part < 8; part++) begin
-        if (window_start & (slot_kind == KIND_PARTITION) & (slot_owner == 3'(part))) begin
-          owner_fit[part] <= fits_none;
-        end
-      end
+      owner_fit <= owner_fit_next;
     end
   end
 
-  assign next_fit = owner_fit[slot_next_owner];
+  // The next owner's flags follow the next owner a cycle late, which only
+  // matters in a window's first cycle, where every request counts as fitting
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_fit <= '1;
+    end else if (window_end) begin
+      next_fit <= '1;
+    end else begin
+      next_fit <= owner_fit_next[slot_next_owner];
+    end
+  end
 
   // Refresh and manual commands, in maintenance windows only. A window of
   // length 0 is the endless one of a stopped table.

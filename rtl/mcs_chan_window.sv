@@ -36,9 +36,8 @@ module mcs_chan_window
   input  logic [7:0]           bank_open,
   input  logic [7:0][14:0]     bank_row,
 
-  // Fit from window starts
-  input  logic [5:0]           window_fit,
-  input  logic [5:0]           next_fit,
+  // Fit of the next owner's last window
+  input  logic [2:0]           next_fit,
 
   // Window fields
   input  logic                 channel_enable,
@@ -77,9 +76,6 @@ module mcs_chan_window
   output logic                 selected_burst,
   output logic [N-1:0]         entry_free,
   output logic [N-1:0]         entry_closing,
-
-  // Fit of each entry's request
-  output logic [N-1:0]         entry_window_fit,
   output logic [N-1:0]         entry_next_fit
 );
 
@@ -278,24 +274,18 @@ module mcs_chan_window
   end
 
   // ==========================================================================
-  // Fit of each entry's request
+  // Fit of the next owner's last window
   // ==========================================================================
 
-  // The request's kind in its bank's row state against the start of the
-  // current window, and of the last window that the next owner owned
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
-      int kind;
-      case ({entry_hit[entry], entry_closed[entry]})
-        2'b10:   kind = FIT_HIT_READ;
-        2'b01:   kind = FIT_CLOSED_READ;
-        default: kind = FIT_CONFLICT_READ;
-      endcase
-      if (entry_write[entry]) begin
-        kind = kind + 1;
+      if (entry_hit[entry]) begin
+        entry_next_fit[entry] = next_fit[0];
+      end else if (entry_closed[entry]) begin
+        entry_next_fit[entry] = next_fit[1];
+      end else begin
+        entry_next_fit[entry] = next_fit[2];
       end
-      entry_window_fit[entry] = window_fit[kind];
-      entry_next_fit[entry]   = next_fit[kind];
     end
   end
 
