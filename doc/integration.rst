@@ -192,7 +192,11 @@ idle window          any partition may backfill
 A partition window shorter than twice the conflict threshold is legal, but the
 owner's service in it is not guaranteed (interface specification, section 8.2).
 A window shorter than the owner's largest fit threshold (18 cycles at the reset
-values, specification, section 6.2) cannot start every kind of request.
+values, specification, section 6.2) cannot start every kind of request. A
+request that fits none of its partition's windows waits in its bank window
+until its row state or the table changes, and keeps other partitions'
+backfill out of its bank only as the next owner's entry before its partition
+has owned a window (interface specification, section 8.2).
 
 To start the table, software writes the shadow, sets ARM and then sets RUN. The
 sequencer samples both six cycles before each multiple of 4,096 cycles, starts
