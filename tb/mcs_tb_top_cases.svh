@@ -710,21 +710,64 @@
     write_register(0, TOP_CRIT, 0);
   endtask
 
+  // Banks named in a mask
+  function automatic string bank_list(bit [7:0] banks);
+    string text = "";
+    for (int b = 0; b < 8; b++)
+      if (banks[b])
+        text = {text, $sformatf(" %0d", b)};
+    return text;
+  endfunction
+
+  function automatic bit [7:0] pending_banks(mcs_request sent [$]);
+    bit [7:0] banks = 0;
+    foreach (sent[i])
+      if (!sent[i].complete)
+        banks[sent[i].bank()] = 1;
+    return banks;
+  endfunction
+
+  task automatic await_requests(mcs_request sent [$], longint stop);
+    foreach (sent[i])
+      while (!sent[i].complete && sb.now() < stop)
+        @(posedge clk);
+  endtask
+
+  // Pass of each first burst, counted from 1 at the given pass
+  function automatic string burst_passes(mcs_request sent [$], int pass);
+    string text = "";
+    foreach (sent[i]) begin
+      mcs_window issued = sent[i].burst0_done ? sb.schedule.find(sb.rel(sent[i].burst0_raw), sb.now()) : null;
+      text = {text, (issued == null) ? " none" : $sformatf(" %0d", issued.pass - pass + 1)};
+    end
+    return text;
+  endfunction
+
   // P7 owns only the 16-cycle window after P0's, where its conflicts never
-  // fit while P0 keeps the row open, and P7 may backfill nowhere. Its D reads
-  // load as the next owner during P0's window and take every entry of the
-  // bank. P1 may backfill in P7's window alone, so its row hits to the open
-  // row must issue there, beside the owner's unstarted conflicts.
+  // fit while P0 keeps the rows open, and P7 may backfill nowhere. Its D
+  // reads to each bank load as the next owner during P0's window and take
+  // every entry of the bank. P1 may backfill in P7's window alone, so its
+  // row hit to the open row of each bank must take the place of an unstarted
+  // conflict of the owner there. Every bank of every channel runs at once,
+  // so each entry of the queue holds such a conflict when its bank's hit
+  // comes.
+  //
+  // A row hit must end inside P7's 16-cycle window, and no entry is replaced
+  // in the window's first cycle. Each of P7's windows issues one hit of a
+  // channel, so the eight hits, accepted in P0's first window, take eight
+  // passes. They must issue by the end of P7's window in pass 10, two passes
+  // to spare.
   task automatic backfill_beside_unfit_owner();
-    int         bank        = 7;
     int         pass_length = 1000 + 16 + 120;
-    int         passes      = 3;
+    int         passes      = 10;
     int         reopened;
     longint     last_accept = 0;
     longint     deadline;
-    mcs_request opener [4];
+    longint     stop;
+    bit         missing     = 0;
+    mcs_request opener [4][$];
     mcs_request unfit [4][$];
-    mcs_request hits [4][2];
+    mcs_request hits [4][$];
     mcs_window  first;
     mcs_window  drained;
     fresh_start();
@@ -733,35 +776,54 @@
     run_table('{make_entry(0, KIND_PARTITION, 1000, 0), make_entry(7, KIND_PARTITION, 16, 0),
                 make_entry(0, KIND_MAINTENANCE, 120, 1)});
 
-    // Row opened by the owner two cycles into the pass
+    // Rows opened by the owner two cycles into the pass
     first    = window_now();
     reopened = first.pass;
+    deadline = first.start + (passes - 1) * pass_length + 1000 + 16;
     wait_cycle(first.start + 1);
-    for (int c = 0; c < 4; c++)
-      opener[c] = send(0, 0, c, bank, 16'h0FA0, 0);
-    foreach (opener[c])
-      finish_request(opener[c], 300);
-
-    // P7's conflicts fill the bank, then P1's row hits
-    for (int c = 0; c < 4; c++)
-      for (int i = 0; i < BANK_DEPTH; i++)
-        unfit[c].push_back(send(7, 0, c, bank, 16'h0FB0, 16 * i));
-    cycles(20);
-    for (int k = 0; k < 2; k++)
+    for (int b = 0; b < 8; b++)
       for (int c = 0; c < 4; c++)
-        hits[c][k] = send(1, 0, c, bank, 16'h0FA0, 16 * (k + 1));
+        opener[c].push_back(send(0, 0, c, b, 16'h0FA0, 0));
+    stop = sb.now() + 300;
+    for (int c = 0; c < 4; c++)
+      await_requests(opener[c], stop);
+    for (int c = 0; c < 4; c++)
+      if (pending_banks(opener[c]) != 0) begin
+        sb.fail("bench", $sformatf("channel %0d: P0's reads to banks%s not done in 300 cycles", c,
+                                   bank_list(pending_banks(opener[c]))));
+        missing = 1;
+      end
+    if (missing)
+      return;
+
+    // P7's conflicts take slot 0 of every bank first. The loader reads P7's
+    // queue at most once in three cycles, and the row hits are sent only
+    // after time for every read, because a P1 request may take a bank whose
+    // two entries are both free.
+    for (int i = 0; i < BANK_DEPTH; i++)
+      for (int b = 0; b < 8; b++)
+        for (int c = 0; c < 4; c++)
+          unfit[c].push_back(send(7, 0, c, b, 16'h0FB0, 16 * i));
+    foreach (unfit[c, i])
+      while (unfit[c][i].accept_raw == 0)
+        @(posedge clk);
+    cycles(3 * 8 * BANK_DEPTH);
+    for (int b = 0; b < 8; b++)
+      for (int c = 0; c < 4; c++)
+        hits[c].push_back(send(1, 0, c, b, 16'h0FA0, 16));
     foreach (hits[c, k]) begin
       while (hits[c][k].accept_raw == 0)
         @(posedge clk);
       if (sb.rel(hits[c][k].accept_raw) > last_accept)
         last_accept = sb.rel(hits[c][k].accept_raw);
     end
+    if (last_accept >= first.finish())
+      sb.fail("bench", $sformatf("P1's row hits accepted by cycle %0d, after %s", last_accept, first.describe()));
 
-    // The owner reopens the row in every later pass, because the refresh
-    // closes it and a closed bank would let P7's read fit its own window. The
-    // case ends early in P0's window, after the row is reopened, so that the
-    // swap below takes effect at the end of the same pass.
-    deadline = last_accept + passes * pass_length;
+    // The owner reopens the rows in every later pass, because the refresh
+    // closes them and a closed bank would let P7's reads fit its own window.
+    // The loop ends early in P0's window, after the rows are reopened, so
+    // that the swap below takes effect at the end of the same pass.
     forever begin
       mcs_window w = window_now();
       int        waiting = 0;
@@ -771,44 +833,64 @@
           w.finish() - sb.now() >= 500)
         break;
       if (w != null && w.index == 0 && w.pass > reopened && sb.now() == w.start + 1) begin
-        for (int c = 0; c < 4; c++)
-          void'(send(0, 0, c, bank, 16'h0FA0, 16 * (8 + w.pass)));
+        for (int b = 0; b < 8; b++)
+          for (int c = 0; c < 4; c++)
+            void'(send(0, 0, c, b, 16'h0FA0, 16 * (8 + w.pass)));
         reopened = w.pass;
       end
       @(posedge clk);
     end
-    foreach (hits[c, k]) begin
-      mcs_window issued;
-      if (!hits[c][k].complete || sb.rel(hits[c][k].burst0_raw) >= deadline) begin
-        sb.fail("fit", $sformatf("channel %0d: %s accepted in cycle %0d not issued in %0d cycles, %0d passes, beside %0d unstarted conflicts of the owner P7",
-                                 c, hits[c][k].describe(), sb.rel(hits[c][k].accept_raw), passes * pass_length, passes,
-                                 unfit[c].size()));
-        continue;
+
+    // Row hits in P7's windows by the deadline. A hit that waits holds up
+    // the hits behind it in P1's queue, so the oldest names the bank.
+    for (int c = 0; c < 4; c++) begin
+      bit [7:0] late    = 0;
+      bit [7:0] outside = 0;
+      int       oldest  = -1;
+      foreach (hits[c][k]) begin
+        mcs_window issued;
+        if (!hits[c][k].burst0_done || sb.rel(hits[c][k].burst0_raw) >= deadline) begin
+          late[hits[c][k].bank()] = 1;
+          if (oldest < 0)
+            oldest = hits[c][k].bank();
+          continue;
+        end
+        issued = sb.schedule.find(sb.rel(hits[c][k].burst0_raw), sb.now());
+        if (issued == null || issued.kind != KIND_PARTITION || issued.owner != 7)
+          outside[hits[c][k].bank()] = 1;
       end
-      issued = sb.schedule.find(sb.rel(hits[c][k].burst0_raw), sb.now());
-      if (issued == null || issued.kind != KIND_PARTITION || issued.owner != 7)
-        sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, outside P7's windows", c,
-                                 hits[c][k].describe(), sb.rel(hits[c][k].burst0_raw)));
+      if (late != 0)
+        sb.fail("fit", $sformatf("channel %0d: P1's row hits to banks%s accepted by cycle %0d not issued by cycle %0d, the end of P7's window in pass %0d, the oldest to bank %0d beside unstarted conflicts of the owner P7",
+                                 c, bank_list(late), last_accept, deadline, passes, oldest));
+      if (outside != 0)
+        sb.fail("fit", $sformatf("channel %0d: P1's row hits to banks%s issued outside P7's windows", c,
+                                 bank_list(outside)));
     end
     for (int c = 0; c < 4; c++)
-      $display("fit: channel %0d: P1 row hits beside %0d conflicts of the owner P7, first bursts a+%0d a+%0d", c,
-               unfit[c].size(),
-               hits[c][0].complete ? hits[c][0].burst0_raw - hits[c][0].accept_raw : -1,
-               hits[c][1].complete ? hits[c][1].burst0_raw - hits[c][1].accept_raw : -1);
+      $display("fit: channel %0d: P1 row hits to banks 0 to 7 beside the owner P7's conflicts, passes%s", c,
+               burst_passes(hits[c], first.pass));
 
     // An idle window that fits the conflicts lets them drain
     swap_table('{make_entry(0, KIND_IDLE, 200, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
     drained = window_now();
-    for (int c = 0; c < 4; c++)
+    for (int c = 0; c < 4; c++) begin
+      bit [7:0] early = 0;
       foreach (unfit[c][i])
         if (unfit[c][i].burst0_done && sb.rel(unfit[c][i].burst0_raw) < drained.start)
-          sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, before a window where it fits",
-                                   c, unfit[c][i].describe(), sb.rel(unfit[c][i].burst0_raw)));
+          early[unfit[c][i].bank()] = 1;
+      if (early != 0)
+        sb.fail("fit", $sformatf("channel %0d: P7's conflicts to banks%s issued before cycle %0d, the start of the first window that fits them",
+                                 c, bank_list(early), drained.start));
+    end
+    stop = sb.now() + 2000;
+    for (int c = 0; c < 4; c++) begin
+      await_requests(unfit[c], stop);
+      await_requests(hits[c], stop);
+    end
     for (int c = 0; c < 4; c++)
-      foreach (unfit[c][i])
-        finish_request(unfit[c][i], 600);
-    foreach (hits[c, k])
-      finish_request(hits[c][k], 600);
+      if (pending_banks(unfit[c]) != 0 || pending_banks(hits[c]) != 0)
+        sb.fail("fit", $sformatf("channel %0d: not done 2000 cycles into the drain: P7's conflicts to banks%s, P1's row hits to banks%s",
+                                 c, bank_list(pending_banks(unfit[c])), bank_list(pending_banks(hits[c]))));
     settle(3000);
     write_register(0, TOP_CRIT, 0);
   endtask
