@@ -74,6 +74,17 @@ C19    mcs_chan  2      GDS            +0.309   0        +0.084   0         0   
 E18    mcs_chan  2      ECO, GDS       +0.283   0        +0.084   0         0     413,787      faults_13.rst
 T22    mcs_top   2      GDS            +0.567   0        +0.020   0         0     140,001      faults_13.rst
 E19    mcs_chan  2      ECO, GDS       +0.121   0        +0.102   0         0     405,517      metal_trial.rst
+C20    mcs_chan  2      GDS            -0.069   -0.431   +0.117   0         0     430,356      faults_14.rst
+C21    mcs_chan  2      GDS            +0.325   0        +0.098   0         0     419,912      faults_14.rst
+E20    mcs_chan  2      ECO, GDS       +0.197   0        +0.098   0         0     420,661      faults_14.rst
+T23    mcs_top   2      GDS            +0.720   0        -0.030   0         0     137,611      faults_14.rst
+T24    mcs_top   2      GDS            +0.723   0        +0.165   0         0     148,868      faults_14.rst
+T25    mcs_top   2      GDS            +0.724   0        +0.144   0         0     148,835      faults_14.rst
+T26    mcs_top   2      GDS            +0.723   0        +0.089   0         0     137,836      faults_14.rst
+C22    mcs_chan  2      GDS            +0.278   0        +0.084   0         0     419,653      faults_14.rst
+C23    mcs_chan  2      GDS            +0.155   0        +0.069   0         0     416,073      faults_14.rst
+E21    mcs_chan  2      ECO, GDS       +0.155   0        +0.069   0         0     417,058      faults_14.rst
+T27    mcs_top   2      GDS            +0.797   0        +0.072   0         0     140,799      faults_14.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
@@ -151,6 +162,12 @@ the repair (verification.rst, section 2.4), and runs S68 to S71, F19 and H5
 the sign-off of release 1.4 (signoff.rst, section 12). Run E19 built the
 ECO partition of release 1.2 again from commit abefc1f, where the metal-only
 trial change still applies (metal_trial.rst, section 8).
+
+Runs C20 to C23, E20, E21 and T23 to T27 lay out the four forms of the
+repair of release 1.4's queue read and the top's hold repair at the table
+SRAMs (faults_14.rst). Runs V45 to V49 are the tests of the repair
+(verification.rst, section 2.5), and runs S78 to S86, F20 and H6 the
+sign-off of release 1.5 (signoff.rst, section 13).
 
 2 Continuous integration
 ========================
