@@ -533,8 +533,8 @@ state of the cycle before, so it is never issued in the controller cycle after
 an ACT to any bank. A backfill request is not
 started in a bank in which an owner entry waits for its PRE or ACT, because
 backfill row hits would otherwise keep pushing the owner's PRE out by the
-RD-to-PRE distance. An owner entry whose request no longer fits the window
-does not count. An owner request that is in its bank
+RD-to-PRE distance. An owner entry whose request did not fit the window at
+its start does not count. An owner request that is in its bank
 window when the window starts is issued in that window if the window is at
 least twice the owner's conflict threshold long. Shorter windows are legal
 but carry no such guarantee.
@@ -569,29 +569,31 @@ and returns it to the head of its partition's queue, so it is loaded
 again later in order. Entries of that partition already read from the
 queue behind it are read again after it.
 
-An entry counts for the current window only while its request fits what is
-left of the window by the rule above, and in a window's first cycle every
-request counts as fitting. An entry is held for the next window when its
-partition owns the next window and its request fitted the last window that
-its partition owned. That fit is taken in the first cycle of each partition
-window, for the kind of request (row hit, closed bank or conflict, for reads
-and writes alike) against the whole window, 2L - 3 DRAM clocks for a window
-of L cycles. The entry's kind follows the present row state of its bank.
-Before a partition has owned a window since reset, each of its requests
-counts as fitting.
+An entry counts for the current window where its request fitted the whole
+window at its start. The fit is taken in the first cycle of each window, for
+the kind of request (row hit, closed bank or conflict, for reads and writes
+alike) against 2L - 3 DRAM clocks for a window of L cycles, and holds to the
+window's end. Column slots owed by started requests and the cycles already
+spent do not change it. In a window's first cycle every request counts as
+fitting. An entry is held for the next window when its partition owns the
+next window and its request fitted the last window that its partition owned,
+by the same fit taken in the first cycle of each partition window. The
+entry's kind follows the present row state of its bank. Before a partition
+has owned a window since reset, each of its requests counts as fitting.
 
 A parked entry is an unstarted entry on which no entry depends, which is
 not held for the next window, and which may not be issued in the current
 window, because its partition neither owns the window nor may backfill in
-it, because its request no longer fits the window, or, in the ECO release,
-because section 8.3 holds it back. While a bank window holds a parked
-entry, its last free entry can also be taken by a partition that may
+it, because its request did not fit the window at its start, or, in the ECO
+release, because section 8.3 holds it back. While a bank window holds a
+parked entry, its last free entry can also be taken by a partition that may
 backfill in the window. While every entry of a bank window is unstarted,
 not held for the next window, and unable to issue in the current one,
 because its partition neither owns the window nor may backfill in it or
-because its request no longer fits the window, a request of a partition
-that may backfill takes the place of the youngest of them on which no entry
-depends, which returns to the head of its queue as an evicted entry does.
+because its request did not fit the window at its start, a request of a
+partition that may backfill takes the place of the youngest of them on
+which no entry depends, which returns to the head of its queue as an
+evicted entry does.
 An entry that section 8.3 alone holds back is not replaced. A request that
 fits, in its bank's row state, no window that its partition may use
 therefore keeps other partitions' backfill out of its bank only as the next

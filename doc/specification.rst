@@ -280,8 +280,8 @@ because that ACT must find the tRRD and tFAW room that was there when its PRE
 was issued. Backfill (classes 5 and 6) is kept out of a bank in which an
 unstarted owner entry waits for its PRE or ACT, because each backfill column
 would move the owner's PRE out again by the RD-to-PRE distance. An owner
-entry whose request no longer fits the window cannot be opened in it and
-does not keep backfill out.
+entry whose request did not fit the window at its start does not keep
+backfill out.
 
 Counters run in DRAM clocks, and a command that becomes legal on an odd DRAM
 clock goes on phase p1, so no timing is rounded up to a whole cycle. The owner
@@ -453,17 +453,19 @@ that partition already in the queue-read pipeline behind it are discarded and
 made again after it. The victim is chosen after the command of the same cycle,
 so an entry started in that cycle is not evicted.
 
-An entry counts for the current window only while its request fits what is
-left of it, by the selector's own fit flag for the entry (section 6.2). The
-fit flags are all clear in a window's first cycle, which therefore counts as
-fitting. For the next window, the slot-fit check registers in the first
-cycle of every partition window which kinds of request fit the whole window
-(row hit, closed bank and conflict, each for reads and writes alike), in a
-table of three flags per partition for the window's owner. The next owner's
-three flags are registered from the table, and an entry of the next owner
-is held for its window only while the flag of its request's kind is set.
-Every request of a partition counts as fitting before the partition has
-owned a window.
+In the first cycle of every window the slot-fit check registers which kinds
+of request fit the whole window (row hit, closed bank and conflict, each for
+reads and writes alike). An entry counts for the current window only while
+the flag of its request's kind is set. The flags hold to the window's end,
+so owed column slots and the cycles already spent never change an entry's
+standing within a window, and they are all set in a window's first cycle.
+The selector's own fit flags (section 6.2) still decide whether a request
+may be opened. For the next window, the same three flags of every partition
+window are kept in a table of three flags per partition for the window's
+owner. The next owner's three flags are registered from the table, and an
+entry of the next owner is held for its window only while the flag of its
+request's kind is set. Every request of a partition counts as fitting
+before the partition has owned a window.
 
 A parked entry is an unstarted entry on which no entry depends, which
 cannot issue in the current window and is not held for the next. The owner
@@ -471,11 +473,12 @@ may evict it, so while a bank window holds one, its last free entry can
 also be taken by a partition that may backfill. A bank window is held when
 every entry is unstarted, not held for the next window, and belongs to a
 partition that neither owns the window nor may backfill in it by its slot
-entry, or no longer fits the window. A backfill request that finds its bank
+entry, or did not fit the window at its start. A backfill request that finds
+its bank
 window held takes the place of the youngest entry on which no entry
 depends, by the owner's replacement path, since no command of the window
-can start that entry. An owner entry that no longer fits the window also
-does not keep backfill commands out of its bank (section 6.1). Without
+can start that entry. An owner entry that did not fit the window at its
+start also does not keep backfill commands out of its bank (section 6.1). Without
 these rules, a request that fits no window of its own partition would keep
 the backfill of every other partition out of its bank for good: a conflict
 of a partition that owns only a 16-cycle window, which takes the last entry

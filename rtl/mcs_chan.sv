@@ -277,9 +277,9 @@ module mcs_chan
   logic [11:0]          drop_tag;
   logic                 drop_taken;
 
-  logic                 window_first;
+  logic [2:0]           window_fit;
   logic [2:0]           next_fit;
-  logic [N-1:0]         entry_fits;
+  logic [N-1:0]         entry_window_fit;
   logic [N-1:0]         entry_next_fit;
 
   mcs_chan_queue_read #(.D(D)) u_queue_read (
@@ -307,8 +307,7 @@ module mcs_chan
     .entry_row         (entry_row),
     .entry_column      (entry_column),
     .entry_tag         (entry_tag),
-    .window_first      (window_first),
-    .entry_fits        (entry_fits),
+    .entry_window_fit  (entry_window_fit),
     .entry_next_fit    (entry_next_fit),
     .sram_read         (queue_read),
     .sram_write        (queue_return),
@@ -399,8 +398,10 @@ module mcs_chan
     .selected_burst  (selected_burst),
     .entry_free      (entry_free),
     .entry_closing   (entry_closing),
-    .next_fit        (next_fit),
-    .entry_next_fit  (entry_next_fit)
+    .window_fit       (window_fit),
+    .next_fit         (next_fit),
+    .entry_window_fit (entry_window_fit),
+    .entry_next_fit   (entry_next_fit)
   );
 
   // ==========================================================================
@@ -459,6 +460,7 @@ module mcs_chan
     .entry_blocked          (entry_blocked),
     .entry_write            (entry_write),
     .entry_older            (entry_older),
+    .entry_window_fit       (entry_window_fit),
     .evict_mask             (evict_mask),
     .bank_act_ready_p0      (bank_act_ready_p0),
     .bank_act_ready_p1      (bank_act_ready_p1),
@@ -490,8 +492,7 @@ module mcs_chan
     .select_open_hit        (select_open_hit),
     .select_open_row        (select_open_row),
     .select_started_first   (select_started_first),
-    .select_second_burst    (select_second_burst),
-    .entry_fits             (entry_fits)
+    .select_second_burst    (select_second_burst)
   );
 
   // Refresh and manual commands
@@ -625,7 +626,7 @@ module mcs_chan
     .fit                       (fit),
     .maintenance_fit_precharge (fit_precharge),
     .maintenance_fit_refresh   (fit_refresh),
-    .window_first              (window_first),
+    .window_fit                (window_fit),
     .next_fit                  (next_fit)
   );
 

@@ -40,8 +40,7 @@ module mcs_chan_queue_read
   input  logic [N-1:0][14:0]   entry_row,
   input  logic [N-1:0][9:0]    entry_column,
   input  logic [N-1:0][11:0]   entry_tag,
-  input  logic                 window_first,
-  input  logic [N-1:0]         entry_fits,
+  input  logic [N-1:0]         entry_window_fit,
   input  logic [N-1:0]         entry_next_fit,
 
   // Memory port B
@@ -269,25 +268,23 @@ module mcs_chan_queue_read
   // a backfill partition. While every entry of a bank is stalled, held for a
   // partition that may not backfill in the window, a backfill partition
   // takes the place of a parked one. An entry counts for the window only
-  // while its request fits what is left of it, and for its partition's next
-  // window only where its request fitted the last window that the partition
-  // owned, so a request that fits no window of its partition keeps no one
-  // out. The fit flags are all clear in a window's first cycle, which
-  // therefore counts as fitting. A stalled entry is read from the slot
+  // where its request's kind fitted the whole window at its start, and for
+  // its partition's next window only where it fitted the last window that
+  // the partition owned, so a request that fits no window of its partition
+  // keeps no one out. Owed column slots of other requests do not change an
+  // entry's standing within a window. A stalled entry is read from the slot
   // fields and not from its backfill flag, because the tFAW rule of the ECO
   // release clears that flag for a few cycles. The terms are formed per bank
   // from registers, ahead of the decode.
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
       logic next_owner;
-      logic fits_now;
       logic waiting;
       next_owner     = (slot_next_kind == KIND_PARTITION) & (entry_part[entry] == slot_next_owner);
-      fits_now       = entry_fits[entry] | window_first;
-      waiting        = entry_valid[entry] & ~entry_started[entry] & ~(entry_own[entry] & fits_now)
+      waiting        = entry_valid[entry] & ~entry_started[entry] & ~(entry_own[entry] & entry_window_fit[entry])
                      & ~(next_owner & entry_next_fit[entry]);
-      parked[entry]  = waiting & ~entry_dependent[entry] & ~(entry_fill[entry] & fits_now);
-      stalled[entry] = waiting & ~(part_fill[entry_part[entry]] & fits_now);
+      parked[entry]  = waiting & ~entry_dependent[entry] & ~(entry_fill[entry] & entry_window_fit[entry]);
+      stalled[entry] = waiting & ~(part_fill[entry_part[entry]] & entry_window_fit[entry]);
     end
     for (int index = 0; index < 8; index++) begin
       bank_parked[index]   = |parked[index*D +: D];

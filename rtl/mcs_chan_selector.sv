@@ -24,6 +24,7 @@ module mcs_chan_selector
   input  logic [N-1:0]        entry_blocked,
   input  logic [N-1:0]        entry_write,
   input  logic [N-1:0][D-1:0] entry_older,
+  input  logic [N-1:0]        entry_window_fit,
   input  logic [N-1:0]        evict_mask,
 
   // Ready flags
@@ -59,10 +60,7 @@ module mcs_chan_selector
   output logic                select_open_hit,
   output logic                select_open_row,
   output logic                select_started_first,
-  output logic                select_second_burst,
-
-  // Requests that fit what is left of the window
-  output logic [N-1:0]        entry_fits
+  output logic                select_second_burst
 );
 
   // Classes in falling priority
@@ -90,8 +88,6 @@ module mcs_chan_selector
   logic [7:0] owner_row_waits;
   logic       any_need_act;
 
-  logic [N-1:0] fits;
-
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       act_ok_p0[bank]   = bank_act_ready_p0[bank] & act_ready_p0 & any_ready_p0 & ~settle[bank];
@@ -106,10 +102,10 @@ module mcs_chan_selector
 
       // Backfill stays out of a bank where an owner request waits for its row,
       // because backfill hits would keep pushing the owner's PRE out. An
-      // owner request that no longer fits the window holds no one.
+      // owner request that did not fit the window at its start holds no one.
       owner_row_waits[bank] = |(entry_valid[bank*D +: D] & ~entry_started[bank*D +: D]
                                 & entry_own[bank*D +: D] & ~entry_hit[bank*D +: D]
-                                & fits[bank*D +: D]);
+                                & entry_window_fit[bank*D +: D]);
     end
   end
 
@@ -126,6 +122,7 @@ module mcs_chan_selector
   logic [N-1:0]              is_column;
   logic [N-1:0]              legal_p0;
   logic [N-1:0]              legal_p1;
+  logic [N-1:0]              fits;
   logic [N-1:0]              may_open;
   logic [CLASSES-1:0][N-1:0] eligible;
 
@@ -274,7 +271,5 @@ module mcs_chan_selector
   assign select_open_row      = |(select & ~is_column & ~entry_started);
   assign select_started_first = |(select & is_column & entry_started & ~entry_burst);
   assign select_second_burst  = |(select & is_column & entry_burst);
-
-  assign entry_fits = fits;
 
 endmodule

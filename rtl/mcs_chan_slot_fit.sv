@@ -41,8 +41,8 @@ module mcs_chan_slot_fit
   output logic        maintenance_fit_precharge,
   output logic        maintenance_fit_refresh,
 
-  // First cycle of a window, and the fit of the next owner's last window
-  output logic        window_first,
+  // Fit from the start of the current window and of the next owner's last
+  output logic [2:0]  window_fit,
   output logic [2:0]  next_fit
 );
 
@@ -234,7 +234,7 @@ module mcs_chan_slot_fit
   end
 
   // ==========================================================================
-  // Fit of each partition's last window
+  // Fit from a window's start
   // ==========================================================================
 
   // A window starts in the cycle after a last cycle, or after the endless
@@ -242,6 +242,10 @@ module mcs_chan_slot_fit
   // request of the window before has ended.
   logic after_last_q;
   logic after_stop_q;
+  logic stopped;
+  logic window_first;
+
+  assign stopped = (slot_left == 12'hFFF);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,11 +253,11 @@ module mcs_chan_slot_fit
       after_stop_q <= 1'b0;
     end else begin
       after_last_q <= (slot_left == 12'd1);
-      after_stop_q <= (slot_left == 12'hFFF);
+      after_stop_q <= stopped;
     end
   end
 
-  assign window_first = (after_last_q | after_stop_q) & (slot_left != 12'hFFF);
+  assign window_first = (after_last_q | after_stop_q) & ~stopped;
 
   // Row hit, closed bank and conflict, each for reads and writes alike
   logic [2:0] start_fit;
@@ -281,7 +285,7 @@ module mcs_chan_slot_fit
 
   mcs_clock_gate u_start_gate (
     .clk       (clk),
-    .enable    (owner_start | resetting),
+    .enable    (window_first | window_end | stopped | resetting),
     .scan_en   (scan_en),
     .gated_clk (start_clk)
   );
@@ -291,6 +295,18 @@ module mcs_chan_slot_fit
       owner_fit <= '1;
     end else begin
       owner_fit <= owner_fit_next;
+    end
+  end
+
+  // The flags of the current window count as fitting in its first cycle and
+  // hold its start from the second, whatever the owed slots of the moment
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_fit <= '1;
+    end else if (window_end | stopped) begin
+      window_fit <= '1;
+    end else begin
+      window_fit <= start_fit;
     end
   end
 

@@ -36,7 +36,8 @@ module mcs_chan_window
   input  logic [7:0]           bank_open,
   input  logic [7:0][14:0]     bank_row,
 
-  // Fit of the next owner's last window
+  // Fit from the start of the current window and of the next owner's last
+  input  logic [2:0]           window_fit,
   input  logic [2:0]           next_fit,
 
   // Window fields
@@ -76,6 +77,7 @@ module mcs_chan_window
   output logic                 selected_burst,
   output logic [N-1:0]         entry_free,
   output logic [N-1:0]         entry_closing,
+  output logic [N-1:0]         entry_window_fit,
   output logic [N-1:0]         entry_next_fit
 );
 
@@ -274,17 +276,22 @@ module mcs_chan_window
   end
 
   // ==========================================================================
-  // Fit of the next owner's last window
+  // Fit of each entry's request
   // ==========================================================================
 
+  // The request's kind in its bank's row state against the start of the
+  // current window, and of the last window that the next owner owned
   always_comb begin
     for (int entry = 0; entry < N; entry++) begin
       if (entry_hit[entry]) begin
-        entry_next_fit[entry] = next_fit[0];
+        entry_window_fit[entry] = window_fit[0];
+        entry_next_fit[entry]   = next_fit[0];
       end else if (entry_closed[entry]) begin
-        entry_next_fit[entry] = next_fit[1];
+        entry_window_fit[entry] = window_fit[1];
+        entry_next_fit[entry]   = next_fit[1];
       end else begin
-        entry_next_fit[entry] = next_fit[2];
+        entry_window_fit[entry] = window_fit[2];
+        entry_next_fit[entry]   = next_fit[2];
       end
     end
   end
