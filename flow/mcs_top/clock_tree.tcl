@@ -151,6 +151,53 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
+# A clock buffer whose sinks spread wider than span um gets a copy beside
+# it, which takes the sinks west of it. Both halves then see the same cell
+# and about half the wire, so the branches stay balanced.
+proc split_wide_clock_nets {span} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {[clock_cell_kind [$inst getMaster]] ne "buffer"} {
+            continue
+        }
+        set net [output_net $inst]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+        if {[llength $loads] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $span * $dbu} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set west [lmap iterm $loads {expr {[lindex [$iterm getAvgXY] 1] < $x ? $iterm : [continue]}}]
+        if {![llength $west] || [llength $west] == [llength $loads]} {
+            continue
+        }
+        set name [$inst getName]_west
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set copy_net [odb::dbNet_create $block $name]
+        $copy_net setSigType CLOCK
+        $copy_net setNonDefaultRule [$net getNonDefaultRule]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            } elseif {[$iterm isOutputSignal]} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+            }
+        }
+        foreach iterm $west {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        puts [format "tree: %s split, %d of %d sinks over %.0f um go to %s" [$net getName] [llength $west] \
+                  [llength $loads] [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}] $name]
+    }
+}
+
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size \
     -max_slew $clock_max_slew -max_skew $clock_max_skew
 report_cts -out_file $reports/clock_tree.cts.rpt
@@ -184,6 +231,7 @@ foreach clock [all_clocks] {
 }
 resize_ungated_leaves $clock_leaf_resize
 resize_slow_branches $clock_branch_resize $clock_branch_slew
+split_wide_clock_nets $clock_split_span
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival once the tree

@@ -149,6 +149,12 @@ set clock_branch_resize     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4
                              sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
 set clock_branch_slew       0.220
 
+# The tree builder's trunk to the four partitions spans about 3,000 um of
+# wide Metal5 on one buffer of the largest size. Routed, its far sinks saw
+# 0.352 ns at slow, while placement estimates read under 0.220 ns, so any
+# clock net wider than this is split between two copies of its driver.
+set clock_split_span        2000.0
+
 # Scan enable and the two synchronized resets span the die
 set fanout_tree_ports       {scan_en}
 set reset_synchronizers     {u_core_reset_sync u_ring_reset_sync}
