@@ -696,10 +696,13 @@ on release 1.4 and pass on the repaired RTL.
        in owner 4's 16-cycle windows, where its conflict never fits, and
        partition 1, which may backfill there too, finds no room.
      - high
-     - An entry counts for the window only while its request fits what is
-       left of it, and for its partition's next window only where its
-       request fitted the last window that the partition owned (interface
-       specification, section 8.2). An owner entry that no longer fits the
-       window keeps no backfill out of its bank.
+     - An entry counts for the window only where its request's kind fitted
+       the whole window at its start, and for its partition's next window
+       only where it fitted the last window that the partition owned
+       (interface specification, section 8.2). An owner entry that did not
+       fit keeps no backfill out of its bank. Column slots owed by other
+       requests never change an entry's standing within a window.
      - fit run (directed cases of the next owner, of a backfill partition
-       and of the owner whose conflicts fit none of their windows)
+       and of the owner whose conflicts fit none of their windows), owner
+       run (an owner read queued before its window beside backfill
+       conflicts that no longer fit the window before)

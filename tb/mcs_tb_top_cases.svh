@@ -896,6 +896,123 @@
   endtask
 
   // =========================================================================
+  // Owner: a read sent before its window keeps the entry kept for it
+  // =========================================================================
+
+  // P3 owns a 200-cycle window from cycle S and P0 the 36-cycle window after
+  // it, twice P0's read conflict threshold. P1 and P2 may backfill in both
+  // windows, and P0 may not backfill in P3's. P3 opens row r of bank b, and
+  // P1 and P2 send conflicts to bank b that come too late to fit P3's
+  // window. The owner's conflict, sent 14 cycles before its window, must
+  // take the last free entry of bank b as the next owner's and open the bank
+  // first in its own window, as it does alone: PRE in S + 201 and column
+  // commands in S + 206 and S + 208. Closed-bank reads of P1 and P2 to four
+  // other banks may be added, which start early in P0's window and owe
+  // column slots while the owner's read waits for its PRE.
+  localparam int LATE_OWNER_LEAD = 14;
+
+  function automatic string from_start(mcs_request r, bit second, longint start);
+    if (!r.burst0_done || second && !r.complete)
+      return "none";
+    return $sformatf("S + %0d", sb.rel(second ? r.burst1_raw : r.burst0_raw) - start);
+  endfunction
+
+  task automatic late_backfill_round(int c, int bank, int row, bit other_banks);
+    mcs_window  owned = window_now();
+    mcs_window  following;
+    longint     start;
+    longint     planned [$];
+    mcs_request sent [$];
+    mcs_request owner;
+    mcs_request conflicts [2];
+    string      label;
+    string      ahead  = "";
+    string      others = "";
+    int         pre;
+    if (owned == null || owned.index != 0 || owned.owner != 3) begin
+      sb.fail("bench", "late backfill round: not at the start of P3's window");
+      return;
+    end
+    start = owned.start;
+    label = $sformatf("channel %0d bank %0d", c, bank);
+    if (other_banks)
+      label = {label, " beside reads to four other banks"};
+
+    // Opener, conflicts of P1 and P2, the owner's read, then the other banks
+    conflicts[0] = request(1, 0, c, bank, row + 1, 0);
+    conflicts[1] = request(2, 0, c, bank, row + 2, 0);
+    owner        = request(0, 0, c, bank, row + 3, 0);
+    sent         = '{request(3, 0, c, bank, row, 0), conflicts[0], conflicts[1], owner};
+    planned      = '{start + 10, start + 176, start + 179, start + owned.length - LATE_OWNER_LEAD};
+    if (other_banks)
+      for (int k = 1; k <= 4; k++) begin
+        sent.push_back(request(2 - k % 2, 0, c, (bank + k) % 8, row + 1, 0));
+        planned.push_back(planned[3] + k);
+      end
+    foreach (sent[i])
+      send_at(planned[i], sent[i]);
+    foreach (sent[i])
+      finish_request(sent[i], 1200);
+    foreach (sent[i])
+      if (sb.rel(sent[i].accept_raw) != planned[i]) begin
+        sb.fail("bench", $sformatf("%s: %s accepted in cycle S + %0d, S + %0d planned", label, sent[i].describe(),
+                                   sb.rel(sent[i].accept_raw) - start, planned[i] - start));
+        return;
+      end
+    following = sb.schedule.find(owned.finish(), sb.now());
+
+    // Both column commands of the owner's read inside its window
+    if (!owner.complete || sb.rel(owner.burst0_raw) < following.start ||
+        sb.rel(owner.burst1_raw) >= following.finish())
+      sb.fail("owner", $sformatf("%s: owner P0's read accepted %0d cycles before its window [S + %0d, S + %0d) has its column commands in %s and %s",
+                                 label, LATE_OWNER_LEAD, following.start - start, following.finish() - start,
+                                 from_start(owner, 0, start), from_start(owner, 1, start)));
+    else begin
+      pre = find_command(c, CMD_PRE, bank, following.start, following.finish());
+      if (pre < 0 || command_log[c][pre].cycle != start + 201 || sb.rel(owner.burst0_raw) != start + 206 ||
+          sb.rel(owner.burst1_raw) != start + 208)
+        sb.fail("owner", $sformatf("%s: owner P0's read in its window with PRE in %s and column commands in %s and %s, S + 201, S + 206 and S + 208 expected",
+                                   label, (pre < 0) ? "none" : $sformatf("S + %0d", command_log[c][pre].cycle - start),
+                                   from_start(owner, 0, start), from_start(owner, 1, start)));
+    end
+
+    // No backfill conflict in bank b ahead of it
+    foreach (conflicts[k])
+      if (conflicts[k].burst0_done && (!owner.burst0_done || conflicts[k].burst0_raw < owner.burst0_raw))
+        ahead = {ahead, $sformatf(" P%0d in %s", conflicts[k].part, from_start(conflicts[k], 0, start))};
+    if (ahead != "")
+      sb.fail("owner", $sformatf("%s: backfill conflicts take bank %0d ahead of the owner P0's read (%s):%s", label,
+                                 bank, from_start(owner, 0, start), ahead));
+
+    for (int i = 4; i < sent.size(); i++) begin
+      if (i == 4)
+        others = ", other banks";
+      others = {others, " ", from_start(sent[i], 0, start)};
+    end
+    $display("owner: %s: P0 read %s %s, P1 conflict %s, P2 conflict %s%s", label, from_start(owner, 0, start),
+             from_start(owner, 1, start), from_start(conflicts[0], 0, start), from_start(conflicts[1], 0, start),
+             others);
+  endtask
+
+  // The link accepts one request a cycle and the case needs exact cycles,
+  // so the channels take turns, each in a pass of its own with its own bank
+  task automatic owner_read_beside_late_backfill(bit other_banks);
+    fresh_start();
+    bring_up(4'hF);
+    write_register(0, TOP_CRIT, crit_value('{5, 1, 2, 4, 0, 0, 0, 0}));
+    run_table('{make_entry(3, KIND_PARTITION, 200, 0), make_entry(0, KIND_PARTITION, 36, 0),
+                make_entry(0, KIND_MAINTENANCE, 108, 1)});
+    for (int c = 0; c < 4; c++) begin
+      if (2 * cycles_needed(request_threshold(sb.timing[c], OPEN_CONFLICT, 0)) != 36)
+        sb.fail("bench", $sformatf("channel %0d: P0's 36-cycle window is not twice its read conflict threshold", c));
+      next_pass();
+      late_backfill_round(c, 2 * c + 1, 16'h0C40 + 8 * c, other_banks);
+    end
+    settle(3000);
+    write_register(0, TOP_CRIT, 0);
+  endtask
+
+  // =========================================================================
   // Refresh: the REF waits for tRC and still ends in its window
   // =========================================================================
 
@@ -1161,6 +1278,73 @@
   endtask
 
   // =========================================================================
+  // Probe: owner reads beside random backfill conflicts
+  // =========================================================================
+
+  // Runs after the cases of any run given +backfill_probe, and needs a
+  // longer watchdog (+watchdog_us=3000), so it is not in the run list. In
+  // each pass P1 and P2 send conflicts to random banks of one channel every
+  // 1 to 3 cycles, from cycle S + 100 until P0's window at S + 200, and P0
+  // sends one read 12 to 60 cycles before that window. Each owner read not
+  // issued in its window is listed, and any such read fails the run.
+  task automatic backfill_probe();
+    int         channel = 1;
+    int         passes  = 240;
+    int         missed  = 0;
+    mcs_request owner [$];
+    longint     windows [$];
+    fresh_start();
+    bring_up(4'hF);
+    write_register(0, TOP_CRIT, crit_value('{5, 1, 2, 4, 0, 0, 0, 0}));
+    run_table('{make_entry(3, KIND_PARTITION, 200, 0), make_entry(0, KIND_PARTITION, 36, 0),
+                make_entry(0, KIND_MAINTENANCE, 108, 1)});
+    for (int p = 0; p < passes; p++) begin
+      longint start;
+      longint owner_push;
+      longint next_push;
+      next_pass();
+      start      = window_now().start;
+      owner_push = start + 200 - $urandom_range(12, 60) - PUSH_LEAD;
+      next_push  = start + 100;
+      while (sb.now() < start + 200) begin
+        if (sb.now() == owner_push) begin
+          owner.push_back(send(0, 0, channel, $urandom_range(0, 7), 16'h0C80 + $urandom_range(0, 15), 0));
+          windows.push_back(start + 200);
+        end
+        if (sb.now() >= next_push) begin
+          int part   = $urandom_range(1, 2);
+          int bank   = $urandom_range(0, 7);
+          int row    = 16'h0C80 + $urandom_range(0, 15);
+          int column = 16 * $urandom_range(0, 63);
+          if (u_driver.waiting(part) < 4)
+            void'(send(part, 0, channel, bank, row, column));
+          next_push = sb.now() + $urandom_range(1, 3);
+        end
+        @(posedge clk);
+      end
+    end
+    settle(20000);
+
+    // Both column commands in P0's window of the same pass
+    foreach (owner[i]) begin
+      if (owner[i].complete && sb.rel(owner[i].burst0_raw) >= windows[i] && sb.rel(owner[i].burst1_raw) < windows[i] + 36)
+        continue;
+      missed++;
+      $display("probe: %s accepted in cycle W - %0d, first burst in %s, W = %0d", owner[i].describe(),
+               windows[i] - sb.rel(owner[i].accept_raw),
+               owner[i].burst0_done ? $sformatf("cycle W + %0d", sb.rel(owner[i].burst0_raw) - windows[i]) : "none",
+               windows[i]);
+    end
+    $display("probe: channel %0d: %0d of %0d owner reads not issued in their window", channel, missed, owner.size());
+    $display("FIGURE backfill_probe_missed %0d", missed);
+    if (missed != 0)
+      sb.fail("owner", $sformatf("probe: %0d of %0d owner reads sent 12 to 60 cycles before their window not issued in it",
+                                 missed, owner.size()));
+    write_register(0, TOP_CRIT, 0);
+    finish_cases("probe");
+  endtask
+
+  // =========================================================================
   // Dispatch
   // =========================================================================
 
@@ -1180,6 +1364,11 @@
         backfill_beside_unfit_owner();
         finish_cases("fit");
       end
+      "owner": begin
+        owner_read_beside_late_backfill(1);
+        owner_read_beside_late_backfill(0);
+        finish_cases("owner");
+      end
       "windows": begin
         refresh_after_late_act();
         refresh_rc_fit();
@@ -1187,4 +1376,6 @@
       end
       default: ;
     endcase
+    if ($test$plusargs("backfill_probe"))
+      backfill_probe();
   endtask
