@@ -85,6 +85,11 @@ C22    mcs_chan  2      GDS            +0.278   0        +0.084   0         0   
 C23    mcs_chan  2      GDS            +0.155   0        +0.069   0         0     416,073      faults_14.rst
 E21    mcs_chan  2      ECO, GDS       +0.155   0        +0.069   0         0     417,058      faults_14.rst
 T27    mcs_top   2      GDS            +0.797   0        +0.072   0         0     140,799      faults_14.rst
+C24    mcs_chan  2      GDS            +0.329   0        +0.112   0         0     418,348      faults_15.rst
+C25    mcs_chan  2      GDS            +0.255   0        +0.090   0         0     415,508      faults_15.rst
+E22    mcs_chan  2      ECO, GDS       +0.176   0        +0.112   0         0     419,357      faults_15.rst
+T28    mcs_top   2      GDS            +0.473   0        +0.097   0         0     139,210      faults_15.rst
+T29    mcs_top   2      GDS            +0.487   0        +0.100   0         0     139,542      faults_15.rst
 =====  ========  =====  =============  =======  =======  =======  ========  ====  ===========  ==========================
 
 Runs C1, C2 and T1 were judged at placement, with ideal clocks. Run T1
@@ -169,6 +174,13 @@ SRAMs (faults_14.rst). Runs V45 to V49 are the tests of the repair
 (verification.rst, section 2.5), and runs S78 to S86, F20 and H6 the
 sign-off of release 1.5 (signoff.rst, section 13).
 
+Runs C24, C25, E22, T28 and T29 lay out the repair of release 1.5's queue
+read, a trial with smaller leaves in the partition's scan-enable and reset
+trees, and the top's split clock trunk, and runs F21 and F22 are their own
+checks (faults_15.rst). Runs V50 to V54 are the tests of the repair
+(verification.rst, section 2.6), and runs S87 and S88 the sign-off of
+release 1.6 (signoff.rst, section 14).
+
 2 Continuous integration
 ========================
 
@@ -202,6 +214,8 @@ CI9    42db5af  15 of 15  the partition runs S62 and S63 and two      1,359 s, a
                 passed    bench builds                                priority
 CI10   cacd08b  15 of 15  the partition run S76 and the tops' DRC     1,193 s, at the lowest
                 passed    of runs S74 and S75                         priority
+CI11   d1ce07b  15 of 15  none                                        1,489 s, at the lowest
+                passed                                                priority
 =====  =======  ========  ==========================================  =========================
 
 Between the two runs the partition's bench steps before and after the ECO
