@@ -618,98 +618,6 @@
     write_register(0, TOP_CRIT, 0);
   endtask
 
-  // P3 may backfill only in P4's 16-cycle window, where its conflicts never
-  // fit while P0 keeps the row open, and no partition may backfill in P0's
-  // window. Its D - 1 reads leave the bank one free entry, which P1 may take
-  // only beside an entry that may not issue. In P4's window P3's entries do
-  // not fit, so P1's row hits to the open row must take that entry and
-  // issue there, one a pass. Both must issue by the end of the pass after
-  // their own.
-  task automatic backfill_beside_unfit_backfill();
-    int         bank        = 6;
-    int         pass_length = 1000 + 16 + 120;
-    longint     last_accept = 0;
-    mcs_request opener [4];
-    mcs_request stuck [4][$];
-    mcs_request hits [4][$];
-    mcs_window  first;
-    mcs_window  drained;
-    fresh_start();
-    bring_up(4'hF);
-    write_register(0, TOP_CRIT, crit_value('{0, 3, 0, 4, 7, 0, 0, 0}));
-    run_table('{make_entry(0, KIND_PARTITION, 1000, 0), make_entry(4, KIND_PARTITION, 16, 0),
-                make_entry(0, KIND_MAINTENANCE, 120, 1)});
-
-    // Row opened by the owner two cycles into the pass
-    first = window_now();
-    wait_cycle(first.start + 1);
-    for (int c = 0; c < 4; c++)
-      opener[c] = send(0, 0, c, bank, 16'h0FC0, 0);
-    foreach (opener[c])
-      finish_request(opener[c], 300);
-
-    // P3's conflicts, then P1's row hits
-    for (int c = 0; c < 4; c++)
-      for (int i = 0; i < BANK_DEPTH - 1; i++)
-        stuck[c].push_back(send(3, 0, c, bank, 16'h0FD0, 16 * i));
-    cycles(20);
-    for (int k = 0; k < 2; k++)
-      for (int c = 0; c < 4; c++)
-        hits[c].push_back(send(1, 0, c, bank, 16'h0FC0, 16 * (k + 1)));
-    foreach (hits[c, k]) begin
-      while (hits[c][k].accept_raw == 0)
-        @(posedge clk);
-      if (sb.rel(hits[c][k].accept_raw) > last_accept)
-        last_accept = sb.rel(hits[c][k].accept_raw);
-    end
-    if (last_accept >= first.finish())
-      sb.fail("bench", $sformatf("P1's row hits accepted by cycle %0d, after %s", last_accept, first.describe()));
-
-    // Drain table armed early in the next pass
-    reopen_row(first, 1, bank, 16'h0FC0);
-    swap_table('{make_entry(0, KIND_IDLE, 200, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
-    drained = window_now();
-    if (drained.start - last_accept > 2 * pass_length)
-      sb.fail("bench", $sformatf("drain table from cycle %0d, over two passes after cycle %0d", drained.start,
-                                 last_accept));
-
-    // Row hits in P4's windows before the drain
-    for (int c = 0; c < 4; c++) begin
-      int waiting = 0;
-      foreach (hits[c][k]) begin
-        mcs_window issued;
-        if (!hits[c][k].burst0_done || sb.rel(hits[c][k].burst0_raw) >= drained.start) begin
-          waiting++;
-          continue;
-        end
-        issued = sb.schedule.find(sb.rel(hits[c][k].burst0_raw), sb.now());
-        if (issued == null || issued.kind != KIND_PARTITION || issued.owner != 4)
-          sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, outside P4's windows", c,
-                                   hits[c][k].describe(), sb.rel(hits[c][k].burst0_raw)));
-      end
-      if (waiting > 0)
-        sb.fail("fit", $sformatf("channel %0d: %0d of P1's row hits accepted by cycle %0d not issued by cycle %0d, the end of the next pass, beside %0d P3 conflicts that fit none of P3's windows",
-                                 c, waiting, last_accept, drained.start, stuck[c].size()));
-    end
-    for (int c = 0; c < 4; c++)
-      $display("fit: channel %0d: P1 row hits beside %0d P3 conflicts that fit no P4 window, first bursts%s", c,
-               stuck[c].size(), first_bursts(hits[c]));
-
-    // The idle window fits P3's conflicts
-    for (int c = 0; c < 4; c++)
-      foreach (stuck[c][i])
-        if (stuck[c][i].burst0_done && sb.rel(stuck[c][i].burst0_raw) < drained.start)
-          sb.fail("fit", $sformatf("channel %0d: %s first burst in cycle %0d, before a window where it fits",
-                                   c, stuck[c][i].describe(), sb.rel(stuck[c][i].burst0_raw)));
-    for (int c = 0; c < 4; c++)
-      foreach (stuck[c][i])
-        finish_request(stuck[c][i], 600);
-    foreach (hits[c, k])
-      finish_request(hits[c][k], 600);
-    settle(3000);
-    write_register(0, TOP_CRIT, 0);
-  endtask
-
   // Banks named in a mask
   function automatic string bank_list(bit [7:0] banks);
     string text = "";
@@ -743,6 +651,183 @@
     return text;
   endfunction
 
+  // The owner P0 reopens the rows of every bank two cycles into each later
+  // pass, because the refresh closes them and a closed bank would let the
+  // unfit conflicts fit the 16-cycle window. The task returns early in P0's
+  // window, after the rows are reopened, once the hits are done or the
+  // deadline has passed, so that a swap takes effect at the end of the same
+  // pass.
+  task automatic keep_rows_open(mcs_request hits [4][$], int row, longint deadline, int reopened);
+    forever begin
+      mcs_window w = window_now();
+      int        waiting = 0;
+      foreach (hits[c, k])
+        waiting += !hits[c][k].complete;
+      if ((sb.now() >= deadline || waiting == 0) && w != null && w.index == 0 && w.pass == reopened &&
+          w.finish() - sb.now() >= 500)
+        break;
+      if (w != null && w.index == 0 && w.pass > reopened && sb.now() == w.start + 1) begin
+        for (int b = 0; b < 8; b++)
+          for (int c = 0; c < 4; c++)
+            void'(send(0, 0, c, b, row, 16 * (8 + w.pass)));
+        reopened = w.pass;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // P3 may backfill only in P4's 16-cycle window, where its conflicts never
+  // fit while P0 keeps the rows open, and no partition may backfill in P0's
+  // window. P1 may backfill in P4's window alone. A bank that holds one
+  // parked conflict leaves one free entry, which P1's row hit to the open
+  // row may take only beside that conflict, and the hit must issue in P4's
+  // window. Every bank of every channel runs at once, one hit each.
+  //
+  // The loader fills the lowest free entry, and P3 can load only into an
+  // empty bank, so its conflicts take slot 0. The second round parks a
+  // conflict in slot 1 instead. During P0's window P4 is the next owner, so
+  // its row hit loads into the empty bank and its conflict takes the last
+  // entry. The hit leaves in P4's window, and the conflict, which never fits
+  // there, stays parked beside a free slot 0. The two rounds give every
+  // entry of the queue a parked conflict.
+  //
+  // Each of P4's windows issues one hit of a channel, so the eight hits of a
+  // round, accepted in P0's first window, take eight passes. In the second
+  // round P4's own hits use P4's windows of the first four passes, and no
+  // hit of P1 issues beside them. The hits must issue by the end of P4's
+  // window in pass 10 of the first round and pass 14 of the second, two
+  // passes to spare.
+  task automatic backfill_beside_unfit_backfill();
+    int        pass_length = 600 + 16 + 120;
+    int        row         = 16'h0FC0;
+    bit [31:0] entries [$];
+    fresh_start();
+    bring_up(4'hF);
+    write_register(0, TOP_CRIT, crit_value('{0, 3, 0, 4, 7, 0, 0, 0}));
+    entries = '{make_entry(0, KIND_PARTITION, 600, 0), make_entry(4, KIND_PARTITION, 16, 0),
+                make_entry(0, KIND_MAINTENANCE, 120, 1)};
+    for (int slot = 0; slot < BANK_DEPTH; slot++) begin
+      string      beside      = (slot == 0) ? "P3's conflict that fits none of P3's windows"
+                                            : "the owner P4's conflict that fits none of its windows";
+      string      conflict    = (slot == 0) ? "P3's" : "P4's";
+      int         passes      = (slot == 0) ? 10 : 14;
+      longint     last_accept = 0;
+      longint     deadline;
+      longint     stop;
+      bit         missing     = 0;
+      mcs_request opener [4][$];
+      mcs_request parked [4][$];
+      mcs_request hits [4][$];
+      mcs_window  first;
+      mcs_window  drained;
+      if (slot == 0)
+        run_table(entries);
+      else
+        swap_table(entries);
+
+      // Rows opened by the owner two cycles into the pass
+      first    = window_now();
+      deadline = first.start + (passes - 1) * pass_length + 600 + 16;
+      wait_cycle(first.start + 1);
+      for (int b = 0; b < 8; b++)
+        for (int c = 0; c < 4; c++)
+          opener[c].push_back(send(0, 0, c, b, row, 0));
+      stop = sb.now() + 300;
+      for (int c = 0; c < 4; c++)
+        await_requests(opener[c], stop);
+      for (int c = 0; c < 4; c++)
+        if (pending_banks(opener[c]) != 0) begin
+          sb.fail("bench", $sformatf("channel %0d: P0's reads to banks%s not done in 300 cycles", c,
+                                     bank_list(pending_banks(opener[c]))));
+          missing = 1;
+        end
+      if (missing)
+        return;
+
+      // Conflicts into the empty banks, P4's behind its own row hits
+      for (int b = 0; b < 8; b++)
+        for (int c = 0; c < 4; c++) begin
+          if (slot == 1)
+            void'(send(4, 0, c, b, row, 16));
+          parked[c].push_back(send((slot == 0) ? 3 : 4, 0, c, b, 16'h0FD0, 0));
+        end
+
+      // The loader reads a partition's queue at most once in three cycles,
+      // and the row hits are sent only after time for every read, because a
+      // P1 request may take a bank whose two entries are both free
+      foreach (parked[c, i])
+        while (parked[c][i].accept_raw == 0)
+          @(posedge clk);
+      cycles(3 * 8 * BANK_DEPTH);
+      for (int b = 0; b < 8; b++)
+        for (int c = 0; c < 4; c++)
+          hits[c].push_back(send(1, 0, c, b, row, 16));
+      foreach (hits[c, k]) begin
+        while (hits[c][k].accept_raw == 0)
+          @(posedge clk);
+        if (sb.rel(hits[c][k].accept_raw) > last_accept)
+          last_accept = sb.rel(hits[c][k].accept_raw);
+      end
+      if (last_accept >= first.finish())
+        sb.fail("bench", $sformatf("P1's row hits accepted by cycle %0d, after %s", last_accept, first.describe()));
+
+      keep_rows_open(hits, row, deadline, first.pass);
+
+      // Row hits in P4's windows by the deadline. A hit that waits holds up
+      // the hits behind it in P1's queue, so the oldest names the bank.
+      for (int c = 0; c < 4; c++) begin
+        bit [7:0] late    = 0;
+        bit [7:0] outside = 0;
+        int       oldest  = -1;
+        foreach (hits[c][k]) begin
+          mcs_window issued;
+          if (!hits[c][k].burst0_done || sb.rel(hits[c][k].burst0_raw) >= deadline) begin
+            late[hits[c][k].bank()] = 1;
+            if (oldest < 0)
+              oldest = hits[c][k].bank();
+            continue;
+          end
+          issued = sb.schedule.find(sb.rel(hits[c][k].burst0_raw), sb.now());
+          if (issued == null || issued.kind != KIND_PARTITION || issued.owner != 4)
+            outside[hits[c][k].bank()] = 1;
+        end
+        if (late != 0)
+          sb.fail("fit", $sformatf("channel %0d: P1's row hits to banks%s accepted by cycle %0d not issued by cycle %0d, the end of P4's window in pass %0d, the oldest to bank %0d beside %s in slot %0d",
+                                   c, bank_list(late), last_accept, deadline, passes, oldest, beside, slot));
+        if (outside != 0)
+          sb.fail("fit", $sformatf("channel %0d: P1's row hits to banks%s issued outside P4's windows", c,
+                                   bank_list(outside)));
+      end
+      for (int c = 0; c < 4; c++)
+        $display("fit: channel %0d: P1 row hits to banks 0 to 7 beside %s in slot %0d, passes%s", c, beside, slot,
+                 burst_passes(hits[c], first.pass));
+
+      // An idle window that fits the conflicts lets them drain
+      swap_table('{make_entry(0, KIND_IDLE, 200, 0), make_entry(0, KIND_MAINTENANCE, 120, 1)});
+      drained = window_now();
+      for (int c = 0; c < 4; c++) begin
+        bit [7:0] early = 0;
+        foreach (parked[c][i])
+          if (parked[c][i].burst0_done && sb.rel(parked[c][i].burst0_raw) < drained.start)
+            early[parked[c][i].bank()] = 1;
+        if (early != 0)
+          sb.fail("fit", $sformatf("channel %0d: %s conflicts to banks%s issued before cycle %0d, the start of the first window that fits them",
+                                   c, conflict, bank_list(early), drained.start));
+      end
+      stop = sb.now() + 2000;
+      for (int c = 0; c < 4; c++) begin
+        await_requests(parked[c], stop);
+        await_requests(hits[c], stop);
+      end
+      for (int c = 0; c < 4; c++)
+        if (pending_banks(parked[c]) != 0 || pending_banks(hits[c]) != 0)
+          sb.fail("fit", $sformatf("channel %0d: not done 2000 cycles into the drain: %s conflicts to banks%s, P1's row hits to banks%s",
+                                   c, conflict, bank_list(pending_banks(parked[c])), bank_list(pending_banks(hits[c]))));
+    end
+    settle(3000);
+    write_register(0, TOP_CRIT, 0);
+  endtask
+
   // P7 owns only the 16-cycle window after P0's, where its conflicts never
   // fit while P0 keeps the rows open, and P7 may backfill nowhere. Its D
   // reads to each bank load as the next owner during P0's window and take
@@ -760,7 +845,6 @@
   task automatic backfill_beside_unfit_owner();
     int         pass_length = 1000 + 16 + 120;
     int         passes      = 10;
-    int         reopened;
     longint     last_accept = 0;
     longint     deadline;
     longint     stop;
@@ -778,7 +862,6 @@
 
     // Rows opened by the owner two cycles into the pass
     first    = window_now();
-    reopened = first.pass;
     deadline = first.start + (passes - 1) * pass_length + 1000 + 16;
     wait_cycle(first.start + 1);
     for (int b = 0; b < 8; b++)
@@ -820,26 +903,7 @@
     if (last_accept >= first.finish())
       sb.fail("bench", $sformatf("P1's row hits accepted by cycle %0d, after %s", last_accept, first.describe()));
 
-    // The owner reopens the rows in every later pass, because the refresh
-    // closes them and a closed bank would let P7's reads fit its own window.
-    // The loop ends early in P0's window, after the rows are reopened, so
-    // that the swap below takes effect at the end of the same pass.
-    forever begin
-      mcs_window w = window_now();
-      int        waiting = 0;
-      foreach (hits[c, k])
-        waiting += !hits[c][k].complete;
-      if ((sb.now() >= deadline || waiting == 0) && w != null && w.index == 0 && w.pass == reopened &&
-          w.finish() - sb.now() >= 500)
-        break;
-      if (w != null && w.index == 0 && w.pass > reopened && sb.now() == w.start + 1) begin
-        for (int b = 0; b < 8; b++)
-          for (int c = 0; c < 4; c++)
-            void'(send(0, 0, c, b, 16'h0FA0, 16 * (8 + w.pass)));
-        reopened = w.pass;
-      end
-      @(posedge clk);
-    end
+    keep_rows_open(hits, 16'h0FA0, deadline, first.pass);
 
     // Row hits in P7's windows by the deadline. A hit that waits holds up
     // the hits behind it in P1's queue, so the oldest names the bank.
