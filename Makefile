@@ -229,7 +229,7 @@ equiv-$(CHAN): $(CHAN_BUILD)/3_2_stitch.odb
 	@grep -E 'Verdict' $(CHAN_LOGS)/equiv.log
 
 CHECK_DEF ?= $(CHAN_DETAIL_DEF)
-check_floorplan = $(CHAN_ENV) CHECK_SETTINGS=$(CHAN_FLOW)/settings.tcl CHECK_DEF=$(1) \
+check_floorplan = $(CHAN_ENV) CHECK_SETTINGS=$(CHAN_FLOW)/settings.tcl CHECK_PENDING=signoff/pending CHECK_DEF=$(1) \
                   $(call layout,scripts/check_floorplan.tcl)
 
 .PHONY: check-floorplan-$(CHAN) ci-floorplan-$(CHAN) check-floorplan-test check-floorplan-spares-test
@@ -261,7 +261,8 @@ check-floorplan-spares-test: $(CHAN_PLACED_DEF)
 	    echo "the floorplan check passed spare cells beyond the budget"; exit 1; fi
 	@grep -q 'FAIL  spare_budget' $(CHAN_LOGS)/check_floorplan_spares.log || \
 	    { echo "the floorplan check failed for another reason"; tail -20 $(CHAN_LOGS)/check_floorplan_spares.log; exit 1; }
-	@grep -q 'pass  utilization' $(CHAN_LOGS)/check_floorplan_spares.log || \
+	@$(call check_floorplan,$<) 2>&1 | grep -o 'utilization .*um2 (cells [0-9]*' > $(CHAN_LOGS)/utilization_base.txt
+	@grep -q -F -f $(CHAN_LOGS)/utilization_base.txt $(CHAN_LOGS)/check_floorplan_spares.log || \
 	    { echo "the spare cells reached the design's own utilization"; exit 1; }
 	@echo "check: the floorplan check fails on the spare cells beyond the budget, as it must"
 

@@ -20,10 +20,31 @@ set dfi_order            {cke_p0 cke_p1 cs_n_p0 cs_n_p1 odt_p0 odt_p1 ras_n_p0 r
                           address_p0 address_p1 init_start init_complete}
 
 set failures 0
+set listed_failures 0
+
+# Misses listed in signoff/pending under check-floorplan, by target name.
+# A listed target still fails, and one that passes again must leave the list.
+set listed {}
+if {[info exists env(CHECK_PENDING)]} {
+    set pending [open $env(CHECK_PENDING)]
+    foreach line [split [read $pending] "\n"] {
+        if {[regexp {^check-floorplan\s+(\S+)} $line -> target]} {
+            lappend listed $target
+        }
+    }
+    close $pending
+}
 
 proc verdict {name passed detail} {
-    if {$passed} {
+    set is_listed [expr {$name in $::listed}]
+    if {$passed && !$is_listed} {
         puts [format "check: pass  %-22s %s" $name $detail]
+    } elseif {$passed} {
+        puts [format "check: FAIL  %-22s %s, passes but is listed in signoff/pending" $name $detail]
+        incr ::failures
+    } elseif {$is_listed} {
+        puts [format "check: FAIL  %-22s %s, listed in signoff/pending" $name $detail]
+        incr ::listed_failures
     } else {
         puts [format "check: FAIL  %-22s %s" $name $detail]
         incr ::failures
@@ -384,7 +405,11 @@ verdict scan_settings [expr {[dict get $scan_chains clk] == $target_chains}] "se
 # Verdict
 # ---------------------------------------------------------------------------
 if {$failures} {
-    puts "check: $failures failed"
+    puts "check: $failures failed, $listed_failures listed"
     exit 1
+}
+if {$listed_failures} {
+    puts "check: $listed_failures failed, every one listed in signoff/pending"
+    exit 0
 }
 puts "check: all passed"
