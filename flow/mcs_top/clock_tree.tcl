@@ -153,7 +153,9 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # A clock buffer whose sinks spread wider than span um gets a copy beside
 # it, which takes the sinks west of it. Both halves then see the same cell
-# and about half the wire, so the branches stay balanced.
+# and about half the wire, so the branches stay balanced. The copy's net
+# takes the name of the net it leaves with _west added, since a net and an
+# instance of one name are read as one object from the parasitics.
 proc split_wide_clock_nets {span} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -177,7 +179,7 @@ proc split_wide_clock_nets {span} {
         }
         set name [$inst getName]_west
         set copy [odb::dbInst_create $block [$inst getMaster] $name]
-        set copy_net [odb::dbNet_create $block $name]
+        set copy_net [odb::dbNet_create $block [$net getName]_west]
         $copy_net setSigType CLOCK
         $copy_net setNonDefaultRule [$net getNonDefaultRule]
         foreach iterm [$inst getITerms] {
