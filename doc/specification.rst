@@ -621,6 +621,18 @@ four partitions are of similar length. The request intake sits near the
 their partitions where the keep-out allows (channel 3 just west of the
 keep-out). The ring pins are at the west end of the north edge.
 
+8.5 Route repair at the top
+---------------------------
+
+The router can jog a pin's Metal1 into the opening of a C-shaped output pin
+(``sg13g2_buf_4``) and land its Via1 there, 0.165 um from the pin's own bar.
+Both shapes are on one net, so the router's own check passes them, while the
+kit's Metal1 spacing rule (M1.b, 0.18 um) counts the notch between them. The
+top's route repair stage blocks Metal1 over the opening of each pin that its
+settings list, routes that pin's net again and removes the blockage, before
+the final views are written. One pin of the scan-enable tree is listed, and
+its net now reaches the pin on the bar opposite the opening (run T30).
+
 9 Clocking, scan and clock gates
 ================================
 

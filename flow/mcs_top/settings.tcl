@@ -204,6 +204,18 @@ set antenna_margin          10
 set filler_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ---------------------------------------------------------------------------
+# Route repair
+# ---------------------------------------------------------------------------
+# The router can jog an output pin's Metal1 into the opening of a C-shaped
+# pin and land its Via1 there, 0.165 um from the pin's own bar. The kit's
+# Metal1 spacing rule (M1.b, 0.18 um) counts that notch, and the router's own
+# check does not, because both shapes are on one net. The repair stage blocks
+# Metal1 over the opening of each listed pin and routes its net again. The
+# opening is given in the cell's own coordinates, from its LEF.
+set pin_openings            {sg13g2_buf_4/X {1.005 1.225 1.765 1.995}}
+set route_repair_pins       {scan_en_tree_0_292592/X}
+
+# ---------------------------------------------------------------------------
 # Grid check
 # ---------------------------------------------------------------------------
 # TopMetal2 lines wider than the limit that run side by side for longer than

@@ -67,9 +67,9 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth
 # Layout stages
 # ---------------------------------------------------------------------------
 # Stages: floorplan, scan swap, grid, global placement with the chains,
-# detailed placement, clock tree, global route, detailed route and the final
-# views. The swap comes before the grid because odb edits of instances fail
-# once the supply wires exist.
+# detailed placement, clock tree, global route, detailed route, route repair
+# and the final views. The swap comes before the grid because odb edits of
+# instances fail once the supply wires exist.
 # $(call top_stage,NAME,INPUT[,OUTPUT,MORE_INPUTS,MORE_ENV])
 define top_stage
 $(TOP_STAMPS)/$(1): $(2) $(TOOL_STAMP) FORCE
@@ -96,7 +96,8 @@ TOP_FINAL  := $(TOP_BUILD)/final
 $(eval $(call top_stage,clock_tree,$(TOP_PLACED),,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
 $(eval $(call top_stage,global_route,$(TOP_BUILD)/clock_tree.odb,,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
 $(eval $(call top_stage,detail_route,$(TOP_BUILD)/global_route.odb,,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
-$(eval $(call top_stage,final,$(TOP_BUILD)/detail_route.odb,$(TOP_FINAL)/$(TOP).odb,\
+$(eval $(call top_stage,route_repair,$(TOP_BUILD)/detail_route.odb,,$(TOP_CORNER_INPUTS),$(TOP_CORNER_ENV)))
+$(eval $(call top_stage,final,$(TOP_BUILD)/route_repair.odb,$(TOP_FINAL)/$(TOP).odb,\
     $(TOP_CORNER_INPUTS) $(RCX_INPUTS),$(TOP_CORNER_ENV) $(RCX_ENV)))
 
 # The final stage writes its DEF, netlist and parasitics beside the database
@@ -200,7 +201,7 @@ cell-classes: $(CHAN_FINAL)/$(CHAN).odb $(TOP_FINAL)/$(TOP).odb
 # Targets
 # ---------------------------------------------------------------------------
 .PHONY: top-synth top-floorplan top-scan-swap top-grid top-global-place top-detail-place top-place top-timing \
-        top-clock-tree top-global-route top-detail-route top-final top-gds top-layout top-clean
+        top-clock-tree top-global-route top-detail-route top-route-repair top-final top-gds top-layout top-clean
 top-synth:        $(TOP_NETLIST)
 top-floorplan:    $(TOP_BUILD)/floorplan.odb
 top-scan-swap:    $(TOP_BUILD)/scan_swap.odb
@@ -211,10 +212,11 @@ top-place:        top-detail-place top-check top-timing
 top-clock-tree:   $(TOP_BUILD)/clock_tree.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-detail-route: $(TOP_BUILD)/detail_route.odb
+top-route-repair: $(TOP_BUILD)/route_repair.odb
 top-final:        $(TOP_FINAL)/$(TOP).odb
 top-gds:          $(TOP_GDS)
 top-layout:       top-gds $(TOP_PICTURE) top-grid-check
-	@cat $(foreach stage,clock_tree global_route detail_route final,$(TOP_REPORTS)/$(stage).txt)
+	@cat $(foreach stage,clock_tree global_route detail_route route_repair final,$(TOP_REPORTS)/$(stage).txt)
 
 top-timing:
 	@cat $(TOP_REPORTS)/global_place.txt $(TOP_REPORTS)/detail_place.txt
@@ -227,7 +229,7 @@ top-clean:
 # Level targets after placement
 .PHONY: cts-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP) layout-$(TOP)
 cts-$(TOP):       top-clock-tree
-route-$(TOP):     top-detail-route
+route-$(TOP):     top-route-repair
 final-$(TOP):     top-final
 gds-$(TOP):       top-gds
 layout-$(TOP):    top-layout
