@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. faults_15.rst
-.. Runs C24, C25, E22, T28 and T29: repair of release 1.5
+.. Runs C24, C25, E22 and T28 to T30: repair of release 1.5
 .. ===========================================================================
 
-=================================================================
-Runs C24, C25, E22, T28 and T29: a fault of release 1.5
-=================================================================
+================================================================
+Runs C24, C25, E22 and T28 to T30: a fault of release 1.5
+================================================================
 
 Release 1.5 judged an owner or backfill entry by the selector's fit flag of
 the cycle, which let backfill take the owner's place in its bank. Only the
@@ -138,7 +138,50 @@ simplified. Narrowing those registers in the RTL would bring the partition
 into the band. That is a change of the design outside this repair, so the
 miss stands in ``signoff/pending`` with its figure.
 
-6 Tests and sign-off
+6 Top routing
+=============
+
+The sign-off of commit 9c42ee2 failed both tops' routing group on one
+Metal1 spacing, found in each of the three tilings of the check, and the
+router's own check read none (runs S89 and S90 of runs/signoff.rst). Run
+S91, the routing group alone on the layout of run T29, found it again.
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 65 s
+           fail rules/Metal_Spacing/Metal1: 1 in .../try_top_norepair/routing/violations.txt:
+           scan_en_tree_0_292589 at 2032.870 1438.860 um
+
+The net is a branch of the top's scan-enable tree. The router reached its
+driver's output pin (``sg13g2_buf_4``, orientation MX, at 2,031.84 um,
+1,436.40 um) on the pin's western bar and jogged 0.275 um of Metal1 east,
+into the opening that the C-shaped pin encloses, to a Via1 on the Metal2
+track at x = 2,033.04 um. The via's Metal1 pad lies 0.165 um from the pin's
+own southern bar, and the kit's Metal1 spacing (M1.b) is 0.18 um. Both
+shapes are on one net, which the router does not hold to the spacing rule,
+and its patches of 0.05 um did not close the notch.
+
+The top's new route repair stage (specification, section 8.5) blocks
+Metal1 over the opening of each listed pin, takes the wire of that pin's
+net off, routes the net again along its guides and removes the blockage.
+The stage stops if a listed instance, its cell's opening or its routed net
+is missing, and its report counts the router's violations after the
+repair. In run T30 the net reaches the pin with a Via1 on its eastern bar,
+below the opening, and no other net changed. The routing group then passed
+on both tops (runs S92 and S93), and the flow's figures of the top are
+those of run T29.
+
+=====  ========  ====================  =======  =======  ======  ===========  =============
+Run    Level     Flow                  WNS ns   Hold ns  Cells   Cell area    Route
+                                                                 um2          violations
+=====  ========  ====================  =======  =======  ======  ===========  =============
+T29    mcs_top   trunk split           +0.487   +0.100   8,977   139,542      0 (router),
+                                                                              1 (S91)
+T30    mcs_top   route repair of one   +0.487   +0.100   8,977   139,542      0 (router),
+                 pin                                                          0 (S92)
+=====  ========  ====================  =======  =======  ======  ===========  =============
+
+7 Tests and sign-off
 ====================
 
 The owner run holds the two cases of the fault, and a probe outside the run
