@@ -105,6 +105,12 @@ the sinks on its west side (commit 08a6618). Only this net qualifies.
 +0.038 ns hold across both levels, the hold at the top's request input
 ``req_desc[28]``.
 
+The copy's net first took the name of its buffer, which stopped the
+parasitics group of both tops in the sign-off of commit 9c42ee2 (runs S89
+and S90 of runs/signoff.rst). Commit a25cd32 names it after the trunk's net
+with the suffix ``_west`` (``clknet_2_0__f_clk_west``), and the layout is
+otherwise that of run T29.
+
 5 Utilization
 =============
 

@@ -179,9 +179,9 @@ Runs C24, C25, E22, T28 and T29 lay out the repair of release 1.5's queue
 read, a trial with smaller leaves in the partition's scan-enable and reset
 trees, and the top's split clock trunk, run T30 the top's route repair of
 one Metal1 notch, and runs F21 and F22 are their own checks
-(faults_15.rst). Runs V50 to V54 are the tests of the repair
-(verification.rst, section 2.6), and runs S87 and S88 the sign-off of
-release 1.6 (signoff.rst, section 14).
+(faults_15.rst). Runs V50 to V55 are the tests of the repair
+(verification.rst, section 2.6), and runs S87 to S98, F23, F24 and H7 the
+sign-off of release 1.6 (signoff.rst, section 14).
 
 2 Continuous integration
 ========================
@@ -222,6 +222,8 @@ CI12   dae54ff  13 of 15  none                                        1,243 s
                 passed
 CI13   a25cd32  15 of 15  the layouts of both levels and the ECO      1,177 s, at the lowest
                 passed    (four threads)                              priority
+CI14   d0521d8  15 of 15  the top's DRC in run S97 and the own        1,494 s, at the lowest
+                passed    checks of run F23                           priority
 =====  =======  ========  ==========================================  =========================
 
 Between the two runs the partition's bench steps before and after the ECO
@@ -271,5 +273,6 @@ same 309 flip-flops that hold 0 for good as the routed utilization
 marked as listed, and the check passes only if every failure is listed, while
 a listed check that passes fails it. ``make check-floorplan-spares-test``
 compares the utilization line with that of the unchanged placement instead
-of asking it to pass. Run CI13 ran on commit a25cd32 from a clean clone with
-an empty HOME, with every step passing.
+of asking it to pass. Runs CI13 and CI14 ran on commits a25cd32 and
+d0521d8 from clean clones with an empty HOME, with every step passing. The
+later commits change documents, run records and the README's picture only.
