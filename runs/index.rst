@@ -224,6 +224,8 @@ CI13   a25cd32  15 of 15  the layouts of both levels and the ECO      1,177 s, a
                 passed    (four threads)                              priority
 CI14   d0521d8  15 of 15  the top's DRC in run S97 and the own        1,494 s, at the lowest
                 passed    checks of run F23                           priority
+CI15   0faad86  15 of 15  none                                        1,385 s, at the lowest
+                passed                                                priority
 =====  =======  ========  ==========================================  =========================
 
 Between the two runs the partition's bench steps before and after the ECO
@@ -273,6 +275,6 @@ same 309 flip-flops that hold 0 for good as the routed utilization
 marked as listed, and the check passes only if every failure is listed, while
 a listed check that passes fails it. ``make check-floorplan-spares-test``
 compares the utilization line with that of the unchanged placement instead
-of asking it to pass. Runs CI13 and CI14 ran on commits a25cd32 and
-d0521d8 from clean clones with an empty HOME, with every step passing. The
-later commits change documents, run records and the README's picture only.
+of asking it to pass. Runs CI13 to CI15 ran on commits a25cd32, d0521d8
+and 0faad86 from clean clones with an empty HOME, with every step passing.
+The later commits change run records only.
